@@ -1,0 +1,173 @@
+// Line buffer of four banks shared by the four partitions, with credits, response ports and strip BIST.
+module line_buffer (
+  input  logic               clk,
+  input  logic               rst_n,
+  input  logic               test_mode,
+  // read requests, one per partition
+  input  logic [3:0]         rd_valid,
+  input  logic [3:0][9:0]    rd_column,
+  output logic [3:0][3:0]    rd_credit,       // [engine][bank]
+  // responses, one per partition
+  output logic [3:0]         rsp_valid,
+  output logic [3:0][9:0]    rsp_column,
+  output logic [3:0][95:0]   rsp_data,
+  // bottom-row writes
+  input  logic [3:0]         wr_valid,
+  input  logic [3:0][9:0]    wr_column,
+  input  logic [3:0][95:0]   wr_data,
+  output logic [3:0][3:0]    wr_credit,       // [engine][bank]
+  // memory BIST
+  input  logic               bist_hold,
+  input  logic               bist_enable,
+  input  logic               bist_write,
+  input  logic [7:0]         bist_write_addr,
+  input  logic               bist_write_value,
+  input  logic               bist_read,
+  input  logic [7:0]         bist_read_addr,
+  input  logic               bist_read_expect,
+  input  logic               bist_clear,
+  output logic [11:0]        strip_fail,
+  output logic               idle,
+  // activity
+  output logic [2:0]         event_reads,
+  output logic [2:0]         event_writes,
+  output logic [2:0]         event_forwards,
+  output logic               event_conflict
+);
+
+  // BANK DECODE
+  // Column c is in bank (c + c div 16) mod 4 at index c div 4.
+  logic [3:0][1:0]  read_bank;
+  logic [3:0][1:0]  write_bank;
+  logic [3:0][7:0]  read_index;
+  logic [3:0][7:0]  write_index;
+  logic [3:0][3:0]  read_arrive;      // [bank][engine]
+  logic [3:0][3:0]  write_arrive;     // [bank][engine]
+
+  for (genvar engine = 0; engine < 4; engine++) begin : g_decode
+    assign read_bank[engine]   = rd_column[engine][1:0] + rd_column[engine][5:4];
+    assign write_bank[engine]  = wr_column[engine][1:0] + wr_column[engine][5:4];
+    assign read_index[engine]  = rd_column[engine][9:2];
+    assign write_index[engine] = wr_column[engine][9:2];
+
+    for (genvar bank = 0; bank < 4; bank++) begin : g_bank
+      assign read_arrive[bank][engine]  = rd_valid[engine] && read_bank[engine] == 2'(bank);
+      assign write_arrive[bank][engine] = wr_valid[engine] && write_bank[engine] == 2'(bank);
+    end
+  end
+
+  // BANKS
+  logic [3:0][3:0]        read_grant;         // [bank][engine]
+  logic [3:0][3:0]        write_grant;        // [bank][engine]
+  logic [3:0][3:0]        response_pending;   // [bank][engine]
+  logic [3:0][3:0]        response_taken;     // [bank][engine]
+  logic [3:0][3:0][7:0]   response_index;     // [bank][engine]
+  logic [3:0][3:0][95:0]  response_data;      // [bank][engine]
+  logic [3:0]             read_conflict;
+  logic [3:0]             forward_hit;
+  logic [3:0]             busy;
+
+  for (genvar bank = 0; bank < 4; bank++) begin : g_bank
+    line_buffer_bank u_bank (
+      .clk                (clk),
+      .rst_n              (rst_n),
+      .test_mode          (test_mode),
+      .read_arrive        (read_arrive[bank]),
+      .read_arrive_index  (read_index),
+      .read_grant         (read_grant[bank]),
+      .write_arrive       (write_arrive[bank]),
+      .write_arrive_index (write_index),
+      .write_arrive_data  (wr_data),
+      .write_grant        (write_grant[bank]),
+      .response_pending   (response_pending[bank]),
+      .response_index     (response_index[bank]),
+      .response_data      (response_data[bank]),
+      .response_taken     (response_taken[bank]),
+      .bist_hold          (bist_hold),
+      .bist_enable        (bist_enable),
+      .bist_write         (bist_write),
+      .bist_write_addr    (bist_write_addr),
+      .bist_write_value   (bist_write_value),
+      .bist_read          (bist_read),
+      .bist_read_addr     (bist_read_addr),
+      .bist_read_expect   (bist_read_expect),
+      .bist_clear         (bist_clear),
+      .strip_fail         (strip_fail[3*bank +: 3]),
+      .read_conflict      (read_conflict[bank]),
+      .forward_hit        (forward_hit[bank]),
+      .busy               (busy[bank])
+    );
+  end
+
+  // CREDITS
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rd_credit <= '0;
+      wr_credit <= '0;
+    end else begin
+      for (int engine = 0; engine < 4; engine++) begin
+        for (int bank = 0; bank < 4; bank++) begin
+          rd_credit[engine][bank] <= read_grant[bank][engine];
+          wr_credit[engine][bank] <= write_grant[bank][engine];
+        end
+      end
+    end
+  end
+
+  // RESPONSE PORTS
+  for (genvar engine = 0; engine < 4; engine++) begin : g_response
+    logic [3:0]       pending;
+    logic [3:0]       taken;
+    logic [3:0][7:0]  index;
+    logic [3:0][95:0] data;
+
+    for (genvar bank = 0; bank < 4; bank++) begin : g_bank
+      assign pending[bank]              = response_pending[bank][engine];
+      assign index[bank]                = response_index[bank][engine];
+      assign data[bank]                 = response_data[bank][engine];
+      assign response_taken[bank][engine] = taken[bank];
+    end
+
+    line_buffer_response_select u_response_select (
+      .clk        (clk),
+      .rst_n      (rst_n),
+      .pending    (pending),
+      .index      (index),
+      .data       (data),
+      .taken      (taken),
+      .rsp_valid  (rsp_valid[engine]),
+      .rsp_column (rsp_column[engine]),
+      .rsp_data   (rsp_data[engine])
+    );
+  end
+
+  // EVENTS AND IDLE
+  function automatic logic [2:0] ones(input logic [3:0] bits);
+    ones = 3'(bits[0]) + 3'(bits[1]) + 3'(bits[2]) + 3'(bits[3]);
+  endfunction
+
+  logic [3:0] bank_read;
+  logic [3:0] bank_write;
+
+  for (genvar bank = 0; bank < 4; bank++) begin : g_activity
+    assign bank_read[bank]  = |read_grant[bank];
+    assign bank_write[bank] = |write_grant[bank];
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      event_reads    <= '0;
+      event_writes   <= '0;
+      event_forwards <= '0;
+      event_conflict <= 1'b0;
+      idle           <= 1'b1;
+    end else begin
+      event_reads    <= ones(bank_read);
+      event_writes   <= ones(bank_write);
+      event_forwards <= ones(forward_hit);
+      event_conflict <= |read_conflict;
+      idle           <= !(|busy || |rd_valid || |wr_valid || |rsp_valid);
+    end
+  end
+
+endmodule

@@ -1,0 +1,262 @@
+// One line-buffer bank: request buffers, arbiters, forwarding, three strips and the response buffers.
+module line_buffer_bank (
+  input  logic              clk,
+  input  logic              rst_n,
+  input  logic              test_mode,
+  // requests, one per engine
+  input  logic [3:0]        read_arrive,
+  input  logic [3:0][7:0]   read_arrive_index,
+  output logic [3:0]        read_grant,
+  input  logic [3:0]        write_arrive,
+  input  logic [3:0][7:0]   write_arrive_index,
+  input  logic [3:0][95:0]  write_arrive_data,
+  output logic [3:0]        write_grant,
+  // responses, one buffer per engine
+  output logic [3:0]        response_pending,
+  output logic [3:0][7:0]   response_index,
+  output logic [3:0][95:0]  response_data,
+  input  logic [3:0]        response_taken,
+  // memory BIST
+  input  logic              bist_hold,
+  input  logic              bist_enable,
+  input  logic              bist_write,
+  input  logic [7:0]        bist_write_addr,
+  input  logic              bist_write_value,
+  input  logic              bist_read,
+  input  logic [7:0]        bist_read_addr,
+  input  logic              bist_read_expect,
+  input  logic              bist_clear,
+  output logic [2:0]        strip_fail,
+  // activity
+  output logic              read_conflict,
+  output logic              forward_hit,
+  output logic              busy
+);
+
+  // READ BUFFERS
+  logic [3:0]      read_waiting;
+  logic [3:0][7:0] read_head_index;
+
+  for (genvar engine = 0; engine < 4; engine++) begin : g_read_queue
+    line_buffer_bypass_queue #(.WIDTH(8), .DEPTH(4)) u_read_queue (
+      .clk          (clk),
+      .rst_n        (rst_n),
+      .arrive       (read_arrive[engine]),
+      .arrive_entry (read_arrive_index[engine]),
+      .take         (read_grant[engine]),
+      .waiting      (read_waiting[engine]),
+      .head_entry   (read_head_index[engine])
+    );
+  end
+
+  // READ ARBITRATION
+  logic [3:0][1:0] in_flight;    // granted reads not yet handed to the engine
+  logic [3:0]      read_room;
+  logic [3:0]      read_request;
+  logic            read_enable;
+  logic [7:0]      read_index;
+
+  for (genvar engine = 0; engine < 4; engine++) begin : g_read_room
+    assign read_room[engine] = !in_flight[engine][1];
+  end
+
+  assign read_request = read_waiting & read_room & {4{!bist_hold}};
+
+  line_buffer_arbiter u_read_arbiter (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .request (read_request),
+    .grant   (read_grant)
+  );
+
+  always_comb begin
+    read_index = '0;
+    for (int engine = 0; engine < 4; engine++) begin
+      read_index |= {8{read_grant[engine]}} & read_head_index[engine];
+    end
+  end
+
+  assign read_enable   = |read_grant;
+  assign read_conflict = |(read_waiting & ~read_grant);
+
+  // WRITE BUFFERS
+  logic [3:0]            write_waiting;
+  logic [3:0][1:0]       write_head;
+  logic [3:0][3:0]       slot_valid;
+  logic [3:0][3:0][7:0]  slot_index;
+  logic [3:0][3:0][95:0] slot_data;
+
+  for (genvar engine = 0; engine < 4; engine++) begin : g_write_queue
+    line_buffer_write_queue u_write_queue (
+      .clk          (clk),
+      .rst_n        (rst_n),
+      .arrive       (write_arrive[engine]),
+      .arrive_index (write_arrive_index[engine]),
+      .arrive_data  (write_arrive_data[engine]),
+      .take         (write_grant[engine]),
+      .waiting      (write_waiting[engine]),
+      .head         (write_head[engine]),
+      .slot_valid   (slot_valid[engine]),
+      .slot_index   (slot_index[engine]),
+      .slot_data    (slot_data[engine])
+    );
+  end
+
+  // WRITE ARBITRATION
+  logic        write_enable;
+  logic [1:0]  write_engine;
+  logic [7:0]  write_index;
+  logic [95:0] write_data;
+
+  line_buffer_arbiter u_write_arbiter (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .request (write_waiting & {4{!bist_hold}}),
+    .grant   (write_grant)
+  );
+
+  assign write_enable = |write_grant;
+  assign write_engine = {write_grant[3] | write_grant[2], write_grant[3] | write_grant[1]};
+  assign write_index  = slot_index[write_engine][write_head[write_engine]];
+  assign write_data   = slot_data[write_engine][write_head[write_engine]];
+
+  // FORWARDING COMPARE
+  // Every buffered write takes part, the one applied at this edge included.
+  logic [3:0][3:0] match;
+
+  for (genvar engine = 0; engine < 4; engine++) begin : g_match
+    for (genvar slot = 0; slot < 4; slot++) begin : g_slot
+      assign match[engine][slot] = slot_valid[engine][slot] && slot_index[engine][slot] == read_index;
+    end
+  end
+
+  assign forward_hit = read_enable && |match;
+
+  // ACCESS STAGE
+  logic            access_valid;
+  logic [1:0]      access_engine;
+  logic [7:0]      access_index;
+  logic [3:0][3:0] access_match;
+  logic [3:0][1:0] access_head;   // write heads at the compare, for the age order
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) access_valid <= 1'b0;
+    else        access_valid <= read_enable;
+  end
+
+  always_ff @(posedge clk) begin
+    access_engine <= {read_grant[3] | read_grant[2], read_grant[3] | read_grant[1]};
+    access_index  <= read_index;
+    access_match  <= match;
+    access_head   <= write_head;
+  end
+
+  // FORWARDING SELECT
+  // A slot popped at the compare edge keeps its data through the next cycle, because its credit
+  // has not yet reached the engine.
+  logic        forward;
+  logic [1:0]  forward_engine;
+  logic [1:0]  forward_slot;
+  logic [95:0] forward_data;
+
+  always_comb begin
+    forward        = 1'b0;
+    forward_engine = '0;
+    forward_slot   = '0;
+    for (int engine = 3; engine >= 0; engine--) begin
+      if (|access_match[engine]) begin
+        forward        = 1'b1;
+        forward_engine = 2'(engine);
+        forward_slot   = access_head[engine];
+        for (int age = 0; age < 4; age++) begin
+          if (access_match[engine][2'(access_head[engine] + 2'(age))])
+            forward_slot = 2'(access_head[engine] + 2'(age));
+        end
+      end
+    end
+  end
+
+  assign forward_data = slot_data[forward_engine][forward_slot];
+
+  // STRIPS
+  logic [2:0][31:0] strip_read_data;
+  logic [2:0][31:0] strip_bist_data;
+  logic [95:0]      capture;
+
+  for (genvar slice = 0; slice < 3; slice++) begin : g_strip
+    line_buffer_sram u_sram (
+      .clk                (clk),
+      .test_mode          (test_mode),
+      .write_enable       (write_enable),
+      .write_address      (write_index),
+      .write_data         (write_data[32*slice +: 32]),
+      .read_enable        (read_enable),
+      .read_address       (read_index),
+      .read_data          (strip_read_data[slice]),
+      .bist_enable        (bist_enable),
+      .bist_write         (bist_write),
+      .bist_write_address (bist_write_addr),
+      .bist_write_data    (strip_bist_data[slice]),
+      .bist_read          (bist_read),
+      .bist_read_address  (bist_read_addr)
+    );
+
+    line_buffer_strip_bist u_strip_bist (
+      .clk              (clk),
+      .rst_n            (rst_n),
+      .bist_write_value (bist_write_value),
+      .bist_write_data  (strip_bist_data[slice]),
+      .bist_read        (bist_read),
+      .bist_read_expect (bist_read_expect),
+      .read_data        (strip_read_data[slice]),
+      .bist_clear       (bist_clear),
+      .fail             (strip_fail[slice])
+    );
+
+    // Forwarding is selected ahead of the capture, so the response cycle only chooses a buffer
+    always_ff @(posedge clk) begin
+      capture[32*slice +: 32] <= forward ? forward_data[32*slice +: 32] : strip_read_data[slice];
+    end
+  end
+
+  // RESPONSE STAGE
+  logic       response_valid;
+  logic [1:0] response_engine;
+  logic [7:0] response_stage_index;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) response_valid <= 1'b0;
+    else        response_valid <= access_valid;
+  end
+
+  always_ff @(posedge clk) begin
+    response_engine      <= access_engine;
+    response_stage_index <= access_index;
+  end
+
+  // RESPONSE BUFFERS
+  for (genvar engine = 0; engine < 4; engine++) begin : g_response_queue
+    line_buffer_bypass_queue #(.WIDTH(104), .DEPTH(2)) u_response_queue (
+      .clk          (clk),
+      .rst_n        (rst_n),
+      .arrive       (response_valid && response_engine == 2'(engine)),
+      .arrive_entry ({response_stage_index, capture}),
+      .take         (response_taken[engine]),
+      .waiting      (response_pending[engine]),
+      .head_entry   ({response_index[engine], response_data[engine]})
+    );
+  end
+
+  // READS IN FLIGHT
+  // Counted from the grant until the response leaves, so the buffer always has room at arrival.
+  for (genvar engine = 0; engine < 4; engine++) begin : g_in_flight
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) in_flight[engine] <= '0;
+      else        in_flight[engine] <= in_flight[engine] + 2'(read_grant[engine])
+                                                         - 2'(response_taken[engine]);
+    end
+  end
+
+  assign busy = |read_waiting || |write_waiting || |in_flight;
+
+endmodule

@@ -1,0 +1,58 @@
+// First-in first-out buffer whose head is the arriving entry while it is empty.
+module line_buffer_bypass_queue #(
+  parameter int WIDTH = 8,
+  parameter int DEPTH = 4
+) (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             arrive,
+  input  logic [WIDTH-1:0] arrive_entry,
+  input  logic             take,          // head taken this cycle
+  output logic             waiting,       // head valid, buffered or arriving
+  output logic [WIDTH-1:0] head_entry
+);
+
+  localparam int POINTER = $clog2(DEPTH);
+
+  logic [DEPTH-1:0][WIDTH-1:0] entry;
+  logic [POINTER-1:0]          head;
+  logic [POINTER-1:0]          tail;
+  logic [POINTER:0]            count;
+  logic                        empty;
+  logic                        push;
+  logic                        pop;
+
+  assign empty      = (count == '0);
+  assign waiting    = !empty || arrive;
+  assign head_entry = empty ? arrive_entry : entry[head];
+
+  // An arriving entry taken at once never enters the buffer
+  assign push = arrive && !(empty && take);
+  assign pop  = take && !empty;
+
+  // POINTERS
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      head  <= '0;
+      tail  <= '0;
+      count <= '0;
+    end else begin
+      if (push) tail <= tail + 1'b1;
+      if (pop)  head <= head + 1'b1;
+      count <= count + (POINTER + 1)'(push) - (POINTER + 1)'(pop);
+    end
+  end
+
+  // STORAGE
+  always_ff @(posedge clk) begin
+    if (push) entry[tail] <= arrive_entry;
+  end
+
+`ifndef SYNTHESIS
+  always @(posedge clk) begin
+    if (push && !pop)
+      assert (count != (POINTER + 1)'(DEPTH)) else $error("%m: push into a full buffer");
+  end
+`endif
+
+endmodule
