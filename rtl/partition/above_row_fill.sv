@@ -1,0 +1,139 @@
+// Reads the above row of a new CTU from the line buffer and takes the responses.
+module above_row_fill #(
+  parameter int DEPTH = 16
+) (
+  input  logic                       clk,
+  input  logic                       rst_n,
+
+  input  logic                       start,
+  input  logic [9:0]                 x0,
+  input  logic [3:0]                 last,        // CTU size in blocks, minus one
+  input  logic [10:0]                width,
+  output logic [DEPTH:0]             fill_range,
+
+  output logic                       lb_rd_valid,
+  output logic [9:0]                 lb_rd_column,
+  input  logic [3:0]                 lb_rd_credit,
+
+  input  logic                       lb_rsp_valid,
+  input  logic [9:0]                 lb_rsp_column,
+  input  logic [95:0]                lb_rsp_data,
+
+  output logic                       response_valid,
+  output logic [$clog2(DEPTH+1)-1:0] response_index,
+  output logic [95:0]                response_data
+);
+
+  localparam int INDEX_WIDTH = $clog2(DEPTH + 1);
+
+  logic [10:0]            remaining;
+  logic                   in_picture;
+  logic [INDEX_WIDTH-1:0] last_entry;
+
+  logic                   fill_active;
+  logic [INDEX_WIDTH-1:0] fill_entry;
+  logic [INDEX_WIDTH-1:0] fill_last;
+  logic [9:0]             fill_column;
+
+  logic                   issue_wanted;
+  logic [INDEX_WIDTH-1:0] issue_entry;
+  logic [INDEX_WIDTH-1:0] issue_last;
+  logic [9:0]             issue_column;
+  logic [1:0]             issue_bank;
+  logic                   issue;
+
+  logic [3:0][2:0]        credit;
+  logic [3:0]             credit_return;
+
+  logic                   rsp_valid_q;
+  logic [9:0]             rsp_column_q;
+  logic [9:0]             rsp_offset;
+
+  // COLUMNS OF THE NEW CTU
+  assign in_picture    = (width > {1'b0, x0});
+  assign remaining = width - {1'b0, x0};
+
+  assign fill_range[0] = in_picture;
+
+  for (genvar entry = 1; entry <= DEPTH; entry++) begin : g_range
+    assign fill_range[entry] = in_picture
+                            && (5'(entry) <= {1'b0, last} + 5'd1)
+                            && (remaining > 11'(entry));
+  end
+
+  assign last_entry = (remaining > {6'd0, last} + 11'd1) ? ({1'b0, last} + 1'b1)
+                                                         : remaining[INDEX_WIDTH-1:0] - 1'b1;
+
+  // ISSUE
+  assign issue_wanted = start ? fill_range[0] : fill_active;
+  assign issue_entry  = start ? '0 : fill_entry;
+  assign issue_last   = start ? last_entry : fill_last;
+  assign issue_column = start ? x0 : fill_column;
+  assign issue_bank   = issue_column[1:0] + issue_column[5:4];
+  assign issue        = issue_wanted && (credit[issue_bank] != 3'd0);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fill_active <= 1'b0;
+      fill_entry  <= '0;
+      fill_last   <= '0;
+      fill_column <= '0;
+      lb_rd_valid <= 1'b0;
+    end else begin
+      lb_rd_valid <= issue;
+      fill_last   <= issue_last;
+      if (issue) begin
+        fill_active <= (issue_entry != issue_last);
+        fill_entry  <= issue_entry + 1'b1;
+        fill_column <= issue_column + 10'd1;
+      end else begin
+        fill_active <= issue_wanted;
+        fill_entry  <= issue_entry;
+        fill_column <= issue_column;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (issue) begin
+      lb_rd_column <= issue_column;
+    end
+  end
+
+  // READ CREDITS
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      credit_return <= '0;
+      for (int bank = 0; bank < 4; bank++) begin
+        credit[bank] <= 3'd4;
+      end
+    end else begin
+      credit_return <= lb_rd_credit;
+      for (int bank = 0; bank < 4; bank++) begin
+        credit[bank] <= credit[bank]
+                      - {2'd0, issue && (issue_bank == 2'(bank))}
+                      + {2'd0, credit_return[bank]};
+      end
+    end
+  end
+
+  // RESPONSE REGISTER
+  // Loaded every cycle without an enable, which keeps the late line-buffer inputs short.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rsp_valid_q <= 1'b0;
+    end else begin
+      rsp_valid_q <= lb_rsp_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    rsp_column_q  <= lb_rsp_column;
+    response_data <= lb_rsp_data;
+  end
+
+  assign rsp_offset     = rsp_column_q - x0;
+  assign response_valid = rsp_valid_q && (rsp_offset <= 10'(DEPTH));
+  assign response_index = rsp_offset[INDEX_WIDTH-1:0];
+
+endmodule

@@ -1,0 +1,141 @@
+// Bottom-row write queue toward the line buffer, with per-bank write credits.
+module line_buffer_writer #(
+  parameter int DEPTH = 16
+) (
+  input  logic           clk,
+  input  logic           rst_n,
+  input  logic           test_mode,
+
+  input  logic           push_valid,
+  input  logic [9:0]     push_column,
+  input  logic [95:0]    push_data,
+
+  input  logic [9:0]     x0,
+  input  logic [DEPTH:0] pending,
+
+  output logic           lb_wr_valid,
+  output logic [9:0]     lb_wr_column,
+  output logic [95:0]    lb_wr_data,
+  input  logic [3:0]     lb_wr_credit,
+
+  output logic [1:0]     queue_count_next
+);
+
+  // Two queue entries plus one for the write-back that finds them full.
+  localparam int ENTRIES = 3;
+
+  logic [ENTRIES-1:0][9:0]  entry_column;
+  logic [ENTRIES-1:0][95:0] entry_data;
+  logic [1:0]               head;
+  logic [1:0]               tail;
+  logic [1:0]               count;
+
+  logic                     queue_empty;
+  logic [9:0]               candidate_column;
+  logic [95:0]              candidate_data;
+  logic                     candidate_valid;
+  logic [9:0]               candidate_offset;
+  logic                     candidate_waiting;
+  logic [1:0]               candidate_bank;
+  logic                     leave;
+  logic                     pop;
+  logic                     enqueue;
+
+  logic [3:0][2:0]          credit;
+  logic [3:0]               credit_return;
+
+  // CANDIDATE
+  // An empty queue lets a new bottom-row write leave in the cycle it is packed.
+  assign queue_empty       = (count == 2'd0);
+  assign candidate_valid   = !queue_empty || push_valid;
+  assign candidate_column  = queue_empty ? push_column : entry_column[head];
+  assign candidate_data    = queue_empty ? push_data : entry_data[head];
+  assign candidate_offset  = candidate_column - x0;
+  assign candidate_waiting = (candidate_offset <= 10'(DEPTH)) && pending[candidate_offset[$clog2(DEPTH+1)-1:0]];
+  assign candidate_bank    = candidate_column[1:0] + candidate_column[5:4];
+  assign leave             = candidate_valid && !candidate_waiting && (credit[candidate_bank] != 3'd0);
+
+  assign pop              = leave && !queue_empty;
+  assign enqueue          = push_valid && !(leave && queue_empty);
+  assign queue_count_next = count + {1'b0, enqueue} - {1'b0, pop};
+
+  // QUEUE
+  for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_entry
+    logic entry_clk;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (enqueue && (tail == 2'(entry))),
+      .test_enable (test_mode),
+      .gated_clk   (entry_clk)
+    );
+
+    logic [9:0]  column;
+    logic [95:0] data;
+
+    always_ff @(posedge entry_clk) begin
+      column <= push_column;
+      data   <= push_data;
+    end
+
+    assign entry_column[entry] = column;
+    assign entry_data[entry]   = data;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      head  <= '0;
+      tail  <= '0;
+      count <= '0;
+    end else begin
+      count <= queue_count_next;
+      if (pop) begin
+        head <= (head == 2'(ENTRIES - 1)) ? 2'd0 : head + 2'd1;
+      end
+      if (enqueue) begin
+        tail <= (tail == 2'(ENTRIES - 1)) ? 2'd0 : tail + 2'd1;
+      end
+    end
+  end
+
+  // WRITE REGISTER
+  logic write_clk;
+
+  clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (leave),
+    .test_enable (test_mode),
+    .gated_clk   (write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
+    lb_wr_column <= candidate_column;
+    lb_wr_data   <= candidate_data;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lb_wr_valid <= 1'b0;
+    end else begin
+      lb_wr_valid <= leave;
+    end
+  end
+
+  // WRITE CREDITS
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      credit_return <= '0;
+      for (int bank = 0; bank < 4; bank++) begin
+        credit[bank] <= 3'd4;
+      end
+    end else begin
+      credit_return <= lb_wr_credit;
+      for (int bank = 0; bank < 4; bank++) begin
+        credit[bank] <= credit[bank]
+                      - {2'd0, leave && (candidate_bank == 2'(bank))}
+                      + {2'd0, credit_return[bank]};
+      end
+    end
+  end
+
+endmodule

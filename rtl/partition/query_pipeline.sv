@@ -1,0 +1,286 @@
+// Neighbor query pipeline of one decoding stage, answering in order.
+module query_pipeline #(
+  parameter int DEPTH = 16
+) (
+  input  logic                       clk,
+  input  logic                       rst_n,
+  input  logic                       test_mode,
+
+  input  logic                       req_valid,
+  output logic                       req_ready,
+  input  logic [3:0]                 req_bx,
+  input  logic [3:0]                 req_by,
+  output logic                       rsp_valid,
+  input  logic                       rsp_ready,
+  output logic [2:0]                 rsp_avail,
+  output logic [96:0]                rsp_left,
+  output logic [96:0]                rsp_above,
+  output logic [96:0]                rsp_above_right,
+
+  input  logic [9:0]                 x0,
+  input  logic [3:0]                 last,
+  input  logic [1:0]                 standard,
+  input  logic [10:0]                width,
+  input  logic [2:0]                 usable,
+
+  output logic [3:0]                 left_index,
+  output logic [$clog2(DEPTH+1)-1:0] above_index,
+  output logic [$clog2(DEPTH+1)-1:0] above_right_index,
+  input  logic [95:0]                left_data,
+  input  logic [95:0]                above_data,
+  input  logic [95:0]                above_right_data,
+  input  logic [DEPTH:0]             pending,
+  input  logic [DEPTH:0]             written,
+
+  input  logic                       fill_valid,
+  input  logic [$clog2(DEPTH+1)-1:0] fill_index,
+  input  logic [95:0]                fill_data
+);
+
+  localparam int INDEX_WIDTH = $clog2(DEPTH + 1);
+
+  // Records are read in the cycle after a query is taken, so every query taken
+  // behind a stalled one needs its own slot of read records.
+  localparam int SLOTS = 3;
+
+  logic                   accept;
+  logic                   arrival_valid;
+  logic [3:0]             arrival_bx;
+  logic [3:0]             arrival_by;
+
+  logic [3:0]             bx;
+  logic [3:0]             by;
+  logic [2:0]             available;
+  logic                   read_wait_above;
+  logic                   read_wait_right;
+  logic                   read_hit_above;
+  logic                   read_hit_right;
+
+  logic [SLOTS-1:0]                  slot_valid;
+  logic [SLOTS-1:0]                  slot_wait_above;
+  logic [SLOTS-1:0]                  slot_wait_right;
+  logic [SLOTS-1:0][2:0]             slot_available;
+  logic [SLOTS-1:0][1:0]             slot_standard;
+  logic [SLOTS-1:0][INDEX_WIDTH-1:0] slot_above_index;
+  logic [SLOTS-1:0][INDEX_WIDTH-1:0] slot_right_index;
+  logic [SLOTS-1:0][95:0]            slot_left;
+  logic [SLOTS-1:0][95:0]            slot_above;
+  logic [SLOTS-1:0][95:0]            slot_right;
+  logic [SLOTS-1:0]                  load;
+  logic [SLOTS-1:0]                  capture_above;
+  logic [SLOTS-1:0]                  capture_right;
+
+  logic [1:0]             head;
+  logic [1:0]             tail;
+  logic [1:0]             count;
+  logic [1:0]             count_next;
+
+  logic                   head_hit_above;
+  logic                   head_hit_right;
+  logic                   head_blocked;
+  logic                   move;
+  logic [95:0]            head_above;
+  logic [95:0]            head_right;
+  logic [96:0]            left_info;
+  logic [96:0]            above_info;
+  logic [96:0]            right_info;
+
+  // ARRIVAL REGISTER
+  assign accept = req_valid && req_ready;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      arrival_valid <= 1'b0;
+    end else begin
+      arrival_valid <= accept;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    arrival_bx <= req_bx;
+    arrival_by <= req_by;
+  end
+
+  // READ STAGE
+  assign bx                = arrival_bx & last;
+  assign by                = arrival_by & last;
+  assign left_index        = by;
+  assign above_index       = {1'b0, bx};
+  assign above_right_index = {1'b0, bx} + 1'b1;
+
+  neighbor_availability u_availability (
+    .bx        (bx),
+    .by        (by),
+    .last      (last),
+    .x0        (x0),
+    .width     (width),
+    .usable    (usable),
+    .available (available)
+  );
+
+  // An available entry still waiting for its fill, and not written back, takes the fill response.
+  assign read_hit_above  = fill_valid && (fill_index == above_index);
+  assign read_hit_right  = fill_valid && (fill_index == above_right_index);
+  assign read_wait_above = available[1] && pending[above_index] && !written[above_index];
+  assign read_wait_right = available[2] && pending[above_right_index] && !written[above_right_index];
+
+  // RECORD SLOTS
+  for (genvar slot = 0; slot < SLOTS; slot++) begin : g_slot
+    logic left_clk;
+    logic above_clk;
+    logic right_clk;
+
+    assign load[slot]          = arrival_valid && (tail == 2'(slot));
+    assign capture_above[slot] = slot_valid[slot] && slot_wait_above[slot]
+                              && fill_valid && (fill_index == slot_above_index[slot]);
+    assign capture_right[slot] = slot_valid[slot] && slot_wait_right[slot]
+                              && fill_valid && (fill_index == slot_right_index[slot]);
+
+    clock_gate u_left_gate (
+      .clk         (clk),
+      .enable      (load[slot]),
+      .test_enable (test_mode),
+      .gated_clk   (left_clk)
+    );
+
+    clock_gate u_above_gate (
+      .clk         (clk),
+      .enable      (load[slot] || capture_above[slot]),
+      .test_enable (test_mode),
+      .gated_clk   (above_clk)
+    );
+
+    clock_gate u_right_gate (
+      .clk         (clk),
+      .enable      (load[slot] || capture_right[slot]),
+      .test_enable (test_mode),
+      .gated_clk   (right_clk)
+    );
+
+    logic [95:0]            left_record;
+    logic [95:0]            above_record;
+    logic [95:0]            right_record;
+    logic [2:0]             available_bits;
+    logic [1:0]             standard_code;
+    logic [INDEX_WIDTH-1:0] above_entry;
+    logic [INDEX_WIDTH-1:0] right_entry;
+
+    always_ff @(posedge left_clk) begin
+      left_record    <= left_data;
+      available_bits <= available;
+      standard_code  <= standard;
+      above_entry    <= above_index;
+      right_entry    <= above_right_index;
+    end
+
+    always_ff @(posedge above_clk) begin
+      above_record <= (load[slot] && !(read_wait_above && read_hit_above)) ? above_data : fill_data;
+    end
+
+    always_ff @(posedge right_clk) begin
+      right_record <= (load[slot] && !(read_wait_right && read_hit_right)) ? above_right_data : fill_data;
+    end
+
+    assign slot_left[slot]        = left_record;
+    assign slot_above[slot]       = above_record;
+    assign slot_right[slot]       = right_record;
+    assign slot_available[slot]   = available_bits;
+    assign slot_standard[slot]    = standard_code;
+    assign slot_above_index[slot] = above_entry;
+    assign slot_right_index[slot] = right_entry;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        slot_valid[slot]      <= 1'b0;
+        slot_wait_above[slot] <= 1'b0;
+        slot_wait_right[slot] <= 1'b0;
+      end else begin
+        slot_valid[slot] <= load[slot] || (slot_valid[slot] && !(move && (head == 2'(slot))));
+        if (load[slot]) begin
+          slot_wait_above[slot] <= read_wait_above && !read_hit_above;
+          slot_wait_right[slot] <= read_wait_right && !read_hit_right;
+        end else begin
+          slot_wait_above[slot] <= slot_wait_above[slot] && !capture_above[slot];
+          slot_wait_right[slot] <= slot_wait_right[slot] && !capture_right[slot];
+        end
+      end
+    end
+  end
+
+  // HEAD
+  assign head_hit_above = fill_valid && (fill_index == slot_above_index[head]);
+  assign head_hit_right = fill_valid && (fill_index == slot_right_index[head]);
+  assign head_blocked   = (slot_wait_above[head] && !head_hit_above)
+                       || (slot_wait_right[head] && !head_hit_right);
+  assign move           = slot_valid[head] && !head_blocked && (!rsp_valid || rsp_ready);
+
+  assign count_next = count + {1'b0, arrival_valid} - {1'b0, move};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      head      <= '0;
+      tail      <= '0;
+      count     <= '0;
+      req_ready <= 1'b0;
+    end else begin
+      count     <= count_next;
+      req_ready <= ({1'b0, count_next} + {2'd0, accept}) <= 3'd2;
+      if (move) begin
+        head <= (head == 2'(SLOTS - 1)) ? 2'd0 : head + 2'd1;
+      end
+      if (arrival_valid) begin
+        tail <= (tail == 2'(SLOTS - 1)) ? 2'd0 : tail + 2'd1;
+      end
+    end
+  end
+
+  // UNPACK AND RESPONSE REGISTER
+  assign head_above = slot_wait_above[head] ? fill_data : slot_above[head];
+  assign head_right = slot_wait_right[head] ? fill_data : slot_right[head];
+
+  record_unpacker u_left_unpacker (
+    .standard  (slot_standard[head]),
+    .available (slot_available[head][0]),
+    .record    (slot_left[head]),
+    .info      (left_info)
+  );
+
+  record_unpacker u_above_unpacker (
+    .standard  (slot_standard[head]),
+    .available (slot_available[head][1]),
+    .record    (head_above),
+    .info      (above_info)
+  );
+
+  record_unpacker u_right_unpacker (
+    .standard  (slot_standard[head]),
+    .available (slot_available[head][2]),
+    .record    (head_right),
+    .info      (right_info)
+  );
+
+  logic response_clk;
+
+  clock_gate u_response_gate (
+    .clk         (clk),
+    .enable      (move),
+    .test_enable (test_mode),
+    .gated_clk   (response_clk)
+  );
+
+  always_ff @(posedge response_clk) begin
+    rsp_avail       <= slot_available[head];
+    rsp_left        <= left_info;
+    rsp_above       <= above_info;
+    rsp_above_right <= right_info;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rsp_valid <= 1'b0;
+    end else begin
+      rsp_valid <= move || (rsp_valid && !rsp_ready);
+    end
+  end
+
+endmodule
