@@ -565,11 +565,11 @@ its input or output delay. The partition keeps 7.27 - 0.22 - budget.
    * - ``lb_rsp_*`` in
      - 6.0 ns
      - 1.05 ns
-     - cycle 4 runs from the capture flop beside the strip through forwarding select, response selection and the return wire to the partition pin within 6.0 ns; the partition has 1.05 ns to its response register
+     - the response leaves a flop at the top and passes forwarding select, response selection and the return wire to the partition pin within 6.0 ns; with 1.05 ns left, ``lb_rsp`` goes into the partition's response register at the pin
    * - ``lb_rd_credit``, ``lb_wr_credit`` in
      - 5.0 ns
      - 2.05 ns
-     - the credit pulse leaves a register at the bank with no logic behind it, so 5.0 ns carries it across the die; the partition needs 2.05 ns to update its credit counters
+     - the credit pulse leaves a register at the bank with no logic behind it, so 5.0 ns carries it across the die; 2.05 ns is room to register the pulse at the pin or to count it in the same cycle
 
 Top ports
 ~~~~~~~~~
