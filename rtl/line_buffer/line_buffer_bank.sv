@@ -81,7 +81,10 @@ module line_buffer_bank (
 
   // WRITE BUFFERS
   logic [3:0]            write_waiting;
+  logic [3:0][7:0]       write_head_index;
+  logic [3:0][95:0]      write_head_data;
   logic [3:0][1:0]       write_head;
+  logic [3:0][1:0]       write_tail;
   logic [3:0][3:0]       slot_valid;
   logic [3:0][3:0][7:0]  slot_index;
   logic [3:0][3:0][95:0] slot_data;
@@ -95,7 +98,10 @@ module line_buffer_bank (
       .arrive_data  (write_arrive_data[engine]),
       .take         (write_grant[engine]),
       .waiting      (write_waiting[engine]),
+      .head_index   (write_head_index[engine]),
+      .head_data    (write_head_data[engine]),
       .head         (write_head[engine]),
+      .tail         (write_tail[engine]),
       .slot_valid   (slot_valid[engine]),
       .slot_index   (slot_index[engine]),
       .slot_data    (slot_data[engine])
@@ -104,7 +110,6 @@ module line_buffer_bank (
 
   // WRITE ARBITRATION
   logic        write_enable;
-  logic [1:0]  write_engine;
   logic [7:0]  write_index;
   logic [95:0] write_data;
 
@@ -115,18 +120,31 @@ module line_buffer_bank (
     .grant   (write_grant)
   );
 
+  always_comb begin
+    write_index = '0;
+    write_data  = '0;
+    for (int engine = 0; engine < 4; engine++) begin
+      write_index |= {8{write_grant[engine]}} & write_head_index[engine];
+      write_data  |= {96{write_grant[engine]}} & write_head_data[engine];
+    end
+  end
+
   assign write_enable = |write_grant;
-  assign write_engine = {write_grant[3] | write_grant[2], write_grant[3] | write_grant[1]};
-  assign write_index  = slot_index[write_engine][write_head[write_engine]];
-  assign write_data   = slot_data[write_engine][write_head[write_engine]];
 
   // FORWARDING COMPARE
-  // Every buffered write takes part, the one applied at this edge included.
+  // Every buffered write takes part, and so does every write arriving now, which is the
+  // youngest of its engine and is stored at its tail.
   logic [3:0][3:0] match;
 
   for (genvar engine = 0; engine < 4; engine++) begin : g_match
+    logic arrive_match;
+
+    assign arrive_match = write_arrive[engine] && write_arrive_index[engine] == read_index;
+
     for (genvar slot = 0; slot < 4; slot++) begin : g_slot
-      assign match[engine][slot] = slot_valid[engine][slot] && slot_index[engine][slot] == read_index;
+      assign match[engine][slot] =
+          (slot_valid[engine][slot] && slot_index[engine][slot] == read_index)
+       || (arrive_match && write_tail[engine] == 2'(slot));
     end
   end
 
@@ -152,8 +170,8 @@ module line_buffer_bank (
   end
 
   // FORWARDING SELECT
-  // A slot popped at the compare edge keeps its data through the next cycle, because its credit
-  // has not yet reached the engine.
+  // A slot freed at the compare edge keeps its data through the next cycle, because the engine
+  // cannot send a write into it before its credit comes back.
   logic        forward;
   logic [1:0]  forward_engine;
   logic [1:0]  forward_slot;

@@ -5,17 +5,28 @@ module line_buffer_write_queue (
   input  logic             arrive,
   input  logic [7:0]       arrive_index,
   input  logic [95:0]      arrive_data,
-  input  logic             take,
-  output logic             waiting,
+  input  logic             take,          // head taken this cycle
+  output logic             waiting,       // head valid, buffered or arriving
+  output logic [7:0]       head_index,
+  output logic [95:0]      head_data,
   output logic [1:0]       head,
+  output logic [1:0]       tail,
   output logic [3:0]       slot_valid,
   output logic [3:0][7:0]  slot_index,
   output logic [3:0][95:0] slot_data
 );
 
-  logic [1:0] tail;
+  logic empty;
+  logic push;
+  logic pop;
 
-  assign waiting = |slot_valid;
+  assign empty      = ~|slot_valid;
+  assign waiting    = !empty || arrive;
+  assign head_index = empty ? arrive_index : slot_index[head];
+  assign head_data  = empty ? arrive_data : slot_data[head];
+
+  assign push = arrive && !(empty && take);
+  assign pop  = take && !empty;
 
   // POINTERS AND VALID BITS
   always_ff @(posedge clk or negedge rst_n) begin
@@ -24,11 +35,11 @@ module line_buffer_write_queue (
       tail       <= '0;
       slot_valid <= '0;
     end else begin
-      if (arrive) begin
+      if (push) begin
         slot_valid[tail] <= 1'b1;
         tail             <= tail + 1'b1;
       end
-      if (take) begin
+      if (pop) begin
         slot_valid[head] <= 1'b0;
         head             <= head + 1'b1;
       end
@@ -36,6 +47,8 @@ module line_buffer_write_queue (
   end
 
   // STORAGE
+  // An arriving write is stored at the tail even when it is applied at once, so a read that
+  // forwards it in the same cycle finds its data there in the next one.
   always_ff @(posedge clk) begin
     if (arrive) begin
       slot_index[tail] <= arrive_index;
@@ -47,8 +60,6 @@ module line_buffer_write_queue (
   always @(posedge clk) begin
     if (arrive)
       assert (slot_valid[tail] === 1'b0) else $error("%m: write arrived with no free entry");
-    if (take)
-      assert (slot_valid[head] === 1'b1) else $error("%m: write taken from an empty buffer");
   end
 `endif
 
