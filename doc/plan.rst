@@ -522,8 +522,8 @@ at T - offset, so hold needs offset >= hold + 0.05 - clock to output.
      - 0.22 ns
      - 0.14 ns
 
-The hold figures take the worst data slew with a clock slew of up to 0.19 ns
-at the SRAM. The margin left covers the derate of about 4.4 ns of clock path
+The hold figures are read at a clock slew of 0.19 ns and a data slew of
+0.03 ns at the SRAM, near the worst of the tables. The margin left absorbs the derate of about 4.4 ns of clock path
 at slow and 2.8 ns at fast, both branches together, below the point where a
 strip's branch and its registers' branch split, so the branches split close
 to each bank. A branch built from cells scales about 2.3 times
@@ -561,7 +561,7 @@ its input or output delay. The partition keeps 7.27 - 0.22 - budget.
    * - ``lb_rd_*``, ``lb_wr_*`` out
      - 6.0 ns
      - 1.05 ns
-     - of the 5.60 ns request path, 1.05 ns covers the register and its wire to the north pin and 4.55 ns the top's wire, buffer bypass and arbitration (4.40 ns with a 1.15 ns offset); writes go to a bank buffer flop and have the offset in hand
+     - of the 5.60 ns request path, 1.05 ns pays for the register and its wire to the north pin and 4.55 ns the top's wire, buffer bypass and arbitration (4.40 ns with a 1.15 ns offset); writes end at a bank buffer flop, so they keep the 1.0 ns that reads give to the offset
    * - ``lb_rsp_*`` in
      - 6.0 ns
      - 1.05 ns
