@@ -1,0 +1,3274 @@
+`timescale 1ns/1ps
+
+module context_top_tb;
+
+  // SIZES AND CODES
+  localparam int ENGINES = 4;
+  localparam int STAGES = 3;
+  localparam int COLUMNS = 1024;
+  localparam int ROW_SLOTS = 8;
+  localparam int WAVEFRONT_MARGIN = 40;   // cycles a bottom-row write is given to leave its partition
+  localparam int BUFFERED_TOGETHER = 64;  // writes of one column this close from two partitions may land in either order
+  localparam longint NEVER = 64'h3fff_ffff_ffff_ffff;
+
+  localparam logic [7:0] REG_ID = 8'h00;
+  localparam logic [7:0] REG_CONTROL = 8'h04;
+  localparam logic [7:0] REG_MBIST_STATUS = 8'h08;
+  localparam logic [7:0] REG_LB_READS = 8'h0C;
+  localparam logic [7:0] REG_LB_WRITES = 8'h10;
+  localparam logic [7:0] REG_CONFLICT_CYCLES = 8'h14;
+  localparam logic [7:0] REG_FORWARD_HITS = 8'h18;
+  localparam logic [7:0] REG_CYCLES = 8'h1C;
+  localparam logic [31:0] ID_VALUE = 32'h4C42_0100;
+  localparam logic [31:0] IDCODE_VALUE = 32'h1C7B_00D3;
+
+  localparam logic [3:0] IR_IDCODE = 4'b0010;
+  localparam logic [3:0] IR_MBIST_START = 4'b1000;
+  localparam logic [3:0] IR_MBIST_STATUS = 4'b1001;
+  localparam logic [3:0] IR_BYPASS = 4'b1111;
+
+  localparam int SRC_NONE = 0;    // not available, returned as zero
+  localparam int SRC_RECORD = 1;  // record fixed when the query was accepted
+  localparam int SRC_FILL = 2;    // fill response of an above entry
+
+  localparam int MODE_OFF = 0;
+  localparam int MODE_MANUAL = 1;
+  localparam int MODE_RANDOM = 2;
+
+  localparam int ES_WAIT = 0;
+  localparam int ES_COMMAND = 1;
+  localparam int ES_ACTIVE = 2;
+  localparam int ES_DONE = 3;
+
+  typedef logic [95:0] record_t;
+  typedef logic [96:0] info_t;
+
+  typedef struct {
+    longint accept_cycle;
+    int stage;
+    int bx;
+    int by;
+    int standard;
+    int generation;
+    logic [2:0] avail;
+    logic [2:0][1:0] source;
+    logic [2:0][95:0] record;
+    logic [2:0] known;
+    logic [2:0][4:0] entry;
+    bit exact;
+  } expect_t;
+
+  // DUT PORTS
+  logic clk = 0;
+  logic rst_n = 0;
+  logic pclk = 0;
+  logic presetn = 0;
+  logic tck = 0;
+  logic trst_n = 0;
+  logic [7:0] apb_paddr = '0;
+  logic apb_psel = 0;
+  logic apb_penable = 0;
+  logic apb_pwrite = 0;
+  logic [31:0] apb_pwdata = '0;
+  logic [31:0] apb_prdata;
+  logic apb_pready;
+  logic apb_pslverr;
+  logic tap_tms = 1;
+  logic tap_tdi = 0;
+  logic tap_tdo;
+  logic tap_tdo_en;
+  logic test_mode = 0;
+  logic scan_en = 0;
+  logic [15:0] scan_in = '0;
+  logic [15:0] scan_out;
+
+  logic ctu_valid [ENGINES];
+  logic ctu_ready [ENGINES];
+  logic [9:0] ctu_x0 [ENGINES];
+  logic [1:0] ctu_size [ENGINES];
+  logic [1:0] ctu_standard [ENGINES];
+  logic [10:0] ctu_pic_width [ENGINES];
+  logic [2:0] ctu_usable [ENGINES];
+  logic wb_valid [ENGINES];
+  logic wb_ready [ENGINES];
+  logic [3:0] wb_bx [ENGINES];
+  logic [3:0] wb_by [ENGINES];
+  logic [96:0] wb_info [ENGINES];
+  logic req_valid [ENGINES][STAGES];
+  logic req_ready [ENGINES][STAGES];
+  logic [3:0] req_bx [ENGINES][STAGES];
+  logic [3:0] req_by [ENGINES][STAGES];
+  logic rsp_valid [ENGINES][STAGES];
+  logic rsp_ready [ENGINES][STAGES];
+  logic [2:0] rsp_avail [ENGINES][STAGES];
+  logic [96:0] rsp_left [ENGINES][STAGES];
+  logic [96:0] rsp_above [ENGINES][STAGES];
+  logic [96:0] rsp_above_right [ENGINES][STAGES];
+
+`define STAGE_PORTS(k, name, s) \
+    .eng``k``_``name``_req_valid(req_valid[k][s]), \
+    .eng``k``_``name``_req_ready(req_ready[k][s]), \
+    .eng``k``_``name``_req_bx(req_bx[k][s]), \
+    .eng``k``_``name``_req_by(req_by[k][s]), \
+    .eng``k``_``name``_rsp_valid(rsp_valid[k][s]), \
+    .eng``k``_``name``_rsp_ready(rsp_ready[k][s]), \
+    .eng``k``_``name``_rsp_avail(rsp_avail[k][s]), \
+    .eng``k``_``name``_rsp_left(rsp_left[k][s]), \
+    .eng``k``_``name``_rsp_above(rsp_above[k][s]), \
+    .eng``k``_``name``_rsp_above_right(rsp_above_right[k][s])
+
+`define ENGINE_PORTS(k) \
+    .eng``k``_ctu_valid(ctu_valid[k]), \
+    .eng``k``_ctu_ready(ctu_ready[k]), \
+    .eng``k``_ctu_x0(ctu_x0[k]), \
+    .eng``k``_ctu_size(ctu_size[k]), \
+    .eng``k``_ctu_standard(ctu_standard[k]), \
+    .eng``k``_ctu_pic_width(ctu_pic_width[k]), \
+    .eng``k``_ctu_usable(ctu_usable[k]), \
+    .eng``k``_wb_valid(wb_valid[k]), \
+    .eng``k``_wb_ready(wb_ready[k]), \
+    .eng``k``_wb_bx(wb_bx[k]), \
+    .eng``k``_wb_by(wb_by[k]), \
+    .eng``k``_wb_info(wb_info[k]), \
+    `STAGE_PORTS(k, parse, 0), \
+    `STAGE_PORTS(k, pred, 1), \
+    `STAGE_PORTS(k, filt, 2)
+
+  context_top dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .pclk(pclk),
+    .presetn(presetn),
+    .apb_paddr(apb_paddr),
+    .apb_psel(apb_psel),
+    .apb_penable(apb_penable),
+    .apb_pwrite(apb_pwrite),
+    .apb_pwdata(apb_pwdata),
+    .apb_prdata(apb_prdata),
+    .apb_pready(apb_pready),
+    .apb_pslverr(apb_pslverr),
+    .tck(tck),
+    .trst_n(trst_n),
+    .tap_tms(tap_tms),
+    .tap_tdi(tap_tdi),
+    .tap_tdo(tap_tdo),
+    .tap_tdo_en(tap_tdo_en),
+    .test_mode(test_mode),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out),
+    `ENGINE_PORTS(0),
+    `ENGINE_PORTS(1),
+    `ENGINE_PORTS(2),
+    `ENGINE_PORTS(3)
+  );
+
+  // CLOCKS
+  // clk_mode 0 runs clk at clk_period, 1 holds it low, 2 runs it at the 40 ns shift period.
+  real clk_period = 7.27;
+  int clk_mode = 0;
+  bit pclk_hold = 0;
+
+  initial begin
+    #2.0;
+    forever begin
+      if (clk_mode == 1) begin
+        clk = 0;
+        #1.0;
+      end else begin
+        real period;
+        period = clk_mode == 2 ? 40.0 : clk_period;
+        clk = 1;
+        #(period / 2.0);
+        clk = 0;
+        #(period / 2.0);
+      end
+    end
+  end
+
+  initial begin
+    #5.3;
+    forever begin
+      if (pclk_hold) begin
+        pclk = 0;
+        #1.0;
+      end else begin
+        pclk = 1;
+        #10.0;
+        pclk = 0;
+        #10.0;
+      end
+    end
+  end
+
+  initial begin
+    #13.9;
+    forever begin
+      tck = 1;
+      #25.0;
+      tck = 0;
+      #25.0;
+    end
+  end
+
+  // RESULTS
+  string test_name = "workload";
+  int errors = 0;
+  string first_error = "";
+  int checks = 0;            // compared fields and protocol checks
+  int responses_checked = 0;
+  int unknown_fields = 0;    // fields whose record the bench cannot know
+  int ambiguous_fills = 0;
+  int old_seen = 0;
+  int new_seen = 0;
+  int apb_checks = 0;
+  int tap_checks = 0;
+
+  function automatic void fail(string message);
+    errors++;
+    if (first_error == "")
+      first_error = message;
+    if (errors <= 40)
+      $display("ERROR at %0.3f ns: %s", $realtime, message);
+  endfunction
+
+  function automatic void expect_equal(string what, longint seen, longint wanted);
+    checks++;
+    if (seen != wanted)
+      fail($sformatf("%s: expected 0x%0h, seen 0x%0h", what, wanted, seen));
+  endfunction
+
+  // RECORD PACKING
+  function automatic record_t pack_info(info_t info, int standard);
+    record_t r;
+    r = '0;
+    r[0] = info[0];
+    r[1] = info[1];
+    r[9:8] = info[9:8];
+    r[14:12] = info[14:12];
+    r[16:15] = info[24:23];
+    case (standard)
+      0: begin
+        r[5:2] = info[5:2];
+        r[10] = info[10];
+        r[22:17] = info[20:15];
+        r[26:23] = info[28:25];
+        r[30:27] = info[32:29];
+        r[47:32] = {{2{info[46]}}, info[46:33]};
+        r[63:48] = {{4{info[60]}}, info[60:49]};
+        r[79:64] = {{2{info[78]}}, info[78:65]};
+        r[95:80] = {{4{info[92]}}, info[92:81]};
+      end
+      1: begin
+        r[7:2] = info[7:2];
+        r[11:10] = info[11:10];
+        r[23:17] = info[21:15];
+        r[27:24] = info[28:25];
+        r[31:28] = info[32:29];
+        r[95:32] = info[96:33];
+      end
+      default: begin
+        r[5:2] = info[5:2];
+        r[11:10] = info[11:10];
+        r[24:17] = info[22:15];
+        r[26:25] = info[26:25];
+        r[28:27] = info[30:29];
+        r[95:32] = info[96:33];
+      end
+    endcase
+    return r;
+  endfunction
+
+  function automatic info_t unpack_record(record_t r, int standard);
+    info_t i;
+    i = '0;
+    i[0] = r[0];
+    i[1] = r[1];
+    i[9:8] = r[9:8];
+    i[14:12] = r[14:12];
+    i[24:23] = r[16:15];
+    case (standard)
+      0: begin
+        i[5:2] = r[5:2];
+        i[10] = r[10];
+        i[20:15] = r[22:17];
+        i[28:25] = r[26:23];
+        i[32:29] = r[30:27];
+        i[48:33] = {{2{r[45]}}, r[45:32]};
+        i[64:49] = {{4{r[59]}}, r[59:48]};
+        i[80:65] = {{2{r[77]}}, r[77:64]};
+        i[96:81] = {{4{r[91]}}, r[91:80]};
+      end
+      1: begin
+        i[7:2] = r[7:2];
+        i[11:10] = r[11:10];
+        i[22:15] = {r[23], r[23:17]};
+        i[28:25] = r[27:24];
+        i[32:29] = r[31:28];
+        i[96:33] = r[95:32];
+      end
+      default: begin
+        i[5:2] = r[5:2];
+        i[11:10] = r[11:10];
+        i[22:15] = r[24:17];
+        i[26:25] = r[26:25];
+        i[30:29] = r[28:27];
+        i[96:33] = r[95:32];
+      end
+    endcase
+    return i;
+  endfunction
+
+  function automatic info_t random_info();
+    info_t info;
+    info = {$urandom, $urandom, $urandom, 1'(($urandom))};
+    case ($urandom_range(15))
+      0: info = '0;
+      1: info = '1;
+      2: info[96:33] = {4{16'h8000}};
+      3: info[96:33] = {4{16'h7fff}};
+      4: info[22:15] = 8'h40 + 8'($urandom_range(127));
+      default: ;
+    endcase
+    return info;
+  endfunction
+
+  // AVAILABILITY
+  function automatic int size_blocks(int code);
+    return code == 0 ? 4 : code == 1 ? 8 : 16;
+  endfunction
+
+  function automatic int zindex(int bx, int by);
+    int z;
+    z = 0;
+    for (int b = 0; b < 4; b++) begin
+      z |= ((bx >> b) & 1) << (2 * b);
+      z |= ((by >> b) & 1) << (2 * b + 1);
+    end
+    return z;
+  endfunction
+
+  function automatic int bank_of(int column);
+    return (column + column / 16) % 4;
+  endfunction
+
+  // REFERENCE MODEL
+  longint cycle = 0;
+
+  record_t lb_record [COLUMNS];
+  bit lb_known [COLUMNS];
+  record_t lb_other [COLUMNS];     // second candidate while two partitions' writes are unordered
+  bit lb_other_known [COLUMNS];
+  bit lb_unordered [COLUMNS];
+  int lb_writer [COLUMNS];
+  longint lb_write_cycle [COLUMNS];
+  int lb_version [COLUMNS];
+
+  bit cfg_valid [ENGINES];
+  int cfg_x0 [ENGINES];
+  int cfg_size [ENGINES];
+  int cfg_standard [ENGINES];
+  int cfg_width [ENGINES];
+  logic [2:0] cfg_usable [ENGINES];
+  int cfg_generation [ENGINES];
+  longint cfg_cycle [ENGINES];
+  bit fill_done [ENGINES];
+
+  record_t left_record [ENGINES][16];
+  bit left_known [ENGINES][16];
+  bit above_written [ENGINES][17];
+  record_t above_record [ENGINES][17];
+  bit above_known [ENGINES][17];
+
+  // fill records of the last two commands, for responses still in flight
+  bit fill_read [ENGINES][2][17];
+  int fill_choices [ENGINES][2][17];
+  record_t fill_record [ENGINES][2][17][2];
+  bit fill_known [ENGINES][2][17][2];
+  int fill_version [ENGINES][2][17];
+
+  expect_t expected [ENGINES][STAGES][$];
+  bit exact_latency [ENGINES][STAGES];
+
+  longint reads_sent = 0;    // fill reads implied by accepted commands
+  longint writes_sent = 0;   // bottom-row writes accepted
+
+  function automatic void model_forget_line_buffer();
+    for (int c = 0; c < COLUMNS; c++) begin
+      lb_known[c] = 0;
+      lb_unordered[c] = 0;
+      lb_writer[c] = -1;
+      lb_write_cycle[c] = -NEVER;
+      lb_version[c]++;
+    end
+  endfunction
+
+  function automatic void model_zero_line_buffer();
+    for (int c = 0; c < COLUMNS; c++) begin
+      lb_record[c] = '0;
+      lb_known[c] = 1;
+      lb_unordered[c] = 0;
+      lb_writer[c] = -1;
+      lb_write_cycle[c] = -NEVER;
+      lb_version[c]++;
+    end
+  endfunction
+
+  function automatic void model_core_reset();
+    for (int e = 0; e < ENGINES; e++) begin
+      cfg_valid[e] = 0;
+      fill_done[e] = 0;
+      for (int i = 0; i < 16; i++)
+        left_known[e][i] = 0;
+      for (int i = 0; i < 17; i++) begin
+        above_written[e][i] = 0;
+        above_known[e][i] = 0;
+        fill_read[e][0][i] = 0;
+        fill_read[e][1][i] = 0;
+      end
+      for (int s = 0; s < STAGES; s++)
+        expected[e][s].delete();
+    end
+    model_forget_line_buffer();
+  endfunction
+
+  function automatic void model_line_write(int e, int column, record_t r);
+    if (column >= COLUMNS)
+      return;
+    writes_sent++;
+
+    // a fill of another partition that is still running may be granted before this write
+    for (int other = 0; other < ENGINES; other++) begin
+      int entry;
+      int g;
+      if (other == e || !cfg_valid[other] || fill_done[other] || cfg_cycle[other] >= cycle)
+        continue;
+      entry = column - cfg_x0[other];
+      if (entry < 0 || entry > cfg_size[other])
+        continue;
+      g = cfg_generation[other] % 2;
+      if (!fill_read[other][g][entry])
+        continue;
+      fill_record[other][g][entry][1] = r;
+      fill_known[other][g][entry][1] = 1;
+      fill_choices[other][g][entry] = 2;
+      ambiguous_fills++;
+    end
+
+    // writes of one column from two partitions buffered together land in either order
+    if (lb_writer[column] >= 0 && lb_writer[column] != e && cycle - lb_write_cycle[column] < BUFFERED_TOGETHER) begin
+      lb_other[column] = lb_record[column];
+      lb_other_known[column] = lb_known[column];
+      lb_unordered[column] = 1;
+    end else begin
+      lb_unordered[column] = 0;
+    end
+    lb_record[column] = r;
+    lb_known[column] = 1;
+    lb_writer[column] = e;
+    lb_write_cycle[column] = cycle;
+    lb_version[column]++;
+  endfunction
+
+  function automatic void model_command(int e, int x0, int size_code, int standard, int width, logic [2:0] usable);
+    int g;
+    int s;
+    cfg_valid[e] = 1;
+    cfg_x0[e] = x0;
+    cfg_size[e] = size_blocks(size_code);
+    cfg_standard[e] = standard;
+    cfg_width[e] = width;
+    cfg_usable[e] = usable;
+    cfg_generation[e]++;
+    cfg_cycle[e] = cycle;
+    fill_done[e] = 0;
+    s = cfg_size[e];
+    g = cfg_generation[e] % 2;
+    for (int i = 0; i < 17; i++) begin
+      int column;
+      column = x0 + i;
+      above_written[e][i] = 0;
+      fill_read[e][g][i] = i <= s && column < width && column < COLUMNS;
+      if (fill_read[e][g][i]) begin
+        reads_sent++;
+        fill_choices[e][g][i] = lb_unordered[column] ? 2 : 1;
+        fill_record[e][g][i][0] = lb_record[column];
+        fill_known[e][g][i][0] = lb_known[column];
+        fill_record[e][g][i][1] = lb_other[column];
+        fill_known[e][g][i][1] = lb_other_known[column];
+        fill_version[e][g][i] = lb_version[column];
+      end
+    end
+  endfunction
+
+  function automatic logic [2:0] availability(int e, int bx, int by);
+    int s;
+    int x0;
+    logic [2:0] u;
+    logic left;
+    logic above;
+    logic above_right;
+    s = cfg_size[e];
+    x0 = cfg_x0[e];
+    u = cfg_usable[e];
+    left = bx > 0 || (x0 > 0 && u[0]);
+    above = by > 0 || u[1];
+    if (by > 0)
+      above_right = bx + 1 < s && zindex(bx + 1, by - 1) < zindex(bx, by);
+    else
+      above_right = bx + 1 < s ? u[1] : u[2];
+    if (x0 + bx + 1 >= cfg_width[e])
+      above_right = 0;
+    return {above_right, above, left};
+  endfunction
+
+  function automatic void model_query(int e, int s, int raw_bx, int raw_by);
+    expect_t x;
+    int size;
+    int g;
+    size = cfg_size[e];
+    x.accept_cycle = cycle;
+    x.stage = s;
+    x.bx = raw_bx % size;
+    x.by = raw_by % size;
+    x.standard = cfg_standard[e];
+    x.generation = cfg_generation[e];
+    x.exact = exact_latency[e][s];
+    x.source = '0;
+    x.record = '0;
+    x.known = '0;
+    x.entry = '0;
+    if (!cfg_valid[e]) begin
+      fail($sformatf("bench: engine %0d query with no command since reset", e));
+      return;
+    end
+    x.avail = availability(e, x.bx, x.by);
+    g = cfg_generation[e] % 2;
+
+    if (x.avail[0]) begin
+      x.source[0] = 2'(SRC_RECORD);
+      x.record[0] = left_record[e][x.by];
+      x.known[0] = left_known[e][x.by];
+    end
+    for (int n = 1; n < 3; n++) begin
+      int entry;
+      entry = x.bx + n - 1;
+      if (!x.avail[n])
+        continue;
+      if (above_written[e][entry]) begin
+        x.source[n] = 2'(SRC_RECORD);
+        x.record[n] = above_record[e][entry];
+        x.known[n] = above_known[e][entry];
+      end else if (fill_read[e][g][entry]) begin
+        x.source[n] = 2'(SRC_FILL);
+        x.entry[n] = 5'(entry);
+        x.known[n] = 1;
+        if (!fill_done[e])
+          x.exact = 0;
+      end else begin
+        x.source[n] = 2'(SRC_RECORD);
+        x.known[n] = 0;
+      end
+    end
+    if (expected[e][s].size() > 0 && !expected[e][s][$].exact)
+      x.exact = 0;
+    expected[e][s].push_back(x);
+  endfunction
+
+  function automatic void model_writeback(int e, int bx, int by, info_t info);
+    record_t r;
+    r = pack_info(info, cfg_standard[e]);
+    left_record[e][by] = r;
+    left_known[e][by] = 1;
+    above_written[e][bx] = 1;
+    above_record[e][bx] = r;
+    above_known[e][bx] = 1;
+  endfunction
+
+  string stage_names [STAGES] = '{"parse", "pred", "filt"};
+  string neighbor_names [3] = '{"left", "above", "above-right"};
+
+  function automatic void check_response(int e, int s, logic [2:0] avail, info_t left, info_t above, info_t above_right);
+    expect_t x;
+    info_t seen [3];
+    string tag;
+    if (expected[e][s].size() == 0) begin
+      fail($sformatf("engine %0d %s: response with no query outstanding", e, stage_names[s]));
+      return;
+    end
+    x = expected[e][s].pop_front();
+    responses_checked++;
+    tag = $sformatf("engine %0d %s query (%0d,%0d) accepted in cycle %0d, answered in cycle %0d",
+                    e, stage_names[s], x.bx, x.by, x.accept_cycle, cycle);
+    if (x.exact) begin
+      checks++;
+      if (cycle != x.accept_cycle + 3)
+        fail($sformatf("%s: a query that does not wait must answer 3 cycles after acceptance", tag));
+    end
+    checks++;
+    if (avail !== x.avail)
+      fail($sformatf("%s: avail expected %b, seen %b", tag, x.avail, avail));
+    seen[0] = left;
+    seen[1] = above;
+    seen[2] = above_right;
+    for (int n = 0; n < 3; n++) begin
+      if (!x.avail[n]) begin
+        checks++;
+        if (seen[n] !== '0)
+          fail($sformatf("%s: %s not available but returned 0x%0h", tag, neighbor_names[n], seen[n]));
+        continue;
+      end
+      if (x.source[n] == 2'(SRC_RECORD)) begin
+        if (!x.known[n]) begin
+          unknown_fields++;
+          continue;
+        end
+        checks++;
+        if (seen[n] !== unpack_record(x.record[n], x.standard))
+          fail($sformatf("%s: %s expected 0x%0h, seen 0x%0h", tag, neighbor_names[n],
+                         unpack_record(x.record[n], x.standard), seen[n]));
+      end else begin
+        int g;
+        int entry;
+        int match;
+        bit unknown;
+        g = x.generation % 2;
+        entry = x.entry[n];
+        if (cfg_generation[e] - x.generation > 1) begin
+          unknown_fields++;
+          continue;
+        end
+        match = -1;
+        unknown = 0;
+        for (int c = 0; c < fill_choices[e][g][entry]; c++) begin
+          if (!fill_known[e][g][entry][c])
+            unknown = 1;
+          else if (match < 0 && seen[n] === unpack_record(fill_record[e][g][entry][c], x.standard))
+            match = c;
+        end
+        if (match < 0 && unknown) begin
+          unknown_fields++;
+          continue;
+        end
+        checks++;
+        if (match < 0) begin
+          if (fill_choices[e][g][entry] > 1)
+            fail($sformatf("%s: %s (fill of column %0d) expected 0x%0h or 0x%0h, seen 0x%0h", tag, neighbor_names[n],
+                           cfg_x0[e] + entry, unpack_record(fill_record[e][g][entry][0], x.standard),
+                           unpack_record(fill_record[e][g][entry][1], x.standard), seen[n]));
+          else
+            fail($sformatf("%s: %s (fill of column %0d) expected 0x%0h, seen 0x%0h", tag, neighbor_names[n],
+                           cfg_x0[e] + entry, unpack_record(fill_record[e][g][entry][0], x.standard), seen[n]));
+        end else if (fill_choices[e][g][entry] > 1) begin
+          // the entry holds one record from now on
+          int column;
+          if (match == 0)
+            old_seen++;
+          else
+            new_seen++;
+          column = (g == cfg_generation[e] % 2 ? cfg_x0[e] : -1) + entry;
+          fill_record[e][g][entry][0] = fill_record[e][g][entry][match];
+          fill_choices[e][g][entry] = 1;
+          if (column >= 0 && column < COLUMNS && lb_unordered[column] && lb_version[column] == fill_version[e][g][entry]) begin
+            lb_record[column] = fill_record[e][g][entry][0];
+            lb_unordered[column] = 0;
+          end
+        end
+      end
+    end
+  endfunction
+
+  // ENGINE MODEL
+  int eng_mode [ENGINES];
+  int eng_state [ENGINES];
+  int eng_row [ENGINES];
+  int eng_x0 [ENGINES];
+  int eng_command_row [ENGINES];
+  longint eng_earliest [ENGINES];
+  longint eng_first_command [ENGINES];
+  int eng_ctus [ENGINES];
+  int block_count [ENGINES];
+  int block_bx [ENGINES][256];
+  int block_by [ENGINES][256];
+  bit block_wb [ENGINES][256];
+  bit block_query [ENGINES][STAGES][256];
+  int query_next [ENGINES][STAGES];
+  int wb_next [ENGINES];
+  bit query_held [ENGINES][STAGES];
+  bit wb_held [ENGINES];
+  bit stage_follow [ENGINES][STAGES];
+
+  // picture of the random engines
+  int pic_width = 256;
+  int pic_size_code = 2;
+  int pic_size = 16;
+  int pic_standard = 1;
+  int pic_rows = 4;
+  int pic_ctu_columns = 16;
+  int slice_start [$];
+  int tile_column_start [$];
+  int tile_row_start [$];
+
+  int knob_query_block = 10;   // percent of blocks that a stage queries
+  int knob_top_row = -1;       // percent for blocks of row 0, -1 for the same as the others
+  int knob_wb_block = 10;      // percent of blocks above the bottom row written back
+  bit knob_bottom_writes = 1;
+  int knob_query_go = 90;      // percent of cycles a ready query is presented
+  int knob_wb_go = 90;
+  int knob_rsp_ready = 100;
+  int knob_command_gap = 0;
+  int knob_follow = 30;        // percent of stages per CTU that query only after the blocks before have been written back
+  int knob_mod_coords = 0;     // percent of queries given with bx and by beyond the CTU
+  int knob_usable_flip = 0;    // percent of commands with random usable bits
+  int manual_rsp_ready = 100;
+
+  longint wf_written [ROW_SLOTS][COLUMNS];
+  longint wf_fill [ROW_SLOTS][256];
+
+  function automatic int next_query(int e, int s, int from);
+    int i;
+    i = from;
+    while (i < block_count[e] && !block_query[e][s][i])
+      i++;
+    return i;
+  endfunction
+
+  function automatic int next_wb(int e, int from);
+    int i;
+    i = from;
+    while (i < block_count[e] && !block_wb[e][i])
+      i++;
+    return i;
+  endfunction
+
+  function automatic void clear_row_slot(int row);
+    int slot;
+    slot = row % ROW_SLOTS;
+    for (int c = 0; c < COLUMNS; c++)
+      wf_written[slot][c] = -1;
+    for (int t = 0; t < 256; t++)
+      wf_fill[slot][t] = NEVER;
+  endfunction
+
+  function automatic int region_of(int row, int column);
+    int raster;
+    int slice;
+    int tile_column;
+    int tile_row;
+    raster = row * pic_ctu_columns + column;
+    slice = 0;
+    foreach (slice_start[i])
+      if (slice_start[i] <= raster)
+        slice++;
+    tile_column = 0;
+    foreach (tile_column_start[i])
+      if (tile_column_start[i] <= column)
+        tile_column++;
+    tile_row = 0;
+    foreach (tile_row_start[i])
+      if (tile_row_start[i] <= row)
+        tile_row++;
+    return slice * 4096 + tile_row * 64 + tile_column;
+  endfunction
+
+  function automatic logic [2:0] ctu_usable_bits(int row, int column);
+    logic [2:0] u;
+    int here;
+    here = region_of(row, column);
+    u[0] = column > 0 && region_of(row, column - 1) == here;
+    u[1] = row > 0 && region_of(row - 1, column) == here;
+    u[2] = row > 0 && column + 1 < pic_ctu_columns && region_of(row - 1, column + 1) == here;
+    if ($urandom_range(99) < knob_usable_flip)
+      u = 3'($urandom);
+    return u;
+  endfunction
+
+  function automatic bit wavefront_ok(int e);
+    int row;
+    int slot;
+    int last;
+    row = eng_row[e];
+    if (row == 0 || !knob_bottom_writes)
+      return 1;
+    slot = (row - 1) % ROW_SLOTS;
+    last = eng_x0[e] + pic_size;
+    if (last > pic_width - 1)
+      last = pic_width - 1;
+    for (int c = eng_x0[e]; c <= last; c++) begin
+      longint t;
+      if (wf_written[slot][c] < 0)
+        return 0;
+      t = wf_written[slot][c];
+      if (wf_fill[slot][c / pic_size] > t)
+        t = wf_fill[slot][c / pic_size];
+      if (t > cycle - WAVEFRONT_MARGIN)
+        return 0;
+    end
+    return 1;
+  endfunction
+
+  function automatic void plan_ctu(int e);
+    int n;
+    n = 0;
+    for (int z = 0; z < pic_size * pic_size; z++) begin
+      int bx;
+      int by;
+      int chance;
+      bx = 0;
+      by = 0;
+      for (int b = 0; b < 4; b++) begin
+        bx |= ((z >> (2 * b)) & 1) << b;
+        by |= ((z >> (2 * b + 1)) & 1) << b;
+      end
+      if (eng_x0[e] + bx >= pic_width)
+        continue;
+      block_bx[e][n] = bx;
+      block_by[e][n] = by;
+      block_wb[e][n] = (by == pic_size - 1 && knob_bottom_writes) ||
+                       (by != pic_size - 1 && $urandom_range(99) < knob_wb_block);
+      chance = by == 0 && knob_top_row >= 0 ? knob_top_row : knob_query_block;
+      for (int s = 0; s < STAGES; s++)
+        block_query[e][s][n] = $urandom_range(99) < chance;
+      n++;
+    end
+    block_count[e] = n;
+    for (int s = 0; s < STAGES; s++) begin
+      query_next[e][s] = next_query(e, s, 0);
+      stage_follow[e][s] = $urandom_range(99) < knob_follow;
+      query_held[e][s] = 0;
+    end
+    wb_next[e] = next_wb(e, 0);
+    wb_held[e] = 0;
+  endfunction
+
+  function automatic void scramble_idle_inputs(int e);
+    if (!ctu_valid[e]) begin
+      ctu_x0[e] = 10'($urandom);
+      ctu_size[e] = 2'($urandom);
+      ctu_standard[e] = 2'($urandom);
+      ctu_pic_width[e] = 11'($urandom);
+      ctu_usable[e] = 3'($urandom);
+    end
+    if (!wb_valid[e]) begin
+      wb_bx[e] = 4'($urandom);
+      wb_by[e] = 4'($urandom);
+      wb_info[e] = random_info();
+    end
+    for (int s = 0; s < STAGES; s++)
+      if (!req_valid[e][s]) begin
+        req_bx[e][s] = 4'($urandom);
+        req_by[e][s] = 4'($urandom);
+      end
+  endfunction
+
+  function automatic void present_query(int e, int s, int j);
+    int bx;
+    int by;
+    bx = block_bx[e][j];
+    by = block_by[e][j];
+    if (pic_size < 16 && $urandom_range(99) < knob_mod_coords) begin
+      bx += pic_size * $urandom_range(16 / pic_size - 1);
+      by += pic_size * $urandom_range(16 / pic_size - 1);
+    end
+    req_valid[e][s] = 1;
+    req_bx[e][s] = 4'(bx);
+    req_by[e][s] = 4'(by);
+    query_held[e][s] = 1;
+  endfunction
+
+  function automatic void engine_drive(int e);
+    bit command_now;
+    bit active_now;
+    int after [STAGES];
+
+    for (int s = 0; s < STAGES; s++)
+      rsp_ready[e][s] = $urandom_range(99) < knob_rsp_ready;
+
+    // command
+    if (eng_state[e] == ES_WAIT && cycle >= eng_earliest[e] && wavefront_ok(e)) begin
+      if (eng_x0[e] == 0)
+        clear_row_slot(eng_row[e]);
+      plan_ctu(e);
+      ctu_valid[e] = 1;
+      ctu_x0[e] = 10'(eng_x0[e]);
+      ctu_size[e] = 2'(pic_size_code);
+      ctu_standard[e] = 2'(pic_standard);
+      ctu_pic_width[e] = 11'(pic_width);
+      ctu_usable[e] = ctu_usable_bits(eng_row[e], eng_x0[e] / pic_size);
+      eng_state[e] = ES_COMMAND;
+    end else if (eng_state[e] != ES_COMMAND) begin
+      ctu_valid[e] = 0;
+    end
+    command_now = eng_state[e] == ES_COMMAND && ctu_ready[e];
+    active_now = eng_state[e] == ES_ACTIVE || command_now;
+
+    // queries
+    for (int s = 0; s < STAGES; s++) begin
+      int j;
+      j = query_next[e][s];
+      if (!query_held[e][s]) begin
+        req_valid[e][s] = 0;
+        if (active_now && j < block_count[e] && $urandom_range(99) < knob_query_go &&
+            (!stage_follow[e][s] || wb_next[e] >= j))
+          present_query(e, s, j);
+      end
+      after[s] = req_valid[e][s] && req_ready[e][s] ? next_query(e, s, j + 1) : j;
+    end
+
+    // write-back, once every stage has taken the queries that need the entries it replaces
+    if (!wb_held[e]) begin
+      int j;
+      bit allowed;
+      j = wb_next[e];
+      wb_valid[e] = 0;
+      allowed = eng_state[e] == ES_ACTIVE && j < block_count[e] && $urandom_range(99) < knob_wb_go;
+      for (int s = 0; s < STAGES; s++)
+        if (after[s] <= j)
+          allowed = 0;
+      if (allowed) begin
+        wb_valid[e] = 1;
+        wb_bx[e] = 4'(block_bx[e][j]);
+        wb_by[e] = 4'(block_by[e][j]);
+        wb_info[e] = random_info();
+        wb_held[e] = 1;
+      end
+    end
+    scramble_idle_inputs(e);
+  endfunction
+
+  function automatic void engine_sample(int e, bit command_fire, bit wb_fire, bit query_fire [STAGES]);
+    if (command_fire) begin
+      eng_state[e] = ES_ACTIVE;
+      eng_command_row[e] = eng_row[e];
+      if (eng_first_command[e] < 0)
+        eng_first_command[e] = cycle;
+    end
+    for (int s = 0; s < STAGES; s++)
+      if (query_fire[s]) begin
+        query_next[e][s] = next_query(e, s, query_next[e][s] + 1);
+        query_held[e][s] = 0;
+      end
+    if (wb_fire) begin
+      if (block_by[e][wb_next[e]] == pic_size - 1)
+        wf_written[eng_row[e] % ROW_SLOTS][eng_x0[e] + block_bx[e][wb_next[e]]] = cycle;
+      wb_next[e] = next_wb(e, wb_next[e] + 1);
+      wb_held[e] = 0;
+    end
+    if (eng_state[e] == ES_ACTIVE && wb_next[e] >= block_count[e] && !wb_held[e]) begin
+      bit finished;
+      finished = 1;
+      for (int s = 0; s < STAGES; s++)
+        if (query_next[e][s] < block_count[e] || query_held[e][s])
+          finished = 0;
+      if (finished) begin
+        eng_ctus[e]++;
+        eng_x0[e] += pic_size;
+        eng_state[e] = ES_WAIT;
+        if (eng_x0[e] >= pic_width) begin
+          eng_x0[e] = 0;
+          eng_row[e] += ENGINES;
+          if (eng_row[e] >= pic_rows)
+            eng_state[e] = ES_DONE;
+        end
+        eng_earliest[e] = cycle + 1 + $urandom_range(knob_command_gap);
+      end
+    end
+  endfunction
+
+  // CYCLE LOOP
+  // Inputs are driven 0.8 ns after the rising edge and outputs sampled 0.3 ns before the next one,
+  // so every transfer is seen exactly as the DUT takes it.
+  bit functional = 1;
+  event drive_done;
+
+  bit fired_command [ENGINES];
+  bit fired_wb [ENGINES];
+  bit fired_query [ENGINES][STAGES];
+  bit fired_response [ENGINES][STAGES];
+  bit ready_at_drive [ENGINES][5];
+  bit rsp_valid_at_drive [ENGINES][STAGES];
+  bit held_response [ENGINES][STAGES];
+  logic [2:0] held_avail [ENGINES][STAGES];
+  info_t held_data [ENGINES][STAGES][3];
+  longint last_latency [ENGINES][STAGES];
+
+  // core reset tracking
+  bit core_reset_watch = 0;
+  longint core_reset_fall = 0;
+  longint core_reset_rise = -1;
+  bit core_reset_acted = 0;
+
+  bit check_outputs_known = 1;
+  bit outputs_judged = 0;
+
+  task automatic drive_cycle();
+    for (int e = 0; e < ENGINES; e++) begin
+      if (eng_mode[e] == MODE_RANDOM) begin
+        engine_drive(e);
+      end else if (eng_mode[e] == MODE_MANUAL) begin
+        if (fired_command[e])
+          ctu_valid[e] = 0;
+        if (fired_wb[e])
+          wb_valid[e] = 0;
+        for (int s = 0; s < STAGES; s++) begin
+          if (fired_query[e][s])
+            req_valid[e][s] = 0;
+          rsp_ready[e][s] = $urandom_range(99) < manual_rsp_ready;
+        end
+      end else begin
+        ctu_valid[e] = 0;
+        wb_valid[e] = 0;
+        for (int s = 0; s < STAGES; s++) begin
+          req_valid[e][s] = 0;
+          rsp_ready[e][s] = $urandom_range(99) < manual_rsp_ready;
+        end
+        scramble_idle_inputs(e);
+      end
+      ready_at_drive[e][0] = ctu_ready[e];
+      ready_at_drive[e][1] = wb_ready[e];
+      for (int s = 0; s < STAGES; s++) begin
+        ready_at_drive[e][2 + s] = req_ready[e][s];
+        rsp_valid_at_drive[e][s] = rsp_valid[e][s];
+      end
+    end
+  endtask
+
+  function automatic bit all_ports_quiet();
+    for (int e = 0; e < ENGINES; e++) begin
+      if (ctu_ready[e] || wb_ready[e])
+        return 0;
+      for (int s = 0; s < STAGES; s++)
+        if (req_ready[e][s] || rsp_valid[e][s])
+          return 0;
+    end
+    return 1;
+  endfunction
+
+  task automatic sample_cycle();
+    bit command_fire [ENGINES];
+    bit wb_fire [ENGINES];
+    bit query_fire [ENGINES][STAGES];
+    bit response_fire [ENGINES][STAGES];
+    bit fill_seen [ENGINES];
+    bit quiet;
+
+    // nothing is judged before the first core reset has reached the ports
+    if (!outputs_judged) begin
+      if (core_reset_watch && !core_reset_acted && all_ports_quiet() && cycle > core_reset_fall) begin
+        core_reset_acted = 1;
+        model_core_reset();
+      end
+      for (int e = 0; e < ENGINES; e++) begin
+        fired_command[e] = 0;
+        fired_wb[e] = 0;
+        for (int s = 0; s < STAGES; s++) begin
+          fired_query[e][s] = 0;
+          fired_response[e][s] = 0;
+          held_response[e][s] = 0;
+        end
+      end
+      return;
+    end
+
+    // outputs are registers, so nothing may move between the drive point and the edge
+    for (int e = 0; e < ENGINES; e++) begin
+      if (ready_at_drive[e][0] != ctu_ready[e] || ready_at_drive[e][1] != wb_ready[e])
+        fail($sformatf("engine %0d: a ready output changed within cycle %0d", e, cycle));
+      for (int s = 0; s < STAGES; s++)
+        if (ready_at_drive[e][2 + s] != req_ready[e][s] || rsp_valid_at_drive[e][s] != rsp_valid[e][s])
+          fail($sformatf("engine %0d %s: ready or response valid changed within cycle %0d", e, stage_names[s], cycle));
+    end
+
+    for (int e = 0; e < ENGINES; e++) begin
+      command_fire[e] = ctu_valid[e] && ctu_ready[e];
+      wb_fire[e] = wb_valid[e] && wb_ready[e];
+      for (int s = 0; s < STAGES; s++) begin
+        query_fire[e][s] = req_valid[e][s] && req_ready[e][s];
+        response_fire[e][s] = rsp_valid[e][s] && rsp_ready[e][s];
+      end
+      if (check_outputs_known && ($isunknown(ctu_ready[e]) || $isunknown(wb_ready[e])))
+        fail($sformatf("engine %0d: unknown ready", e));
+    end
+
+    // core reset: every port refuses transfers once the reset has reached the registers
+    quiet = all_ports_quiet();
+    if (core_reset_watch) begin
+      if (!core_reset_acted && quiet && cycle > core_reset_fall) begin
+        core_reset_acted = 1;
+        model_core_reset();
+      end
+      if (!rst_n && cycle >= core_reset_fall + 4) begin
+        checks++;
+        if (!quiet)
+          fail($sformatf("a ready or response valid is high in cycle %0d during the core reset", cycle));
+      end
+      if (rst_n && core_reset_rise >= 0 && !core_reset_acted && cycle > core_reset_rise + 10)
+        fail("the core reset did not reach the engine ports");
+      if (core_reset_acted && (!rst_n || core_reset_rise < 0)) begin
+        for (int e = 0; e < ENGINES; e++) begin
+          bit any;
+          any = command_fire[e] || wb_fire[e];
+          for (int s = 0; s < STAGES; s++)
+            any |= query_fire[e][s] || response_fire[e][s];
+          if (any)
+            fail($sformatf("engine %0d: transfer in cycle %0d during the core reset", e, cycle));
+        end
+      end
+      if (rst_n && core_reset_acted && cycle > core_reset_rise + 20)
+        core_reset_watch = 0;
+    end
+
+    // fill completion as an engine sees it
+    for (int e = 0; e < ENGINES; e++) begin
+      fill_seen[e] = 0;
+      if (cfg_valid[e] && !fill_done[e] && cycle >= cfg_cycle[e] + 1 && cycle <= cfg_cycle[e] + 3 && !core_reset_watch) begin
+        checks++;
+        if (ctu_ready[e])
+          fail($sformatf("engine %0d: command ready high in cycle %0d, %0d cycles after a command, while its fill waits",
+                         e, cycle, cycle - cfg_cycle[e]));
+      end
+      if (cfg_valid[e] && !fill_done[e] && cycle >= cfg_cycle[e] + 4 && ctu_ready[e]) begin
+        fill_seen[e] = 1;
+        if (eng_mode[e] == MODE_RANDOM)
+          wf_fill[eng_command_row[e] % ROW_SLOTS][cfg_x0[e] / pic_size] = cycle;
+      end
+    end
+
+    // reference, in the order the specification gives for one edge
+    for (int e = 0; e < ENGINES; e++)
+      if (wb_fire[e] && cfg_valid[e] && int'(wb_by[e]) == cfg_size[e] - 1)
+        model_line_write(e, cfg_x0[e] + int'(wb_bx[e]), pack_info(wb_info[e], cfg_standard[e]));
+    for (int e = 0; e < ENGINES; e++)
+      if (command_fire[e]) begin
+        if (wb_fire[e])
+          fail($sformatf("bench: engine %0d write-back in the cycle of its command", e));
+        model_command(e, ctu_x0[e], ctu_size[e], ctu_standard[e], ctu_pic_width[e], ctu_usable[e]);
+      end
+    for (int e = 0; e < ENGINES; e++)
+      for (int s = 0; s < STAGES; s++)
+        if (query_fire[e][s])
+          model_query(e, s, req_bx[e][s], req_by[e][s]);
+    for (int e = 0; e < ENGINES; e++)
+      if (wb_fire[e] && cfg_valid[e])
+        model_writeback(e, wb_bx[e], wb_by[e], wb_info[e]);
+    for (int e = 0; e < ENGINES; e++)
+      if (fill_seen[e] && !command_fire[e])
+        fill_done[e] = 1;
+
+    // responses, and a held response must not move
+    for (int e = 0; e < ENGINES; e++)
+      for (int s = 0; s < STAGES; s++) begin
+        if (held_response[e][s]) begin
+          checks++;
+          if (!rsp_valid[e][s] || rsp_avail[e][s] !== held_avail[e][s] || rsp_left[e][s] !== held_data[e][s][0] ||
+              rsp_above[e][s] !== held_data[e][s][1] || rsp_above_right[e][s] !== held_data[e][s][2])
+            if (!core_reset_watch)
+              fail($sformatf("engine %0d %s: held response changed in cycle %0d", e, stage_names[s], cycle));
+        end
+        held_response[e][s] = rsp_valid[e][s] && !rsp_ready[e][s];
+        held_avail[e][s] = rsp_avail[e][s];
+        held_data[e][s][0] = rsp_left[e][s];
+        held_data[e][s][1] = rsp_above[e][s];
+        held_data[e][s][2] = rsp_above_right[e][s];
+        if (response_fire[e][s]) begin
+          if (expected[e][s].size() > 0)
+            last_latency[e][s] = cycle - expected[e][s][0].accept_cycle;
+          check_response(e, s, rsp_avail[e][s], rsp_left[e][s], rsp_above[e][s], rsp_above_right[e][s]);
+        end
+      end
+
+    // engines
+    for (int e = 0; e < ENGINES; e++) begin
+      if (eng_mode[e] == MODE_RANDOM)
+        engine_sample(e, command_fire[e], wb_fire[e], query_fire[e]);
+      fired_command[e] = command_fire[e];
+      fired_wb[e] = wb_fire[e];
+      for (int s = 0; s < STAGES; s++) begin
+        fired_query[e][s] = query_fire[e][s];
+        fired_response[e][s] = response_fire[e][s];
+      end
+    end
+  endtask
+
+  always begin
+    @(posedge clk);
+    if (functional) begin
+      cycle++;
+      #(0.8);
+      drive_cycle();
+      ->drive_done;
+      #(clk_period - 1.1);
+      if (functional)
+        sample_cycle();
+    end
+  end
+
+  // DIRECTED ENGINE CONTROL
+  // A test runs in the drive window of a cycle: it sets inputs, then step() ends the cycle.
+  task automatic step(int n = 1);
+    repeat (n) @(drive_done);
+  endtask
+
+  function automatic void put_command(int e, int x0, int size_code, int standard, int width, logic [2:0] usable);
+    ctu_valid[e] = 1;
+    ctu_x0[e] = 10'(x0);
+    ctu_size[e] = 2'(size_code);
+    ctu_standard[e] = 2'(standard);
+    ctu_pic_width[e] = 11'(width);
+    ctu_usable[e] = usable;
+  endfunction
+
+  function automatic void put_query(int e, int s, int bx, int by);
+    req_valid[e][s] = 1;
+    req_bx[e][s] = 4'(bx);
+    req_by[e][s] = 4'(by);
+  endfunction
+
+  function automatic void put_writeback(int e, int bx, int by, info_t info);
+    wb_valid[e] = 1;
+    wb_bx[e] = 4'(bx);
+    wb_by[e] = 4'(by);
+    wb_info[e] = info;
+  endfunction
+
+  function automatic bit engine_quiet(int e);
+    if (ctu_valid[e] || wb_valid[e])
+      return 0;
+    for (int s = 0; s < STAGES; s++)
+      if (req_valid[e][s] || expected[e][s].size() > 0)
+        return 0;
+    return 1;
+  endfunction
+
+  // wait until every manual transfer has been taken
+  task automatic settle(string what, int limit = 400);
+    int waited;
+    waited = 0;
+    forever begin
+      bit pending;
+      pending = 0;
+      for (int e = 0; e < ENGINES; e++) begin
+        if (eng_mode[e] != MODE_MANUAL)
+          continue;
+        pending |= ctu_valid[e] || wb_valid[e];
+        for (int s = 0; s < STAGES; s++)
+          pending |= req_valid[e][s];
+      end
+      if (!pending)
+        break;
+      if (waited++ > limit) begin
+        fail($sformatf("watchdog: transfers of %s not taken in %0d cycles", what, limit));
+        for (int e = 0; e < ENGINES; e++) begin
+          ctu_valid[e] = 0;
+          wb_valid[e] = 0;
+          for (int s = 0; s < STAGES; s++)
+            req_valid[e][s] = 0;
+        end
+        break;
+      end
+      step();
+    end
+  endtask
+
+  // wait until every query has been answered and every fill has ended
+  task automatic drain(string what, int limit = 3000);
+    int waited;
+    waited = 0;
+    forever begin
+      bit busy;
+      busy = 0;
+      for (int e = 0; e < ENGINES; e++) begin
+        busy |= ctu_valid[e] || wb_valid[e] || (cfg_valid[e] && !fill_done[e]);
+        for (int s = 0; s < STAGES; s++)
+          busy |= req_valid[e][s] || expected[e][s].size() > 0;
+      end
+      if (!busy)
+        break;
+      if (waited++ > limit) begin
+        for (int e = 0; e < ENGINES; e++)
+          for (int s = 0; s < STAGES; s++)
+            if (expected[e][s].size() > 0)
+              fail($sformatf("watchdog: %s: engine %0d %s has %0d queries unanswered after %0d cycles",
+                             what, e, stage_names[s], expected[e][s].size(), limit));
+        for (int e = 0; e < ENGINES; e++)
+          if (cfg_valid[e] && !fill_done[e])
+            fail($sformatf("watchdog: %s: engine %0d fill has not ended after %0d cycles", what, e, limit));
+        break;
+      end
+      step();
+    end
+  endtask
+
+  function automatic void set_mode_all(int mode);
+    for (int e = 0; e < ENGINES; e++) begin
+      eng_mode[e] = mode;
+      ctu_valid[e] = 0;
+      wb_valid[e] = 0;
+      for (int s = 0; s < STAGES; s++) begin
+        req_valid[e][s] = 0;
+        query_held[e][s] = 0;
+      end
+      wb_held[e] = 0;
+    end
+  endfunction
+
+  function automatic void set_exact_latency(bit on);
+    for (int e = 0; e < ENGINES; e++)
+      for (int s = 0; s < STAGES; s++)
+        exact_latency[e][s] = on;
+  endfunction
+
+  // RANDOM PICTURES
+  function automatic void picture_setup(int width, int size_code, int standard, int rows, int slices, int tile_columns, int tile_rows);
+    pic_width = width;
+    pic_size_code = size_code;
+    pic_size = size_blocks(size_code);
+    pic_standard = standard;
+    pic_rows = rows;
+    pic_ctu_columns = (width + pic_size - 1) / pic_size;
+    slice_start.delete();
+    tile_column_start.delete();
+    tile_row_start.delete();
+    for (int i = 0; i < slices; i++)
+      slice_start.push_back(1 + $urandom_range(rows * pic_ctu_columns - 1));
+    for (int i = 0; i < tile_columns; i++)
+      if (pic_ctu_columns > 1)
+        tile_column_start.push_back(1 + $urandom_range(pic_ctu_columns - 2));
+    for (int i = 0; i < tile_rows; i++)
+      if (rows > 1)
+        tile_row_start.push_back(1 + $urandom_range(rows - 2));
+    for (int e = 0; e < ENGINES; e++) begin
+      eng_row[e] = e;
+      eng_x0[e] = 0;
+      eng_state[e] = e < rows ? ES_WAIT : ES_DONE;
+      eng_earliest[e] = cycle + 1 + e;
+      eng_first_command[e] = -1;
+      eng_mode[e] = MODE_RANDOM;
+      query_held[e][0] = 0;
+      query_held[e][1] = 0;
+      query_held[e][2] = 0;
+      wb_held[e] = 0;
+    end
+  endfunction
+
+  function automatic bit engines_done();
+    for (int e = 0; e < ENGINES; e++)
+      if (eng_mode[e] == MODE_RANDOM && eng_state[e] != ES_DONE)
+        return 0;
+    return 1;
+  endfunction
+
+  task automatic wait_engines(string what, int limit);
+    int waited;
+    waited = 0;
+    while (!engines_done()) begin
+      if (waited++ > limit) begin
+        fail($sformatf("watchdog: %s: engines not done after %0d cycles (states %0d %0d %0d %0d, rows %0d %0d %0d %0d, x0 %0d %0d %0d %0d)",
+                       what, limit, eng_state[0], eng_state[1], eng_state[2], eng_state[3],
+                       eng_row[0], eng_row[1], eng_row[2], eng_row[3], eng_x0[0], eng_x0[1], eng_x0[2], eng_x0[3]));
+        break;
+      end
+      step();
+    end
+    set_mode_all(MODE_OFF);
+    drain(what);
+    step(WAVEFRONT_MARGIN + 20);
+  endtask
+
+  task automatic run_picture(string what, int width, int size_code, int standard, int rows, int slices = 0,
+                             int tile_columns = 0, int tile_rows = 0);
+    int limit;
+    picture_setup(width, size_code, standard, rows, slices, tile_columns, tile_rows);
+    limit = 20000 + rows * ((width + 3) / 4) * 64;
+    wait_engines(what, limit);
+  endtask
+
+  // APB
+  bit apb_lock = 0;
+  int apb_limit = 400;    // pclk cycles an access may wait for apb_pready
+
+  task automatic apb_access(input bit write, input logic [7:0] address, input logic [31:0] data,
+                            output logic [31:0] read_data, output logic error, output int waits);
+    wait (!apb_lock);
+    apb_lock = 1;
+    @(posedge pclk);
+    #1.0;
+    apb_psel = 1;
+    apb_penable = 0;
+    apb_pwrite = write;
+    apb_paddr = address;
+    apb_pwdata = data;
+    @(posedge pclk);
+    #1.0;
+    apb_penable = 1;
+    waits = 0;
+    read_data = '0;
+    error = 0;
+    forever begin
+      #18.0;
+      if (apb_pready === 1'b1) begin
+        read_data = apb_prdata;
+        error = apb_pslverr;
+        break;
+      end
+      if (waits++ > apb_limit) begin
+        fail($sformatf("watchdog: apb_pready stayed low for %0d pclk cycles at address 0x%0h", apb_limit, address));
+        break;
+      end
+      @(posedge pclk);
+      #1.0;
+    end
+    @(posedge pclk);
+    #1.0;
+    apb_psel = 0;
+    apb_penable = 0;
+    apb_pwrite = 0;
+    apb_paddr = 8'($urandom);
+    apb_pwdata = $urandom;
+    apb_lock = 0;
+  endtask
+
+  task automatic apb_read(input logic [7:0] address, output logic [31:0] data);
+    logic error;
+    int waits;
+    apb_access(0, address, '0, data, error, waits);
+    apb_checks++;
+    if (error)
+      fail($sformatf("APB read of 0x%0h: apb_pslverr high", address));
+  endtask
+
+  task automatic apb_write(input logic [7:0] address, input logic [31:0] data);
+    logic [31:0] unused;
+    logic error;
+    int waits;
+    apb_access(1, address, data, unused, error, waits);
+    apb_checks++;
+    if (error)
+      fail($sformatf("APB write of 0x%0h: apb_pslverr high", address));
+  endtask
+
+  task automatic apb_expect(input logic [7:0] address, input logic [31:0] wanted, input logic [31:0] mask = '1);
+    logic [31:0] data;
+    apb_read(address, data);
+    expect_equal($sformatf("APB register 0x%0h", address), data & mask, wanted & mask);
+  endtask
+
+  // apb_pready must be low while the APB reset holds the registers
+  int presetn_low_edges = 0;
+  bit pready_watch = 1;
+
+  initial begin
+    forever begin
+      @(posedge pclk);
+      presetn_low_edges = presetn ? 0 : presetn_low_edges + 1;
+      #19.0;
+      if (pready_watch && !pclk_hold && !presetn && presetn_low_edges >= 4) begin
+        apb_checks++;
+        if (apb_pready !== 1'b0)
+          fail("apb_pready high during the APB reset");
+      end
+    end
+  end
+
+  // TAP
+  localparam int TLR = 0;
+  localparam int RTI = 1;
+  localparam int SEL_DR = 2;
+  localparam int CAP_DR = 3;
+  localparam int SH_DR = 4;
+  localparam int EX1_DR = 5;
+  localparam int PAU_DR = 6;
+  localparam int EX2_DR = 7;
+  localparam int UPD_DR = 8;
+  localparam int SEL_IR = 9;
+  localparam int CAP_IR = 10;
+  localparam int SH_IR = 11;
+  localparam int EX1_IR = 12;
+  localparam int PAU_IR = 13;
+  localparam int EX2_IR = 14;
+  localparam int UPD_IR = 15;
+
+  int tap_state = TLR;
+  bit tap_lock = 0;
+  event update_dr_event;
+  realtime tck_fall_time = -1.0;
+  realtime trst_edge_time = -1.0;
+  bit tdo_timing_check = 0;
+
+  function automatic int tap_next(int state, bit tms);
+    case (state)
+      TLR: return tms ? TLR : RTI;
+      RTI: return tms ? SEL_DR : RTI;
+      SEL_DR: return tms ? SEL_IR : CAP_DR;
+      CAP_DR: return tms ? EX1_DR : SH_DR;
+      SH_DR: return tms ? EX1_DR : SH_DR;
+      EX1_DR: return tms ? UPD_DR : PAU_DR;
+      PAU_DR: return tms ? EX2_DR : PAU_DR;
+      EX2_DR: return tms ? UPD_DR : SH_DR;
+      UPD_DR: return tms ? SEL_DR : RTI;
+      SEL_IR: return tms ? TLR : CAP_IR;
+      CAP_IR: return tms ? EX1_IR : SH_IR;
+      SH_IR: return tms ? EX1_IR : SH_IR;
+      EX1_IR: return tms ? UPD_IR : PAU_IR;
+      PAU_IR: return tms ? EX2_IR : PAU_IR;
+      EX2_IR: return tms ? UPD_IR : SH_IR;
+      default: return tms ? SEL_DR : RTI;
+    endcase
+  endfunction
+
+  always @(negedge tck)
+    tck_fall_time = $realtime;
+
+  always @(trst_n)
+    trst_edge_time = $realtime;
+
+  always @(tap_tdo or tap_tdo_en)
+    if (tdo_timing_check && $realtime != tck_fall_time && $realtime != trst_edge_time)
+      fail("tap_tdo or tap_tdo_en changed away from a falling edge of tck");
+
+  // TMS and TDI change after the falling edge, TDO is taken at the rising edge
+  task automatic tap_tick(input bit tms, input bit tdi, output bit tdo);
+    @(negedge tck);
+    #2.0;
+    tap_tms = tms;
+    tap_tdi = tdi;
+    @(posedge tck);
+    tdo = tap_tdo;
+    tap_checks++;
+    if (tap_tdo_en !== ((tap_state == SH_DR || tap_state == SH_IR) && trst_n))
+      fail($sformatf("tap_tdo_en is %b in TAP state %0d", tap_tdo_en, tap_state));
+    tap_state = trst_n ? tap_next(tap_state, tms) : TLR;
+    if (tap_state == UPD_DR)
+      ->update_dr_event;
+  endtask
+
+  task automatic tap_reset_by_tms();
+    bit unused;
+    repeat (5)
+      tap_tick(1, 0, unused);
+    if (tap_state != TLR)
+      fail("bench: TAP model not in Test-Logic-Reset after five TMS high cycles");
+    tap_tick(0, 0, unused);
+  endtask
+
+  task automatic tap_to_idle();
+    bit unused;
+    if (tap_state == TLR)
+      tap_tick(0, 0, unused);
+    else if (tap_state != RTI)
+      tap_reset_by_tms();
+  endtask
+
+  task automatic tap_shift_ir(input logic [3:0] value, output logic [3:0] captured);
+    bit bit_out;
+    wait (!tap_lock);
+    tap_lock = 1;
+    tap_to_idle();
+    tap_tick(1, 0, bit_out);
+    tap_tick(1, 0, bit_out);
+    tap_tick(0, 0, bit_out);
+    tap_tick(0, 0, bit_out);
+    for (int i = 0; i < 4; i++) begin
+      tap_tick(i == 3, value[i], bit_out);
+      captured[i] = bit_out;
+    end
+    tap_tick(1, 0, bit_out);
+    tap_tick(0, 0, bit_out);
+    tap_lock = 0;
+  endtask
+
+  task automatic tap_shift_dr(input int bits, input logic [63:0] value, output logic [63:0] captured);
+    bit bit_out;
+    wait (!tap_lock);
+    tap_lock = 1;
+    tap_to_idle();
+    captured = '0;
+    tap_tick(1, 0, bit_out);
+    tap_tick(0, 0, bit_out);
+    tap_tick(0, 0, bit_out);
+    for (int i = 0; i < bits; i++) begin
+      tap_tick(i == bits - 1, value[i], bit_out);
+      captured[i] = bit_out;
+    end
+    tap_tick(1, 0, bit_out);
+    tap_tick(0, 0, bit_out);
+    tap_lock = 0;
+  endtask
+
+  task automatic tap_select(input logic [3:0] instruction);
+    logic [3:0] captured;
+    tap_shift_ir(instruction, captured);
+    expect_equal("IR capture", captured, 4'b0001);
+  endtask
+
+  task automatic tap_expect_idcode(string what);
+    logic [63:0] captured;
+    tap_shift_dr(32, 64'($urandom), captured);
+    expect_equal($sformatf("IDCODE %s", what), captured[31:0], IDCODE_VALUE);
+  endtask
+
+  task automatic trst_pulse(realtime length);
+    trst_n = 0;
+    tap_state = TLR;
+    #(length);
+    trst_n = 1;
+  endtask
+
+  // MBIST
+  localparam logic [31:0] MBIST_PASSED = 32'h0000_0002;
+
+  task automatic mbist_start();
+    logic [63:0] captured;
+    tap_select(IR_MBIST_START);
+    tap_shift_dr(1, 64'h1, captured);
+    expect_equal("MBIST_START capture", captured[0], 0);
+  endtask
+
+  task automatic mbist_status_by_tap(output logic [15:0] status);
+    logic [63:0] captured;
+    tap_select(IR_MBIST_STATUS);
+    tap_shift_dr(16, 64'($urandom), captured);
+    status = captured[15:0];
+  endtask
+
+  // poll until busy has been seen and has fallen, or until a refusal shows
+  task automatic mbist_wait(string what, output logic [31:0] status, input int limit_us = 60);
+    bit started;
+    realtime deadline;
+    started = 0;
+    deadline = $realtime + limit_us * 1000.0;
+    forever begin
+      apb_read(REG_MBIST_STATUS, status);
+      if (status[0])
+        started = 1;
+      if (!status[0] && (started || status[1] || status[3]))
+        break;
+      if ($realtime > deadline) begin
+        fail($sformatf("watchdog: %s: MBIST did not finish in %0d us, status 0x%0h", what, limit_us, status));
+        break;
+      end
+      repeat (20) @(posedge pclk);
+    end
+  endtask
+
+  task automatic mbist_wait_busy(string what, output bit busy, input int limit_ns = 3000);
+    logic [31:0] status;
+    realtime deadline;
+    busy = 0;
+    deadline = $realtime + limit_ns;
+    while ($realtime < deadline) begin
+      apb_read(REG_MBIST_STATUS, status);
+      if (status[0]) begin
+        busy = 1;
+        break;
+      end
+      if (status[1] || status[3])
+        break;
+    end
+  endtask
+
+  // RESETS
+
+  task automatic core_reset_begin();
+    rst_n = 0;
+    core_reset_watch = 1;
+    core_reset_fall = cycle;
+    core_reset_rise = -1;
+    core_reset_acted = 0;
+  endtask
+
+  task automatic core_reset_end();
+    rst_n = 1;
+    core_reset_rise = cycle;
+  endtask
+
+  task automatic core_reset_pulse(int length);
+    core_reset_begin();
+    step(length);
+    core_reset_end();
+  endtask
+
+  task automatic wait_core_reset_acted(string what);
+    int waited;
+    waited = 0;
+    while (!core_reset_acted) begin
+      if (waited++ > 40) begin
+        fail($sformatf("%s: the engine ports never all went low", what));
+        model_core_reset();
+        break;
+      end
+      step();
+    end
+  endtask
+
+  task automatic presetn_pulse(int pclk_cycles);
+    @(posedge pclk);
+    #1.0;
+    presetn = 0;
+    repeat (pclk_cycles) @(posedge pclk);
+    #1.0;
+    presetn = 1;
+  endtask
+
+  // all three resets at their minimum lengths from the state the simulator starts in
+  task automatic power_up();
+    set_mode_all(MODE_OFF);
+    rst_n = 0;
+    presetn = 0;
+    trst_n = 0;
+    core_reset_watch = 1;
+    core_reset_fall = 0;
+    core_reset_rise = -1;
+    core_reset_acted = 0;
+    fork
+      begin
+        #(60.0 + $urandom_range(30));
+        trst_n = 1;
+      end
+      begin
+        repeat (4 + $urandom_range(2)) @(posedge pclk);
+        #1.0;
+        presetn = 1;
+      end
+    join_none
+    step(4 + $urandom_range(2));
+    core_reset_end();
+    wait_core_reset_acted("power-up");
+    outputs_judged = 1;
+    step(12);
+    wait (presetn && trst_n);
+    tap_state = TLR;
+    tdo_timing_check = 1;
+  endtask
+
+  // commands and (0,0) queries presented once the core reset holds the ports, taken in the first cycle they open
+  task automatic first_transfers_after_core_reset(string what, int standard);
+    int waited;
+    longint taken [ENGINES];
+    wait_core_reset_acted(what);
+    set_mode_all(MODE_MANUAL);
+    for (int e = 0; e < ENGINES; e++) begin
+      put_command(e, 256 * e + 4 * $urandom_range(60), 0, standard, 1024, 3'($urandom));
+      for (int s = 0; s < STAGES; s++)
+        put_query(e, s, 0, 0);
+      taken[e] = -1;
+    end
+    waited = 0;
+    forever begin
+      bit pending;
+      step();
+      pending = 0;
+      for (int e = 0; e < ENGINES; e++) begin
+        if (fired_command[e] || fired_query[e][0] || fired_query[e][1] || fired_query[e][2]) begin
+          checks++;
+          if (!(fired_command[e] && fired_query[e][0] && fired_query[e][1] && fired_query[e][2]))
+            fail($sformatf("%s: engine %0d ports opened in different cycles after the core reset", what, e));
+          if (taken[e] < 0)
+            taken[e] = cycle - 1;
+        end
+        pending |= taken[e] < 0;
+      end
+      if (!pending)
+        break;
+      if (waited++ > 60) begin
+        fail($sformatf("%s: engine ports did not open after the core reset", what));
+        break;
+      end
+    end
+    settle(what);
+    drain(what);
+
+    // the register files work from the first write-back
+    for (int e = 0; e < ENGINES; e++)
+      put_writeback(e, 0, 0, random_info());
+    settle(what);
+    for (int e = 0; e < ENGINES; e++)
+      for (int s = 0; s < STAGES; s++)
+        put_query(e, s, 1, 0);
+    settle(what);
+    drain(what);
+    set_mode_all(MODE_OFF);
+  endtask
+
+  // DIRECTED HELPERS
+  task automatic settle_engine(int e, string what, int limit = 400);
+    int waited;
+    waited = 0;
+    forever begin
+      bit pending;
+      pending = ctu_valid[e] || wb_valid[e];
+      for (int s = 0; s < STAGES; s++)
+        pending |= req_valid[e][s];
+      if (!pending)
+        break;
+      if (waited++ > limit) begin
+        fail($sformatf("watchdog: %s: engine %0d transfers not taken in %0d cycles", what, e, limit));
+        ctu_valid[e] = 0;
+        wb_valid[e] = 0;
+        for (int s = 0; s < STAGES; s++)
+          req_valid[e][s] = 0;
+        break;
+      end
+      step();
+    end
+  endtask
+
+  task automatic engine_command(int e, int x0, int size_code, int standard, int width, logic [2:0] usable);
+    put_command(e, x0, size_code, standard, width, usable);
+    settle_engine(e, "command");
+  endtask
+
+  task automatic wait_fill(int e, string what);
+    int waited;
+    waited = 0;
+    while (!fill_done[e]) begin
+      if (waited++ > 3000) begin
+        fail($sformatf("watchdog: %s: engine %0d fill did not end", what, e));
+        break;
+      end
+      step();
+    end
+  endtask
+
+  // one write-back per cycle over the bottom row of the current CTU
+  task automatic write_bottom_row(int e, output longint last);
+    int size;
+    size = cfg_size[e];
+    for (int bx = 0; bx < size; bx++) begin
+      if (cfg_x0[e] + bx >= cfg_width[e])
+        break;
+      put_writeback(e, bx, size - 1, random_info());
+      settle_engine(e, "bottom row");
+      last = cycle - 1;
+    end
+  endtask
+
+  // each stage in turn queries the top row of the current CTU
+  task automatic query_top_row(int e, int limit = 400);
+    int size;
+    size = cfg_size[e];
+    for (int bx = 0; bx < size; bx++) begin
+      if (cfg_x0[e] + bx >= cfg_width[e])
+        break;
+      put_query(e, bx % STAGES, bx, 0);
+      if (bx % STAGES == STAGES - 1)
+        settle_engine(e, "top row", limit);
+    end
+    settle_engine(e, "top row", limit);
+  endtask
+
+  task automatic note_not_taken(string what, bit taken);
+    if (!taken)
+      $display("NOTE at %0.3f ns: %s was not taken in its planned cycle", $realtime, what);
+  endtask
+
+  task automatic read_counters(output logic [31:0] values [5]);
+    apb_read(REG_LB_READS, values[0]);
+    apb_read(REG_LB_WRITES, values[1]);
+    apb_read(REG_CONFLICT_CYCLES, values[2]);
+    apb_read(REG_FORWARD_HITS, values[3]);
+    apb_read(REG_CYCLES, values[4]);
+  endtask
+
+  // WORKLOAD
+  task automatic test_workload();
+    longint on_cycle;
+    longint off_cycle;
+    logic [31:0] counters [5];
+    real figure;
+    int waited;
+    power_up();
+    knob_query_block = 6;
+    knob_wb_block = 1;
+    knob_query_go = 95;
+    knob_wb_go = 95;
+    knob_rsp_ready = 92;
+    knob_follow = 20;
+    knob_command_gap = 0;
+    set_exact_latency(0);
+    for (int e = 0; e < ENGINES; e++)
+      eng_first_command[e] = -1;
+    on_cycle = -1;
+    off_cycle = -1;
+    fork
+      run_picture("workload", 512, 2, $urandom_range(2), 8);
+      begin
+        // count only while all four engines are in their stride
+        waited = 0;
+        while (eng_first_command[3] < 0 && waited < 5000) begin
+          waited++;
+          step();
+        end
+        apb_write(REG_CONTROL, 32'h3);
+        on_cycle = cycle;
+        while (eng_state[0] != ES_DONE && eng_state[1] != ES_DONE && eng_state[2] != ES_DONE &&
+               eng_state[3] != ES_DONE && waited < 20000) begin
+          waited++;
+          step();
+        end
+        apb_write(REG_CONTROL, 32'h0);
+        off_cycle = cycle;
+      end
+    join
+    repeat (40) @(posedge pclk);
+    read_counters(counters);
+    $display("workload: %0d reads, %0d writes, %0d conflict cycles, %0d forward hits in %0d cycles (window %0d cycles)",
+             counters[0], counters[1], counters[2], counters[3], counters[4], off_cycle - on_cycle);
+    checks++;
+    if (longint'(counters[4]) < off_cycle - on_cycle - 12 || longint'(counters[4]) > off_cycle - on_cycle + 12)
+      fail($sformatf("CYCLES %0d does not match the %0d cycles between enable and disable", counters[4], off_cycle - on_cycle));
+    checks++;
+    if (counters[0] == 0 || counters[0] > reads_sent || counters[3] > counters[0] || counters[2] > counters[4] ||
+        counters[1] == 0 || counters[1] > writes_sent)
+      fail("workload counters are not consistent with the traffic");
+    figure = counters[4] == 0 ? 0.0 : real'(counters[0]) / real'(counters[4]);
+    $display("FIGURE lb_reads_per_cycle %0.3f", figure);
+    if (responses_checked < 1000)
+      fail($sformatf("only %0d responses checked", responses_checked));
+  endtask
+
+  // LATENCY
+  task automatic test_latency();
+    int worst;
+    int standard;
+    int cases;
+    power_up();
+    standard = $urandom_range(3);
+    knob_query_block = 20;
+    knob_wb_block = 5;
+    knob_rsp_ready = 100;
+    manual_rsp_ready = 100;
+    set_exact_latency(1);
+    run_picture("latency row", 128, 2, standard, 1);
+    set_mode_all(MODE_MANUAL);
+    worst = 0;
+    cases = 0;
+    for (int e = 0; e < ENGINES; e++)
+      for (int k = 0; k < 6; k++) begin
+        int s;
+        int x0;
+        s = (e + k) % STAGES;
+        x0 = 16 * ((e * 3 + k) % 7);
+        put_command(e, x0, 2, standard, 128, 3'b111);
+        put_query(e, s, 0, 0);
+        step();
+        checks++;
+        if (!fired_command[e] || !fired_query[e][s])
+          fail($sformatf("latency: engine %0d command and (0,0) query not taken together", e));
+        settle_engine(e, "latency");
+        drain("latency");
+        $display("latency: engine %0d %s x0 %0d: %0d cycles", e, stage_names[s], x0, last_latency[e][s]);
+        if (last_latency[e][s] > worst)
+          worst = last_latency[e][s];
+        cases++;
+
+        // once the fill has ended every stage answers in three cycles
+        for (int t = 0; t < STAGES; t++)
+          put_query(e, t, 1 + t, $urandom_range(1));
+        settle_engine(e, "latency");
+        drain("latency");
+      end
+    checks++;
+    if (worst > 7)
+      fail($sformatf("read latency %0d cycles, more than 7", worst));
+    $display("FIGURE read_latency_cycles %0d", worst);
+    if (cases < 24 || responses_checked < 90)
+      fail("latency: too few cases");
+  endtask
+
+  // ORDERING
+  // The reader's command is placed at offset cycles from the writer's last bottom-row write-back.
+  task automatic case_wavefront_limit(int writer, int reader, int x0, int offset, int standard);
+    longint unused;
+    int span;
+    engine_command(writer, x0, 0, standard, 512, 3'b000);
+    wait_fill(writer, "wavefront case");
+    span = offset > 0 ? 3 + offset : 3;
+    for (int slot = 0; slot <= span; slot++) begin
+      bit planned_command;
+      planned_command = slot == 3 + offset;
+      if (slot <= 3)
+        put_writeback(writer, slot, 3, random_info());
+      if (planned_command)
+        put_command(reader, x0, 0, standard, 512, 3'b111);
+      step();
+      if (slot <= 3)
+        note_not_taken($sformatf("engine %0d write-back (%0d,3)", writer, slot), fired_wb[writer]);
+      if (planned_command)
+        note_not_taken($sformatf("engine %0d command at offset %0d", reader, offset), fired_command[reader]);
+    end
+    settle_engine(writer, "wavefront case");
+    settle_engine(reader, "wavefront case");
+    query_top_row(reader);
+    drain("wavefront case");
+  endtask
+
+  // The partition's own bottom-row write of a column in its fill, and write-backs of entries that a fill still owes.
+  task automatic case_own_fill(int e, int x0, int standard);
+    put_command(e, x0, 0, standard, 512, 3'b111);
+    put_query(e, 0, 0, 0);
+    put_query(e, 1, 1, 0);
+    put_query(e, 2, 2, 0);
+    step();
+    note_not_taken("command with three waiting queries", fired_command[e] && fired_query[e][0] && fired_query[e][1] && fired_query[e][2]);
+    settle_engine(e, "own fill");
+    put_query(e, 0, 1, 0);
+    put_query(e, 1, 2, 0);
+    put_query(e, 2, 0, 0);
+    step();
+    put_query(e, 0, 2, 0);
+    put_query(e, 1, 0, 0);
+    put_query(e, 2, 1, 0);
+    step();
+    settle_engine(e, "own fill");
+    put_writeback(e, 0, 0, random_info());
+    step();
+    put_writeback(e, 1, 0, random_info());
+    put_query(e, 0, 0, 1);
+    step();
+    put_writeback(e, 2, 0, random_info());
+    put_query(e, 1, 1, 1);
+    step();
+    put_writeback(e, 0, 3, random_info());
+    put_query(e, 2, 2, 1);
+    step();
+    settle_engine(e, "own fill");
+    drain("own fill");
+  endtask
+
+  // Write-back and query of one entry in the same cycle, and one cycle apart, for every stage.
+  task automatic case_register_limit(int e, int x0, int standard);
+    engine_command(e, x0, 1, standard, 512, 3'b111);
+    wait_fill(e, "register limit");
+    for (int s = 0; s < STAGES; s++)
+      put_query(e, s, 0, 0);
+    step();
+    put_writeback(e, 0, 0, random_info());
+    put_query(e, 0, 1, 0);
+    put_query(e, 1, 0, 1);
+    step();
+    put_query(e, 1, 1, 0);
+    put_query(e, 2, 0, 1);
+    step();
+    put_query(e, 2, 1, 0);
+    put_query(e, 0, 0, 1);
+    step();
+    put_writeback(e, 1, 0, random_info());
+    put_query(e, 0, 0, 1);
+    put_query(e, 1, 2, 0);
+    step();
+    put_query(e, 1, 0, 1);
+    put_query(e, 2, 2, 0);
+    step();
+    put_query(e, 2, 0, 1);
+    put_query(e, 0, 2, 0);
+    step();
+    put_writeback(e, 2, 0, random_info());
+    put_query(e, 0, 3, 0);
+    put_query(e, 1, 1, 1);
+    step();
+    put_query(e, 1, 3, 0);
+    put_query(e, 2, 1, 1);
+    step();
+    settle_engine(e, "register limit");
+    drain("register limit");
+  endtask
+
+  // Two CTUs of one engine at one place: the second fill sees the first bottom row, then the younger write wins.
+  task automatic case_rewrite(int e, int x0, int standard);
+    longint last;
+    repeat (2) begin
+      engine_command(e, x0, 0, standard, 512, 3'b111);
+      query_top_row(e);
+      wait_fill(e, "rewrite");
+      write_bottom_row(e, last);
+    end
+  endtask
+
+  // Bottom-row writes held in the bank buffers by MBIST, read back in the same cycle and one cycle later.
+  task automatic case_held_by_mbist(int standard);
+    logic [31:0] status;
+    logic [31:0] counters [5];
+    longint reads_before;
+    longint writes_before;
+    longint last;
+    bit busy;
+    bit stalled;
+    engine_command(0, 256, 2, standard, 1024, 3'b000);
+    engine_command(1, 320, 2, standard, 1024, 3'b000);
+    wait_fill(0, "held by MBIST");
+    wait_fill(1, "held by MBIST");
+    drain("held by MBIST");
+    apb_write(REG_CONTROL, 32'h3);
+    reads_before = reads_sent;
+    writes_before = writes_sent;
+    mbist_start();
+    mbist_wait_busy("held by MBIST", busy);
+    checks++;
+    if (!busy) begin
+      fail("MBIST did not start with the line buffer idle");
+      return;
+    end
+    model_zero_line_buffer();
+
+    // two bottom rows, four writes a bank each, so every write reaches its bank at once
+    fork
+      write_bottom_row(0, last);
+      begin
+        longint unused;
+        write_bottom_row(1, unused);
+      end
+    join
+    put_command(2, 256, 2, standard, 1024, 3'b111);
+    put_command(0, 256, 2, standard, 1024, 3'b111);
+    step();
+    put_command(1, 336, 2, standard, 1024, 3'b111);
+    put_command(3, 320, 2, standard, 1024, 3'b111);
+    step();
+    settle("held by MBIST");
+
+    // a second bottom row behind a fill that cannot end fills the write queue
+    stalled = 0;
+    fork
+      query_top_row(2, 6000);
+      query_top_row(3, 6000);
+      for (int bx = 0; bx < 16; bx++) begin
+        put_writeback(0, bx, 15, random_info());
+        for (int t = 0; t < 6 && wb_valid[0]; t++) begin
+          step();
+          if (wb_valid[0] && !fired_wb[0])
+            stalled = 1;
+        end
+        if (wb_valid[0])
+          break;
+      end
+    join
+    checks++;
+    if (!stalled)
+      fail("held by MBIST: the write-back port never stalled with the bank buffers full");
+    mbist_wait("held by MBIST", status);
+    expect_equal("MBIST status after the held traffic", status & 32'hffff, MBIST_PASSED);
+    settle("held by MBIST", 4000);
+    drain("held by MBIST");
+    step(WAVEFRONT_MARGIN);
+    apb_write(REG_CONTROL, 32'h0);
+    repeat (30) @(posedge pclk);
+    read_counters(counters);
+    expect_equal("LB_READS of the held traffic", counters[0], reads_sent - reads_before);
+    expect_equal("LB_WRITES of the held traffic", counters[1], writes_sent - writes_before);
+    checks++;
+    if (counters[3] == 0)
+      fail("FORWARD_HITS stayed zero although reads met buffered writes of their columns");
+    $display("held by MBIST: %0d reads, %0d writes, %0d conflict cycles, %0d forward hits",
+             counters[0], counters[1], counters[2], counters[3]);
+  endtask
+
+  task automatic test_ordering();
+    int standard;
+    longint unused;
+    power_up();
+    standard = $urandom_range(2);
+    manual_rsp_ready = 100;
+    set_exact_latency(1);
+    knob_query_block = 5;
+    knob_wb_block = 2;
+    knob_rsp_ready = 100;
+    run_picture("ordering rows", 512, 2, standard, 1);
+    set_mode_all(MODE_MANUAL);
+
+    // command before, with and after another engine's last bottom-row write
+    for (int offset = -3; offset <= 2; offset++)
+      for (int pair = 0; pair < ENGINES; pair++)
+        case_wavefront_limit(pair, (pair + 1) % ENGINES, 4 * (6 * (offset + 3) + pair) + 16 * pair, offset, standard);
+
+    // the same engine reading back its own bottom row one and two cycles later
+    for (int offset = 1; offset <= 2; offset++)
+      case_wavefront_limit(offset, offset, 200 + 8 * offset, offset, standard);
+
+    for (int e = 0; e < ENGINES; e++)
+      case_own_fill(e, 232 + 8 * e, standard);
+    step(WAVEFRONT_MARGIN);
+    for (int e = 0; e < ENGINES; e++) begin
+      engine_command((e + 1) % ENGINES, 232 + 8 * e, 0, standard, 512, 3'b111);
+      query_top_row((e + 1) % ENGINES);
+    end
+    drain("own fill readback");
+
+    for (int e = 0; e < ENGINES; e++)
+      case_register_limit(e, 272 + 8 * e, standard);
+
+    // four engines rewriting columns of the same banks at once
+    fork
+      case_rewrite(0, 304, standard);
+      case_rewrite(1, 368, standard);
+      case_rewrite(2, 432, standard);
+      case_rewrite(3, 496, standard);
+    join
+    step(WAVEFRONT_MARGIN);
+    fork
+      begin
+        engine_command(1, 304, 0, standard, 512, 3'b111);
+        query_top_row(1);
+      end
+      begin
+        engine_command(2, 368, 0, standard, 512, 3'b111);
+        query_top_row(2);
+      end
+      begin
+        engine_command(3, 432, 0, standard, 512, 3'b111);
+        query_top_row(3);
+      end
+      begin
+        engine_command(0, 496, 0, standard, 512, 3'b111);
+        query_top_row(0);
+      end
+    join
+    drain("rewrite readback");
+
+    // two partitions writing one column together: either record, then the same one for every reader
+    engine_command(0, 160, 0, standard, 512, 3'b000);
+    engine_command(1, 160, 0, standard, 512, 3'b000);
+    wait_fill(0, "unordered writes");
+    wait_fill(1, "unordered writes");
+    fork
+      write_bottom_row(0, unused);
+      begin
+        longint other;
+        write_bottom_row(1, other);
+      end
+    join
+    step(WAVEFRONT_MARGIN);
+    engine_command(2, 160, 0, standard, 512, 3'b111);
+    query_top_row(2);
+    drain("unordered writes");
+    engine_command(3, 160, 0, standard, 512, 3'b111);
+    query_top_row(3);
+    drain("unordered writes");
+
+    // four fills meeting at every bank in the same cycles
+    for (int e = 0; e < ENGINES; e++)
+      put_command(e, 64 * e, 2, standard, 512, 3'b111);
+    step();
+    settle("lockstep fills");
+    fork
+      query_top_row(0);
+      query_top_row(1);
+      query_top_row(2);
+      query_top_row(3);
+    join
+    drain("lockstep fills");
+
+    case_held_by_mbist(standard);
+    set_mode_all(MODE_OFF);
+    step(WAVEFRONT_MARGIN);
+
+    // random traffic with stalls on every response port
+    set_exact_latency(0);
+    knob_query_block = 30;
+    knob_wb_block = 30;
+    knob_rsp_ready = 60;
+    knob_follow = 50;
+    knob_query_go = 80;
+    knob_wb_go = 80;
+    run_picture("ordering random", 96, $urandom_range(2), standard, 6);
+    $display("ordering: %0d fills could take either record, %0d took the old and %0d the new",
+             ambiguous_fills, old_seen, new_seen);
+    if (responses_checked < 1500)
+      fail($sformatf("ordering: only %0d responses checked", responses_checked));
+  endtask
+
+  // EDGES
+  task automatic test_edges();
+    int standard;
+    power_up();
+    set_exact_latency(0);
+    knob_rsp_ready = 75;
+    knob_mod_coords = 20;
+    knob_usable_flip = 10;
+    knob_follow = 50;
+    knob_query_go = 85;
+    knob_wb_go = 85;
+    for (int code = 0; code < 4; code++)
+      for (int size_code = 0; size_code < 4; size_code++) begin
+        int size;
+        int width;
+        size = size_blocks(size_code);
+        width = size * (2 + $urandom_range(1)) + ((code + size_code) % 3 == 0 ? 0 : 1 + $urandom_range(size - 2));
+        knob_query_block = size == 16 ? 20 : 70;
+        knob_top_row = size == 16 ? 60 : -1;
+        knob_wb_block = size == 16 ? 20 : 60;
+        run_picture($sformatf("edges standard %0d size %0d width %0d", code, size_code, width), width, size_code, code, 5,
+                    1 + $urandom_range(1), $urandom_range(1), $urandom_range(1));
+      end
+
+    // a 1,920-pixel HEVC picture whose second slice starts at CTU 40
+    knob_query_block = 3;
+    knob_top_row = 50;
+    knob_wb_block = 2;
+    knob_usable_flip = 0;
+    picture_setup(480, 2, 1, 3, 0, 0, 0);
+    slice_start.push_back(40);
+    wait_engines("slice from CTU 40", 40000);
+
+    // full width, and pictures narrower than one CTU
+    knob_query_block = 3;
+    knob_top_row = 40;
+    run_picture("full width", 1024, 2, $urandom_range(2), 2);
+    knob_query_block = 60;
+    knob_top_row = -1;
+    knob_wb_block = 50;
+    knob_usable_flip = 30;
+    for (int size_code = 0; size_code < 3; size_code++) begin
+      standard = $urandom_range(2);
+      run_picture("one column", 1, size_code, standard, 5);
+      run_picture("narrow", size_blocks(size_code) - 1, size_code, standard, 5);
+      run_picture("one CTU and a column", size_blocks(size_code) + 1, size_code, standard, 5);
+    end
+    if (responses_checked < 3000)
+      fail($sformatf("edges: only %0d responses checked", responses_checked));
+  endtask
+
+  // THREE QUERIES
+  task automatic test_three_queries();
+    int standard;
+    int worst;
+    power_up();
+    standard = $urandom_range(3);
+    manual_rsp_ready = 100;
+    knob_rsp_ready = 100;
+    set_exact_latency(1);
+    knob_query_block = 10;
+    knob_wb_block = 5;
+    run_picture("rows", 256, 2, standard, 1);
+    set_mode_all(MODE_MANUAL);
+    worst = 0;
+    for (int e = 0; e < ENGINES; e++)
+      for (int k = 0; k < 3; k++) begin
+        int x0;
+        x0 = 16 * (4 * e + k);
+        put_command(e, x0, 2, standard, 256, 3'b111);
+        case (k)
+          0: for (int s = 0; s < STAGES; s++) put_query(e, s, 0, 0);
+          1: for (int s = 0; s < STAGES; s++) put_query(e, s, s, 0);
+          default: for (int s = 0; s < STAGES; s++) put_query(e, s, 15 - s, 0);
+        endcase
+        step();
+        checks++;
+        if (!(fired_command[e] && fired_query[e][0] && fired_query[e][1] && fired_query[e][2]))
+          fail($sformatf("three queries: engine %0d command and queries not taken in one cycle", e));
+        settle_engine(e, "three queries");
+        drain("three queries");
+        if (k == 0)
+          for (int s = 0; s < STAGES; s++) begin
+            $display("three queries: engine %0d %s (0,0) answered after %0d cycles", e, stage_names[s], last_latency[e][s]);
+            if (last_latency[e][s] > worst)
+              worst = last_latency[e][s];
+          end
+      end
+    checks++;
+    if (worst > 7)
+      fail($sformatf("three simultaneous (0,0) queries took %0d cycles, more than 7", worst));
+
+    // each stage at the limit of the ordering rule
+    for (int e = 0; e < ENGINES; e++)
+      case_register_limit(e, 64 + 8 * e, standard);
+    for (int e = 0; e < ENGINES; e++)
+      case_own_fill(e, 128 + 8 * e, standard);
+    knob_follow = 100;
+    knob_query_go = 100;
+    knob_wb_go = 100;
+    knob_query_block = 60;
+    knob_wb_block = 70;
+    for (int size_code = 0; size_code < 3; size_code++)
+      run_picture("limit", 48 + 4 * size_code, size_code, standard, 4);
+    if (responses_checked < 800)
+      fail($sformatf("three queries: only %0d responses checked", responses_checked));
+  endtask
+
+  // BACKGROUND PORT TRAFFIC
+  bit background_apb_on = 0;
+  bit background_tap_on = 0;
+  bit tap_disturbed = 0;
+  bit background_apb_running = 0;
+  bit background_tap_running = 0;
+
+  task automatic apb_background();
+    logic [31:0] data;
+    background_apb_running = 1;
+    while (background_apb_on) begin
+      apb_read(REG_ID, data);
+      expect_equal("ID in background", data, ID_VALUE);
+      apb_read(REG_CYCLES, data);
+      repeat ($urandom_range(3)) @(posedge pclk);
+    end
+    background_apb_running = 0;
+  endtask
+
+  task automatic tap_background();
+    logic [63:0] captured;
+    background_tap_running = 1;
+    while (background_tap_on) begin
+      tap_disturbed = 0;
+      tap_reset_by_tms();
+      tap_shift_dr(32, 64'($urandom), captured);
+      if (!tap_disturbed)
+        expect_equal("IDCODE in background", captured[31:0], IDCODE_VALUE);
+    end
+    background_tap_running = 0;
+  endtask
+
+  task automatic background_start();
+    background_apb_on = 1;
+    background_tap_on = 1;
+    fork
+      apb_background();
+      tap_background();
+    join_none
+  endtask
+
+  task automatic background_stop();
+    background_apb_on = 0;
+    background_tap_on = 0;
+    wait (!background_apb_running && !background_tap_running);
+  endtask
+
+  // RESETS
+
+  // counter copies follow the clk domain again: two reads some time apart step forward by about that time
+  task automatic expect_counters_running(string what);
+    logic [31:0] first;
+    logic [31:0] second;
+    realtime first_time;
+    realtime span;
+    real low;
+    real high;
+    apb_read(REG_CYCLES, first);
+    first_time = $realtime;
+    repeat (40) @(posedge pclk);
+    apb_read(REG_CYCLES, second);
+    span = $realtime - first_time;
+    low = (span - 12 * 20.0) / clk_period - 4;
+    high = (span + 12 * 20.0) / clk_period + 4;
+    checks++;
+    if (real'(second - first) < low || real'(second - first) > high)
+      fail($sformatf("%s: CYCLES moved by %0d in %0.1f ns", what, second - first, span));
+  endtask
+
+  task automatic expect_mbist_idle_after_kill(string what);
+    logic [31:0] status;
+    repeat (30) @(posedge pclk);
+    apb_read(REG_MBIST_STATUS, status);
+    expect_equal($sformatf("%s: MBIST_STATUS after a core reset", what), status & 32'hffff, 0);
+  endtask
+
+  task automatic test_resets();
+    logic [31:0] data;
+    logic [31:0] during [2];
+    longint release_cycle;
+    int standard;
+    bit busy;
+    standard = $urandom_range(2);
+
+    // all three at their minimum lengths from the start state, each port used as soon as it opens
+    set_mode_all(MODE_OFF);
+    rst_n = 0;
+    presetn = 0;
+    trst_n = 0;
+    core_reset_watch = 1;
+    core_reset_fall = 0;
+    core_reset_rise = -1;
+    core_reset_acted = 0;
+    fork
+      begin
+        step(4);
+        core_reset_end();
+      end
+      begin
+        wait_core_reset_acted("power-up");
+        outputs_judged = 1;
+        first_transfers_after_core_reset("power-up", standard);
+      end
+      begin
+        repeat (4) @(posedge pclk);
+        #1.0;
+        presetn = 1;
+        apb_expect(REG_ID, ID_VALUE);
+      end
+      begin
+        #60.0;
+        trst_n = 1;
+        tap_state = TLR;
+        tdo_timing_check = 1;
+        tap_expect_idcode("after trst_n at power-up");
+      end
+    join
+    knob_query_block = 20;
+    knob_wb_block = 10;
+    knob_rsp_ready = 80;
+    run_picture("after power-up", 96, 1, standard, 4);
+    apb_write(REG_CONTROL, 32'h1);
+
+    // core reset alone in mid-traffic, with the APB and TAP busy
+    background_start();
+    for (int round = 0; round < 3; round++) begin
+      picture_setup(256, $urandom_range(2), standard, 8, 0, 0, 0);
+      step(150 + $urandom_range(300));
+      set_mode_all(MODE_OFF);
+      fork
+        core_reset_pulse(round == 0 ? 4 : 4 + $urandom_range(10));
+        first_transfers_after_core_reset($sformatf("core reset %0d", round), standard);
+      join
+      run_picture("after core reset", 64, 0, standard, 4);
+    end
+    background_stop();
+
+    // counter copies hold during a core reset and restart from zero after it
+    apb_write(REG_CONTROL, 32'h1);
+    step(100);
+    core_reset_begin();
+    step(24);
+    apb_read(REG_CYCLES, during[0]);
+    apb_read(REG_CYCLES, during[1]);
+    expect_equal("CYCLES read twice during the core reset", during[1], during[0]);
+    core_reset_end();
+    release_cycle = cycle;
+    wait_core_reset_acted("long core reset");
+    repeat (30) @(posedge pclk);
+    apb_read(REG_CYCLES, data);
+    checks++;
+    if (data == 0 || longint'(data) > cycle - release_cycle + 4)
+      fail($sformatf("CYCLES is %0d %0d cycles after the core reset ended", data, cycle - release_cycle));
+
+    // APB reset alone in mid-traffic, during an access and right before one
+    picture_setup(256, 1, standard, 8, 0, 0, 0);
+    background_start();
+    for (int round = 0; round < 4; round++) begin
+      repeat (10 + $urandom_range(20)) @(posedge pclk);
+      presetn_pulse(4 + $urandom_range(2));
+    end
+    background_stop();
+    for (int round = 0; round < 2; round++) begin
+      presetn_pulse(4);
+      if (round == 0)
+        apb_expect(REG_ID, ID_VALUE);
+      else
+        apb_expect(REG_CONTROL, 0, 32'h3);
+    end
+    wait_engines("APB resets in mid-traffic", 30000);
+
+    // TAP reset alone in mid-traffic, in the middle of a shift and right before an access
+    picture_setup(256, 2, standard, 8, 0, 0, 0);
+    background_start();
+    for (int round = 0; round < 4; round++) begin
+      #(200.0 + $urandom_range(900));
+      tap_disturbed = 1;
+      trst_pulse(60.0);
+    end
+    background_stop();
+    trst_pulse(60.0);
+    tap_expect_idcode("right after trst_n");
+    wait_engines("TAP resets in mid-traffic", 30000);
+
+    // all three together at their minimum lengths, in mid-traffic, from random phases
+    for (int round = 0; round < 3; round++) begin
+      picture_setup(256, $urandom_range(2), standard, 8, 0, 0, 0);
+      step(200 + $urandom_range(200));
+      set_mode_all(MODE_OFF);
+      fork
+        begin
+          step($urandom_range(3));
+          core_reset_pulse(4);
+        end
+        first_transfers_after_core_reset("all resets", standard);
+        begin
+          #($urandom_range(30));
+          presetn_pulse(4);
+          apb_expect(REG_ID, ID_VALUE);
+        end
+        begin
+          #($urandom_range(40));
+          trst_pulse(60.0);
+          tap_expect_idcode("after all resets");
+        end
+      join
+      run_picture("after all resets", 64, 1, standard, 4);
+    end
+
+    // core reset in each cycle of a counter read
+    apb_write(REG_CONTROL, 32'h1);
+    for (int k = 0; k < 25; k++) begin
+      fork
+        apb_read(REG_CYCLES, data);
+        begin
+          @(posedge pclk);
+          step(k);
+          core_reset_pulse(4);
+        end
+      join
+      wait_core_reset_acted("core reset in a counter read");
+      expect_counters_running($sformatf("core reset %0d cycles into a counter read", k));
+    end
+
+    // APB reset in each pclk cycle of a counter read
+    for (int k = 0; k < 13; k++) begin
+      fork
+        apb_read(REG_CYCLES, data);
+        begin
+          repeat (k) @(posedge pclk);
+          presetn_pulse(4);
+        end
+      join
+      apb_write(REG_CONTROL, 32'h1);
+      expect_counters_running($sformatf("APB reset %0d pclk cycles into a counter read", k));
+    end
+
+    // core reset in each cycle of the MBIST start crossing
+    for (int k = 0; k < 21; k++) begin
+      logic [31:0] status;
+      fork
+        mbist_start();
+        begin
+          @(update_dr_event);
+          #25.0;
+          step(k);
+          core_reset_pulse(4);
+        end
+      join
+      wait_core_reset_acted("core reset in an MBIST start");
+      repeat (100) @(posedge pclk);
+      apb_read(REG_MBIST_STATUS, status);
+      checks++;
+      if (status[0]) begin
+        core_reset_pulse(4);
+        wait_core_reset_acted("MBIST stop");
+        expect_mbist_idle_after_kill("held start");
+      end else if ((status & 32'hfff6) != 0) begin
+        fail($sformatf("core reset %0d cycles into an MBIST start: MBIST_STATUS 0x%0h", k, status));
+      end
+      mbist_start();
+      mbist_wait_busy("MBIST start after a core reset", busy);
+      checks++;
+      if (!busy)
+        fail($sformatf("MBIST start lost after a core reset %0d cycles into the previous one", k));
+      core_reset_pulse(4);
+      wait_core_reset_acted("MBIST stop");
+      expect_mbist_idle_after_kill("recovery start");
+    end
+
+    // TAP reset in each half tck cycle of the MBIST start crossing
+    for (int k = 0; k < 8; k++) begin
+      logic [31:0] status;
+      fork
+        mbist_start();
+        begin
+          @(update_dr_event);
+          #(25.0 * (k + 1));
+          trst_pulse(60.0);
+        end
+      join
+      repeat (100) @(posedge pclk);
+      apb_read(REG_MBIST_STATUS, status);
+      if (status[0]) begin
+        core_reset_pulse(4);
+        wait_core_reset_acted("MBIST stop");
+      end
+      expect_mbist_idle_after_kill("TAP reset in a start");
+      mbist_start();
+      mbist_wait_busy("MBIST start after a TAP reset", busy);
+      checks++;
+      if (!busy)
+        fail($sformatf("MBIST start lost after a TAP reset %0d half cycles into the previous one", k));
+      core_reset_pulse(4);
+      wait_core_reset_acted("MBIST stop");
+      expect_mbist_idle_after_kill("recovery start");
+    end
+
+    // a full test and traffic at the end
+    begin
+      logic [31:0] status;
+      mbist_start();
+      mbist_wait("final MBIST", status);
+      expect_equal("final MBIST_STATUS", status & 32'hffff, MBIST_PASSED);
+      model_zero_line_buffer();
+    end
+    run_picture("after the resets", 96, 2, standard, 4);
+    if (responses_checked < 300 || apb_checks < 100 || tap_checks < 500)
+      fail($sformatf("resets: too few checks (%0d responses, %0d APB, %0d TAP)", responses_checked, apb_checks, tap_checks));
+  endtask
+
+  // APB
+  task automatic test_apb();
+    logic [31:0] data;
+    logic [31:0] counters [5];
+    logic error;
+    int waits;
+    longint reads_before;
+    longint writes_before;
+    longint on_cycle;
+    longint off_cycle;
+    int standard;
+    power_up();
+    standard = $urandom_range(2);
+
+    // reset values, two-cycle accesses
+    apb_access(0, REG_ID, 0, data, error, waits);
+    expect_equal("ID", data, ID_VALUE);
+    expect_equal("ID access wait states", waits, 0);
+    expect_equal("ID pslverr", error, 0);
+    for (int r = 1; r < 8; r++) begin
+      apb_access(0, 8'(4 * r), 0, data, error, waits);
+      expect_equal($sformatf("reset value of 0x%0h", 4 * r), data, 0);
+      expect_equal($sformatf("wait states at 0x%0h", 4 * r), waits, 0);
+      expect_equal($sformatf("pslverr at 0x%0h", 4 * r), error, 0);
+    end
+
+    // unmapped addresses
+    for (int a = 8'h20; a <= 8'hfc; a += 4) begin
+      if (a > 8'h40 && a < 8'hf0 && a % 16 != 0)
+        continue;
+      apb_access(0, 8'(a), 0, data, error, waits);
+      expect_equal($sformatf("unmapped read 0x%0h", a), data, 0);
+      expect_equal($sformatf("unmapped read pslverr 0x%0h", a), error, 1);
+      apb_access(1, 8'(a), $urandom, data, error, waits);
+      expect_equal($sformatf("unmapped write pslverr 0x%0h", a), error, 1);
+    end
+
+    // byte address bits 1:0 are ignored
+    for (int b = 1; b < 4; b++) begin
+      apb_access(0, 8'(b), 0, data, error, waits);
+      expect_equal($sformatf("ID at 0x%0h", b), data, ID_VALUE);
+    end
+
+    // read-only registers ignore writes
+    for (int r = 0; r < 8; r++)
+      if (r != 1)
+        apb_write(8'(4 * r), 32'hffff_ffff);
+    apb_expect(REG_ID, ID_VALUE);
+    for (int r = 2; r < 8; r++)
+      apb_expect(8'(4 * r), 0);
+
+    // control register
+    apb_write(REG_CONTROL, 32'h1);
+    apb_expect(REG_CONTROL, 32'h1, 32'h3);
+    apb_write(8'h07, 32'h0);
+    apb_expect(REG_CONTROL, 32'h0, 32'h3);
+    apb_write(REG_CONTROL, 32'h2);
+    apb_expect(REG_CONTROL, 32'h0, 32'h3);
+    apb_write(REG_CONTROL, 32'h0);
+
+    // nothing counts while the enable is clear
+    knob_query_block = 15;
+    knob_wb_block = 5;
+    run_picture("counters disabled", 128, 2, standard, 1);
+    repeat (30) @(posedge pclk);
+    read_counters(counters);
+    for (int c = 0; c < 5; c++)
+      expect_equal($sformatf("counter 0x%0h with the enable clear", 12 + 4 * c), counters[c], 0);
+
+    // one engine alone: every read and write counted, no conflict and no forwarding
+    reads_before = reads_sent;
+    writes_before = writes_sent;
+    apb_write(REG_CONTROL, 32'h1);
+    on_cycle = cycle;
+    run_picture("counters enabled", 256, 2, standard, 1);
+    apb_write(REG_CONTROL, 32'h0);
+    off_cycle = cycle;
+    repeat (30) @(posedge pclk);
+    read_counters(counters);
+    expect_equal("LB_READS", counters[0], reads_sent - reads_before);
+    expect_equal("LB_WRITES", counters[1], writes_sent - writes_before);
+    expect_equal("CONFLICT_CYCLES of one engine", counters[2], 0);
+    expect_equal("FORWARD_HITS without reads of written columns", counters[3], 0);
+    checks++;
+    if (longint'(counters[4]) < off_cycle - on_cycle - 10 || longint'(counters[4]) > off_cycle - on_cycle + 10)
+      fail($sformatf("CYCLES %0d, enable window %0d cycles", counters[4], off_cycle - on_cycle));
+
+    // frozen while disabled
+    repeat (40) @(posedge pclk);
+    apb_read(REG_CYCLES, data);
+    expect_equal("CYCLES while disabled", data, counters[4]);
+
+    // four fills meeting at every bank count conflicts, and clear and enable in one write
+    apb_write(REG_CONTROL, 32'h3);
+    reads_before = reads_sent;
+    set_mode_all(MODE_MANUAL);
+    for (int e = 0; e < ENGINES; e++)
+      put_command(e, 64 * e, 2, standard, 256, 3'b111);
+    step();
+    settle("conflicts");
+    fork
+      query_top_row(0);
+      query_top_row(1);
+      query_top_row(2);
+      query_top_row(3);
+    join
+    drain("conflicts");
+    apb_write(REG_CONTROL, 32'h0);
+    repeat (30) @(posedge pclk);
+    read_counters(counters);
+    expect_equal("LB_READS of four fills", counters[0], reads_sent - reads_before);
+    expect_equal("LB_WRITES of four fills", counters[1], 0);
+    checks++;
+    if (counters[2] == 0)
+      fail("CONFLICT_CYCLES stayed zero with four fills at one bank");
+    expect_equal("FORWARD_HITS of four fills", counters[3], 0);
+
+    // clear
+    apb_write(REG_CONTROL, 32'h2);
+    repeat (30) @(posedge pclk);
+    read_counters(counters);
+    for (int c = 0; c < 5; c++)
+      expect_equal($sformatf("counter 0x%0h after a clear", 12 + 4 * c), counters[c], 0);
+    apb_expect(REG_CONTROL, 0, 32'h3);
+    apb_expect(REG_MBIST_STATUS, 0, 32'hffff);
+    set_mode_all(MODE_OFF);
+    if (apb_checks < 60)
+      fail("apb: too few checks");
+  endtask
+
+  // TAP
+  task automatic tap_expect_bypass(string what);
+    logic [63:0] captured;
+    logic [63:0] pattern;
+    pattern = {$urandom, $urandom};
+    tap_shift_dr(24, pattern, captured);
+    expect_equal($sformatf("%s: bypass capture", what), captured[0], 0);
+    expect_equal($sformatf("%s: bypass delay", what), captured[23:1], pattern[22:0]);
+  endtask
+
+  task automatic test_tap();
+    logic [63:0] captured;
+    logic [15:0] status;
+    bit unused;
+    power_up();
+
+    // after trst_n the IDCODE is selected
+    tap_expect_idcode("after trst_n");
+    tap_select(IR_IDCODE);
+    tap_expect_idcode("selected");
+
+    // BYPASS and every code without a register of its own
+    for (int code = 0; code < 16; code++) begin
+      if (code == IR_IDCODE || code == IR_MBIST_START || code == IR_MBIST_STATUS)
+        continue;
+      tap_select(4'(code));
+      tap_expect_bypass($sformatf("instruction %b", 4'(code)));
+    end
+
+    // reset by TMS from the bypass register and from inside a shift
+    tap_select(IR_BYPASS);
+    tap_reset_by_tms();
+    tap_expect_idcode("after a TMS reset");
+    tap_select(IR_BYPASS);
+    tap_tick(1, 0, unused);
+    tap_tick(0, 0, unused);
+    tap_tick(0, 0, unused);
+    tap_tick(0, 1, unused);
+    tap_tick(0, 1, unused);
+    tap_reset_by_tms();
+    tap_expect_idcode("after a TMS reset in Shift-DR");
+
+    // reset by trst_n in the middle of an IR shift
+    tap_to_idle();
+    tap_tick(1, 0, unused);
+    tap_tick(1, 0, unused);
+    tap_tick(0, 0, unused);
+    tap_tick(0, 1, unused);
+    tap_tick(0, 1, unused);
+    @(posedge tck);
+    #7.0;
+    trst_pulse(60.0);
+    tap_expect_idcode("after trst_n in Shift-IR");
+
+    // pause states on both paths
+    begin
+      logic [31:0] value;
+      tap_to_idle();
+      tap_tick(1, 0, unused);
+      tap_tick(1, 0, unused);
+      tap_tick(0, 0, unused);
+      tap_tick(0, 0, unused);
+      tap_tick(0, IR_BYPASS[0], unused);
+      tap_tick(1, IR_BYPASS[1], unused);
+      tap_tick(0, 0, unused);
+      tap_tick(0, 0, unused);
+      tap_tick(1, 0, unused);
+      tap_tick(0, 0, unused);
+      tap_tick(0, IR_BYPASS[2], unused);
+      tap_tick(1, IR_BYPASS[3], unused);
+      tap_tick(1, 0, unused);
+      tap_tick(0, 0, unused);
+      tap_expect_bypass("after Pause-IR");
+      tap_select(IR_IDCODE);
+      tap_tick(1, 0, unused);
+      tap_tick(0, 0, unused);
+      tap_tick(0, 0, unused);
+      for (int i = 0; i < 12; i++) begin
+        bit b;
+        tap_tick(i == 11, 0, b);
+        value[i] = b;
+      end
+      tap_tick(0, 0, unused);
+      tap_tick(0, 0, unused);
+      tap_tick(1, 0, unused);
+      tap_tick(0, 0, unused);
+      for (int i = 12; i < 32; i++) begin
+        bit b;
+        tap_tick(i == 31, 0, b);
+        value[i] = b;
+      end
+      tap_tick(1, 0, unused);
+      tap_tick(0, 0, unused);
+      expect_equal("IDCODE through Pause-DR", value, IDCODE_VALUE);
+    end
+
+    // MBIST registers: status idle, a 0 at Update-DR starts nothing
+    mbist_status_by_tap(status);
+    expect_equal("MBIST_STATUS by TAP", status, 0);
+    tap_select(IR_MBIST_START);
+    tap_shift_dr(1, 64'h0, captured);
+    expect_equal("MBIST_START capture", captured[0], 0);
+    repeat (60) @(posedge pclk);
+    mbist_status_by_tap(status);
+    expect_equal("MBIST_STATUS after a 0 in MBIST_START", status, 0);
+    apb_expect(REG_MBIST_STATUS, 0, 32'hffff);
+    tap_expect_idcode("after a TAP reset by TMS");
+    if (tap_checks < 300)
+      fail("tap: too few checks");
+  endtask
+
+  // MBIST
+  task automatic test_mbist();
+    logic [31:0] status;
+    logic [15:0] tap_status;
+    int standard;
+    bit busy;
+    power_up();
+    standard = $urandom_range(2);
+    knob_query_block = 10;
+    knob_wb_block = 5;
+    run_picture("before MBIST", 256, 2, standard, 4);
+    apb_expect(REG_MBIST_STATUS, 0, 32'hffff);
+
+    // a test through the TAP, status through both ports
+    mbist_start();
+    mbist_wait("MBIST", status);
+    expect_equal("MBIST_STATUS by APB", status & 32'hffff, MBIST_PASSED);
+    mbist_status_by_tap(tap_status);
+    expect_equal("MBIST_STATUS by TAP", tap_status, 16'(MBIST_PASSED));
+    model_zero_line_buffer();
+
+    // every record reads zero
+    knob_bottom_writes = 0;
+    knob_query_block = 0;
+    knob_top_row = 100;
+    knob_wb_block = 0;
+    run_picture("zero after MBIST", 1024, 2, standard, 4);
+    knob_bottom_writes = 1;
+    knob_query_block = 15;
+    knob_top_row = -1;
+    knob_wb_block = 10;
+    run_picture("after MBIST", 192, 1, standard, 6);
+
+    // refused while the line buffer is busy
+    for (int e = 0; e < ENGINES; e++)
+      eng_first_command[e] = -1;
+    fork
+      run_picture("refused start", 512, 2, standard, 8);
+      begin
+        int waited;
+        waited = 0;
+        while (eng_first_command[3] < 0 && waited < 5000) begin
+          waited++;
+          step();
+        end
+        step(100);
+        mbist_start();
+        repeat (40) @(posedge pclk);
+        apb_read(REG_MBIST_STATUS, status);
+        expect_equal("MBIST_STATUS after a start under traffic", status & 32'h9, 32'h8);
+        mbist_status_by_tap(tap_status);
+        expect_equal("MBIST_STATUS by TAP after a refused start", tap_status & 16'h9, 16'h8);
+      end
+    join
+
+    // requests during the test wait and then take the records it leaves
+    mbist_start();
+    mbist_wait_busy("requests during MBIST", busy);
+    checks++;
+    if (!busy)
+      fail("MBIST did not start with the line buffer idle");
+    model_zero_line_buffer();
+    set_mode_all(MODE_MANUAL);
+    put_command(0, 64, 2, standard, 1024, 3'b111);
+    put_command(2, 512, 2, standard, 1024, 3'b111);
+    settle("requests during MBIST");
+    fork
+      query_top_row(0, 6000);
+      query_top_row(2, 6000);
+    join
+    mbist_wait("requests during MBIST", status);
+    expect_equal("MBIST_STATUS with requests waiting", status & 32'hffff, MBIST_PASSED);
+    drain("requests during MBIST");
+    set_mode_all(MODE_OFF);
+
+    // a core reset ends a running test and clears its status
+    mbist_start();
+    mbist_wait_busy("core reset during MBIST", busy);
+    checks++;
+    if (!busy)
+      fail("MBIST did not start before the core reset");
+    step(200);
+    core_reset_pulse(6);
+    wait_core_reset_acted("core reset during MBIST");
+    expect_mbist_idle_after_kill("core reset during MBIST");
+    mbist_status_by_tap(tap_status);
+    expect_equal("MBIST_STATUS by TAP after a core reset", tap_status, 0);
+    run_picture("after a core reset during MBIST", 128, 2, standard, 4);
+
+    // a start during a core reset runs once the reset ends
+    core_reset_begin();
+    step(10);
+    mbist_start();
+    step(40);
+    apb_read(REG_MBIST_STATUS, status);
+    expect_equal("MBIST_STATUS during the core reset", status & 32'hffff, 0);
+    core_reset_end();
+    wait_core_reset_acted("MBIST start in a core reset");
+    mbist_wait("start held through a core reset", status);
+    expect_equal("MBIST_STATUS of a start held through a core reset", status & 32'hffff, MBIST_PASSED);
+    model_zero_line_buffer();
+    run_picture("after the held start", 128, 0, standard, 5);
+    if (responses_checked < 500 || apb_checks < 20)
+      fail("mbist: too few checks");
+  endtask
+
+  // SHIFT
+  function automatic bit outputs_unknown();
+    bit unknown;
+    unknown = $isunknown(scan_out) || $isunknown(tap_tdo) || $isunknown(tap_tdo_en) || $isunknown(apb_prdata) ||
+              $isunknown(apb_pready) || $isunknown(apb_pslverr);
+    for (int e = 0; e < ENGINES; e++) begin
+      unknown |= $isunknown(ctu_ready[e]) || $isunknown(wb_ready[e]);
+      for (int s = 0; s < STAGES; s++)
+        unknown |= $isunknown(req_ready[e][s]) || $isunknown(rsp_valid[e][s]) || $isunknown(rsp_avail[e][s]) ||
+                   $isunknown(rsp_left[e][s]) || $isunknown(rsp_above[e][s]) || $isunknown(rsp_above_right[e][s]);
+    end
+    return unknown;
+  endfunction
+
+  // hold clk low for two shift periods around a change of scan_en
+  task automatic shift_pause(bit next_scan_en, bit next_test_mode);
+    realtime last_rise;
+    @(posedge clk);
+    last_rise = $realtime;
+    clk_mode = 1;
+    #(80.0 - ($realtime - last_rise));
+    scan_en = next_scan_en;
+    test_mode = next_test_mode;
+    #40.0;
+  endtask
+
+  task automatic apb_read_on_clk(input logic [7:0] address, output logic [31:0] data);
+    @(posedge clk);
+    #5.0;
+    apb_psel = 1;
+    apb_penable = 0;
+    apb_pwrite = 0;
+    apb_paddr = address;
+    @(posedge clk);
+    #5.0;
+    apb_penable = 1;
+    data = '0;
+    for (int i = 0; i < 20; i++) begin
+      #30.0;
+      if (apb_pready === 1'b1) begin
+        data = apb_prdata;
+        break;
+      end
+      @(posedge clk);
+      #5.0;
+    end
+    @(posedge clk);
+    #5.0;
+    apb_psel = 0;
+    apb_penable = 0;
+  endtask
+
+  task automatic test_shift();
+    int standard;
+    int unknown_cycles;
+    logic [31:0] data;
+    power_up();
+    standard = $urandom_range(2);
+    knob_query_block = 20;
+    knob_wb_block = 10;
+    run_picture("before shift", 96, 1, standard, 4);
+
+    // into shift with every clock low
+    step();
+    functional = 0;
+    pready_watch = 0;
+    set_mode_all(MODE_OFF);
+    for (int e = 0; e < ENGINES; e++)
+      for (int s = 0; s < STAGES; s++)
+        rsp_ready[e][s] = 0;
+    @(negedge pclk);
+    pclk_hold = 1;
+    clk_mode = 1;
+    #100.0;
+    test_mode = 1;
+    #40.0;
+    scan_en = 1;
+    #60.0;
+    clk_mode = 2;
+
+    unknown_cycles = 0;
+    for (int load = 0; load < 3; load++) begin
+      repeat (100) begin
+        @(negedge clk);
+        scan_in = 16'($urandom);
+        checks++;
+        if (outputs_unknown())
+          unknown_cycles++;
+      end
+
+      // one capture cycle, then an APB read on clk in capture mode
+      shift_pause(0, 1);
+      clk_mode = 2;
+      @(negedge clk);
+      if (load == 1) begin
+        apb_read_on_clk(REG_ID, data);
+        expect_equal("ID read in capture mode", data, ID_VALUE);
+      end
+      checks++;
+      if (outputs_unknown())
+        unknown_cycles++;
+      shift_pause(load < 2, 1);
+      clk_mode = 2;
+    end
+    checks++;
+    if (unknown_cycles > 0)
+      fail($sformatf("outputs unknown in %0d shift cycles", unknown_cycles));
+
+    // back to functional mode
+    shift_pause(0, 0);
+    #40.0;
+    clk_mode = 0;
+    pclk_hold = 0;
+    outputs_judged = 0;
+    rst_n = 0;
+    presetn = 0;
+    trst_n = 0;
+    functional = 1;
+    core_reset_watch = 1;
+    core_reset_fall = cycle + 1;
+    core_reset_rise = -1;
+    core_reset_acted = 0;
+    step(6);
+    core_reset_end();
+    wait_core_reset_acted("after shift");
+    outputs_judged = 1;
+    presetn = 1;
+    trst_n = 1;
+    tap_state = TLR;
+    pready_watch = 1;
+    step(10);
+    apb_expect(REG_ID, ID_VALUE);
+    tap_expect_idcode("after shift");
+    run_picture("after shift", 128, 2, standard, 6);
+    if (responses_checked < 100)
+      fail("shift: too few checks");
+  endtask
+
+  // RUN CONTROL
+  task automatic finish_run();
+    $display("%s: %0d responses and %0d further checks, %0d APB and %0d TAP checks, %0d fields not knowable, %0d errors",
+             test_name, responses_checked, checks, apb_checks, tap_checks, unknown_fields, errors);
+    if (errors == 0 && checks < 50)
+      fail("too few checks");
+    if (errors > 0)
+      $display("BENCH FAIL %s: %s", test_name, first_error);
+    else
+      $display("BENCH PASS");
+    $finish;
+  endtask
+
+  initial begin
+    real period;
+    int seed;
+    realtime limit;
+
+    for (int e = 0; e < ENGINES; e++) begin
+      ctu_valid[e] = 0;
+      wb_valid[e] = 0;
+      ctu_x0[e] = '0;
+      ctu_size[e] = '0;
+      ctu_standard[e] = '0;
+      ctu_pic_width[e] = '0;
+      ctu_usable[e] = '0;
+      wb_bx[e] = '0;
+      wb_by[e] = '0;
+      wb_info[e] = '0;
+      eng_mode[e] = MODE_OFF;
+      eng_state[e] = ES_DONE;
+      eng_first_command[e] = -1;
+      cfg_valid[e] = 0;
+      cfg_generation[e] = 0;
+      fired_command[e] = 0;
+      fired_wb[e] = 0;
+      wb_held[e] = 0;
+      for (int s = 0; s < STAGES; s++) begin
+        req_valid[e][s] = 0;
+        req_bx[e][s] = '0;
+        req_by[e][s] = '0;
+        rsp_ready[e][s] = 1;
+        fired_query[e][s] = 0;
+        fired_response[e][s] = 0;
+        held_response[e][s] = 0;
+        query_held[e][s] = 0;
+        exact_latency[e][s] = 0;
+        last_latency[e][s] = 0;
+      end
+    end
+    for (int c = 0; c < COLUMNS; c++)
+      lb_version[c] = 0;
+    model_forget_line_buffer();
+    for (int r = 0; r < ROW_SLOTS; r++)
+      clear_row_slot(r);
+
+    if ($value$plusargs("test=%s", test_name))
+      ;
+    if ($value$plusargs("period_ns=%f", period))
+      clk_period = period;
+    if ($value$plusargs("seed=%d", seed))
+      void'($urandom(seed));
+    $display("context_top_tb: test %s, clk period %0.3f ns", test_name, clk_period);
+
+    case (test_name)
+      "workload": test_workload();
+      "latency": test_latency();
+      "ordering": test_ordering();
+      "edges": test_edges();
+      "three_queries": test_three_queries();
+      "resets": test_resets();
+      "apb": test_apb();
+      "tap": test_tap();
+      "mbist": test_mbist();
+      "shift": test_shift();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+  // WATCHDOG
+  initial begin
+    realtime limit;
+    limit = 3.0e6;
+    #(limit);
+    fail($sformatf("watchdog: the run passed %0.0f us of simulated time", limit / 1000.0));
+    $display("BENCH FAIL %s: %s", test_name, first_error);
+    $finish;
+  end
+
+endmodule
