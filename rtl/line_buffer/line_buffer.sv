@@ -7,7 +7,7 @@ module line_buffer (
   input  logic [3:0]         rd_valid,
   input  logic [3:0][9:0]    rd_column,
   output logic [3:0][3:0]    rd_credit,       // [engine][bank]
-  // responses, one per partition
+  // responses, one per partition, launched from bank flops
   output logic [3:0]         rsp_valid,
   output logic [3:0][9:0]    rsp_column,
   output logic [3:0][95:0]   rsp_data,
@@ -166,7 +166,7 @@ module line_buffer (
       event_writes   <= ones(bank_write);
       event_forwards <= ones(forward_hit);
       event_conflict <= |read_conflict;
-      idle           <= !(|busy || |rd_valid || |wr_valid || |rsp_valid);
+      idle           <= !(|busy || |rd_valid || |wr_valid);
     end
   end
 

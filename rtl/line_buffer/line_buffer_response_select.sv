@@ -1,4 +1,4 @@
-// Response port of one engine: round robin over the four banks' response buffers into the output register.
+// Response port of one engine: round robin over the four banks' response buffers.
 module line_buffer_response_select (
   input  logic             clk,
   input  logic             rst_n,
@@ -11,7 +11,6 @@ module line_buffer_response_select (
   output logic [95:0]      rsp_data
 );
 
-  logic [1:0]      bank;
   logic [3:0][9:0] column;
 
   line_buffer_arbiter u_arbiter (
@@ -21,23 +20,23 @@ module line_buffer_response_select (
     .grant   (taken)
   );
 
-  assign bank = {taken[3] | taken[2], taken[3] | taken[1]};
-
   // COLUMN FROM BANK AND INDEX
   // Column c sits in bank (c + c div 16) mod 4, and bits 3:2 of its index are (c div 16) mod 4.
-  for (genvar source = 0; source < 4; source++) begin : g_column
-    assign column[source] = {index[source], 2'(2'(source) - index[source][3:2])};
+  for (genvar bank = 0; bank < 4; bank++) begin : g_column
+    assign column[bank] = {index[bank], 2'(2'(bank) - index[bank][3:2])};
   end
 
-  // OUTPUT REGISTER
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) rsp_valid <= 1'b0;
-    else        rsp_valid <= |taken;
+  // RESPONSE
+  // Every input comes from a flop at its bank, and the partition registers the response at its pin.
+  always_comb begin
+    rsp_column = '0;
+    rsp_data   = '0;
+    for (int bank = 0; bank < 4; bank++) begin
+      rsp_column |= {10{taken[bank]}} & column[bank];
+      rsp_data   |= {96{taken[bank]}} & data[bank];
+    end
   end
 
-  always_ff @(posedge clk) begin
-    rsp_column <= column[bank];
-    rsp_data   <= data[bank];
-  end
+  assign rsp_valid = |taken;
 
 endmodule
