@@ -41,6 +41,7 @@ module line_buffer_bank (
     line_buffer_bypass_queue #(.WIDTH(8), .DEPTH(4)) u_read_queue (
       .clk          (clk),
       .rst_n        (rst_n),
+      .test_mode    (test_mode),
       .arrive       (read_arrive[engine]),
       .arrive_entry (read_arrive_index[engine]),
       .take         (read_grant[engine]),
@@ -93,6 +94,7 @@ module line_buffer_bank (
     line_buffer_write_queue u_write_queue (
       .clk          (clk),
       .rst_n        (rst_n),
+      .test_mode    (test_mode),
       .arrive       (write_arrive[engine]),
       .arrive_index (write_arrive_index[engine]),
       .arrive_data  (write_arrive_data[engine]),
@@ -257,6 +259,7 @@ module line_buffer_bank (
     line_buffer_bypass_queue #(.WIDTH(104), .DEPTH(2)) u_response_queue (
       .clk          (clk),
       .rst_n        (rst_n),
+      .test_mode    (test_mode),
       .arrive       (response_valid && response_engine == 2'(engine)),
       .arrive_entry ({response_stage_index, capture}),
       .take         (response_taken[engine]),

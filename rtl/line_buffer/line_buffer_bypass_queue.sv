@@ -5,6 +5,7 @@ module line_buffer_bypass_queue #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             test_mode,
   input  logic             arrive,
   input  logic [WIDTH-1:0] arrive_entry,
   input  logic             take,          // head taken this cycle
@@ -44,8 +45,23 @@ module line_buffer_bypass_queue #(
   end
 
   // STORAGE
-  always_ff @(posedge clk) begin
-    if (push) entry[tail] <= arrive_entry;
+  // One clock gate per entry replaces a load multiplexer on every bit
+  for (genvar slot = 0; slot < DEPTH; slot++) begin : g_entry
+    logic             entry_clk;
+    logic [WIDTH-1:0] stored;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (push && tail == POINTER'(slot)),
+      .test_enable (test_mode),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      stored <= arrive_entry;
+    end
+
+    assign entry[slot] = stored;
   end
 
 `ifndef SYNTHESIS

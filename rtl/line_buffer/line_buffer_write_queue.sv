@@ -2,6 +2,7 @@
 module line_buffer_write_queue (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             test_mode,
   input  logic             arrive,
   input  logic [7:0]       arrive_index,
   input  logic [95:0]      arrive_data,
@@ -48,12 +49,27 @@ module line_buffer_write_queue (
 
   // STORAGE
   // An arriving write is stored at the tail even when it is applied at once, so a read that
-  // forwards it in the same cycle finds its data there in the next one.
-  always_ff @(posedge clk) begin
-    if (arrive) begin
-      slot_index[tail] <= arrive_index;
-      slot_data[tail]  <= arrive_data;
+  // forwards it in the same cycle finds its data there in the next one. One clock gate per
+  // slot replaces a load multiplexer on every bit.
+  for (genvar slot = 0; slot < 4; slot++) begin : g_slot
+    logic        slot_clk;
+    logic [7:0]  stored_index;
+    logic [95:0] stored_data;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (arrive && tail == 2'(slot)),
+      .test_enable (test_mode),
+      .gated_clk   (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      stored_index <= arrive_index;
+      stored_data  <= arrive_data;
     end
+
+    assign slot_index[slot] = stored_index;
+    assign slot_data[slot]  = stored_data;
   end
 
 `ifndef SYNTHESIS
