@@ -234,14 +234,14 @@ module context_top (
     .rst_n       (core_rst_n)
   );
 
-  // The APB side has no use for the early reset
+  // The APB logic takes the two-stage output, because it has no early reset to serve
   /* verilator lint_off PINCONNECTEMPTY */
   reset_synchronizer u_apb_reset (
     .clk         (apb_clk),
     .test_mode   (test_mode),
     .rst_pin_n   (presetn),
-    .rst_early_n (),
-    .rst_n       (apb_rst_n)
+    .rst_early_n (apb_rst_n),
+    .rst_n       ()
   );
   /* verilator lint_on PINCONNECTEMPTY */
 
