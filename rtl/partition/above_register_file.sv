@@ -1,7 +1,7 @@
 // Above-row records of the current CTU with their fill-pending and write marks.
 module above_register_file #(
   parameter int DEPTH = 16,
-  parameter int PORTS = 6
+  parameter int PORTS = 3
 ) (
   input  logic                                  clk,
   input  logic                                  rst_n,
@@ -18,8 +18,9 @@ module above_register_file #(
   input  logic [$clog2(DEPTH+1)-1:0]            fill_index,
   input  logic [95:0]                           fill_data,
 
-  input  logic [PORTS-1:0][$clog2(DEPTH+1)-1:0] read_index,
-  output logic [PORTS-1:0][95:0]                read_data,
+  input  logic [PORTS-1:0][$clog2(DEPTH)-1:0]   read_column,   // above entry, above-right is the next
+  output logic [PORTS-1:0][95:0]                read_above,
+  output logic [PORTS-1:0][95:0]                read_above_right,
 
   output logic [DEPTH:0]                        pending,       // as seen by this cycle's readers
   output logic [DEPTH:0]                        written,
@@ -86,14 +87,50 @@ module above_register_file #(
   assign busy_next = |pending_next;
 
   // READ PORTS
+  // Entries bx and bx + 1 are always one even and one odd entry, so each port reads one
+  // entry of each parity and swaps them for odd bx.
+  // A fill response is seen by readers in the cycle it is written, a write-back only in the next.
   // One-hot AND-OR selection maps to fewer cells than an index mux.
+  localparam int EVEN = DEPTH / 2 + 1;
+  localparam int ODD  = (DEPTH + 1) / 2;
+
   for (genvar port = 0; port < PORTS; port++) begin : g_read
+    logic [$clog2(DEPTH)-1:0] column;
+    logic [$clog2(DEPTH)-1:0] even_row;
+    logic [$clog2(DEPTH)-1:0] odd_row;
+    logic [EVEN-1:0]          even_select;
+    logic [ODD-1:0]           odd_select;
+    logic [95:0]              even_data;
+    logic [95:0]              odd_data;
+    logic                     even_fill;
+    logic                     odd_fill;
+
+    assign column   = read_column[port];
+    assign even_row = (column >> 1) + column[0];
+    assign odd_row  = column >> 1;
+
     always_comb begin
-      read_data[port] = '0;
-      for (int entry = 0; entry <= DEPTH; entry++) begin
-        read_data[port] |= entries[entry] & {96{read_index[port] == entry[$clog2(DEPTH+1)-1:0]}};
+      even_fill = 1'b0;
+      even_data = '0;
+      for (int row = 0; row < EVEN; row++) begin
+        even_select[row] = (even_row == row[$clog2(DEPTH)-1:0]);
+        even_fill       |= even_select[row] && fill_hit[2*row];
+        even_data       |= entries[2*row] & {96{even_select[row] && !fill_hit[2*row]}};
       end
+      even_data |= fill_data & {96{even_fill}};
+
+      odd_fill = 1'b0;
+      odd_data = '0;
+      for (int row = 0; row < ODD; row++) begin
+        odd_select[row] = (odd_row == row[$clog2(DEPTH)-1:0]);
+        odd_fill       |= odd_select[row] && fill_hit[2*row+1];
+        odd_data       |= entries[2*row+1] & {96{odd_select[row] && !fill_hit[2*row+1]}};
+      end
+      odd_data |= fill_data & {96{odd_fill}};
     end
+
+    assign read_above[port]       = column[0] ? odd_data : even_data;
+    assign read_above_right[port] = column[0] ? even_data : odd_data;
   end
 
 endmodule

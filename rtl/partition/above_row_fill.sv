@@ -8,7 +8,7 @@ module above_row_fill #(
   input  logic                       start,
   input  logic [9:0]                 x0,
   input  logic [3:0]                 last,        // CTU size in blocks, minus one
-  input  logic [10:0]                width,
+  input  logic [4:0]                 room,        // columns from x0 to the picture edge, at most 31
   output logic [DEPTH:0]             fill_range,
 
   output logic                       lb_rd_valid,
@@ -26,7 +26,6 @@ module above_row_fill #(
 
   localparam int INDEX_WIDTH = $clog2(DEPTH + 1);
 
-  logic [10:0]            remaining;
   logic                   in_picture;
   logic [INDEX_WIDTH-1:0] last_entry;
 
@@ -47,22 +46,20 @@ module above_row_fill #(
 
   logic                   rsp_valid_q;
   logic [9:0]             rsp_column_q;
-  logic [9:0]             rsp_offset;
+  logic                   rsp_in_ctu;
 
   // COLUMNS OF THE NEW CTU
-  assign in_picture    = (width > {1'b0, x0});
-  assign remaining = width - {1'b0, x0};
+  assign in_picture = (room != 5'd0);
 
   assign fill_range[0] = in_picture;
 
   for (genvar entry = 1; entry <= DEPTH; entry++) begin : g_range
     assign fill_range[entry] = in_picture
                             && (5'(entry) <= {1'b0, last} + 5'd1)
-                            && (remaining > 11'(entry));
+                            && (room > 5'(entry));
   end
 
-  assign last_entry = (remaining > {6'd0, last} + 11'd1) ? ({1'b0, last} + 1'b1)
-                                                         : remaining[INDEX_WIDTH-1:0] - 1'b1;
+  assign last_entry = (room > {1'b0, last} + 5'd1) ? ({1'b0, last} + 5'd1) : (room - 5'd1);
 
   // ISSUE
   assign issue_wanted = start ? fill_range[0] : fill_active;
@@ -132,8 +129,10 @@ module above_row_fill #(
     response_data <= lb_rsp_data;
   end
 
-  assign rsp_offset     = rsp_column_q - x0;
-  assign response_valid = rsp_valid_q && (rsp_offset <= 10'(DEPTH));
-  assign response_index = rsp_offset[INDEX_WIDTH-1:0];
+  // Every response is for a column of the current fill, which starts at a multiple of the
+  // CTU size, so an equality test on the upper bits replaces a subtraction.
+  assign rsp_in_ctu     = ((rsp_column_q & ~{6'd0, last}) == x0);
+  assign response_valid = rsp_valid_q;
+  assign response_index = rsp_in_ctu ? {1'b0, rsp_column_q[3:0] & last} : ({1'b0, last} + 5'd1);
 
 endmodule

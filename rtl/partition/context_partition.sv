@@ -88,11 +88,11 @@ module context_partition #(
   logic        ctu_accept;
   logic        ctu_start;
   logic [9:0]  ctu_x0;
-  logic [1:0]  ctu_size;
-  logic [1:0]  ctu_standard;
-  logic [10:0] ctu_width;
-  logic [2:0]  ctu_usable;
   logic [3:0]  ctu_last;
+  logic [1:0]  ctu_standard;
+  logic [4:0]  ctu_room;
+  logic [2:0]  ctu_usable;
+  logic        ctu_x0_zero;
   logic        fill_busy_next;
 
   ctu_command u_ctu_command (
@@ -109,13 +109,13 @@ module context_partition #(
     .accept            (ctu_accept),
     .start             (ctu_start),
     .x0                (ctu_x0),
-    .size              (ctu_size),
+    .last              (ctu_last),
     .standard          (ctu_standard),
-    .width             (ctu_width),
+    .room              (ctu_room),
     .usable            (ctu_usable)
   );
 
-  assign ctu_last = (ctu_size == 2'd0) ? 4'd3 : (ctu_size == 2'd1) ? 4'd7 : 4'd15;
+  assign ctu_x0_zero = (ctu_x0 == 10'd0);
 
   // ABOVE-ROW FILL
   logic [DEPTH:0]         fill_range;
@@ -131,7 +131,7 @@ module context_partition #(
     .start          (ctu_start),
     .x0             (ctu_x0),
     .last           (ctu_last),
-    .width          (ctu_width),
+    .room           (ctu_room),
     .fill_range     (fill_range),
     .lb_rd_valid    (lb_rd_valid),
     .lb_rd_column   (lb_rd_column),
@@ -178,8 +178,9 @@ module context_partition #(
   // REGISTER FILES
   logic [STAGES-1:0][3:0]               left_index;
   logic [STAGES-1:0][95:0]              left_data;
-  logic [2*STAGES-1:0][INDEX_WIDTH-1:0] above_index;
-  logic [2*STAGES-1:0][95:0]            above_data;
+  logic [STAGES-1:0][3:0]               above_column;
+  logic [STAGES-1:0][95:0]              above_data;
+  logic [STAGES-1:0][95:0]              above_right_data;
   logic [DEPTH:0]                       pending;
   logic [DEPTH:0]                       written;
 
@@ -198,24 +199,25 @@ module context_partition #(
 
   above_register_file #(
     .DEPTH (DEPTH),
-    .PORTS (2 * STAGES)
+    .PORTS (STAGES)
   ) u_above (
-    .clk          (clk),
-    .rst_n        (rst_n),
-    .test_mode    (test_mode),
-    .start        (ctu_start),
-    .fill_range   (fill_range),
-    .write_enable (write_valid),
-    .write_index  (write_bx),
-    .write_data   (write_record),
-    .fill_enable  (fill_valid),
-    .fill_index   (fill_index),
-    .fill_data    (fill_data),
-    .read_index   (above_index),
-    .read_data    (above_data),
-    .pending      (pending),
-    .written      (written),
-    .busy_next    (fill_busy_next)
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .test_mode        (test_mode),
+    .start            (ctu_start),
+    .fill_range       (fill_range),
+    .write_enable     (write_valid),
+    .write_index      (write_bx),
+    .write_data       (write_record),
+    .fill_enable      (fill_valid),
+    .fill_index       (fill_index),
+    .fill_data        (fill_data),
+    .read_column      (above_column),
+    .read_above       (above_data),
+    .read_above_right (above_right_data),
+    .pending          (pending),
+    .written          (written),
+    .busy_next        (fill_busy_next)
   );
 
   // LINE-BUFFER WRITES
@@ -271,17 +273,16 @@ module context_partition #(
       .rsp_left          (rsp_left[stage]),
       .rsp_above         (rsp_above[stage]),
       .rsp_above_right   (rsp_above_right[stage]),
-      .x0                (ctu_x0),
+      .x0_zero           (ctu_x0_zero),
       .last              (ctu_last),
       .standard          (ctu_standard),
-      .width             (ctu_width),
+      .room              (ctu_room),
       .usable            (ctu_usable),
       .left_index        (left_index[stage]),
-      .above_index       (above_index[2*stage]),
-      .above_right_index (above_index[2*stage+1]),
+      .above_column      (above_column[stage]),
       .left_data         (left_data[stage]),
-      .above_data        (above_data[2*stage]),
-      .above_right_data  (above_data[2*stage+1]),
+      .above_data        (above_data[stage]),
+      .above_right_data  (above_right_data[stage]),
       .pending           (pending),
       .written           (written),
       .fill_valid        (fill_valid),

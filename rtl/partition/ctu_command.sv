@@ -16,13 +16,22 @@ module ctu_command (
   output logic        accept,
   output logic        start,
   output logic [9:0]  x0,
-  output logic [1:0]  size,
+  output logic [3:0]  last,       // CTU size in blocks, minus one
   output logic [1:0]  standard,
-  output logic [10:0] width,
+  output logic [4:0]  room,       // columns from x0 to the picture edge, at most 31
   output logic [2:0]  usable
 );
 
+  logic [11:0] difference;
+  logic [4:0]  arriving_room;
+
   assign accept = eng_ctu_valid && eng_ctu_ready;
+
+  // PICTURE EDGE
+  assign difference    = {1'b0, eng_ctu_pic_width} - {2'b0, eng_ctu_x0};
+  assign arriving_room = difference[11]      ? 5'd0
+                       : (|difference[10:5]) ? 5'd31
+                       :                       difference[4:0];
 
   // A command is consumed in the cycle after it is taken, so the port needs no skid entry.
   always_ff @(posedge clk or negedge rst_n) begin
@@ -30,18 +39,18 @@ module ctu_command (
       eng_ctu_ready <= 1'b0;
       start         <= 1'b0;
       x0            <= '0;
-      size          <= '0;
+      last          <= 4'd3;
       standard      <= '0;
-      width         <= '0;
+      room          <= '0;
       usable        <= '0;
     end else begin
       eng_ctu_ready <= !accept && !fill_busy_next;
       start         <= accept;
       if (accept) begin
         x0       <= eng_ctu_x0;
-        size     <= eng_ctu_size;
+        last     <= (eng_ctu_size == 2'd0) ? 4'd3 : (eng_ctu_size == 2'd1) ? 4'd7 : 4'd15;
         standard <= eng_ctu_standard;
-        width    <= eng_ctu_pic_width;
+        room     <= arriving_room;
         usable   <= eng_ctu_usable;
       end
     end

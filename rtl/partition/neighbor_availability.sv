@@ -3,14 +3,14 @@ module neighbor_availability (
   input  logic [3:0]  bx,        // already reduced modulo the CTU size
   input  logic [3:0]  by,
   input  logic [3:0]  last,      // CTU size in blocks, minus one
-  input  logic [9:0]  x0,
-  input  logic [10:0] width,
+  input  logic        x0_zero,
+  input  logic [4:0]  room,      // columns from x0 to the picture edge, at most 31
   input  logic [2:0]  usable,
   output logic [2:0]  available
 );
 
-  logic [10:0] column;
-  logic [10:0] right_column;
+  logic        in_picture;
+  logic        right_in_picture;
   logic        right_in_ctu;
   logic [3:0]  right_bx;
   logic [3:0]  right_by;
@@ -18,9 +18,9 @@ module neighbor_availability (
   logic [7:0]  right_order;
   logic        right_before;
 
-  assign column       = {1'b0, x0} + {7'd0, bx};
-  assign right_column = column + 11'd1;
-  assign right_in_ctu = (bx != last);
+  assign in_picture       = ({1'b0, bx} < room);
+  assign right_in_picture = ({1'b0, bx} + 5'd1 < room);
+  assign right_in_ctu     = (bx != last);
 
   // Z-SCAN ORDER
   assign right_bx = bx + 4'd1;
@@ -36,11 +36,11 @@ module neighbor_availability (
   assign right_before = (right_order < self_order);
 
   // NEIGHBORS
-  assign available[0] = (bx != 4'd0) || ((x0 != 10'd0) && usable[0]);
+  assign available[0] = (bx != 4'd0) || (!x0_zero && usable[0]);
 
-  assign available[1] = (by != 4'd0) || (usable[1] && (column < width));
+  assign available[1] = (by != 4'd0) || (usable[1] && in_picture);
 
-  assign available[2] = (right_column < width)
+  assign available[2] = right_in_picture
                      && ((by != 4'd0) ? (right_in_ctu && right_before)
                                       : (right_in_ctu ? usable[1] : usable[2]));
 

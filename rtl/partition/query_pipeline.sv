@@ -17,15 +17,14 @@ module query_pipeline #(
   output logic [96:0]                rsp_above,
   output logic [96:0]                rsp_above_right,
 
-  input  logic [9:0]                 x0,
+  input  logic                       x0_zero,
   input  logic [3:0]                 last,
   input  logic [1:0]                 standard,
-  input  logic [10:0]                width,
+  input  logic [4:0]                 room,
   input  logic [2:0]                 usable,
 
   output logic [3:0]                 left_index,
-  output logic [$clog2(DEPTH+1)-1:0] above_index,
-  output logic [$clog2(DEPTH+1)-1:0] above_right_index,
+  output logic [3:0]                 above_column,
   input  logic [95:0]                left_data,
   input  logic [95:0]                above_data,
   input  logic [95:0]                above_right_data,
@@ -50,6 +49,8 @@ module query_pipeline #(
 
   logic [3:0]             bx;
   logic [3:0]             by;
+  logic [INDEX_WIDTH-1:0] above_index;
+  logic [INDEX_WIDTH-1:0] above_right_index;
   logic [2:0]             available;
   logic                   read_wait_above;
   logic                   read_wait_right;
@@ -105,6 +106,7 @@ module query_pipeline #(
   assign bx                = arrival_bx & last;
   assign by                = arrival_by & last;
   assign left_index        = by;
+  assign above_column      = bx;
   assign above_index       = {1'b0, bx};
   assign above_right_index = {1'b0, bx} + 1'b1;
 
@@ -112,13 +114,14 @@ module query_pipeline #(
     .bx        (bx),
     .by        (by),
     .last      (last),
-    .x0        (x0),
-    .width     (width),
+    .x0_zero   (x0_zero),
+    .room      (room),
     .usable    (usable),
     .available (available)
   );
 
-  // An available entry still waiting for its fill, and not written back, takes the fill response.
+  // An available entry still waiting for its fill, and not written back, waits for the response.
+  // A response in the read cycle itself comes through the register file's read port.
   assign read_hit_above  = fill_valid && (fill_index == above_index);
   assign read_hit_right  = fill_valid && (fill_index == above_right_index);
   assign read_wait_above = available[1] && pending[above_index] && !written[above_index];
@@ -174,11 +177,11 @@ module query_pipeline #(
     end
 
     always_ff @(posedge above_clk) begin
-      above_record <= (load[slot] && !(read_wait_above && read_hit_above)) ? above_data : fill_data;
+      above_record <= load[slot] ? above_data : fill_data;
     end
 
     always_ff @(posedge right_clk) begin
-      right_record <= (load[slot] && !(read_wait_right && read_hit_right)) ? above_right_data : fill_data;
+      right_record <= load[slot] ? above_right_data : fill_data;
     end
 
     assign slot_left[slot]        = left_record;

@@ -72,6 +72,7 @@ module write_back_port (
   assign write_bx      = arrival_bx & last;
   assign write_by      = arrival_by & last;
   assign bottom_valid  = arrival_valid && arrival_bottom;
-  assign bottom_column = x0 + {6'd0, write_bx};
+  // x0 is a multiple of the CTU size, so the column needs no adder.
+  assign bottom_column = x0 | {6'd0, write_bx};
 
 endmodule
