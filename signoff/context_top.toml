@@ -1,0 +1,35 @@
+include = "signoff/context_top.limits.toml"
+design = "designs/context_top.json"
+patience = 3
+
+[files]
+synth = "build/context_top/results/1_synth.v"
+odb = "build/context_top/results/6_final.odb"
+gds = "build/context_top/results/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/context_top/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/context_top/shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/context_top/capture.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "context_partition"
+lef = "build/context_partition/abstract/context_partition.lef"
+gds = "build/context_partition/results/6_final.gds"
+lib = { slow = "build/context_partition/abstract/context_partition_slow.lib", typical = "build/context_partition/abstract/context_partition_typ.lib", fast = "build/context_partition/abstract/context_partition_fast.lib" }
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the top's head and tail segments are stitched after global placement between the scan ports and the lockup latches"
