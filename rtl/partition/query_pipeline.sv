@@ -71,15 +71,24 @@ module query_pipeline #(
   logic [SLOTS-1:0]                  capture_above;
   logic [SLOTS-1:0]                  capture_right;
 
-  logic [1:0]             head;
-  logic [1:0]             tail;
+  logic [SLOTS-1:0]                  hit_above;
+  logic [SLOTS-1:0]                  hit_right;
+  logic [SLOTS-1:0]                  resolved;
+
+  // Head and tail are one-hot, which keeps the head's control apart from its wide selects.
+  logic [SLOTS-1:0]       head;
+  logic [SLOTS-1:0]       tail;
   logic [1:0]             count;
   logic [1:0]             count_next;
 
-  logic                   head_hit_above;
-  logic                   head_hit_right;
-  logic                   head_blocked;
   logic                   move;
+  logic [SLOTS-1:0]       take_above;
+  logic [SLOTS-1:0]       take_right;
+  logic                   fill_above;
+  logic                   fill_right;
+  logic [1:0]             head_standard;
+  logic [2:0]             head_available;
+  logic [95:0]            head_left;
   logic [95:0]            head_above;
   logic [95:0]            head_right;
   logic [96:0]            left_info;
@@ -133,11 +142,14 @@ module query_pipeline #(
     logic above_clk;
     logic right_clk;
 
-    assign load[slot]          = arrival_valid && (tail == 2'(slot));
-    assign capture_above[slot] = slot_valid[slot] && slot_wait_above[slot]
-                              && fill_valid && (fill_index == slot_above_index[slot]);
-    assign capture_right[slot] = slot_valid[slot] && slot_wait_right[slot]
-                              && fill_valid && (fill_index == slot_right_index[slot]);
+    assign load[slot]          = arrival_valid && tail[slot];
+    assign hit_above[slot]     = fill_valid && (fill_index == slot_above_index[slot]);
+    assign hit_right[slot]     = fill_valid && (fill_index == slot_right_index[slot]);
+    assign capture_above[slot] = slot_valid[slot] && slot_wait_above[slot] && hit_above[slot];
+    assign capture_right[slot] = slot_valid[slot] && slot_wait_right[slot] && hit_right[slot];
+    assign resolved[slot]      = slot_valid[slot]
+                              && !(slot_wait_above[slot] && !hit_above[slot])
+                              && !(slot_wait_right[slot] && !hit_right[slot]);
 
     clock_gate u_left_gate (
       .clk         (clk),
@@ -198,7 +210,7 @@ module query_pipeline #(
         slot_wait_above[slot] <= 1'b0;
         slot_wait_right[slot] <= 1'b0;
       end else begin
-        slot_valid[slot] <= load[slot] || (slot_valid[slot] && !(move && (head == 2'(slot))));
+        slot_valid[slot] <= load[slot] || (slot_valid[slot] && !(move && head[slot]));
         if (load[slot]) begin
           slot_wait_above[slot] <= read_wait_above && !read_hit_above;
           slot_wait_right[slot] <= read_wait_right && !read_hit_right;
@@ -211,53 +223,68 @@ module query_pipeline #(
   end
 
   // HEAD
-  assign head_hit_above = fill_valid && (fill_index == slot_above_index[head]);
-  assign head_hit_right = fill_valid && (fill_index == slot_right_index[head]);
-  assign head_blocked   = (slot_wait_above[head] && !head_hit_above)
-                       || (slot_wait_right[head] && !head_hit_right);
-  assign move           = slot_valid[head] && !head_blocked && (!rsp_valid || rsp_ready);
+  assign move = |(head & resolved) && (!rsp_valid || rsp_ready);
 
   assign count_next = count + {1'b0, arrival_valid} - {1'b0, move};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      head      <= '0;
-      tail      <= '0;
+      head      <= SLOTS'(1);
+      tail      <= SLOTS'(1);
       count     <= '0;
       req_ready <= 1'b0;
     end else begin
       count     <= count_next;
       req_ready <= ({1'b0, count_next} + {2'd0, accept}) <= 3'd2;
       if (move) begin
-        head <= (head == 2'(SLOTS - 1)) ? 2'd0 : head + 2'd1;
+        head <= {head[SLOTS-2:0], head[SLOTS-1]};
       end
       if (arrival_valid) begin
-        tail <= (tail == 2'(SLOTS - 1)) ? 2'd0 : tail + 2'd1;
+        tail <= {tail[SLOTS-2:0], tail[SLOTS-1]};
       end
     end
   end
 
-  // UNPACK AND RESPONSE REGISTER
-  assign head_above = slot_wait_above[head] ? fill_data : slot_above[head];
-  assign head_right = slot_wait_right[head] ? fill_data : slot_right[head];
+  // HEAD RECORDS
+  // A waiting head that moves takes the fill response in the same cycle.
+  assign take_above = head & ~slot_wait_above;
+  assign take_right = head & ~slot_wait_right;
+  assign fill_above = |(head & slot_wait_above);
+  assign fill_right = |(head & slot_wait_right);
 
+  always_comb begin
+    head_standard  = '0;
+    head_available = '0;
+    head_left      = '0;
+    head_above     = fill_data & {96{fill_above}};
+    head_right     = fill_data & {96{fill_right}};
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      head_standard  |= slot_standard[slot] & {2{head[slot]}};
+      head_available |= slot_available[slot] & {3{head[slot]}};
+      head_left      |= slot_left[slot] & {96{head[slot]}};
+      head_above     |= slot_above[slot] & {96{take_above[slot]}};
+      head_right     |= slot_right[slot] & {96{take_right[slot]}};
+    end
+  end
+
+  // UNPACK AND RESPONSE REGISTER
   record_unpacker u_left_unpacker (
-    .standard  (slot_standard[head]),
-    .available (slot_available[head][0]),
-    .record    (slot_left[head]),
+    .standard  (head_standard),
+    .available (head_available[0]),
+    .record    (head_left),
     .info      (left_info)
   );
 
   record_unpacker u_above_unpacker (
-    .standard  (slot_standard[head]),
-    .available (slot_available[head][1]),
+    .standard  (head_standard),
+    .available (head_available[1]),
     .record    (head_above),
     .info      (above_info)
   );
 
   record_unpacker u_right_unpacker (
-    .standard  (slot_standard[head]),
-    .available (slot_available[head][2]),
+    .standard  (head_standard),
+    .available (head_available[2]),
     .record    (head_right),
     .info      (right_info)
   );
@@ -272,7 +299,7 @@ module query_pipeline #(
   );
 
   always_ff @(posedge response_clk) begin
-    rsp_avail       <= slot_available[head];
+    rsp_avail       <= head_available;
     rsp_left        <= left_info;
     rsp_above       <= above_info;
     rsp_above_right <= right_info;
