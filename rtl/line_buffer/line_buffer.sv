@@ -28,7 +28,7 @@ module line_buffer (
   input  logic               bist_clear,
   output logic [11:0]        strip_fail,
   output logic               idle,
-  // activity
+  // activity, two cycles after the grant
   output logic [2:0]         event_reads,
   output logic [2:0]         event_writes,
   output logic [2:0]         event_forwards,
@@ -142,12 +142,17 @@ module line_buffer (
   end
 
   // EVENTS AND IDLE
+  // A forward is known in the access cycle, so every event is delayed to two cycles after its grant
+  // and the counters see reads and forwards of the same grants.
   function automatic logic [2:0] ones(input logic [3:0] bits);
     ones = 3'(bits[0]) + 3'(bits[1]) + 3'(bits[2]) + 3'(bits[3]);
   endfunction
 
   logic [3:0] bank_read;
   logic [3:0] bank_write;
+  logic [2:0] grant_reads;
+  logic [2:0] grant_writes;
+  logic       grant_conflict;
 
   for (genvar bank = 0; bank < 4; bank++) begin : g_activity
     assign bank_read[bank]  = |read_grant[bank];
@@ -156,16 +161,22 @@ module line_buffer (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      grant_reads    <= '0;
+      grant_writes   <= '0;
+      grant_conflict <= 1'b0;
       event_reads    <= '0;
       event_writes   <= '0;
       event_forwards <= '0;
       event_conflict <= 1'b0;
       idle           <= 1'b1;
     end else begin
-      event_reads    <= ones(bank_read);
-      event_writes   <= ones(bank_write);
+      grant_reads    <= ones(bank_read);
+      grant_writes   <= ones(bank_write);
+      grant_conflict <= |read_conflict;
+      event_reads    <= grant_reads;
+      event_writes   <= grant_writes;
       event_forwards <= ones(forward_hit);
-      event_conflict <= |read_conflict;
+      event_conflict <= grant_conflict;
       idle           <= !(|busy || |rd_valid || |wr_valid);
     end
   end

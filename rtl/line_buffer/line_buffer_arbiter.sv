@@ -6,20 +6,32 @@ module line_buffer_arbiter (
   output logic [3:0] grant
 );
 
-  logic [1:0] last;
+  logic [3:0]      last;     // one-hot
+  logic [3:0][3:0] ahead;    // [i][j]: j is served before i
 
-  // GRANT
+  // PRIORITY MASKS
+  // Built from the pointer flops alone, so a request passes one AND-OR level to its grant
   always_comb begin
-    grant = '0;
-    for (int step = 1; step <= 4; step++) begin
-      if (grant == '0 && request[2'(last + 2'(step))]) grant[2'(last + 2'(step))] = 1'b1;
+    for (int i = 0; i < 4; i++) begin
+      for (int j = 0; j < 4; j++) begin
+        ahead[i][j] = 1'b0;
+        for (int k = 0; k < 4; k++) begin
+          // with k last, the order is k+1, k+2, k+3, k
+          if (last[k] && j != i && 2'(j - k - 1) < 2'(i - k - 1)) ahead[i][j] = 1'b1;
+        end
+      end
     end
   end
 
-  // PRIORITY POINTER
+  // GRANT
+  for (genvar i = 0; i < 4; i++) begin : g_grant
+    assign grant[i] = request[i] && !(|(request & ahead[i]));
+  end
+
+  // POINTER
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) last <= 2'd3;
-    else if (|grant) last <= {grant[3] | grant[2], grant[3] | grant[1]};
+    if (!rst_n) last <= 4'b1000;
+    else if (|request) last <= grant;
   end
 
 endmodule

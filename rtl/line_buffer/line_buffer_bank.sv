@@ -29,7 +29,7 @@ module line_buffer_bank (
   output logic [2:0]        strip_fail,
   // activity
   output logic              read_conflict,
-  output logic              forward_hit,
+  output logic              forward_hit,    // read in its access cycle answered by forwarding
   output logic              busy
 );
 
@@ -77,15 +77,13 @@ module line_buffer_bank (
     end
   end
 
-  assign read_enable   = |read_grant;
+  assign read_enable   = |read_request;
   assign read_conflict = |(read_waiting & ~read_grant);
 
   // WRITE BUFFERS
+  // A write reaches its buffer flop in the cycle it arrives and is granted from there
   logic [3:0]            write_waiting;
-  logic [3:0][7:0]       write_head_index;
-  logic [3:0][95:0]      write_head_data;
   logic [3:0][1:0]       write_head;
-  logic [3:0][1:0]       write_tail;
   logic [3:0][3:0]       slot_valid;
   logic [3:0][3:0][7:0]  slot_index;
   logic [3:0][3:0][95:0] slot_data;
@@ -100,10 +98,7 @@ module line_buffer_bank (
       .arrive_data  (write_arrive_data[engine]),
       .take         (write_grant[engine]),
       .waiting      (write_waiting[engine]),
-      .head_index   (write_head_index[engine]),
-      .head_data    (write_head_data[engine]),
       .head         (write_head[engine]),
-      .tail         (write_tail[engine]),
       .slot_valid   (slot_valid[engine]),
       .slot_index   (slot_index[engine]),
       .slot_data    (slot_data[engine])
@@ -111,14 +106,17 @@ module line_buffer_bank (
   end
 
   // WRITE ARBITRATION
+  logic [3:0]  write_request;
   logic        write_enable;
   logic [7:0]  write_index;
   logic [95:0] write_data;
 
+  assign write_request = write_waiting & {4{!bist_hold}};
+
   line_buffer_arbiter u_write_arbiter (
     .clk     (clk),
     .rst_n   (rst_n),
-    .request (write_waiting & {4{!bist_hold}}),
+    .request (write_request),
     .grant   (write_grant)
   );
 
@@ -126,70 +124,71 @@ module line_buffer_bank (
     write_index = '0;
     write_data  = '0;
     for (int engine = 0; engine < 4; engine++) begin
-      write_index |= {8{write_grant[engine]}} & write_head_index[engine];
-      write_data  |= {96{write_grant[engine]}} & write_head_data[engine];
+      write_index |= {8{write_grant[engine]}} & slot_index[engine][write_head[engine]];
+      write_data  |= {96{write_grant[engine]}} & slot_data[engine][write_head[engine]];
     end
   end
 
-  assign write_enable = |write_grant;
-
-  // FORWARDING COMPARE
-  // Every buffered write takes part, and so does every write arriving now, which is the
-  // youngest of its engine and is stored at its tail.
-  logic [3:0][3:0] match;
-
-  for (genvar engine = 0; engine < 4; engine++) begin : g_match
-    logic arrive_match;
-
-    assign arrive_match = write_arrive[engine] && write_arrive_index[engine] == read_index;
-
-    for (genvar slot = 0; slot < 4; slot++) begin : g_slot
-      assign match[engine][slot] =
-          (slot_valid[engine][slot] && slot_index[engine][slot] == read_index)
-       || (arrive_match && write_tail[engine] == 2'(slot));
-    end
-  end
-
-  assign forward_hit = read_enable && |match;
+  assign write_enable = |write_request;
 
   // ACCESS STAGE
   logic            access_valid;
-  logic [1:0]      access_engine;
+  logic [3:0]      access_engine;   // one-hot
   logic [7:0]      access_index;
-  logic [3:0][3:0] access_match;
-  logic [3:0][1:0] access_head;   // write heads at the compare, for the age order
+  logic [3:0][3:0] access_applied;  // slot written through port A at the grant edge
+  logic [3:0][1:0] access_head;     // write heads at the grant, for the age order
 
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) access_valid <= 1'b0;
-    else        access_valid <= read_enable;
+    if (!rst_n) begin
+      access_valid   <= 1'b0;
+      access_engine  <= '0;
+      access_applied <= '0;
+    end else begin
+      access_valid  <= read_enable;
+      access_engine <= read_grant;
+      for (int engine = 0; engine < 4; engine++) begin
+        for (int slot = 0; slot < 4; slot++) begin
+          access_applied[engine][slot] <= write_grant[engine] && write_head[engine] == 2'(slot);
+        end
+      end
+    end
   end
 
   always_ff @(posedge clk) begin
-    access_engine <= {read_grant[3] | read_grant[2], read_grant[3] | read_grant[1]};
-    access_index  <= read_index;
-    access_match  <= match;
-    access_head   <= write_head;
+    access_index <= read_index;
+    access_head  <= write_head;
   end
 
-  // FORWARDING SELECT
-  // A slot freed at the compare edge keeps its data through the next cycle, because the engine
-  // cannot send a write into it before its credit comes back.
-  logic        forward;
-  logic [1:0]  forward_engine;
-  logic [1:0]  forward_slot;
-  logic [95:0] forward_data;
+  // FORWARDING
+  // The compare runs in the access cycle against the buffer as it stands after the grant edge, with
+  // the slot applied at that edge added back. A write that arrived in the grant cycle is already in
+  // its slot, so it takes part too. A slot freed at the grant edge keeps its data through this cycle,
+  // because the engine cannot send a write into it before its credit comes back.
+  logic [3:0][3:0] match;
+  logic            forward;
+  logic [1:0]      forward_engine;
+  logic [1:0]      forward_slot;
+  logic [95:0]     forward_data;
 
+  for (genvar engine = 0; engine < 4; engine++) begin : g_match
+    for (genvar slot = 0; slot < 4; slot++) begin : g_slot
+      assign match[engine][slot] = (slot_valid[engine][slot] || access_applied[engine][slot])
+                                && slot_index[engine][slot] == access_index;
+    end
+  end
+
+  // Youngest match of each engine, then the lowest engine; the order between engines is free
   always_comb begin
     forward        = 1'b0;
     forward_engine = '0;
     forward_slot   = '0;
     for (int engine = 3; engine >= 0; engine--) begin
-      if (|access_match[engine]) begin
+      if (|match[engine]) begin
         forward        = 1'b1;
         forward_engine = 2'(engine);
         forward_slot   = access_head[engine];
         for (int age = 0; age < 4; age++) begin
-          if (access_match[engine][2'(access_head[engine] + 2'(age))])
+          if (match[engine][2'(access_head[engine] + 2'(age))])
             forward_slot = 2'(access_head[engine] + 2'(age));
         end
       end
@@ -197,6 +196,7 @@ module line_buffer_bank (
   end
 
   assign forward_data = slot_data[forward_engine][forward_slot];
+  assign forward_hit  = access_valid && forward;
 
   // STRIPS
   logic [2:0][31:0] strip_read_data;
@@ -233,24 +233,22 @@ module line_buffer_bank (
       .fail             (strip_fail[slice])
     );
 
-    // Forwarding is selected ahead of the capture, so the response cycle only chooses a buffer
+    // The forwarding select sits ahead of the capture, so the response cycle only picks a buffer
     always_ff @(posedge clk) begin
       capture[32*slice +: 32] <= forward ? forward_data[32*slice +: 32] : strip_read_data[slice];
     end
   end
 
   // RESPONSE STAGE
-  logic       response_valid;
-  logic [1:0] response_engine;
+  logic [3:0] response_arrive;    // one-hot engine of the captured read
   logic [7:0] response_stage_index;
 
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) response_valid <= 1'b0;
-    else        response_valid <= access_valid;
+    if (!rst_n) response_arrive <= '0;
+    else        response_arrive <= access_engine;
   end
 
   always_ff @(posedge clk) begin
-    response_engine      <= access_engine;
     response_stage_index <= access_index;
   end
 
@@ -260,7 +258,7 @@ module line_buffer_bank (
       .clk          (clk),
       .rst_n        (rst_n),
       .test_mode    (test_mode),
-      .arrive       (response_valid && response_engine == 2'(engine)),
+      .arrive       (response_arrive[engine]),
       .arrive_entry ({response_stage_index, capture}),
       .take         (response_taken[engine]),
       .waiting      (response_pending[engine]),

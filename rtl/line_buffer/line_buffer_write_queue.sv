@@ -6,28 +6,17 @@ module line_buffer_write_queue (
   input  logic             arrive,
   input  logic [7:0]       arrive_index,
   input  logic [95:0]      arrive_data,
-  input  logic             take,          // head taken this cycle
-  output logic             waiting,       // head valid, buffered or arriving
-  output logic [7:0]       head_index,
-  output logic [95:0]      head_data,
+  input  logic             take,          // head applied this cycle
+  output logic             waiting,
   output logic [1:0]       head,
-  output logic [1:0]       tail,
   output logic [3:0]       slot_valid,
   output logic [3:0][7:0]  slot_index,
   output logic [3:0][95:0] slot_data
 );
 
-  logic empty;
-  logic push;
-  logic pop;
+  logic [1:0] tail;
 
-  assign empty      = ~|slot_valid;
-  assign waiting    = !empty || arrive;
-  assign head_index = empty ? arrive_index : slot_index[head];
-  assign head_data  = empty ? arrive_data : slot_data[head];
-
-  assign push = arrive && !(empty && take);
-  assign pop  = take && !empty;
+  assign waiting = |slot_valid;
 
   // POINTERS AND VALID BITS
   always_ff @(posedge clk or negedge rst_n) begin
@@ -36,11 +25,11 @@ module line_buffer_write_queue (
       tail       <= '0;
       slot_valid <= '0;
     end else begin
-      if (push) begin
+      if (arrive) begin
         slot_valid[tail] <= 1'b1;
         tail             <= tail + 1'b1;
       end
-      if (pop) begin
+      if (take) begin
         slot_valid[head] <= 1'b0;
         head             <= head + 1'b1;
       end
@@ -48,9 +37,7 @@ module line_buffer_write_queue (
   end
 
   // STORAGE
-  // An arriving write is stored at the tail even when it is applied at once, so a read that
-  // forwards it in the same cycle finds its data there in the next one. One clock gate per
-  // slot replaces a load multiplexer on every bit.
+  // One clock gate per slot replaces a load multiplexer on every bit
   for (genvar slot = 0; slot < 4; slot++) begin : g_slot
     logic        slot_clk;
     logic [7:0]  stored_index;
@@ -76,6 +63,8 @@ module line_buffer_write_queue (
   always @(posedge clk) begin
     if (arrive)
       assert (slot_valid[tail] === 1'b0) else $error("%m: write arrived with no free entry");
+    if (take)
+      assert (slot_valid[head] === 1'b1) else $error("%m: write taken from an empty buffer");
   end
 `endif
 
