@@ -17,8 +17,8 @@ module event_sender (
     .data_out (acknowledge_sync)
   );
 
-  // An event that comes while the previous one is still in the handshake waits in pending.
-  // Events that meet there are merged, because the receiver acts on each the same way.
+  // An event that comes during a handshake waits in pending for the next one. Several waiting events
+  // merge into one, which is enough for a counter clear or an MBIST start.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pending <= 1'b0;
