@@ -1,6 +1,6 @@
 // Clocks of the five shift groups and of the APB domain.
 module clock_control #(
-  parameter int DELAY_CELLS = 14          // delay cells between neighbouring taps
+  parameter int DELAY_CELLS = 15          // delay cells between neighbouring taps
 ) (
   input  logic       clk,
   input  logic       pclk,
