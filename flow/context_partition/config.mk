@@ -1,0 +1,53 @@
+PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+BLOCK_DIR := $(PROJECT_ROOT)/flow/context_partition
+export FLOW_LIB := $(PROJECT_ROOT)/flow/lib
+include $(PROJECT_ROOT)/flow/context_top/outline.mk
+
+export DESIGN_NAME = context_partition
+export DESIGN_NICKNAME = context_partition
+export PLATFORM = ihp-sg13g2
+
+export VERILOG_FILES ?= $(PROJECT_ROOT)/rtl/common/clock_gate.sv \
+                        $(sort $(wildcard $(PROJECT_ROOT)/rtl/partition/*.sv))
+export SDC_FILE = $(PROJECT_ROOT)/constraints/context_partition/func.sdc
+
+# CORNERS
+export CORNERS = slow fast
+export LIB_FILES = $(SLOW_LIB_FILES)
+export HOLD_SLACK_MARGIN = 0.05
+export SETUP_SLACK_MARGIN = 0.0
+
+# SYNTHESIS
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 2000
+export ABC_AREA = 1
+
+# FLOORPLAN
+# The core is sized after the scan swap, so its 58% includes the scan flops.
+export CORE_UTILIZATION = 58
+export CORE_ASPECT_RATIO = 1
+export CORE_MARGIN = 10
+export LOAD_ADDITIONAL_FILES = 0
+export PRE_FLOORPLAN_TCL = $(BLOCK_DIR)/scan.tcl
+export FOOTPRINT_TCL = $(BLOCK_DIR)/floorplan.tcl
+export MAKE_TRACKS = $(FLOW_LIB)/tracks.tcl
+export FASTROUTE_TCL = $(FLOW_LIB)/fastroute.tcl
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal4
+export PDN_TCL = $(BLOCK_DIR)/pdn.tcl
+export SCAN_CHAINS = 16
+
+# PLACEMENT
+export PLACE_DENSITY = 0.68
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(BLOCK_DIR)/place.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_LIB)/place_repair.tcl
+
+# CLOCK TREE
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(BLOCK_DIR)/clock.tcl
+export FLOW_SDC_FILE = $(SDC_FILE)

@@ -1,0 +1,14 @@
+# Settings that both levels read: the partition places its monitor window from the top's outline.
+export TOP_CELL_AREA_UM2 = 450000
+export TOP_UTILIZATION = 53
+export TOP_ASPECT_RATIO = 1.6
+export TOP_MARGIN_UM = 10.08
+export PORT_BAND_UM = 25
+export PARTITION_CHANNEL_UM = 20
+export SRAM_COUNT = 12
+export KEEPOUT_SIZE_UM = 150
+export KEEPOUT_X_FRACTION = 0.40
+export KEEPOUT_Y_FRACTION = 0.30
+export WINDOW_SIZE_UM = 160
+export WINDOW_PARTITION = 1
+export SRAM_LEF = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef

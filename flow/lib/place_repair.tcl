@@ -1,0 +1,9 @@
+# SETUP REPAIR
+# The stock flow repairs setup only after the clock tree. Repairing here hands the tree a placement that is close.
+repair_timing_helper -setup -skip_last_gasp
+detailed_placement
+estimate_parasitics -placement
+
+# SUPPLIES
+# Cells added by repair and legalization join the supply nets.
+global_connect

@@ -1,0 +1,339 @@
+# UNITS
+proc dbu {microns} {
+  return [expr {round($microns * [[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+proc microns {units} {
+  return [expr {double($units) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+
+proc snap_up {value grid} {
+  return [expr {ceil($value / $grid - 1e-9) * $grid}]
+}
+
+proc snap_down {value grid} {
+  return [expr {floor($value / $grid + 1e-9) * $grid}]
+}
+
+proc block_cell_area {} {
+  set area 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+  }
+  return $area
+}
+
+# Both track pitches (0.48 um in x, 0.42 um in y) divide 3.36 um, so outlines and offsets on it keep pins on tracks.
+set ::outline_grid 3.36
+set ::site_width 0.48
+set ::row_height 3.78
+
+proc lef_size {lef} {
+  set text [read [set channel [open $lef]]]
+  close $channel
+  regexp {SIZE\s+([0-9.]+)\s+BY\s+([0-9.]+)} $text -> width height
+  return [list $width $height]
+}
+
+# TOP OUTLINE
+# Die, core, partition origins and keep-out of the top, from the partition's die side and the top's cell area.
+proc top_plan {partition_side top_cell_area} {
+  set margin $::env(TOP_MARGIN_UM)
+  set ratio $::env(TOP_ASPECT_RATIO)
+  lassign [lef_size $::env(SRAM_LEF)] sram_width sram_height
+  set contents [expr {$top_cell_area + $::env(SRAM_COUNT) * $sram_width * $sram_height
+                      + 4 * $partition_side * $partition_side}]
+  set core_area [expr {$contents / ($::env(TOP_UTILIZATION) / 100.0)}]
+
+  # (ratio * H - 2m) (H - 2m) = core area
+  set b [expr {2 * $margin * ($ratio + 1)}]
+  set height [expr {($b + sqrt($b * $b - 4 * $ratio * (4 * $margin * $margin - $core_area))) / (2 * $ratio)}]
+  set height [snap_up $height $::outline_grid]
+  set width [expr {round($ratio * $height / $::outline_grid) * $::outline_grid}]
+
+  set channel [snap_up $::env(PARTITION_CHANNEL_UM) $::site_width]
+  set row_width [expr {4 * $partition_side + 3 * $channel}]
+  set row_x [snap_down [expr {$margin + ($width - 2 * $margin - $row_width) / 2}] $::site_width]
+  set row_y [expr {$margin + [snap_up $::env(PORT_BAND_UM) $::row_height]}]
+  set origins {}
+  for {set k 0} {$k < 4} {incr k} {
+    lappend origins [list [expr {$row_x + $k * ($partition_side + $channel)}] $row_y]
+  }
+
+  set keepout_x [expr {$::env(KEEPOUT_X_FRACTION) * $width}]
+  set keepout_y [expr {$::env(KEEPOUT_Y_FRACTION) * $height}]
+  set half [expr {$::env(KEEPOUT_SIZE_UM) / 2.0}]
+  return [dict create width $width height $height margin $margin channel $channel origins $origins \
+    keepout [list [expr {$keepout_x - $half}] [expr {$keepout_y - $half}] \
+                  [expr {$keepout_x + $half}] [expr {$keepout_y + $half}]]]
+}
+
+# PINS
+# The bits of each named port, least significant first, in the order the names are given.
+proc ordered_ports {names} {
+  set block [ord::get_db_block]
+  set ordered {}
+  foreach name $names {
+    set scalar [$block findBTerm $name]
+    if {$scalar ne "NULL"} {
+      lappend ordered $scalar
+      continue
+    }
+    set bits {}
+    foreach bterm [$block getBTerms] {
+      if {[regexp "^[string map {[ \\[ ] \\]} $name]\\\[(\[0-9\]+)\\\]\$" [$bterm getName] -> index]} {
+        lappend bits [list $index $bterm]
+      }
+    }
+    if {![llength $bits]} {
+      error "ordered_ports: no port $name"
+    }
+    foreach bit [lsort -integer -index 0 $bits] {
+      lappend ordered [lindex $bit 1]
+    }
+  }
+  return $ordered
+}
+
+# Spreads the pins evenly from west to east between x_from and x_to on the south or north edge, on tracks,
+# alternating between the given vertical layers so that neighbours on one layer stand two steps apart.
+proc place_edge_pins {edge bterms layers x_from x_to} {
+  set die [[ord::get_db_block] getDieArea]
+  set count [llength $bterms]
+  set step [expr {($x_to - $x_from) / $count}]
+  if {$step < $::site_width} {
+    error "place_edge_pins: $count pins do not fit between $x_from and $x_to"
+  }
+  set y [expr {$edge eq "south" ? [microns [$die yMin]] + 0.5 : [microns [$die yMax]] - 0.5}]
+  set index 0
+  foreach bterm $bterms {
+    set x [snap_down [expr {$x_from + ($index + 0.5) * $step}] $::site_width]
+    set layer [lindex $layers [expr {$index % [llength $layers]}]]
+    place_pin -pin_name [$bterm getName] -layer $layer -location [list $x $y] -pin_size {0.2 1.0} \
+      -force_to_die_boundary -placed_status
+    incr index
+  }
+}
+
+# WINDOW
+# A hard placement blockage with no rows and a routing blockage on the given layers.
+proc make_window {box layers} {
+  set block [ord::get_db_block]
+  lassign [lmap value $box {dbu $value}] x1 y1 x2 y2
+  odb::dbBlockage_create $block $x1 $y1 $x2 $y2
+  foreach name $layers {
+    odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $name] $x1 $y1 $x2 $y2
+  }
+
+  foreach row [$block getRows] {
+    set bounds [$row getBBox]
+    if {[$bounds yMax] <= $y1 || [$bounds yMin] >= $y2 || [$bounds xMax] <= $x1 || [$bounds xMin] >= $x2} {
+      continue
+    }
+    set site [$row getSite]
+    set site_width [$site getWidth]
+    set name [$row getName]
+    set orient [$row getOrient]
+    set origin_y [$bounds yMin]
+    set west_sites [expr {([$bounds xMin] < $x1) ? ($x1 - [$bounds xMin]) / $site_width : 0}]
+    set east_start [expr {[$bounds xMin] + int(ceil(double($x2 - [$bounds xMin]) / $site_width)) * $site_width}]
+    set east_sites [expr {([$bounds xMax] > $east_start) ? ([$bounds xMax] - $east_start) / $site_width : 0}]
+    set west_x [$bounds xMin]
+    odb::dbRow_destroy $row
+    if {$west_sites > 0} {
+      odb::dbRow_create $block ${name}_west $site $west_x $origin_y $orient HORIZONTAL $west_sites $site_width
+    }
+    if {$east_sites > 0} {
+      odb::dbRow_create $block ${name}_east $site $east_start $origin_y $orient HORIZONTAL $east_sites $site_width
+    }
+  }
+}
+
+# SCAN
+# Swaps every flop whose master has a scan twin (sg13g2_dfrbpq_1 to sg13g2_sdfrbpq_1) and joins its scan enable.
+# The scan data pins stay open until the chains are stitched after global placement.
+proc swap_scan_flops {enable_port skip_patterns} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set enable [[$block findBTerm $enable_port] getNet]
+  if {$enable eq "NULL"} {
+    set enable [odb::dbNet_create $block $enable_port]
+    [$block findBTerm $enable_port] connect $enable
+  }
+  set swapped 0
+  foreach inst [$block getInsts] {
+    set master_name [[$inst getMaster] getName]
+    if {![regexp {^sg13g2_(dfrbpq?_[12])$} $master_name -> kind]} {
+      continue
+    }
+    set name [$inst getName]
+    set skip 0
+    foreach pattern $skip_patterns {
+      if {[string match $pattern $name]} {
+        set skip 1
+      }
+    }
+    if {$skip} {
+      continue
+    }
+    set scan_master [$db findMaster sg13g2_s$kind]
+    set nets {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL" && [[$iterm getMTerm] getSigType] ni {POWER GROUND}} {
+        dict set nets [[$iterm getMTerm] getName] [$iterm getNet]
+      }
+    }
+    odb::dbInst_destroy $inst
+    set scan_inst [odb::dbInst_create $block $scan_master $name]
+    dict for {pin net} $nets {
+      [$scan_inst findITerm $pin] connect $net
+    }
+    [$scan_inst findITerm SCE] connect $enable
+    incr swapped
+  }
+  utl::info FLW 900 "Swapped $swapped flops to scan flops."
+  return $swapped
+}
+
+proc inst_center {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# The pin that joins an output port to its tie cell, looking back through the buffers that the flow put in front
+# of the port: the port itself or the input of the first buffer. Empty when no tie cell drives the port.
+proc port_tie_load {bterm} {
+  set load $bterm
+  set net [$bterm getNet]
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set master [[$driver getInst] getMaster]
+    if {[string match sg13g2_tie* [$master getName]]} {
+      return $load
+    }
+    if {![string match sg13g2_buf_* [$master getName]]} {
+      return ""
+    }
+    set load [[$driver getInst] findITerm A]
+    set net [$load getNet]
+  }
+  return ""
+}
+
+# Stitches the scan flops into chains by location: horizontal bands from north to south, one a chain, each walked
+# west to east through three sub-bands in turn (east, back west, east again), so that it starts at the west and
+# ends at the east. Chain i runs from port scan_in[i] to port scan_out[i], whose tie-low source it replaces.
+proc stitch_scan_chains {chains in_port out_port not_last_patterns} {
+  set block [ord::get_db_block]
+  set flops {}
+  foreach inst [$block getInsts] {
+    if {[string match sg13g2_sdfrbp* [[$inst getMaster] getName]]} {
+      lassign [inst_center $inst] x y
+      lappend flops [list $inst $x $y]
+    }
+  }
+  set flops [lsort -integer -decreasing -index 2 $flops]
+  set total [llength $flops]
+  if {$total < $chains} {
+    error "stitch_scan_chains: $total scan flops for $chains chains"
+  }
+
+  set lengths {}
+  for {set chain 0} {$chain < $chains} {incr chain} {
+    set band [lrange $flops [expr {$chain * $total / $chains}] [expr {($chain + 1) * $total / $chains - 1}]]
+    set ordered {}
+    set count [llength $band]
+    for {set part 0} {$part < 3} {incr part} {
+      set sub_band [lrange $band [expr {$part * $count / 3}] [expr {($part + 1) * $count / 3 - 1}]]
+      set sorted [lsort -integer -index 1 $sub_band]
+      if {$part == 1} {
+        set sorted [lreverse $sorted]
+      }
+      lappend ordered {*}[lmap flop $sorted {lindex $flop 0}]
+    }
+
+    # A synchroniser's first stage never ends a chain.
+    set last [expr {[llength $ordered] - 1}]
+    foreach pattern $not_last_patterns {
+      if {[string match $pattern [[lindex $ordered $last] getName]]} {
+        set ordered [lreplace $ordered $last-1 $last [lindex $ordered $last] [lindex $ordered $last-1]]
+      }
+    }
+
+    set in_bterm [$block findBTerm "${in_port}\[$chain\]"]
+    set net [$in_bterm getNet]
+    if {$net eq "NULL"} {
+      set net [odb::dbNet_create $block "${in_port}\[$chain\]"]
+      $in_bterm connect $net
+    }
+    foreach inst $ordered {
+      set scan_data [$inst findITerm SCD]
+      if {[$scan_data getNet] ne "NULL"} {
+        $scan_data disconnect
+      }
+      $scan_data connect $net
+      set q [$inst findITerm Q]
+      set net [$q getNet]
+      if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block "scan_[incr ::scan_net_count]"]
+        $q connect $net
+      }
+    }
+
+    set out_bterm [$block findBTerm "${out_port}\[$chain\]"]
+    set load [port_tie_load $out_bterm]
+    if {$load eq ""} {
+      error "stitch_scan_chains: ${out_port}\[$chain\] is not tied low"
+    }
+    set tie_net [$load getNet]
+    $load disconnect
+    $load connect $net
+    if {[llength [$tie_net getITerms]] == 1 && ![llength [$tie_net getBTerms]]} {
+      odb::dbInst_destroy [[lindex [$tie_net getITerms] 0] getInst]
+      odb::dbNet_destroy $tie_net
+    }
+    lappend lengths [llength $ordered]
+  }
+  utl::info FLW 901 "Stitched $total scan flops into $chains chains of [lsort -integer -unique $lengths] flops."
+  return $lengths
+}
+
+# PORT BUFFERS
+# Puts a buffer after an input port that has none, at the pin. The flow's own port buffering skips inputs under case
+# analysis and ports that gain loads later, such as scan inputs.
+proc buffer_input_port {bterm master_name} {
+  set block [ord::get_db_block]
+  set net [$bterm getNet]
+  set loads [lmap iterm [$net getITerms] {if {[$iterm isInputSignal]} {set iterm} else continue}]
+  if {![llength $loads]} {
+    return 0
+  }
+  if {[llength $loads] == 1 && [string match sg13g2_buf_* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+    return 0
+  }
+  set name [string map {[ _ ] _} [$bterm getName]]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] port_buffer_$name]
+  set buffered [odb::dbNet_create $block port_buffer_net_$name]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $buffered
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $buffered
+  set pin [[lindex [$bterm getBPins] 0] getBBox]
+  set core [$block getCoreArea]
+  set x [expr {min(max([$pin xMin], [$core xMin]), [$core xMax] - [[$buffer getMaster] getWidth])}]
+  set y [expr {min(max([$pin yMin], [$core yMin]), [$core yMax] - [[$buffer getMaster] getHeight])}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return 1
+}
