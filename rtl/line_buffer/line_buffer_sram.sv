@@ -72,8 +72,8 @@ module line_buffer_sram (
 
 `ifndef SYNTHESIS
   // BIST_EN RULE
-  // The macro needs MEN and BIST_MEN of both ports low at the edge before BIST_EN takes a new value
-  // and at the edge that takes it. Neither its model nor its timing views check this.
+  // The datasheet needs MEN and BIST_MEN of both ports low at the edge before BIST_EN takes a new
+  // value and at the edge that takes it. The macro's simulation model does not check this.
   logic any_select;
   logic any_select_last;
   logic bist_mode_last;
