@@ -1,5 +1,6 @@
 #!/usr/bin/env bash
 set -euo pipefail
+caller=$PWD
 cd "$(dirname "$0")/.."
 
 KIT=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref
@@ -11,6 +12,7 @@ usage() {
   cat >&2 <<EOF
 usage: $0                         RTL, elaborated by yosys and written back as Verilog
        $0 --direct                RTL read by Icarus as it is
+       $0 --synth                 RTL synthesized flat onto kit cells by yosys (about 75 s)
        $0 --netlist FILE [...]    gate-level netlist files, with the kit cell models
        $0 --selftest              the check must fail on RTL with one reset removed
 EOF
@@ -24,24 +26,35 @@ rtl_files() {
 # ELABORATION
 # Icarus 13 cannot read parts of the RTL (variable indices into multi-dimensional packed arrays, enum
 # assignments without casts), so yosys elaborates the RTL and writes it back as plain Verilog. opt_clean
-# is left out because it would drop the kit cells whose outputs are unused, the scan lockup latches.
+# is left out of the RTL level because it would drop the kit cells whose outputs are unused (the scan
+# lockup latches). The cells level is a quick flat synthesis onto the kit cells, for a gate-level view.
+# SYNTHESIS is defined on both, because yosys leaves out the simulation-only BIST_EN assertion in any case.
 elaborate() {
-  local out=$1 root=$2
+  local out=$1 root=$2 level=$3
+  local cell_lib=$KIT/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
   local files=()
   mkdir -p "$out"
   while read -r file; do
     files+=("$root/$file")
   done < <(rtl_files)
-  cat > "$out/elaborate.ys" <<EOF
-read_liberty -lib $KIT/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
-read_liberty -lib $KIT/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_typ_1p20V_25C.lib
-read_slang -D SYNTHESIS --top context_top ${files[*]}
-hierarchy -top context_top
-proc
-write_verilog -noattr $out/context_top_elaborated.v
-EOF
-  if ! timeout 300 yosys -q -l "$out/elaborate.log" "$out/elaborate.ys" > /dev/null 2>&1; then
-    echo "reset_x_sim: yosys elaboration failed, see $out/elaborate.log" >&2
+  {
+    echo "read_liberty -lib $cell_lib"
+    echo "read_liberty -lib $KIT/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_typ_1p20V_25C.lib"
+    echo "read_slang -D SYNTHESIS --top context_top ${files[*]}"
+    echo "hierarchy -top context_top"
+    if [ "$level" = cells ]; then
+      echo "synth -top context_top -flatten"
+      echo "dfflibmap -liberty $cell_lib"
+      echo "abc -liberty $cell_lib"
+      echo "hilomap -singleton -hicell sg13g2_tiehi L_HI -locell sg13g2_tielo L_LO"
+      echo "opt_clean"
+    else
+      echo "proc"
+    fi
+    echo "write_verilog -noattr $out/context_top_$level.v"
+  } > "$out/elaborate.ys"
+  if ! nice -n 10 timeout 900 yosys -q -l "$out/elaborate.log" "$out/elaborate.ys" > /dev/null 2>&1; then
+    echo "reset_x_sim: yosys failed, see $out/elaborate.log" >&2
     grep -i "error" "$out/elaborate.log" | head -20 >&2 || true
     return 1
   fi
@@ -70,7 +83,7 @@ simulate() {
 
   local status=0
   timeout "$SIM_TIMEOUT" vvp -n "$out/reset_x.vvp" > "$out/simulation.log" 2>&1 || status=$?
-  grep "^reset_x: \|ERROR\|FATAL" "$out/simulation.log" || true
+  grep "^reset_x: \|^ERROR\|^FATAL" "$out/simulation.log" || true
   if [ "$status" -eq 124 ]; then
     echo "reset_x_sim: simulation timed out after $SIM_TIMEOUT s" >&2
     return 1
@@ -79,7 +92,7 @@ simulate() {
     echo "reset_x_sim: simulation exited with status $status" >&2
     return 1
   fi
-  if grep -q "ERROR" "$out/simulation.log"; then
+  if grep -q "^ERROR" "$out/simulation.log"; then
     echo "reset_x_sim: simulation reported an error" >&2
     return 1
   fi
@@ -102,8 +115,8 @@ selftest_case() {
     echo "reset_x_sim: self-test $name did not remove exactly one line of $file" >&2
     return 1
   fi
-  elaborate "$out" "$out" || return 1
-  if simulate "$out" "$out/context_top_elaborated.v" > "$out/check.txt" 2>&1; then
+  elaborate "$out" "$out" rtl || return 1
+  if simulate "$out" "$out/context_top_rtl.v" > "$out/check.txt" 2>&1; then
     echo "reset_x_sim: self-test $name passed the check, so the check is blind to it" >&2
     return 1
   fi
@@ -122,11 +135,12 @@ netlists=()
 while [ $# -gt 0 ]; do
   case $1 in
     --direct)   mode=direct ;;
+    --synth)    mode=synth ;;
     --selftest) mode=selftest ;;
     --netlist)
       [ $# -ge 2 ] || usage
       mode=netlist
-      netlists+=("$2")
+      netlists+=("$(cd "$caller" && realpath -m "$2")")
       shift ;;
     *) usage ;;
   esac
@@ -141,9 +155,16 @@ case $mode in
   rtl)
     command -v yosys > /dev/null || { echo "reset_x_sim: yosys not found" >&2; exit 1; }
     rm -rf "$BUILD/rtl"
-    elaborate "$BUILD/rtl" .
-    simulate "$BUILD/rtl" "$BUILD/rtl/context_top_elaborated.v"
+    elaborate "$BUILD/rtl" . rtl
+    simulate "$BUILD/rtl" "$BUILD/rtl/context_top_rtl.v"
     echo "reset_x_sim: PASS on the elaborated RTL" ;;
+
+  synth)
+    command -v yosys > /dev/null || { echo "reset_x_sim: yosys not found" >&2; exit 1; }
+    rm -rf "$BUILD/synth"
+    elaborate "$BUILD/synth" . cells
+    simulate "$BUILD/synth" "$BUILD/synth/context_top_cells.v"
+    echo "reset_x_sim: PASS on the RTL synthesized onto kit cells" ;;
 
   direct)
     mapfile -t files < <(rtl_files)
