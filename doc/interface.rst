@@ -507,10 +507,20 @@ cycle in column order, and writes each response into above entry
 ``column - x0``. A read waits while the partition holds no read credit for
 its bank. A column that is not read holds no record and is never available.
 
-``eng_ctu_ready`` is low while a fill is still waiting for a response, and
-during reset. A CTU command is therefore accepted only once every response of
-the previous CTU's fill has returned, so a late response of an earlier CTU
-never exists. The command also clears the write marks of the above entries.
+``eng_ctu_ready`` is low while the fill is still issuing reads, and during
+reset. The next CTU's command can therefore be accepted while responses of
+the previous fill are still on their way, so the fill of one CTU overlaps the
+end of the previous one. When the new CTU continues the previous one to its
+right (its ``x0`` is the previous ``x0 + S``), its fill starts at once;
+otherwise it starts only when every response of the previous fill has
+returned. The command also clears the write marks of the above entries.
+
+A fill response is stored only if its column belongs to the current CTU's
+fill and its entry is still fill-pending. A response of the previous CTU is
+otherwise dropped. The one column that two neighbouring CTUs both read
+(``x0`` of the new CTU, the above-right column of the previous one) holds the
+same record for both, so either response serves either CTU. Queries of the
+previous CTU that still wait take their responses as they arrive.
 
 Register files
 --------------
@@ -530,7 +540,9 @@ mark is clear. A fill response never overwrites a written-back record.
 A write-back with by = S - 1 (the CTU's bottom row) is also sent to the line
 buffer at column ``x0 + bx``. It is held in the partition's line-buffer write
 queue (two entries) until the fill response of that column has returned and
-the partition holds a write credit for its bank. It then leaves the queue and
+the partition holds a write credit for its bank. Each queued write keeps its
+own record of that response, so it still leaves in order after the next CTU's
+command. It then leaves the queue and
 reaches its bank's write buffer a fixed two cycles later. The write-back port
 stalls (``eng_wb_ready`` low) only while a bottom-row write-back finds the
 queue full.
@@ -558,11 +570,13 @@ following hold, and is returned as zero with its ``avail`` bit low otherwise:
      - by > 0, bx + 1 < S, and (bx + 1, by - 1) comes before (bx, by) in z-scan order
      - by = 0 and the above usable bit (bx + 1 < S) or the above-right usable bit (bx + 1 = S)
 
-In every case the above-right column ``x0 + bx + 1`` must also lie inside the
-picture (less than W). Z-scan order is the order of the 4x4 blocks by their
+In every case the neighbor's column must also lie inside the picture (less
+than W): ``x0 + bx`` for the above neighbor at by = 0, ``x0 + bx + 1`` for the
+above-right one. Z-scan order is the order of the 4x4 blocks by their
 interleaved coordinate bits (bx0, by0, bx1, by1 and so on, bx0 lowest), for
 every standard and CTU size. A query with bx or by at or beyond S is taken as
-a query of (bx mod S, by mod S).
+a query of (bx mod S, by mod S), and a write-back likewise. Queries before
+the first CTU command after reset return undefined records.
 
 A query returns the records stored at the end of the cycle before the one in
 which it is accepted: a write-back accepted one cycle before the query is
@@ -586,9 +600,9 @@ them:
 
 - The engine writes back the blocks of a CTU in z-scan order.
 - A block (bx, by) is written back only after every stage has had accepted
-  every query that needs the entries that it replaces: left entry by (the
-  queries of (bx + 1, by)) and above entry bx (the queries of (bx, by + 1) and
-  (bx - 1, by + 1)).
+  every query that needs the entries that it replaces: left entry by, which
+  holds (bx - 1, by) for the query of (bx, by), and above entry bx, which holds
+  (bx, by - 1) for the queries of (bx, by) and (bx - 1, by).
 - A CTU command is given only after the last write-back and the last query of
   the previous CTU have been accepted.
 - The four engines work in wavefront order: an engine issues the CTU command
@@ -703,7 +717,7 @@ Where requests meet
    * - fill response for an entry already written back
      - not stored; queries accepted before the write-back and waiting for it take the response
    * - late fill response of an earlier CTU
-     - cannot occur, because a CTU command waits for the previous fill to end
+     - not stored, unless it is the column that both CTUs read, whose record is the same; queries of the earlier CTU that wait for it take it
    * - APB access while the APB logic is in reset
      - ``apb_pready`` is low until the reset has ended, so the access waits and then completes normally
    * - APB access while only the core is in reset
@@ -714,6 +728,8 @@ Where requests meet
      - refused: the refused status bit is set and the test does not run
    * - line-buffer requests during MBIST
      - wait in their bank buffers and are granted after MBIST ends
+   * - MBIST start while a test runs
+     - ignored; the running test and its status are unchanged
 
 Registers (APB)
 ---------------
@@ -777,7 +793,8 @@ The counters are 32 bits in the ``clk`` domain and count while the counter
 enable is set; a clear zeroes them all at once. A request and acknowledge
 handshake copies all five into the APB domain together, so they are taken
 at the same ``clk`` edge and a ratio of two is exact. A copy is at most 12
-``pclk`` cycles old. Strip s is strip ``s mod 3`` of bank ``s div 3``.
+``pclk`` cycles old. The counters wrap at 2^32. While the core is in reset
+the copies keep their last values, and after it they restart from zero. Strip s is strip ``s mod 3`` of bank ``s div 3``.
 
 Test access port
 ----------------
@@ -815,7 +832,9 @@ down (r1, w0); down r0, with all-zero and all-one words. A start is taken
 only when the line buffer is idle (no request or response in any buffer or
 in flight), else it is refused. A start clears the done, fail, refused and
 strip bits. At the end busy falls, done rises and each strip's fail bit is
-set if any read of it differed. The test leaves zero
+set if any read of it differed. The status reaches ``MBIST_STATUS`` within
+16 ``pclk`` cycles and the TAP's copy within 8 ``tck`` cycles of a change, so
+a reader allows that long after a start. The test leaves zero
 in every record.
 
 Each SRAM's BIST_EN changes only with MEN and BIST_MEN of both ports low in
