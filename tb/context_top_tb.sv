@@ -240,6 +240,7 @@ module context_top_tb;
 
   // RECORD PACKING
   function automatic record_t pack_info(info_t info, int standard);
+    /* verilator no_inline_task */
     record_t r;
     r = '0;
     r[0] = info[0];
@@ -280,6 +281,7 @@ module context_top_tb;
   endfunction
 
   function automatic info_t unpack_record(record_t r, int standard);
+    /* verilator no_inline_task */
     info_t i;
     i = '0;
     i[0] = r[0];
@@ -341,6 +343,7 @@ module context_top_tb;
   function automatic int zindex(int bx, int by);
     int z;
     z = 0;
+    /* verilator unroll_disable */
     for (int b = 0; b < 4; b++) begin
       z |= ((bx >> b) & 1) << (2 * b);
       z |= ((by >> b) & 1) << (2 * b + 1);
@@ -387,13 +390,19 @@ module context_top_tb;
   bit fill_known [ENGINES][2][17][2];
   int fill_version [ENGINES][2][17];
 
-  expect_t expected [ENGINES][STAGES][$];
+  // Queries in flight per stage. Fixed rings, because this Verilator drops elements pushed into
+  // an array of struct queues through a variable index.
+  localparam int RING = 256;
+  expect_t expected [ENGINES][STAGES][RING];
+  int expected_head [ENGINES][STAGES];
+  int expected_count [ENGINES][STAGES];
   bit exact_latency [ENGINES][STAGES];
 
   longint reads_sent = 0;    // fill reads implied by accepted commands
   longint writes_sent = 0;   // bottom-row writes accepted
 
   function automatic void model_forget_line_buffer();
+    /* verilator unroll_disable */
     for (int c = 0; c < COLUMNS; c++) begin
       lb_known[c] = 0;
       lb_unordered[c] = 0;
@@ -404,6 +413,7 @@ module context_top_tb;
   endfunction
 
   function automatic void model_zero_line_buffer();
+    /* verilator unroll_disable */
     for (int c = 0; c < COLUMNS; c++) begin
       lb_record[c] = '0;
       lb_known[c] = 1;
@@ -415,19 +425,25 @@ module context_top_tb;
   endfunction
 
   function automatic void model_core_reset();
+    /* verilator unroll_disable */
     for (int e = 0; e < ENGINES; e++) begin
       cfg_valid[e] = 0;
       fill_done[e] = 0;
+      /* verilator unroll_disable */
       for (int i = 0; i < 16; i++)
         left_known[e][i] = 0;
+      /* verilator unroll_disable */
       for (int i = 0; i < 17; i++) begin
         above_written[e][i] = 0;
         above_known[e][i] = 0;
         fill_read[e][0][i] = 0;
         fill_read[e][1][i] = 0;
       end
-      for (int s = 0; s < STAGES; s++)
-        expected[e][s].delete();
+      /* verilator unroll_disable */
+      for (int s = 0; s < STAGES; s++) begin
+        expected_head[e][s] = 0;
+        expected_count[e][s] = 0;
+      end
     end
     model_forget_line_buffer();
   endfunction
@@ -438,6 +454,7 @@ module context_top_tb;
     writes_sent++;
 
     // a fill of another partition that is still running may be granted before this write
+    /* verilator unroll_disable */
     for (int other = 0; other < ENGINES; other++) begin
       int entry;
       int g;
@@ -484,6 +501,7 @@ module context_top_tb;
     fill_done[e] = 0;
     s = cfg_size[e];
     g = cfg_generation[e] % 2;
+    /* verilator unroll_disable */
     for (int i = 0; i < 17; i++) begin
       int column;
       column = x0 + i;
@@ -550,6 +568,7 @@ module context_top_tb;
       x.record[0] = left_record[e][x.by];
       x.known[0] = left_known[e][x.by];
     end
+    /* verilator unroll_disable */
     for (int n = 1; n < 3; n++) begin
       int entry;
       entry = x.bx + n - 1;
@@ -570,9 +589,14 @@ module context_top_tb;
         x.known[n] = 0;
       end
     end
-    if (expected[e][s].size() > 0 && !expected[e][s][$].exact)
+    if (expected_count[e][s] > 0 && !expected[e][s][(expected_head[e][s] + expected_count[e][s] - 1) % RING].exact)
       x.exact = 0;
-    expected[e][s].push_back(x);
+    if (expected_count[e][s] == RING) begin
+      fail("bench: query ring full");
+      return;
+    end
+    expected[e][s][(expected_head[e][s] + expected_count[e][s]) % RING] = x;
+    expected_count[e][s]++;
   endfunction
 
   function automatic void model_writeback(int e, int bx, int by, info_t info);
@@ -592,11 +616,13 @@ module context_top_tb;
     expect_t x;
     info_t seen [3];
     string tag;
-    if (expected[e][s].size() == 0) begin
+    if (expected_count[e][s] == 0) begin
       fail($sformatf("engine %0d %s: response with no query outstanding", e, stage_names[s]));
       return;
     end
-    x = expected[e][s].pop_front();
+    x = expected[e][s][expected_head[e][s]];
+    expected_head[e][s] = (expected_head[e][s] + 1) % RING;
+    expected_count[e][s]--;
     responses_checked++;
     tag = $sformatf("engine %0d %s query (%0d,%0d) accepted in cycle %0d, answered in cycle %0d",
                     e, stage_names[s], x.bx, x.by, x.accept_cycle, cycle);
@@ -611,6 +637,7 @@ module context_top_tb;
     seen[0] = left;
     seen[1] = above;
     seen[2] = above_right;
+    /* verilator unroll_disable */
     for (int n = 0; n < 3; n++) begin
       if (!x.avail[n]) begin
         checks++;
@@ -640,6 +667,7 @@ module context_top_tb;
         end
         match = -1;
         unknown = 0;
+        /* verilator unroll_disable */
         for (int c = 0; c < fill_choices[e][g][entry]; c++) begin
           if (!fill_known[e][g][entry][c])
             unknown = 1;
@@ -711,6 +739,7 @@ module context_top_tb;
 
   int knob_query_block = 10;   // percent of blocks that a stage queries
   int knob_top_row = -1;       // percent for blocks of row 0, -1 for the same as the others
+  int knob_bottom_row = -1;    // percent for blocks of the bottom row
   int knob_wb_block = 10;      // percent of blocks above the bottom row written back
   bit knob_bottom_writes = 1;
   int knob_query_go = 90;      // percent of cycles a ready query is presented
@@ -744,8 +773,10 @@ module context_top_tb;
   function automatic void clear_row_slot(int row);
     int slot;
     slot = row % ROW_SLOTS;
+    /* verilator unroll_disable */
     for (int c = 0; c < COLUMNS; c++)
       wf_written[slot][c] = -1;
+    /* verilator unroll_disable */
     for (int t = 0; t < 256; t++)
       wf_fill[slot][t] = NEVER;
   endfunction
@@ -794,6 +825,7 @@ module context_top_tb;
     last = eng_x0[e] + pic_size;
     if (last > pic_width - 1)
       last = pic_width - 1;
+    /* verilator unroll_disable */
     for (int c = eng_x0[e]; c <= last; c++) begin
       longint t;
       if (wf_written[slot][c] < 0)
@@ -810,12 +842,14 @@ module context_top_tb;
   function automatic void plan_ctu(int e);
     int n;
     n = 0;
+    /* verilator unroll_disable */
     for (int z = 0; z < pic_size * pic_size; z++) begin
       int bx;
       int by;
       int chance;
       bx = 0;
       by = 0;
+      /* verilator unroll_disable */
       for (int b = 0; b < 4; b++) begin
         bx |= ((z >> (2 * b)) & 1) << b;
         by |= ((z >> (2 * b + 1)) & 1) << b;
@@ -826,12 +860,15 @@ module context_top_tb;
       block_by[e][n] = by;
       block_wb[e][n] = (by == pic_size - 1 && knob_bottom_writes) ||
                        (by != pic_size - 1 && $urandom_range(99) < knob_wb_block);
-      chance = by == 0 && knob_top_row >= 0 ? knob_top_row : knob_query_block;
+      chance = by == 0 && knob_top_row >= 0 ? knob_top_row :
+               by == pic_size - 1 && knob_bottom_row >= 0 ? knob_bottom_row : knob_query_block;
+      /* verilator unroll_disable */
       for (int s = 0; s < STAGES; s++)
         block_query[e][s][n] = $urandom_range(99) < chance;
       n++;
     end
     block_count[e] = n;
+    /* verilator unroll_disable */
     for (int s = 0; s < STAGES; s++) begin
       query_next[e][s] = next_query(e, s, 0);
       stage_follow[e][s] = $urandom_range(99) < knob_follow;
@@ -839,6 +876,21 @@ module context_top_tb;
     end
     wb_next[e] = next_wb(e, 0);
     wb_held[e] = 0;
+  endfunction
+
+  // A write-back of block j replaces left entry by and above entry bx. Every query before it in
+  // z-scan order that reads one of them (as left, above or above-right) must have been taken.
+  function automatic bit writeback_allowed(int e, int j, int after [STAGES]);
+    int bx;
+    int by;
+    bx = block_bx[e][j];
+    by = block_by[e][j];
+    /* verilator unroll_disable */
+    for (int s = 0; s < STAGES; s++)
+      for (int i = after[s]; i <= j; i++)
+        if (block_query[e][s][i] && (block_by[e][i] == by || block_bx[e][i] == bx || block_bx[e][i] + 1 == bx))
+          return 0;
+    return 1;
   endfunction
 
   function automatic void scramble_idle_inputs(int e);
@@ -854,6 +906,7 @@ module context_top_tb;
       wb_by[e] = 4'($urandom);
       wb_info[e] = random_info();
     end
+    /* verilator unroll_disable */
     for (int s = 0; s < STAGES; s++)
       if (!req_valid[e][s]) begin
         req_bx[e][s] = 4'($urandom);
@@ -881,6 +934,7 @@ module context_top_tb;
     bit active_now;
     int after [STAGES];
 
+    /* verilator unroll_disable */
     for (int s = 0; s < STAGES; s++)
       rsp_ready[e][s] = $urandom_range(99) < knob_rsp_ready;
 
@@ -903,6 +957,7 @@ module context_top_tb;
     active_now = eng_state[e] == ES_ACTIVE || command_now;
 
     // queries
+    /* verilator unroll_disable */
     for (int s = 0; s < STAGES; s++) begin
       int j;
       j = query_next[e][s];
@@ -921,10 +976,8 @@ module context_top_tb;
       bit allowed;
       j = wb_next[e];
       wb_valid[e] = 0;
-      allowed = eng_state[e] == ES_ACTIVE && j < block_count[e] && $urandom_range(99) < knob_wb_go;
-      for (int s = 0; s < STAGES; s++)
-        if (after[s] <= j)
-          allowed = 0;
+      allowed = eng_state[e] == ES_ACTIVE && j < block_count[e] && $urandom_range(99) < knob_wb_go &&
+                writeback_allowed(e, j, after);
       if (allowed) begin
         wb_valid[e] = 1;
         wb_bx[e] = 4'(block_bx[e][j]);
@@ -943,6 +996,7 @@ module context_top_tb;
       if (eng_first_command[e] < 0)
         eng_first_command[e] = cycle;
     end
+    /* verilator unroll_disable */
     for (int s = 0; s < STAGES; s++)
       if (query_fire[s]) begin
         query_next[e][s] = next_query(e, s, query_next[e][s] + 1);
@@ -957,6 +1011,7 @@ module context_top_tb;
     if (eng_state[e] == ES_ACTIVE && wb_next[e] >= block_count[e] && !wb_held[e]) begin
       bit finished;
       finished = 1;
+      /* verilator unroll_disable */
       for (int s = 0; s < STAGES; s++)
         if (query_next[e][s] < block_count[e] || query_held[e][s])
           finished = 0;
@@ -999,9 +1054,11 @@ module context_top_tb;
   bit core_reset_acted = 0;
 
   bit check_outputs_known = 1;
+  bit trace = 0;
   bit outputs_judged = 0;
 
   task automatic drive_cycle();
+    /* verilator unroll_disable */
     for (int e = 0; e < ENGINES; e++) begin
       if (eng_mode[e] == MODE_RANDOM) begin
         engine_drive(e);
@@ -1010,6 +1067,7 @@ module context_top_tb;
           ctu_valid[e] = 0;
         if (fired_wb[e])
           wb_valid[e] = 0;
+        /* verilator unroll_disable */
         for (int s = 0; s < STAGES; s++) begin
           if (fired_query[e][s])
             req_valid[e][s] = 0;
@@ -1018,6 +1076,7 @@ module context_top_tb;
       end else begin
         ctu_valid[e] = 0;
         wb_valid[e] = 0;
+        /* verilator unroll_disable */
         for (int s = 0; s < STAGES; s++) begin
           req_valid[e][s] = 0;
           rsp_ready[e][s] = $urandom_range(99) < manual_rsp_ready;
@@ -1026,6 +1085,7 @@ module context_top_tb;
       end
       ready_at_drive[e][0] = ctu_ready[e];
       ready_at_drive[e][1] = wb_ready[e];
+      /* verilator unroll_disable */
       for (int s = 0; s < STAGES; s++) begin
         ready_at_drive[e][2 + s] = req_ready[e][s];
         rsp_valid_at_drive[e][s] = rsp_valid[e][s];
@@ -1034,9 +1094,11 @@ module context_top_tb;
   endtask
 
   function automatic bit all_ports_quiet();
+    /* verilator unroll_disable */
     for (int e = 0; e < ENGINES; e++) begin
       if (ctu_ready[e] || wb_ready[e])
         return 0;
+      /* verilator unroll_disable */
       for (int s = 0; s < STAGES; s++)
         if (req_ready[e][s] || rsp_valid[e][s])
           return 0;
@@ -1058,9 +1120,11 @@ module context_top_tb;
         core_reset_acted = 1;
         model_core_reset();
       end
+      /* verilator unroll_disable */
       for (int e = 0; e < ENGINES; e++) begin
         fired_command[e] = 0;
         fired_wb[e] = 0;
+        /* verilator unroll_disable */
         for (int s = 0; s < STAGES; s++) begin
           fired_query[e][s] = 0;
           fired_response[e][s] = 0;
@@ -1071,17 +1135,21 @@ module context_top_tb;
     end
 
     // outputs are registers, so nothing may move between the drive point and the edge
+    /* verilator unroll_disable */
     for (int e = 0; e < ENGINES; e++) begin
       if (ready_at_drive[e][0] != ctu_ready[e] || ready_at_drive[e][1] != wb_ready[e])
         fail($sformatf("engine %0d: a ready output changed within cycle %0d", e, cycle));
+      /* verilator unroll_disable */
       for (int s = 0; s < STAGES; s++)
         if (ready_at_drive[e][2 + s] != req_ready[e][s] || rsp_valid_at_drive[e][s] != rsp_valid[e][s])
           fail($sformatf("engine %0d %s: ready or response valid changed within cycle %0d", e, stage_names[s], cycle));
     end
 
+    /* verilator unroll_disable */
     for (int e = 0; e < ENGINES; e++) begin
       command_fire[e] = ctu_valid[e] && ctu_ready[e];
       wb_fire[e] = wb_valid[e] && wb_ready[e];
+      /* verilator unroll_disable */
       for (int s = 0; s < STAGES; s++) begin
         query_fire[e][s] = req_valid[e][s] && req_ready[e][s];
         response_fire[e][s] = rsp_valid[e][s] && rsp_ready[e][s];
@@ -1105,9 +1173,11 @@ module context_top_tb;
       if (rst_n && core_reset_rise >= 0 && !core_reset_acted && cycle > core_reset_rise + 10)
         fail("the core reset did not reach the engine ports");
       if (core_reset_acted && (!rst_n || core_reset_rise < 0)) begin
+        /* verilator unroll_disable */
         for (int e = 0; e < ENGINES; e++) begin
           bit any;
           any = command_fire[e] || wb_fire[e];
+          /* verilator unroll_disable */
           for (int s = 0; s < STAGES; s++)
             any |= query_fire[e][s] || response_fire[e][s];
           if (any)
@@ -1119,6 +1189,7 @@ module context_top_tb;
     end
 
     // fill completion as an engine sees it
+    /* verilator unroll_disable */
     for (int e = 0; e < ENGINES; e++) begin
       fill_seen[e] = 0;
       if (cfg_valid[e] && !fill_done[e] && cycle >= cfg_cycle[e] + 1 && cycle <= cfg_cycle[e] + 3 && !core_reset_watch) begin
@@ -1134,28 +1205,53 @@ module context_top_tb;
       end
     end
 
+    if (trace)
+      for (int e = 0; e < ENGINES; e++) begin
+        if (command_fire[e])
+          $display("trace %0d: engine %0d command x0 %0d", cycle, e, ctu_x0[e]);
+        if (fill_seen[e])
+          $display("trace %0d: engine %0d fill ended", cycle, e);
+        if (wb_valid[e] && !wb_ready[e])
+          $display("trace %0d: engine %0d write-back stalled", cycle, e);
+        if (wb_fire[e])
+          $display("trace %0d: engine %0d write-back (%0d,%0d)", cycle, e, wb_bx[e], wb_by[e]);
+        for (int s = 0; s < STAGES; s++)
+          if (query_fire[e][s])
+            $display("trace %0d: engine %0d %s query (%0d,%0d)", cycle, e, stage_names[s], req_bx[e][s], req_by[e][s]);
+        /* verilator unroll_disable */
+        for (int s = 0; s < STAGES; s++)
+          if (req_valid[e][s] && !req_ready[e][s])
+            $display("trace %0d: engine %0d %s query stalled", cycle, e, stage_names[s]);
+      end
+
     // reference, in the order the specification gives for one edge
+    /* verilator unroll_disable */
     for (int e = 0; e < ENGINES; e++)
       if (wb_fire[e] && cfg_valid[e] && int'(wb_by[e]) == cfg_size[e] - 1)
         model_line_write(e, cfg_x0[e] + int'(wb_bx[e]), pack_info(wb_info[e], cfg_standard[e]));
+    /* verilator unroll_disable */
     for (int e = 0; e < ENGINES; e++)
       if (command_fire[e]) begin
         if (wb_fire[e])
           fail($sformatf("bench: engine %0d write-back in the cycle of its command", e));
         model_command(e, ctu_x0[e], ctu_size[e], ctu_standard[e], ctu_pic_width[e], ctu_usable[e]);
       end
+    /* verilator unroll_disable */
     for (int e = 0; e < ENGINES; e++)
       for (int s = 0; s < STAGES; s++)
         if (query_fire[e][s])
           model_query(e, s, req_bx[e][s], req_by[e][s]);
+    /* verilator unroll_disable */
     for (int e = 0; e < ENGINES; e++)
       if (wb_fire[e] && cfg_valid[e])
         model_writeback(e, wb_bx[e], wb_by[e], wb_info[e]);
+    /* verilator unroll_disable */
     for (int e = 0; e < ENGINES; e++)
       if (fill_seen[e] && !command_fire[e])
         fill_done[e] = 1;
 
     // responses, and a held response must not move
+    /* verilator unroll_disable */
     for (int e = 0; e < ENGINES; e++)
       for (int s = 0; s < STAGES; s++) begin
         if (held_response[e][s]) begin
@@ -1171,18 +1267,20 @@ module context_top_tb;
         held_data[e][s][1] = rsp_above[e][s];
         held_data[e][s][2] = rsp_above_right[e][s];
         if (response_fire[e][s]) begin
-          if (expected[e][s].size() > 0)
-            last_latency[e][s] = cycle - expected[e][s][0].accept_cycle;
+          if (expected_count[e][s] > 0)
+            last_latency[e][s] = cycle - expected[e][s][expected_head[e][s]].accept_cycle;
           check_response(e, s, rsp_avail[e][s], rsp_left[e][s], rsp_above[e][s], rsp_above_right[e][s]);
         end
       end
 
     // engines
+    /* verilator unroll_disable */
     for (int e = 0; e < ENGINES; e++) begin
       if (eng_mode[e] == MODE_RANDOM)
         engine_sample(e, command_fire[e], wb_fire[e], query_fire[e]);
       fired_command[e] = command_fire[e];
       fired_wb[e] = wb_fire[e];
+      /* verilator unroll_disable */
       for (int s = 0; s < STAGES; s++) begin
         fired_query[e][s] = query_fire[e][s];
         fired_response[e][s] = response_fire[e][s];
@@ -1234,8 +1332,9 @@ module context_top_tb;
   function automatic bit engine_quiet(int e);
     if (ctu_valid[e] || wb_valid[e])
       return 0;
+    /* verilator unroll_disable */
     for (int s = 0; s < STAGES; s++)
-      if (req_valid[e][s] || expected[e][s].size() > 0)
+      if (req_valid[e][s] || expected_count[e][s] > 0)
         return 0;
     return 1;
   endfunction
@@ -1247,10 +1346,12 @@ module context_top_tb;
     forever begin
       bit pending;
       pending = 0;
+      /* verilator unroll_disable */
       for (int e = 0; e < ENGINES; e++) begin
         if (eng_mode[e] != MODE_MANUAL)
           continue;
         pending |= ctu_valid[e] || wb_valid[e];
+        /* verilator unroll_disable */
         for (int s = 0; s < STAGES; s++)
           pending |= req_valid[e][s];
       end
@@ -1258,9 +1359,11 @@ module context_top_tb;
         break;
       if (waited++ > limit) begin
         fail($sformatf("watchdog: transfers of %s not taken in %0d cycles", what, limit));
+        /* verilator unroll_disable */
         for (int e = 0; e < ENGINES; e++) begin
           ctu_valid[e] = 0;
           wb_valid[e] = 0;
+          /* verilator unroll_disable */
           for (int s = 0; s < STAGES; s++)
             req_valid[e][s] = 0;
         end
@@ -1277,19 +1380,23 @@ module context_top_tb;
     forever begin
       bit busy;
       busy = 0;
+      /* verilator unroll_disable */
       for (int e = 0; e < ENGINES; e++) begin
         busy |= ctu_valid[e] || wb_valid[e] || (cfg_valid[e] && !fill_done[e]);
+        /* verilator unroll_disable */
         for (int s = 0; s < STAGES; s++)
-          busy |= req_valid[e][s] || expected[e][s].size() > 0;
+          busy |= req_valid[e][s] || expected_count[e][s] > 0;
       end
       if (!busy)
         break;
       if (waited++ > limit) begin
+        /* verilator unroll_disable */
         for (int e = 0; e < ENGINES; e++)
           for (int s = 0; s < STAGES; s++)
-            if (expected[e][s].size() > 0)
+            if (expected_count[e][s] > 0)
               fail($sformatf("watchdog: %s: engine %0d %s has %0d queries unanswered after %0d cycles",
-                             what, e, stage_names[s], expected[e][s].size(), limit));
+                             what, e, stage_names[s], expected_count[e][s], limit));
+        /* verilator unroll_disable */
         for (int e = 0; e < ENGINES; e++)
           if (cfg_valid[e] && !fill_done[e])
             fail($sformatf("watchdog: %s: engine %0d fill has not ended after %0d cycles", what, e, limit));
@@ -1300,10 +1407,12 @@ module context_top_tb;
   endtask
 
   function automatic void set_mode_all(int mode);
+    /* verilator unroll_disable */
     for (int e = 0; e < ENGINES; e++) begin
       eng_mode[e] = mode;
       ctu_valid[e] = 0;
       wb_valid[e] = 0;
+      /* verilator unroll_disable */
       for (int s = 0; s < STAGES; s++) begin
         req_valid[e][s] = 0;
         query_held[e][s] = 0;
@@ -1313,6 +1422,7 @@ module context_top_tb;
   endfunction
 
   function automatic void set_exact_latency(bit on);
+    /* verilator unroll_disable */
     for (int e = 0; e < ENGINES; e++)
       for (int s = 0; s < STAGES; s++)
         exact_latency[e][s] = on;
@@ -1329,14 +1439,21 @@ module context_top_tb;
     slice_start.delete();
     tile_column_start.delete();
     tile_row_start.delete();
+    /* verilator unroll_disable */
     for (int i = 0; i < slices; i++)
       slice_start.push_back(1 + $urandom_range(rows * pic_ctu_columns - 1));
+    /* verilator unroll_disable */
     for (int i = 0; i < tile_columns; i++)
       if (pic_ctu_columns > 1)
         tile_column_start.push_back(1 + $urandom_range(pic_ctu_columns - 2));
+    /* verilator unroll_disable */
     for (int i = 0; i < tile_rows; i++)
       if (rows > 1)
         tile_row_start.push_back(1 + $urandom_range(rows - 2));
+    /* verilator unroll_disable */
+    for (int r = 0; r < ROW_SLOTS; r++)
+      clear_row_slot(r);
+    /* verilator unroll_disable */
     for (int e = 0; e < ENGINES; e++) begin
       eng_row[e] = e;
       eng_x0[e] = 0;
@@ -1352,6 +1469,7 @@ module context_top_tb;
   endfunction
 
   function automatic bit engines_done();
+    /* verilator unroll_disable */
     for (int e = 0; e < ENGINES; e++)
       if (eng_mode[e] == MODE_RANDOM && eng_state[e] != ES_DONE)
         return 0;
@@ -1387,44 +1505,69 @@ module context_top_tb;
   bit apb_lock = 0;
   int apb_limit = 400;    // pclk cycles an access may wait for apb_pready
 
+  // The bus cycle runs in one process, so that Verilator compiles it once and not at every call.
+  bit apb_request = 0;
+  bit apb_request_write;
+  logic [7:0] apb_request_address;
+  logic [31:0] apb_request_data;
+  logic [31:0] apb_result_data;
+  logic apb_result_error;
+  int apb_result_waits;
+
+  initial begin
+    forever begin
+      wait (apb_request);
+      @(posedge pclk);
+      #1.0;
+      apb_psel = 1;
+      apb_penable = 0;
+      apb_pwrite = apb_request_write;
+      apb_paddr = apb_request_address;
+      apb_pwdata = apb_request_data;
+      @(posedge pclk);
+      #1.0;
+      apb_penable = 1;
+      apb_result_waits = 0;
+      apb_result_data = '0;
+      apb_result_error = 0;
+      forever begin
+        #18.0;
+        if (apb_pready === 1'b1) begin
+          apb_result_data = apb_prdata;
+          apb_result_error = apb_pslverr;
+          break;
+        end
+        if (apb_result_waits++ > apb_limit) begin
+          fail($sformatf("watchdog: apb_pready stayed low for %0d pclk cycles at address 0x%0h", apb_limit, apb_request_address));
+          break;
+        end
+        @(posedge pclk);
+        #1.0;
+      end
+      @(posedge pclk);
+      #1.0;
+      apb_psel = 0;
+      apb_penable = 0;
+      apb_pwrite = 0;
+      apb_paddr = 8'($urandom);
+      apb_pwdata = $urandom;
+      apb_checks++;
+      apb_request = 0;
+    end
+  end
+
   task automatic apb_access(input bit write, input logic [7:0] address, input logic [31:0] data,
                             output logic [31:0] read_data, output logic error, output int waits);
     wait (!apb_lock);
     apb_lock = 1;
-    @(posedge pclk);
-    #1.0;
-    apb_psel = 1;
-    apb_penable = 0;
-    apb_pwrite = write;
-    apb_paddr = address;
-    apb_pwdata = data;
-    @(posedge pclk);
-    #1.0;
-    apb_penable = 1;
-    waits = 0;
-    read_data = '0;
-    error = 0;
-    forever begin
-      #18.0;
-      if (apb_pready === 1'b1) begin
-        read_data = apb_prdata;
-        error = apb_pslverr;
-        break;
-      end
-      if (waits++ > apb_limit) begin
-        fail($sformatf("watchdog: apb_pready stayed low for %0d pclk cycles at address 0x%0h", apb_limit, address));
-        break;
-      end
-      @(posedge pclk);
-      #1.0;
-    end
-    @(posedge pclk);
-    #1.0;
-    apb_psel = 0;
-    apb_penable = 0;
-    apb_pwrite = 0;
-    apb_paddr = 8'($urandom);
-    apb_pwdata = $urandom;
+    apb_request_write = write;
+    apb_request_address = address;
+    apb_request_data = data;
+    apb_request = 1;
+    wait (!apb_request);
+    read_data = apb_result_data;
+    error = apb_result_error;
+    waits = apb_result_waits;
     apb_lock = 0;
   endtask
 
@@ -1432,7 +1575,6 @@ module context_top_tb;
     logic error;
     int waits;
     apb_access(0, address, '0, data, error, waits);
-    apb_checks++;
     if (error)
       fail($sformatf("APB read of 0x%0h: apb_pslverr high", address));
   endtask
@@ -1442,7 +1584,6 @@ module context_top_tb;
     logic error;
     int waits;
     apb_access(1, address, data, unused, error, waits);
-    apb_checks++;
     if (error)
       fail($sformatf("APB write of 0x%0h: apb_pslverr high", address));
   endtask
@@ -1526,20 +1667,38 @@ module context_top_tb;
     if (tdo_timing_check && $realtime != tck_fall_time && $realtime != trst_edge_time)
       fail("tap_tdo or tap_tdo_en changed away from a falling edge of tck");
 
-  // TMS and TDI change after the falling edge, TDO is taken at the rising edge
+  // TMS and TDI change after the falling edge, TDO is taken at the rising edge.
+  // One process runs the tck cycle for every caller.
+  bit tap_request = 0;
+  bit tap_request_tms;
+  bit tap_request_tdi;
+  bit tap_result_tdo;
+
+  initial begin
+    forever begin
+      wait (tap_request);
+      @(negedge tck);
+      #2.0;
+      tap_tms = tap_request_tms;
+      tap_tdi = tap_request_tdi;
+      @(posedge tck);
+      tap_result_tdo = tap_tdo;
+      tap_checks++;
+      if (tap_tdo_en !== ((tap_state == SH_DR || tap_state == SH_IR) && trst_n))
+        fail($sformatf("tap_tdo_en is %b in TAP state %0d", tap_tdo_en, tap_state));
+      tap_state = trst_n ? tap_next(tap_state, tap_request_tms) : TLR;
+      if (tap_state == UPD_DR)
+        ->update_dr_event;
+      tap_request = 0;
+    end
+  end
+
   task automatic tap_tick(input bit tms, input bit tdi, output bit tdo);
-    @(negedge tck);
-    #2.0;
-    tap_tms = tms;
-    tap_tdi = tdi;
-    @(posedge tck);
-    tdo = tap_tdo;
-    tap_checks++;
-    if (tap_tdo_en !== ((tap_state == SH_DR || tap_state == SH_IR) && trst_n))
-      fail($sformatf("tap_tdo_en is %b in TAP state %0d", tap_tdo_en, tap_state));
-    tap_state = trst_n ? tap_next(tap_state, tms) : TLR;
-    if (tap_state == UPD_DR)
-      ->update_dr_event;
+    tap_request_tms = tms;
+    tap_request_tdi = tdi;
+    tap_request = 1;
+    wait (!tap_request);
+    tdo = tap_result_tdo;
   endtask
 
   task automatic tap_reset_by_tms();
@@ -1568,6 +1727,7 @@ module context_top_tb;
     tap_tick(1, 0, bit_out);
     tap_tick(0, 0, bit_out);
     tap_tick(0, 0, bit_out);
+    /* verilator unroll_disable */
     for (int i = 0; i < 4; i++) begin
       tap_tick(i == 3, value[i], bit_out);
       captured[i] = bit_out;
@@ -1586,6 +1746,7 @@ module context_top_tb;
     tap_tick(1, 0, bit_out);
     tap_tick(0, 0, bit_out);
     tap_tick(0, 0, bit_out);
+    /* verilator unroll_disable */
     for (int i = 0; i < bits; i++) begin
       tap_tick(i == bits - 1, value[i], bit_out);
       captured[i] = bit_out;
@@ -1608,9 +1769,11 @@ module context_top_tb;
   endtask
 
   task automatic trst_pulse(realtime length);
+    trst_edge_time = $realtime;
     trst_n = 0;
     tap_state = TLR;
     #(length);
+    trst_edge_time = $realtime;
     trst_n = 1;
   endtask
 
@@ -1632,16 +1795,20 @@ module context_top_tb;
   endtask
 
   // poll until busy has been seen and has fallen, or until a refusal shows
+  // A start clears the old done and refused bits only once it reaches the clk side,
+  // so a result without busy is taken only after the crossing has surely happened.
   task automatic mbist_wait(string what, output logic [31:0] status, input int limit_us = 60);
     bit started;
     realtime deadline;
+    realtime settled;
     started = 0;
     deadline = $realtime + limit_us * 1000.0;
+    settled = $realtime + 2000.0;
     forever begin
       apb_read(REG_MBIST_STATUS, status);
       if (status[0])
         started = 1;
-      if (!status[0] && (started || status[1] || status[3]))
+      if (!status[0] && (started || ($realtime > settled && (status[1] || status[3]))))
         break;
       if ($realtime > deadline) begin
         fail($sformatf("watchdog: %s: MBIST did not finish in %0d us, status 0x%0h", what, limit_us, status));
@@ -1662,8 +1829,6 @@ module context_top_tb;
         busy = 1;
         break;
       end
-      if (status[1] || status[3])
-        break;
     end
   endtask
 
@@ -1747,8 +1912,10 @@ module context_top_tb;
     longint taken [ENGINES];
     wait_core_reset_acted(what);
     set_mode_all(MODE_MANUAL);
+    /* verilator unroll_disable */
     for (int e = 0; e < ENGINES; e++) begin
       put_command(e, 256 * e + 4 * $urandom_range(60), 0, standard, 1024, 3'($urandom));
+      /* verilator unroll_disable */
       for (int s = 0; s < STAGES; s++)
         put_query(e, s, 0, 0);
       taken[e] = -1;
@@ -1758,6 +1925,7 @@ module context_top_tb;
       bit pending;
       step();
       pending = 0;
+      /* verilator unroll_disable */
       for (int e = 0; e < ENGINES; e++) begin
         if (fired_command[e] || fired_query[e][0] || fired_query[e][1] || fired_query[e][2]) begin
           checks++;
@@ -1779,9 +1947,11 @@ module context_top_tb;
     drain(what);
 
     // the register files work from the first write-back
+    /* verilator unroll_disable */
     for (int e = 0; e < ENGINES; e++)
       put_writeback(e, 0, 0, random_info());
     settle(what);
+    /* verilator unroll_disable */
     for (int e = 0; e < ENGINES; e++)
       for (int s = 0; s < STAGES; s++)
         put_query(e, s, 1, 0);
@@ -1797,6 +1967,7 @@ module context_top_tb;
     forever begin
       bit pending;
       pending = ctu_valid[e] || wb_valid[e];
+      /* verilator unroll_disable */
       for (int s = 0; s < STAGES; s++)
         pending |= req_valid[e][s];
       if (!pending)
@@ -1805,6 +1976,7 @@ module context_top_tb;
         fail($sformatf("watchdog: %s: engine %0d transfers not taken in %0d cycles", what, e, limit));
         ctu_valid[e] = 0;
         wb_valid[e] = 0;
+        /* verilator unroll_disable */
         for (int s = 0; s < STAGES; s++)
           req_valid[e][s] = 0;
         break;
@@ -1834,6 +2006,7 @@ module context_top_tb;
   task automatic write_bottom_row(int e, output longint last);
     int size;
     size = cfg_size[e];
+    /* verilator unroll_disable */
     for (int bx = 0; bx < size; bx++) begin
       if (cfg_x0[e] + bx >= cfg_width[e])
         break;
@@ -1847,6 +2020,7 @@ module context_top_tb;
   task automatic query_top_row(int e, int limit = 400);
     int size;
     size = cfg_size[e];
+    /* verilator unroll_disable */
     for (int bx = 0; bx < size; bx++) begin
       if (cfg_x0[e] + bx >= cfg_width[e])
         break;
@@ -1878,7 +2052,10 @@ module context_top_tb;
     real figure;
     int waited;
     power_up();
-    knob_query_block = 6;
+    // Queries on the bottom row follow the fill column by column, so the next command is not held back.
+    knob_query_block = 0;
+    knob_top_row = 0;
+    knob_bottom_row = 90;
     knob_wb_block = 1;
     knob_query_go = 95;
     knob_wb_go = 95;
@@ -1886,6 +2063,7 @@ module context_top_tb;
     knob_follow = 20;
     knob_command_gap = 0;
     set_exact_latency(0);
+    /* verilator unroll_disable */
     for (int e = 0; e < ENGINES; e++)
       eng_first_command[e] = -1;
     on_cycle = -1;
@@ -1943,6 +2121,7 @@ module context_top_tb;
     set_mode_all(MODE_MANUAL);
     worst = 0;
     cases = 0;
+    /* verilator unroll_disable */
     for (int e = 0; e < ENGINES; e++)
       for (int k = 0; k < 6; k++) begin
         int s;
@@ -1963,6 +2142,7 @@ module context_top_tb;
         cases++;
 
         // once the fill has ended every stage answers in three cycles
+        /* verilator unroll_disable */
         for (int t = 0; t < STAGES; t++)
           put_query(e, t, 1 + t, $urandom_range(1));
         settle_engine(e, "latency");
@@ -1984,6 +2164,7 @@ module context_top_tb;
     engine_command(writer, x0, 0, standard, 512, 3'b000);
     wait_fill(writer, "wavefront case");
     span = offset > 0 ? 3 + offset : 3;
+    /* verilator unroll_disable */
     for (int slot = 0; slot <= span; slot++) begin
       bit planned_command;
       planned_command = slot == 3 + offset;
@@ -2040,6 +2221,7 @@ module context_top_tb;
   task automatic case_register_limit(int e, int x0, int standard);
     engine_command(e, x0, 1, standard, 512, 3'b111);
     wait_fill(e, "register limit");
+    /* verilator unroll_disable */
     for (int s = 0; s < STAGES; s++)
       put_query(e, s, 0, 0);
     step();
@@ -2132,8 +2314,10 @@ module context_top_tb;
     fork
       query_top_row(2, 6000);
       query_top_row(3, 6000);
+      /* verilator unroll_disable */
       for (int bx = 0; bx < 16; bx++) begin
         put_writeback(0, bx, 15, random_info());
+        /* verilator unroll_disable */
         for (int t = 0; t < 6 && wb_valid[0]; t++) begin
           step();
           if (wb_valid[0] && !fired_wb[0])
@@ -2177,23 +2361,28 @@ module context_top_tb;
     set_mode_all(MODE_MANUAL);
 
     // command before, with and after another engine's last bottom-row write
+    /* verilator unroll_disable */
     for (int offset = -3; offset <= 2; offset++)
       for (int pair = 0; pair < ENGINES; pair++)
         case_wavefront_limit(pair, (pair + 1) % ENGINES, 4 * (6 * (offset + 3) + pair) + 16 * pair, offset, standard);
 
     // the same engine reading back its own bottom row one and two cycles later
+    /* verilator unroll_disable */
     for (int offset = 1; offset <= 2; offset++)
       case_wavefront_limit(offset, offset, 200 + 8 * offset, offset, standard);
 
+    /* verilator unroll_disable */
     for (int e = 0; e < ENGINES; e++)
       case_own_fill(e, 232 + 8 * e, standard);
     step(WAVEFRONT_MARGIN);
+    /* verilator unroll_disable */
     for (int e = 0; e < ENGINES; e++) begin
       engine_command((e + 1) % ENGINES, 232 + 8 * e, 0, standard, 512, 3'b111);
       query_top_row((e + 1) % ENGINES);
     end
     drain("own fill readback");
 
+    /* verilator unroll_disable */
     for (int e = 0; e < ENGINES; e++)
       case_register_limit(e, 272 + 8 * e, standard);
 
@@ -2246,6 +2435,7 @@ module context_top_tb;
     drain("unordered writes");
 
     // four fills meeting at every bank in the same cycles
+    /* verilator unroll_disable */
     for (int e = 0; e < ENGINES; e++)
       put_command(e, 64 * e, 2, standard, 512, 3'b111);
     step();
@@ -2288,6 +2478,7 @@ module context_top_tb;
     knob_follow = 50;
     knob_query_go = 85;
     knob_wb_go = 85;
+    /* verilator unroll_disable */
     for (int code = 0; code < 4; code++)
       for (int size_code = 0; size_code < 4; size_code++) begin
         int size;
@@ -2318,6 +2509,7 @@ module context_top_tb;
     knob_top_row = -1;
     knob_wb_block = 50;
     knob_usable_flip = 30;
+    /* verilator unroll_disable */
     for (int size_code = 0; size_code < 3; size_code++) begin
       standard = $urandom_range(2);
       run_picture("one column", 1, size_code, standard, 5);
@@ -2342,6 +2534,7 @@ module context_top_tb;
     run_picture("rows", 256, 2, standard, 1);
     set_mode_all(MODE_MANUAL);
     worst = 0;
+    /* verilator unroll_disable */
     for (int e = 0; e < ENGINES; e++)
       for (int k = 0; k < 3; k++) begin
         int x0;
@@ -2370,8 +2563,10 @@ module context_top_tb;
       fail($sformatf("three simultaneous (0,0) queries took %0d cycles, more than 7", worst));
 
     // each stage at the limit of the ordering rule
+    /* verilator unroll_disable */
     for (int e = 0; e < ENGINES; e++)
       case_register_limit(e, 64 + 8 * e, standard);
+    /* verilator unroll_disable */
     for (int e = 0; e < ENGINES; e++)
       case_own_fill(e, 128 + 8 * e, standard);
     knob_follow = 100;
@@ -2379,6 +2574,7 @@ module context_top_tb;
     knob_wb_go = 100;
     knob_query_block = 60;
     knob_wb_block = 70;
+    /* verilator unroll_disable */
     for (int size_code = 0; size_code < 3; size_code++)
       run_picture("limit", 48 + 4 * size_code, size_code, standard, 4);
     if (responses_checked < 800)
@@ -2442,6 +2638,8 @@ module context_top_tb;
     realtime span;
     real low;
     real high;
+    wait (rst_n && presetn);
+    repeat (20) @(posedge pclk);
     apb_read(REG_CYCLES, first);
     first_time = $realtime;
     repeat (40) @(posedge pclk);
@@ -2510,12 +2708,17 @@ module context_top_tb;
 
     // core reset alone in mid-traffic, with the APB and TAP busy
     background_start();
+    /* verilator unroll_disable */
     for (int round = 0; round < 3; round++) begin
       picture_setup(256, $urandom_range(2), standard, 8, 0, 0, 0);
       step(150 + $urandom_range(300));
       set_mode_all(MODE_OFF);
+      core_reset_begin();
       fork
-        core_reset_pulse(round == 0 ? 4 : 4 + $urandom_range(10));
+        begin
+          step(round == 0 ? 4 : 4 + $urandom_range(10));
+          core_reset_end();
+        end
         first_transfers_after_core_reset($sformatf("core reset %0d", round), standard);
       join
       run_picture("after core reset", 64, 0, standard, 4);
@@ -2542,11 +2745,13 @@ module context_top_tb;
     // APB reset alone in mid-traffic, during an access and right before one
     picture_setup(256, 1, standard, 8, 0, 0, 0);
     background_start();
+    /* verilator unroll_disable */
     for (int round = 0; round < 4; round++) begin
       repeat (10 + $urandom_range(20)) @(posedge pclk);
       presetn_pulse(4 + $urandom_range(2));
     end
     background_stop();
+    /* verilator unroll_disable */
     for (int round = 0; round < 2; round++) begin
       presetn_pulse(4);
       if (round == 0)
@@ -2559,6 +2764,7 @@ module context_top_tb;
     // TAP reset alone in mid-traffic, in the middle of a shift and right before an access
     picture_setup(256, 2, standard, 8, 0, 0, 0);
     background_start();
+    /* verilator unroll_disable */
     for (int round = 0; round < 4; round++) begin
       #(200.0 + $urandom_range(900));
       tap_disturbed = 1;
@@ -2570,14 +2776,17 @@ module context_top_tb;
     wait_engines("TAP resets in mid-traffic", 30000);
 
     // all three together at their minimum lengths, in mid-traffic, from random phases
+    /* verilator unroll_disable */
     for (int round = 0; round < 3; round++) begin
       picture_setup(256, $urandom_range(2), standard, 8, 0, 0, 0);
       step(200 + $urandom_range(200));
       set_mode_all(MODE_OFF);
+      step($urandom_range(3));
+      core_reset_begin();
       fork
         begin
-          step($urandom_range(3));
-          core_reset_pulse(4);
+          step(4);
+          core_reset_end();
         end
         first_transfers_after_core_reset("all resets", standard);
         begin
@@ -2596,6 +2805,7 @@ module context_top_tb;
 
     // core reset in each cycle of a counter read
     apb_write(REG_CONTROL, 32'h1);
+    /* verilator unroll_disable */
     for (int k = 0; k < 25; k++) begin
       fork
         apb_read(REG_CYCLES, data);
@@ -2610,6 +2820,7 @@ module context_top_tb;
     end
 
     // APB reset in each pclk cycle of a counter read
+    /* verilator unroll_disable */
     for (int k = 0; k < 13; k++) begin
       fork
         apb_read(REG_CYCLES, data);
@@ -2623,6 +2834,7 @@ module context_top_tb;
     end
 
     // core reset in each cycle of the MBIST start crossing
+    /* verilator unroll_disable */
     for (int k = 0; k < 21; k++) begin
       logic [31:0] status;
       fork
@@ -2656,6 +2868,7 @@ module context_top_tb;
     end
 
     // TAP reset in each half tck cycle of the MBIST start crossing
+    /* verilator unroll_disable */
     for (int k = 0; k < 8; k++) begin
       logic [31:0] status;
       fork
@@ -2711,10 +2924,12 @@ module context_top_tb;
     standard = $urandom_range(2);
 
     // reset values, two-cycle accesses
+    repeat (10) @(posedge pclk);
     apb_access(0, REG_ID, 0, data, error, waits);
     expect_equal("ID", data, ID_VALUE);
     expect_equal("ID access wait states", waits, 0);
     expect_equal("ID pslverr", error, 0);
+    /* verilator unroll_disable */
     for (int r = 1; r < 8; r++) begin
       apb_access(0, 8'(4 * r), 0, data, error, waits);
       expect_equal($sformatf("reset value of 0x%0h", 4 * r), data, 0);
@@ -2723,6 +2938,7 @@ module context_top_tb;
     end
 
     // unmapped addresses
+    /* verilator unroll_disable */
     for (int a = 8'h20; a <= 8'hfc; a += 4) begin
       if (a > 8'h40 && a < 8'hf0 && a % 16 != 0)
         continue;
@@ -2734,16 +2950,19 @@ module context_top_tb;
     end
 
     // byte address bits 1:0 are ignored
+    /* verilator unroll_disable */
     for (int b = 1; b < 4; b++) begin
       apb_access(0, 8'(b), 0, data, error, waits);
       expect_equal($sformatf("ID at 0x%0h", b), data, ID_VALUE);
     end
 
     // read-only registers ignore writes
+    /* verilator unroll_disable */
     for (int r = 0; r < 8; r++)
       if (r != 1)
         apb_write(8'(4 * r), 32'hffff_ffff);
     apb_expect(REG_ID, ID_VALUE);
+    /* verilator unroll_disable */
     for (int r = 2; r < 8; r++)
       apb_expect(8'(4 * r), 0);
 
@@ -2762,6 +2981,7 @@ module context_top_tb;
     run_picture("counters disabled", 128, 2, standard, 1);
     repeat (30) @(posedge pclk);
     read_counters(counters);
+    /* verilator unroll_disable */
     for (int c = 0; c < 5; c++)
       expect_equal($sformatf("counter 0x%0h with the enable clear", 12 + 4 * c), counters[c], 0);
 
@@ -2792,6 +3012,7 @@ module context_top_tb;
     apb_write(REG_CONTROL, 32'h3);
     reads_before = reads_sent;
     set_mode_all(MODE_MANUAL);
+    /* verilator unroll_disable */
     for (int e = 0; e < ENGINES; e++)
       put_command(e, 64 * e, 2, standard, 256, 3'b111);
     step();
@@ -2817,6 +3038,7 @@ module context_top_tb;
     apb_write(REG_CONTROL, 32'h2);
     repeat (30) @(posedge pclk);
     read_counters(counters);
+    /* verilator unroll_disable */
     for (int c = 0; c < 5; c++)
       expect_equal($sformatf("counter 0x%0h after a clear", 12 + 4 * c), counters[c], 0);
     apb_expect(REG_CONTROL, 0, 32'h3);
@@ -2848,6 +3070,7 @@ module context_top_tb;
     tap_expect_idcode("selected");
 
     // BYPASS and every code without a register of its own
+    /* verilator unroll_disable */
     for (int code = 0; code < 16; code++) begin
       if (code == IR_IDCODE || code == IR_MBIST_START || code == IR_MBIST_STATUS)
         continue;
@@ -2903,6 +3126,7 @@ module context_top_tb;
       tap_tick(1, 0, unused);
       tap_tick(0, 0, unused);
       tap_tick(0, 0, unused);
+      /* verilator unroll_disable */
       for (int i = 0; i < 12; i++) begin
         bit b;
         tap_tick(i == 11, 0, b);
@@ -2912,6 +3136,7 @@ module context_top_tb;
       tap_tick(0, 0, unused);
       tap_tick(1, 0, unused);
       tap_tick(0, 0, unused);
+      /* verilator unroll_disable */
       for (int i = 12; i < 32; i++) begin
         bit b;
         tap_tick(i == 31, 0, b);
@@ -2932,6 +3157,7 @@ module context_top_tb;
     mbist_status_by_tap(status);
     expect_equal("MBIST_STATUS after a 0 in MBIST_START", status, 0);
     apb_expect(REG_MBIST_STATUS, 0, 32'hffff);
+    tap_reset_by_tms();
     tap_expect_idcode("after a TAP reset by TMS");
     if (tap_checks < 300)
       fail("tap: too few checks");
@@ -2971,6 +3197,7 @@ module context_top_tb;
     run_picture("after MBIST", 192, 1, standard, 6);
 
     // refused while the line buffer is busy
+    /* verilator unroll_disable */
     for (int e = 0; e < ENGINES; e++)
       eng_first_command[e] = -1;
     fork
@@ -3048,8 +3275,10 @@ module context_top_tb;
     bit unknown;
     unknown = $isunknown(scan_out) || $isunknown(tap_tdo) || $isunknown(tap_tdo_en) || $isunknown(apb_prdata) ||
               $isunknown(apb_pready) || $isunknown(apb_pslverr);
+    /* verilator unroll_disable */
     for (int e = 0; e < ENGINES; e++) begin
       unknown |= $isunknown(ctu_ready[e]) || $isunknown(wb_ready[e]);
+      /* verilator unroll_disable */
       for (int s = 0; s < STAGES; s++)
         unknown |= $isunknown(req_ready[e][s]) || $isunknown(rsp_valid[e][s]) || $isunknown(rsp_avail[e][s]) ||
                    $isunknown(rsp_left[e][s]) || $isunknown(rsp_above[e][s]) || $isunknown(rsp_above_right[e][s]);
@@ -3080,6 +3309,7 @@ module context_top_tb;
     #5.0;
     apb_penable = 1;
     data = '0;
+    /* verilator unroll_disable */
     for (int i = 0; i < 20; i++) begin
       #30.0;
       if (apb_pready === 1'b1) begin
@@ -3110,6 +3340,7 @@ module context_top_tb;
     functional = 0;
     pready_watch = 0;
     set_mode_all(MODE_OFF);
+    /* verilator unroll_disable */
     for (int e = 0; e < ENGINES; e++)
       for (int s = 0; s < STAGES; s++)
         rsp_ready[e][s] = 0;
@@ -3124,6 +3355,7 @@ module context_top_tb;
     clk_mode = 2;
 
     unknown_cycles = 0;
+    /* verilator unroll_disable */
     for (int load = 0; load < 3; load++) begin
       repeat (100) begin
         @(negedge clk);
@@ -3199,6 +3431,7 @@ module context_top_tb;
     int seed;
     realtime limit;
 
+    /* verilator unroll_disable */
     for (int e = 0; e < ENGINES; e++) begin
       ctu_valid[e] = 0;
       wb_valid[e] = 0;
@@ -3218,6 +3451,7 @@ module context_top_tb;
       fired_command[e] = 0;
       fired_wb[e] = 0;
       wb_held[e] = 0;
+      /* verilator unroll_disable */
       for (int s = 0; s < STAGES; s++) begin
         req_valid[e][s] = 0;
         req_bx[e][s] = '0;
@@ -3231,9 +3465,11 @@ module context_top_tb;
         last_latency[e][s] = 0;
       end
     end
+    /* verilator unroll_disable */
     for (int c = 0; c < COLUMNS; c++)
       lb_version[c] = 0;
     model_forget_line_buffer();
+    /* verilator unroll_disable */
     for (int r = 0; r < ROW_SLOTS; r++)
       clear_row_slot(r);
 
@@ -3241,6 +3477,8 @@ module context_top_tb;
       ;
     if ($value$plusargs("period_ns=%f", period))
       clk_period = period;
+    if ($value$plusargs("trace=%d", seed))
+      trace = seed != 0;
     if ($value$plusargs("seed=%d", seed))
       void'($urandom(seed));
     $display("context_top_tb: test %s, clk period %0.3f ns", test_name, clk_period);
