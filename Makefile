@@ -8,6 +8,7 @@ SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 .DEFAULT_GOAL := help
 BUILD := $(CURDIR)/build
+MODES := func shift capture
 
 # ORFS RUNS
 # Each level keeps its whole run under build/LEVEL, so results, logs and reports sit together.
@@ -18,62 +19,164 @@ orfs = nice -n 10 $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   LOG_DIR=$(BUILD)/$(1)/logs \
   REPORTS_DIR=$(BUILD)/$(1)/reports \
   OBJECTS_DIR=$(BUILD)/$(1)/objects \
-  NUM_CORES=$(NUM_CORES) $(ORFS_ARGS)
+  NUM_CORES=$(NUM_CORES) $($(1)_orfs_args)
+
+# Runs a script of our own in the flow's environment, so it sees the level's settings.
+orfs_script = $(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/$(2) RUN_LOG_NAME_STEM=$(3)
 
 # CONTENT STAMPS
 # A stage is rerun when the hash of its inputs changes, never on a file date alone. The hash of a stage takes in
 # the hash of the stage before it, so a change reruns every stage after it. A stage's settings are the part of
-# config.mk before the first stage heading and the part under its own heading.
+# config.mk before the first stage heading, the corners, and the part under its own heading.
 digest = $(shell { echo '$(3)'; \
   awk -v stage='$(2)' '/^\# [A-Z ]+$$/ { section = substr($$0, 3) } section == "" || section == "CORNERS" || section == stage' flow/$(1)/config.mk; \
   sha1sum $(sort $(wildcard $(4))) /dev/null; } | sha1sum | cut -c1-16)
 stamp = $(BUILD)/$(1)/stamps/$(2)-$(3)
 
-FLOW_LIB_FILES := $(wildcard flow/lib/*.tcl)
+FLOW_LIB_FILES := $(wildcard flow/lib/*.tcl) flow/context_top/outline.mk
+
+# LEVELS
+# $(1) level, $(2) short name, $(3) RTL files, $(4) synthesis inputs beyond the RTL, $(5) the stamp that makes them
+define level_rules
+$(1)_synth_hash := $$(call digest,$(1),SYNTHESIS,,$(3) constraints/$(1)/func.sdc $(4))
+$(1)_floorplan_hash := $$(call digest,$(1),FLOORPLAN,$$($(1)_synth_hash),$$(FLOW_LIB_FILES) $$(wildcard flow/$(1)/*.tcl constraints/$(1)/*.sdc))
+$(1)_place_hash := $$(call digest,$(1),PLACEMENT,$$($(1)_floorplan_hash),$$(FLOW_LIB_FILES) $$(wildcard flow/$(1)/*.tcl constraints/$(1)/*.sdc))
+
+.PHONY: synth-$(2) floorplan-$(2) place-$(2)
+synth-$(2): $$(call stamp,$(1),synth,$$($(1)_synth_hash))
+floorplan-$(2): $$(call stamp,$(1),floorplan,$$($(1)_floorplan_hash))
+place-$(2): $$(call stamp,$(1),place,$$($(1)_place_hash))
+
+$$(call stamp,$(1),synth,%): $(5)
+	rm -f $(BUILD)/$(1)/stamps/*
+	rm -f $(BUILD)/$(1)/results/1_* $(BUILD)/$(1)/results/clock_period.txt
+	$$(call orfs,$(1)) $(BUILD)/$(1)/results/clock_period.txt
+	$$(call orfs,$(1)) do-yosys-canonicalize do-yosys do-1_synth
+	$$(call orfs,$(1)) do-synth-report
+	mkdir -p $$(@D) && touch $$@
+
+$$(call stamp,$(1),floorplan,%): $$(call stamp,$(1),synth,$$($(1)_synth_hash))
+	rm -f $(BUILD)/$(1)/stamps/floorplan-* $(BUILD)/$(1)/stamps/place-*
+	$$(call orfs,$(1)) do-floorplan
+	touch $$@
+
+$$(call stamp,$(1),place,%): $$(call stamp,$(1),floorplan,$$($(1)_floorplan_hash))
+	rm -f $(BUILD)/$(1)/stamps/place-*
+	$$(call orfs,$(1)) do-place
+	touch $$@
+
+# A stamp without its database is stale.
+$$(foreach stage,synth:1_synth floorplan:2_floorplan place:3_place, \
+  $$(if $$(wildcard $(BUILD)/$(1)/results/$$(lastword $$(subst :, ,$$(stage))).odb),, \
+    $$(shell rm -f $(BUILD)/$(1)/stamps/$$(firstword $$(subst :, ,$$(stage)))-*)))
+
+.PHONY: check-placed-$(2) check-floorplan-$(2) report-$(2) early-$(2)
+check-placed-$(2): place-$(2)
+	for mode in $(MODES); do \
+	  CHECK_ODB=$(BUILD)/$(1)/results/3_place.odb CHECK_SDC=$(CURDIR)/constraints/$(1)/$$$$mode.sdc CHECK_MODE=$$$$mode \
+	    $$(call orfs_script,$(1),flow/lib/check_placed.tcl,check_placed_$$$$mode) | grep -v '^read_liberty'; \
+	done
+
+check-floorplan-$(2): place-$(2)
+	CHECK_ODB=$(BUILD)/$(1)/results/3_place.odb CHECK_SYNTH_ODB=$(BUILD)/$(1)/results/1_synth.odb \
+	  $$(call orfs_script,$(1),scripts/check_floorplan.py,check_floorplan)
+
+report-$(2): place-$(2)
+	for mode in $(MODES); do \
+	  CHECK_ODB=$(BUILD)/$(1)/results/3_place.odb CHECK_SDC=$(CURDIR)/constraints/$(1)/$$$$mode.sdc CHECK_MODE=$$$$mode \
+	    $$(call orfs_script,$(1),flow/lib/report_placed.tcl,placed_$$$$mode) > $(BUILD)/$(1)/reports/placed_$$$$mode.txt; \
+	  grep ' WNS ' $(BUILD)/$(1)/reports/placed_$$$$mode.txt; \
+	done
+
+early-$(2): place-$(2)
+	signoff run signoff/$(1).toml --early $(BUILD)/$(1)/results/3_place.odb --out $(BUILD)/$(1)/early
+endef
 
 # PARTITION
 PARTITION_RTL ?= rtl/common/clock_gate.sv $(wildcard rtl/partition/*.sv)
-PARTITION_SDC := $(wildcard constraints/context_partition/*.sdc)
-partition_synth_hash := $(call digest,context_partition,SYNTHESIS,,$(PARTITION_RTL) constraints/context_partition/func.sdc)
-partition_floorplan_hash := $(call digest,context_partition,FLOORPLAN,$(partition_synth_hash),$(FLOW_LIB_FILES) $(wildcard flow/context_partition/*.tcl) $(PARTITION_SDC) flow/context_top/outline.mk)
-partition_place_hash := $(call digest,context_partition,PLACEMENT,$(partition_floorplan_hash),$(FLOW_LIB_FILES) $(wildcard flow/context_partition/*.tcl) $(PARTITION_SDC))
-
-PARTITION_RESULTS := $(BUILD)/context_partition/results
 ifeq ($(origin PARTITION_RTL),command line)
-  partition_orfs_args := VERILOG_FILES="$(abspath $(PARTITION_RTL))"
+  context_partition_orfs_args := VERILOG_FILES="$(abspath $(PARTITION_RTL))"
 endif
+$(eval $(call level_rules,context_partition,partition,$(PARTITION_RTL),))
 
-.PHONY: synth-partition floorplan-partition place-partition
-synth-partition: $(call stamp,context_partition,synth,$(partition_synth_hash))
-floorplan-partition: $(call stamp,context_partition,floorplan,$(partition_floorplan_hash))
-place-partition: $(call stamp,context_partition,place,$(partition_place_hash))
+# TOP
+# The top reads the partition's abstract, written from its placed database, one corner a session.
+TOP_RTL ?= $(wildcard rtl/common/*.sv rtl/line_buffer/*.sv rtl/top/*.sv)
+ifeq ($(origin TOP_RTL),command line)
+  context_top_orfs_args := VERILOG_FILES="$(abspath $(TOP_RTL))"
+endif
+PARTITION_ABSTRACT := $(BUILD)/context_partition/abstract
+partition_abstract_stamp := $(PARTITION_ABSTRACT)/$(context_partition_place_hash)
+$(eval $(call level_rules,context_top,top,$(TOP_RTL),$(wildcard $(PARTITION_ABSTRACT)/*.lef $(PARTITION_ABSTRACT)/*.lib),$(partition_abstract_stamp)))
 
-$(call stamp,context_partition,synth,%):
-	rm -f $(BUILD)/context_partition/stamps/*
-	@test -n "$(PARTITION_RTL)" || { echo "no partition RTL under rtl/partition"; exit 1; }
-	rm -f $(PARTITION_RESULTS)/1_* $(PARTITION_RESULTS)/clock_period.txt
-	$(call orfs,context_partition) $(partition_orfs_args) $(PARTITION_RESULTS)/clock_period.txt
-	$(call orfs,context_partition) $(partition_orfs_args) do-yosys-canonicalize do-yosys do-1_synth
-	$(call orfs,context_partition) $(partition_orfs_args) synth-report
-	mkdir -p $(@D) && touch $@
-
-$(call stamp,context_partition,floorplan,%): $(call stamp,context_partition,synth,$(partition_synth_hash))
-	rm -f $(BUILD)/context_partition/stamps/floorplan-* $(BUILD)/context_partition/stamps/place-*
-	$(call orfs,context_partition) $(partition_orfs_args) do-floorplan
+.PHONY: abstract-partition
+abstract-partition: $(partition_abstract_stamp)
+$(partition_abstract_stamp): $(call stamp,context_partition,place,$(context_partition_place_hash))
+	rm -rf $(PARTITION_ABSTRACT) && mkdir -p $(PARTITION_ABSTRACT)
+	for corner in slow fast; do \
+	  $(call orfs,context_partition) do-generate_abstract ABSTRACT_SOURCE=3_place CORNERS=$$corner; \
+	  mv $(BUILD)/context_partition/results/context_partition_$$corner.lib $(PARTITION_ABSTRACT)/; \
+	done
+	mv $(BUILD)/context_partition/results/context_partition.lef $(PARTITION_ABSTRACT)/
 	touch $@
 
-$(call stamp,context_partition,place,%): $(call stamp,context_partition,floorplan,$(partition_floorplan_hash))
-	rm -f $(BUILD)/context_partition/stamps/place-*
-	$(call orfs,context_partition) $(partition_orfs_args) do-place
-	touch $@
+# CI
+# The partition through placement, then the checks that must stop a landing.
+.PHONY: ci-flow ci
+ci-flow: place-partition check-placed-partition check-floorplan-partition report-partition
+ci: ci-flow
 
-# A stamp without its database is stale.
-$(foreach stage,synth:1_synth floorplan:2_floorplan place:3_place, \
-  $(if $(wildcard $(PARTITION_RESULTS)/$(lastword $(subst :, ,$(stage))).odb),, \
-    $(shell rm -f $(BUILD)/context_partition/stamps/$(firstword $(subst :, ,$(stage)))-*)))
+# CHECK SELF-TEST
+# Each damaged copy must make check-floorplan fail. The copies live in build/context_partition/selftest.
+SELFTEST := $(BUILD)/context_partition/selftest
+.PHONY: check-floorplan-selftest
+check-floorplan-selftest: place-partition
+	rm -rf $(SELFTEST) && mkdir -p $(SELFTEST)
+	for damage in window_cell pin_order broken_chain; do \
+	  CHECK_ODB=$(BUILD)/context_partition/results/3_place.odb DAMAGE=$$damage DAMAGED_ODB=$(SELFTEST)/$$damage.odb \
+	    $(call orfs_script,context_partition,flow/lib/damage.tcl,damage_$$damage) > /dev/null; \
+	  if CHECK_ODB=$(SELFTEST)/$$damage.odb CHECK_SYNTH_ODB=$(BUILD)/context_partition/results/1_synth.odb \
+	      $(call orfs_script,context_partition,scripts/check_floorplan.py,selftest_$$damage) > $(SELFTEST)/$$damage.log; then \
+	    echo "check-floorplan passed a database with $$damage"; exit 1; \
+	  fi; \
+	  grep FAIL: $(SELFTEST)/$$damage.log; \
+	done
+	if CHECK_ODB=$(BUILD)/context_partition/results/3_place.odb CHECK_SYNTH_ODB=$(BUILD)/context_partition/results/1_synth.odb \
+	    $(call orfs_script,context_partition,scripts/check_floorplan.py,selftest_layer) MAX_ROUTING_LAYER=Metal5 \
+	    > $(SELFTEST)/layer.log; then \
+	  echo "check-floorplan passed signals on Metal5"; exit 1; \
+	fi
+	grep FAIL: $(SELFTEST)/layer.log
+	@echo "check-floorplan failed on every damaged input"
+
+# Each damaged copy of a placed database or of the func constraints must make check-placed fail.
+.PHONY: check-placed-selftest
+check-placed-selftest: place-partition
+	rm -rf $(SELFTEST)/placed && mkdir -p $(SELFTEST)/placed
+	CHECK_ODB=$(BUILD)/context_partition/results/3_place.odb DAMAGE=open_supply DAMAGED_ODB=$(SELFTEST)/placed/open_supply.odb \
+	  $(call orfs_script,context_partition,flow/lib/damage.tcl,damage_open_supply) > /dev/null
+	sed 's/get_ports rst_n\]/get_ports reset_n]/' constraints/context_partition/func.sdc > $(SELFTEST)/placed/unmatched.sdc
+	grep -v 'engine_inputs$$' constraints/context_partition/func.sdc > $(SELFTEST)/placed/unconstrained.sdc
+	for damage in open_supply:func.sdc good:unmatched.sdc good:unconstrained.sdc; do \
+	  odb=$${damage%%:*}; sdc=$${damage##*:}; \
+	  odb_file=$$([ $$odb = good ] && echo $(BUILD)/context_partition/results/3_place.odb || echo $(SELFTEST)/placed/$$odb.odb); \
+	  sdc_file=$$([ $$sdc = func.sdc ] && echo $(CURDIR)/constraints/context_partition/func.sdc || echo $(SELFTEST)/placed/$$sdc); \
+	  if CHECK_ODB=$$odb_file CHECK_SDC=$$sdc_file CHECK_MODE=func \
+	      $(call orfs_script,context_partition,flow/lib/check_placed.tcl,selftest_$$odb_$$sdc) > $(SELFTEST)/placed/$$odb.$$sdc.log; then \
+	    echo "check-placed passed $$damage"; exit 1; \
+	  fi; \
+	  grep FAIL: $(SELFTEST)/placed/$$odb.$$sdc.log | head -3; \
+	done
+	@echo "check-placed failed on every damaged input"
+
+# MODELS
+.PHONY: model
+model:
+	if [ -f model/Makefile ]; then $(MAKE) -C model; fi
 
 .PHONY: help
 help:
 	@echo "make synth-partition floorplan-partition place-partition"
 	@echo "make synth-top floorplan-top place-top"
-	@echo "make ci-flow | check-floorplan-selftest | model"
+	@echo "make check-placed-partition check-floorplan-partition report-partition early-partition"
+	@echo "make ci-flow check-floorplan-selftest model"

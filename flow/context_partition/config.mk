@@ -16,6 +16,7 @@ export CORNERS = slow fast
 export LIB_FILES = $(SLOW_LIB_FILES)
 export HOLD_SLACK_MARGIN = 0.05
 export SETUP_SLACK_MARGIN = 0.0
+export SKIP_REPORT_METRICS = 1
 
 # SYNTHESIS
 export SYNTH_HDL_FRONTEND = slang
@@ -29,6 +30,8 @@ export CORE_UTILIZATION = 58
 export CORE_ASPECT_RATIO = 1
 export CORE_MARGIN = 10
 export LOAD_ADDITIONAL_FILES = 0
+# Timing-driven placement strips the synthesis buffers anyway, so the floorplan does not size around them.
+export REMOVE_ABC_BUFFERS = 1
 export PRE_FLOORPLAN_TCL = $(BLOCK_DIR)/scan.tcl
 export FOOTPRINT_TCL = $(BLOCK_DIR)/floorplan.tcl
 export MAKE_TRACKS = $(FLOW_LIB)/tracks.tcl
@@ -40,6 +43,7 @@ export SCAN_CHAINS = 16
 
 # PLACEMENT
 export PLACE_DENSITY = 0.68
+export PLACED_UTILIZATION_LIMIT = 70
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(BLOCK_DIR)/place.tcl

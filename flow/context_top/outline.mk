@@ -1,5 +1,5 @@
 # Settings that both levels read: the partition places its monitor window from the top's outline.
-export TOP_CELL_AREA_UM2 = 450000
+export TOP_CELL_AREA_UM2 = 1156000
 export TOP_UTILIZATION = 53
 export TOP_ASPECT_RATIO = 1.6
 export TOP_MARGIN_UM = 10.08

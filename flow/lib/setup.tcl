@@ -55,7 +55,7 @@ proc top_plan {partition_side top_cell_area} {
   set channel [snap_up $::env(PARTITION_CHANNEL_UM) $::site_width]
   set row_width [expr {4 * $partition_side + 3 * $channel}]
   set row_x [snap_down [expr {$margin + ($width - 2 * $margin - $row_width) / 2}] $::site_width]
-  set row_y [expr {$margin + [snap_up $::env(PORT_BAND_UM) $::row_height]}]
+  set row_y [snap_up [expr {$margin + $::env(PORT_BAND_UM)}] $::row_height]
   set origins {}
   for {set k 0} {$k < 4} {incr k} {
     lappend origins [list [expr {$row_x + $k * ($partition_side + $channel)}] $row_y]
@@ -96,22 +96,29 @@ proc ordered_ports {names} {
   return $ordered
 }
 
-# Spreads the pins evenly from west to east between x_from and x_to on the south or north edge, on tracks,
-# alternating between the given vertical layers so that neighbours on one layer stand two steps apart.
-proc place_edge_pins {edge bterms layers x_from x_to} {
+# Spreads the pins evenly between from and to along the edge (west to east, or south to north), on tracks,
+# alternating between the given layers so that neighbours on one layer stand two steps apart.
+proc place_edge_pins {edge bterms layers from to} {
   set die [[ord::get_db_block] getDieArea]
   set count [llength $bterms]
-  set step [expr {($x_to - $x_from) / $count}]
-  if {$step < $::site_width} {
-    error "place_edge_pins: $count pins do not fit between $x_from and $x_to"
+  set step [expr {($to - $from) / $count}]
+  set pitch [expr {$edge in {south north} ? $::site_width : 0.42}]
+  if {$step < $pitch} {
+    error "place_edge_pins: $count pins do not fit between $from and $to"
   }
-  set y [expr {$edge eq "south" ? [microns [$die yMin]] + 0.5 : [microns [$die yMax]] - 0.5}]
+  switch $edge {
+    south { set fixed [expr {[microns [$die yMin]] + 0.5}] }
+    north { set fixed [expr {[microns [$die yMax]] - 0.5}] }
+    west { set fixed [expr {[microns [$die xMin]] + 0.5}] }
+    east { set fixed [expr {[microns [$die xMax]] - 0.5}] }
+  }
+  set size [expr {$edge in {south north} ? {0.2 1.0} : {1.0 0.2}}]
   set index 0
   foreach bterm $bterms {
-    set x [snap_down [expr {$x_from + ($index + 0.5) * $step}] $::site_width]
+    set along [snap_down [expr {$from + ($index + 0.5) * $step}] $pitch]
+    set location [expr {$edge in {south north} ? [list $along $fixed] : [list $fixed $along]}]
     set layer [lindex $layers [expr {$index % [llength $layers]}]]
-    place_pin -pin_name [$bterm getName] -layer $layer -location [list $x $y] -pin_size {0.2 1.0} \
-      -force_to_die_boundary -placed_status
+    place_pin -pin_name [$bterm getName] -layer $layer -location $location -pin_size $size -force_to_die_boundary
     incr index
   }
 }
@@ -229,81 +236,100 @@ proc port_tie_load {bterm} {
   return ""
 }
 
-# Stitches the scan flops into chains by location: horizontal bands from north to south, one a chain, each walked
-# west to east through three sub-bands in turn (east, back west, east again), so that it starts at the west and
-# ends at the east. Chain i runs from port scan_in[i] to port scan_out[i], whose tie-low source it replaces.
-proc stitch_scan_chains {chains in_port out_port not_last_patterns} {
-  set block [ord::get_db_block]
-  set flops {}
-  foreach inst [$block getInsts] {
-    if {[string match sg13g2_sdfrbp* [[$inst getMaster] getName]]} {
-      lassign [inst_center $inst] x y
-      lappend flops [list $inst $x $y]
-    }
+# Orders the scan flops for chains by location: horizontal bands from north to south, one a chain, each walked
+# through three sub-bands in turn (east, back west, east again), so that it starts at the west and ends at the east.
+# A flop that matches one of not_last never ends a chain, because a synchronizer's first stage must not.
+proc order_scan_flops {flops chains not_last} {
+  set placed {}
+  foreach inst $flops {
+    lassign [inst_center $inst] x y
+    lappend placed [list $inst $x $y]
   }
-  set flops [lsort -integer -decreasing -index 2 $flops]
-  set total [llength $flops]
-  if {$total < $chains} {
-    error "stitch_scan_chains: $total scan flops for $chains chains"
+  set placed [lsort -integer -decreasing -index 2 $placed]
+  set total [llength $placed]
+  if {$total < 2 * $chains} {
+    error "order_scan_flops: $total scan flops for $chains chains"
   }
-
-  set lengths {}
+  set ordered_chains {}
   for {set chain 0} {$chain < $chains} {incr chain} {
-    set band [lrange $flops [expr {$chain * $total / $chains}] [expr {($chain + 1) * $total / $chains - 1}]]
-    set ordered {}
+    set band [lrange $placed [expr {$chain * $total / $chains}] [expr {($chain + 1) * $total / $chains - 1}]]
     set count [llength $band]
+    set ordered {}
     for {set part 0} {$part < 3} {incr part} {
-      set sub_band [lrange $band [expr {$part * $count / 3}] [expr {($part + 1) * $count / 3 - 1}]]
-      set sorted [lsort -integer -index 1 $sub_band]
+      set sorted [lsort -integer -index 1 [lrange $band [expr {$part * $count / 3}] [expr {($part + 1) * $count / 3 - 1}]]]
       if {$part == 1} {
         set sorted [lreverse $sorted]
       }
       lappend ordered {*}[lmap flop $sorted {lindex $flop 0}]
     }
-
-    # A synchroniser's first stage never ends a chain.
-    set last [expr {[llength $ordered] - 1}]
-    foreach pattern $not_last_patterns {
-      if {[string match $pattern [[lindex $ordered $last] getName]]} {
-        set ordered [lreplace $ordered $last-1 $last [lindex $ordered $last] [lindex $ordered $last-1]]
+    foreach pattern $not_last {
+      if {[string match $pattern [[lindex $ordered end] getName]]} {
+        set ordered [lreplace $ordered end-1 end [lindex $ordered end] [lindex $ordered end-1]]
       }
     }
+    lappend ordered_chains $ordered
+  }
+  return $ordered_chains
+}
 
-    set in_bterm [$block findBTerm "${in_port}\[$chain\]"]
-    set net [$in_bterm getNet]
+# Joins the flops' scan inputs one after the other, the first to source_net, and returns the last flop's Q net.
+proc stitch_segment {source_net flops} {
+  set net $source_net
+  foreach inst $flops {
+    set scan_data [$inst findITerm SCD]
+    if {[$scan_data getNet] ne "NULL"} {
+      $scan_data disconnect
+    }
+    $scan_data connect $net
+    set q [$inst findITerm Q]
+    set net [$q getNet]
     if {$net eq "NULL"} {
-      set net [odb::dbNet_create $block "${in_port}\[$chain\]"]
-      $in_bterm connect $net
+      set net [odb::dbNet_create [ord::get_db_block] "scan_[incr ::scan_net_count]"]
+      $q connect $net
     }
-    foreach inst $ordered {
-      set scan_data [$inst findITerm SCD]
-      if {[$scan_data getNet] ne "NULL"} {
-        $scan_data disconnect
-      }
-      $scan_data connect $net
-      set q [$inst findITerm Q]
-      set net [$q getNet]
-      if {$net eq "NULL"} {
-        set net [odb::dbNet_create $block "scan_[incr ::scan_net_count]"]
-        $q connect $net
-      }
-    }
+  }
+  return $net
+}
 
-    set out_bterm [$block findBTerm "${out_port}\[$chain\]"]
-    set load [port_tie_load $out_bterm]
+proc scan_flops {block} {
+  return [lmap inst [$block getInsts] {
+    if {[string match sg13g2_sdfrbp* [[$inst getMaster] getName]]} {set inst} else continue
+  }]
+}
+
+proc port_net {block name} {
+  set bterm [$block findBTerm $name]
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block $name]
+    $bterm connect $net
+  }
+  return $net
+}
+
+# Stitches every scan flop into chains, chain i from port scan_in[i] to port scan_out[i], whose tie-low source
+# it replaces.
+proc stitch_scan_chains {chains in_port out_port not_last} {
+  set block [ord::get_db_block]
+  set lengths {}
+  foreach ordered [order_scan_flops [scan_flops $block] $chains $not_last] {
+    set chain [llength $lengths]
+    set last_net [stitch_segment [port_net $block "${in_port}\[$chain\]"] $ordered]
+
+    set load [port_tie_load [$block findBTerm "${out_port}\[$chain\]"]]
     if {$load eq ""} {
       error "stitch_scan_chains: ${out_port}\[$chain\] is not tied low"
     }
     set tie_net [$load getNet]
     $load disconnect
-    $load connect $net
+    $load connect $last_net
     if {[llength [$tie_net getITerms]] == 1 && ![llength [$tie_net getBTerms]]} {
       odb::dbInst_destroy [[lindex [$tie_net getITerms] 0] getInst]
       odb::dbNet_destroy $tie_net
     }
     lappend lengths [llength $ordered]
   }
-  utl::info FLW 901 "Stitched $total scan flops into $chains chains of [lsort -integer -unique $lengths] flops."
+  utl::info FLW 901 "Stitched [tcl::mathop::+ {*}$lengths] scan flops into $chains chains of [lsort -integer -unique $lengths] flops."
   return $lengths
 }
 

@@ -1,0 +1,71 @@
+PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+BLOCK_DIR := $(PROJECT_ROOT)/flow/context_top
+export FLOW_LIB := $(PROJECT_ROOT)/flow/lib
+include $(PROJECT_ROOT)/flow/context_top/outline.mk
+
+export DESIGN_NAME = context_top
+export DESIGN_NICKNAME = context_top
+export PLATFORM = ihp-sg13g2
+
+export VERILOG_FILES ?= $(sort $(wildcard $(PROJECT_ROOT)/rtl/common/*.sv)) \
+                        $(sort $(wildcard $(PROJECT_ROOT)/rtl/line_buffer/*.sv)) \
+                        $(sort $(wildcard $(PROJECT_ROOT)/rtl/top/*.sv))
+export SDC_FILE = $(PROJECT_ROOT)/constraints/context_top/func.sdc
+
+# MACROS
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM = RM_IHPSG13_2P_256x32_c2_bm_bist
+export PARTITION_ABSTRACT = $(PROJECT_ROOT)/build/context_partition/abstract
+export ADDITIONAL_LEFS = $(SRAM_DIR)/lef/$(SRAM).lef $(PARTITION_ABSTRACT)/context_partition.lef
+export ADDITIONAL_GDS = $(SRAM_DIR)/gds/$(SRAM).gds
+
+# CORNERS
+# Synthesis maps against the slow corner, with the partition as its abstract.
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                        $(SRAM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib \
+                        $(PARTITION_ABSTRACT)/context_partition_slow.lib
+export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                        $(SRAM_DIR)/lib/$(SRAM)_fast_1p32V_m55C.lib \
+                        $(PARTITION_ABSTRACT)/context_partition_fast.lib
+export LIB_FILES = $(SLOW_LIB_FILES)
+export ADDITIONAL_LIBS = $(SRAM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib $(PARTITION_ABSTRACT)/context_partition_slow.lib
+export HOLD_SLACK_MARGIN = 0.05
+export SETUP_SLACK_MARGIN = 0.0
+export SKIP_REPORT_METRICS = 1
+
+# SYNTHESIS
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 2000
+export ABC_AREA = 1
+
+# FLOORPLAN
+export CORE_UTILIZATION = $(TOP_UTILIZATION)
+export CORE_ASPECT_RATIO = $(TOP_ASPECT_RATIO)
+export CORE_MARGIN = $(TOP_MARGIN_UM)
+export LOAD_ADDITIONAL_FILES = 0
+export REMOVE_ABC_BUFFERS = 1
+export PRE_FLOORPLAN_TCL = $(BLOCK_DIR)/scan.tcl
+export FOOTPRINT_TCL = $(BLOCK_DIR)/floorplan.tcl
+export MAKE_TRACKS = $(FLOW_LIB)/tracks.tcl
+export FASTROUTE_TCL = $(FLOW_LIB)/fastroute.tcl
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+export PDN_TCL = $(BLOCK_DIR)/pdn.tcl
+export SCAN_CHAINS = 16
+
+# PLACEMENT
+export PLACE_DENSITY = 0.62
+export PLACED_UTILIZATION_LIMIT = 62
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(BLOCK_DIR)/place.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_LIB)/place_repair.tcl
+
+# CLOCK TREE
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(BLOCK_DIR)/clock.tcl
+export FLOW_SDC_FILE = $(SDC_FILE)

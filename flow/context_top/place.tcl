@@ -1,0 +1,69 @@
+source $::env(FLOW_LIB)/setup.tcl
+set block [ord::get_db_block]
+
+# SCAN SEGMENTS
+# Chain i runs scan_in[i], a head of top flops, the lockup latch into partition 0, the partitions with their
+# latches, a tail of top flops and scan_out[i]. The head and tail take the two halves of one band of top flops.
+set not_last {*first_stage*}
+set chain 0
+foreach ordered [order_scan_flops [scan_flops $block] $::env(SCAN_CHAINS) $not_last] {
+  set half [expr {[llength $ordered] / 2}]
+  set head [lrange $ordered 0 $half-1]
+  set tail [lrange $ordered $half end]
+  if {[string match [lindex $not_last 0] [[lindex $head end] getName]]} {
+    set head [lreplace $head end-1 end [lindex $head end] [lindex $head end-1]]
+  }
+
+  # The flow's port buffer may stand between the pin and the latch.
+  set scan_in [port_net $block "scan_in\[$chain\]"]
+  set latch_data ""
+  foreach net [list $scan_in {*}[lmap iterm [$scan_in getITerms] {
+      if {[string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]] && [$iterm isInputSignal]} {
+        [[$iterm getInst] findITerm X] getNet
+      } else continue}]] {
+    foreach iterm [$net getITerms] {
+      if {[string match sg13g2_dllrq* [[[$iterm getInst] getMaster] getName]]} {
+        set latch_data $iterm
+        set scan_in $net
+      }
+    }
+  }
+  if {$latch_data eq ""} {
+    error "no lockup latch on scan_in\[$chain\]"
+  }
+  $latch_data disconnect
+  $latch_data connect [stitch_segment $scan_in $head]
+
+  set partition_out [[[$block findInst u_partition3] findITerm "scan_out\[$chain\]"] getNet]
+  set loads [lmap iterm [$partition_out getITerms] {if {[$iterm isInputSignal]} {set iterm} else continue}]
+  set loads [concat $loads [$partition_out getBTerms]]
+  set tail_out [stitch_segment $partition_out $tail]
+  foreach load $loads {
+    $load disconnect
+    $load connect $tail_out
+  }
+  incr chain
+}
+
+# TEST PORT BUFFERS
+foreach bterm [$block getBTerms] {
+  if {[regexp {^(scan_in\[[0-9]+\]|scan_en|test_mode)$} [$bterm getName]]} {
+    buffer_input_port $bterm sg13g2_buf_4
+  }
+}
+
+# ENGINE PORT BUFFERS
+# Each engine port's buffer starts right under its pin, in the band of rows below the partitions.
+set band_y [dbu [expr {([microns [[$block getCoreArea] yMin]] + [microns [lindex [[$block findInst u_partition0] getOrigin] 1]]) / 2 - 2}]]
+foreach bterm [$block getBTerms] {
+  if {![string match eng* [$bterm getName]] || [$bterm getNet] eq "NULL"} continue
+  set pin_x [[lindex [$bterm getBPins] 0] getBBox]
+  foreach iterm [[$bterm getNet] getITerms] {
+    set inst [$iterm getInst]
+    if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      $inst setLocation [expr {[$pin_x xMin] - [[$inst getMaster] getWidth] / 2}] $band_y
+    }
+  }
+}
+global_connect
+estimate_parasitics -placement
