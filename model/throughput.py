@@ -141,16 +141,22 @@ def fill_bound(blocks, period_gap):
 def main():
     rows = int(sys.argv[1]) if len(sys.argv) > 1 else 8
     print(f"sustained workload: four engines, 64-pixel CTUs, 4,096-pixel picture, {rows} CTU rows")
-    print(f"{'bank mapping':<26}{'CTU command':<30}{'reads/cycle':>12}{'conflicts':>11}{'forwards':>10}{'errors':>8}")
+    print(f"upper bound with a 22-cycle CTU: {fill_bound(16, 5):.3f} reads per cycle")
+    print(f"{'CTU command accepted':<28}{'write queue':>12}{'(c + c div 16) mod 4':>22}{'c mod 4':>10}")
     failed = False
-    for mapping_name, mapping in (("(c + c div 16) mod 4", bank_rotated), ("c mod 4", bank_plain)):
-        for rule_name, overlap in (("after the fill returns", False), ("after the last fill read", True)):
-            result = sustained(mapping, overlap, rows)
-            failed |= bool(result["errors"])
-            print(f"{mapping_name:<26}{rule_name:<30}{result['reads_per_cycle']:>12.3f}"
-                  f"{result['conflict_cycles']:>11}{result['forward_hits']:>10}{len(result['errors']):>8}")
+    for rule_name, overlap, queue in (("after the fill returns", False, 2),
+                                      ("after the last fill read", True, 2),
+                                      ("after the last fill read", True, 4),
+                                      ("after the last fill read", True, 6),
+                                      ("after the last fill read", True, 8)):
+        figures = []
+        for mapping in (bank_rotated, bank_plain):
+            result = sustained(mapping, overlap, queue, rows)
+            figures.append(result["reads_per_cycle"])
             for error in result["errors"][:5]:
                 print("   ", error)
+            failed |= bool(result["errors"]) or result["unordered_writes"] > 0
+        print(f"{rule_name:<28}{queue:>12}{figures[0]:>22.3f}{figures[1]:>10.3f}")
     return 1 if failed else 0
 
 
