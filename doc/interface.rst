@@ -539,13 +539,14 @@ mark is clear. A fill response never overwrites a written-back record.
 
 A write-back with by = S - 1 (the CTU's bottom row) is also sent to the line
 buffer at column ``x0 + bx``. It is held in the partition's line-buffer write
-queue (two entries) until the fill response of that column has returned and
+queue (six entries) until the fill response of that column has returned and
 the partition holds a write credit for its bank. Each queued write keeps its
 own record of that response, so it still leaves in order after the next CTU's
-command. It then leaves the queue and
-reaches its bank's write buffer a fixed two cycles later. The write-back port
-stalls (``eng_wb_ready`` low) only while a bottom-row write-back finds the
-queue full.
+command. A bottom-row write-back accepted in cycle n that leaves at once is
+in ``lb_wr`` in cycle n + 1 and reaches its bank in cycle n + 2.
+``eng_wb_ready`` is low while the queue is full. Six entries let the engine
+write back a CTU's bottom row while the fill's last responses are still on
+their way, which the sustained read rate needs.
 
 Queries and availability
 ------------------------
@@ -578,9 +579,8 @@ every standard and CTU size. A query with bx or by at or beyond S is taken as
 a query of (bx mod S, by mod S), and a write-back likewise. Queries before
 the first CTU command after reset return undefined records.
 
-A query returns the records stored at the end of the cycle before the one in
-which it is accepted: a write-back accepted one cycle before the query is
-seen, one accepted in the same cycle is not. A query whose available above
+A query returns the records of every write-back accepted in an earlier cycle
+and of none accepted in the same or a later cycle. A query whose available above
 or above-right entry is still fill-pending, and not written, waits for that
 column's fill response and takes the record from the response. Left records
 come from the left register file, above and above-right records from the
@@ -628,18 +628,22 @@ partition, a four-entry read buffer and a four-entry write buffer, and for
 each partition a two-entry response buffer. A partition holds four read
 credits and four write credits for each bank after reset. A credit is used
 when a request is sent and returned by a pulse on ``lb_rd_credit`` or
-``lb_wr_credit`` when the bank takes the request from its buffer.
+``lb_wr_credit`` when the bank takes the request from its buffer. A pulse for
+a request taken in cycle n is on the port in cycle n + 1, and the credit can
+be used from cycle n + 2. Every round-robin arbiter starts its search after
+the requester that it granted last.
 
 Every cycle each bank grants at most one read and one write. Reads are
 granted round robin over the partitions that have a read waiting (a request
 arriving this cycle counts, bypassing the empty buffer) and a free place in
-their response buffer at this bank. Writes are granted round robin over the
+their response buffer at this bank: its buffered responses there plus its
+reads granted there and not yet delivered are fewer than two. Writes are granted round robin over the
 partitions with a write waiting. A granted write is applied to the SRAM at
 the end of the cycle. A granted read returns:
 
-- the record of the youngest write of the same column among the partition's
-  writes that are still in that bank's write buffers and the write applied at
-  the same edge, if there is one (forwarding);
+- the record of the youngest write of the same column among every
+  partition's writes that are still in that bank's write buffers and the write
+  applied at the same edge, if there is one (forwarding);
 - otherwise the SRAM's record.
 
 Writes of one partition reach the SRAM in the order sent. The order of two
