@@ -23,14 +23,13 @@ module above_register_file #(
   output logic [PORTS-1:0][95:0]                read_above_right,
 
   output logic [DEPTH:0]                        pending,       // as seen by this cycle's readers
-  output logic [DEPTH:0]                        written,
-  output logic                                  busy_next      // some fill response still due after this edge
+  output logic [DEPTH:0]                        pending_next,
+  output logic [DEPTH:0]                        written
 );
 
   logic [95:0]  entries [DEPTH+1];
   logic [DEPTH:0] pending_mark;
   logic [DEPTH:0] written_mark;
-  logic [DEPTH:0] pending_next;
   logic [DEPTH:0] written_next;
   logic [DEPTH:0] write_hit;
   logic [DEPTH:0] fill_hit;
@@ -43,8 +42,8 @@ module above_register_file #(
     end else begin : g_beyond
       assign write_hit[entry] = 1'b0;
     end
-    assign response_hit[entry] = fill_enable && (fill_index == entry);
-    assign fill_hit[entry]     = response_hit[entry] && !written_mark[entry];
+    assign response_hit[entry] = fill_enable && (fill_index == entry) && pending[entry];
+    assign fill_hit[entry]     = response_hit[entry] && !written[entry];
   end
 
   // STORAGE
@@ -68,8 +67,11 @@ module above_register_file #(
   end
 
   // MARKS
-  assign pending_next = start ? fill_range : (pending_mark & ~response_hit);
-  assign written_next = write_hit | (start ? '0 : written_mark);
+  // The marks of a new CTU take effect for readers in the cycle of its start.
+  assign pending      = start ? fill_range : pending_mark;
+  assign written      = start ? '0 : written_mark;
+  assign pending_next = pending & ~response_hit;
+  assign written_next = write_hit | written;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -80,11 +82,6 @@ module above_register_file #(
       written_mark <= written_next;
     end
   end
-
-  // The marks of a new CTU take effect for readers in the cycle of its start.
-  assign pending   = start ? fill_range : pending_mark;
-  assign written   = start ? '0 : written_mark;
-  assign busy_next = |pending_next;
 
   // READ PORTS
   // Entries bx and bx + 1 are always one even and one odd entry, so each port reads one

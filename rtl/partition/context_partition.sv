@@ -88,12 +88,14 @@ module context_partition #(
   logic        ctu_accept;
   logic        ctu_start;
   logic [9:0]  ctu_x0;
+  logic [10:0] ctu_right_x0;
+  logic        ctu_adjacent;
   logic [3:0]  ctu_last;
   logic [1:0]  ctu_standard;
   logic [4:0]  ctu_room;
   logic [2:0]  ctu_usable;
   logic        ctu_x0_zero;
-  logic        fill_busy_next;
+  logic        fill_active_next;
 
   ctu_command u_ctu_command (
     .clk               (clk),
@@ -105,10 +107,12 @@ module context_partition #(
     .eng_ctu_standard  (eng_ctu_standard),
     .eng_ctu_pic_width (eng_ctu_pic_width),
     .eng_ctu_usable    (eng_ctu_usable),
-    .fill_busy_next    (fill_busy_next),
+    .fill_active_next  (fill_active_next),
     .accept            (ctu_accept),
     .start             (ctu_start),
     .x0                (ctu_x0),
+    .right_x0          (ctu_right_x0),
+    .adjacent          (ctu_adjacent),
     .last              (ctu_last),
     .standard          (ctu_standard),
     .room              (ctu_room),
@@ -122,26 +126,37 @@ module context_partition #(
   logic                   fill_valid;
   logic [INDEX_WIDTH-1:0] fill_index;
   logic [95:0]            fill_data;
+  logic                   returned_valid;
+  logic [9:0]             returned_column;
+  logic [9:0]             returned_left_column;
+  logic                   draining;
 
   above_row_fill #(
     .DEPTH (DEPTH)
   ) u_fill (
-    .clk            (clk),
-    .rst_n          (rst_n),
-    .start          (ctu_start),
-    .x0             (ctu_x0),
-    .last           (ctu_last),
-    .room           (ctu_room),
-    .fill_range     (fill_range),
-    .lb_rd_valid    (lb_rd_valid),
-    .lb_rd_column   (lb_rd_column),
-    .lb_rd_credit   (lb_rd_credit),
-    .lb_rsp_valid   (lb_rsp_valid),
-    .lb_rsp_column  (lb_rsp_column),
-    .lb_rsp_data    (lb_rsp_data),
-    .response_valid (fill_valid),
-    .response_index (fill_index),
-    .response_data  (fill_data)
+    .clk                  (clk),
+    .rst_n                (rst_n),
+    .start                (ctu_start),
+    .adjacent             (ctu_adjacent),
+    .x0                   (ctu_x0),
+    .right_x0             (ctu_right_x0),
+    .last                 (ctu_last),
+    .room                 (ctu_room),
+    .fill_range           (fill_range),
+    .fill_active_next     (fill_active_next),
+    .lb_rd_valid          (lb_rd_valid),
+    .lb_rd_column         (lb_rd_column),
+    .lb_rd_credit         (lb_rd_credit),
+    .lb_rsp_valid         (lb_rsp_valid),
+    .lb_rsp_column        (lb_rsp_column),
+    .lb_rsp_data          (lb_rsp_data),
+    .response_valid       (fill_valid),
+    .response_index       (fill_index),
+    .response_data        (fill_data),
+    .returned_valid       (returned_valid),
+    .returned_column      (returned_column),
+    .returned_left_column (returned_left_column),
+    .draining             (draining)
   );
 
   // WRITE-BACK PORT
@@ -182,6 +197,7 @@ module context_partition #(
   logic [STAGES-1:0][95:0]              above_data;
   logic [STAGES-1:0][95:0]              above_right_data;
   logic [DEPTH:0]                       pending;
+  logic [DEPTH:0]                       pending_next;
   logic [DEPTH:0]                       written;
 
   left_register_file #(
@@ -216,8 +232,8 @@ module context_partition #(
     .read_above       (above_data),
     .read_above_right (above_right_data),
     .pending          (pending),
-    .written          (written),
-    .busy_next        (fill_busy_next)
+    .pending_next     (pending_next),
+    .written          (written)
   );
 
   // LINE-BUFFER WRITES
@@ -228,10 +244,13 @@ module context_partition #(
     .rst_n            (rst_n),
     .test_mode        (test_mode),
     .push_valid       (bottom_valid),
+    .push_bx          (write_bx),
     .push_column      (bottom_column),
     .push_data        (write_record),
-    .x0               (ctu_x0),
-    .pending          (pending),
+    .pending_next     (pending_next),
+    .returned_valid   (returned_valid),
+    .returned_column  (returned_column),
+    .draining         (draining),
     .lb_wr_valid      (lb_wr_valid),
     .lb_wr_column     (lb_wr_column),
     .lb_wr_data       (lb_wr_data),
@@ -273,6 +292,7 @@ module context_partition #(
       .rsp_left          (rsp_left[stage]),
       .rsp_above         (rsp_above[stage]),
       .rsp_above_right   (rsp_above_right[stage]),
+      .x0                (ctu_x0),
       .x0_zero           (ctu_x0_zero),
       .last              (ctu_last),
       .standard          (ctu_standard),
@@ -287,7 +307,11 @@ module context_partition #(
       .written           (written),
       .fill_valid        (fill_valid),
       .fill_index        (fill_index),
-      .fill_data         (fill_data)
+      .fill_data         (fill_data),
+      .returned_valid       (returned_valid),
+      .returned_column      (returned_column),
+      .returned_left_column (returned_left_column),
+      .draining             (draining)
     );
   end
 

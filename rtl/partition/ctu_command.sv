@@ -1,4 +1,4 @@
-// CTU command register, open only while no fill response is due.
+// CTU command register, open once the fill has issued its reads.
 module ctu_command (
   input  logic        clk,
   input  logic        rst_n,
@@ -11,11 +11,13 @@ module ctu_command (
   input  logic [10:0] eng_ctu_pic_width,
   input  logic [2:0]  eng_ctu_usable,
 
-  input  logic        fill_busy_next,
+  input  logic        fill_active_next,
 
   output logic        accept,
   output logic        start,
   output logic [9:0]  x0,
+  output logic [10:0] right_x0,   // x0 + S, the above-right column
+  output logic        adjacent,   // x0 is the previous CTU's x0 + S
   output logic [3:0]  last,       // CTU size in blocks, minus one
   output logic [1:0]  standard,
   output logic [4:0]  room,       // columns from x0 to the picture edge, at most 31
@@ -33,20 +35,25 @@ module ctu_command (
                        : (|difference[10:5]) ? 5'd31
                        :                       difference[4:0];
 
+  // x0 is a multiple of the CTU size, so x0 + last needs no carry.
+  assign right_x0 = {1'b0, x0 | {6'd0, last}} + 11'd1;
+
   // A command is consumed in the cycle after it is taken, so the port needs no skid entry.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       eng_ctu_ready <= 1'b0;
       start         <= 1'b0;
+      adjacent      <= 1'b0;
       x0            <= '0;
       last          <= 4'd3;
       standard      <= '0;
       room          <= '0;
       usable        <= '0;
     end else begin
-      eng_ctu_ready <= !accept && !fill_busy_next;
+      eng_ctu_ready <= !accept && !fill_active_next;
       start         <= accept;
       if (accept) begin
+        adjacent <= ({1'b0, eng_ctu_x0} == right_x0);
         x0       <= eng_ctu_x0;
         last     <= (eng_ctu_size == 2'd0) ? 4'd3 : (eng_ctu_size == 2'd1) ? 4'd7 : 4'd15;
         standard <= eng_ctu_standard;

@@ -2,23 +2,26 @@
 module line_buffer_writer #(
   parameter int DEPTH = 16
 ) (
-  input  logic           clk,
-  input  logic           rst_n,
-  input  logic           test_mode,
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             test_mode,
 
-  input  logic           push_valid,
-  input  logic [9:0]     push_column,
-  input  logic [95:0]    push_data,
+  input  logic             push_valid,
+  input  logic [3:0]       push_bx,
+  input  logic [9:0]       push_column,
+  input  logic [95:0]      push_data,
 
-  input  logic [9:0]     x0,
-  input  logic [DEPTH:0] pending,
+  input  logic [DEPTH:0]   pending_next,     // above marks after this edge
+  input  logic             returned_valid,
+  input  logic [9:0]       returned_column,
+  input  logic             draining,
 
-  output logic           lb_wr_valid,
-  output logic [9:0]     lb_wr_column,
-  output logic [95:0]    lb_wr_data,
-  input  logic [3:0]     lb_wr_credit,
+  output logic             lb_wr_valid,
+  output logic [9:0]       lb_wr_column,
+  output logic [95:0]      lb_wr_data,
+  input  logic [3:0]       lb_wr_credit,
 
-  output logic [1:0]     queue_count_next
+  output logic [1:0]       queue_count_next
 );
 
   // Two queue entries plus one for the write-back that finds them full.
@@ -26,6 +29,8 @@ module line_buffer_writer #(
 
   logic [ENTRIES-1:0][9:0]  entry_column;
   logic [ENTRIES-1:0][95:0] entry_data;
+  logic [ENTRIES-1:0]       entry_returned;     // fill response of the column has been taken
+  logic [ENTRIES-1:0]       entry_hold;         // pushed while the fill drained earlier responses
   logic [1:0]               head;
   logic [1:0]               tail;
   logic [1:0]               count;
@@ -34,9 +39,9 @@ module line_buffer_writer #(
   logic [9:0]               candidate_column;
   logic [95:0]              candidate_data;
   logic                     candidate_valid;
-  logic [9:0]               candidate_offset;
-  logic                     candidate_waiting;
+  logic                     candidate_returned;
   logic [1:0]               candidate_bank;
+  logic                     push_returned;
   logic                     leave;
   logic                     pop;
   logic                     enqueue;
@@ -45,15 +50,17 @@ module line_buffer_writer #(
   logic [3:0]               credit_return;
 
   // CANDIDATE
+  // A bottom-row column is entry bx of its own CTU, whose mark also counts this cycle's response.
+  assign push_returned = !pending_next[{1'b0, push_bx}];
+
   // An empty queue lets a new bottom-row write leave in the cycle it is packed.
-  assign queue_empty       = (count == 2'd0);
-  assign candidate_valid   = !queue_empty || push_valid;
-  assign candidate_column  = queue_empty ? push_column : entry_column[head];
-  assign candidate_data    = queue_empty ? push_data : entry_data[head];
-  assign candidate_offset  = candidate_column - x0;
-  assign candidate_waiting = (candidate_offset <= 10'(DEPTH)) && pending[candidate_offset[$clog2(DEPTH+1)-1:0]];
-  assign candidate_bank    = candidate_column[1:0] + candidate_column[5:4];
-  assign leave             = candidate_valid && !candidate_waiting && (credit[candidate_bank] != 3'd0);
+  assign queue_empty        = (count == 2'd0);
+  assign candidate_valid    = !queue_empty || push_valid;
+  assign candidate_column   = queue_empty ? push_column : entry_column[head];
+  assign candidate_data     = queue_empty ? push_data : entry_data[head];
+  assign candidate_returned = queue_empty ? push_returned : entry_returned[head];
+  assign candidate_bank     = candidate_column[1:0] + candidate_column[5:4];
+  assign leave              = candidate_valid && candidate_returned && (credit[candidate_bank] != 3'd0);
 
   assign pop              = leave && !queue_empty;
   assign enqueue          = push_valid && !(leave && queue_empty);
@@ -61,17 +68,20 @@ module line_buffer_writer #(
 
   // QUEUE
   for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_entry
-    logic entry_clk;
+    logic        entry_clk;
+    logic [9:0]  column;
+    logic [95:0] data;
+    logic        load;
+    logic        match;
+
+    assign load = enqueue && (tail == 2'(entry));
 
     clock_gate u_gate (
       .clk         (clk),
-      .enable      (enqueue && (tail == 2'(entry))),
+      .enable      (load),
       .test_enable (test_mode),
       .gated_clk   (entry_clk)
     );
-
-    logic [9:0]  column;
-    logic [95:0] data;
 
     always_ff @(posedge entry_clk) begin
       column <= push_column;
@@ -80,6 +90,22 @@ module line_buffer_writer #(
 
     assign entry_column[entry] = column;
     assign entry_data[entry]   = data;
+
+    // The marks are cleared by the next CTU command, so each write keeps its own.
+    assign match = returned_valid && !(entry_hold[entry] && draining) && (returned_column == column);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        entry_returned[entry] <= 1'b0;
+        entry_hold[entry]     <= 1'b0;
+      end else if (load) begin
+        entry_returned[entry] <= push_returned;
+        entry_hold[entry]     <= draining;
+      end else begin
+        entry_returned[entry] <= entry_returned[entry] || match;
+        entry_hold[entry]     <= entry_hold[entry] && draining;
+      end
+    end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin

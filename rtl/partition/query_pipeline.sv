@@ -17,6 +17,7 @@ module query_pipeline #(
   output logic [96:0]                rsp_above,
   output logic [96:0]                rsp_above_right,
 
+  input  logic [9:0]                 x0,
   input  logic                       x0_zero,
   input  logic [3:0]                 last,
   input  logic [1:0]                 standard,
@@ -33,7 +34,12 @@ module query_pipeline #(
 
   input  logic                       fill_valid,
   input  logic [$clog2(DEPTH+1)-1:0] fill_index,
-  input  logic [95:0]                fill_data
+  input  logic [95:0]                fill_data,
+
+  input  logic                       returned_valid,
+  input  logic [9:0]                 returned_column,
+  input  logic [9:0]                 returned_left_column,
+  input  logic                       draining
 );
 
   localparam int INDEX_WIDTH = $clog2(DEPTH + 1);
@@ -60,10 +66,10 @@ module query_pipeline #(
   logic [SLOTS-1:0]                  slot_valid;
   logic [SLOTS-1:0]                  slot_wait_above;
   logic [SLOTS-1:0]                  slot_wait_right;
+  logic [SLOTS-1:0]                  slot_hold;          // taken while the fill drained earlier responses
   logic [SLOTS-1:0][2:0]             slot_available;
   logic [SLOTS-1:0][1:0]             slot_standard;
-  logic [SLOTS-1:0][INDEX_WIDTH-1:0] slot_above_index;
-  logic [SLOTS-1:0][INDEX_WIDTH-1:0] slot_right_index;
+  logic [SLOTS-1:0][9:0]             slot_column;
   logic [SLOTS-1:0][95:0]            slot_left;
   logic [SLOTS-1:0][95:0]            slot_above;
   logic [SLOTS-1:0][95:0]            slot_right;
@@ -71,6 +77,7 @@ module query_pipeline #(
   logic [SLOTS-1:0]                  capture_above;
   logic [SLOTS-1:0]                  capture_right;
 
+  logic [SLOTS-1:0]                  returned;
   logic [SLOTS-1:0]                  hit_above;
   logic [SLOTS-1:0]                  hit_right;
   logic [SLOTS-1:0]                  resolved;
@@ -142,9 +149,11 @@ module query_pipeline #(
     logic above_clk;
     logic right_clk;
 
+    // A waiting query takes any response of its column, including one of an earlier CTU.
     assign load[slot]          = arrival_valid && tail[slot];
-    assign hit_above[slot]     = fill_valid && (fill_index == slot_above_index[slot]);
-    assign hit_right[slot]     = fill_valid && (fill_index == slot_right_index[slot]);
+    assign returned[slot]      = returned_valid && !(slot_hold[slot] && draining);
+    assign hit_above[slot]     = returned[slot] && (returned_column == slot_column[slot]);
+    assign hit_right[slot]     = returned[slot] && (returned_left_column == slot_column[slot]);
     assign capture_above[slot] = slot_valid[slot] && slot_wait_above[slot] && hit_above[slot];
     assign capture_right[slot] = slot_valid[slot] && slot_wait_right[slot] && hit_right[slot];
     assign resolved[slot]      = slot_valid[slot]
@@ -177,15 +186,13 @@ module query_pipeline #(
     logic [95:0]            right_record;
     logic [2:0]             available_bits;
     logic [1:0]             standard_code;
-    logic [INDEX_WIDTH-1:0] above_entry;
-    logic [INDEX_WIDTH-1:0] right_entry;
+    logic [9:0]             column;
 
     always_ff @(posedge left_clk) begin
       left_record    <= left_data;
       available_bits <= available;
       standard_code  <= standard;
-      above_entry    <= above_index;
-      right_entry    <= above_right_index;
+      column         <= x0 | {6'd0, bx};
     end
 
     always_ff @(posedge above_clk) begin
@@ -201,22 +208,24 @@ module query_pipeline #(
     assign slot_right[slot]       = right_record;
     assign slot_available[slot]   = available_bits;
     assign slot_standard[slot]    = standard_code;
-    assign slot_above_index[slot] = above_entry;
-    assign slot_right_index[slot] = right_entry;
+    assign slot_column[slot]      = column;
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         slot_valid[slot]      <= 1'b0;
         slot_wait_above[slot] <= 1'b0;
         slot_wait_right[slot] <= 1'b0;
+        slot_hold[slot]       <= 1'b0;
       end else begin
         slot_valid[slot] <= load[slot] || (slot_valid[slot] && !(move && head[slot]));
         if (load[slot]) begin
           slot_wait_above[slot] <= read_wait_above && !read_hit_above;
           slot_wait_right[slot] <= read_wait_right && !read_hit_right;
+          slot_hold[slot]       <= draining;
         end else begin
           slot_wait_above[slot] <= slot_wait_above[slot] && !capture_above[slot];
           slot_wait_right[slot] <= slot_wait_right[slot] && !capture_right[slot];
+          slot_hold[slot]       <= slot_hold[slot] && draining;
         end
       end
     end
