@@ -7,8 +7,9 @@ module above_register_file #(
   input  logic                                  rst_n,
   input  logic                                  test_mode,
 
-  input  logic                                  start,         // CTU command taken last cycle
-  input  logic [DEPTH:0]                        fill_range,    // entries read by its fill
+  input  logic                                  load,          // CTU command taken
+  input  logic [3:0]                            load_last,     // its size in blocks, minus one
+  input  logic [4:0]                            load_room,     // its columns to the picture edge
 
   input  logic                                  write_enable,
   input  logic [$clog2(DEPTH)-1:0]              write_index,
@@ -22,15 +23,15 @@ module above_register_file #(
   output logic [PORTS-1:0][95:0]                read_above,
   output logic [PORTS-1:0][95:0]                read_above_right,
 
-  output logic [DEPTH:0]                        pending,       // as seen by this cycle's readers
-  output logic [DEPTH:0]                        pending_next,
+  output logic [DEPTH:0]                        pending,
+  output logic [DEPTH:0]                        pending_after, // without a new command
   output logic [DEPTH:0]                        written
 );
 
   logic [95:0]  entries [DEPTH+1];
   logic [DEPTH:0] pending_mark;
   logic [DEPTH:0] written_mark;
-  logic [DEPTH:0] written_next;
+  logic [DEPTH:0] fill_range;
   logic [DEPTH:0] write_hit;
   logic [DEPTH:0] fill_hit;
   logic [DEPTH:0] response_hit;
@@ -42,8 +43,8 @@ module above_register_file #(
     end else begin : g_beyond
       assign write_hit[entry] = 1'b0;
     end
-    assign response_hit[entry] = fill_enable && (fill_index == entry) && pending[entry];
-    assign fill_hit[entry]     = response_hit[entry] && !written[entry];
+    assign response_hit[entry] = fill_enable && (fill_index == entry) && pending_mark[entry];
+    assign fill_hit[entry]     = response_hit[entry] && !written_mark[entry];
   end
 
   // STORAGE
@@ -67,19 +68,25 @@ module above_register_file #(
   end
 
   // MARKS
-  // The marks of a new CTU take effect for readers in the cycle of its start.
-  assign pending      = start ? fill_range : pending_mark;
-  assign written      = start ? '0 : written_mark;
-  assign pending_next = pending & ~response_hit;
-  assign written_next = write_hit | written;
+  // A command loads the marks of its CTU at the edge that takes it, so they hold for readers
+  // from the next cycle on. Write-backs written in the command's cycle are of the CTU before.
+  assign fill_range[0] = (load_room != 5'd0);
+
+  for (genvar entry = 1; entry <= DEPTH; entry++) begin : g_range
+    assign fill_range[entry] = (load_room > 5'(entry)) && (5'(entry) <= {1'b0, load_last} + 5'd1);
+  end
+
+  assign pending       = pending_mark;
+  assign written       = written_mark;
+  assign pending_after = pending_mark & ~response_hit;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pending_mark <= '0;
       written_mark <= '0;
     end else begin
-      pending_mark <= pending_next;
-      written_mark <= written_next;
+      pending_mark <= load ? fill_range : pending_after;
+      written_mark <= load ? '0 : (write_hit | written_mark);
     end
   end
 

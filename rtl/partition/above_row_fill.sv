@@ -11,7 +11,6 @@ module above_row_fill #(
   input  logic [10:0]                right_x0,    // x0 + S
   input  logic [3:0]                 last,        // CTU size in blocks, minus one
   input  logic [4:0]                 room,        // columns from x0 to the picture edge, at most 31
-  output logic [DEPTH:0]             fill_range,
   output logic                       fill_active_next,
 
   output logic                       lb_rd_valid,
@@ -64,14 +63,6 @@ module above_row_fill #(
   // COLUMNS OF THE NEW CTU
   assign in_picture = (room != 5'd0);
 
-  assign fill_range[0] = in_picture;
-
-  for (genvar entry = 1; entry <= DEPTH; entry++) begin : g_range
-    assign fill_range[entry] = in_picture
-                            && (5'(entry) <= {1'b0, last} + 5'd1)
-                            && (room > 5'(entry));
-  end
-
   assign last_entry = (room > {1'b0, last} + 5'd1) ? ({1'b0, last} + 5'd1) : (room - 5'd1);
 
   // EARLIER RESPONSES
@@ -93,7 +84,7 @@ module above_row_fill #(
   end
 
   // ISSUE
-  assign issue_wanted = start ? fill_range[0] : fill_active;
+  assign issue_wanted = start ? in_picture : fill_active;
   assign issue_entry  = start ? '0 : fill_entry;
   assign issue_last   = start ? last_entry : fill_last;
   assign issue_column = start ? x0 : fill_column;

@@ -86,6 +86,8 @@ module context_partition #(
 
   // CTU COMMAND
   logic        ctu_accept;
+  logic [3:0]  ctu_arriving_last;
+  logic [4:0]  ctu_arriving_room;
   logic        ctu_start;
   logic [9:0]  ctu_x0;
   logic [10:0] ctu_right_x0;
@@ -109,6 +111,8 @@ module context_partition #(
     .eng_ctu_usable    (eng_ctu_usable),
     .fill_active_next  (fill_active_next),
     .accept            (ctu_accept),
+    .arriving_last     (ctu_arriving_last),
+    .arriving_room     (ctu_arriving_room),
     .start             (ctu_start),
     .x0                (ctu_x0),
     .right_x0          (ctu_right_x0),
@@ -122,7 +126,6 @@ module context_partition #(
   assign ctu_x0_zero = (ctu_x0 == 10'd0);
 
   // ABOVE-ROW FILL
-  logic [DEPTH:0]         fill_range;
   logic                   fill_valid;
   logic [INDEX_WIDTH-1:0] fill_index;
   logic [95:0]            fill_data;
@@ -142,7 +145,6 @@ module context_partition #(
     .right_x0             (ctu_right_x0),
     .last                 (ctu_last),
     .room                 (ctu_room),
-    .fill_range           (fill_range),
     .fill_active_next     (fill_active_next),
     .lb_rd_valid          (lb_rd_valid),
     .lb_rd_column         (lb_rd_column),
@@ -197,7 +199,7 @@ module context_partition #(
   logic [STAGES-1:0][95:0]              above_data;
   logic [STAGES-1:0][95:0]              above_right_data;
   logic [DEPTH:0]                       pending;
-  logic [DEPTH:0]                       pending_next;
+  logic [DEPTH:0]                       pending_after;
   logic [DEPTH:0]                       written;
 
   left_register_file #(
@@ -220,8 +222,9 @@ module context_partition #(
     .clk              (clk),
     .rst_n            (rst_n),
     .test_mode        (test_mode),
-    .start            (ctu_start),
-    .fill_range       (fill_range),
+    .load             (ctu_accept),
+    .load_last        (ctu_arriving_last),
+    .load_room        (ctu_arriving_room),
     .write_enable     (write_valid),
     .write_index      (write_bx),
     .write_data       (write_record),
@@ -232,7 +235,7 @@ module context_partition #(
     .read_above       (above_data),
     .read_above_right (above_right_data),
     .pending          (pending),
-    .pending_next     (pending_next),
+    .pending_after    (pending_after),
     .written          (written)
   );
 
@@ -247,7 +250,7 @@ module context_partition #(
     .push_bx          (write_bx),
     .push_column      (bottom_column),
     .push_data        (write_record),
-    .pending_next     (pending_next),
+    .pending_after    (pending_after),
     .returned_valid   (returned_valid),
     .returned_column  (returned_column),
     .draining         (draining),

@@ -14,6 +14,8 @@ module ctu_command (
   input  logic        fill_active_next,
 
   output logic        accept,
+  output logic [3:0]  arriving_last,
+  output logic [4:0]  arriving_room,
   output logic        start,
   output logic [9:0]  x0,
   output logic [10:0] right_x0,   // x0 + S, the above-right column
@@ -25,7 +27,6 @@ module ctu_command (
 );
 
   logic [11:0] difference;
-  logic [4:0]  arriving_room;
 
   assign accept = eng_ctu_valid && eng_ctu_ready;
 
@@ -34,6 +35,8 @@ module ctu_command (
   assign arriving_room = difference[11]      ? 5'd0
                        : (|difference[10:5]) ? 5'd31
                        :                       difference[4:0];
+
+  assign arriving_last = (eng_ctu_size == 2'd0) ? 4'd3 : (eng_ctu_size == 2'd1) ? 4'd7 : 4'd15;
 
   // x0 is a multiple of the CTU size, so x0 + last needs no carry.
   assign right_x0 = {1'b0, x0 | {6'd0, last}} + 11'd1;
@@ -55,7 +58,7 @@ module ctu_command (
       if (accept) begin
         adjacent <= ({1'b0, eng_ctu_x0} == right_x0);
         x0       <= eng_ctu_x0;
-        last     <= (eng_ctu_size == 2'd0) ? 4'd3 : (eng_ctu_size == 2'd1) ? 4'd7 : 4'd15;
+        last     <= arriving_last;
         standard <= eng_ctu_standard;
         room     <= arriving_room;
         usable   <= eng_ctu_usable;

@@ -11,7 +11,7 @@ module line_buffer_writer #(
   input  logic [9:0]       push_column,
   input  logic [95:0]      push_data,
 
-  input  logic [DEPTH:0]   pending_next,     // above marks after this edge
+  input  logic [DEPTH:0]   pending_after,    // above marks after this cycle's response
   input  logic             returned_valid,
   input  logic [9:0]       returned_column,
   input  logic             draining,
@@ -51,7 +51,7 @@ module line_buffer_writer #(
 
   // CANDIDATE
   // A bottom-row column is entry bx of its own CTU, whose mark also counts this cycle's response.
-  assign push_returned = !pending_next[{1'b0, push_bx}];
+  assign push_returned = !pending_after[{1'b0, push_bx}];
 
   // An empty queue lets a new bottom-row write leave in the cycle it is packed.
   assign queue_empty        = (count == 2'd0);
