@@ -363,6 +363,8 @@ module context_top_tb;
   record_t lb_other [COLUMNS];     // second candidate while two partitions' writes are unordered
   bit lb_other_known [COLUMNS];
   bit lb_unordered [COLUMNS];
+  record_t lb_previous [COLUMNS];
+  bit lb_previous_known [COLUMNS];
   int lb_writer [COLUMNS];
   longint lb_write_cycle [COLUMNS];
   int lb_version [COLUMNS];
@@ -375,7 +377,15 @@ module context_top_tb;
   logic [2:0] cfg_usable [ENGINES];
   int cfg_generation [ENGINES];
   longint cfg_cycle [ENGINES];
-  bit fill_done [ENGINES];
+  int fill_reads [ENGINES];
+
+  // The command port reopens once a fill has issued its reads. Its responses are taken as back
+  // FILL_SETTLE cycles later, which only decides where the bench allows either record and where
+  // it expects a query to answer without waiting.
+  localparam int FILL_SETTLE = 24;
+  int fill_x0 [ENGINES][2];
+  longint fill_command_cycle [ENGINES][2];
+  longint fill_issued [ENGINES][2];
 
   record_t left_record [ENGINES][16];
   bit left_known [ENGINES][16];
@@ -412,6 +422,13 @@ module context_top_tb;
     end
   endfunction
 
+  // the column may still hold the record before its last write when it is read
+  function automatic void model_line_unsettled(int column);
+    lb_other[column] = lb_previous[column];
+    lb_other_known[column] = lb_previous_known[column];
+    lb_unordered[column] = 1;
+  endfunction
+
   function automatic void model_zero_line_buffer();
     /* verilator unroll_disable */
     for (int c = 0; c < COLUMNS; c++) begin
@@ -428,7 +445,10 @@ module context_top_tb;
     /* verilator unroll_disable */
     for (int e = 0; e < ENGINES; e++) begin
       cfg_valid[e] = 0;
-      fill_done[e] = 0;
+      fill_issued[e][0] = NEVER;
+      fill_issued[e][1] = NEVER;
+      fill_command_cycle[e][0] = NEVER;
+      fill_command_cycle[e][1] = NEVER;
       /* verilator unroll_disable */
       for (int i = 0; i < 16; i++)
         left_known[e][i] = 0;
@@ -448,6 +468,14 @@ module context_top_tb;
     model_forget_line_buffer();
   endfunction
 
+  function automatic bit fill_settled(int e, int g);
+    return fill_issued[e][g] != NEVER && cycle > fill_issued[e][g] + FILL_SETTLE;
+  endfunction
+
+  function automatic bit fill_done(int e);
+    return fill_settled(e, cfg_generation[e] % 2);
+  endfunction
+
   function automatic void model_line_write(int e, int column, record_t r);
     if (column >= COLUMNS)
       return;
@@ -455,22 +483,21 @@ module context_top_tb;
 
     // a fill of another partition that is still running may be granted before this write
     /* verilator unroll_disable */
-    for (int other = 0; other < ENGINES; other++) begin
-      int entry;
-      int g;
-      if (other == e || !cfg_valid[other] || fill_done[other] || cfg_cycle[other] >= cycle)
-        continue;
-      entry = column - cfg_x0[other];
-      if (entry < 0 || entry > cfg_size[other])
-        continue;
-      g = cfg_generation[other] % 2;
-      if (!fill_read[other][g][entry])
-        continue;
-      fill_record[other][g][entry][1] = r;
-      fill_known[other][g][entry][1] = 1;
-      fill_choices[other][g][entry] = 2;
-      ambiguous_fills++;
-    end
+    for (int other = 0; other < ENGINES; other++)
+      for (int g = 0; g < 2; g++) begin
+        int entry;
+        if (other == e || !cfg_valid[other] || fill_settled(other, g) || fill_command_cycle[other][g] >= cycle)
+          continue;
+        entry = column - fill_x0[other][g];
+        if (entry < 0 || entry > 16)
+          continue;
+        if (!fill_read[other][g][entry])
+          continue;
+        fill_record[other][g][entry][1] = r;
+        fill_known[other][g][entry][1] = 1;
+        fill_choices[other][g][entry] = 2;
+        ambiguous_fills++;
+      end
 
     // writes of one column from two partitions buffered together land in either order
     if (lb_writer[column] >= 0 && lb_writer[column] != e && cycle - lb_write_cycle[column] < BUFFERED_TOGETHER) begin
@@ -480,6 +507,8 @@ module context_top_tb;
     end else begin
       lb_unordered[column] = 0;
     end
+    lb_previous[column] = lb_record[column];
+    lb_previous_known[column] = lb_known[column];
     lb_record[column] = r;
     lb_known[column] = 1;
     lb_writer[column] = e;
@@ -498,9 +527,12 @@ module context_top_tb;
     cfg_usable[e] = usable;
     cfg_generation[e]++;
     cfg_cycle[e] = cycle;
-    fill_done[e] = 0;
     s = cfg_size[e];
     g = cfg_generation[e] % 2;
+    fill_x0[e][g] = x0;
+    fill_command_cycle[e][g] = cycle;
+    fill_issued[e][g] = NEVER;
+    fill_reads[e] = 0;
     /* verilator unroll_disable */
     for (int i = 0; i < 17; i++) begin
       int column;
@@ -509,6 +541,7 @@ module context_top_tb;
       fill_read[e][g][i] = i <= s && column < width && column < COLUMNS;
       if (fill_read[e][g][i]) begin
         reads_sent++;
+        fill_reads[e]++;
         fill_choices[e][g][i] = lb_unordered[column] ? 2 : 1;
         fill_record[e][g][i][0] = lb_record[column];
         fill_known[e][g][i][0] = lb_known[column];
@@ -530,7 +563,7 @@ module context_top_tb;
     x0 = cfg_x0[e];
     u = cfg_usable[e];
     left = bx > 0 || (x0 > 0 && u[0]);
-    above = by > 0 || u[1];
+    above = by > 0 || (u[1] && x0 + bx < cfg_width[e]);
     if (by > 0)
       above_right = bx + 1 < s && zindex(bx + 1, by - 1) < zindex(bx, by);
     else
@@ -582,7 +615,7 @@ module context_top_tb;
         x.source[n] = 2'(SRC_FILL);
         x.entry[n] = 5'(entry);
         x.known[n] = 1;
-        if (!fill_done[e])
+        if (!fill_settled(e, g))
           x.exact = 0;
       end else begin
         x.source[n] = 2'(SRC_RECORD);
@@ -599,8 +632,12 @@ module context_top_tb;
     expected_count[e][s]++;
   endfunction
 
-  function automatic void model_writeback(int e, int bx, int by, info_t info);
+  function automatic void model_writeback(int e, int raw_bx, int raw_by, info_t info);
     record_t r;
+    int bx;
+    int by;
+    bx = raw_bx % cfg_size[e];
+    by = raw_by % cfg_size[e];
     r = pack_info(info, cfg_standard[e]);
     left_record[e][by] = r;
     left_known[e][by] = 1;
@@ -694,7 +731,7 @@ module context_top_tb;
             old_seen++;
           else
             new_seen++;
-          column = (g == cfg_generation[e] % 2 ? cfg_x0[e] : -1) + entry;
+          column = fill_x0[e][g] + entry;
           fill_record[e][g][entry][0] = fill_record[e][g][entry][match];
           fill_choices[e][g][entry] = 1;
           if (column >= 0 && column < COLUMNS && lb_unordered[column] && lb_version[column] == fill_version[e][g][entry]) begin
@@ -749,6 +786,7 @@ module context_top_tb;
   int knob_follow = 30;        // percent of stages per CTU that query only after the blocks before have been written back
   int knob_mod_coords = 0;     // percent of queries given with bx and by beyond the CTU
   int knob_usable_flip = 0;    // percent of commands with random usable bits
+  int knob_outside = 0;        // percent of top-row blocks beyond the picture that are queried
   int manual_rsp_ready = 100;
 
   longint wf_written [ROW_SLOTS][COLUMNS];
@@ -854,12 +892,14 @@ module context_top_tb;
         bx |= ((z >> (2 * b)) & 1) << b;
         by |= ((z >> (2 * b + 1)) & 1) << b;
       end
-      if (eng_x0[e] + bx >= pic_width)
+      // top-row blocks beyond the picture are queried sometimes, never written back
+      if (eng_x0[e] + bx >= pic_width && !(by == 0 && $urandom_range(99) < knob_outside))
         continue;
       block_bx[e][n] = bx;
       block_by[e][n] = by;
-      block_wb[e][n] = (by == pic_size - 1 && knob_bottom_writes) ||
-                       (by != pic_size - 1 && $urandom_range(99) < knob_wb_block);
+      block_wb[e][n] = eng_x0[e] + bx < pic_width &&
+                       ((by == pic_size - 1 && knob_bottom_writes) ||
+                        (by != pic_size - 1 && $urandom_range(99) < knob_wb_block));
       chance = by == 0 && knob_top_row >= 0 ? knob_top_row :
                by == pic_size - 1 && knob_bottom_row >= 0 ? knob_bottom_row : knob_query_block;
       /* verilator unroll_disable */
@@ -979,9 +1019,17 @@ module context_top_tb;
       allowed = eng_state[e] == ES_ACTIVE && j < block_count[e] && $urandom_range(99) < knob_wb_go &&
                 writeback_allowed(e, j, after);
       if (allowed) begin
+        int bx;
+        int by;
+        bx = block_bx[e][j];
+        by = block_by[e][j];
+        if (pic_size < 16 && $urandom_range(99) < knob_mod_coords) begin
+          bx += pic_size * $urandom_range(16 / pic_size - 1);
+          by += pic_size * $urandom_range(16 / pic_size - 1);
+        end
         wb_valid[e] = 1;
-        wb_bx[e] = 4'(block_bx[e][j]);
-        wb_by[e] = 4'(block_by[e][j]);
+        wb_bx[e] = 4'(bx);
+        wb_by[e] = 4'(by);
         wb_info[e] = random_info();
         wb_held[e] = 1;
       end
@@ -1192,16 +1240,18 @@ module context_top_tb;
     /* verilator unroll_disable */
     for (int e = 0; e < ENGINES; e++) begin
       fill_seen[e] = 0;
-      if (cfg_valid[e] && !fill_done[e] && cycle >= cfg_cycle[e] + 1 && cycle <= cfg_cycle[e] + 3 && !core_reset_watch) begin
-        checks++;
-        if (ctu_ready[e])
-          fail($sformatf("engine %0d: command ready high in cycle %0d, %0d cycles after a command, while its fill waits",
-                         e, cycle, cycle - cfg_cycle[e]));
-      end
-      if (cfg_valid[e] && !fill_done[e] && cycle >= cfg_cycle[e] + 4 && ctu_ready[e]) begin
-        fill_seen[e] = 1;
-        if (eng_mode[e] == MODE_RANDOM)
-          wf_fill[eng_command_row[e] % ROW_SLOTS][cfg_x0[e] / pic_size] = cycle;
+      if (cfg_valid[e] && fill_issued[e][cfg_generation[e] % 2] == NEVER && cycle > cfg_cycle[e]) begin
+        if (cycle <= cfg_cycle[e] + fill_reads[e] && !core_reset_watch) begin
+          checks++;
+          if (ctu_ready[e])
+            fail($sformatf("engine %0d: command ready high in cycle %0d, %0d cycles after a command whose fill issues %0d reads",
+                           e, cycle, cycle - cfg_cycle[e], fill_reads[e]));
+        end
+        if (ctu_ready[e]) begin
+          fill_seen[e] = 1;
+          if (eng_mode[e] == MODE_RANDOM)
+            wf_fill[eng_command_row[e] % ROW_SLOTS][cfg_x0[e] / pic_size] = cycle + FILL_SETTLE;
+        end
       end
     end
 
@@ -1227,8 +1277,12 @@ module context_top_tb;
     // reference, in the order the specification gives for one edge
     /* verilator unroll_disable */
     for (int e = 0; e < ENGINES; e++)
-      if (wb_fire[e] && cfg_valid[e] && int'(wb_by[e]) == cfg_size[e] - 1)
-        model_line_write(e, cfg_x0[e] + int'(wb_bx[e]), pack_info(wb_info[e], cfg_standard[e]));
+      if (fill_seen[e])
+        fill_issued[e][cfg_generation[e] % 2] = cycle;
+    /* verilator unroll_disable */
+    for (int e = 0; e < ENGINES; e++)
+      if (wb_fire[e] && cfg_valid[e] && int'(wb_by[e]) % cfg_size[e] == cfg_size[e] - 1)
+        model_line_write(e, cfg_x0[e] + int'(wb_bx[e]) % cfg_size[e], pack_info(wb_info[e], cfg_standard[e]));
     /* verilator unroll_disable */
     for (int e = 0; e < ENGINES; e++)
       if (command_fire[e]) begin
@@ -1245,10 +1299,6 @@ module context_top_tb;
     for (int e = 0; e < ENGINES; e++)
       if (wb_fire[e] && cfg_valid[e])
         model_writeback(e, wb_bx[e], wb_by[e], wb_info[e]);
-    /* verilator unroll_disable */
-    for (int e = 0; e < ENGINES; e++)
-      if (fill_seen[e] && !command_fire[e])
-        fill_done[e] = 1;
 
     // responses, and a held response must not move
     /* verilator unroll_disable */
@@ -1382,7 +1432,7 @@ module context_top_tb;
       busy = 0;
       /* verilator unroll_disable */
       for (int e = 0; e < ENGINES; e++) begin
-        busy |= ctu_valid[e] || wb_valid[e] || (cfg_valid[e] && !fill_done[e]);
+        busy |= ctu_valid[e] || wb_valid[e] || (cfg_valid[e] && !fill_done(e));
         /* verilator unroll_disable */
         for (int s = 0; s < STAGES; s++)
           busy |= req_valid[e][s] || expected_count[e][s] > 0;
@@ -1398,7 +1448,7 @@ module context_top_tb;
                              what, e, stage_names[s], expected_count[e][s], limit));
         /* verilator unroll_disable */
         for (int e = 0; e < ENGINES; e++)
-          if (cfg_valid[e] && !fill_done[e])
+          if (cfg_valid[e] && !fill_done(e))
             fail($sformatf("watchdog: %s: engine %0d fill has not ended after %0d cycles", what, e, limit));
         break;
       end
@@ -1993,7 +2043,7 @@ module context_top_tb;
   task automatic wait_fill(int e, string what);
     int waited;
     waited = 0;
-    while (!fill_done[e]) begin
+    while (!fill_done(e)) begin
       if (waited++ > 3000) begin
         fail($sformatf("watchdog: %s: engine %0d fill did not end", what, e));
         break;
@@ -2217,6 +2267,29 @@ module context_top_tb;
     drain("own fill");
   endtask
 
+  // Commands taken while the previous fill's responses are still out: the next CTU to the right,
+  // then a jump back, with every top-row query of the earlier CTU still waiting.
+  task automatic case_fill_overlap(int e, int x0, int standard);
+    int size;
+    size = 16;
+    put_command(e, x0, 2, standard, 512, 3'b111);
+    for (int s = 0; s < STAGES; s++)
+      put_query(e, s, size - 1 - s, 0);
+    step();
+    query_top_row(e);
+    put_command(e, x0 + size, 2, standard, 512, 3'b111);
+    for (int s = 0; s < STAGES; s++)
+      put_query(e, s, s, 0);
+    settle_engine(e, "fill overlap");
+    query_top_row(e);
+    put_command(e, x0 - 2 * size, 2, standard, 512, 3'b110);
+    for (int s = 0; s < STAGES; s++)
+      put_query(e, s, 2 * s, 0);
+    settle_engine(e, "fill overlap");
+    query_top_row(e);
+    drain("fill overlap");
+  endtask
+
   // Write-back and query of one entry in the same cycle, and one cycle apart, for every stage.
   task automatic case_register_limit(int e, int x0, int standard);
     engine_command(e, x0, 1, standard, 512, 3'b111);
@@ -2267,19 +2340,21 @@ module context_top_tb;
     end
   endtask
 
-  // Bottom-row writes held in the bank buffers by MBIST, read back in the same cycle and one cycle later.
+  // Bottom-row writes of all four partitions held in the bank buffers by MBIST. Partition 0 then
+  // writes column 268 again behind a fill that MBIST also holds, so both of its writes of that
+  // column sit in bank 0 together when partition 1 reads it.
   task automatic case_held_by_mbist(int standard);
     logic [31:0] status;
     logic [31:0] counters [5];
     longint reads_before;
     longint writes_before;
-    longint last;
     bit busy;
     bit stalled;
-    engine_command(0, 256, 2, standard, 1024, 3'b000);
-    engine_command(1, 320, 2, standard, 1024, 3'b000);
-    wait_fill(0, "held by MBIST");
-    wait_fill(1, "held by MBIST");
+    int waited;
+    for (int e = 0; e < ENGINES; e++)
+      engine_command(e, 256 + 64 * e, 2, standard, 1024, 3'b000);
+    for (int e = 0; e < ENGINES; e++)
+      wait_fill(e, "held by MBIST");
     drain("held by MBIST");
     apb_write(REG_CONTROL, 32'h3);
     reads_before = reads_sent;
@@ -2293,44 +2368,69 @@ module context_top_tb;
     end
     model_zero_line_buffer();
 
-    // two bottom rows, four writes a bank each, so every write reaches its bank at once
+    // four bottom rows, four writes a bank each, so every write reaches its bank at once
     fork
-      write_bottom_row(0, last);
       begin
-        longint unused;
-        write_bottom_row(1, unused);
+        longint last;
+        write_bottom_row(0, last);
+      end
+      begin
+        longint last;
+        write_bottom_row(1, last);
+      end
+      begin
+        longint last;
+        write_bottom_row(2, last);
+      end
+      begin
+        longint last;
+        write_bottom_row(3, last);
       end
     join
+
+    // reads of those columns one cycle after the last write, from other partitions
     put_command(2, 256, 2, standard, 1024, 3'b111);
-    put_command(0, 256, 2, standard, 1024, 3'b111);
-    step();
-    put_command(1, 336, 2, standard, 1024, 3'b111);
     put_command(3, 320, 2, standard, 1024, 3'b111);
+    put_command(0, 268, 0, standard, 1024, 3'b111);
+    put_query(0, 0, 0, 0);
     step();
     settle("held by MBIST");
 
-    // a second bottom row behind a fill that cannot end fills the write queue
+    // the second bottom row waits for a fill that cannot end, so the write queue fills
     stalled = 0;
+    for (int bx = 0; bx < 4; bx++) begin
+      put_writeback(0, bx, 3, random_info());
+      for (int t = 0; t < 6 && wb_valid[0]; t++) begin
+        step();
+        if (wb_valid[0] && !fired_wb[0])
+          stalled = 1;
+      end
+      if (wb_valid[0])
+        break;
+    end
+    checks++;
+    if (!stalled)
+      fail("held by MBIST: the write-back port never stalled with the fill held");
+
+    // columns 269 to 271 may or may not have left partition 0 when partition 1 reads them
+    for (int c = 269; c < 272; c++)
+      model_line_unsettled(c);
     fork
       query_top_row(2, 6000);
       query_top_row(3, 6000);
-      /* verilator unroll_disable */
-      for (int bx = 0; bx < 16; bx++) begin
-        put_writeback(0, bx, 15, random_info());
-        /* verilator unroll_disable */
-        for (int t = 0; t < 6 && wb_valid[0]; t++) begin
+      begin
+        waited = 0;
+        while (expected_count[0][0] > 0 && waited < 6000) begin
+          waited++;
           step();
-          if (wb_valid[0] && !fired_wb[0])
-            stalled = 1;
         end
-        if (wb_valid[0])
-          break;
+        put_command(1, 268, 0, standard, 1024, 3'b111);
+        for (int s = 0; s < STAGES; s++)
+          put_query(1, s, s, 0);
+        settle_engine(1, "held by MBIST");
       end
+      mbist_wait("held by MBIST", status);
     join
-    checks++;
-    if (!stalled)
-      fail("held by MBIST: the write-back port never stalled with the bank buffers full");
-    mbist_wait("held by MBIST", status);
     expect_equal("MBIST status after the held traffic", status & 32'hffff, MBIST_PASSED);
     settle("held by MBIST", 4000);
     drain("held by MBIST");
@@ -2385,6 +2485,8 @@ module context_top_tb;
     /* verilator unroll_disable */
     for (int e = 0; e < ENGINES; e++)
       case_register_limit(e, 272 + 8 * e, standard);
+    for (int e = 0; e < ENGINES; e++)
+      case_fill_overlap(e, 64 + 96 * e, standard);
 
     // four engines rewriting columns of the same banks at once
     fork
@@ -2478,6 +2580,7 @@ module context_top_tb;
     knob_follow = 50;
     knob_query_go = 85;
     knob_wb_go = 85;
+    knob_outside = 60;
     /* verilator unroll_disable */
     for (int code = 0; code < 4; code++)
       for (int size_code = 0; size_code < 4; size_code++) begin
@@ -3169,6 +3272,8 @@ module context_top_tb;
     logic [15:0] tap_status;
     int standard;
     bit busy;
+    realtime started;
+    realtime duration;
     power_up();
     standard = $urandom_range(2);
     knob_query_block = 10;
@@ -3177,12 +3282,32 @@ module context_top_tb;
     apb_expect(REG_MBIST_STATUS, 0, 32'hffff);
 
     // a test through the TAP, status through both ports
+    started = $realtime;
     mbist_start();
     mbist_wait("MBIST", status);
+    duration = $realtime - started;
+    $display("mbist: a test takes %0.1f us from the start request", duration / 1000.0);
     expect_equal("MBIST_STATUS by APB", status & 32'hffff, MBIST_PASSED);
     mbist_status_by_tap(tap_status);
     expect_equal("MBIST_STATUS by TAP", tap_status, 16'(MBIST_PASSED));
     model_zero_line_buffer();
+
+    // a second start while a test runs changes nothing
+    started = $realtime;
+    mbist_start();
+    mbist_wait_busy("start while a test runs", busy);
+    checks++;
+    if (!busy)
+      fail("MBIST did not start with the line buffer idle");
+    repeat (100) @(posedge pclk);
+    mbist_start();
+    mbist_status_by_tap(tap_status);
+    expect_equal("MBIST_STATUS by TAP after a start during a test", tap_status & 16'hf, 16'h1);
+    mbist_wait("start while a test runs", status);
+    expect_equal("MBIST_STATUS after a start during a test", status & 32'hffff, MBIST_PASSED);
+    checks++;
+    if ($realtime - started > duration + 1500.0)
+      fail($sformatf("a start during a test restarted it: %0.1f us against %0.1f us", ($realtime - started) / 1000.0, duration / 1000.0));
 
     // every record reads zero
     knob_bottom_writes = 0;
@@ -3468,7 +3593,7 @@ module context_top_tb;
     /* verilator unroll_disable */
     for (int c = 0; c < COLUMNS; c++)
       lb_version[c] = 0;
-    model_forget_line_buffer();
+    model_core_reset();
     /* verilator unroll_disable */
     for (int r = 0; r < ROW_SLOTS; r++)
       clear_row_slot(r);
