@@ -507,8 +507,8 @@ cycle in column order, and writes each response into above entry
 ``column - x0``. A read waits while the partition holds no read credit for
 its bank. A column that is not read holds no record and is never available.
 
-``eng_ctu_ready`` is low while the fill is still issuing reads, and during
-reset. The next CTU's command can therefore be accepted while responses of
+``eng_ctu_ready`` is low during reset and while the fill still has a read to
+issue, up to and including the cycle of its last read. The next CTU's command can therefore be accepted while responses of
 the previous fill are still on their way, so the fill of one CTU overlaps the
 end of the previous one. When the new CTU continues the previous one to its
 right (its ``x0`` is the previous ``x0 + S``), its fill starts at once;
@@ -516,7 +516,9 @@ otherwise it starts only when every response of the previous fill has
 returned. The command also clears the write marks of the above entries.
 
 A fill response is stored only if its column belongs to the current CTU's
-fill and its entry is still fill-pending. A response of the previous CTU is
+fill, its entry is still fill-pending, and, unless the new CTU continues the
+previous one to its right, it is a response of the new fill (every response
+that arrives while the new fill waits belongs to the old one). A response of the previous CTU is
 otherwise dropped. The one column that two neighbouring CTUs both read
 (``x0`` of the new CTU, the above-right column of the previous one) holds the
 same record for both, so either response serves either CTU. Queries of the
@@ -542,8 +544,9 @@ buffer at column ``x0 + bx``. It is held in the partition's line-buffer write
 queue (six entries) until the fill response of that column has returned and
 the partition holds a write credit for its bank. Each queued write keeps its
 own record of that response, so it still leaves in order after the next CTU's
-command. A bottom-row write-back accepted in cycle n that leaves at once is
-in ``lb_wr`` in cycle n + 1 and reaches its bank in cycle n + 2.
+command, and a write queued while a new fill waits counts only responses of
+the new fill. A bottom-row write-back accepted in cycle n that leaves at once
+reaches its bank in cycle n + 2.
 ``eng_wb_ready`` is low while the queue is full. Six entries let the engine
 write back a CTU's bottom row while the fill's last responses are still on
 their way, which the sustained read rate needs.
