@@ -240,7 +240,6 @@ module context_top_tb;
 
   // RECORD PACKING
   function automatic record_t pack_info(info_t info, int standard);
-    /* verilator no_inline_task */
     record_t r;
     r = '0;
     r[0] = info[0];
@@ -281,7 +280,6 @@ module context_top_tb;
   endfunction
 
   function automatic info_t unpack_record(record_t r, int standard);
-    /* verilator no_inline_task */
     info_t i;
     i = '0;
     i[0] = r[0];
