@@ -41,11 +41,13 @@ define level_rules
 $(1)_synth_hash := $$(call digest,$(1),SYNTHESIS,,$(3) constraints/$(1)/func.sdc $(4))
 $(1)_floorplan_hash := $$(call digest,$(1),FLOORPLAN,$$($(1)_synth_hash),$$(FLOW_LIB_FILES) $$(wildcard flow/$(1)/*.tcl constraints/$(1)/*.sdc))
 $(1)_place_hash := $$(call digest,$(1),PLACEMENT,$$($(1)_floorplan_hash),$$(FLOW_LIB_FILES) $$(wildcard flow/$(1)/*.tcl constraints/$(1)/*.sdc))
+$(1)_cts_hash := $$(call digest,$(1),CLOCK TREE,$$($(1)_place_hash),$$(FLOW_LIB_FILES) $$(wildcard flow/$(1)/*.tcl constraints/$(1)/*.sdc))
 
-.PHONY: synth-$(2) floorplan-$(2) place-$(2)
+.PHONY: synth-$(2) floorplan-$(2) place-$(2) cts-$(2)
 synth-$(2): $$(call stamp,$(1),synth,$$($(1)_synth_hash))
 floorplan-$(2): $$(call stamp,$(1),floorplan,$$($(1)_floorplan_hash))
 place-$(2): $$(call stamp,$(1),place,$$($(1)_place_hash))
+cts-$(2): $$(call stamp,$(1),cts,$$($(1)_cts_hash))
 
 $$(call stamp,$(1),synth,%): $(5)
 	rm -f $(BUILD)/$(1)/stamps/*
@@ -56,17 +58,22 @@ $$(call stamp,$(1),synth,%): $(5)
 	mkdir -p $$(@D) && touch $$@
 
 $$(call stamp,$(1),floorplan,%): $$(call stamp,$(1),synth,$$($(1)_synth_hash))
-	rm -f $(BUILD)/$(1)/stamps/floorplan-* $(BUILD)/$(1)/stamps/place-*
+	rm -f $(BUILD)/$(1)/stamps/floorplan-* $(BUILD)/$(1)/stamps/place-* $(BUILD)/$(1)/stamps/cts-*
 	$$(call orfs,$(1)) do-floorplan
 	touch $$@
 
 $$(call stamp,$(1),place,%): $$(call stamp,$(1),floorplan,$$($(1)_floorplan_hash))
-	rm -f $(BUILD)/$(1)/stamps/place-*
+	rm -f $(BUILD)/$(1)/stamps/place-* $(BUILD)/$(1)/stamps/cts-*
 	$$(call orfs,$(1)) do-place
 	touch $$@
 
+$$(call stamp,$(1),cts,%): $$(call stamp,$(1),place,$$($(1)_place_hash))
+	rm -f $(BUILD)/$(1)/stamps/cts-*
+	$$(call orfs,$(1)) do-cts
+	touch $$@
+
 # A stamp without its database is stale.
-$$(foreach stage,synth:1_synth floorplan:2_floorplan place:3_place, \
+$$(foreach stage,synth:1_synth floorplan:2_floorplan place:3_place cts:4_cts, \
   $$(if $$(wildcard $(BUILD)/$(1)/results/$$(lastword $$(subst :, ,$$(stage))).odb),, \
     $$(shell rm -f $(BUILD)/$(1)/stamps/$$(firstword $$(subst :, ,$$(stage)))-*)))
 
@@ -100,21 +107,22 @@ endif
 $(eval $(call level_rules,context_partition,partition,$(PARTITION_RTL),))
 
 # TOP
-# The top reads the partition's abstract, written from its placed database, one corner a session.
+# The top reads the partition's abstract, written after its clock tree so that the views carry the tree's
+# latency, one corner a session.
 TOP_RTL ?= $(wildcard rtl/common/*.sv rtl/line_buffer/*.sv rtl/top/*.sv)
 ifeq ($(origin TOP_RTL),command line)
   context_top_orfs_args := VERILOG_FILES="$(abspath $(TOP_RTL))"
 endif
 PARTITION_ABSTRACT := $(BUILD)/context_partition/abstract
-partition_abstract_stamp := $(PARTITION_ABSTRACT)/$(context_partition_place_hash)
+partition_abstract_stamp := $(PARTITION_ABSTRACT)/$(context_partition_cts_hash)
 $(eval $(call level_rules,context_top,top,$(TOP_RTL),$(wildcard $(PARTITION_ABSTRACT)/*.lef $(PARTITION_ABSTRACT)/*.lib),$(partition_abstract_stamp)))
 
 .PHONY: abstract-partition
 abstract-partition: $(partition_abstract_stamp)
-$(partition_abstract_stamp): $(call stamp,context_partition,place,$(context_partition_place_hash))
+$(partition_abstract_stamp): $(call stamp,context_partition,cts,$(context_partition_cts_hash))
 	rm -rf $(PARTITION_ABSTRACT) && mkdir -p $(PARTITION_ABSTRACT)
 	for corner in slow fast; do \
-	  $(call orfs,context_partition) do-generate_abstract ABSTRACT_SOURCE=3_place CORNERS=$$corner; \
+	  $(call orfs,context_partition) do-generate_abstract ABSTRACT_SOURCE=4_cts CORNERS=$$corner; \
 	  mv $(BUILD)/context_partition/results/context_partition_$$corner.lib $(PARTITION_ABSTRACT)/; \
 	done
 	mv $(BUILD)/context_partition/results/context_partition.lef $(PARTITION_ABSTRACT)/
@@ -156,7 +164,7 @@ check-placed-selftest: place-partition
 	CHECK_ODB=$(BUILD)/context_partition/results/3_place.odb DAMAGE=open_supply DAMAGED_ODB=$(SELFTEST)/placed/open_supply.odb \
 	  $(call orfs_script,context_partition,flow/lib/damage.tcl,damage_open_supply) > /dev/null
 	sed 's/get_ports rst_n\]/get_ports reset_n]/' constraints/context_partition/func.sdc > $(SELFTEST)/placed/unmatched.sdc
-	grep -v 'engine_inputs$$' constraints/context_partition/func.sdc > $(SELFTEST)/placed/unconstrained.sdc
+	grep -v 'engine_outputs$$' constraints/context_partition/func.sdc > $(SELFTEST)/placed/unconstrained.sdc
 	for damage in open_supply:func.sdc good:unmatched.sdc good:unconstrained.sdc; do \
 	  odb=$${damage%%:*}; sdc=$${damage##*:}; \
 	  odb_file=$$([ $$odb = good ] && echo $(BUILD)/context_partition/results/3_place.odb || echo $(SELFTEST)/placed/$$odb.odb); \

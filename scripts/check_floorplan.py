@@ -42,8 +42,9 @@ def overlaps(a, b):
     return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
 
 
-def contains(outer, inner):
-    return outer[0] <= inner[0] and outer[1] <= inner[1] and outer[2] >= inner[2] and outer[3] >= inner[3]
+def contains(outer, inner, tolerance=0.001):
+    return (outer[0] <= inner[0] + tolerance and outer[1] <= inner[1] + tolerance and
+            outer[2] >= inner[2] - tolerance and outer[3] >= inner[3] - tolerance)
 
 
 def cell_area(block, scale):
@@ -164,7 +165,8 @@ PARTITION_NORTH = ["scan_in", "lb_rd_valid", "lb_rd_column", "lb_rd_credit", "lb
 
 
 # KEEP-OUT AND WINDOW
-def check_clear(block, scale, region, what):
+def check_clear(block, scale, region, what, hosts=()):
+    """hosts are macros that carry their own window over the region, checked at their own level."""
     if not any(contains(box_um(blockage.getBBox(), scale), region) and not blockage.isSoft()
                for blockage in block.getBlockages()):
         fail(f"{what} {region} is not under a hard placement blockage")
@@ -178,7 +180,7 @@ def check_clear(block, scale, region, what):
     if rows:
         fail(f"{len(rows)} rows reach into the {what}, such as {rows[0]}")
     cells = [inst.getName() for inst in block.getInsts()
-             if inst.isPlaced() and overlaps(box_um(inst.getBBox(), scale), region)]
+             if inst.isPlaced() and inst.getName() not in hosts and overlaps(box_um(inst.getBBox(), scale), region)]
     if cells:
         fail(f"{len(cells)} cells lie in the {what}, such as {cells[0]}")
     shapes = 0
@@ -406,14 +408,14 @@ def check_top(block, synth_block, scale):
     keepout = plan["keepout"]
     if not contains(boxes[int(setting("WINDOW_PARTITION"))], keepout):
         fail(f"keep-out {keepout} is not inside u_partition{setting('WINDOW_PARTITION')}")
-    check_clear(block, scale, keepout, "keep-out")
+    check_clear(block, scale, keepout, "keep-out", [f"u_partition{setting('WINDOW_PARTITION')}"])
 
     # SRAMs
     if len(srams) != int(setting("SRAM_COUNT")):
         fail(f"{len(srams)} SRAMs, not {setting('SRAM_COUNT')}")
     columns = {}
     for inst in srams:
-        match = re.search(r"g_bank\[(\d)\].*g_strip\[(\d)\]", inst.getName())
+        match = re.search(r"g_bank\\?\[(\d)\\?\].*g_strip\\?\[(\d)\\?\]", inst.getName())
         if not match:
             fail(f"SRAM {inst.getName()} has no bank and strip in its name")
             continue

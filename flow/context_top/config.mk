@@ -53,6 +53,7 @@ export FASTROUTE_TCL = $(FLOW_LIB)/fastroute.tcl
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export PDN_TCL = $(BLOCK_DIR)/pdn.tcl
+export POST_PDN_TCL = $(BLOCK_DIR)/taps.tcl
 export SCAN_CHAINS = 16
 
 # PLACEMENT

@@ -45,8 +45,9 @@ set strip_y(2) [snap_down [expr {[lindex $core 3] - $sram_height}] 0.005]
 set strip_y(1) [expr {$strip_y(2) - $channel - $sram_height}]
 set strip_y(0) [expr {$strip_y(1) - $sram_height}]
 set strip_orient {0 R0 1 MX 2 R0}
+set placed_srams 0
 foreach inst [$block getInsts] {
-  if {![regexp {g_bank\[([0-3])\].*g_strip\[([0-2])\]} [$inst getName] -> bank strip] ||
+  if {![regexp {g_bank\\?\[([0-3])\\?\].*g_strip\\?\[([0-2])\\?\]} [$inst getName] -> bank strip] ||
       ![[$inst getMaster] isBlock]} {
     continue
   }
@@ -55,6 +56,10 @@ foreach inst [$block getInsts] {
   $inst setOrient [dict get $strip_orient $strip]
   $inst setLocation [dbu $x] [dbu $strip_y($strip)]
   $inst setPlacementStatus FIRM
+  incr placed_srams
+}
+if {$placed_srams != $::env(SRAM_COUNT)} {
+  error "placed $placed_srams SRAMs, not $::env(SRAM_COUNT)"
 }
 
 # KEEP-OUT

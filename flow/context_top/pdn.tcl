@@ -9,10 +9,10 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # CORE GRID
 # Metal1 rails drop to upright TopMetal1 straps, which TopMetal2 straps cross. Metal5 stays free for signals
-# outside the macros.
-define_pdn_grid -name core -voltage_domains CORE -pins TopMetal2
+# outside the macros. The TopMetal1 straps reach the die edge, where the supply taps land on them.
+define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
-add_pdn_stripe -grid core -layer TopMetal1 -width 2.2 -pitch 75.6 -offset 13.6
+add_pdn_stripe -grid core -layer TopMetal1 -width 2.2 -pitch 75.6 -offset 13.6 -extend_to_boundary
 add_pdn_stripe -grid core -layer TopMetal2 -width 5.0 -pitch 75.6 -offset 37.8
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}

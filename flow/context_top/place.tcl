@@ -3,15 +3,19 @@ set block [ord::get_db_block]
 
 # SCAN SEGMENTS
 # Chain i runs scan_in[i], a head of top flops, the lockup latch into partition 0, the partitions with their
-# latches, a tail of top flops and scan_out[i]. The head and tail take the two halves of one band of top flops.
+# latches, a tail of top flops and scan_out[i]. Each chain takes one band of top flops: the head walks it west to
+# east and back, so it ends by the head latch at the west, and the tail walks its last third east to west, from
+# partition 3 towards the pins.
 set not_last {*first_stage*}
 set chain 0
-foreach ordered [order_scan_flops [scan_flops $block] $::env(SCAN_CHAINS) $not_last] {
-  set half [expr {[llength $ordered] / 2}]
-  set head [lrange $ordered 0 $half-1]
-  set tail [lrange $ordered $half end]
-  if {[string match [lindex $not_last 0] [[lindex $head end] getName]]} {
-    set head [lreplace $head end-1 end [lindex $head end] [lindex $head end-1]]
+foreach ordered [order_scan_flops [scan_flops $block] $::env(SCAN_CHAINS) {}] {
+  set split [expr {2 * [llength $ordered] / 3}]
+  set head [lrange $ordered 0 $split-1]
+  set tail [lreverse [lrange $ordered $split end]]
+  foreach segment {head tail} {
+    if {[string match [lindex $not_last 0] [[lindex [set $segment] end] getName]]} {
+      set $segment [lreplace [set $segment] end-1 end [lindex [set $segment] end] [lindex [set $segment] end-1]]
+    }
   }
 
   # The flow's port buffer may stand between the pin and the latch.
