@@ -2103,7 +2103,9 @@ module context_top_tb;
     // Queries on the bottom row follow the fill column by column, so the next command is not held back.
     knob_query_block = 0;
     knob_top_row = 0;
-    knob_bottom_row = 90;
+    knob_bottom_row = 50;
+    if ($value$plusargs("bottom_queries=%d", knob_bottom_row))
+      ;
     knob_wb_block = 1;
     knob_query_go = 95;
     knob_wb_go = 95;
