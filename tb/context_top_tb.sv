@@ -354,6 +354,8 @@ module context_top_tb;
   endfunction
 
   // REFERENCE MODEL
+  // Loops carry unroll_disable so that Verilator keeps one copy of each model function instead of
+  // one per iteration. The build takes under a minute with them and about four without.
   longint cycle = 0;
 
   record_t lb_record [COLUMNS];
