@@ -168,7 +168,7 @@ module context_partition #(
   logic [95:0] write_record;
   logic        bottom_valid;
   logic [9:0]  bottom_column;
-  logic [1:0]  queue_count_next;
+  logic [2:0]  queue_count_next;
 
   write_back_port u_write_back (
     .clk              (clk),

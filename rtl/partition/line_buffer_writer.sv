@@ -21,19 +21,20 @@ module line_buffer_writer #(
   output logic [95:0]      lb_wr_data,
   input  logic [3:0]       lb_wr_credit,
 
-  output logic [1:0]       queue_count_next
+  output logic [2:0]       queue_count_next
 );
 
-  // Two queue entries plus one for the write-back that finds them full.
-  localparam int ENTRIES = 3;
+  // The write-back ready is registered, so it drops with five entries taken and the write-back
+  // already in its arrival register takes the sixth.
+  localparam int ENTRIES = 6;
 
   logic [ENTRIES-1:0][9:0]  entry_column;
   logic [ENTRIES-1:0][95:0] entry_data;
   logic [ENTRIES-1:0]       entry_returned;     // fill response of the column has been taken
   logic [ENTRIES-1:0]       entry_hold;         // pushed while the fill drained earlier responses
-  logic [1:0]               head;
-  logic [1:0]               tail;
-  logic [1:0]               count;
+  logic [2:0]               head;
+  logic [2:0]               tail;
+  logic [2:0]               count;
 
   logic                     queue_empty;
   logic [9:0]               candidate_column;
@@ -54,7 +55,7 @@ module line_buffer_writer #(
   assign push_returned = !pending_after[{1'b0, push_bx}];
 
   // An empty queue lets a new bottom-row write leave in the cycle it is packed.
-  assign queue_empty        = (count == 2'd0);
+  assign queue_empty        = (count == 3'd0);
   assign candidate_valid    = !queue_empty || push_valid;
   assign candidate_column   = queue_empty ? push_column : entry_column[head];
   assign candidate_data     = queue_empty ? push_data : entry_data[head];
@@ -64,7 +65,7 @@ module line_buffer_writer #(
 
   assign pop              = leave && !queue_empty;
   assign enqueue          = push_valid && !(leave && queue_empty);
-  assign queue_count_next = count + {1'b0, enqueue} - {1'b0, pop};
+  assign queue_count_next = count + {2'd0, enqueue} - {2'd0, pop};
 
   // QUEUE
   for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_entry
@@ -74,7 +75,7 @@ module line_buffer_writer #(
     logic        load;
     logic        match;
 
-    assign load = enqueue && (tail == 2'(entry));
+    assign load = enqueue && (tail == 3'(entry));
 
     clock_gate u_gate (
       .clk         (clk),
@@ -116,10 +117,10 @@ module line_buffer_writer #(
     end else begin
       count <= queue_count_next;
       if (pop) begin
-        head <= (head == 2'(ENTRIES - 1)) ? 2'd0 : head + 2'd1;
+        head <= (head == 3'(ENTRIES - 1)) ? 3'd0 : head + 3'd1;
       end
       if (enqueue) begin
-        tail <= (tail == 2'(ENTRIES - 1)) ? 2'd0 : tail + 2'd1;
+        tail <= (tail == 3'(ENTRIES - 1)) ? 3'd0 : tail + 3'd1;
       end
     end
   end

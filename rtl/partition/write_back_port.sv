@@ -15,7 +15,7 @@ module write_back_port (
   input  logic [1:0]  standard,
   input  logic [9:0]  x0,
 
-  input  logic [1:0]  queue_count_next,
+  input  logic [2:0]  queue_count_next,
 
   output logic        write_valid,
   output logic [3:0]  write_bx,
@@ -50,7 +50,7 @@ module write_back_port (
       eng_wb_ready  <= 1'b0;
     end else begin
       arrival_valid <= accept;
-      eng_wb_ready  <= ({1'b0, queue_count_next} + {2'd0, accept && arriving_bottom}) <= 3'd2;
+      eng_wb_ready  <= ({1'b0, queue_count_next} + {3'd0, accept && arriving_bottom}) <= 4'd5;
     end
   end
 
