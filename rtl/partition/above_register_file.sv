@@ -9,7 +9,7 @@ module above_register_file #(
 
   input  logic                                  load,          // CTU command taken
   input  logic [3:0]                            load_last,     // its size in blocks, minus one
-  input  logic [4:0]                            load_room,     // its columns to the picture edge
+  input  logic [4:0]                            room,          // columns of the current CTU to the picture edge
 
   input  logic                                  write_enable,
   input  logic [$clog2(DEPTH)-1:0]              write_index,
@@ -32,6 +32,7 @@ module above_register_file #(
   logic [DEPTH:0] pending_mark;
   logic [DEPTH:0] written_mark;
   logic [DEPTH:0] fill_range;
+  logic [DEPTH:0] in_picture;
   logic [DEPTH:0] write_hit;
   logic [DEPTH:0] fill_hit;
   logic [DEPTH:0] response_hit;
@@ -68,24 +69,30 @@ module above_register_file #(
   end
 
   // MARKS
+  // Responses only come back for columns inside the picture, so the response hit leaves out
+  // the picture mask and stays off the room subtraction.
   // A command loads the marks of its CTU at the edge that takes it, so they hold for readers
   // from the next cycle on. Write-backs written in the command's cycle are of the CTU before.
-  assign fill_range[0] = (load_room != 5'd0);
+  // The loaded marks cover the CTU and its above-right column, and the registered picture
+  // edge masks them behind the register, which keeps the command inputs off the width compare.
+  assign fill_range[0] = 1'b1;
+  assign in_picture[0] = (room != 5'd0);
 
   for (genvar entry = 1; entry <= DEPTH; entry++) begin : g_range
-    assign fill_range[entry] = (load_room > 5'(entry)) && (5'(entry) <= {1'b0, load_last} + 5'd1);
+    assign fill_range[entry] = (5'(entry) <= {1'b0, load_last} + 5'd1);
+    assign in_picture[entry] = (room > 5'(entry));
   end
 
-  assign pending       = pending_mark;
+  assign pending       = pending_mark & in_picture;
   assign written       = written_mark;
-  assign pending_after = pending_mark & ~response_hit;
+  assign pending_after = pending & ~response_hit;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pending_mark <= '0;
       written_mark <= '0;
     end else begin
-      pending_mark <= load ? fill_range : pending_after;
+      pending_mark <= load ? fill_range : (pending_mark & ~response_hit);
       written_mark <= load ? '0 : (write_hit | written_mark);
     end
   end
@@ -100,8 +107,7 @@ module above_register_file #(
 
   for (genvar port = 0; port < PORTS; port++) begin : g_read
     logic [$clog2(DEPTH)-1:0] column;
-    logic [$clog2(DEPTH)-1:0] even_row;
-    logic [$clog2(DEPTH)-1:0] odd_row;
+    logic [DEPTH-1:0]         column_hot;
     logic [EVEN-1:0]          even_select;
     logic [ODD-1:0]           odd_select;
     logic [95:0]              even_data;
@@ -109,15 +115,25 @@ module above_register_file #(
     logic                     even_fill;
     logic                     odd_fill;
 
-    assign column   = read_column[port];
-    assign even_row = (column >> 1) + column[0];
-    assign odd_row  = column >> 1;
+    // Even entry 2 row is read for columns 2 row - 1 and 2 row, odd entry 2 row + 1 for
+    // columns 2 row and 2 row + 1. Selecting from a one-hot column keeps an adder off the path.
+    assign column = read_column[port];
 
     always_comb begin
+      for (int index = 0; index < DEPTH; index++) begin
+        column_hot[index] = (column == index[$clog2(DEPTH)-1:0]);
+      end
+      for (int row = 0; row < EVEN; row++) begin
+        even_select[row] = ((2 * row < DEPTH) && column_hot[(2 * row) % DEPTH])
+                        || ((row > 0) && column_hot[(2 * row + DEPTH - 1) % DEPTH]);
+      end
+      for (int row = 0; row < ODD; row++) begin
+        odd_select[row] = column_hot[2 * row] || column_hot[2 * row + 1];
+      end
+
       even_fill = 1'b0;
       even_data = '0;
       for (int row = 0; row < EVEN; row++) begin
-        even_select[row] = (even_row == row[$clog2(DEPTH)-1:0]);
         even_fill       |= even_select[row] && fill_hit[2*row];
         even_data       |= entries[2*row] & {96{even_select[row] && !fill_hit[2*row]}};
       end
@@ -126,7 +142,6 @@ module above_register_file #(
       odd_fill = 1'b0;
       odd_data = '0;
       for (int row = 0; row < ODD; row++) begin
-        odd_select[row] = (odd_row == row[$clog2(DEPTH)-1:0]);
         odd_fill       |= odd_select[row] && fill_hit[2*row+1];
         odd_data       |= entries[2*row+1] & {96{odd_select[row] && !fill_hit[2*row+1]}};
       end

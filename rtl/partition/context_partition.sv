@@ -87,7 +87,6 @@ module context_partition #(
   // CTU COMMAND
   logic        ctu_accept;
   logic [3:0]  ctu_arriving_last;
-  logic [4:0]  ctu_arriving_room;
   logic        ctu_start;
   logic [9:0]  ctu_x0;
   logic [10:0] ctu_right_x0;
@@ -112,7 +111,6 @@ module context_partition #(
     .fill_active_next  (fill_active_next),
     .accept            (ctu_accept),
     .arriving_last     (ctu_arriving_last),
-    .arriving_room     (ctu_arriving_room),
     .start             (ctu_start),
     .x0                (ctu_x0),
     .right_x0          (ctu_right_x0),
@@ -224,7 +222,7 @@ module context_partition #(
     .test_mode        (test_mode),
     .load             (ctu_accept),
     .load_last        (ctu_arriving_last),
-    .load_room        (ctu_arriving_room),
+    .room             (ctu_room),
     .write_enable     (write_valid),
     .write_index      (write_bx),
     .write_data       (write_record),

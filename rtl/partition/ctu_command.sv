@@ -15,7 +15,6 @@ module ctu_command (
 
   output logic        accept,
   output logic [3:0]  arriving_last,
-  output logic [4:0]  arriving_room,
   output logic        start,
   output logic [9:0]  x0,
   output logic [10:0] right_x0,   // x0 + S, the above-right column
@@ -26,15 +25,18 @@ module ctu_command (
   output logic [2:0]  usable
 );
 
+  logic [10:0] width;
   logic [11:0] difference;
 
   assign accept = eng_ctu_valid && eng_ctu_ready;
 
   // PICTURE EDGE
-  assign difference    = {1'b0, eng_ctu_pic_width} - {2'b0, eng_ctu_x0};
-  assign arriving_room = difference[11]      ? 5'd0
-                       : (|difference[10:5]) ? 5'd31
-                       :                       difference[4:0];
+  // The width is registered as it arrives and the room is worked out behind the register,
+  // because the command inputs leave too little of the cycle for the subtraction.
+  assign difference = {1'b0, width} - {2'b0, x0};
+  assign room       = difference[11]      ? 5'd0
+                    : (|difference[10:5]) ? 5'd31
+                    :                       difference[4:0];
 
   assign arriving_last = (eng_ctu_size == 2'd0) ? 4'd3 : (eng_ctu_size == 2'd1) ? 4'd7 : 4'd15;
 
@@ -50,7 +52,7 @@ module ctu_command (
       x0            <= '0;
       last          <= 4'd3;
       standard      <= '0;
-      room          <= '0;
+      width         <= '0;
       usable        <= '0;
     end else begin
       eng_ctu_ready <= !accept && !fill_active_next;
@@ -60,7 +62,7 @@ module ctu_command (
         x0       <= eng_ctu_x0;
         last     <= arriving_last;
         standard <= eng_ctu_standard;
-        room     <= arriving_room;
+        width    <= eng_ctu_pic_width;
         usable   <= eng_ctu_usable;
       end
     end
