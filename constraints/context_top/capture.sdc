@@ -1,6 +1,7 @@
 # CLOCKS
-# In test mode the APB logic runs on clk, so pclk reaches no register.
+# In test mode the APB logic runs on clk, so pclk reaches no register. It is still declared on its pin.
 create_clock -name clk -period 40.0 [get_ports clk]
+create_clock -name pclk -period 20.0 [get_ports pclk]
 create_clock -name tck -period 50.0 [get_ports tck]
 set_clock_uncertainty -setup 0.22 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
@@ -9,6 +10,9 @@ set_clock_uncertainty -hold 0.05 [all_clocks]
 # Capture mode: test mode opens the clock gates, sends the APB logic to clk and takes the resets straight from
 # their pins. With scan enable low every group clock takes the undelayed clk.
 set_case_analysis 1 [get_ports test_mode]
+# The APB clock mux passes clk alone in test mode. Its pclk input serves functional mode, and the timer's clock
+# check would otherwise count pclk at the APB registers too.
+set_disable_timing -from A0 -to X [get_cells u_clock_control.u_mux_apb.u_cell]
 set_case_analysis 0 [get_ports scan_en]
 
 # DERATES

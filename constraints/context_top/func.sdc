@@ -10,6 +10,9 @@ set_clock_uncertainty -hold 0.05 [all_clocks]
 # clock gates follow their enables, scan muxes pass D and the resets come through their synchronizers.
 set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
+# The APB clock mux passes pclk alone in functional mode. Its clk input serves test mode, and the timer's clock
+# check would otherwise count clk at the APB registers too.
+set_disable_timing -from A1 -to X [get_cells u_clock_control.u_mux_apb.u_cell]
 
 # DERATES
 set_timing_derate -early -cell_delay 0.95
@@ -52,9 +55,11 @@ set_output_delay {*}$tap -max 22.5 [get_ports {tap_tdo tap_tdo_en}]
 set_output_delay {*}$tap -min 0.0 [get_ports {tap_tdo tap_tdo_en}]
 
 # Test ports
-set_input_delay {*}$core -max 3.6 [get_ports {test_mode scan_en scan_in[*]}]
+# The chains carry data only in test mode, so in functional mode the scan ports keep 1 ns outside and the long
+# wires from the chain ends across the die get the rest of the cycle.
+set_input_delay {*}$core -max 1.0 [get_ports {test_mode scan_en scan_in[*]}]
 set_input_delay {*}$core -min 0.0 [get_ports {test_mode scan_en scan_in[*]}]
-set_output_delay {*}$core -max 3.6 [get_ports {scan_out[*]}]
+set_output_delay {*}$core -max 1.0 [get_ports {scan_out[*]}]
 set_output_delay {*}$core -min 0.0 [get_ports {scan_out[*]}]
 
 # RESETS

@@ -1,6 +1,7 @@
 # CLOCKS
-# In test mode the APB logic runs on clk, so pclk reaches no register.
+# In test mode the APB logic runs on clk, so pclk reaches no register. It is still declared on its pin.
 create_clock -name clk -period 40.0 [get_ports clk]
+create_clock -name pclk -period 20.0 [get_ports pclk]
 create_clock -name tck -period 50.0 [get_ports tck]
 set_clock_uncertainty -setup 0.22 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
@@ -9,6 +10,9 @@ set_clock_uncertainty -hold 0.05 [all_clocks]
 # Shift mode: test mode opens the clock gates and sends the APB logic to clk, scan enable selects the chains
 # and the stagger taps of the group clocks.
 set_case_analysis 1 [get_ports test_mode]
+# The APB clock mux passes clk alone in test mode. Its pclk input serves functional mode, and the timer's clock
+# check would otherwise count pclk at the APB registers too.
+set_disable_timing -from A0 -to X [get_cells u_clock_control.u_mux_apb.u_cell]
 set_case_analysis 1 [get_ports scan_en]
 # The tester holds the core and APB resets inactive for the whole shift, so no recovery is timed against the
 # staggered group clocks.
@@ -86,13 +90,17 @@ set_false_path -hold -from [get_clocks tck] -to [get_clocks clk]
 # Each partition shifts on its own tap of the stagger line, up to four taps after the top. Functional paths between
 # groups then lose hold or setup by the stagger, but none of them is captured while scan_en is high: the top's and
 # the partitions' registers are scan flops whose D input is not selected, the clock gates are held open by
-# test_mode, and test_mode holds MEN and BIST_MEN of every SRAM low. The chain crossings through the lockup latches
-# stay timed.
-# Requests from the partitions into the line buffer.
-set_false_path -through [get_pins {u_partition*/lb_rd_valid u_partition*/lb_rd_column* u_partition*/lb_wr_valid u_partition*/lb_wr_column* u_partition*/lb_wr_data*}]
-# Responses and credits from the line buffer into the partitions.
-set_false_path -to [get_pins {u_partition*/lb_rsp_* u_partition*/lb_rd_credit* u_partition*/lb_wr_credit*}]
-# Engine inputs pass one buffer into the partitions' functional inputs.
-set_false_path -from [get_ports -filter "direction == input" eng*]
-# Engine outputs come from the partitions' registers and are not strobed during shift.
-set_false_path -to [get_ports -filter "direction == output" eng*]
+# test_mode, and test_mode holds MEN and BIST_MEN of every SRAM low. These paths keep a relaxed bound so that every
+# endpoint stays constrained. The chain crossings through the lockup latches stay timed as they are.
+# Requests from the partitions into the line buffer leave up to four taps late: two shift periods for setup.
+set_multicycle_path -setup 2 -through [get_pins {u_partition*/lb_rd_valid u_partition*/lb_rd_column* u_partition*/lb_wr_valid u_partition*/lb_wr_column* u_partition*/lb_wr_data*}]
+# The same requests keep their hold check at the launching edge.
+set_multicycle_path -hold 1 -through [get_pins {u_partition*/lb_rd_valid u_partition*/lb_rd_column* u_partition*/lb_wr_valid u_partition*/lb_wr_column* u_partition*/lb_wr_data*}]
+# Responses and credits from the line buffer reach partitions clocked up to four taps late: no hold check.
+set_false_path -hold -to [get_pins {u_partition*/lb_rsp_* u_partition*/lb_rd_credit* u_partition*/lb_wr_credit*}]
+# Engine inputs pass one buffer into partitions clocked up to four taps late: no hold check.
+set_false_path -hold -from [get_ports -filter "direction == input" eng*]
+# Engine outputs leave partitions up to four taps late and are not strobed during shift: two periods for setup.
+set_multicycle_path -setup 2 -to [get_ports -filter "direction == output" eng*]
+# The same outputs keep their hold check at the launching edge.
+set_multicycle_path -hold 1 -to [get_ports -filter "direction == output" eng*]
