@@ -121,7 +121,7 @@ $(eval $(call level_rules,context_top,top,$(TOP_RTL),$(wildcard $(PARTITION_ABST
 abstract-partition: $(partition_abstract_stamp)
 $(partition_abstract_stamp): $(call stamp,context_partition,cts,$(context_partition_cts_hash))
 	rm -rf $(PARTITION_ABSTRACT) && mkdir -p $(PARTITION_ABSTRACT)
-	for corner in slow fast; do \
+	for corner in slow fast typ; do \
 	  $(call orfs,context_partition) do-generate_abstract ABSTRACT_SOURCE=4_cts CORNERS=$$corner; \
 	  mv $(BUILD)/context_partition/results/context_partition_$$corner.lib $(PARTITION_ABSTRACT)/; \
 	done
@@ -176,6 +176,19 @@ check-placed-selftest: place-partition
 	  grep FAIL: $(SELFTEST)/placed/$$odb.$$sdc.log | head -3; \
 	done
 	@echo "check-placed failed on every damaged input"
+
+# A macro moved onto its neighbour must make check-placed fail at the top.
+.PHONY: check-macro-selftest
+check-macro-selftest: place-top
+	mkdir -p $(BUILD)/context_top/selftest
+	CHECK_ODB=$(BUILD)/context_top/results/3_place.odb DAMAGE=macro_overlap DAMAGED_ODB=$(BUILD)/context_top/selftest/macro_overlap.odb \
+	  $(call orfs_script,context_top,flow/lib/damage.tcl,damage_macro_overlap) > /dev/null
+	if CHECK_ODB=$(BUILD)/context_top/selftest/macro_overlap.odb CHECK_SDC=$(CURDIR)/constraints/context_top/func.sdc CHECK_MODE=func \
+	    $(call orfs_script,context_top,flow/lib/check_placed.tcl,selftest_macro) > $(BUILD)/context_top/selftest/macro_overlap.log; then \
+	  echo "check-placed passed overlapping macros"; exit 1; \
+	fi
+	grep FAIL: $(BUILD)/context_top/selftest/macro_overlap.log
+	@echo "check-placed failed on overlapping macros"
 
 # MODELS
 .PHONY: model

@@ -27,7 +27,9 @@ switch $::env(DAMAGE) {
   macro_overlap {
     set macros [lmap inst [$block getInsts] {if {[[$inst getMaster] isBlock]} {set inst} else continue}]
     lassign [[lindex $macros 0] getOrigin] x y
+    [lindex $macros 1] setPlacementStatus PLACED
     [lindex $macros 1] setLocation [expr {$x + 1}] $y
+    [lindex $macros 1] setPlacementStatus FIRM
   }
   broken_chain {
     foreach inst [$block getInsts] {
