@@ -2343,7 +2343,7 @@ module context_top_tb;
   endtask
 
   // Bottom-row writes of all four partitions held in the bank buffers by MBIST. Partition 0 then
-  // writes column 268 again behind a fill that MBIST also holds, so both of its writes of that
+  // writes column 264 again behind a fill that MBIST also holds, so both of its writes of that
   // column sit in bank 0 together when partition 1 reads it.
   task automatic case_held_by_mbist(int standard);
     logic [31:0] status;
@@ -2393,15 +2393,15 @@ module context_top_tb;
     // reads of those columns one cycle after the last write, from other partitions
     put_command(2, 256, 2, standard, 1024, 3'b111);
     put_command(3, 320, 2, standard, 1024, 3'b111);
-    put_command(0, 268, 0, standard, 1024, 3'b111);
+    put_command(0, 264, 1, standard, 1024, 3'b111);
     put_query(0, 0, 0, 0);
     step();
     settle("held by MBIST");
 
-    // the second bottom row waits for a fill that cannot end, so the write queue fills
+    // the second bottom row waits for a fill that cannot end, so the six-entry write queue fills
     stalled = 0;
-    for (int bx = 0; bx < 4; bx++) begin
-      put_writeback(0, bx, 3, random_info());
+    for (int bx = 0; bx < 8; bx++) begin
+      put_writeback(0, bx, 7, random_info());
       for (int t = 0; t < 6 && wb_valid[0]; t++) begin
         step();
         if (wb_valid[0] && !fired_wb[0])
@@ -2414,8 +2414,8 @@ module context_top_tb;
     if (!stalled)
       fail("held by MBIST: the write-back port never stalled with the fill held");
 
-    // columns 269 to 271 may or may not have left partition 0 when partition 1 reads them
-    for (int c = 269; c < 272; c++)
+    // columns 265 to 271 may or may not have left partition 0 when partition 1 reads them
+    for (int c = 265; c < 272; c++)
       model_line_unsettled(c);
     fork
       query_top_row(2, 6000);
@@ -2426,7 +2426,7 @@ module context_top_tb;
           waited++;
           step();
         end
-        put_command(1, 268, 0, standard, 1024, 3'b111);
+        put_command(1, 264, 0, standard, 1024, 3'b111);
         for (int s = 0; s < STAGES; s++)
           put_query(1, s, s, 0);
         settle_engine(1, "held by MBIST");
