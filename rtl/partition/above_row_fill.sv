@@ -155,7 +155,8 @@ module above_row_fill #(
   // CURRENT CTU
   // x0 is a multiple of the CTU size, so an equality test on the upper bits replaces a subtraction.
   assign rsp_in_ctu     = ((rsp_column_q & ~{6'd0, last}) == x0);
-  assign rsp_right      = ({1'b0, rsp_column_q} == right_x0);
+  // The above-right column is loaded one cycle after the command, so its compare waits for start to end.
+  assign rsp_right      = !start && ({1'b0, rsp_column_q} == right_x0);
   assign response_valid = rsp_valid_q && !draining && (rsp_in_ctu || rsp_right);
   assign response_index = rsp_in_ctu ? {1'b0, rsp_column_q[3:0] & last} : ({1'b0, last} + 5'd1);
 

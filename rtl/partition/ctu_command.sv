@@ -40,9 +40,6 @@ module ctu_command (
 
   assign arriving_last = (eng_ctu_size == 2'd0) ? 4'd3 : (eng_ctu_size == 2'd1) ? 4'd7 : 4'd15;
 
-  // x0 is a multiple of the CTU size, so x0 + last needs no carry.
-  assign right_x0 = {1'b0, x0 | {6'd0, last}} + 11'd1;
-
   // A command is consumed in the cycle after it is taken, so the port needs no skid entry.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -54,6 +51,7 @@ module ctu_command (
       standard      <= '0;
       width         <= '0;
       usable        <= '0;
+      right_x0      <= 11'd4;
     end else begin
       eng_ctu_ready <= !accept && !fill_active_next;
       start         <= accept;
@@ -64,6 +62,12 @@ module ctu_command (
         standard <= eng_ctu_standard;
         width    <= eng_ctu_pic_width;
         usable   <= eng_ctu_usable;
+      end
+      // The above-right column is registered at the start, which keeps an adder off the fill
+      // response compare. The next command is taken two cycles later at the earliest, and x0 is
+      // a multiple of the CTU size, so x0 | last needs no carry.
+      if (start) begin
+        right_x0 <= {1'b0, x0 | {6'd0, last}} + 11'd1;
       end
     end
   end
