@@ -36,12 +36,15 @@ set core [at_mean_arrival clk]
 set tap [at_mean_arrival tck]
 
 # Engine ports
-set engine_inputs [get_ports -filter "direction == input" eng*]
-set engine_outputs [get_ports -filter "direction == output" eng*]
-set_input_delay {*}$core -max 2.9 $engine_inputs
-set_input_delay {*}$core -min 0.0 $engine_inputs
-set_output_delay {*}$core -max 2.9 $engine_outputs
-set_output_delay {*}$core -min 0.0 $engine_outputs
+# In shift each engine's ports are timed to its own partition's group clock, which is up to four taps late, so
+# that they keep setup and hold checks that the stagger does not break. They carry no data while scan_en is high.
+for {set engine 0} {$engine < 4} {incr engine} {
+  set group [list -clock clk -reference_pin [get_pins u_partition$engine/clk]]
+  set_input_delay {*}$group -max 2.9 [get_ports -filter "direction == input" eng${engine}_*]
+  set_input_delay {*}$group -min 0.0 [get_ports -filter "direction == input" eng${engine}_*]
+  set_output_delay {*}$group -max 2.9 [get_ports -filter "direction == output" eng${engine}_*]
+  set_output_delay {*}$group -min 0.0 [get_ports -filter "direction == output" eng${engine}_*]
+}
 
 # APB
 set apb_inputs [get_ports {apb_paddr[*] apb_psel apb_penable apb_pwrite apb_pwdata[*]}]
@@ -98,9 +101,3 @@ set_multicycle_path -setup 2 -through [get_pins {u_partition*/lb_rd_valid u_part
 set_multicycle_path -hold 1 -through [get_pins {u_partition*/lb_rd_valid u_partition*/lb_rd_column* u_partition*/lb_wr_valid u_partition*/lb_wr_column* u_partition*/lb_wr_data*}]
 # Responses and credits from the line buffer reach partitions clocked up to four taps late: no hold check.
 set_false_path -hold -to [get_pins {u_partition*/lb_rsp_* u_partition*/lb_rd_credit* u_partition*/lb_wr_credit*}]
-# Engine inputs pass one buffer into partitions clocked up to four taps late: no hold check.
-set_false_path -hold -from [get_ports -filter "direction == input" eng*]
-# Engine outputs leave partitions up to four taps late and are not strobed during shift: two periods for setup.
-set_multicycle_path -setup 2 -to [get_ports -filter "direction == output" eng*]
-# The same outputs keep their hold check at the launching edge.
-set_multicycle_path -hold 1 -to [get_ports -filter "direction == output" eng*]
