@@ -499,8 +499,8 @@ buffer and no register.
 CTU command and the above-row fill
 ----------------------------------
 
-A CTU command sets the CTU origin ``x0``, size, standard, picture width W
-and the three usable bits for every query and write-back that follows, and
+A CTU command sets the CTU origin ``x0`` (inside the picture, less than W),
+size, standard, picture width W and the three usable bits for every query and write-back that follows, and
 starts the above-row fill. The fill reads the records of block columns
 ``x0`` to ``x0 + S`` that lie inside the picture (column < W), one read per
 cycle in column order, and writes each response into above entry
