@@ -2,7 +2,7 @@ include = "signoff/context_partition.limits.toml"
 design = "designs/context_partition.json"
 
 [files]
-synth = "build/context_partition/results/1_synth.v"
+synth = "build/context_partition/results/1_2_yosys.v"
 odb = "build/context_partition/results/6_final.odb"
 gds = "build/context_partition/results/6_final.gds"
 
@@ -19,9 +19,44 @@ name = "capture"
 sdc = ["constraints/context_partition/capture.sdc"]
 
 [[timing.port]]
-name = "eng_*"
+name = "*"
 input_ns = [0.0, 3.2]
 output_ns = [0.0, 3.2]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "lb_rd_*"
+output_ns = [0.0, 6.0]
+
+[[timing.port]]
+name = "lb_wr_*"
+output_ns = [0.0, 6.0]
+
+[[timing.port]]
+name = "lb_rsp_*"
+input_ns = [0.0, 6.0]
+
+[[timing.port]]
+name = "lb_rd_credit*"
+input_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "lb_wr_credit*"
+input_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "rst_n"
+input_ns = [0.0, 3.5]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 20.0]
+output_ns = [0.0, 20.0]
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
 [[inserted]]
 hold = { scan_en = 0 }

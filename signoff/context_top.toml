@@ -3,7 +3,7 @@ design = "designs/context_top.json"
 patience = 3
 
 [files]
-synth = "build/context_top/results/1_synth.v"
+synth = "build/context_top/results/1_2_yosys.v"
 odb = "build/context_top/results/6_final.odb"
 gds = "build/context_top/results/6_final.gds"
 
@@ -33,3 +33,48 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the top's head and tail segments are stitched after global placement between the scan ports and the lockup latches"
+
+[[timing.port]]
+name = "*"
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "apb_*"
+modes = ["shift", "capture"]
+input_ns = [0.0, 9.0]
+output_ns = [0.0, 9.0]
+
+[[timing.port]]
+name = "eng*"
+modes = ["shift", "capture"]
+input_ns = [0.0, 2.9]
+output_ns = [0.0, 2.9]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 20.0]
+output_ns = [0.0, 20.0]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 1.0]
+output_ns = [0.0, 1.0]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["capture"]
+input_ns = [0.0, 3.6]
+output_ns = [0.0, 3.6]
+
+[[timing.port]]
+name = "rst_n"
+modes = ["capture"]
+input_ns = [0.0, 10.0]
+
+[[timing.port]]
+name = "presetn"
+modes = ["capture"]
+input_ns = [0.0, 10.0]
