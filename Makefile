@@ -129,10 +129,31 @@ $(partition_abstract_stamp): $(call stamp,context_partition,cts,$(context_partit
 	touch $@
 
 # CI
-# The partition through placement, then the checks that must stop a landing.
-.PHONY: ci-flow ci
+# The partition through placement, then the checks that must stop a landing. The sign-off runs of the RTL go
+# side by side with the flow; each signoff run has its own folder, since a run empties it.
+CI := $(BUILD)/ci
+SIGNOFF_FUNCTION := lock,design,bench,mutants
+
+.PHONY: ci ci-function ci-layout ci-flow ci-early
+ci:
+	$(MAKE) -j2 ci-function ci-layout
+
+ci-function:
+	signoff run signoff/context_partition.toml --only $(SIGNOFF_FUNCTION) --out $(CI)/partition_function
+	signoff run signoff/context_top.toml --only $(SIGNOFF_FUNCTION) --out $(CI)/top_function
+	scripts/reset_x_sim.sh
+	scripts/reset_x_sim.sh --selftest
+
+ci-layout: ci-flow
+	$(MAKE) check-floorplan-selftest
+	$(MAKE) check-placed-selftest
+	$(MAKE) ci-early
+
 ci-flow: place-partition check-placed-partition check-floorplan-partition report-partition
-ci: ci-flow
+
+ci-early: place-partition synth-top
+	signoff run signoff/context_partition.toml --early $(BUILD)/context_partition/results/3_place.odb --out $(CI)/partition_early
+	signoff run signoff/context_top.toml --early $(BUILD)/context_top/results/1_2_yosys.v --out $(CI)/top_early
 
 # CHECK SELF-TEST
 # Each damaged copy must make check-floorplan fail. The copies live in build/context_partition/selftest.
@@ -200,4 +221,4 @@ help:
 	@echo "make synth-partition floorplan-partition place-partition"
 	@echo "make synth-top floorplan-top place-top"
 	@echo "make check-placed-partition check-floorplan-partition report-partition early-partition"
-	@echo "make ci-flow check-floorplan-selftest model"
+	@echo "make ci ci-function ci-layout ci-flow ci-early check-floorplan-selftest model"
