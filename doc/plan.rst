@@ -466,25 +466,35 @@ window are recomputed from it with the arithmetic above.
      - counted
    * - partition cells
      - 16,000
-     - not yet run
+     - 48,994 synthesized (506022e)
    * - partition cell area
      - 0.50 mm2
-     - not yet run
+     - 0.765 mm2 synthesized, 0.881 mm2 with scan flops (506022e)
    * - top cells of its own
      - 15,000
-     - not yet run
+     - 50,764 synthesized, 12,180 of them flops (583c0a2 or earlier)
    * - top cell area of its own
      - 0.45 mm2
-     - not yet run
+     - 1.156 mm2 with scan flops (583c0a2 or earlier)
    * - partition outline
      - 930 x 930 um
-     - not yet run
+     - 1253.28 x 1253.28 um (506022e)
    * - top outline
      - 3,920 x 2,450 um
-     - not yet run
+     - 5033.28 x 3144.96 um (583c0a2 or earlier)
    * - monitor window, partition coordinates
      - (468, 630) to (628, 790) um
-     - not yet run
+     - (671.04, 782.46) to (831.36, 948.78) um (506022e)
+
+Both levels are far over the planning figures. The partition's query stages
+keep the records of each accepted query in three slots (1,228 flops a stage),
+which the snapshot rule of the interface specification needs, and the top's
+line buffer holds 10,496 bits of per-partition buffers in its four banks. The
+partition's cell area is over the row-fitting limit of about 0.60 mm2, but the
+top's own logic grew as well, so the top outline at 53% widened with it and
+the row of partitions still fits with 20 um channels. The depth stays at 16.
+The top's cell count is that of the flow's synthesis with ABC buffers; the
+sign-off size check counts without buffers and ties, and has not been run.
 
 Budgets
 -------
