@@ -41,6 +41,8 @@ Placed at 506022e::
      - 737,419 um2
      - 765,349 um2
 
+.. image:: pictures/context_partition_placed.png
+
 The partition is now within 5% of the period at placement (the target is
 -0.36 ns). The six-entry write queue (d2337ad) is in 506022e. Shift and
 capture met with over 18 ns of slack; shift hold inside the partition is not

@@ -33,5 +33,14 @@ Diagnosis:
 - The hold misses are at SRAM input pins, before the tree that gives the
   strips their clock offset.
 
+.. image:: pictures/context_top_placed.png
+
+The picture shows a further cause: with no fences, the placer gathered the
+bank logic of all four banks into one cluster in the middle of the die,
+west of bank 3's column, rather than under each column. Bank 3's arbiters
+are therefore far from both partition 0 and bank 3's strips. A region per
+bank under its column is the floorplan change that goes with the RTL
+changes.
+
 The top is not yet within 5% of the period at placement. The RTL changes
 above are the next work; no run has tested them.
