@@ -2449,6 +2449,126 @@ module context_top_tb;
              counters[0], counters[1], counters[2], counters[3]);
   endtask
 
+  // Without contention the command port reopens right after the last read of a fill that started
+  // at once, and later after one that waited.
+  function automatic void expect_fill_start(int e, int g, longint command_cycle, int reads, bit at_once, string what);
+    longint prompt;
+    prompt = command_cycle + reads + 1;
+    checks++;
+    if (fill_issued[e][g] == NEVER)
+      fail($sformatf("%s: engine %0d command port never reopened", what, e));
+    else if (at_once && fill_issued[e][g] != prompt)
+      fail($sformatf("%s: engine %0d fill of %0d reads from the command in cycle %0d should reopen the command port in cycle %0d, seen in cycle %0d",
+                     what, e, reads, command_cycle, prompt, fill_issued[e][g]));
+    else if (!at_once && fill_issued[e][g] <= prompt)
+      fail($sformatf("%s: engine %0d fill from the command in cycle %0d reopened the command port in cycle %0d without waiting for the previous responses",
+                     what, e, command_cycle, fill_issued[e][g]));
+  endfunction
+
+  // A new CTU row at the same columns, as a picture one CTU wide gives. The row above rewrites
+  // every column one cycle behind the reader's previous fill, so that fill's responses carry the
+  // records from before, and the reader's next command follows the last write-back at once. Its
+  // fill must wait for those responses and then read the new records. Contention from the other
+  // two engines at the same banks makes the previous responses later.
+  task automatic case_fill_wait(int reader, int writer, int x0, int standard, int lag, bit contention);
+    int width;
+    int others [2];
+    int count;
+    int previous_generation;
+    longint previous_command;
+    string what;
+    what = $sformatf("fill wait at %0d", x0);
+    width = x0 + 16;
+    count = 0;
+    for (int e = 0; e < ENGINES; e++)
+      if (e != reader && e != writer)
+        others[count++] = e;
+    engine_command(writer, x0, 2, standard, width, 3'b000);
+    wait_fill(writer, what);
+
+    // previous CTU, with queries of its last columns
+    put_command(reader, x0, 2, standard, width, 3'b111);
+    for (int s = 0; s < STAGES; s++)
+      put_query(reader, s, 13 + s, 0);
+    if (contention)
+      for (int k = 0; k < 2; k++)
+        put_command(others[k], x0 + 64 * (k + 1), 2, standard, COLUMNS, 3'b111);
+    step();
+    note_not_taken($sformatf("%s: command with three queries", what),
+                   fired_command[reader] && fired_query[reader][0] && fired_query[reader][1] && fired_query[reader][2]);
+    settle_engine(reader, what);
+    previous_command = cfg_cycle[reader];
+    previous_generation = cfg_generation[reader] % 2;
+
+    // row above
+    step(lag);
+    for (int bx = 0; bx < 16; bx++) begin
+      put_writeback(writer, bx, 15, random_info());
+      step();
+      note_not_taken($sformatf("%s: engine %0d write-back (%0d,15)", what, writer, bx), fired_wb[writer]);
+      settle_engine(writer, what);
+    end
+
+    // next CTU row
+    put_command(reader, x0, 2, standard, width, 3'b111);
+    settle_engine(reader, what);
+    if (!contention)
+      expect_fill_start(reader, previous_generation, previous_command, 16, 1, what);
+    query_top_row(reader);
+    settle(what);
+    drain(what);
+    if (!contention)
+      expect_fill_start(reader, cfg_generation[reader] % 2, cfg_cycle[reader], fill_reads[reader], 0, what);
+  endtask
+
+  // The same with a next CTU that continues to the right: its fill starts at once, and the
+  // response of the column that both CTUs read serves either.
+  task automatic case_fill_continue(int reader, int writer, int x0, int standard);
+    int width;
+    int previous_generation;
+    longint previous_command;
+    longint unused;
+    string what;
+    what = $sformatf("fill to the right at %0d", x0);
+    width = x0 + 32;
+
+    // row above, up to the previous CTU's above-right column
+    engine_command(writer, x0, 2, standard, width, 3'b000);
+    wait_fill(writer, what);
+    write_bottom_row(writer, unused);
+    engine_command(writer, x0 + 16, 2, standard, width, 3'b000);
+    wait_fill(writer, what);
+    put_writeback(writer, 0, 15, random_info());
+    settle_engine(writer, what);
+    step(2);
+
+    put_command(reader, x0, 2, standard, width, 3'b111);
+    for (int s = 0; s < STAGES; s++)
+      put_query(reader, s, 13 + s, 0);
+    step();
+    note_not_taken($sformatf("%s: command with three queries", what),
+                   fired_command[reader] && fired_query[reader][0] && fired_query[reader][1] && fired_query[reader][2]);
+    settle_engine(reader, what);
+    previous_command = cfg_cycle[reader];
+    previous_generation = cfg_generation[reader] % 2;
+
+    // rest of the row above under the next CTU
+    for (int bx = 1; bx < 16; bx++) begin
+      put_writeback(writer, bx, 15, random_info());
+      step();
+      note_not_taken($sformatf("%s: engine %0d write-back (%0d,15)", what, writer, bx), fired_wb[writer]);
+      settle_engine(writer, what);
+    end
+
+    put_command(reader, x0 + 16, 2, standard, width, 3'b111);
+    settle_engine(reader, what);
+    expect_fill_start(reader, previous_generation, previous_command, 17, 1, what);
+    query_top_row(reader);
+    settle(what);
+    drain(what);
+    expect_fill_start(reader, cfg_generation[reader] % 2, cfg_cycle[reader], fill_reads[reader], 1, what);
+  endtask
+
   task automatic test_ordering();
     int standard;
     longint unused;
@@ -2551,6 +2671,15 @@ module context_top_tb;
       query_top_row(3);
     join
     drain("lockstep fills");
+
+    // fills that wait for the previous CTU's responses, and fills that continue to the right
+    case_fill_wait(1, 0, 576, standard, 0, 0);
+    case_fill_wait(3, 2, 640, standard, 0, 0);
+    case_fill_wait(2, 1, 704, standard, 0, 1);
+    case_fill_wait(0, 3, 768, standard, 2, 1);
+    case_fill_continue(3, 2, 832, standard);
+    case_fill_continue(1, 0, 896, standard);
+    step(WAVEFRONT_MARGIN);
 
     case_held_by_mbist(standard);
     set_mode_all(MODE_OFF);
