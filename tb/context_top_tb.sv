@@ -516,6 +516,27 @@ module context_top_tb;
     lb_version[column]++;
   endfunction
 
+  // Test mode opens the clock gates, so the register files take whatever their inputs carry.
+  function automatic void model_forget_registers();
+    /* verilator unroll_disable */
+    for (int e = 0; e < ENGINES; e++) begin
+      /* verilator unroll_disable */
+      for (int i = 0; i < 16; i++)
+        left_known[e][i] = 0;
+      /* verilator unroll_disable */
+      for (int i = 0; i < 17; i++)
+        above_known[e][i] = 0;
+    end
+  endfunction
+
+  // a bottom-row write that the SRAM did not take leaves the record from before
+  function automatic void model_line_write_lost(int column);
+    lb_record[column] = lb_previous[column];
+    lb_known[column] = lb_previous_known[column];
+    lb_unordered[column] = 0;
+    lb_version[column]++;
+  endfunction
+
   function automatic void model_command(int e, int x0, int size_code, int standard, int width, logic [2:0] usable);
     int g;
     int s;
@@ -3581,6 +3602,45 @@ module context_top_tb;
     apb_penable = 0;
   endtask
 
+  // A bottom-row write in capture mode is granted at its bank, but the SRAM enables are held low,
+  // so the column keeps the record from before once the block is back in functional mode.
+  task automatic case_capture_write(int writer, int reader, int x0, int standard);
+    longint unused;
+    int responses;
+    set_mode_all(MODE_MANUAL);
+    engine_command(writer, x0, 0, standard, COLUMNS, 3'b000);
+    wait_fill(writer, "capture write");
+    write_bottom_row(writer, unused);
+    engine_command(writer, x0, 0, standard, COLUMNS, 3'b000);
+    wait_fill(writer, "capture write");
+    drain("capture write");
+
+    // capture mode, no reset on the way in or out
+    @(negedge pclk);
+    pclk_hold = 1;
+    shift_pause(0, 1);
+    model_forget_registers();
+    clk_mode = 2;
+    step();
+    write_bottom_row(writer, unused);
+    step(20);
+    shift_pause(0, 0);
+    clk_mode = 0;
+    pclk_hold = 0;
+    for (int bx = 0; bx < 4; bx++)
+      model_line_write_lost(x0 + bx);
+
+    step(WAVEFRONT_MARGIN);
+    responses = responses_checked;
+    engine_command(reader, x0, 0, standard, COLUMNS, 3'b010);
+    query_top_row(reader);
+    drain("capture write");
+    checks++;
+    if (responses_checked - responses < 4)
+      fail("capture write: the columns were not read back");
+    set_mode_all(MODE_OFF);
+  endtask
+
   task automatic test_shift();
     int standard;
     int unknown_cycles;
@@ -3590,6 +3650,7 @@ module context_top_tb;
     knob_query_block = 20;
     knob_wb_block = 10;
     run_picture("before shift", 96, 1, standard, 4);
+    case_capture_write(0, 1, 128, standard);
 
     // into shift with every clock low
     step();
