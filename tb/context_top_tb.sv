@@ -569,6 +569,11 @@ module context_top_tb;
         fill_record[e][g][i][1] = lb_other[column];
         fill_known[e][g][i][1] = lb_other_known[column];
         fill_version[e][g][i] = lb_version[column];
+        // The SRAM enables stay low in test mode, so a fill read then returns no record the bench can know.
+        if (test_mode) begin
+          fill_choices[e][g][i] = 1;
+          fill_known[e][g][i][0] = 0;
+        end
       end
     end
   endfunction
@@ -3641,9 +3646,51 @@ module context_top_tb;
     set_mode_all(MODE_OFF);
   endtask
 
+  // Each partition runs on its own tap of the delay line in shift mode, and the functional logic
+  // keeps running on it in the RTL. Fill reads then return no knowable record, so the record
+  // checked is the left neighbor, from a write-back made in shift mode before the command.
+  task automatic case_shift_traffic(int standard);
+    int responses;
+    int waited;
+    responses = responses_checked;
+    model_forget_registers();
+    functional = 1;
+    set_mode_all(MODE_MANUAL);
+    step();
+    for (int e = 0; e < ENGINES; e++)
+      put_writeback(e, 0, 0, random_info());
+    settle("shift traffic");
+    for (int e = 0; e < ENGINES; e++)
+      put_command(e, 160 + 8 * e, 0, standard, COLUMNS, 3'b111);
+
+    // each (0,0) query goes with its command, in the first cycle that the command port is open
+    waited = 0;
+    while (ctu_valid[0] || ctu_valid[1] || ctu_valid[2] || ctu_valid[3]) begin
+      for (int e = 0; e < ENGINES; e++)
+        if (ctu_valid[e] && ctu_ready[e])
+          for (int s = 0; s < STAGES; s++)
+            put_query(e, s, 0, 0);
+      if (waited++ > 400) begin
+        fail($sformatf("watchdog: shift traffic: commands not taken (engines %b%b%b%b still waiting)",
+                       ctu_valid[3], ctu_valid[2], ctu_valid[1], ctu_valid[0]));
+        set_mode_all(MODE_OFF);
+        break;
+      end
+      step();
+    end
+    settle("shift traffic");
+    drain("shift traffic");
+    set_mode_all(MODE_OFF);
+    checks++;
+    if (responses_checked - responses != ENGINES * STAGES)
+      fail($sformatf("shift traffic: %0d responses checked, %0d expected", responses_checked - responses, ENGINES * STAGES));
+    functional = 0;
+  endtask
+
   task automatic test_shift();
     int standard;
     int unknown_cycles;
+    bit chains_seen;
     logic [31:0] data;
     power_up();
     standard = $urandom_range(2);
@@ -3672,6 +3719,7 @@ module context_top_tb;
     clk_mode = 2;
 
     unknown_cycles = 0;
+    chains_seen = 0;
     /* verilator unroll_disable */
     for (int load = 0; load < 3; load++) begin
       repeat (100) begin
@@ -3680,6 +3728,8 @@ module context_top_tb;
         checks++;
         if (outputs_unknown())
           unknown_cycles++;
+        if (scan_out !== '0)
+          chains_seen = 1;
       end
 
       // one capture cycle, then an APB read on clk in capture mode
@@ -3699,6 +3749,19 @@ module context_top_tb;
     checks++;
     if (unknown_cycles > 0)
       fail($sformatf("outputs unknown in %0d shift cycles", unknown_cycles));
+
+    // traffic on the group clocks
+    // Scan chains own the flops in shift mode once they are stitched, which scan_out shows, so the
+    // traffic is judged only while scan_out stays low as in the RTL.
+    if (chains_seen) begin
+      $display("NOTE: scan_out moved during the loads, shift-mode traffic not run");
+    end else begin
+      shift_pause(1, 1);
+      clk_mode = 2;
+      case_shift_traffic(standard);
+      shift_pause(0, 1);
+      clk_mode = 2;
+    end
 
     // back to functional mode
     shift_pause(0, 0);
