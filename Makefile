@@ -135,8 +135,15 @@ CI := $(BUILD)/ci
 SIGNOFF_FUNCTION := lock,design,bench,mutants
 
 .PHONY: ci ci-function ci-layout ci-flow ci-early
+# The two halves run side by side as separate serial makes: ORFS names several stages on one command line, and
+# a parallel make would start them together.
 ci:
-	$(MAKE) -j2 ci-function ci-layout
+	mkdir -p $(CI)
+	{ $(MAKE) -j1 ci-function > $(CI)/function.log 2>&1; echo $$? > $(CI)/function.rc; } & \
+	layout=0; $(MAKE) -j1 ci-layout || layout=$$?; \
+	wait; cat $(CI)/function.log; \
+	echo "ci-layout exit $$layout, ci-function exit $$(cat $(CI)/function.rc)"; \
+	test $$layout -eq 0 && test "$$(cat $(CI)/function.rc)" -eq 0
 
 ci-function:
 	signoff run signoff/context_partition.toml --only $(SIGNOFF_FUNCTION) --out $(CI)/partition_function
@@ -145,9 +152,9 @@ ci-function:
 	scripts/reset_x_sim.sh --selftest
 
 ci-layout: ci-flow
-	$(MAKE) check-floorplan-selftest
-	$(MAKE) check-placed-selftest
-	$(MAKE) ci-early
+	$(MAKE) -j1 check-floorplan-selftest
+	$(MAKE) -j1 check-placed-selftest
+	$(MAKE) -j1 ci-early
 
 ci-flow: place-partition check-placed-partition check-floorplan-partition report-partition
 
