@@ -60,7 +60,16 @@
     "seconds": 40,
     "instance": "dut.u_partition0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=latency",
+      "+test=ordering",
+      "+test=edges",
+      "+test=three_queries",
+      "+test=resets",
+      "+test=apb",
+      "+test=tap",
+      "+test=mbist",
+      "+test=shift"
     ],
     "timescale": "1ns/1ps"
   },
