@@ -880,4 +880,7 @@ handshakes between the clocks recover by themselves after either side's
 reset, so the resets may come in any order and overlap.
 
 In test mode (``test_mode`` high) the core and APB resets come from the pins,
-the APB logic runs on ``clk``, and the clock gates are open.
+the APB logic runs on ``clk``, and the clock gates are open. Because the SRAM
+enables are held low, a line-buffer write granted in test mode is lost and
+the column keeps its record, and a fill read returns an undefined record.
+The register files' contents are undefined after any time in test mode.

@@ -31,9 +31,9 @@ The design is **not signed off**. Both levels are placed; neither is routed.
 |---|---|---|---|---|
 | sustained line-buffer reads per cycle | at least 3.5 | 3.08, open | bench `workload` | 5b3f130 |
 | read latency without contention | at most 7 cycles | 7 | bench `latency` | 5b3f130 |
-| bench runs on RTL | all pass | 10 of 10 | `signoff --only bench` | 5b3f130 |
-| mutants caught, partition | 85% of 30, 70% of 20 | 73%, open; control draw passes | `signoff --only mutants` | af9ae81 |
-| mutants caught, top | 85% of 30, 70% of 20 | 80%, open; control draw passes | `signoff --only mutants` | 5b3f130 |
+| bench runs on RTL | all pass | 10 of 10 | `signoff --only bench` | 96a463b |
+| mutants caught, partition | 85% of 30, 70% of 20 | 27 of 30 (90%); control draw passes | `signoff --only mutants` | 96a463b |
+| mutants caught, top | 85% of 30, 70% of 20 | 25 of 30 (83%), open; control draw passes | `signoff --only mutants` | 96a463b |
 | partition placed func WNS, slow | no worse than -0.36 ns | -0.039 ns | runs r02 | 506022e |
 | top placed func WNS, slow | no worse than -0.36 ns | -1.974 ns, open | runs r03 | 583c0a2 or earlier |
 | partition cell area before scan | about 0.60 mm2 fits the row | 0.765 mm2, over plan | runs r02 | 506022e |
@@ -57,7 +57,9 @@ CI.
 Open, each listed in `signoff/pending` where the command judges it:
 
 - The read rate is 3.08 reads per cycle against 3.5.
-- Mutant scores at both levels are under the bar; better tests are being added.
+- The top's mutant score is 25 of 30 against 26; the five survivors are named in `signoff/pending`.
+- In shift and capture mode, a query of (1, 0) one cycle after the write-back of (0, 0) was seen to go unanswered in partitions 1 and 3 in a trial of the bench; the specification does not define queries in test mode, and the case is not in the bench.
+- The SRAM wrapper's BIST_EN assertion fires from a random start state before reset has acted.
 - The top misses placed timing by 1.97 ns (the SRAM read into the BIST compare and the read request to the far banks); `runs/r03_top_first_place.rst` gives the RTL changes.
 - Both levels are over their planned area.
 - Clock trees, routing, GDS, the full sign-off and the team's layout checks are not run.
@@ -69,7 +71,7 @@ sign-off command on the RTL of both levels (lock, design, bench and mutants),
 the partition's flow through placement with the placement and floorplan
 checks and their self-tests, `signoff --early` on the placed partition and
 on the top's synthesized netlist, and the four-state reset simulation with
-its self-test. It takes about 30 minutes at four flow threads.
+its self-test. It took 10 minutes on this machine at four flow threads.
 
 Other targets: `make synth-partition floorplan-partition place-partition
 cts-partition abstract-partition`, the same with `-top`, `make
