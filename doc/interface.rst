@@ -366,6 +366,10 @@ and ``eng_filt_`` (parse, prediction and loop filter).
      - out
      - 1
      - fill read request
+   * - ``lb_rd_bank``
+     - out
+     - 4
+     - bank of the read, one-hot (bit b for bank (c + c div 16) mod 4 of column c), all low without a read
    * - ``lb_rd_column``
      - out
      - 10
@@ -390,6 +394,10 @@ and ``eng_filt_`` (parse, prediction and loop filter).
      - out
      - 1
      - bottom-row write
+   * - ``lb_wr_bank``
+     - out
+     - 4
+     - bank of the write, one-hot like ``lb_rd_bank``
    * - ``lb_wr_column``
      - out
      - 10

@@ -159,9 +159,9 @@ PARTITION_SOUTH = ["eng_ctu_valid", "eng_ctu_ready", "eng_ctu_x0", "eng_ctu_size
     f"eng_{stage}_{field}" for stage in ("parse", "pred", "filt")
     for field in ("req_valid", "req_ready", "req_bx", "req_by", "rsp_valid", "rsp_ready", "rsp_avail",
                   "rsp_left", "rsp_above", "rsp_above_right")]
-PARTITION_NORTH = ["scan_in", "lb_rd_valid", "lb_rd_column", "lb_rd_credit", "lb_rsp_valid", "lb_rsp_column",
+PARTITION_NORTH = ["scan_in", "lb_rd_valid", "lb_rd_bank", "lb_rd_column", "lb_rd_credit", "lb_rsp_valid", "lb_rsp_column",
                    "lb_rsp_data", "clk", "rst_n", "test_mode", "scan_en",
-                   "lb_wr_valid", "lb_wr_column", "lb_wr_data", "lb_wr_credit", "scan_out"]
+                   "lb_wr_valid", "lb_wr_bank", "lb_wr_column", "lb_wr_data", "lb_wr_credit", "scan_out"]
 
 
 # KEEP-OUT AND WINDOW

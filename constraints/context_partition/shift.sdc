@@ -32,7 +32,7 @@ set_output_delay {*}$outside -max 3.2 $engine_outputs
 set_output_delay {*}$outside -min 0.0 $engine_outputs
 
 # Line-buffer ports
-set line_requests [get_ports {lb_rd_valid lb_rd_column[*] lb_wr_valid lb_wr_column[*] lb_wr_data[*]}]
+set line_requests [get_ports {lb_rd_valid lb_rd_bank[*] lb_rd_column[*] lb_wr_valid lb_wr_bank[*] lb_wr_column[*] lb_wr_data[*]}]
 set line_responses [get_ports {lb_rsp_valid lb_rsp_column[*] lb_rsp_data[*]}]
 set line_credits [get_ports {lb_rd_credit[*] lb_wr_credit[*]}]
 set_output_delay {*}$outside -max 6.0 $line_requests

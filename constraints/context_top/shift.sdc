@@ -96,8 +96,8 @@ set_false_path -hold -from [get_clocks tck] -to [get_clocks clk]
 # test_mode, and test_mode holds MEN and BIST_MEN of every SRAM low. These paths keep a relaxed bound so that every
 # endpoint stays constrained. The chain crossings through the lockup latches stay timed as they are.
 # Requests from the partitions into the line buffer leave up to four taps late: two shift periods for setup.
-set_multicycle_path -setup 2 -through [get_pins {u_partition*/lb_rd_valid u_partition*/lb_rd_column* u_partition*/lb_wr_valid u_partition*/lb_wr_column* u_partition*/lb_wr_data*}]
+set_multicycle_path -setup 2 -through [get_pins {u_partition*/lb_rd_valid u_partition*/lb_rd_bank* u_partition*/lb_rd_column* u_partition*/lb_wr_valid u_partition*/lb_wr_bank* u_partition*/lb_wr_column* u_partition*/lb_wr_data*}]
 # The same requests keep their hold check at the launching edge.
-set_multicycle_path -hold 1 -through [get_pins {u_partition*/lb_rd_valid u_partition*/lb_rd_column* u_partition*/lb_wr_valid u_partition*/lb_wr_column* u_partition*/lb_wr_data*}]
+set_multicycle_path -hold 1 -through [get_pins {u_partition*/lb_rd_valid u_partition*/lb_rd_bank* u_partition*/lb_rd_column* u_partition*/lb_wr_valid u_partition*/lb_wr_bank* u_partition*/lb_wr_column* u_partition*/lb_wr_data*}]
 # Responses and credits from the line buffer reach partitions clocked up to four taps late: no hold check.
 set_false_path -hold -to [get_pins {u_partition*/lb_rsp_* u_partition*/lb_rd_credit* u_partition*/lb_wr_credit*}]

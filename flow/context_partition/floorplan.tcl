@@ -31,9 +31,9 @@ place_edge_pins south [ordered_ports $engine] {Metal2 Metal4} $margin [expr {$si
 # ends of the chains at the top. The clock enters in the middle, between read and write ports.
 set north {
   scan_in
-  lb_rd_valid lb_rd_column lb_rd_credit lb_rsp_valid lb_rsp_column lb_rsp_data
+  lb_rd_valid lb_rd_bank lb_rd_column lb_rd_credit lb_rsp_valid lb_rsp_column lb_rsp_data
   clk rst_n test_mode scan_en
-  lb_wr_valid lb_wr_column lb_wr_data lb_wr_credit
+  lb_wr_valid lb_wr_bank lb_wr_column lb_wr_data lb_wr_credit
   scan_out
 }
 place_edge_pins north [ordered_ports $north] {Metal2 Metal4} $margin [expr {$side - $margin}]

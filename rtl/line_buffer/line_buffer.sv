@@ -5,6 +5,7 @@ module line_buffer (
   input  logic               test_mode,
   // read requests, one per partition
   input  logic [3:0]         rd_valid,
+  input  logic [3:0][3:0]    rd_bank,         // [engine][bank], one-hot
   input  logic [3:0][9:0]    rd_column,
   output logic [3:0][3:0]    rd_credit,       // [engine][bank]
   // responses, one per partition, launched from bank flops
@@ -13,6 +14,7 @@ module line_buffer (
   output logic [3:0][95:0]   rsp_data,
   // bottom-row writes
   input  logic [3:0]         wr_valid,
+  input  logic [3:0][3:0]    wr_bank,         // [engine][bank], one-hot
   input  logic [3:0][9:0]    wr_column,
   input  logic [3:0][95:0]   wr_data,
   output logic [3:0][3:0]    wr_credit,       // [engine][bank]
@@ -35,24 +37,21 @@ module line_buffer (
   output logic               event_conflict
 );
 
-  // BANK DECODE
-  // Column c is in bank (c + c div 16) mod 4 at index c div 4.
-  logic [3:0][1:0]  read_bank;
-  logic [3:0][1:0]  write_bank;
+  // BANK SELECT
+  // Column c is in bank (c + c div 16) mod 4 at index c div 4. The partition sends the bank decoded from
+  // its request register, so no adder stands between the long wire and the bank's arbiter.
   logic [3:0][7:0]  read_index;
   logic [3:0][7:0]  write_index;
   logic [3:0][3:0]  read_arrive;      // [bank][engine]
   logic [3:0][3:0]  write_arrive;     // [bank][engine]
 
   for (genvar engine = 0; engine < 4; engine++) begin : g_decode
-    assign read_bank[engine]   = rd_column[engine][1:0] + rd_column[engine][5:4];
-    assign write_bank[engine]  = wr_column[engine][1:0] + wr_column[engine][5:4];
     assign read_index[engine]  = rd_column[engine][9:2];
     assign write_index[engine] = wr_column[engine][9:2];
 
     for (genvar bank = 0; bank < 4; bank++) begin : g_bank
-      assign read_arrive[bank][engine]  = rd_valid[engine] && read_bank[engine] == 2'(bank);
-      assign write_arrive[bank][engine] = wr_valid[engine] && write_bank[engine] == 2'(bank);
+      assign read_arrive[bank][engine]  = rd_bank[engine][bank];
+      assign write_arrive[bank][engine] = wr_bank[engine][bank];
     end
   end
 

@@ -14,6 +14,7 @@ module above_row_fill #(
   output logic                       fill_active_next,
 
   output logic                       lb_rd_valid,
+  output logic [3:0]                 lb_rd_bank,    // one-hot, low when no read
   output logic [9:0]                 lb_rd_column,
   input  logic [3:0]                 lb_rd_credit,
 
@@ -100,8 +101,12 @@ module above_row_fill #(
       fill_last   <= '0;
       fill_column <= '0;
       lb_rd_valid <= 1'b0;
+      lb_rd_bank  <= '0;
     end else begin
       lb_rd_valid <= issue;
+      for (int bank = 0; bank < 4; bank++) begin
+        lb_rd_bank[bank] <= issue && (issue_bank == 2'(bank));
+      end
       fill_last   <= issue_last;
       fill_active <= fill_active_next;
       if (issue) begin

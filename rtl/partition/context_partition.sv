@@ -63,12 +63,14 @@ module context_partition #(
 
   // LINE BUFFER
   output logic        lb_rd_valid,
+  output logic [3:0]  lb_rd_bank,
   output logic [9:0]  lb_rd_column,
   input  logic [3:0]  lb_rd_credit,
   input  logic        lb_rsp_valid,
   input  logic [9:0]  lb_rsp_column,
   input  logic [95:0] lb_rsp_data,
   output logic        lb_wr_valid,
+  output logic [3:0]  lb_wr_bank,
   output logic [9:0]  lb_wr_column,
   output logic [95:0] lb_wr_data,
   input  logic [3:0]  lb_wr_credit
@@ -145,6 +147,7 @@ module context_partition #(
     .room                 (ctu_room),
     .fill_active_next     (fill_active_next),
     .lb_rd_valid          (lb_rd_valid),
+    .lb_rd_bank           (lb_rd_bank),
     .lb_rd_column         (lb_rd_column),
     .lb_rd_credit         (lb_rd_credit),
     .lb_rsp_valid         (lb_rsp_valid),
@@ -253,6 +256,7 @@ module context_partition #(
     .returned_column  (returned_column),
     .draining         (draining),
     .lb_wr_valid      (lb_wr_valid),
+    .lb_wr_bank       (lb_wr_bank),
     .lb_wr_column     (lb_wr_column),
     .lb_wr_data       (lb_wr_data),
     .lb_wr_credit     (lb_wr_credit),

@@ -17,6 +17,7 @@ module line_buffer_writer #(
   input  logic             draining,
 
   output logic             lb_wr_valid,
+  output logic [3:0]       lb_wr_bank,       // one-hot, low when no write
   output logic [9:0]       lb_wr_column,
   output logic [95:0]      lb_wr_data,
   input  logic [3:0]       lb_wr_credit,
@@ -140,11 +141,16 @@ module line_buffer_writer #(
     lb_wr_data   <= candidate_data;
   end
 
+  // The bank goes out decoded, so the top's request path starts at this register
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       lb_wr_valid <= 1'b0;
+      lb_wr_bank  <= '0;
     end else begin
       lb_wr_valid <= leave;
+      for (int bank = 0; bank < 4; bank++) begin
+        lb_wr_bank[bank] <= leave && (candidate_bank == 2'(bank));
+      end
     end
   end
 

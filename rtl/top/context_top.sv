@@ -271,12 +271,14 @@ module context_top (
 
   // PARTITIONS
   logic [3:0]        lb_rd_valid;
+  logic [3:0][3:0]   lb_rd_bank;
   logic [3:0][9:0]   lb_rd_column;
   logic [3:0][3:0]   lb_rd_credit;
   logic [3:0]        lb_rsp_valid;
   logic [3:0][9:0]   lb_rsp_column;
   logic [3:0][95:0]  lb_rsp_data;
   logic [3:0]        lb_wr_valid;
+  logic [3:0][3:0]   lb_wr_bank;
   logic [3:0][9:0]   lb_wr_column;
   logic [3:0][95:0]  lb_wr_data;
   logic [3:0][3:0]   lb_wr_credit;
@@ -331,12 +333,14 @@ module context_top (
     .eng_filt_rsp_above        (eng0_filt_rsp_above),
     .eng_filt_rsp_above_right  (eng0_filt_rsp_above_right),
     .lb_rd_valid               (lb_rd_valid[0]),
+    .lb_rd_bank                (lb_rd_bank[0]),
     .lb_rd_column              (lb_rd_column[0]),
     .lb_rd_credit              (lb_rd_credit[0]),
     .lb_rsp_valid              (lb_rsp_valid[0]),
     .lb_rsp_column             (lb_rsp_column[0]),
     .lb_rsp_data               (lb_rsp_data[0]),
     .lb_wr_valid               (lb_wr_valid[0]),
+    .lb_wr_bank                (lb_wr_bank[0]),
     .lb_wr_column              (lb_wr_column[0]),
     .lb_wr_data                (lb_wr_data[0]),
     .lb_wr_credit              (lb_wr_credit[0])
@@ -392,12 +396,14 @@ module context_top (
     .eng_filt_rsp_above        (eng1_filt_rsp_above),
     .eng_filt_rsp_above_right  (eng1_filt_rsp_above_right),
     .lb_rd_valid               (lb_rd_valid[1]),
+    .lb_rd_bank                (lb_rd_bank[1]),
     .lb_rd_column              (lb_rd_column[1]),
     .lb_rd_credit              (lb_rd_credit[1]),
     .lb_rsp_valid              (lb_rsp_valid[1]),
     .lb_rsp_column             (lb_rsp_column[1]),
     .lb_rsp_data               (lb_rsp_data[1]),
     .lb_wr_valid               (lb_wr_valid[1]),
+    .lb_wr_bank                (lb_wr_bank[1]),
     .lb_wr_column              (lb_wr_column[1]),
     .lb_wr_data                (lb_wr_data[1]),
     .lb_wr_credit              (lb_wr_credit[1])
@@ -453,12 +459,14 @@ module context_top (
     .eng_filt_rsp_above        (eng2_filt_rsp_above),
     .eng_filt_rsp_above_right  (eng2_filt_rsp_above_right),
     .lb_rd_valid               (lb_rd_valid[2]),
+    .lb_rd_bank                (lb_rd_bank[2]),
     .lb_rd_column              (lb_rd_column[2]),
     .lb_rd_credit              (lb_rd_credit[2]),
     .lb_rsp_valid              (lb_rsp_valid[2]),
     .lb_rsp_column             (lb_rsp_column[2]),
     .lb_rsp_data               (lb_rsp_data[2]),
     .lb_wr_valid               (lb_wr_valid[2]),
+    .lb_wr_bank                (lb_wr_bank[2]),
     .lb_wr_column              (lb_wr_column[2]),
     .lb_wr_data                (lb_wr_data[2]),
     .lb_wr_credit              (lb_wr_credit[2])
@@ -514,12 +522,14 @@ module context_top (
     .eng_filt_rsp_above        (eng3_filt_rsp_above),
     .eng_filt_rsp_above_right  (eng3_filt_rsp_above_right),
     .lb_rd_valid               (lb_rd_valid[3]),
+    .lb_rd_bank                (lb_rd_bank[3]),
     .lb_rd_column              (lb_rd_column[3]),
     .lb_rd_credit              (lb_rd_credit[3]),
     .lb_rsp_valid              (lb_rsp_valid[3]),
     .lb_rsp_column             (lb_rsp_column[3]),
     .lb_rsp_data               (lb_rsp_data[3]),
     .lb_wr_valid               (lb_wr_valid[3]),
+    .lb_wr_bank                (lb_wr_bank[3]),
     .lb_wr_column              (lb_wr_column[3]),
     .lb_wr_data                (lb_wr_data[3]),
     .lb_wr_credit              (lb_wr_credit[3])
@@ -547,12 +557,14 @@ module context_top (
     .rst_n            (core_rst_n),
     .test_mode        (test_mode),
     .rd_valid         (lb_rd_valid),
+    .rd_bank          (lb_rd_bank),
     .rd_column        (lb_rd_column),
     .rd_credit        (lb_rd_credit),
     .rsp_valid        (lb_rsp_valid),
     .rsp_column       (lb_rsp_column),
     .rsp_data         (lb_rsp_data),
     .wr_valid         (lb_wr_valid),
+    .wr_bank          (lb_wr_bank),
     .wr_column        (lb_wr_column),
     .wr_data          (lb_wr_data),
     .wr_credit        (lb_wr_credit),

@@ -26,7 +26,8 @@ module mbist_controller (
     IDLE,
     PREPARE,      // functional enables low, BIST_EN still low
     MARCH,        // one step of an element each cycle
-    SETTLE,       // last read compared
+    SETTLE,       // last read captured beside its strip
+    COMPARE,      // last read compared
     DISABLE,      // BIST_EN falls at the end of this cycle
     RELEASE       // BIST_EN low, functional enables still held
   } phase_t;
@@ -122,6 +123,10 @@ module mbist_controller (
         end
 
         SETTLE: begin
+          phase <= COMPARE;
+        end
+
+        COMPARE: begin
           phase <= DISABLE;
         end
 
