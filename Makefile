@@ -42,12 +42,16 @@ $(1)_synth_hash := $$(call digest,$(1),SYNTHESIS,,$(3) constraints/$(1)/func.sdc
 $(1)_floorplan_hash := $$(call digest,$(1),FLOORPLAN,$$($(1)_synth_hash),$$(FLOW_LIB_FILES) $$(wildcard flow/$(1)/*.tcl constraints/$(1)/*.sdc))
 $(1)_place_hash := $$(call digest,$(1),PLACEMENT,$$($(1)_floorplan_hash),$$(FLOW_LIB_FILES) $$(wildcard flow/$(1)/*.tcl constraints/$(1)/*.sdc))
 $(1)_cts_hash := $$(call digest,$(1),CLOCK TREE,$$($(1)_place_hash),$$(FLOW_LIB_FILES) $$(wildcard flow/$(1)/*.tcl constraints/$(1)/*.sdc))
+$(1)_route_hash := $$(call digest,$(1),ROUTING,$$($(1)_cts_hash),$$(FLOW_LIB_FILES) $$(wildcard flow/$(1)/*.tcl constraints/$(1)/*.sdc))
+$(1)_final_hash := $$(call digest,$(1),FINISHING,$$($(1)_route_hash),$$(FLOW_LIB_FILES) $$(wildcard flow/$(1)/*.tcl constraints/$(1)/*.sdc))
 
-.PHONY: synth-$(2) floorplan-$(2) place-$(2) cts-$(2)
+.PHONY: synth-$(2) floorplan-$(2) place-$(2) cts-$(2) route-$(2) final-$(2)
 synth-$(2): $$(call stamp,$(1),synth,$$($(1)_synth_hash))
 floorplan-$(2): $$(call stamp,$(1),floorplan,$$($(1)_floorplan_hash))
 place-$(2): $$(call stamp,$(1),place,$$($(1)_place_hash))
 cts-$(2): $$(call stamp,$(1),cts,$$($(1)_cts_hash))
+route-$(2): $$(call stamp,$(1),route,$$($(1)_route_hash))
+final-$(2): $$(call stamp,$(1),final,$$($(1)_final_hash))
 
 $$(call stamp,$(1),synth,%): $(5)
 	rm -f $(BUILD)/$(1)/stamps/*
@@ -58,22 +62,33 @@ $$(call stamp,$(1),synth,%): $(5)
 	mkdir -p $$(@D) && touch $$@
 
 $$(call stamp,$(1),floorplan,%): $$(call stamp,$(1),synth,$$($(1)_synth_hash))
-	rm -f $(BUILD)/$(1)/stamps/floorplan-* $(BUILD)/$(1)/stamps/place-* $(BUILD)/$(1)/stamps/cts-*
+	rm -f $(BUILD)/$(1)/stamps/floorplan-* $(BUILD)/$(1)/stamps/place-* $(BUILD)/$(1)/stamps/cts-* $(BUILD)/$(1)/stamps/route-* $(BUILD)/$(1)/stamps/final-*
 	$$(call orfs,$(1)) do-floorplan
 	touch $$@
 
 $$(call stamp,$(1),place,%): $$(call stamp,$(1),floorplan,$$($(1)_floorplan_hash))
-	rm -f $(BUILD)/$(1)/stamps/place-* $(BUILD)/$(1)/stamps/cts-*
+	rm -f $(BUILD)/$(1)/stamps/place-* $(BUILD)/$(1)/stamps/cts-* $(BUILD)/$(1)/stamps/route-* $(BUILD)/$(1)/stamps/final-*
 	$$(call orfs,$(1)) do-place
 	touch $$@
 
 $$(call stamp,$(1),cts,%): $$(call stamp,$(1),place,$$($(1)_place_hash))
-	rm -f $(BUILD)/$(1)/stamps/cts-*
+	rm -f $(BUILD)/$(1)/stamps/cts-* $(BUILD)/$(1)/stamps/route-* $(BUILD)/$(1)/stamps/final-*
 	$$(call orfs,$(1)) do-cts
 	touch $$@
 
+$$(call stamp,$(1),route,%): $$(call stamp,$(1),cts,$$($(1)_cts_hash))
+	rm -f $(BUILD)/$(1)/stamps/route-* $(BUILD)/$(1)/stamps/final-*
+	$$(call orfs,$(1)) do-route
+	touch $$@
+
+$$(call stamp,$(1),final,%): $$(call stamp,$(1),route,$$($(1)_route_hash))
+	rm -f $(BUILD)/$(1)/stamps/final-*
+	$$(call orfs,$(1)) do-finish
+	$$(call orfs,$(1)) do-gds
+	touch $$@
+
 # A stamp without its database is stale.
-$$(foreach stage,synth:1_synth floorplan:2_floorplan place:3_place cts:4_cts, \
+$$(foreach stage,synth:1_synth floorplan:2_floorplan place:3_place cts:4_cts route:5_route final:6_final, \
   $$(if $$(wildcard $(BUILD)/$(1)/results/$$(lastword $$(subst :, ,$$(stage))).odb),, \
     $$(shell rm -f $(BUILD)/$(1)/stamps/$$(firstword $$(subst :, ,$$(stage)))-*)))
 
@@ -88,9 +103,15 @@ check-floorplan-$(2): place-$(2)
 	CHECK_ODB=$(BUILD)/$(1)/results/3_place.odb CHECK_SYNTH_ODB=$(BUILD)/$(1)/results/1_synth.odb \
 	  $$(call orfs_script,$(1),scripts/check_floorplan.py,check_floorplan)
 
+# A level whose flow sets ideal latencies before its tree is reported with them too.
 report-$(2): place-$(2)
 	for mode in $(MODES); do \
-	  CHECK_ODB=$(BUILD)/$(1)/results/3_place.odb CHECK_SDC=$(CURDIR)/constraints/$(1)/$$$$mode.sdc CHECK_MODE=$$$$mode \
+	  sdc=$(CURDIR)/constraints/$(1)/$$$$mode.sdc; \
+	  if [ -f flow/$(1)/ideal_latency.tcl ]; then \
+	    { cat $$$$sdc; echo "source $(CURDIR)/flow/$(1)/ideal_latency.tcl"; } > $(BUILD)/$(1)/reports/$$$$mode.ideal.sdc; \
+	    sdc=$(BUILD)/$(1)/reports/$$$$mode.ideal.sdc; \
+	  fi; \
+	  CHECK_ODB=$(BUILD)/$(1)/results/3_place.odb CHECK_SDC=$$$$sdc CHECK_MODE=$$$$mode \
 	    $$(call orfs_script,$(1),flow/lib/report_placed.tcl,placed_$$$$mode) > $(BUILD)/$(1)/reports/placed_$$$$mode.txt; \
 	  grep ' WNS ' $(BUILD)/$(1)/reports/placed_$$$$mode.txt; \
 	done

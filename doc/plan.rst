@@ -551,6 +551,29 @@ With a 1.15 ns offset it is 5.45 ns. The read capture beside the strip gets
 the offset back: 7.27 + 1.0 - 5.32 - 0.22 = 2.73 ns for the wire and the
 capture flop's setup at slow.
 
+The partition sends each request's bank one-hot from its request register
+(``lb_rd_bank``, ``lb_wr_bank``), so no decode stands between the long wire
+and the bank's arbiter. The strip BIST compares the read data one cycle after
+it is registered beside the strip, because the SRAM's clock to output leaves
+no room for the compare in the capture cycle. The march then needs one more
+cycle before ``BIST_EN`` falls.
+
+How the flow builds the offset and the balance:
+
+- Until the tree exists, the strips' clock pins carry the offset as negative
+  ideal latency, so placement and repair see the paths that the finished
+  tree will give. The partitions need no such latency, because the timer
+  already takes the clock tree path of the partition's views (1.88 to
+  2.25 ns at slow) off an ideal clock at the partition's pin.
+- After the stock tree, each strip is moved up its bank's tree to the first
+  net that arrives at least the offset plus 0.35 ns for its own buffer ahead
+  of the bank registers' mean arrival, and hangs on that net through a
+  buffer of its own beside its clock pins. The clock-tree log gives every
+  strip's offset at slow.
+- Each bank's logic is fenced under its column. The fence spans the column
+  plus 60 um on each side and is sized from the bank's synthesized cell area
+  at 55% density.
+
 Partition ports
 ~~~~~~~~~~~~~~~
 

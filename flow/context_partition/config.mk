@@ -55,3 +55,9 @@ export CTS_BUF_DISTANCE = 100
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(BLOCK_DIR)/clock.tcl
 export FLOW_SDC_FILE = $(SDC_FILE)
+# ROUTING
+# Plain filler cells without decaps, as the sign-off notes for this kit advise.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+
+# FINISHING

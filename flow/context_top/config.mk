@@ -41,6 +41,7 @@ export SYNTH_MINIMUM_KEEP_SIZE = 2000
 export ABC_AREA = 1
 
 # FLOORPLAN
+export SRAM_NAME = $(SRAM)
 export CORE_UTILIZATION = $(TOP_UTILIZATION)
 export CORE_ASPECT_RATIO = $(TOP_ASPECT_RATIO)
 export CORE_MARGIN = $(TOP_MARGIN_UM)
@@ -69,4 +70,11 @@ export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(BLOCK_DIR)/clock.tcl
+# 0.5 ns at fast is the bound, and a cell branch scales about 2.3 times from fast to slow.
+export SRAM_CLOCK_OFFSET_NS = 1.15
 export FLOW_SDC_FILE = $(SDC_FILE)
+# ROUTING
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+
+# FINISHING

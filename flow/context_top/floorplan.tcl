@@ -62,6 +62,43 @@ if {$placed_srams != $::env(SRAM_COUNT)} {
   error "placed $placed_srams SRAMs, not $::env(SRAM_COUNT)"
 }
 
+# IDEAL LATENCIES
+source [file join [file dirname [info script]] ideal_latency.tcl]
+
+# BANK REGIONS
+# Each bank's logic is fenced under its own column, between strip 0's pins and the partition row, so that the
+# placer cannot gather the four banks in the middle of the die (runs r03). The fence is sized from the bank's
+# synthesized area at the density set below and spans the column's width plus a margin on each side.
+set bank_density 0.55
+set bank_margin 60.0
+foreach bank {0 1 2 3} {
+  set members {}
+  set area 0.0
+  foreach inst [$block getInsts] {
+    if {[regexp [format {g_bank\\?\[%d\\?\][./]u_bank} $bank] [$inst getName]] && ![[$inst getMaster] isBlock]} {
+      lappend members $inst
+      set area [expr {$area + [microns [[$inst getMaster] getWidth]] * [microns [[$inst getMaster] getHeight]]}]
+    }
+  }
+  if {[llength $members] == 0} {
+    error "no cells found for bank $bank"
+  }
+  lassign [lindex [dict get $plan origins] $bank] partition_x
+  set x0 [snap_down [expr {$partition_x + ($partition_side - $sram_width) / 2 - $bank_margin}] $::site_width]
+  set x1 [snap_up [expr {$partition_x + ($partition_side + $sram_width) / 2 + $bank_margin}] $::site_width]
+  set top [snap_down [expr {$strip_y(0) - 10.0}] $::row_height]
+  set bottom [snap_down [expr {$top - $area / $bank_density / ($x1 - $x0)}] $::row_height]
+  set region [odb::dbRegion_create $block bank$bank]
+  $region setRegionType EXCLUSIVE
+  odb::dbBox_create $region [dbu $x0] [dbu $bottom] [dbu $x1] [dbu $top]
+  set group [odb::dbGroup_create $region bank$bank]
+  foreach inst $members {
+    $group addInst $inst
+  }
+  utl::info FLW 921 [format "Bank %d: %d cells, %.0f um2 in a fence of %.1f x %.1f um." \
+    $bank [llength $members] $area [expr {$x1 - $x0}] [expr {$top - $bottom}]]
+}
+
 # KEEP-OUT
 make_window [dict get $plan keepout] {Metal1 Metal2 Metal3 Metal4}
 

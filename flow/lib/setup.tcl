@@ -363,3 +363,32 @@ proc buffer_input_port {bterm master_name} {
   $buffer setPlacementStatus PLACED
   return 1
 }
+
+# Repair can string long chains of single-load rebuffer cells on a side path and then fail on it. Every rebuffer
+# cell in a chain of at least min_length such cells is removed, and the caller repairs again.
+proc remove_buffer_chains {min_length} {
+  set block [ord::get_db_block]
+  set chained {}
+  foreach inst [$block getInsts] {
+    if {![string match rebuffer* [$inst getName]]} continue
+    set length 1
+    set next $inst
+    while {true} {
+      set loads [lmap iterm [[[$next findITerm X] getNet] getITerms] {
+        if {[$iterm getIoType] eq "INPUT"} {set iterm} else continue
+      }]
+      if {[llength $loads] != 1 || ![string match rebuffer* [[[lindex $loads 0] getInst] getName]]} break
+      set next [[lindex $loads 0] getInst]
+      incr length
+      if {$length >= $min_length} break
+    }
+    if {$length >= $min_length} {
+      lappend chained [$inst getName]
+    }
+  }
+  set names [lsort -unique $chained]
+  utl::info FLW 940 "Removing [llength $names] rebuffer cells that head chains of $min_length or more."
+  if {[llength $names] > 0} {
+    remove_buffers {*}$names
+  }
+}

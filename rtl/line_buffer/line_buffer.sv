@@ -2,6 +2,7 @@
 module line_buffer (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               rst_early_n,     // one cycle ahead of rst_n
   input  logic               test_mode,
   // read requests, one per partition
   input  logic [3:0]         rd_valid,
@@ -70,6 +71,7 @@ module line_buffer (
     line_buffer_bank u_bank (
       .clk                (clk),
       .rst_n              (rst_n),
+      .rst_early_n        (rst_early_n),
       .test_mode          (test_mode),
       .read_arrive        (read_arrive[bank]),
       .read_arrive_index  (read_index),

@@ -2,6 +2,7 @@
 module line_buffer_bank (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              rst_early_n,      // one cycle ahead of rst_n
   input  logic              test_mode,
   // requests, one per engine
   input  logic [3:0]        read_arrive,
@@ -33,6 +34,49 @@ module line_buffer_bank (
   output logic              busy
 );
 
+  // BIST CONTROLS
+  // The controller's signals are registered at the bank, so each crosses the die once from a flop and the strips and
+  // arbiters see local flops. The BIST port enables clear on the early reset, one cycle ahead of BIST_EN.
+  logic       hold;
+  logic       strip_bist_enable;
+  logic       strip_bist_write;
+  logic [7:0] strip_bist_write_addr;
+  logic       strip_bist_write_value;
+  logic       strip_bist_read;
+  logic [7:0] strip_bist_read_addr;
+  logic       strip_bist_read_expect;
+  logic       strip_bist_clear;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      hold                   <= 1'b0;
+      strip_bist_enable      <= 1'b0;
+      strip_bist_write_addr  <= '0;
+      strip_bist_write_value <= 1'b0;
+      strip_bist_read_addr   <= '0;
+      strip_bist_read_expect <= 1'b0;
+      strip_bist_clear       <= 1'b0;
+    end else begin
+      hold                   <= bist_hold;
+      strip_bist_enable      <= bist_enable;
+      strip_bist_write_addr  <= bist_write_addr;
+      strip_bist_write_value <= bist_write_value;
+      strip_bist_read_addr   <= bist_read_addr;
+      strip_bist_read_expect <= bist_read_expect;
+      strip_bist_clear       <= bist_clear;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_early_n) begin
+    if (!rst_early_n) begin
+      strip_bist_write <= 1'b0;
+      strip_bist_read  <= 1'b0;
+    end else begin
+      strip_bist_write <= bist_write;
+      strip_bist_read  <= bist_read;
+    end
+  end
+
   // READ BUFFERS
   logic [3:0]      read_waiting;
   logic [3:0][7:0] read_head_index;
@@ -61,7 +105,7 @@ module line_buffer_bank (
     assign read_room[engine] = !in_flight[engine][1];
   end
 
-  assign read_request = read_waiting & read_room & {4{!bist_hold}};
+  assign read_request = read_waiting & read_room & {4{!hold}};
 
   line_buffer_arbiter u_read_arbiter (
     .clk     (clk),
@@ -111,7 +155,7 @@ module line_buffer_bank (
   logic [7:0]  write_index;
   logic [95:0] write_data;
 
-  assign write_request = write_waiting & {4{!bist_hold}};
+  assign write_request = write_waiting & {4{!hold}};
 
   line_buffer_arbiter u_write_arbiter (
     .clk     (clk),
@@ -213,53 +257,40 @@ module line_buffer_bank (
       .read_enable        (read_enable),
       .read_address       (read_index),
       .read_data          (strip_read_data[slice]),
-      .bist_enable        (bist_enable),
-      .bist_write         (bist_write),
-      .bist_write_address (bist_write_addr),
+      .bist_enable        (strip_bist_enable),
+      .bist_write         (strip_bist_write),
+      .bist_write_address (strip_bist_write_addr),
       .bist_write_data    (strip_bist_data[slice]),
-      .bist_read          (bist_read),
-      .bist_read_address  (bist_read_addr)
+      .bist_read          (strip_bist_read),
+      .bist_read_address  (strip_bist_read_addr)
     );
 
     line_buffer_strip_bist u_strip_bist (
       .clk              (clk),
       .rst_n            (rst_n),
-      .bist_write_value (bist_write_value),
+      .bist_write_value (strip_bist_write_value),
       .bist_write_data  (strip_bist_data[slice]),
-      .bist_read        (bist_read),
-      .bist_read_expect (bist_read_expect),
+      .bist_read        (strip_bist_read),
+      .bist_read_expect (strip_bist_read_expect),
       .read_data        (strip_read_data[slice]),
-      .bist_clear       (bist_clear),
+      .bist_clear       (strip_bist_clear),
       .fail             (strip_fail[slice])
     );
 
-    // The forwarding select sits ahead of the capture, so the response cycle only picks a buffer
-    always_ff @(posedge clk) begin
-      capture[32*slice +: 32] <= forward ? forward_data[32*slice +: 32] : strip_read_data[slice];
-    end
-  end
-
-  // RESPONSE STAGE
-  logic [3:0] response_arrive;    // one-hot engine of the captured read
-  logic [7:0] response_stage_index;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) response_arrive <= '0;
-    else        response_arrive <= access_engine;
-  end
-
-  always_ff @(posedge clk) begin
-    response_stage_index <= access_index;
+    // The forwarding select sits ahead of the response buffers, which capture the read
+    assign capture[32*slice +: 32] = forward ? forward_data[32*slice +: 32] : strip_read_data[slice];
   end
 
   // RESPONSE BUFFERS
+  // The read is captured straight into its engine's buffer at the end of the access cycle, so every response leaves
+  // the bank from a register.
   for (genvar engine = 0; engine < 4; engine++) begin : g_response_queue
-    line_buffer_bypass_queue #(.WIDTH(104), .DEPTH(2)) u_response_queue (
+    line_buffer_response_queue #(.WIDTH(104)) u_response_queue (
       .clk          (clk),
       .rst_n        (rst_n),
       .test_mode    (test_mode),
-      .arrive       (response_arrive[engine]),
-      .arrive_entry ({response_stage_index, capture}),
+      .arrive       (access_engine[engine]),
+      .arrive_entry ({access_index, capture}),
       .take         (response_taken[engine]),
       .waiting      (response_pending[engine]),
       .head_entry   ({response_index[engine], response_data[engine]})

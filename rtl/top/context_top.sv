@@ -555,6 +555,7 @@ module context_top (
   line_buffer u_line_buffer (
     .clk              (clk_top),
     .rst_n            (core_rst_n),
+    .rst_early_n      (core_rst_early_n),
     .test_mode        (test_mode),
     .rd_valid         (lb_rd_valid),
     .rd_bank          (lb_rd_bank),

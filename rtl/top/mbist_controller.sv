@@ -22,11 +22,14 @@ module mbist_controller (
   output logic [15:0] status
 );
 
-  typedef enum logic [2:0] {
+  // Every control reaches the strips through a register at its bank, one cycle after it leaves here.
+  typedef enum logic [3:0] {
     IDLE,
-    PREPARE,      // functional enables low, BIST_EN still low
+    PREPARE,      // the hold reaches the banks
+    ARM,          // functional enables low at every strip, BIST_EN still low
     MARCH,        // one step of an element each cycle
-    SETTLE,       // last read captured beside its strip
+    SETTLE,       // last read reaches the strips
+    CAPTURE,      // last read captured beside its strip
     COMPARE,      // last read compared
     DISABLE,      // BIST_EN falls at the end of this cycle
     RELEASE       // BIST_EN low, functional enables still held
@@ -104,6 +107,10 @@ module mbist_controller (
         end
 
         PREPARE: begin
+          phase <= ARM;
+        end
+
+        ARM: begin
           phase       <= MARCH;
           bist_enable <= 1'b1;
           element     <= '0;
@@ -123,6 +130,10 @@ module mbist_controller (
         end
 
         SETTLE: begin
+          phase <= CAPTURE;
+        end
+
+        CAPTURE: begin
           phase <= COMPARE;
         end
 
