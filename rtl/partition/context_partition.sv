@@ -251,6 +251,7 @@ module context_partition #(
     .push_bx          (write_bx),
     .push_column      (bottom_column),
     .push_data        (write_record),
+    .pending          (pending),
     .pending_after    (pending_after),
     .returned_valid   (returned_valid),
     .returned_column  (returned_column),

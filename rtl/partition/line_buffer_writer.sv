@@ -11,6 +11,7 @@ module line_buffer_writer #(
   input  logic [9:0]       push_column,
   input  logic [95:0]      push_data,
 
+  input  logic [DEPTH:0]   pending,          // above marks before this cycle's response
   input  logic [DEPTH:0]   pending_after,    // above marks after this cycle's response
   input  logic             returned_valid,
   input  logic [9:0]       returned_column,
@@ -55,12 +56,14 @@ module line_buffer_writer #(
   // A bottom-row column is entry bx of its own CTU, whose mark also counts this cycle's response.
   assign push_returned = !pending_after[{1'b0, push_bx}];
 
-  // An empty queue lets a new bottom-row write leave in the cycle it is packed.
+  // An empty queue lets a new bottom-row write leave in the cycle it is packed. Its leave decision reads the marks
+  // before this cycle's response, which keeps the response match off the write-back ready path. A write whose
+  // column returns in the same cycle enters the queue with its mark and leaves from there a cycle later.
   assign queue_empty        = (count == 3'd0);
   assign candidate_valid    = !queue_empty || push_valid;
   assign candidate_column   = queue_empty ? push_column : entry_column[head];
   assign candidate_data     = queue_empty ? push_data : entry_data[head];
-  assign candidate_returned = queue_empty ? push_returned : entry_returned[head];
+  assign candidate_returned = queue_empty ? !pending[{1'b0, push_bx}] : entry_returned[head];
   assign candidate_bank     = candidate_column[1:0] + candidate_column[5:4];
   assign leave              = candidate_valid && candidate_returned && (credit[candidate_bank] != 3'd0);
 
