@@ -60,7 +60,9 @@ export SCAN_CHAINS = 16
 # PLACEMENT
 export PLACE_DENSITY = 0.62
 export PLACED_UTILIZATION_LIMIT = 62
-export GPL_TIMING_DRIVEN = 1
+# Timing-driven placement stopped in its rebuffering (RSZ-2008 on an input port buffer) with the bank fences in, so
+# the fences group the banks and repair after placement closes timing.
+export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(BLOCK_DIR)/place.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_LIB)/place_repair.tcl
