@@ -554,8 +554,9 @@ the partition holds a write credit for its bank. Each queued write keeps its
 own record of that response, so it still leaves in order after the next CTU's
 command, and a write queued while a new fill waits counts only responses of
 the new fill. A bottom-row write-back accepted in cycle n that leaves at once
-reaches its bank in cycle n + 2. One whose column's fill response returns in
-the cycle that it is packed leaves from the queue one cycle later.
+reaches its bank in cycle n + 2. It leaves at once only when its column's
+fill response has returned before the cycle in which it is packed; otherwise
+it leaves from the queue, one cycle later at the earliest.
 ``eng_wb_ready`` is low while the queue is full. Six entries let the engine
 write back a CTU's bottom row while the fill's last responses are still on
 their way, which the sustained read rate needs.

@@ -23,13 +23,13 @@ module above_register_file #(
   output logic [PORTS-1:0][95:0]                read_above,
   output logic [PORTS-1:0][95:0]                read_above_right,
 
+  output logic [DEPTH:0]                        pending_mark,  // loaded by the command, cleared by responses
   output logic [DEPTH:0]                        pending,
   output logic [DEPTH:0]                        pending_after, // without a new command
   output logic [DEPTH:0]                        written
 );
 
   logic [95:0]  entries [DEPTH+1];
-  logic [DEPTH:0] pending_mark;
   logic [DEPTH:0] written_mark;
   logic [DEPTH:0] fill_range;
   logic [DEPTH:0] in_picture;

@@ -199,6 +199,7 @@ module context_partition #(
   logic [STAGES-1:0][3:0]               above_column;
   logic [STAGES-1:0][95:0]              above_data;
   logic [STAGES-1:0][95:0]              above_right_data;
+  logic [DEPTH:0]                       pending_mark;
   logic [DEPTH:0]                       pending;
   logic [DEPTH:0]                       pending_after;
   logic [DEPTH:0]                       written;
@@ -235,6 +236,7 @@ module context_partition #(
     .read_column      (above_column),
     .read_above       (above_data),
     .read_above_right (above_right_data),
+    .pending_mark     (pending_mark),
     .pending          (pending),
     .pending_after    (pending_after),
     .written          (written)
@@ -251,7 +253,7 @@ module context_partition #(
     .push_bx          (write_bx),
     .push_column      (bottom_column),
     .push_data        (write_record),
-    .pending          (pending),
+    .pending_mark     (pending_mark),
     .pending_after    (pending_after),
     .returned_valid   (returned_valid),
     .returned_column  (returned_column),

@@ -11,7 +11,7 @@ module line_buffer_writer #(
   input  logic [9:0]       push_column,
   input  logic [95:0]      push_data,
 
-  input  logic [DEPTH:0]   pending,          // above marks before this cycle's response
+  input  logic [DEPTH:0]   pending_mark,     // fill marks before this cycle's response, without the picture mask
   input  logic [DEPTH:0]   pending_after,    // above marks after this cycle's response
   input  logic             returned_valid,
   input  logic [9:0]       returned_column,
@@ -56,14 +56,14 @@ module line_buffer_writer #(
   // A bottom-row column is entry bx of its own CTU, whose mark also counts this cycle's response.
   assign push_returned = !pending_after[{1'b0, push_bx}];
 
-  // An empty queue lets a new bottom-row write leave in the cycle it is packed. Its leave decision reads the marks
-  // before this cycle's response, which keeps the response match off the write-back ready path. A write whose
-  // column returns in the same cycle enters the queue with its mark and leaves from there a cycle later.
+  // An empty queue lets a new bottom-row write leave in the cycle it is packed once its column's fill mark is clear.
+  // That decision reads the mark register alone, which keeps the response match and the picture edge off the
+  // write-back ready path. Any other write enters the queue with its exact mark and leaves from there.
   assign queue_empty        = (count == 3'd0);
   assign candidate_valid    = !queue_empty || push_valid;
   assign candidate_column   = queue_empty ? push_column : entry_column[head];
   assign candidate_data     = queue_empty ? push_data : entry_data[head];
-  assign candidate_returned = queue_empty ? !pending[{1'b0, push_bx}] : entry_returned[head];
+  assign candidate_returned = queue_empty ? !pending_mark[{1'b0, push_bx}] : entry_returned[head];
   assign candidate_bank     = candidate_column[1:0] + candidate_column[5:4];
   assign leave              = candidate_valid && candidate_returned && (credit[candidate_bank] != 3'd0);
 
