@@ -572,7 +572,8 @@ How the flow builds the offset and the balance:
   strip's offset at slow.
 - Each bank's logic is fenced under its column. The fence spans the column
   plus 60 um on each side and is sized from the bank's synthesized cell area
-  at 55% density.
+  at 45% density, and every cell that the flow adds inside a fence joins
+  its group before it is legalized.
 
 Partition ports
 ~~~~~~~~~~~~~~~

@@ -95,6 +95,7 @@ while {$removed} {
   }
 }
 global_connect
+adopt_fence_members
 detailed_placement
 estimate_parasitics -placement
 
@@ -120,4 +121,5 @@ repair_timing_helper
 remove_buffer_chains 4
 estimate_parasitics -placement
 repair_timing_helper -skip_buffering
+adopt_fence_members
 detailed_placement

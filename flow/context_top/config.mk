@@ -65,6 +65,7 @@ export PLACED_UTILIZATION_LIMIT = 62
 export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(BLOCK_DIR)/place.tcl
+export PRE_DETAIL_PLACE_TCL = $(BLOCK_DIR)/fences.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_LIB)/place_repair.tcl
 
 # CLOCK TREE
@@ -78,5 +79,7 @@ export FLOW_SDC_FILE = $(SDC_FILE)
 # ROUTING
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+# Repair after global routing legalizes its buffers with no hook to keep them in the bank fences.
+export SKIP_INCREMENTAL_REPAIR = 1
 
 # FINISHING

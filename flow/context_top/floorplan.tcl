@@ -69,7 +69,7 @@ source [file join [file dirname [info script]] ideal_latency.tcl]
 # Each bank's logic is fenced under its own column, between strip 0's pins and the partition row, so that the
 # placer cannot gather the four banks in the middle of the die (runs r03). The fence is sized from the bank's
 # synthesized area at the density set below and spans the column's width plus a margin on each side.
-set bank_density 0.55
+set bank_density 0.45
 set bank_margin 60.0
 foreach bank {0 1 2 3} {
   set members {}

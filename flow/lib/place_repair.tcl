@@ -6,6 +6,7 @@ repair_timing_helper -setup -skip_last_gasp
 remove_buffer_chains 4
 estimate_parasitics -placement
 repair_timing_helper -setup -skip_last_gasp -skip_buffering
+adopt_fence_members
 detailed_placement
 estimate_parasitics -placement
 

@@ -392,3 +392,32 @@ proc remove_buffer_chains {min_length} {
     remove_buffers {*}$names
   }
 }
+
+# Cells that repair or the clock tree add join no fence group, and an exclusive fence keeps them out, so a buffer
+# inside a fence could not be legalized. Every ungrouped cell that stands inside a fence joins its group.
+proc adopt_fence_members {} {
+  set block [ord::get_db_block]
+  set fences {}
+  foreach region [$block getRegions] {
+    foreach box [$region getBoundaries] {
+      foreach group [$region getGroups] {
+        lappend fences [list $group [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  if {[llength $fences] == 0} return
+  set adopted 0
+  foreach inst [$block getInsts] {
+    if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock] || ![$inst isPlaced]} continue
+    lassign [$inst getLocation] x y
+    foreach fence $fences {
+      lassign $fence group x0 y0 x1 y1
+      if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
+        $group addInst $inst
+        incr adopted
+        break
+      }
+    }
+  }
+  utl::info FLW 941 "$adopted cells inside fences joined their groups."
+}

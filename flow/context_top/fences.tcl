@@ -1,0 +1,4 @@
+source $::env(FLOW_LIB)/setup.tcl
+
+# FENCES
+adopt_fence_members
