@@ -17,7 +17,7 @@ SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 SRAM = RM_IHPSG13_2P_256x32_c2_bm_bist
 export PARTITION_ABSTRACT = $(PROJECT_ROOT)/build/context_partition/abstract
 export ADDITIONAL_LEFS = $(SRAM_DIR)/lef/$(SRAM).lef $(PARTITION_ABSTRACT)/context_partition.lef
-export ADDITIONAL_GDS = $(SRAM_DIR)/gds/$(SRAM).gds
+export ADDITIONAL_GDS = $(SRAM_DIR)/gds/$(SRAM).gds $(PROJECT_ROOT)/build/context_partition/results/6_final.gds
 
 # CORNERS
 # Synthesis maps against the slow corner, with the partition as its abstract.
