@@ -1120,6 +1120,7 @@ module context_top_tb;
   logic [2:0] held_avail [ENGINES][STAGES];
   info_t held_data [ENGINES][STAGES][3];
   longint last_latency [ENGINES][STAGES];
+  info_t last_response [ENGINES][STAGES][3];
 
   // core reset tracking
   bit core_reset_watch = 0;
@@ -1345,6 +1346,7 @@ module context_top_tb;
         if (response_fire[e][s]) begin
           if (expected_count[e][s] > 0)
             last_latency[e][s] = cycle - expected[e][s][expected_head[e][s]].accept_cycle;
+          last_response[e][s] = held_data[e][s];
           check_response(e, s, rsp_avail[e][s], rsp_left[e][s], rsp_above[e][s], rsp_above_right[e][s]);
         end
       end
@@ -1670,7 +1672,7 @@ module context_top_tb;
     expect_equal($sformatf("APB register 0x%0h", address), data & mask, wanted & mask);
   endtask
 
-  // apb_pready must be low while the APB reset holds the registers
+  // the APB outputs must be cleared while the APB reset holds the registers
   int presetn_low_edges = 0;
   bit pready_watch = 1;
 
@@ -1683,6 +1685,8 @@ module context_top_tb;
         apb_checks++;
         if (apb_pready !== 1'b0)
           fail("apb_pready high during the APB reset");
+        if (apb_prdata !== '0 || apb_pslverr !== 1'b0)
+          fail($sformatf("apb_prdata 0x%0h and apb_pslverr %b during the APB reset", apb_prdata, apb_pslverr));
       end
     end
   end
@@ -2701,10 +2705,14 @@ module context_top_tb;
     // fills that wait for the previous CTU's responses, and fills that continue to the right
     case_fill_wait(1, 0, 576, standard, 0, 0);
     case_fill_wait(3, 2, 640, standard, 0, 0);
+    case_fill_wait(2, 3, 960, standard, 0, 0);
+    case_fill_wait(0, 1, 992, standard, 0, 0);
     case_fill_wait(2, 1, 704, standard, 0, 1);
     case_fill_wait(0, 3, 768, standard, 2, 1);
     case_fill_continue(3, 2, 832, standard);
     case_fill_continue(1, 0, 896, standard);
+    case_fill_continue(2, 3, 512, standard);
+    case_fill_continue(0, 1, 544, standard);
     step(WAVEFRONT_MARGIN);
 
     case_held_by_mbist(standard);
@@ -3170,6 +3178,17 @@ module context_top_tb;
   endtask
 
   // APB
+  // The read data register loads only in a setup phase, so it must still read zero after the reset.
+  task automatic apb_reset_clears(string what);
+    presetn_pulse(6);
+    repeat (4) @(posedge pclk);
+    #19.0;
+    apb_checks++;
+    if (apb_pready !== 1'b1 || apb_prdata !== '0 || apb_pslverr !== 1'b0)
+      fail($sformatf("APB reset %s: apb_pready %b, apb_prdata 0x%0h, apb_pslverr %b before the next access",
+                     what, apb_pready, apb_prdata, apb_pslverr));
+  endtask
+
   task automatic test_apb();
     logic [31:0] data;
     logic [31:0] counters [5];
@@ -3215,6 +3234,13 @@ module context_top_tb;
       apb_access(0, 8'(b), 0, data, error, waits);
       expect_equal($sformatf("ID at 0x%0h", b), data, ID_VALUE);
     end
+
+    // an APB reset clears the read data and the error that the last access left on the bus
+    apb_access(0, REG_ID, 0, data, error, waits);
+    apb_reset_clears("after an ID read");
+    apb_access(0, 8'h20, 0, data, error, waits);
+    apb_reset_clears("after an unmapped read");
+    apb_expect(REG_ID, ID_VALUE);
 
     // read-only registers ignore writes
     /* verilator unroll_disable */
@@ -3646,6 +3672,61 @@ module context_top_tb;
     set_mode_all(MODE_OFF);
   endtask
 
+  // The SRAM enables stay low in capture mode, so a fill read there cannot take any strip of the
+  // column's record from the array. The bank's last read in functional mode is of another column
+  // whose record differs in every strip.
+  task automatic case_capture_read(int writer, int reader, int standard);
+    localparam int TARGET_X0 = 192;   // column 195 is the fill's only one at bank 3
+    localparam int OTHER_X0 = 200;    // column 203 is the fill's last read at bank 3
+    info_t info;
+    record_t target;
+    record_t other;
+    record_t seen;
+    set_mode_all(MODE_MANUAL);
+
+    // records that differ in every kept bit at the two columns of bank 3
+    info = {$urandom, $urandom, $urandom, 1'($urandom)};
+    for (int k = 0; k < 2; k++) begin
+      engine_command(writer, k == 0 ? TARGET_X0 : OTHER_X0, 0, standard, COLUMNS, 3'b000);
+      wait_fill(writer, "capture read");
+      for (int bx = 0; bx < 4; bx++) begin
+        put_writeback(writer, bx, 3, bx < 3 ? random_info() : k == 0 ? info : ~info);
+        settle_engine(writer, "capture read");
+      end
+    end
+    target = pack_info(info, standard);
+    other = pack_info(~info, standard);
+    step(WAVEFRONT_MARGIN);
+    engine_command(reader, OTHER_X0, 0, standard, COLUMNS, 3'b010);
+    query_top_row(reader);
+    drain("capture read");
+
+    @(negedge pclk);
+    pclk_hold = 1;
+    shift_pause(0, 1);
+    model_forget_registers();
+    clk_mode = 2;
+    step();
+    put_command(reader, TARGET_X0, 0, standard, COLUMNS, 3'b010);
+    put_query(reader, 0, 3, 0);
+    step();
+    note_not_taken("capture read: command with its query", fired_command[reader] && fired_query[reader][0]);
+    settle("capture read");
+    drain("capture read");
+    seen = pack_info(last_response[reader][0][1], standard);
+    $display("capture read: column %0d returned %h in capture mode, its record is %h", TARGET_X0 + 3, seen, target);
+    for (int strip = 0; strip < 3; strip++) begin
+      checks++;
+      if (seen[32 * strip +: 32] == target[32 * strip +: 32])
+        fail($sformatf("capture read: strip %0d of column %0d came from the array with its enables held low",
+                       strip, TARGET_X0 + 3));
+    end
+    shift_pause(0, 0);
+    clk_mode = 0;
+    pclk_hold = 0;
+    set_mode_all(MODE_OFF);
+  endtask
+
   // Each partition runs on its own tap of the delay line in shift mode, and the functional logic
   // keeps running on it in the RTL. Fill reads then return no knowable record, so the record
   // checked is the left neighbor, from a write-back made in shift mode before the command.
@@ -3698,6 +3779,7 @@ module context_top_tb;
     knob_wb_block = 10;
     run_picture("before shift", 96, 1, standard, 4);
     case_capture_write(0, 1, 128, standard);
+    case_capture_read(2, 3, standard);
 
     // into shift with every clock low
     step();
