@@ -38,7 +38,9 @@
       "rtl/line_buffer/line_buffer_arbiter.sv",
       "rtl/line_buffer/line_buffer_bank.sv",
       "rtl/line_buffer/line_buffer_bypass_queue.sv",
-      "rtl/line_buffer/line_buffer_response_select.sv",
+      "rtl/line_buffer/line_buffer_response_queue.sv",
+      "rtl/line_buffer/line_buffer_response_arbiter.sv",
+      "rtl/line_buffer/line_buffer_round_robin.sv",
       "rtl/line_buffer/line_buffer_sram.sv",
       "rtl/line_buffer/line_buffer_strip_bist.sv",
       "rtl/line_buffer/line_buffer_write_queue.sv",

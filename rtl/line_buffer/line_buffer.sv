@@ -59,16 +59,16 @@ module line_buffer (
   // BANKS
   logic [3:0][3:0]        read_grant;         // [bank][engine]
   logic [3:0][3:0]        write_grant;        // [bank][engine]
-  logic [3:0][3:0]        response_pending;   // [bank][engine]
-  logic [3:0][3:0]        response_taken;     // [bank][engine]
-  logic [3:0][3:0][7:0]   response_index;     // [bank][engine]
+  logic [3:0][3:0]        response_waiting;   // [bank][engine], after this cycle
+  logic [3:0][3:0]        response_valid;     // [bank][engine]
+  logic [3:0][3:0][9:0]   response_column;    // [bank][engine]
   logic [3:0][3:0][95:0]  response_data;      // [bank][engine]
   logic [3:0]             read_conflict;
   logic [3:0]             forward_hit;
   logic [3:0]             busy;
 
   for (genvar bank = 0; bank < 4; bank++) begin : g_bank
-    line_buffer_bank u_bank (
+    line_buffer_bank #(.BANK(bank)) u_bank (
       .clk                (clk),
       .rst_n              (rst_n),
       .rst_early_n        (rst_early_n),
@@ -80,10 +80,11 @@ module line_buffer (
       .write_arrive_index (write_index),
       .write_arrive_data  (wr_data),
       .write_grant        (write_grant[bank]),
-      .response_pending   (response_pending[bank]),
-      .response_index     (response_index[bank]),
+      .response_waiting_next (response_waiting[bank]),
+      .response_waiting_all  (response_waiting),
+      .response_valid     (response_valid[bank]),
+      .response_column    (response_column[bank]),
       .response_data      (response_data[bank]),
-      .response_taken     (response_taken[bank]),
       .bist_hold          (bist_hold),
       .bist_enable        (bist_enable),
       .bist_write         (bist_write),
@@ -116,30 +117,18 @@ module line_buffer (
   end
 
   // RESPONSE PORTS
-  for (genvar engine = 0; engine < 4; engine++) begin : g_response
-    logic [3:0]       pending;
-    logic [3:0]       taken;
-    logic [3:0][7:0]  index;
-    logic [3:0][95:0] data;
-
-    for (genvar bank = 0; bank < 4; bank++) begin : g_bank
-      assign pending[bank]              = response_pending[bank][engine];
-      assign index[bank]                = response_index[bank][engine];
-      assign data[bank]                 = response_data[bank][engine];
-      assign response_taken[bank][engine] = taken[bank];
+  // At most one bank drives each engine's response in a cycle, and the others drive zero.
+  always_comb begin
+    for (int engine = 0; engine < 4; engine++) begin
+      rsp_valid[engine]  = 1'b0;
+      rsp_column[engine] = '0;
+      rsp_data[engine]   = '0;
+      for (int bank = 0; bank < 4; bank++) begin
+        rsp_valid[engine]  |= response_valid[bank][engine];
+        rsp_column[engine] |= response_column[bank][engine];
+        rsp_data[engine]   |= response_data[bank][engine];
+      end
     end
-
-    line_buffer_response_select u_response_select (
-      .clk        (clk),
-      .rst_n      (rst_n),
-      .pending    (pending),
-      .index      (index),
-      .data       (data),
-      .taken      (taken),
-      .rsp_valid  (rsp_valid[engine]),
-      .rsp_column (rsp_column[engine]),
-      .rsp_data   (rsp_data[engine])
-    );
   end
 
   // EVENTS AND IDLE

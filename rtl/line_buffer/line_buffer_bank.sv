@@ -1,5 +1,7 @@
 // One line-buffer bank: request buffers, arbiters, forwarding, three strips and the response buffers.
-module line_buffer_bank (
+module line_buffer_bank #(
+  parameter int BANK = 0
+) (
   input  logic              clk,
   input  logic              rst_n,
   input  logic              rst_early_n,      // one cycle ahead of rst_n
@@ -12,11 +14,12 @@ module line_buffer_bank (
   input  logic [3:0][7:0]   write_arrive_index,
   input  logic [3:0][95:0]  write_arrive_data,
   output logic [3:0]        write_grant,
-  // responses, one buffer per engine
-  output logic [3:0]        response_pending,
-  output logic [3:0][7:0]   response_index,
-  output logic [3:0][95:0]  response_data,
-  input  logic [3:0]        response_taken,
+  // responses, one buffer per engine; each engine takes one bank's head a cycle
+  output logic [3:0]        response_waiting_next,   // per engine, after this cycle
+  input  logic [3:0][3:0]   response_waiting_all,    // [bank][engine], every bank's waiting_next
+  output logic [3:0]        response_valid,          // per engine, this bank's head taken now
+  output logic [3:0][9:0]   response_column,         // zero unless taken
+  output logic [3:0][95:0]  response_data,           // zero unless taken
   // memory BIST
   input  logic              bist_hold,
   input  logic              bist_enable,
@@ -282,9 +285,17 @@ module line_buffer_bank (
   end
 
   // RESPONSE BUFFERS
-  // The read is captured straight into its engine's buffer at the end of the access cycle, so every response leaves
-  // the bank from a register.
+  // The read is captured straight into its engine's buffer at the end of the access cycle. Each engine's bank
+  // choice is registered here, beside the buffer, and the bank drives its head only while it is chosen, so the
+  // line buffer merges the four banks with an OR.
+  logic [3:0] response_taken;
+
   for (genvar engine = 0; engine < 4; engine++) begin : g_response_queue
+    logic [3:0]  bank_waiting_next;
+    logic [3:0]  bank_grant;
+    logic [7:0]  head_index;
+    logic [95:0] head_data;
+
     line_buffer_response_queue #(.WIDTH(104)) u_response_queue (
       .clk          (clk),
       .rst_n        (rst_n),
@@ -292,9 +303,27 @@ module line_buffer_bank (
       .arrive       (access_engine[engine]),
       .arrive_entry ({access_index, capture}),
       .take         (response_taken[engine]),
-      .waiting      (response_pending[engine]),
-      .head_entry   ({response_index[engine], response_data[engine]})
+      .waiting      (),
+      .waiting_next (response_waiting_next[engine]),
+      .head_entry   ({head_index, head_data})
     );
+
+    for (genvar bank = 0; bank < 4; bank++) begin : g_bank
+      assign bank_waiting_next[bank] = response_waiting_all[bank][engine];
+    end
+
+    line_buffer_response_arbiter u_response_arbiter (
+      .clk          (clk),
+      .rst_n        (rst_n),
+      .pending_next (bank_waiting_next),
+      .grant        (bank_grant)
+    );
+
+    // Column c sits in bank (c + c div 16) mod 4, and bits 3:2 of its index are (c div 16) mod 4.
+    assign response_taken[engine]  = bank_grant[BANK];
+    assign response_valid[engine]  = bank_grant[BANK];
+    assign response_column[engine] = {10{bank_grant[BANK]}} & {head_index, 2'(2'(BANK) - head_index[3:2])};
+    assign response_data[engine]   = {96{bank_grant[BANK]}} & head_data;
   end
 
   // READS IN FLIGHT

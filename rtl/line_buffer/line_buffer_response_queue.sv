@@ -10,6 +10,7 @@ module line_buffer_response_queue #(
   input  logic [WIDTH-1:0] arrive_entry,
   input  logic             take,          // head taken this cycle
   output logic             waiting,       // head valid
+  output logic             waiting_next,  // head valid after this cycle
   output logic [WIDTH-1:0] head_entry
 );
 
@@ -18,7 +19,11 @@ module line_buffer_response_queue #(
   logic                  tail;
   logic [1:0]            count;
 
-  assign waiting    = (count != 2'd0);
+  logic [1:0]            count_next;
+
+  assign count_next   = count + 2'(arrive) - 2'(take);
+  assign waiting      = (count != 2'd0);
+  assign waiting_next = (count_next != 2'd0);
   assign head_entry = entry[head];
 
   // POINTERS
@@ -30,7 +35,7 @@ module line_buffer_response_queue #(
     end else begin
       if (arrive) tail <= !tail;
       if (take)   head <= !head;
-      count <= count + 2'(arrive) - 2'(take);
+      count <= count_next;
     end
   end
 
