@@ -56,6 +56,11 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(BLOCK_DIR)/clock.tcl
 export FLOW_SDC_FILE = $(SDC_FILE)
 # ROUTING
+export PRE_GLOBAL_ROUTE_TCL = $(BLOCK_DIR)/route/global_route.tcl
+# Overflow left after global routing goes to the detailed router rather than stopping the run.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
+# Timing was met after the tree; repair after global routing is left to the ECO stage.
+export SKIP_INCREMENTAL_REPAIR = 1
 # Plain filler cells without decaps, as the sign-off notes for this kit advise.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5

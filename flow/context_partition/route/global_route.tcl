@@ -1,0 +1,6 @@
+# ROUTING RESOURCES
+# Three signal layers carry the partition. With the placement's derates (0.65 on Metal2) global routing kept about
+# 3,400 overflow at the south edge's pin ends and around the monitor window through 30 extra passes, so the router
+# gets more of each layer here.
+set_global_routing_layer_adjustment Metal2 0.45
+set_global_routing_layer_adjustment Metal3-Metal4 0.10
