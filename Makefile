@@ -239,6 +239,45 @@ check-macro-selftest: place-top
 	grep FAIL: $(BUILD)/context_top/selftest/macro_overlap.log
 	@echo "check-placed failed on overlapping macros"
 
+# SCAN SHIFT
+# Every chain shifted in simulation on the layout's netlist, scan_en changed at the earliest allowed time.
+SCAN_SIM := $(BUILD)/scan_shift
+.PHONY: scan-shift-sim scan-shift-sim-top
+scan-shift-sim: place-partition
+	mkdir -p $(SCAN_SIM)
+	scripts/scan_shift_sim.sh --write-netlist $(BUILD)/context_partition/results/3_place.odb $(SCAN_SIM)/context_partition.v
+	scripts/scan_shift_sim.sh --partition $(SCAN_SIM)/context_partition.v --out $(SCAN_SIM)/partition
+	scripts/scan_shift_sim.sh --partition $(SCAN_SIM)/context_partition.v --out $(SCAN_SIM)/partition --selftest
+
+scan-shift-sim-top: scan-shift-sim place-top
+	scripts/scan_shift_sim.sh --write-netlist $(BUILD)/context_top/results/3_place.odb $(SCAN_SIM)/context_top.v \
+	  $(PARTITION_ABSTRACT)/context_partition_slow.lib
+	scripts/scan_shift_sim.sh --top $(SCAN_SIM)/context_top.v --partition $(SCAN_SIM)/context_partition.v --out $(SCAN_SIM)/top
+
+# LAYOUT CHECKS
+# Shift stagger, hold-buffer share, keep-out and flat timing of the routed levels, which signoff does not measure.
+LAYOUT_CHECKS := $(BUILD)/layout_checks
+.PHONY: layout-checks layout-checks-selftest
+layout-checks: final-partition final-top
+	NUM_CORES=$(NUM_CORES) scripts/layout_checks.sh --out $(LAYOUT_CHECKS) --stage final
+
+layout-checks-selftest: final-partition final-top
+	NUM_CORES=$(NUM_CORES) scripts/layout_checks.sh --out $(LAYOUT_CHECKS) --stage final --selftest
+
+# SIGN-OFF
+# Every level to GDS, the sign-off command on each, and the team's own checks.
+.PHONY: signoff
+# Each step runs even when one before it failed, and the target fails if any did.
+signoff: final-partition final-top
+	failed=""; \
+	signoff run signoff/context_partition.toml --out $(BUILD)/signoff/context_partition || failed="$$failed partition"; \
+	signoff run signoff/context_top.toml --out $(BUILD)/signoff/context_top || failed="$$failed top"; \
+	scripts/reset_x_sim.sh || failed="$$failed reset_x_sim"; \
+	for check in scan-shift-sim-top layout-checks layout-checks-selftest; do \
+	  $(MAKE) -j1 $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi
+
 # MODELS
 .PHONY: model
 model:
