@@ -4,3 +4,12 @@
 # gets more of each layer here.
 set_global_routing_layer_adjustment Metal2 0.45
 set_global_routing_layer_adjustment Metal3-Metal4 0.10
+
+# CLOCK WIRES
+# Global routing took the tree's double-spaced rule off one clock net per round of 30 passes while overflow
+# remained, so the clock nets route on the default rule from the start.
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+  }
+}
