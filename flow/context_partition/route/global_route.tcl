@@ -13,3 +13,16 @@ foreach net [[ord::get_db_block] getNets] {
     $net setNonDefaultRule NULL
   }
 }
+
+# INCREMENTAL ROUTES
+# The flow's incremental routes after power recovery take no arguments from the configuration and stop on the
+# overflow that the first route hands on (GRT-0116), so they are given -allow_congestion too.
+if {[info commands ::partition_global_route] eq ""} {
+  rename ::global_route ::partition_global_route
+  proc ::global_route {args} {
+    if {"-end_incremental" in $args && "-allow_congestion" ni $args} {
+      lappend args -allow_congestion
+    }
+    ::partition_global_route {*}$args
+  }
+}
