@@ -4,7 +4,7 @@ Runs
 One row per run that decided something. Timing is the slow corner in
 ``func`` (5% derates, 0.22 ns setup uncertainty, ideal clocks before the
 clock tree), from ``make report-LEVEL``; hold is the worst of both corners.
-Overflow and DRC count come with routing, which no run has reached yet.
+Overflow comes from global routing and the DRC count from detailed routing, which no run has reached yet.
 
 .. list-table::
    :header-rows: 1
@@ -69,3 +69,33 @@ Overflow and DRC count come with routing, which no run has reached yet.
      - 
      - 
      - 3.08 reads per cycle (target 3.5)
+   * - :doc:`r05_top_structure`
+     - top
+     - 6bffbb9
+     - placement
+     - -2.787
+     - -90.1
+     - -0.760 (fast, before the clock tree)
+     - not run
+     - not run
+     - 46.2% placed utilization
+   * - :doc:`r05_top_structure`
+     - top
+     - 6bffbb9, flow 805ab7d
+     - clock tree, stopped in its repair
+     - not read
+     - not read
+     - not read
+     - not run
+     - not run
+     - strip offsets 1.01 to 1.35 ns at slow; insertion about 6.1 ns at slow
+   * - :doc:`r06_partition_route`
+     - partition
+     - de92d07, flow f033309
+     - clock tree
+     - -0.020 placed, -0.004 after the tree (flow's figure)
+     - -0.099 placed
+     - +0.087 placed (fast)
+     - 679 at global route (flow 73c7bb5)
+     - not run
+     - 875,381 placed, 58%

@@ -15,7 +15,7 @@ group clocks.
 
 ![The top after placement: partition row on the south edge, SRAM bank columns on the north edge, the keep-out inside partition 1](runs/pictures/context_top_placed.png)
 
-The design is **not signed off**. Both levels are placed; neither is routed.
+The design is **not signed off**. Both levels are placed and the partition has its clock tree; neither is routed.
 
 ## Documents
 
@@ -29,40 +29,64 @@ The design is **not signed off**. Both levels are placed; neither is routed.
 
 | target | limit | measured | run | commit |
 |---|---|---|---|---|
-| sustained line-buffer reads per cycle | at least 3.5 | 3.08, open | bench `workload` | 5b3f130 |
-| read latency without contention | at most 7 cycles | 7 | bench `latency` | 5b3f130 |
-| bench runs on RTL | all pass | 10 of 10 | `signoff --only bench` | 96a463b |
-| mutants caught, partition | 85% of 30, 70% of 20 | 27 of 30 (90%); control draw passes | `signoff --only mutants` | 96a463b |
-| mutants caught, top | 85% of 30, 70% of 20 | 25 of 30 (83%), open; control draw passes | `signoff --only mutants` | 96a463b |
-| partition placed func WNS, slow | no worse than -0.36 ns | -0.039 ns | runs r02 | 506022e |
-| top placed func WNS, slow | no worse than -0.36 ns | -1.974 ns, open | runs r03 | 583c0a2 or earlier |
-| partition cell area before scan | about 0.60 mm2 fits the row | 0.765 mm2, over plan | runs r02 | 506022e |
-| top logic area | 0.45 mm2 planned | 1.156 mm2, over plan | runs r03 | 583c0a2 or earlier |
+| sustained line-buffer reads per cycle | at least 3.5 | 3.03, open | bench `workload` | 6bffbb9 |
+| read latency without contention | at most 7 cycles | 7 | bench `latency` | 6bffbb9 |
+| bench runs on RTL | all pass | 10 of 10 runs (15 items) | `signoff --only bench` | 6bffbb9 |
+| mutants caught, top | 26 of 30, 14 of 20 | 26 of 30 and 18 of 20 | `signoff --only mutants` | 8d0a948 |
+| mutants caught, partition | 26 of 30, 14 of 20 | 27 of 30 and 18 of 20 | `signoff --only mutants` (bench branch) | e3de14c |
+| partition placed func WNS, slow | no worse than -0.36 ns | -0.020 ns | runs r06 | de92d07 |
+| partition after clock tree, flow's own figure | | WNS -0.004 ns, no hold violation | runs r06 | f033309 |
+| partition global routing | no overflow | 679 overflow on Metal2 to Metal4, open | runs r06 | 73c7bb5 |
+| top placed func WNS, slow | no worse than -0.36 ns | see the runs table; open | runs r05 | |
+| strip clock offset after the tree, slow | at least 1.0 ns | 1.01 to 1.35 ns | runs r05 | 805ab7d |
+| partition cell area before scan | about 0.60 mm2 fits the row | 0.765 mm2, over plan | runs r06 | de92d07 |
 | partition outline, square at 58% | | 1253.28 um side | runs r02 | 506022e |
-| top outline, 1.6:1 at 53% | | 5033.28 x 3144.96 um | runs r03 | 583c0a2 or earlier |
-| early sign-off (sdc, constrained, exceptions) | pass | pass at both levels | `signoff --early` | af9ae81 |
+| top outline, 1.6:1 at 53% | | 5124.00 x 3202.08 um | runs r05 | 6bffbb9 |
+| scan shift simulation, partition (placed netlist, no SDF) | every chain shifts | 16 chains of 500, pass; self-test fails both damaged copies | `make scan-shift-sim` | cdae458 |
+| early sign-off (sdc, constrained, exceptions) | pass | pass at both levels | `signoff --early` in CI | e83b27f |
 | control outputs known after reset (Icarus, four-state) | none unknown | 36 of 36 known | `scripts/reset_x_sim.sh` | 675238e |
 | Murphi models of the bank messages and pipeline | no error, no deadlock | pass | `make model` | a4874b7 |
-| timing in every mode after routing, DRC, LVS, IR drop, stagger, hold-buffer share | see the limits | not run | | |
+| routed timing in every mode, DRC, LVS, power and IR drop | see the limits | not run | | |
+| stagger, hold-buffer share, keep-out, flat timing on routed layouts | see the plan | not run; the checks ran only on placed and clock-tree databases | `make layout-checks` | cdae458 |
 
 ## Closed and open
 
 Closed: the specification and the reference and Murphi models; the full RTL of
-both levels at `CONTEXT_DEPTH` = 16; the self-checking bench with ten runs;
-constraints for `func`, `shift` and `capture` at both levels; the flow of both
-levels through placement on designed floorplans with scan inserted and
-stitched; the floorplan, placement and reset checks with their self-tests;
-CI.
+both levels at `CONTEXT_DEPTH` = 16; the self-checking bench with ten runs and
+mutant scores above the bar at both levels; constraints for `func`, `shift`
+and `capture` at both levels; the partition placed within 5% of the period;
+the flow of both levels through placement on designed floorplans with scan
+inserted and stitched; the floorplan, placement and reset checks and the
+scan shift simulation, each with its self-test; CI.
 
 Open, each listed in `signoff/pending` where the command judges it:
 
-- The read rate is 3.08 reads per cycle against 3.5.
-- The top's mutant score is 25 of 30 against 26; the five survivors are named in `signoff/pending`.
-- In shift and capture mode, a query of (1, 0) one cycle after the write-back of (0, 0) was seen to go unanswered in partitions 1 and 3 in a trial of the bench; the specification does not define queries in test mode, and the case is not in the bench.
-- The SRAM wrapper's BIST_EN assertion fires from a random start state before reset has acted.
-- The top misses placed timing by 1.97 ns (the SRAM read into the BIST compare and the read request to the far banks); `runs/r03_top_first_place.rst` gives the RTL changes.
+- The read rate is 3.03 reads per cycle against 3.5. The engines' bottom-row
+  queries wait for the fill; the reference model reaches 3.57 only with every
+  CTU's queries and write-backs overlapping its fill.
+- The top is not yet within 5% of the period at placement (runs r05). The
+  worst paths left are the strip inputs for strips 1 and 2, whose pins face
+  the channel above strip 0 while the bank fence lies below it, and the
+  request wire from partition 0 to bank 3.
+- The top's clock tree inserts about 6.1 ns at slow against the partitions'
+  2.1 ns, and is not balanced against them yet.
+- Partition global routing leaves 679 overflow; detailed routing, GDS, the
+  partition's routed views and the full sign-off of either level have not
+  run.
 - Both levels are over their planned area.
-- Clock trees, routing, GDS, the full sign-off and the team's layout checks are not run.
+
+Weaknesses found and not covered by a bench test:
+
+- In test mode the clock gates are open, so the read and write request
+  buffers' entries reload on every edge; a buffered request's column can
+  change. The response buffers keep their column by a load enable.
+- After fill responses return in capture mode, the next queries in
+  functional mode without a reset get an extra response. The specification
+  does not say whether a reset is needed after test mode.
+- The SRAM wrapper's BIST_EN assertion fires from a random start state
+  before reset has acted.
+- The stagger check judges 3.0 ns on arrivals without the 5% derate; with
+  it, the plan's margins are not met by construction.
 
 ## Building and testing
 
@@ -71,12 +95,19 @@ sign-off command on the RTL of both levels (lock, design, bench and mutants),
 the partition's flow through placement with the placement and floorplan
 checks and their self-tests, `signoff --early` on the placed partition and
 on the top's synthesized netlist, and the four-state reset simulation with
-its self-test. It took 10 minutes on this machine at four flow threads.
+its self-test. CI also builds the partition's clock tree, since the top's
+synthesis reads the partition's views. It took 23 minutes on this machine at
+four flow threads, beside other runs.
 
 Other targets: `make synth-partition floorplan-partition place-partition
-cts-partition abstract-partition`, the same with `-top`, `make
-report-partition`, `make check-floorplan-selftest`, and `make model` for the
-Murphi models and the model's unit tests (outside CI).
+cts-partition route-partition final-partition abstract-partition`, the same
+with `-top`, `make report-partition`, `make check-floorplan-selftest`, `make
+scan-shift-sim` and `make scan-shift-sim-top` (scan shift simulation of every
+chain), `make layout-checks` and `make layout-checks-selftest` (stagger,
+hold-buffer share, keep-out and flat timing on the routed levels), `make
+signoff` (both levels to GDS, the sign-off command on each and the team's own
+checks; it fails if any of them fails), and `make model` for the Murphi
+models and the model's unit tests (outside CI).
 
 Tools that the project needs, where they are installed: `signoff`, the
 project's sign-off command (only SIGNOFF PASS is signed off);
