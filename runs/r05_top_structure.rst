@@ -54,4 +54,38 @@ k+3, k, k+1, k+2 after k, because the size cast of an int expression stayed
 signed. With the order corrected the workload gives 3.029 reads per cycle
 (3.076 before).
 
-Results of the placement of this RTL are in the runs table.
+The placement at 6bffbb9 (before the fixes of the last paragraph but one
+were tested) read, from ``placed_func.txt``::
+
+   func slow setup WNS -2.787 TNS -90.133
+   func fast hold WNS -0.760 TNS -2160.121   (before the clock tree)
+   scan_out[5] (output)                                            -2.79
+   .../g_bank[3].u_bank/g_strip[0].u_sram/u_sram/B_MEN             -2.32
+   u_line_buffer.grant_reads[1]$_DFF_PN0_/D                        -1.43
+
+- ``scan_out[5]``: the port buffer stood by bank 0 and drove 1.1 pF to the
+  west edge (5.3 ns of wire). Every west-edge port buffer now stands at its
+  pin (f11eb27, not yet placed in a recorded run).
+- ``B_MEN``: the wrapper's test-mode gate drives the strip pin with a 4.0 ns
+  slew, so the macro's setup table is read far beyond its last index
+  (3.95 ns). Strips 1 and 2 face the channel above strip 0 while the bank's
+  fence lies below it; a second fence box in that channel is the next
+  floorplan change. Not yet run.
+- ``grant_reads`` and ``idle``: the central event counters and idle flag
+  read every bank's grants in the same cycle. Each bank now registers its
+  events and busy flag (f11eb27), not yet placed in a recorded run.
+
+.. image:: pictures/context_top_r05_placed.png
+
+The clock tree of this placement (flow 805ab7d) gave every strip its offset
+ahead of the bank registers' mean arrival at slow, from the clock-tree log::
+
+   g_bank[0] strip 0: strip clock 4.923 ns, bank registers 6.102 ns, offset 1.179 ns
+   g_bank[1] strip 0: strip clock 4.957 ns, bank registers 5.971 ns, offset 1.014 ns
+   g_bank[1] strip 1: strip clock 4.617 ns, bank registers 5.971 ns, offset 1.354 ns
+
+All twelve lie between 1.01 and 1.35 ns, above the 1.0 ns of the plan and
+partly below the 1.15 ns that the fast bound asks for. The fast offsets were
+not read. The tree's insertion of about 6.1 ns at slow is three times the
+partitions' 2.1 ns, so the top's trunks are not balanced against them; the
+run was stopped in the repair after the tree, and its timing was not read.

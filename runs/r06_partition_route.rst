@@ -28,6 +28,11 @@ hold violation. The scan shift simulation of the placed netlist passed: 16
 chains of 500 flops, all 8,000 scan flops, and its self-test failed both
 damaged copies.
 
+The partition after its clock tree (the top's monitor window is the empty
+square):
+
+.. image:: pictures/context_partition_r06_cts.png
+
 Global routing on Metal2 to Metal4 did not converge:
 
 .. list-table::
