@@ -666,7 +666,8 @@ keeps this from happening.
 
 Responses go back to each partition at most one per cycle. Each partition
 takes its responses round robin over the four banks' response buffers. A
-response that finds its buffer empty and is selected goes straight through.
+read's record is captured into its response buffer at the end of its access
+cycle and can go back to the partition in the next cycle.
 
 Read pipeline
 ~~~~~~~~~~~~~

@@ -599,7 +599,7 @@ its input or output delay. The partition keeps 7.27 - 0.22 - budget.
    * - ``lb_rsp_*`` in
      - 6.0 ns
      - 1.05 ns
-     - the response leaves a flop at the top and passes forwarding select, response selection and the return wire to the partition pin within 6.0 ns; with 1.05 ns left, ``lb_rsp`` goes into the partition's response register at the pin
+     - the response leaves its buffer register at the bank, gated by the bank's registered choice for that engine, and passes the OR of the four banks and the return wire to the partition pin within 6.0 ns; with 1.05 ns left, ``lb_rsp`` goes into the partition's response register at the pin
    * - ``lb_rd_credit``, ``lb_wr_credit`` in
      - 5.0 ns
      - 2.05 ns
