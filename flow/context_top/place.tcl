@@ -69,5 +69,19 @@ foreach bterm [$block getBTerms] {
     }
   }
 }
+# OTHER PORT BUFFERS
+# Every other port's buffer stands at its pin on the west edge, so the long wire across the die is the repairable
+# net inside, not the port net (scan_out[5] drove 1.1 pF from bank 0 to its pin).
+set core_x [[$block getCoreArea] xMin]
+foreach bterm [$block getBTerms] {
+  if {[string match eng* [$bterm getName]] || [$bterm getNet] eq "NULL"} continue
+  set pin_box [[lindex [$bterm getBPins] 0] getBBox]
+  foreach iterm [[$bterm getNet] getITerms] {
+    set inst [$iterm getInst]
+    if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      $inst setLocation [expr {$core_x + [dbu 2.0]}] [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    }
+  }
+}
 global_connect
 estimate_parasitics -placement

@@ -31,7 +31,7 @@ module line_buffer (
   input  logic               bist_clear,
   output logic [11:0]        strip_fail,
   output logic               idle,
-  // activity, two cycles after the grant
+  // activity, three cycles after the grant
   output logic [2:0]         event_reads,
   output logic [2:0]         event_writes,
   output logic [2:0]         event_forwards,
@@ -63,8 +63,10 @@ module line_buffer (
   logic [3:0][3:0]        response_valid;     // [bank][engine]
   logic [3:0][3:0][9:0]   response_column;    // [bank][engine]
   logic [3:0][3:0][95:0]  response_data;      // [bank][engine]
-  logic [3:0]             read_conflict;
-  logic [3:0]             forward_hit;
+  logic [3:0]             bank_read;
+  logic [3:0]             bank_write;
+  logic [3:0]             bank_conflict;
+  logic [3:0]             bank_forward;
   logic [3:0]             busy;
 
   for (genvar bank = 0; bank < 4; bank++) begin : g_bank
@@ -95,8 +97,10 @@ module line_buffer (
       .bist_read_expect   (bist_read_expect),
       .bist_clear         (bist_clear),
       .strip_fail         (strip_fail[3*bank +: 3]),
-      .read_conflict      (read_conflict[bank]),
-      .forward_hit        (forward_hit[bank]),
+      .event_read         (bank_read[bank]),
+      .event_write        (bank_write[bank]),
+      .event_conflict     (bank_conflict[bank]),
+      .event_forward      (bank_forward[bank]),
       .busy               (busy[bank])
     );
   end
@@ -132,42 +136,33 @@ module line_buffer (
   end
 
   // EVENTS AND IDLE
-  // A forward is known in the access cycle, so every event is delayed to two cycles after its grant
-  // and the counters see reads and forwards of the same grants.
+  // Each bank registers its events two cycles after the grant, so the counters see reads and forwards of the same
+  // grants three cycles after them. The banks' busy flags come a cycle late, so the requests of the last two
+  // cycles also keep the line buffer from idle.
   function automatic logic [2:0] ones(input logic [3:0] bits);
     ones = 3'(bits[0]) + 3'(bits[1]) + 3'(bits[2]) + 3'(bits[3]);
   endfunction
 
-  logic [3:0] bank_read;
-  logic [3:0] bank_write;
-  logic [2:0] grant_reads;
-  logic [2:0] grant_writes;
-  logic       grant_conflict;
-
-  for (genvar bank = 0; bank < 4; bank++) begin : g_activity
-    assign bank_read[bank]  = |read_grant[bank];
-    assign bank_write[bank] = |write_grant[bank];
-  end
+  logic [3:0] rd_valid_last;
+  logic [3:0] wr_valid_last;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      grant_reads    <= '0;
-      grant_writes   <= '0;
-      grant_conflict <= 1'b0;
+      rd_valid_last  <= '0;
+      wr_valid_last  <= '0;
       event_reads    <= '0;
       event_writes   <= '0;
       event_forwards <= '0;
       event_conflict <= 1'b0;
       idle           <= 1'b1;
     end else begin
-      grant_reads    <= ones(bank_read);
-      grant_writes   <= ones(bank_write);
-      grant_conflict <= |read_conflict;
-      event_reads    <= grant_reads;
-      event_writes   <= grant_writes;
-      event_forwards <= ones(forward_hit);
-      event_conflict <= grant_conflict;
-      idle           <= !(|busy || |rd_valid || |wr_valid);
+      rd_valid_last  <= rd_valid;
+      wr_valid_last  <= wr_valid;
+      event_reads    <= ones(bank_read);
+      event_writes   <= ones(bank_write);
+      event_forwards <= ones(bank_forward);
+      event_conflict <= |bank_conflict;
+      idle           <= !(|busy || |rd_valid || |wr_valid || |rd_valid_last || |wr_valid_last);
     end
   end
 

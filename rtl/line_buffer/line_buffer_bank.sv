@@ -32,9 +32,11 @@ module line_buffer_bank #(
   input  logic              bist_clear,
   output logic [2:0]        strip_fail,
   // activity
-  output logic              read_conflict,
-  output logic              forward_hit,    // read in its access cycle answered by forwarding
-  output logic              busy
+  output logic              event_read,     // all four registered two cycles after the grant
+  output logic              event_write,
+  output logic              event_conflict,
+  output logic              event_forward,  // read answered by forwarding
+  output logic              busy            // registered, a cycle behind the buffers
 );
 
   // BIST CONTROLS
@@ -125,6 +127,8 @@ module line_buffer_bank #(
   end
 
   assign read_enable   = |read_request;
+  logic read_conflict;
+
   assign read_conflict = |(read_waiting & ~read_grant);
 
   // WRITE BUFFERS
@@ -243,6 +247,8 @@ module line_buffer_bank #(
   end
 
   assign forward_data = slot_data[forward_engine][forward_slot];
+  logic forward_hit;
+
   assign forward_hit  = access_valid && forward;
 
   // STRIPS
@@ -336,6 +342,32 @@ module line_buffer_bank #(
     end
   end
 
-  assign busy = |read_waiting || |write_waiting || |in_flight;
+  // ACTIVITY
+  // Registered here, so the line buffer's counters and idle flag read flops of every bank across the die.
+  logic grant_read;
+  logic grant_write;
+  logic grant_conflict;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      grant_read     <= 1'b0;
+      grant_write    <= 1'b0;
+      grant_conflict <= 1'b0;
+      event_read     <= 1'b0;
+      event_write    <= 1'b0;
+      event_conflict <= 1'b0;
+      event_forward  <= 1'b0;
+      busy           <= 1'b0;
+    end else begin
+      grant_read     <= |read_grant;
+      grant_write    <= |write_grant;
+      grant_conflict <= read_conflict;
+      event_read     <= grant_read;
+      event_write    <= grant_write;
+      event_conflict <= grant_conflict;
+      event_forward  <= forward_hit;
+      busy           <= |read_waiting || |write_waiting || |in_flight;
+    end
+  end
 
 endmodule
