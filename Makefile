@@ -41,7 +41,7 @@ define level_rules
 $(1)_synth_hash := $$(call digest,$(1),SYNTHESIS,,$(3) constraints/$(1)/func.sdc $(4))
 $(1)_floorplan_hash := $$(call digest,$(1),FLOORPLAN,$$($(1)_synth_hash),$$(FLOW_LIB_FILES) $$(wildcard flow/$(1)/*.tcl constraints/$(1)/*.sdc))
 $(1)_place_hash := $$(call digest,$(1),PLACEMENT,$$($(1)_floorplan_hash),$$(FLOW_LIB_FILES) $$(wildcard flow/$(1)/*.tcl constraints/$(1)/*.sdc))
-$(1)_cts_hash := $$(call digest,$(1),CLOCK TREE,$$($(1)_place_hash),$$(FLOW_LIB_FILES) $$(wildcard flow/$(1)/*.tcl constraints/$(1)/*.sdc))
+$(1)_cts_hash := $$(call digest,$(1),CLOCK TREE,$$($(1)_place_hash),$$(FLOW_LIB_FILES) $$(wildcard flow/$(1)/*.tcl flow/$(1)/clock/*.tcl constraints/$(1)/*.sdc))
 $(1)_route_hash := $$(call digest,$(1),ROUTING,$$($(1)_cts_hash),$$(FLOW_LIB_FILES) $$(wildcard flow/$(1)/*.tcl flow/$(1)/route/*.tcl constraints/$(1)/*.sdc))
 $(1)_final_hash := $$(call digest,$(1),FINISHING,$$($(1)_route_hash),$$(FLOW_LIB_FILES) $$(wildcard flow/$(1)/*.tcl constraints/$(1)/*.sdc))
 

@@ -72,6 +72,7 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_LIB)/place_repair.tcl
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
 export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(BLOCK_DIR)/clock/pre_cts.tcl
 export POST_CTS_TCL = $(BLOCK_DIR)/clock.tcl
 # 0.5 ns at fast is the bound, and a cell branch scales about 2.3 times from fast to slow.
 export SRAM_CLOCK_OFFSET_NS = 1.15
