@@ -65,6 +65,8 @@ export PLACED_UTILIZATION_LIMIT = 62
 export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(BLOCK_DIR)/place.tcl
+export PRE_RESIZE_TCL = $(BLOCK_DIR)/resize_begin.tcl
+export POST_RESIZE_TCL = $(BLOCK_DIR)/resize_end.tcl
 export PRE_DETAIL_PLACE_TCL = $(BLOCK_DIR)/fences.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_LIB)/place_repair.tcl
 
