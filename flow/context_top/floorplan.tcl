@@ -91,10 +91,6 @@ foreach bank {0 1 2 3} {
   set region [odb::dbRegion_create $block bank$bank]
   $region setRegionType EXCLUSIVE
   odb::dbBox_create $region [dbu $x0] [dbu $bottom] [dbu $x1] [dbu $top]
-  # The pin channel between strips 1 and 2 joins the fence, so the gates that drive those strips sit at their pins.
-  set channel_bottom [snap_up [expr {$strip_y(1) + $sram_height + 2.0}] $::row_height]
-  set channel_top [snap_down [expr {$strip_y(2) - 2.0}] $::row_height]
-  odb::dbBox_create $region [dbu $x0] [dbu $channel_bottom] [dbu $x1] [dbu $channel_top]
   set group [odb::dbGroup_create $region bank$bank]
   foreach inst $members {
     $group addInst $inst
