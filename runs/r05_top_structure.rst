@@ -89,3 +89,34 @@ partly below the 1.15 ns that the fast bound asks for. The fast offsets were
 not read. The tree's insertion of about 6.1 ns at slow is three times the
 partitions' 2.1 ns, so the top's trunks are not balanced against them; the
 run was stopped in the repair after the tree, and its timing was not read.
+
+Placement at f11eb27 (the port buffers at their pins, the bank events and
+busy flag registered), from ``placed_func.txt`` of the same report::
+
+   func slow setup WNS -2.178 TNS -124.637
+   func slow hold WNS 0.246 TNS 0.000
+   func fast hold WNS -0.761 TNS -2159.122   (before the clock tree)
+   .../g_bank[3].u_bank/g_strip[0].u_sram/u_sram/B_MEN      -2.18
+   .../g_bank[3].u_bank/g_strip[2].u_sram/u_sram/B_ADDR[5]  -1.32
+
+The scan outputs and the counters no longer appear. Every remaining path
+ends at a strip's read enable or address:
+
+- ``B_MEN``: the strip gate's ``test_mode`` input came with a 3.9 ns slew.
+  The flow holds ``test_mode`` at 0, because it selects the group clocks,
+  so repair left its net to every strip gate and clock gate unbuffered, and
+  the slew carried to the gate's output took the macro's setup table to
+  3.86 ns. ``test_mode`` is now free for repair_design alone (ec17516); in
+  the next placement its port buffer drove three loads. That placement
+  stopped in detailed placement for the reason below, so its timing was
+  not read.
+- ``B_ADDR`` of strips 1 and 2: the address select in the fence below
+  strip 0 drives the pins in the channel above it (1.4 ns in one
+  ``nand4_1``). A second box per fence over that channel made detailed
+  placement fail (``DPL-0017 cannot place instance
+  ...g_write_queue[0]...stored_data[58]``), since global placement took
+  the fence as one box spanning the strips, so the box was taken out
+  again. The next attempts are a fence that reaches the channel around the
+  column's side, or strips 1 and 2 turned to face strip 0's side.
+
+.. image:: pictures/context_top_r05_placed_f11eb27.png

@@ -99,3 +99,23 @@ Overflow comes from global routing and the DRC count from detailed routing, whic
      - 679 at global route (flow 73c7bb5)
      - not run
      - 875,381 placed, 58%
+   * - :doc:`r05_top_structure`
+     - top
+     - f11eb27
+     - placement
+     - -2.178
+     - -124.6
+     - -0.761 (fast, before the clock tree)
+     - not run
+     - not run
+     - 
+   * - :doc:`r05_top_structure`
+     - top
+     - abf0d65
+     - detailed placement failed (DPL-0017)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 

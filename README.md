@@ -37,7 +37,7 @@ The design is **not signed off**. Both levels are placed and the partition has i
 | partition placed func WNS, slow | no worse than -0.36 ns | -0.020 ns | runs r06 | de92d07 |
 | partition after clock tree, flow's own figure | | WNS -0.004 ns, no hold violation | runs r06 | f033309 |
 | partition global routing | no overflow | 679 overflow on Metal2 to Metal4, open | runs r06 | 73c7bb5 |
-| top placed func WNS, slow | no worse than -0.36 ns | see the runs table; open | runs r05 | |
+| top placed func WNS, slow | no worse than -0.36 ns | -2.178 ns, open | runs r05 | f11eb27 |
 | strip clock offset after the tree, slow | at least 1.0 ns | 1.01 to 1.35 ns | runs r05 | 805ab7d |
 | partition cell area before scan | about 0.60 mm2 fits the row | 0.765 mm2, over plan | runs r06 | de92d07 |
 | partition outline, square at 58% | | 1253.28 um side | runs r02 | 506022e |
@@ -65,9 +65,10 @@ Open, each listed in `signoff/pending` where the command judges it:
   queries wait for the fill; the reference model reaches 3.57 only with every
   CTU's queries and write-backs overlapping its fill.
 - The top is not yet within 5% of the period at placement (runs r05). The
-  worst paths left are the strip inputs for strips 1 and 2, whose pins face
-  the channel above strip 0 while the bank fence lies below it, and the
-  request wire from partition 0 to bank 3.
+  worst paths left end at the strips' read enables and addresses: the
+  test-mode gate's input slew, repaired since but not yet placed in a
+  recorded run, and strips 1 and 2, whose pins face the channel above strip
+  0 while the bank fence lies below it.
 - The top's clock tree inserts about 6.1 ns at slow against the partitions'
   2.1 ns, and is not balanced against them yet.
 - Partition global routing leaves 679 overflow; detailed routing, GDS, the
