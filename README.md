@@ -32,8 +32,8 @@ The design is **not signed off**. Both levels are placed and the partition has i
 | sustained line-buffer reads per cycle | at least 3.5 | 3.03, open | bench `workload` | 6bffbb9 |
 | read latency without contention | at most 7 cycles | 7 | bench `latency` | 6bffbb9 |
 | bench runs on RTL | all pass | 10 of 10 runs (15 items) | `signoff --only bench` | 6bffbb9 |
-| mutants caught, top | 26 of 30, 14 of 20 | 26 of 30 and 18 of 20 | `signoff --only mutants` | 8d0a948 |
-| mutants caught, partition | 26 of 30, 14 of 20 | 27 of 30 and 18 of 20 | `signoff --only mutants` (bench branch) | e3de14c |
+| mutants caught, top | 26 of 30, 14 of 20 | 26 of 30 and 18 of 20 | `signoff --only mutants` | f11eb27 |
+| mutants caught, partition | 26 of 30, 14 of 20 | 27 of 30 and 18 of 20 | `signoff --only mutants` | f11eb27 |
 | partition placed func WNS, slow | no worse than -0.36 ns | -0.020 ns | runs r06 | de92d07 |
 | partition after clock tree, flow's own figure | | WNS -0.004 ns, no hold violation | runs r06 | f033309 |
 | partition global routing | no overflow | 679 overflow on Metal2 to Metal4, open | runs r06 | 73c7bb5 |
@@ -53,7 +53,7 @@ The design is **not signed off**. Both levels are placed and the partition has i
 
 Closed: the specification and the reference and Murphi models; the full RTL of
 both levels at `CONTEXT_DEPTH` = 16; the self-checking bench with ten runs and
-mutant scores above the bar at both levels; constraints for `func`, `shift`
+mutant scores at or above the bar at both levels; constraints for `func`, `shift`
 and `capture` at both levels; the partition placed within 5% of the period;
 the flow of both levels through placement on designed floorplans with scan
 inserted and stitched; the floorplan, placement and reset checks and the
