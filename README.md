@@ -97,7 +97,7 @@ the partition's flow through placement with the placement and floorplan
 checks and their self-tests, `signoff --early` on the placed partition and
 on the top's synthesized netlist, and the four-state reset simulation with
 its self-test. CI also builds the partition's clock tree, since the top's
-synthesis reads the partition's views. It took 23 minutes on this machine at
+synthesis reads the partition's views. It took 34 minutes on this machine at
 four flow threads, beside other runs.
 
 Other targets: `make synth-partition floorplan-partition place-partition
