@@ -52,6 +52,7 @@ Global routing on Metal2 to Metal4 did not converge:
      - 679 (Metal2 157, Metal3 326, Metal4 196)
 
 The overflow sits at both ends of the south pin edge and around the monitor
-window. The run now hands the overflow to the detailed router. Its result
-is in the runs table if it finished before this record was written; the
-README says which.
+window. The flow now hands the overflow to the detailed router. In the run
+that did so, antenna repair after global routing (188 violations, 334
+diodes) was still running after an hour and the run was stopped there, so
+detailed routing has not started yet.
