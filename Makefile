@@ -153,7 +153,7 @@ $(partition_abstract_stamp): $(call stamp,context_partition,cts,$(context_partit
 # The partition through placement, then the checks that must stop a landing. The sign-off runs of the RTL go
 # side by side with the flow; each signoff run has its own folder, since a run empties it.
 CI := $(BUILD)/ci
-SIGNOFF_FUNCTION := lock,design,bench,mutants
+SIGNOFF_FUNCTION := lock,design,bench,coverage,mutants
 
 .PHONY: ci ci-function ci-layout ci-flow ci-early
 # The two halves run side by side as separate serial makes: ORFS names several stages on one command line, and

@@ -92,7 +92,7 @@ Weaknesses found and not covered by a bench test:
 ## Building and testing
 
 The test command is `make ci` (`.ci/run` calls it). It runs the installed
-sign-off command on the RTL of both levels (lock, design, bench and mutants),
+sign-off command on the RTL of both levels (lock, design, bench, coverage and mutants),
 the partition's flow through placement with the placement and floorplan
 checks and their self-tests, `signoff --early` on the placed partition and
 on the top's synthesized netlist, and the four-state reset simulation with
