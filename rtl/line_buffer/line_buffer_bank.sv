@@ -259,6 +259,7 @@ module line_buffer_bank #(
   for (genvar slice = 0; slice < 3; slice++) begin : g_strip
     line_buffer_sram u_sram (
       .clk                (clk),
+      .rst_n              (rst_n),
       .test_mode          (test_mode),
       .write_enable       (write_enable),
       .write_address      (write_index),

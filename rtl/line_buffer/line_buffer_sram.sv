@@ -1,6 +1,7 @@
 // One 256 x 32 two-port strip of the line buffer: port A writes, port B reads.
 module line_buffer_sram (
   input  logic        clk,
+  input  logic        rst_n,            // the bank's reset; read only by the BIST_EN assertion
   input  logic        test_mode,
   // functional ports
   input  logic        write_enable,
@@ -73,20 +74,28 @@ module line_buffer_sram (
 `ifndef SYNTHESIS
   // BIST_EN RULE
   // The datasheet needs MEN and BIST_MEN of both ports low at the edge before BIST_EN takes a new
-  // value and at the edge that takes it. The macro's simulation model does not check this.
+  // value and at the edge that takes it. The macro's simulation model does not check this. The rule is
+  // judged once the bank's reset has acted: from a random start state the reset itself clears BIST_EN
+  // whatever the enables hold, so edges before the first reset and edges in reset are not judged.
   logic any_select;
   logic any_select_last;
   logic bist_mode_last;
+  logic reset_seen = 1'b0;
+  logic running_last = 1'b0;
 
   assign any_select = write_select | read_select | bist_write_select | bist_read_select;
+
+  always @(negedge rst_n) reset_seen <= 1'b1;
 
   always @(posedge clk) begin
     any_select_last <= any_select;
     bist_mode_last  <= bist_mode;
+    running_last    <= reset_seen && rst_n === 1'b1;
   end
 
   always @(posedge clk) begin
-    if ((bist_mode_last === 1'b0 || bist_mode_last === 1'b1) && bist_mode === ~bist_mode_last)
+    if (running_last && rst_n === 1'b1 && (bist_mode_last === 1'b0 || bist_mode_last === 1'b1) &&
+        bist_mode === ~bist_mode_last)
       assert (any_select === 1'b0 && any_select_last === 1'b0)
         else $error("%m: BIST_EN changed from %b with a memory enable high (now %b, before %b)",
                     bist_mode_last, any_select, any_select_last);
