@@ -68,7 +68,7 @@ export POST_GLOBAL_PLACE_TCL = $(BLOCK_DIR)/place.tcl
 export PRE_RESIZE_TCL = $(BLOCK_DIR)/resize_begin.tcl
 export POST_RESIZE_TCL = $(BLOCK_DIR)/resize_end.tcl
 export PRE_DETAIL_PLACE_TCL = $(BLOCK_DIR)/fences.tcl
-export POST_DETAIL_PLACE_TCL = $(FLOW_LIB)/place_repair.tcl
+export POST_DETAIL_PLACE_TCL = $(BLOCK_DIR)/place_repair.tcl
 
 # CLOCK TREE
 export CTS_CLUSTER_SIZE = 8

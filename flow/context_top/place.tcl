@@ -83,5 +83,65 @@ foreach bterm [$block getBTerms] {
     }
   }
 }
+# CORE RESET SYNCHRONIZER
+# The synchronized core reset reaches about 12,000 registers across the die and the four partitions' rst_n pins in
+# one cycle. From the west edge its recovery path to the east banks missed by 0.37 ns (r07); from the middle of
+# the band the tree spans half the width. The pin's input to the first stage is asynchronous, so the wire to the
+# middle costs no timed path.
+set band_bottom [lindex [[$block findInst u_partition0] getOrigin] 1]
+set band_bottom [expr {$band_bottom + [[[$block findInst u_partition0] getMaster] getHeight]}]
+set strip_bottom [[$block getDieArea] yMax]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] && [string match *g_strip* [$inst getName]]} {
+    set strip_bottom [expr {min($strip_bottom, [[$inst getBBox] yMin])}]
+  }
+}
+set reset_x [expr {([[$block getDieArea] xMin] + [[$block getDieArea] xMax]) / 2}]
+set reset_y [expr {($band_bottom + $strip_bottom) / 2}]
+# The synchronizer's flops go there with the test-mode selects that their outputs drive.
+set reset_cells {}
+foreach inst [$block getInsts] {
+  if {[string match u_core_reset.* [$inst getName]] || [string match u_core_reset/* [$inst getName]]} {
+    lappend reset_cells $inst
+  }
+}
+if {[llength $reset_cells] == 0} {
+  error "no cells of the core reset synchronizer found"
+}
+# Up to three levels of logic follow the flops (inverters and test-mode selects), ending at the cells that drive
+# the wide reset nets; a port buffer that a chain's last flop drives stays at its pin.
+set frontier $reset_cells
+for {set level 0} {$level < 3} {incr level} {
+  set next {}
+  foreach inst $frontier {
+    foreach output [$inst getITerms] {
+      if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+      set net [$output getNet]
+      if {[llength [$net getITerms]] > 20 || [llength [$net getBTerms]]} continue
+      foreach iterm [$net getITerms] {
+        set load [$iterm getInst]
+        if {![$iterm isInputSignal] || [[$load getMaster] isSequential] || $load in $reset_cells} continue
+        set drives_port 0
+        foreach load_output [$load getITerms] {
+          if {[$load_output isOutputSignal] && [$load_output getNet] ne "NULL" &&
+              [llength [[$load_output getNet] getBTerms]]} {
+            set drives_port 1
+          }
+        }
+        if {!$drives_port} {
+          lappend reset_cells $load
+          lappend next $load
+        }
+      }
+    }
+  }
+  set frontier $next
+}
+foreach inst $reset_cells {
+  $inst setLocation $reset_x $reset_y
+}
+utl::info FLW 942 [format "%d cells of the core reset synchronizer placed at (%.1f, %.1f) um: %s" \
+  [llength $reset_cells] [microns $reset_x] [microns $reset_y] [lmap inst $reset_cells {$inst getName}]]
+
 global_connect
 estimate_parasitics -placement
