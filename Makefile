@@ -171,7 +171,7 @@ ci-function:
 	signoff run signoff/context_top.toml --only $(SIGNOFF_FUNCTION) --out $(CI)/top_function
 	scripts/reset_x_sim.sh
 	scripts/reset_x_sim.sh --selftest
-	scripts/bist_rule_check.sh
+	scripts/assertion_check.sh
 
 ci-layout: ci-flow
 	$(MAKE) -j1 check-floorplan-selftest

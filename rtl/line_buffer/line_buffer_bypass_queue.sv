@@ -65,9 +65,16 @@ module line_buffer_bypass_queue #(
   end
 
 `ifndef SYNTHESIS
+  // The buffer is judged once its reset has acted: a random start state before the first reset is not.
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk or negedge rst_n) if (rst_n === 1'b0) reset_seen <= 1'b1;
+
   always @(posedge clk) begin
-    if (push && !pop)
-      assert (count != (POINTER + 1)'(DEPTH)) else $error("%m: push into a full buffer");
+    if (reset_seen && rst_n === 1'b1) begin
+      if (push && !pop)
+        assert (count != (POINTER + 1)'(DEPTH)) else $error("%m: push into a full buffer");
+    end
   end
 `endif
 

@@ -69,11 +69,18 @@ module line_buffer_response_queue #(
   end
 
 `ifndef SYNTHESIS
+  // The buffer is judged once its reset has acted: a random start state before the first reset is not.
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk or negedge rst_n) if (rst_n === 1'b0) reset_seen <= 1'b1;
+
   always @(posedge clk) begin
-    if (arrive && !take)
-      assert (count != 2'd2) else $error("%m: response arrived with no free entry");
-    if (take)
-      assert (count != 2'd0) else $error("%m: response taken from an empty buffer");
+    if (reset_seen && rst_n === 1'b1) begin
+      if (arrive && !take)
+        assert (count != 2'd2) else $error("%m: response arrived with no free entry");
+      if (take)
+        assert (count != 2'd0) else $error("%m: response taken from an empty buffer");
+    end
   end
 `endif
 

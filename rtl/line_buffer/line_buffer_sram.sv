@@ -85,7 +85,7 @@ module line_buffer_sram (
 
   assign any_select = write_select | read_select | bist_write_select | bist_read_select;
 
-  always @(negedge rst_n) reset_seen <= 1'b1;
+  always @(posedge clk or negedge rst_n) if (rst_n === 1'b0) reset_seen <= 1'b1;
 
   always @(posedge clk) begin
     any_select_last <= any_select;

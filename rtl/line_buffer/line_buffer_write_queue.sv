@@ -60,11 +60,18 @@ module line_buffer_write_queue (
   end
 
 `ifndef SYNTHESIS
+  // The buffer is judged once its reset has acted: a random start state before the first reset is not.
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk or negedge rst_n) if (rst_n === 1'b0) reset_seen <= 1'b1;
+
   always @(posedge clk) begin
-    if (arrive)
-      assert (slot_valid[tail] === 1'b0) else $error("%m: write arrived with no free entry");
-    if (take)
-      assert (slot_valid[head] === 1'b1) else $error("%m: write taken from an empty buffer");
+    if (reset_seen && rst_n === 1'b1) begin
+      if (arrive)
+        assert (slot_valid[tail] === 1'b0) else $error("%m: write arrived with no free entry");
+      if (take)
+        assert (slot_valid[head] === 1'b1) else $error("%m: write taken from an empty buffer");
+    end
   end
 `endif
 
