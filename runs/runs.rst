@@ -119,3 +119,23 @@ Overflow comes from global routing and the DRC count from detailed routing, whic
      - 
      - 
      - 
+   * - :doc:`r07_top_placed`
+     - top
+     - 7ae0863
+     - placement
+     - -0.474
+     - -22.2
+     - -0.787 (fast, before the clock tree)
+     - not run
+     - not run
+     - 
+   * - :doc:`r07_top_placed`
+     - top
+     - e229374, flow b4747b3
+     - placement
+     - -0.314
+     - -0.389
+     - -0.787 (fast, before the clock tree)
+     - not run
+     - not run
+     - 54% placed

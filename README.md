@@ -13,9 +13,9 @@ round-robin crossbars and read-after-write forwarding), the APB3 registers,
 an IEEE 1149.1 TAP and a March C- memory BIST. Scan shifts with staggered
 group clocks.
 
-![The top after placement: partition row on the south edge, SRAM bank columns on the north edge, the keep-out inside partition 1](runs/pictures/context_top_placed.png)
+![The top after placement (runs r07): partition row on the south edge, SRAM bank columns on the north edge, the keep-out inside partition 1](runs/pictures/context_top_r07_placed.png)
 
-The design is **not signed off**. Both levels are placed and the partition has its clock tree; neither is routed.
+The design is **not signed off**. Both levels are placed within 5% of the period at the slow corner, and the partition has its clock tree; neither is routed yet.
 
 ## Documents
 
@@ -34,10 +34,13 @@ The design is **not signed off**. Both levels are placed and the partition has i
 | bench runs on RTL | all pass | 10 of 10 runs (15 items) | `signoff --only bench` | 6bffbb9 |
 | mutants caught, top | 26 of 30, 14 of 20 | 26 of 30 and 18 of 20 | `signoff --only mutants` | f11eb27 |
 | mutants caught, partition | 26 of 30, 14 of 20 | 27 of 30 and 18 of 20 | `signoff --only mutants` | f11eb27 |
+| RTL coverage of all bench runs, lines and branches | at least 90% | partition 99.7% and 99.1%, top 99.2% and 98.4% | `signoff --only coverage` (in CI) | 7ae0863 |
+| synthesized cells, top (buffers and ties aside) | at most 45,000 (1.5 times 30,000) | 46,022, open | `signoff --only size` | 5e1318c |
+| synthesized cells, partition (buffers and ties aside) | at most 48,000 (1.5 times 32,000) | 45,120 | `signoff --only size` | 5e1318c |
 | partition placed func WNS, slow | no worse than -0.36 ns | -0.020 ns | runs r06 | de92d07 |
 | partition after clock tree, flow's own figure | | WNS -0.004 ns, no hold violation | runs r06 | f033309 |
 | partition global routing | no overflow | 679 overflow on Metal2 to Metal4, open | runs r06 | 73c7bb5 |
-| top placed func WNS, slow | no worse than -0.36 ns | -2.178 ns, open | runs r05 | f11eb27 |
+| top placed func WNS, slow | no worse than -0.36 ns | -0.314 ns (TNS -0.389, two endpoints) | runs r07 | e229374, flow b4747b3 |
 | strip clock offset after the tree, slow | at least 1.0 ns | 1.01 to 1.35 ns | runs r05 | 805ab7d |
 | partition cell area before scan | about 0.60 mm2 fits the row | 0.765 mm2, over plan | runs r06 | de92d07 |
 | partition outline, square at 58% | | 1253.28 um side | runs r02 | 506022e |
@@ -64,11 +67,8 @@ Open, each listed in `signoff/pending` where the command judges it:
 - The read rate is 3.03 reads per cycle against 3.5. The engines' bottom-row
   queries wait for the fill; the reference model reaches 3.57 only with every
   CTU's queries and write-backs overlapping its fill.
-- The top is not yet within 5% of the period at placement (runs r05). The
-  worst paths left end at the strips' read enables and addresses: the
-  test-mode gate's input slew, repaired since but not yet placed in a
-  recorded run, and strips 1 and 2, whose pins face the channel above strip
-  0 while the bank fence lies below it.
+- The top's synthesized netlist has 46,022 cells against the size check's
+  45,000 (in `signoff/pending`).
 - The top's clock tree inserts about 6.1 ns at slow against the partitions'
   2.1 ns, and is not balanced against them yet.
 - Partition global routing leaves 679 overflow; detailed routing, GDS, the
@@ -84,8 +84,6 @@ Weaknesses found and not covered by a bench test:
 - After fill responses return in capture mode, the next queries in
   functional mode without a reset get an extra response. The specification
   does not say whether a reset is needed after test mode.
-- The SRAM wrapper's BIST_EN assertion fires from a random start state
-  before reset has acted.
 - The stagger check judges 3.0 ns on arrivals without the 5% derate; with
   it, the plan's margins are not met by construction.
 
