@@ -57,7 +57,8 @@ The design is **not signed off**. Both levels are placed within 5% of the period
 Closed: the specification and the reference and Murphi models; the full RTL of
 both levels at `CONTEXT_DEPTH` = 16; the self-checking bench with ten runs and
 mutant scores at or above the bar at both levels; constraints for `func`, `shift`
-and `capture` at both levels; the partition placed within 5% of the period;
+and `capture` at both levels; both levels placed within 5% of the period
+(runs r06 and r07);
 the flow of both levels through placement on designed floorplans with scan
 inserted and stitched; the floorplan, placement and reset checks and the
 scan shift simulation, each with its self-test; CI.
