@@ -1233,10 +1233,12 @@ module context_top_tb;
         fail($sformatf("engine %0d: unknown ready", e));
     end
 
-    // core reset: every port refuses transfers once the reset has reached the registers
+    // core reset: every port refuses transfers once the reset has reached the registers. The reset passes the
+    // synchronizer's two flops and the delay flop first, so ports that happen to be quiet from a random start
+    // state before then do not count as the reset having acted.
     quiet = all_ports_quiet();
     if (core_reset_watch) begin
-      if (!core_reset_acted && quiet && cycle > core_reset_fall) begin
+      if (!core_reset_acted && quiet && cycle >= core_reset_fall + 4) begin
         core_reset_acted = 1;
         model_core_reset();
       end
