@@ -63,6 +63,10 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_ste
 export SKIP_INCREMENTAL_REPAIR = 1
 # Plain filler cells without decaps, as the sign-off notes for this kit advise.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
-export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+# Antenna repair after global routing reroutes the diodes' nets with the overflow still present; one such round ran
+# past an hour without ending. Antennas are repaired after detailed routing instead, where each round is one
+# incremental detailed route.
+export SKIP_ANTENNA_REPAIR = 1
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
 
 # FINISHING
