@@ -5,6 +5,11 @@ source $::env(FLOW_LIB)/setup.tcl
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC_FILE)
 unset_case_analysis [get_ports scan_en]
+# scan_en is a constant in every sign-off mode; the flow leaves it free only so that repair sees the shift paths
+# through the scan multiplexers. Its own paths into the scan enables of the APB and TAP registers cross into pclk
+# and tck, where the clk-referenced input brings the tree's latency into bounds that ignore latency (-5.5 ns after
+# the tree, r09), although sign-off never times them.
+set_false_path -from [get_ports scan_en] -to [get_clocks {pclk tck}]
 unset_clock_latency [get_pins -of_objects [get_cells -hierarchical -filter "ref_name == $::env(SRAM_NAME)" *] \
   -filter "direction == input && name =~ *CLK"]
 estimate_parasitics -placement
@@ -30,6 +35,7 @@ proc output_iterm {net} {
 # offset must reach SRAM_CLOCK_OFFSET_NS; the fast corner is read in the clock report.
 set offset $::env(SRAM_CLOCK_OFFSET_NS)
 set branch_delay 0.35
+set strip_buffers {}
 foreach bank {0 1 2 3} {
   set register_clocks {}
   foreach inst [[$block findGroup bank$bank] getInsts] {
@@ -75,7 +81,107 @@ foreach bank {0 1 2 3} {
     set box [[lindex $clock_pins 1] getBBox]
     $buffer setLocation [$box xMin] [expr {[$box yMin] - 4 * [[$buffer getMaster] getHeight]}]
     $buffer setPlacementStatus PLACED
+    lappend strip_buffers [list $bank $inst $buffer]
   }
+  set bank_arrivals($bank) $bank_arrival
+}
+
+# The branch to a strip can be longer than the allowance (0.79 ns of offset at bank 1's strip 0 in r08), so each
+# strip whose offset falls short of the target less 0.1 ns moves its buffer one tree level up, until it reaches it.
+estimate_parasitics -placement
+foreach entry $strip_buffers {
+  lassign $entry bank inst buffer
+  while {$bank_arrivals($bank) - [arrival [$inst findITerm B_CLK]] < $offset - 0.1} {
+    set driver [output_iterm [[$buffer findITerm A] getNet]]
+    if {$driver eq "" || ![string match sg13g2_buf* [[[$driver getInst] getMaster] getName]]} {
+      utl::warn FLW 932 "[$inst getName]: no tree level left above its strip buffer"
+      break
+    }
+    set input [lindex [lmap iterm [[$driver getInst] getITerms] {
+      if {[$iterm getIoType] eq "INPUT" && [$iterm getNet] ne "NULL"} {set iterm} else continue
+    }] 0]
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect [$input getNet]
+    estimate_parasitics -placement
+  }
+}
+
+# PARTITION CLOCK BALANCE
+# Each partition clocks its registers through its own tree, whose insertion its view gives as the clock tree path
+# of its clk pin. The top's tree from the group muxes to its registers is deeper, so the partitions' registers
+# would see the edge ahead of the top's. Each partition's clock net gets a chain of delay cells by its clk pin,
+# added one at a time until the pin's arrival plus the view's mean insertion reaches the top registers' mean
+# arrival, at the slow corner. In shift mode the same chains leave the stagger between groups to the delay line.
+proc view_insertion {lib_file} {
+  set text [read [set channel [open $lib_file]]]
+  close $channel
+  set values {}
+  foreach type {min_clock_tree_path max_clock_tree_path} {
+    set at [string first "timing_type : $type;" $text]
+    if {$at >= 0} {
+      set at [string first "values(\"" $text $at]
+    }
+    if {$at < 0 || ![scan [string range $text [expr {$at + 8}] [expr {$at + 30}]] %f value]} {
+      error "no $type in $lib_file"
+    }
+    lappend values $value
+  }
+  return [expr {([lindex $values 0] + [lindex $values 1]) / 2.0}]
+}
+set insertion [view_insertion $::env(PARTITION_ABSTRACT)/context_partition_slow.lib]
+set top_clocks {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || ![$master isSequential]} continue
+  set clock [$inst findITerm CLK]
+  if {$clock eq "NULL" || [$clock getNet] eq "NULL" || [[$clock getNet] getSigType] ne "CLOCK"} continue
+  if {[string match u_clock_control* [$inst getName]] || [string match *lockup* [$inst getName]]} continue
+  lappend top_clocks [arrival $clock]
+}
+set top_arrival [expr {([tcl::mathop::+ {*}$top_clocks]) / [llength $top_clocks]}]
+# The cells go from the longest delay to a plain buffer: a cell that would carry the partition more than 0.1 ns past
+# the top's registers is taken out again and the next shorter one tried (one dlygate4sd3 overshot by 0.6 ns, r08).
+proc remove_delay_cell {cell pin} {
+  set in_net [[$cell findITerm A] getNet]
+  set out_net [[$cell findITerm X] getNet]
+  $pin disconnect
+  odb::dbInst_destroy $cell
+  odb::dbNet_destroy $out_net
+  $pin connect $in_net
+}
+set delay_masters [lmap name {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2} {
+  [ord::get_db] findMaster $name
+}]
+foreach index {0 1 2 3} {
+  set partition [$block findInst u_partition$index]
+  set pin [$partition findITerm clk]
+  set cells 0
+  foreach master $delay_masters {
+    while {[arrival $pin] + $insertion < $top_arrival - 0.1 && $cells < 40} {
+      set net [$pin getNet]
+      set name "u_partition${index}_clock_delay_$cells"
+      set cell [odb::dbInst_create $block $master $name]
+      set out [odb::dbNet_create $block $name]
+      $out setSigType CLOCK
+      $pin disconnect
+      [$cell findITerm A] connect $net
+      [$cell findITerm X] connect $out
+      $pin connect $out
+      set box [$pin getBBox]
+      $cell setLocation [expr {[$box xMin] + ($cells % 8) * 3 * [$master getWidth]}] \
+        [expr {[$box yMax] + (2 + $cells / 8) * [$master getHeight]}]
+      $cell setPlacementStatus PLACED
+      estimate_parasitics -placement
+      if {[arrival $pin] + $insertion > $top_arrival + 0.1} {
+        remove_delay_cell $cell $pin
+        estimate_parasitics -placement
+        break
+      }
+      incr cells
+    }
+  }
+  utl::info FLW 931 [format "u_partition%d: %d delay cells, clk pin %.3f ns plus view insertion %.3f ns against top registers %.3f ns (slow)" \
+    $index $cells [arrival $pin] $insertion $top_arrival]
 }
 
 # Tree buffers left without loads by the move are removed.
