@@ -1189,9 +1189,10 @@ module context_top_tb;
     bit fill_seen [ENGINES];
     bit quiet;
 
-    // nothing is judged before the first core reset has reached the ports
+    // nothing is judged before the first core reset has reached the ports, at the earliest in the fourth cycle
+    // after the pin falls (the synchronizer's two flops and the delay flop)
     if (!outputs_judged) begin
-      if (core_reset_watch && !core_reset_acted && all_ports_quiet() && cycle > core_reset_fall) begin
+      if (core_reset_watch && !core_reset_acted && all_ports_quiet() && cycle >= core_reset_fall + 4) begin
         core_reset_acted = 1;
         model_core_reset();
       end
