@@ -42,7 +42,8 @@ export PDN_TCL = $(BLOCK_DIR)/pdn.tcl
 export SCAN_CHAINS = 16
 
 # PLACEMENT
-export PLACE_DENSITY = 0.68
+# Close to the core's 58%, so that no region is packed above the rest (global routing overflowed where it was).
+export PLACE_DENSITY = 0.61
 export PLACED_UTILIZATION_LIMIT = 70
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
@@ -63,6 +64,10 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_ste
 export SKIP_INCREMENTAL_REPAIR = 1
 # Plain filler cells without decaps, as the sign-off notes for this kit advise.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
-export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+# Antenna repair after global routing reroutes the diodes' nets with the overflow still present; one such round ran
+# past an hour without ending. Antennas are repaired after detailed routing instead, where each round is one
+# incremental detailed route.
+export SKIP_ANTENNA_REPAIR = 1
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
 
 # FINISHING

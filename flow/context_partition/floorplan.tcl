@@ -24,7 +24,11 @@ foreach stage {parse pred filt} {
     lappend engine eng_${stage}_$field
   }
 }
-place_edge_pins south [ordered_ports $engine] {Metal2 Metal4} $margin [expr {$side - $margin}]
+# The pins keep 60 um clear at each end: global routing overflowed at both ends of this edge (runs r06), where the
+# logic behind the end pins can spread only inwards.
+set engine_inset 60.0
+place_edge_pins south [ordered_ports $engine] {Metal2 Metal4} [expr {$margin + $engine_inset}] \
+  [expr {$side - $margin - $engine_inset}]
 
 # LINE-BUFFER, CLOCK AND TEST PINS
 # North edge. Scan inputs sit at the west end and scan outputs at the east end, next to the neighbouring partitions'
