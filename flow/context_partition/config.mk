@@ -42,7 +42,8 @@ export PDN_TCL = $(BLOCK_DIR)/pdn.tcl
 export SCAN_CHAINS = 16
 
 # PLACEMENT
-export PLACE_DENSITY = 0.68
+# Close to the core's 58%, so that no region is packed above the rest (global routing overflowed where it was).
+export PLACE_DENSITY = 0.61
 export PLACED_UTILIZATION_LIMIT = 70
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
