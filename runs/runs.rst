@@ -4,7 +4,7 @@ Runs
 One row per run that decided something. Timing is the slow corner in
 ``func`` (5% derates, 0.22 ns setup uncertainty, ideal clocks before the
 clock tree), from ``make report-LEVEL``; hold is the worst of both corners.
-Overflow comes from global routing and the DRC count from detailed routing, which no run has reached yet.
+Overflow comes from global routing and the DRC count from detailed routing (its violation count at the last iteration that ran).
 
 .. list-table::
    :header-rows: 1
@@ -139,3 +139,33 @@ Overflow comes from global routing and the DRC count from detailed routing, whic
      - not run
      - not run
      - 54% placed
+   * - :doc:`r08_partition_route`
+     - partition
+     - de92d07, flow 291531f
+     - detailed routing, stopped after iteration 4
+     - -1.906 at global route (flow's figure)
+     - 
+     - 
+     - 679
+     - 4565 after iteration 4
+     - 875,381 placed, 58%
+   * - :doc:`r08_partition_route`
+     - partition
+     - de92d07, flow 6d8e43c
+     - global routing
+     - 0.000 placed (flow's repair)
+     - 0.0
+     - 
+     - 0
+     - 
+     - 875,381 placed, 58%
+   * - :doc:`r09_top_clock`
+     - top
+     - e229374, flow 9daaccb
+     - clock tree probe without repair
+     - -6.03 (-1.23 in clk)
+     - 
+     - -0.79 (fast)
+     - not run
+     - not run
+     - strip offsets 1.08 to 1.45 ns slow; partitions within 0.1 ns of the top registers
