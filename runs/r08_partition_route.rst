@@ -80,3 +80,8 @@ die stays 1253.28 um square. The partition's engine pins moved, so the
 top is placed again from the new views (r07 was placed on the old ones).
 
 This floorplan now goes on to detailed routing.
+
+The partition of the new floorplan after its clock tree (the engine pins,
+green along the south edge, now stop short of both corners):
+
+.. image:: pictures/context_partition_r08_cts.png

@@ -39,7 +39,7 @@ The design is **not signed off**. Both levels are placed within 5% of the period
 | synthesized cells, partition (buffers and ties aside) | at most 48,000 (1.5 times 32,000) | 45,120 | `signoff --only size` | 5e1318c |
 | partition placed func WNS, slow | no worse than -0.36 ns | -0.020 ns | runs r06 | de92d07 |
 | partition after clock tree, flow's own figure | | WNS -0.004 ns, no hold violation | runs r06 | f033309 |
-| partition global routing | no overflow | 679 overflow on Metal2 to Metal4, open | runs r06 | 73c7bb5 |
+| partition global routing | no overflow | 0 overflow on Metal2 to Metal4 (679 before the pins left the south corners) | runs r08 | de92d07, flow 6d8e43c |
 | top placed func WNS, slow | no worse than -0.36 ns | -0.314 ns (TNS -0.389, two endpoints) | runs r07 | e229374, flow b4747b3 |
 | strip clock offset after the tree, slow | at least 1.0 ns | 1.01 to 1.35 ns | runs r05 | 805ab7d |
 | partition cell area before scan | about 0.60 mm2 fits the row | 0.765 mm2, over plan | runs r06 | de92d07 |
@@ -70,11 +70,13 @@ Open, each listed in `signoff/pending` where the command judges it:
   CTU's queries and write-backs overlapping its fill.
 - The top's synthesized netlist has 46,022 cells against the size check's
   45,000 (in `signoff/pending`).
-- The top's clock tree inserts about 6.1 ns at slow against the partitions'
-  2.1 ns, and is not balanced against them yet.
-- Partition global routing leaves 679 overflow; detailed routing, GDS, the
-  partition's routed views and the full sign-off of either level have not
-  run.
+- The top's clock stage now balances each partition against the top's
+  registers with delay cells and checks every strip's offset (runs r09),
+  but has not yet run with its repair on the current placement.
+- The partition routes globally without overflow since its engine pins keep
+  clear of the south corners (runs r08); its detailed routing is the next
+  step. GDS, the routed views and the full sign-off of either level have
+  not run.
 - Both levels are over their planned area.
 
 Weaknesses found and not covered by a bench test:
