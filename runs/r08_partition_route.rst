@@ -75,7 +75,16 @@ globally:
    Total          1021864        555035           54.32%             0 /  0 /  0
 
 against 625,420 of demand and 679 overflow before. Placement repair ended
-with no violating endpoint (``final | ... | 0.000 | 0.0 | 0.0 | 0``). The
+with no violating endpoint (``final | ... | 0.000 | 0.0 | 0.0 | 0``), and
+``make report-partition`` read, with the 5% derates and 0.22 ns uncertainty::
+
+   func slow setup WNS -0.050 TNS -0.740
+   func slow hold WNS 0.286 TNS 0.000
+   func fast hold WNS 0.088 TNS 0.000
+   shift slow setup WNS 18.264
+   capture slow setup WNS 32.680
+
+ The
 die stays 1253.28 um square. The partition's engine pins moved, so the
 top is placed again from the new views (r07 was placed on the old ones).
 

@@ -37,7 +37,7 @@ The design is **not signed off**. Both levels are placed within 5% of the period
 | RTL coverage of all bench runs, lines and branches | at least 90% | partition 99.7% and 99.1%, top 99.2% and 98.4% | `signoff --only coverage` (in CI) | 7ae0863 |
 | synthesized cells, top (buffers and ties aside) | at most 45,000 (1.5 times 30,000) | 46,022, open | `signoff --only size` | 5e1318c |
 | synthesized cells, partition (buffers and ties aside) | at most 48,000 (1.5 times 32,000) | 45,120 | `signoff --only size` | 5e1318c |
-| partition placed func WNS, slow | no worse than -0.36 ns | -0.020 ns | runs r06 | de92d07 |
+| partition placed func WNS, slow | no worse than -0.36 ns | -0.050 ns (TNS -0.740) | runs r08 | de92d07, flow 6d8e43c |
 | partition after clock tree, flow's own figure | | WNS -0.004 ns, no hold violation | runs r06 | f033309 |
 | partition global routing | no overflow | 0 overflow on Metal2 to Metal4 (679 before the pins left the south corners) | runs r08 | de92d07, flow 6d8e43c |
 | top placed func WNS, slow | no worse than -0.36 ns | -0.314 ns (TNS -0.389, two endpoints) | runs r07 | e229374, flow b4747b3 |
@@ -58,7 +58,7 @@ Closed: the specification and the reference and Murphi models; the full RTL of
 both levels at `CONTEXT_DEPTH` = 16; the self-checking bench with ten runs and
 mutant scores at or above the bar at both levels; constraints for `func`, `shift`
 and `capture` at both levels; both levels placed within 5% of the period
-(runs r06 and r07);
+(runs r07 and r08);
 the flow of both levels through placement on designed floorplans with scan
 inserted and stitched; the floorplan, placement and reset checks and the
 scan shift simulation, each with its self-test; CI.
