@@ -153,9 +153,9 @@ Overflow comes from global routing and the DRC count from detailed routing (its 
      - partition
      - de92d07, flow 6d8e43c
      - global routing
-     - 0.000 placed (flow's repair)
-     - 0.0
-     - 
+     - -0.050 placed
+     - -0.740 placed
+     - +0.088 placed (fast)
      - 0
      - 
      - 875,381 placed, 58%
