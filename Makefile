@@ -43,14 +43,16 @@ $(1)_floorplan_hash := $$(call digest,$(1),FLOORPLAN,$$($(1)_synth_hash),$$(FLOW
 $(1)_place_hash := $$(call digest,$(1),PLACEMENT,$$($(1)_floorplan_hash),$$(FLOW_LIB_FILES) $$(wildcard flow/$(1)/*.tcl constraints/$(1)/*.sdc))
 $(1)_cts_hash := $$(call digest,$(1),CLOCK TREE,$$($(1)_place_hash),$$(FLOW_LIB_FILES) $$(wildcard flow/$(1)/*.tcl flow/$(1)/clock/*.tcl constraints/$(1)/*.sdc))
 $(1)_route_hash := $$(call digest,$(1),ROUTING,$$($(1)_cts_hash),$$(FLOW_LIB_FILES) $$(wildcard flow/$(1)/*.tcl flow/$(1)/route/*.tcl constraints/$(1)/*.sdc))
-$(1)_final_hash := $$(call digest,$(1),FINISHING,$$($(1)_route_hash),$$(FLOW_LIB_FILES) $$(wildcard flow/$(1)/*.tcl constraints/$(1)/*.sdc))
+$(1)_eco_hash := $$(call digest,$(1),ECO,$$($(1)_route_hash),$$(FLOW_LIB_FILES) $$(wildcard flow/eco/*.tcl flow/$(1)/*.tcl constraints/$(1)/*.sdc))
+$(1)_final_hash := $$(call digest,$(1),FINISHING,$$($(1)_eco_hash),$$(FLOW_LIB_FILES) $$(wildcard flow/$(1)/*.tcl constraints/$(1)/*.sdc))
 
-.PHONY: synth-$(2) floorplan-$(2) place-$(2) cts-$(2) route-$(2) final-$(2)
+.PHONY: synth-$(2) floorplan-$(2) place-$(2) cts-$(2) route-$(2) eco-$(2) final-$(2)
 synth-$(2): $$(call stamp,$(1),synth,$$($(1)_synth_hash))
 floorplan-$(2): $$(call stamp,$(1),floorplan,$$($(1)_floorplan_hash))
 place-$(2): $$(call stamp,$(1),place,$$($(1)_place_hash))
 cts-$(2): $$(call stamp,$(1),cts,$$($(1)_cts_hash))
 route-$(2): $$(call stamp,$(1),route,$$($(1)_route_hash))
+eco-$(2): $$(call stamp,$(1),eco,$$($(1)_eco_hash))
 final-$(2): $$(call stamp,$(1),final,$$($(1)_final_hash))
 
 $$(call stamp,$(1),synth,%): $(5)
@@ -77,18 +79,27 @@ $$(call stamp,$(1),cts,%): $$(call stamp,$(1),place,$$($(1)_place_hash))
 	touch $$@
 
 $$(call stamp,$(1),route,%): $$(call stamp,$(1),cts,$$($(1)_cts_hash))
-	rm -f $(BUILD)/$(1)/stamps/route-* $(BUILD)/$(1)/stamps/final-*
+	rm -f $(BUILD)/$(1)/stamps/route-* $(BUILD)/$(1)/stamps/eco-* $(BUILD)/$(1)/stamps/final-*
 	$$(call orfs,$(1)) do-route
 	touch $$@
 
-$$(call stamp,$(1),final,%): $$(call stamp,$(1),route,$$($(1)_route_hash))
+# The ECO reads the routed and filled database, so it can run again, and its result becomes the routed database
+# that finishing reads.
+$$(call stamp,$(1),eco,%): $$(call stamp,$(1),route,$$($(1)_route_hash))
+	rm -f $(BUILD)/$(1)/stamps/eco-* $(BUILD)/$(1)/stamps/final-*
+	$$(call orfs_script,$(1),flow/eco/eco.tcl,5_4_eco)
+	cp $(BUILD)/$(1)/results/5_4_eco.odb $(BUILD)/$(1)/results/5_route.odb
+	cp $(BUILD)/$(1)/results/5_4_eco.sdc $(BUILD)/$(1)/results/5_route.sdc
+	touch $$@
+
+$$(call stamp,$(1),final,%): $$(call stamp,$(1),eco,$$($(1)_eco_hash))
 	rm -f $(BUILD)/$(1)/stamps/final-*
 	$$(call orfs,$(1)) do-finish
 	$$(call orfs,$(1)) do-gds
 	touch $$@
 
 # A stamp without its database is stale.
-$$(foreach stage,synth:1_synth floorplan:2_floorplan place:3_place cts:4_cts route:5_route final:6_final, \
+$$(foreach stage,synth:1_synth floorplan:2_floorplan place:3_place cts:4_cts route:5_3_fillcell eco:5_4_eco final:6_final, \
   $$(if $$(wildcard $(BUILD)/$(1)/results/$$(lastword $$(subst :, ,$$(stage))).odb),, \
     $$(shell rm -f $(BUILD)/$(1)/stamps/$$(firstword $$(subst :, ,$$(stage)))-*)))
 

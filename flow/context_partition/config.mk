@@ -71,3 +71,8 @@ export SKIP_ANTENNA_REPAIR = 1
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
 
 # FINISHING
+
+# ECO
+# Margins of the repair on the routed database (flow/eco/eco.tcl).
+export ECO_SETUP_MARGIN = 0.05
+export ECO_HOLD_MARGIN = 0.05

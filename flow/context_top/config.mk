@@ -86,3 +86,8 @@ export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export SKIP_INCREMENTAL_REPAIR = 1
 
 # FINISHING
+
+# ECO
+# Margins of the repair on the routed database (flow/eco/eco.tcl).
+export ECO_SETUP_MARGIN = 0.05
+export ECO_HOLD_MARGIN = 0.05

@@ -1,0 +1,92 @@
+# ECO ON THE ROUTED DATABASE
+# Repairs the setup and hold misses that the routed wires show, then routes only what changed. Reads the routed and
+# filled RESULTS_DIR/5_3_fillcell.odb with 5_route.sdc, writes RESULTS_DIR/5_4_eco.odb and .sdc, and reports the
+# slack before and after from the routed parasitics (OpenRCX, one model for both corners) in REPORTS_DIR/eco.txt.
+# Environment: the flow's, plus ECO_SETUP_MARGIN and ECO_HOLD_MARGIN in ns.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_3_fillcell.odb 5_route.sdc
+source $::env(FLOW_LIB)/setup.tcl
+set block [ord::get_db_block]
+set_propagated_clock [all_clocks]
+set report [open $::env(REPORTS_DIR)/eco.txt w]
+
+proc routed_parasitics {name} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(RESULTS_DIR)/$name.spef
+  read_spef $::env(RESULTS_DIR)/$name.spef
+}
+
+proc slack_line {when} {
+  global report
+  set line [format "%s: setup WNS %.3f TNS %.3f, hold WNS %.3f TNS %.3f" $when \
+    [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]] \
+    [sta::time_sta_ui [sta::worst_slack_cmd min]] [sta::time_sta_ui [sta::total_negative_slack_cmd min]]]
+  puts $report $line
+  utl::info FLW 950 $line
+}
+
+define_process_corner -ext_model_index 0 X
+routed_parasitics 5_4_eco_before
+slack_line "routed"
+
+# STATE BEFORE
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+
+# REPAIR
+remove_fillers
+global_route -start_incremental
+repair_timing -setup -skip_last_gasp -match_cell_footprint -repair_tns 100 -setup_margin $::env(ECO_SETUP_MARGIN) \
+  -max_passes 10000 -verbose
+repair_timing -hold -match_cell_footprint -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+if {[llength [$block getGroups]]} {
+  adopt_fence_members
+}
+detailed_placement
+check_placement -verbose
+
+# TOUCHED NETS
+# Every net on a cell that is new, resized or moved loses its wires, so the router lays it again whole.
+set touched [dict create]
+set changed 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
+  if {[[$inst getMaster] getType] in {CORE_SPACER CORE_WELLTAP CORE_ANTENNACELL}} continue
+  incr changed
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+set destroyed 0
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr destroyed
+  }
+}
+utl::info FLW 951 "$changed cells new, resized or moved; wires of $destroyed of [dict size $touched] touched nets removed."
+puts $report "$changed cells new, resized or moved; wires of $destroyed of [dict size $touched] touched nets removed"
+
+# ROUTING
+global_route -end_incremental -allow_congestion
+detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -droute_end_iter 64 -verbose 1 \
+  {*}[expr {[env_var_exists_and_non_empty dbProcessNode] ? [list -db_process_node $::env(dbProcessNode)] : {}}]
+if {[env_var_exists_and_non_empty FILL_CELLS]} {
+  filler_placement $::env(FILL_CELLS)
+}
+global_connect
+
+routed_parasitics 5_4_eco_after
+slack_line "after the ECO"
+close $report
+
+orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
+orfs_write_sdc $::env(RESULTS_DIR)/5_4_eco.sdc
