@@ -169,3 +169,23 @@ Overflow comes from global routing and the DRC count from detailed routing (its 
      - not run
      - not run
      - strip offsets 1.08 to 1.45 ns slow; partitions within 0.1 ns of the top registers
+   * - :doc:`r10_top_new_views`
+     - top
+     - 5e1318c, flow 9daaccb
+     - placement on the partition's r08 views
+     - -0.432
+     - -1.009
+     - -0.709 (fast, before the clock tree)
+     - not run
+     - not run
+     - 
+   * - :doc:`r10_top_new_views`
+     - top
+     - 5e1318c, flow b114c3e
+     - detailed placement failed (DPL-0017)
+     - -0.354 (flow's repair)
+     - 
+     - 
+     - 
+     - 
+     - 
