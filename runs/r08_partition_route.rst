@@ -88,7 +88,22 @@ with no violating endpoint (``final | ... | 0.000 | 0.0 | 0.0 | 0``), and
 die stays 1253.28 um square. The partition's engine pins moved, so the
 top is placed again from the new views (r07 was placed on the old ones).
 
-This floorplan now goes on to detailed routing.
+Detailed routing of the new floorplan
+-------------------------------------
+
+The global route above, routed in detail on 8 threads (flow 291531f)::
+
+   [INFO DRT-0199]   Number of violations = 34858.    (iteration 0)
+   [INFO DRT-0199]   Number of violations = 18236.    (iteration 1)
+   [INFO DRT-0199]   Number of violations = 16657.    (iteration 2)
+   [INFO DRT-0199]   Number of violations = 2550.     (iteration 3)
+   [INFO DRT-0199]   Number of violations = 926.      (iteration 4)
+   [INFO DRT-0199]   Number of violations = 0.        (later iteration)
+
+The first antenna round then found 123 violations and inserted 191 diodes
+(``GRT-0012``, ``GRT-0015``); routing again reached 0 violations, and the
+second round found 13 and inserted 20. The third round, fill and the
+routed timing were still to come when this record was written.
 
 The partition of the new floorplan after its clock tree (the engine pins,
 green along the south edge, now stop short of both corners):

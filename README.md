@@ -79,8 +79,9 @@ Open, each listed in `signoff/pending` where the command judges it:
   registers with delay cells and checks every strip's offset (runs r09),
   but has not yet run with its repair on the current placement.
 - The partition routes globally without overflow since its engine pins keep
-  clear of the south corners (runs r08); its detailed routing is the next
-  step. GDS, the routed views and the full sign-off of either level have
+  clear of the south corners (runs r08), and detailed routing reached 0
+  violations; the antenna rounds after it were still running at this
+  record, and its routed timing has not been read. GDS, the routed views and the full sign-off of either level have
   not run.
 - Both levels are over their planned area.
 
@@ -103,8 +104,9 @@ the partition's flow through placement with the placement and floorplan
 checks and their self-tests, `signoff --early` on the placed partition and
 on the top's synthesized netlist, and the four-state reset simulation with
 its self-test. CI also builds the partition's clock tree, since the top's
-synthesis reads the partition's views. It took 34 minutes on this machine at
-four flow threads, beside other runs.
+synthesis reads the partition's views. On a clean clone with an empty HOME
+it took 25 minutes on this machine at 7aef0da, at four flow threads, beside
+other runs.
 
 Other targets: `make synth-partition floorplan-partition place-partition
 cts-partition route-partition final-partition abstract-partition`, the same
