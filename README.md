@@ -70,7 +70,9 @@ Open, each listed in `signoff/pending` where the command judges it:
   CTU's queries and write-backs overlapping its fill.
 - The top on the partition's new views (runs r10) is placed at -0.432 ns,
   three response wires into partition 1; the slew bound that buffers them
-  stopped detailed placement, and the wider legalization is not yet placed.
+  stopped detailed placement, and with the wider legalization reach
+  (7aef0da) the worst-endpoint pass started from -6.326 ns, so legalization
+  moved cells far from their paths; that reach is not a fix.
 - The ECO stage on the routed database (`make eco-LEVEL`, flow/eco/eco.tcl)
   is written and has not run yet.
 - The top's synthesized netlist has 46,022 cells against the size check's
