@@ -64,11 +64,12 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_ste
 export SKIP_INCREMENTAL_REPAIR = 1
 # Plain filler cells without decaps, as the sign-off notes for this kit advise.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
-# Antenna repair after global routing reroutes the diodes' nets with the overflow still present; one such round ran
-# past an hour without ending. Antennas are repaired after detailed routing instead, where each round is one
-# incremental detailed route.
-export SKIP_ANTENNA_REPAIR = 1
-export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
+# Antenna repair after global routing: with the floorplan that leaves global routing without overflow, diodes go in
+# before detailed routing, which then needs at most one more round. Three rounds after detailed routing alone took
+# over an hour on top of its 78 minutes (runs r08).
+export SKIP_ANTENNA_REPAIR = 0
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 3
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 1
 
 # FINISHING
 
