@@ -22,7 +22,7 @@ proc slack_line {when} {
     [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]] \
     [sta::time_sta_ui [sta::worst_slack_cmd min]] [sta::time_sta_ui [sta::total_negative_slack_cmd min]]]
   puts $report $line
-  utl::info FLW 950 $line
+  utl::info FLW 954 $line
 }
 
 define_process_corner -ext_model_index 0 X
@@ -44,7 +44,19 @@ repair_timing -hold -match_cell_footprint -hold_margin $::env(ECO_HOLD_MARGIN) -
 if {[llength [$block getGroups]]} {
   adopt_fence_members
 }
+# Only new and resized cells move in legalization: every other cell is locked around it.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $before $name]} continue
+  if {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} continue
+  $inst setPlacementStatus LOCKED
+  lappend locked $inst
+}
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 
 # TOUCHED NETS
@@ -72,7 +84,7 @@ dict for {name net} $touched {
     incr destroyed
   }
 }
-utl::info FLW 951 "$changed cells new, resized or moved; wires of $destroyed of [dict size $touched] touched nets removed."
+utl::info FLW 955 "$changed cells new, resized or moved; wires of $destroyed of [dict size $touched] touched nets removed."
 puts $report "$changed cells new, resized or moved; wires of $destroyed of [dict size $touched] touched nets removed"
 
 # ROUTING
