@@ -1,0 +1,8 @@
+# The top's second configuration: power and IR drop of the shift workload (test_mode and scan_en high, the
+# chains shifting at the scan clock), which the specification signs off beside the functional workload.
+include = "signoff/context_top.toml"
+name = "context_top-shift"
+
+[power]
+mode = "shift"
+workload = "+test=shift"
