@@ -277,13 +277,18 @@ layout-checks-selftest: final-partition final-top
 	NUM_CORES=$(NUM_CORES) scripts/layout_checks.sh --out $(LAYOUT_CHECKS) --stage final --selftest
 
 # SIGN-OFF
-# Every level to GDS, the sign-off command on each, and the team's own checks.
+# Every level to GDS, the sign-off command on each (and on each level's shift configuration for its power and IR
+# drop), and the team's own checks.
 .PHONY: signoff
 # Each step runs even when one before it failed, and the target fails if any did.
 signoff: final-partition final-top
 	failed=""; \
 	signoff run signoff/context_partition.toml --out $(BUILD)/signoff/context_partition || failed="$$failed partition"; \
 	signoff run signoff/context_top.toml --out $(BUILD)/signoff/context_top || failed="$$failed top"; \
+	signoff run signoff/context_partition_shift.toml --only power,ir --out $(BUILD)/signoff/context_partition_shift \
+	  || failed="$$failed partition_shift"; \
+	signoff run signoff/context_top_shift.toml --only power,ir --out $(BUILD)/signoff/context_top_shift \
+	  || failed="$$failed top_shift"; \
 	scripts/reset_x_sim.sh || failed="$$failed reset_x_sim"; \
 	for check in scan-shift-sim-top layout-checks layout-checks-selftest; do \
 	  $(MAKE) -j1 $$check || failed="$$failed $$check"; \

@@ -189,3 +189,13 @@ Overflow comes from global routing and the DRC count from detailed routing (its 
      - 
      - 
      - 
+   * - :doc:`r11_top_upsized`
+     - top
+     - 5e1318c, flow 5c3aa32
+     - placement on the partition's r08 views
+     - +0.066
+     - 0.000
+     - -0.709 (fast, before the clock tree)
+     - not run
+     - not run
+     - 8,635,379 with macros (53%)

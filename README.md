@@ -13,9 +13,9 @@ round-robin crossbars and read-after-write forwarding), the APB3 registers,
 an IEEE 1149.1 TAP and a March C- memory BIST. Scan shifts with staggered
 group clocks.
 
-![The top after placement (runs r07): partition row on the south edge, SRAM bank columns on the north edge, the keep-out inside partition 1](runs/pictures/context_top_r07_placed.png)
+![The top after placement (runs r11): partition row on the south edge, SRAM bank columns on the north edge, the keep-out inside partition 1](runs/pictures/context_top_r11_placed.png)
 
-The design is **not signed off**. The partition is placed within 5% of the period and is being routed; the top is placed (-0.432 ns on the partition's current views) and its clock tree has been probed.
+The design is **not signed off**. Both levels are placed within 5% of the period at the slow corner (partition -0.050 ns, runs r08; top +0.066 ns, runs r11). The partition is being routed and the top's clock tree is being built.
 
 ## Documents
 
@@ -40,7 +40,7 @@ The design is **not signed off**. The partition is placed within 5% of the perio
 | partition placed func WNS, slow | no worse than -0.36 ns | -0.050 ns (TNS -0.740) | runs r08 | de92d07, flow 6d8e43c |
 | partition after clock tree, flow's own figure | | WNS -0.004 ns, no hold violation | runs r06 | f033309 |
 | partition global routing | no overflow | 0 overflow on Metal2 to Metal4 (679 before the pins left the south corners) | runs r08 | de92d07, flow 6d8e43c |
-| top placed func WNS, slow | no worse than -0.36 ns | -0.314 ns on the r06 partition views (runs r07); -0.432 ns, open, on the r08 views (runs r10) | runs r07, r10 | e229374, flow b4747b3; 5e1318c, flow 9daaccb |
+| top placed func WNS, slow | no worse than -0.36 ns | +0.066 ns (TNS 0) on the r08 partition views | runs r11 | 5e1318c, flow 5c3aa32 |
 | strip clock offset after the tree, slow | at least 1.0 ns | 1.01 to 1.35 ns | runs r05 | 805ab7d |
 | partition cell area before scan | about 0.60 mm2 fits the row | 0.765 mm2, over plan | runs r06 | de92d07 |
 | partition outline, square at 58% | | 1253.28 um side | runs r02 | 506022e |
@@ -58,7 +58,7 @@ Closed: the specification and the reference and Murphi models; the full RTL of
 both levels at `CONTEXT_DEPTH` = 16; the self-checking bench with ten runs and
 mutant scores at or above the bar at both levels; constraints for `func`, `shift`
 and `capture` at both levels; the partition placed within 5% of the period (runs r08), and the
-top too on the partition's earlier views (runs r07);
+top on the partition's current views (runs r11);
 the flow of both levels through placement on designed floorplans with scan
 inserted and stitched; the floorplan, placement and reset checks and the
 scan shift simulation, each with its self-test; CI.
@@ -68,11 +68,6 @@ Open, each listed in `signoff/pending` where the command judges it:
 - The read rate is 3.03 reads per cycle against 3.5. The engines' bottom-row
   queries wait for the fill; the reference model reaches 3.57 only with every
   CTU's queries and write-backs overlapping its fill.
-- The top on the partition's new views (runs r10) is placed at -0.432 ns,
-  three response wires into partition 1; the slew bound that buffers them
-  stopped detailed placement, and with the wider legalization reach
-  (7aef0da) the worst-endpoint pass started from -6.326 ns, so legalization
-  moved cells far from their paths; that reach is not a fix.
 - The ECO stage on the routed database (`make eco-LEVEL`, flow/eco/eco.tcl)
   is written and has not run yet.
 - The top's synthesized netlist has 46,022 cells against the size check's
