@@ -160,6 +160,21 @@ $(partition_abstract_stamp): $(call stamp,context_partition,cts,$(context_partit
 	mv $(BUILD)/context_partition/results/context_partition.lef $(PARTITION_ABSTRACT)/
 	touch $@
 
+# ROUTED VIEWS
+# Sign-off of the top reads the partition's timing views written from its routed database and extracted wires,
+# one corner a session, into a folder of their own: the top's flow keeps the views that its synthesis read.
+PARTITION_ROUTED_VIEWS := $(BUILD)/context_partition/abstract_routed
+.PHONY: abstract-routed-partition
+abstract-routed-partition: $(PARTITION_ROUTED_VIEWS)/$(context_partition_final_hash)
+$(PARTITION_ROUTED_VIEWS)/$(context_partition_final_hash): $(call stamp,context_partition,final,$(context_partition_final_hash))
+	rm -rf $(PARTITION_ROUTED_VIEWS) && mkdir -p $(PARTITION_ROUTED_VIEWS)
+	for corner in slow fast typ; do \
+	  $(call orfs,context_partition) do-generate_abstract ABSTRACT_SOURCE=6_final CORNERS=$$corner; \
+	  mv $(BUILD)/context_partition/results/context_partition_$$corner.lib $(PARTITION_ROUTED_VIEWS)/; \
+	done
+	mv $(BUILD)/context_partition/results/context_partition.lef $(PARTITION_ROUTED_VIEWS)/
+	touch $@
+
 # CI
 # The partition through placement, then the checks that must stop a landing. The sign-off runs of the RTL go
 # side by side with the flow; each signoff run has its own folder, since a run empties it.
@@ -281,7 +296,7 @@ layout-checks-selftest: final-partition final-top
 # drop), and the team's own checks.
 .PHONY: signoff
 # Each step runs even when one before it failed, and the target fails if any did.
-signoff: final-partition final-top
+signoff: final-partition final-top abstract-routed-partition
 	failed=""; \
 	signoff run signoff/context_partition.toml --out $(BUILD)/signoff/context_partition || failed="$$failed partition"; \
 	signoff run signoff/context_top.toml --out $(BUILD)/signoff/context_top || failed="$$failed top"; \

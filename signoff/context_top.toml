@@ -26,7 +26,7 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 name = "context_partition"
 lef = "build/context_partition/abstract/context_partition.lef"
 gds = "build/context_partition/results/6_final.gds"
-lib = { slow = "build/context_partition/abstract/context_partition_slow.lib", typical = "build/context_partition/abstract/context_partition_typ.lib", fast = "build/context_partition/abstract/context_partition_fast.lib" }
+lib = { slow = "build/context_partition/abstract_routed/context_partition_slow.lib", typical = "build/context_partition/abstract_routed/context_partition_typ.lib", fast = "build/context_partition/abstract_routed/context_partition_fast.lib" }
 
 [[inserted]]
 hold = { scan_en = 0 }
