@@ -80,6 +80,8 @@ export POST_CTS_TCL = $(BLOCK_DIR)/clock.tcl
 export SRAM_CLOCK_OFFSET_NS = 1.15
 export FLOW_SDC_FILE = $(SDC_FILE)
 # ROUTING
+# Antenna diodes at the partitions' pins, whose abstract states no antenna areas (route/global_route.tcl).
+export PRE_GLOBAL_ROUTE_TCL = $(BLOCK_DIR)/route/global_route.tcl
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 # Repair after global routing legalizes its buffers with no hook to keep them in the bank fences.
