@@ -64,8 +64,9 @@ set_output_delay {*}$core -min 0.0 [get_ports {scan_out[*]}]
 # The tester drives the core and APB resets on clk edges, so they are timed by recovery and removal.
 set_input_delay {*}$core -max 10.0 [get_ports {rst_n presetn}]
 set_input_delay {*}$core -min 0.0 [get_ports {rst_n presetn}]
-set_input_delay {*}$tap 0.0 [get_ports trst_n]
-# The TAP reset clears the TAP registers at any time, so it keeps only a bound from its pin.
+# The TAP reset clears the TAP registers at any time, so it keeps only a bound from its pin, with its input delay
+# counted from the pin rather than from the registers' mean clock arrival.
+set_input_delay -clock tck 0.0 [get_ports trst_n]
 set_max_delay 3.0 -ignore_clock_latency -from [get_ports trst_n]
 # No hold check on the TAP reset: it is asynchronous to tck.
 set_false_path -hold -from [get_ports trst_n]

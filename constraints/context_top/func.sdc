@@ -64,10 +64,12 @@ set_output_delay {*}$core -min 0.0 [get_ports {scan_out[*]}]
 
 # RESETS
 # The core and APB resets enter two-flop synchronizers and the TAP reset clears the TAP registers at any time,
-# so each keeps only a bound from its pin, and no hold check.
-set_input_delay {*}$core 0.0 [get_ports rst_n]
-set_input_delay {*}$apb 0.0 [get_ports presetn]
-set_input_delay {*}$tap 0.0 [get_ports trst_n]
+# so each keeps only a bound from its pin, and no hold check. Their input delays count from the pin, not from the
+# registers' mean clock arrival: after the tree that arrival (6.65 ns at the slow corner in a probe of r11) would
+# stand in the bound's place and no wire could meet it.
+set_input_delay -clock clk 0.0 [get_ports rst_n]
+set_input_delay -clock pclk 0.0 [get_ports presetn]
+set_input_delay -clock tck 0.0 [get_ports trst_n]
 set_max_delay 3.0 -ignore_clock_latency -from [get_ports {rst_n presetn trst_n}]
 # No hold check on the resets: they are asynchronous to the clocks that sample them.
 set_false_path -hold -from [get_ports {rst_n presetn trst_n}]

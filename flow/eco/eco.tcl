@@ -91,6 +91,13 @@ puts $report "$changed cells new, resized or moved; wires of $destroyed of [dict
 global_route -end_incremental -allow_congestion
 detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -droute_end_iter 64 -verbose 1 \
   {*}[expr {[env_var_exists_and_non_empty dbProcessNode] ? [list -db_process_node $::env(dbProcessNode)] : {}}]
+# Antenna violations left by the routing stage, or made by the ECO's wires, get diodes and one more detailed route.
+if {[check_antennas]} {
+  repair_antennas
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -droute_end_iter 64 -verbose 1 \
+    {*}[expr {[env_var_exists_and_non_empty dbProcessNode] ? [list -db_process_node $::env(dbProcessNode)] : {}}]
+}
+check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
 if {[env_var_exists_and_non_empty FILL_CELLS]} {
   filler_placement $::env(FILL_CELLS)
 }
