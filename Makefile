@@ -208,7 +208,8 @@ ci-flow: place-partition check-placed-partition check-floorplan-partition report
 
 ci-early: place-partition synth-top
 	signoff run signoff/context_partition.toml --early $(BUILD)/context_partition/results/3_place.odb --out $(CI)/partition_early
-	signoff run signoff/context_top.toml --early $(BUILD)/context_top/results/1_2_yosys.v --out $(CI)/top_early
+	signoff run signoff/context_top.toml --early $(BUILD)/context_top/results/1_2_yosys.v --out $(CI)/top_early \
+	  -D partition_views=build/context_partition/abstract
 
 # CHECK SELF-TEST
 # Each damaged copy must make check-floorplan fail. The copies live in build/context_partition/selftest.

@@ -2,6 +2,11 @@ include = "signoff/context_top.limits.toml"
 design = "designs/context_top.json"
 patience = 3
 
+# The partition's timing views: those written from its routed database by default; CI's early run, which has no
+# routed partition, passes -D partition_views=build/context_partition/abstract (the views the top's flow reads).
+[vars]
+partition_views = "build/context_partition/abstract_routed"
+
 [files]
 synth = "build/context_top/results/1_2_yosys.v"
 odb = "build/context_top/results/6_final.odb"
@@ -26,7 +31,7 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 name = "context_partition"
 lef = "build/context_partition/abstract/context_partition.lef"
 gds = "build/context_partition/results/6_final.gds"
-lib = { slow = "build/context_partition/abstract_routed/context_partition_slow.lib", typical = "build/context_partition/abstract_routed/context_partition_typ.lib", fast = "build/context_partition/abstract_routed/context_partition_fast.lib" }
+lib = { slow = "$partition_views/context_partition_slow.lib", typical = "$partition_views/context_partition_typ.lib", fast = "$partition_views/context_partition_fast.lib" }
 
 [[inserted]]
 hold = { scan_en = 0 }
