@@ -38,8 +38,21 @@ foreach inst [$block getInsts] {
 # REPAIR
 remove_fillers
 global_route -start_incremental
-repair_timing -setup -skip_last_gasp -match_cell_footprint -repair_tns 100 -setup_margin $::env(ECO_SETUP_MARGIN) \
-  -max_passes 10000 -verbose
+# Setup is repaired as functional mode times it, with scan_en at 0: the flow's constraints leave scan_en free so
+# that hold repair sees the shift paths, and its paths into every scan multiplexer and clock gate (the worst of
+# 1,846 misses at the partition's first routed ECO ran into a clock gate's SCE) are timed in shift mode only, at the
+# scan clock's 40 ns. Buffer removal is left out: its slew estimate crashed repair there (signal 11 in
+# Resizer::stitchTrees under UnbufferMove).
+set scan_enable [get_ports -quiet scan_en]
+if {[llength $scan_enable]} {
+  set_case_analysis 0 $scan_enable
+}
+slack_line "routed, scan_en at 0"
+repair_timing -setup -skip_last_gasp -skip_buffer_removal -match_cell_footprint -repair_tns 100 \
+  -setup_margin $::env(ECO_SETUP_MARGIN) -max_passes 10000 -verbose
+if {[llength $scan_enable]} {
+  unset_case_analysis $scan_enable
+}
 repair_timing -hold -match_cell_footprint -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 if {[llength [$block getGroups]]} {
   adopt_fence_members
@@ -105,6 +118,11 @@ global_connect
 
 routed_parasitics 5_4_eco_after
 slack_line "after the ECO"
+if {[llength $scan_enable]} {
+  set_case_analysis 0 $scan_enable
+  slack_line "after the ECO, scan_en at 0"
+  unset_case_analysis $scan_enable
+}
 close $report
 
 orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
