@@ -282,6 +282,27 @@ scan-shift-sim-top: scan-shift-sim place-top
 	  $(PARTITION_ABSTRACT)/context_partition_slow.lib
 	scripts/scan_shift_sim.sh --top $(SCAN_SIM)/context_top.v --partition $(SCAN_SIM)/context_partition.v --out $(SCAN_SIM)/top
 
+# The partition's routed netlist with its extracted delays at each corner, scan_en changed at that corner's
+# earliest allowed time (56 ns after the last rising edge at slow, 35 ns at fast).
+ROUTED_SCAN_SIM := $(SCAN_SIM)/routed
+.PHONY: scan-shift-sim-routed
+scan-shift-sim-routed: final-partition
+	mkdir -p $(ROUTED_SCAN_SIM)
+	scripts/scan_shift_sim.sh --write-netlist $(BUILD)/context_partition/results/6_final.odb \
+	  $(ROUTED_SCAN_SIM)/context_partition.v
+	for corner in slow fast; do \
+	  scan_en_ns=$$([ $$corner = slow ] && echo 56 || echo 35); \
+	  SDF_ODB=$(BUILD)/context_partition/results/6_final.odb SDF_SPEF=$(BUILD)/context_partition/results/6_final.spef \
+	    SDF_CORNER=$$corner SDF_OUT=$(ROUTED_SCAN_SIM)/context_partition_$$corner.sdf \
+	    openroad -no_init -exit -threads 4 tests/scan_shift/write_sdf.tcl > $(ROUTED_SCAN_SIM)/write_sdf_$$corner.log 2>&1 \
+	    || { tail -5 $(ROUTED_SCAN_SIM)/write_sdf_$$corner.log; exit 1; }; \
+	  scripts/scan_shift_sim.sh --partition $(ROUTED_SCAN_SIM)/context_partition.v \
+	    --partition-sdf $(ROUTED_SCAN_SIM)/context_partition_$$corner.sdf --scan-en-ns $$scan_en_ns \
+	    --out $(ROUTED_SCAN_SIM)/$$corner || exit 1; \
+	done
+	scripts/scan_shift_sim.sh --partition $(ROUTED_SCAN_SIM)/context_partition.v \
+	  --partition-sdf $(ROUTED_SCAN_SIM)/context_partition_slow.sdf --out $(ROUTED_SCAN_SIM)/slow --selftest
+
 # LAYOUT CHECKS
 # Shift stagger, hold-buffer share, keep-out and flat timing of the routed levels, which signoff does not measure.
 LAYOUT_CHECKS := $(BUILD)/layout_checks
@@ -306,7 +327,7 @@ signoff: final-partition final-top abstract-routed-partition
 	signoff run signoff/context_top_shift.toml --only power,ir --out $(BUILD)/signoff/context_top_shift \
 	  || failed="$$failed top_shift"; \
 	scripts/reset_x_sim.sh || failed="$$failed reset_x_sim"; \
-	for check in scan-shift-sim-top layout-checks layout-checks-selftest; do \
+	for check in scan-shift-sim-routed scan-shift-sim-top layout-checks layout-checks-selftest; do \
 	  $(MAKE) -j1 $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi

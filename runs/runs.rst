@@ -199,3 +199,13 @@ Overflow comes from global routing and the DRC count from detailed routing (its 
      - not run
      - not run
      - 8,635,379 with macros (53%)
+   * - :doc:`r12_top_clock_probe`
+     - top
+     - 5e1318c, flow b513643
+     - clock tree (stage stopped in repair; probes without repair)
+     - -1.44 (probe at 250 um, resets from the pin)
+     - 
+     - -1.34 (probe, before repair)
+     - not run
+     - not run
+     - 
