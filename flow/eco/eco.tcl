@@ -10,10 +10,21 @@ set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
 set report [open $::env(REPORTS_DIR)/eco.txt w]
 
-proc routed_parasitics {name} {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $::env(RESULTS_DIR)/$name.spef
-  read_spef $::env(RESULTS_DIR)/$name.spef
+# Routed parasitics of a database file in RESULTS_DIR, extracted in a session of its own (flow/eco/extract.tcl),
+# since extraction changes the wires of the database that it reads.
+proc routed_parasitics {odb name} {
+  set spef $::env(RESULTS_DIR)/$name.spef
+  file delete $spef
+  set ::env(ECO_EXTRACT_ODB) $odb
+  set ::env(ECO_EXTRACT_SPEF) $spef
+  if {[catch {exec $::env(OPENROAD_EXE) -no_init -no_splash -exit -threads [expr {[info exists ::env(NUM_CORES)] ? $::env(NUM_CORES) : 4}] \
+                $::env(FLOW_LIB)/../eco/extract.tcl > $::env(LOG_DIR)/$name.log 2>@1} message]} {
+    error "extraction of $odb failed, see $::env(LOG_DIR)/$name.log: $message"
+  }
+  if {![file exists $spef]} {
+    error "extraction of $odb wrote no $spef"
+  }
+  read_spef $spef
 }
 
 proc slack_line {when} {
@@ -25,8 +36,7 @@ proc slack_line {when} {
   utl::info FLW 954 $line
 }
 
-define_process_corner -ext_model_index 0 X
-routed_parasitics 5_4_eco_before
+routed_parasitics 5_3_fillcell.odb 5_4_eco_before
 slack_line "routed"
 
 # STATE BEFORE
@@ -116,7 +126,11 @@ if {[env_var_exists_and_non_empty FILL_CELLS]} {
 }
 global_connect
 
-routed_parasitics 5_4_eco_after
+orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
+orfs_write_sdc $::env(RESULTS_DIR)/5_4_eco.sdc
+
+# The slack after the ECO, from the written database's own extraction.
+routed_parasitics 5_4_eco.odb 5_4_eco_after
 slack_line "after the ECO"
 if {[llength $scan_enable]} {
   set_case_analysis 0 $scan_enable
@@ -124,6 +138,3 @@ if {[llength $scan_enable]} {
   unset_case_analysis $scan_enable
 }
 close $report
-
-orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
-orfs_write_sdc $::env(RESULTS_DIR)/5_4_eco.sdc
