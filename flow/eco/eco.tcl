@@ -48,20 +48,21 @@ foreach inst [$block getInsts] {
 # REPAIR
 remove_fillers
 global_route -start_incremental
-# Setup is repaired as functional mode times it, with scan_en at 0: the flow's constraints leave scan_en free so
-# that hold repair sees the shift paths, and its paths into every scan multiplexer and clock gate (the worst of
-# 1,846 misses at the partition's first routed ECO ran into a clock gate's SCE) are timed in shift mode only, at the
-# scan clock's 40 ns. Buffer removal is left out: its slew estimate crashed repair there (signal 11 in
-# Resizer::stitchTrees under UnbufferMove).
-set scan_enable [get_ports -quiet scan_en]
-if {[llength $scan_enable]} {
-  set_case_analysis 0 $scan_enable
+# Setup is repaired as functional mode times it, with scan_en and test_mode at 0: the flow's constraints leave both
+# free so that repair sees the shift paths and the test-mode clock gating, and their paths into every scan
+# multiplexer and clock gate enable are timed in the test modes only, at the scan clock's 40 ns (the first routed ECO
+# of the partition stalled at -0.468 ns on test_mode into a clock gate's SCE). Buffer removal is left out: its slew
+# estimate crashed repair there (signal 11 in Resizer::stitchTrees under UnbufferMove). Hold is repaired with both
+# free, so that the shift paths are held too.
+set test_ports [get_ports -quiet {scan_en test_mode}]
+foreach port $test_ports {
+  set_case_analysis 0 $port
 }
-slack_line "routed, scan_en at 0"
+slack_line "routed, scan_en and test_mode at 0"
 repair_timing -setup -skip_last_gasp -skip_buffer_removal -match_cell_footprint -repair_tns 100 \
   -setup_margin $::env(ECO_SETUP_MARGIN) -max_passes 10000 -verbose
-if {[llength $scan_enable]} {
-  unset_case_analysis $scan_enable
+foreach port $test_ports {
+  unset_case_analysis $port
 }
 repair_timing -hold -match_cell_footprint -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 if {[llength [$block getGroups]]} {
@@ -132,9 +133,9 @@ orfs_write_sdc $::env(RESULTS_DIR)/5_4_eco.sdc
 # The slack after the ECO, from the written database's own extraction.
 routed_parasitics 5_4_eco.odb 5_4_eco_after
 slack_line "after the ECO"
-if {[llength $scan_enable]} {
-  set_case_analysis 0 $scan_enable
-  slack_line "after the ECO, scan_en at 0"
-  unset_case_analysis $scan_enable
+foreach port $test_ports {
+  set_case_analysis 0 $port
 }
+slack_line "after the ECO, scan_en and test_mode at 0"
+
 close $report
