@@ -115,17 +115,17 @@ puts $report "$changed cells new, resized or moved; wires of $destroyed of [dict
 global_route -end_incremental -allow_congestion
 detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -droute_end_iter 64 -verbose 1 \
   {*}[expr {[env_var_exists_and_non_empty dbProcessNode] ? [list -db_process_node $::env(dbProcessNode)] : {}}]
-# Antenna violations left by the routing stage, or made by the ECO's wires, get diodes and one more detailed route.
-if {[check_antennas]} {
-  repair_antennas
-  detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -droute_end_iter 64 -verbose 1 \
-    {*}[expr {[env_var_exists_and_non_empty dbProcessNode] ? [list -db_process_node $::env(dbProcessNode)] : {}}]
-}
-check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
 if {[env_var_exists_and_non_empty FILL_CELLS]} {
   filler_placement $::env(FILL_CELLS)
 }
 global_connect
+
+# ANTENNAS
+# Violations left by the routing stage or made by the ECO's wires are reported, not repaired here: on the
+# partition, diodes from repair_antennas after the ECO's detailed route stopped the second detailed route on
+# congested guides (DRT-0352), and the routed result of the first was lost with it.
+set antenna_nets [check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log]
+puts $report "antenna check after the ECO: see 5_4_eco_antennas.log"
 
 orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
 orfs_write_sdc $::env(RESULTS_DIR)/5_4_eco.sdc
