@@ -63,7 +63,11 @@ module line_buffer_write_queue (
   // The buffer is judged once its reset has acted: a random start state before the first reset is not.
   logic reset_seen = 1'b0;
 
-  always @(posedge clk or negedge rst_n) if (rst_n === 1'b0) reset_seen <= 1'b1;
+  // In test mode the scan chains load the partitions' request registers with shifted data, so the handshakes carry
+  // no meaning; the buffer is judged again only after a reset in functional mode.
+  always @(posedge clk or negedge rst_n)
+    if (rst_n === 1'b0) reset_seen <= 1'b1;
+    else if (test_mode !== 1'b0) reset_seen <= 1'b0;
 
   always @(posedge clk) begin
     if (reset_seen && rst_n === 1'b1) begin
