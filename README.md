@@ -15,7 +15,7 @@ group clocks.
 
 ![The top after placement (runs r11): partition row on the south edge, SRAM bank columns on the north edge, the keep-out inside partition 1](runs/pictures/context_top_r11_placed.png)
 
-The design is **not signed off**. Both levels are placed within 5% of the period at the slow corner (partition -0.050 ns, runs r08; top +0.066 ns, runs r11). The partition is being routed and the top's clock tree is being built.
+The design is **not signed off**. Both levels are placed within 5% of the period at the slow corner (partition -0.050 ns, runs r08; top +0.066 ns, runs r11). The partition is routed to GDS and has had its first full sign-off run, which misses setup by 1.26 ns (runs r13); the top's clock tree does not yet close (runs r12) and the top is not routed.
 
 ## Documents
 
@@ -49,7 +49,11 @@ The design is **not signed off**. Both levels are placed within 5% of the period
 | early sign-off (sdc, constrained, exceptions) | pass | pass at both levels | `signoff --early` in CI | e83b27f |
 | control outputs known after reset (Icarus, four-state) | none unknown | 36 of 36 known | `scripts/reset_x_sim.sh` | 675238e |
 | Murphi models of the bank messages and pipeline | no error, no deadlock | pass | `make model` | a4874b7 |
-| routed timing in every mode, DRC, LVS, power and IR drop | see the limits | not run | | |
+| partition routing | 0 violations, no overflow | 0 detailed-routing violations, 0 global overflow, 3 antenna nets left | runs r13 | de92d07, flow b5eb4c4 |
+| partition routed setup, func slow (sign-off) | at least 0 | -1.262 ns, 2,174 of 16,070 endpoints, open | `signoff run`, runs r13 | de92d07, flow b5eb4c4, no ECO |
+| partition routed hold, fast (sign-off) | at least 0 | -0.006 ns, one endpoint, open | `signoff run`, runs r13 | de92d07, flow b5eb4c4, no ECO |
+| partition scan shift on the routed netlist with extracted delays | every chain shifts | 16 chains of 500 at slow and fast, pass | runs r13 | de92d07, flow b5eb4c4 |
+| top routed timing, DRC, LVS, power and IR drop | see the limits | not run: the top is not routed | | |
 | stagger, hold-buffer share, keep-out, flat timing on routed layouts | see the plan | not run; the checks ran only on placed and clock-tree databases | `make layout-checks` | cdae458 |
 
 ## Closed and open
@@ -61,25 +65,46 @@ and `capture` at both levels; the partition placed within 5% of the period (runs
 top on the partition's current views (runs r11);
 the flow of both levels through placement on designed floorplans with scan
 inserted and stitched; the floorplan, placement and reset checks and the
-scan shift simulation, each with its self-test; CI.
+scan shift simulation, each with its self-test; CI; the partition routed
+to GDS (runs r13), with the scan shift simulation of its routed netlist
+passing at both corners with extracted delays; gate-level simulation of
+the routed partition, all 20 items (after the assertion change of 82bbb06).
 
 Open, each listed in `signoff/pending` where the command judges it:
 
 - The read rate is 3.03 reads per cycle against 3.5. The engines' bottom-row
   queries wait for the fill; the reference model reaches 3.57 only with every
   CTU's queries and write-backs overlapping its fill.
-- The ECO stage on the routed database (`make eco-LEVEL`, flow/eco/eco.tcl)
-  is written and has not run yet.
 - The top's synthesized netlist has 46,022 cells against the size check's
   45,000 (in `signoff/pending`).
-- The top's clock stage now balances each partition against the top's
-  registers with delay cells and checks every strip's offset (runs r09),
-  but has not yet run with its repair on the current placement.
-- The partition routes globally without overflow since its engine pins keep
-  clear of the south corners (runs r08), and detailed routing reached 0
-  violations; the antenna rounds after it were still running at this
-  record, and its routed timing has not been read. GDS, the routed views and the full sign-off of either level have
-  not run.
+- The top's clock tree (runs r12): the clock stage on the r11 placement sat
+  in its repair at -5.354 ns with 4,866 violating endpoints and was
+  stopped. Probes found the reset ports' 3.0 ns bound filled by the tree's
+  mean arrival (fixed in the constraints, daaf52b) and, at a 250 um buffer
+  distance, -1.44 ns on 3,047 paths from a bank's access index into the
+  response buffers, whose launch and capture branches part right after the
+  group multiplexer (launch 6.60 ns late, capture 4.87 ns early). The
+  top's tree needs a design of its own, or that path a register, before
+  the top is routed. The top has not been routed, so it has no GDS and no
+  full sign-off.
+- The partition's first full sign-off (runs r13), on the route stage's GDS
+  without the ECO: setup -1.262 ns at slow on 2,174 endpoints, hold -0.006
+  ns at one endpoint, 45 slew and 19 capacitance pins over, 3 antenna nets;
+  routing, LVS, power, static IR drop (0.17% on VDD, 0.10% on VSS), equivalence,
+  crossings and the constraint checks pass. The DRC decks had not finished
+  at this record. Each miss is in `signoff/pending`.
+- The ECO stage has not finished on the partition: its third attempt
+  repaired setup to -0.024 ns in its estimate and routed to 0 violations,
+  then antenna diodes stopped its second detailed route (DRT-0352) and the
+  result was lost. The stage now writes its database right after routing
+  and only reports antennas (01ab771); it has not run since. Finishing ran
+  by hand on the route stage's database, so `make final-partition` still
+  runs the ECO first.
+- The shift configuration's power and IR drop (`signoff/context_partition_shift.toml`)
+  failed on its first run, because the shift workload failed on the routed
+  netlist (see below); it was running again at this record.
+- RTL freeze is not declared: the top's clock-tree run may still call for an
+  RTL change on the access-index path.
 - Both levels are over their planned area.
 
 Weaknesses found and not covered by a bench test:
