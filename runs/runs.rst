@@ -209,3 +209,13 @@ Overflow comes from global routing and the DRC count from detailed routing (its 
      - not run
      - not run
      - 
+   * - :doc:`r13_partition_routed`
+     - partition
+     - de92d07, flow b5eb4c4 (route), by hand to GDS
+     - GDS and full sign-off, no ECO
+     - -1.262 (sign-off)
+     - -1433 (sign-off)
+     - -0.006 (fast, sign-off)
+     - 0
+     - 0 (3 antenna nets)
+     - 
