@@ -4,5 +4,6 @@ include = "signoff/context_partition.toml"
 name = "context_partition-shift"
 
 [power]
+# The shift mode signs clk off at the scan clock's 40 ns, so the workload runs the bench at that period.
 mode = "shift"
-workload = "+test=shift"
+workload = "+test=shift +period_ns=40"
