@@ -115,6 +115,20 @@ The command's own lines::
    PASS  ir           2 of 2 items passed
            note: static, with ideal supplies: VSS over its 49 pin shapes on Metal5; VDD over its 48 pin shapes on Metal5
 
+   PASS  drc          3 of 3 items passed, 3434 s
+           note: density was not checked
+   FAIL  goals        0 of 1 items passed
+           fail pending/bench_lb_reads_per_cycle: nothing fails under the pending row context_partition:goals:bench_lb_reads_per_cycle: remove the row
+   ERROR record       0 of 1 items passed
+           error run: runs/signoff.csv has no row for context_partition: run once with --record, and commit it
+   figures: ... synth_cells=49010 die_area_um2=1.5707e+06 core_area_um2=1.5149e+06 cell_area_um2=1.0947e+06 wire_length_um=4.0917e+06 power_mw=55.017 period_ns=7.27 setup_slack_ns=-1.2618 hold_slack_ns=-0.00578
+   SIGNOFF FAIL context_partition (not signed off): 23 passed; failed: gatesim, antenna, slack, electrical, goals, record
+
+The static drop of the workload's 55.0 mW is 0.17% on VDD and 0.10% on
+VSS. The read-rate row of the pending list no longer applies at the
+partition, whose goal has no bound, and was removed. The record row needs a
+run with --record, which has not been made.
+
 The setup misses lie mostly on two paths: from the CTU command's
 ``adjacent`` and ``last`` registers through the above register file's read
 into the query pipelines' records and the register file's clock gates

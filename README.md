@@ -49,6 +49,7 @@ The design is **not signed off**. Both levels are placed within 5% of the period
 | early sign-off (sdc, constrained, exceptions) | pass | pass at both levels | `signoff --early` in CI | e83b27f |
 | control outputs known after reset (Icarus, four-state) | none unknown | 36 of 36 known | `scripts/reset_x_sim.sh` | 675238e |
 | Murphi models of the bank messages and pipeline | no error, no deadlock | pass | `make model` | a4874b7 |
+| partition DRC, LVS, power, IR drop (sign-off) | pass, IR at most 5% | DRC pass (density not checked), LVS pass, 55.0 mW, 0.17% on VDD | `signoff run`, runs r13 | de92d07, flow b5eb4c4, no ECO |
 | partition routing | 0 violations, no overflow | 0 detailed-routing violations, 0 global overflow, 3 antenna nets left | runs r13 | de92d07, flow b5eb4c4 |
 | partition routed setup, func slow (sign-off) | at least 0 | -1.262 ns, 2,174 of 16,070 endpoints, open | `signoff run`, runs r13 | de92d07, flow b5eb4c4, no ECO |
 | partition routed hold, fast (sign-off) | at least 0 | -0.006 ns, one endpoint, open | `signoff run`, runs r13 | de92d07, flow b5eb4c4, no ECO |
@@ -90,9 +91,10 @@ Open, each listed in `signoff/pending` where the command judges it:
 - The partition's first full sign-off (runs r13), on the route stage's GDS
   without the ECO: setup -1.262 ns at slow on 2,174 endpoints, hold -0.006
   ns at one endpoint, 45 slew and 19 capacitance pins over, 3 antenna nets;
-  routing, LVS, power, static IR drop (0.17% on VDD, 0.10% on VSS), equivalence,
-  crossings and the constraint checks pass. The DRC decks had not finished
-  at this record. Each miss is in `signoff/pending`.
+  routing, DRC (density not checked), LVS, power (55.0 mW in the workload),
+  static IR drop (0.17% on VDD, 0.10% on VSS), equivalence, crossings and
+  the constraint checks pass. Each miss is in `signoff/pending`. Its
+  record row (`--record`, runs/signoff.csv) has not been written.
 - The ECO stage has not finished on the partition: its third attempt
   repaired setup to -0.024 ns in its estimate and routed to 0 violations,
   then antenna diodes stopped its second detailed route (DRT-0352) and the
@@ -101,8 +103,11 @@ Open, each listed in `signoff/pending` where the command judges it:
   by hand on the route stage's database, so `make final-partition` still
   runs the ECO first.
 - The shift configuration's power and IR drop (`signoff/context_partition_shift.toml`)
-  failed on its first run, because the shift workload failed on the routed
-  netlist (see below); it was running again at this record.
+  has not passed yet: its first run failed with the shift workload on the
+  routed netlist (the assertion fixed in 82bbb06), its second because the
+  workload ran clk at 7.27 ns where the shift mode signs it off at 40 ns
+  (the workload now passes +period_ns=40, 3b8e4d9); a third run was going
+  at this record. The top's shift configuration has not run.
 - RTL freeze is not declared: the top's clock-tree run may still call for an
   RTL change on the access-index path.
 - Both levels are over their planned area.
