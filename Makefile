@@ -84,10 +84,11 @@ $$(call stamp,$(1),route,%): $$(call stamp,$(1),cts,$$($(1)_cts_hash))
 	touch $$@
 
 # The ECO reads the routed and filled database, so it can run again, and its result becomes the routed database
-# that finishing reads.
+# that finishing reads. Its repair reads sign-off's extraction of that database, one SPEF a corner.
 $$(call stamp,$(1),eco,%): $$(call stamp,$(1),route,$$($(1)_route_hash))
 	rm -f $(BUILD)/$(1)/stamps/eco-* $(BUILD)/$(1)/stamps/final-*
-	$$(call orfs_script,$(1),flow/eco/eco.tcl,5_4_eco)
+	signoff run signoff/$(1).toml --only parasitics -D layout=5_3_fillcell --out $(BUILD)/$(1)/eco_parasitics
+	ECO_PARASITICS=$(BUILD)/$(1)/eco_parasitics/parasitics $$(call orfs_script,$(1),flow/eco/eco.tcl,5_4_eco)
 	cp $(BUILD)/$(1)/results/5_4_eco.odb $(BUILD)/$(1)/results/5_route.odb
 	cp $(BUILD)/$(1)/results/5_4_eco.sdc $(BUILD)/$(1)/results/5_route.sdc
 	touch $$@

@@ -1,9 +1,14 @@
 include = "signoff/context_partition.limits.toml"
 design = "designs/context_partition.json"
 
+# The layout that sign-off reads. The ECO stage passes -D layout=5_3_fillcell to take the routed database's
+# parasitics from sign-off's own extraction (--only parasitics) before it repairs.
+[vars]
+layout = "6_final"
+
 [files]
 synth = "build/context_partition/results/1_2_yosys.v"
-odb = "build/context_partition/results/6_final.odb"
+odb = "build/context_partition/results/$layout.odb"
 gds = "build/context_partition/results/6_final.gds"
 
 [[mode]]

@@ -2,7 +2,7 @@
 # Repairs the setup and hold misses that the routed wires show, then routes only what changed. Reads the routed and
 # filled RESULTS_DIR/5_3_fillcell.odb with 5_route.sdc, writes RESULTS_DIR/5_4_eco.odb and .sdc, and reports the
 # slack before and after from the routed parasitics (OpenRCX, one model for both corners) in REPORTS_DIR/eco.txt.
-# Environment: the flow's, plus ECO_SETUP_MARGIN and ECO_HOLD_MARGIN in ns.
+# Environment: the flow's, plus ECO_SETUP_MARGIN and ECO_HOLD_MARGIN in ns, and ECO_PARASITICS (optional).
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 5_route.sdc
 source $::env(FLOW_LIB)/setup.tcl
@@ -36,7 +36,22 @@ proc slack_line {when} {
   utl::info FLW 954 $line
 }
 
-routed_parasitics 5_3_fillcell.odb 5_4_eco_before
+# Repair reads sign-off's own extraction of the routed database when the stage gives it (ECO_PARASITICS, the
+# parasitics folder of 'signoff run --only parasitics'), one SPEF a corner: the flow's single-model extraction read
+# the partition's routed setup at -0.773 ns where sign-off read -1.262 ns on the same wires (runs r13).
+if {[env_var_exists_and_non_empty ECO_PARASITICS]} {
+  foreach {corner file} {slow slow_1p08V_125C.spef fast fast_1p32V_m40C.spef} {
+    set spef $::env(ECO_PARASITICS)/$file
+    if {![file exists $spef]} {
+      error "no $spef: sign-off's extraction of the routed database is missing"
+    }
+    read_spef -corner $corner $spef
+  }
+  puts $report "parasitics: sign-off's extraction, $::env(ECO_PARASITICS)"
+} else {
+  routed_parasitics 5_3_fillcell.odb 5_4_eco_before
+  puts $report "parasitics: the flow's extraction (OpenRCX, one model)"
+}
 slack_line "routed"
 
 # STATE BEFORE
@@ -59,6 +74,9 @@ foreach port $test_ports {
   set_case_analysis 0 $port
 }
 slack_line "routed, scan_en and test_mode at 0"
+# Slew and capacitance first: on the partition's routed wires 45 pins broke the slew limit and 19 the capacitance
+# limit, and the worst setup path ran through two of them (a nand2_1 at 233 fF and 2.15 ns of slew, runs r13).
+repair_design -verbose
 repair_timing -setup -skip_last_gasp -skip_buffer_removal -match_cell_footprint -repair_tns 100 \
   -setup_margin $::env(ECO_SETUP_MARGIN) -max_passes 10000 -verbose
 foreach port $test_ports {
