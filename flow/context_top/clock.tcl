@@ -223,9 +223,11 @@ foreach inst [$block getInsts] {
 }
 
 # REPAIR
-repair_timing_helper
+# Each repair is bounded: the first clock stage sat at -5.354 ns for 190 iterations without gain and was stopped
+# (runs r12), so a stalled repair ends and leaves what is left to the routed ECO and to the miss list.
+repair_timing_helper -max_iterations 300
 remove_buffer_chains 4
 estimate_parasitics -placement
-repair_timing_helper -skip_buffering
+repair_timing_helper -skip_buffering -max_iterations 200
 adopt_fence_members
 detailed_placement

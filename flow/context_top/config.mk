@@ -72,7 +72,10 @@ export POST_DETAIL_PLACE_TCL = $(BLOCK_DIR)/place_repair.tcl
 
 # CLOCK TREE
 export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 100
+# 250 um between the root's repeaters: at 100 um the register tree carried about 20 levels of single-fanout
+# buf_16 repeaters and the top's registers took the edge at 6.52 ns (slow); at 250 um, 6.18 ns, with the same
+# strip offsets (runs r12, probe 2).
+export CTS_BUF_DISTANCE = 250
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(BLOCK_DIR)/clock/pre_cts.tcl
 export POST_CTS_TCL = $(BLOCK_DIR)/clock.tcl
