@@ -1311,15 +1311,18 @@ module context_top_tb;
         fill_issued[e][cfg_generation[e] % 2] = cycle;
     /* verilator unroll_disable */
     for (int e = 0; e < ENGINES; e++)
-      if (wb_fire[e] && cfg_valid[e] && int'(wb_by[e]) % cfg_size[e] == cfg_size[e] - 1)
+      if (wb_fire[e] && !command_fire[e] && cfg_valid[e] && int'(wb_by[e]) % cfg_size[e] == cfg_size[e] - 1)
         model_line_write(e, cfg_x0[e] + int'(wb_bx[e]) % cfg_size[e], pack_info(wb_info[e], cfg_standard[e]));
     /* verilator unroll_disable */
     for (int e = 0; e < ENGINES; e++)
-      if (command_fire[e]) begin
-        if (wb_fire[e])
-          fail($sformatf("bench: engine %0d write-back in the cycle of its command", e));
+      if (command_fire[e])
         model_command(e, ctu_x0[e], ctu_size[e], ctu_standard[e], ctu_pic_width[e], ctu_usable[e]);
-      end
+
+    // A write-back taken with a command belongs to the new CTU, so its line write comes after the fill's records.
+    /* verilator unroll_disable */
+    for (int e = 0; e < ENGINES; e++)
+      if (wb_fire[e] && command_fire[e] && int'(wb_by[e]) % cfg_size[e] == cfg_size[e] - 1)
+        model_line_write(e, cfg_x0[e] + int'(wb_bx[e]) % cfg_size[e], pack_info(wb_info[e], cfg_standard[e]));
     /* verilator unroll_disable */
     for (int e = 0; e < ENGINES; e++)
       for (int s = 0; s < STAGES; s++)
@@ -2602,6 +2605,82 @@ module context_top_tb;
     expect_fill_start(reader, cfg_generation[reader] % 2, cfg_cycle[reader], fill_reads[reader], 1, what);
   endtask
 
+  // A bottom-row write taken with a command whose fill waits for the previous fill's responses. The
+  // previous CTU's last read is a column of the new bottom row, and its response comes back while the
+  // write is queued, so the write must hold until the new fill's response of that column. Six rounds
+  // put the write in each entry of the queue.
+  task automatic case_write_while_draining(int e, int x0, int standard);
+    longint unused;
+    string what;
+    what = $sformatf("write while draining at %0d", x0);
+    engine_command(e, x0, 2, standard, COLUMNS, 3'b111);
+    wait_fill(e, what);
+    write_bottom_row(e, unused);
+    drain(what);
+
+    /* verilator unroll_disable */
+    for (int round = 0; round < 6; round++) begin
+      int column;
+      int s;
+      int waited;
+      column = 4 + 4 * (round % 3);
+      s = round % STAGES;
+
+      // previous CTU of four blocks, whose last read is column x0 + column
+      engine_command(e, x0 + column - 4, 0, standard, COLUMNS, 3'b111);
+
+      // next CTU with the query and the write-back of that column, all three taken together
+      put_command(e, x0, 2, standard, COLUMNS, 3'b111);
+      waited = 0;
+      while (!ctu_ready[e] && waited < 40) begin
+        waited++;
+        step();
+      end
+      put_query(e, s, column, 0);
+      put_writeback(e, column, 15, random_info());
+      step();
+      checks++;
+      if (!(fired_command[e] && fired_query[e][s] && fired_wb[e]))
+        fail($sformatf("%s: command, query and write-back not taken in one cycle", what));
+      settle_engine(e, what);
+      drain(what);
+    end
+  endtask
+
+  // Queries of the previous CTU loaded in the cycle before a command that does not continue it, waiting
+  // for responses that arrive once the new fill has started to drain. They must take those responses.
+  // Three rounds load each slot of every stage.
+  task automatic case_query_before_drain(int e, int x0, int standard);
+    string what;
+    what = $sformatf("query before drain at %0d", x0);
+    /* verilator unroll_disable */
+    for (int round = 0; round < 3; round++) begin
+      longint command_cycle;
+      bit ready;
+      put_command(e, x0, 2, standard, COLUMNS, 3'b111);
+      settle_engine(e, what);
+      command_cycle = cfg_cycle[e];
+
+      // the fill reopens the command port 18 cycles after the command, as its 17 reads start at once
+      while (cycle < command_cycle + 17)
+        step();
+      for (int s = 0; s < STAGES; s++)
+        put_query(e, s, 14, 0);
+      step();
+      checks++;
+      if (!(fired_query[e][0] && fired_query[e][1] && fired_query[e][2]))
+        fail($sformatf("%s: queries not taken in cycle %0d", what, command_cycle + 17));
+      ready = ctu_ready[e];
+      put_command(e, x0 + 64, 2, standard, COLUMNS, 3'b111);
+      step();
+      checks++;
+      if (!ready || !fired_command[e])
+        fail($sformatf("%s: next command not taken in cycle %0d", what, command_cycle + 18));
+      settle_engine(e, what);
+      drain(what);
+    end
+  endtask
+
   task automatic test_ordering();
     int standard;
     longint unused;
@@ -2718,6 +2797,14 @@ module context_top_tb;
     case_fill_continue(0, 1, 544, standard);
     step(WAVEFRONT_MARGIN);
 
+    // writes and queries of the previous CTU while a new fill drains
+    /* verilator unroll_disable */
+    for (int e = 0; e < ENGINES; e++) begin
+      case_write_while_draining(e, 128 + 16 * e, standard);
+      case_query_before_drain(e, 640 + 16 * e, standard);
+    end
+    step(WAVEFRONT_MARGIN);
+
     case_held_by_mbist(standard);
     set_mode_all(MODE_OFF);
     step(WAVEFRONT_MARGIN);
@@ -2738,6 +2825,32 @@ module context_top_tb;
   endtask
 
   // EDGES
+  // Blocks beyond the picture edge below the top row read their above entry from the register file.
+  // Such a column is never read by the fill, so the query must answer without waiting, for every
+  // distance from x0 to the edge.
+  task automatic case_beyond_edge(int standard);
+    set_mode_all(MODE_MANUAL);
+    set_exact_latency(1);
+    /* verilator unroll_disable */
+    for (int room = 1; room < 16; room++) begin
+      /* verilator unroll_disable */
+      for (int e = 0; e < ENGINES; e++)
+        put_command(e, 256 * e + 64 * (room % 4), 2, standard, 256 * e + 64 * (room % 4) + room, 3'b111);
+      settle("beyond the edge");
+      /* verilator unroll_disable */
+      for (int bx = room; bx < 16; bx++) begin
+        /* verilator unroll_disable */
+        for (int e = 0; e < ENGINES; e++)
+          put_query(e, bx % STAGES, bx, 1 + bx % 15);
+        if (bx % STAGES == STAGES - 1 || bx == 15)
+          settle("beyond the edge");
+      end
+      drain("beyond the edge");
+    end
+    set_exact_latency(0);
+    set_mode_all(MODE_OFF);
+  endtask
+
   task automatic test_edges();
     int standard;
     power_up();
@@ -2749,6 +2862,7 @@ module context_top_tb;
     knob_query_go = 85;
     knob_wb_go = 85;
     knob_outside = 60;
+    case_beyond_edge($urandom_range(3));
     /* verilator unroll_disable */
     for (int code = 0; code < 4; code++)
       for (int size_code = 0; size_code < 4; size_code++) begin
@@ -3730,6 +3844,61 @@ module context_top_tb;
     set_mode_all(MODE_OFF);
   endtask
 
+  // In capture mode the core reset pin reaches the registers directly. A reset pulse with clk stopped
+  // in the middle of a fill leaves a response taken at the last edge, which the partition must drop,
+  // so the next fill that does not continue the last one starts at once.
+  task automatic case_capture_reset(int standard);
+    string what;
+    what = "reset with a fill response taken";
+    set_mode_all(MODE_MANUAL);
+    @(negedge pclk);
+    pclk_hold = 1;
+    shift_pause(0, 1);
+    clk_mode = 2;
+    step();
+    /* verilator unroll_disable */
+    for (int e = 0; e < ENGINES; e++)
+      put_command(e, 64 + 16 * e, 2, standard, COLUMNS, 3'b111);
+    settle(what);
+
+    // The four fills meet no bank together, so each partition takes a response in every cycle from the
+    // fifth after its command to the 21st.
+    step(9);
+    clk_mode = 1;
+    #80.0;
+    rst_n = 0;
+    #10.0;
+    rst_n = 1;
+    #10.0;
+    model_core_reset();
+    clk_mode = 2;
+    step(3);
+    shift_pause(0, 0);
+    clk_mode = 0;
+    pclk_hold = 0;
+    step(2);
+
+    /* verilator unroll_disable */
+    for (int e = 0; e < ENGINES; e++) begin
+      put_command(e, 512 + 16 * e, 2, standard, COLUMNS, 3'b111);
+      for (int s = 0; s < STAGES; s++)
+        put_query(e, s, 4 * s, 0);
+    end
+    step();
+    /* verilator unroll_disable */
+    for (int e = 0; e < ENGINES; e++) begin
+      checks++;
+      if (!(fired_command[e] && fired_query[e][0] && fired_query[e][1] && fired_query[e][2]))
+        fail($sformatf("%s: engine %0d command and queries not taken together", what, e));
+    end
+    settle(what);
+    drain(what);
+    /* verilator unroll_disable */
+    for (int e = 0; e < ENGINES; e++)
+      expect_fill_start(e, cfg_generation[e] % 2, cfg_cycle[e], 17, 1, what);
+    set_mode_all(MODE_OFF);
+  endtask
+
   // Each partition runs on its own tap of the delay line in shift mode, and the functional logic
   // keeps running on it in the RTL. Fill reads then return no knowable record, so the record
   // checked is the left neighbor, from a write-back made in shift mode before the command.
@@ -3783,6 +3952,7 @@ module context_top_tb;
     run_picture("before shift", 96, 1, standard, 4);
     case_capture_write(0, 1, 128, standard);
     case_capture_read(2, 3, standard);
+    case_capture_reset(standard);
 
     // into shift with every clock low
     step();
