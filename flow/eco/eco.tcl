@@ -39,6 +39,10 @@ proc slack_line {when} {
 # Repair reads sign-off's own extraction of the routed database when the stage gives it (ECO_PARASITICS, the
 # parasitics folder of 'signoff run --only parasitics'), one SPEF a corner: the flow's single-model extraction read
 # the partition's routed setup at -0.773 ns where sign-off read -1.262 ns on the same wires (runs r13).
+# Nets that repair adds or changes are estimated from placement: with the SPEF alone they had no parasitics, and a
+# fanout buffer that repair_design sized as a buf_1 drove 852 fF once routed (-4.917 ns, the first ECO on sign-off's
+# extraction). The SPEF, read after the estimate, stands for every net that repair leaves alone.
+estimate_parasitics -placement
 if {[env_var_exists_and_non_empty ECO_PARASITICS]} {
   foreach {corner file} {slow slow_1p08V_125C.spef fast fast_1p32V_m40C.spef} {
     set spef $::env(ECO_PARASITICS)/$file
