@@ -39,9 +39,8 @@ proc slack_line {when} {
 # Repair reads sign-off's own extraction of the routed database when the stage gives it (ECO_PARASITICS, the
 # parasitics folder of 'signoff run --only parasitics'), one SPEF a corner: the flow's single-model extraction read
 # the partition's routed setup at -0.773 ns where sign-off read -1.262 ns on the same wires (runs r13).
-# Nets that repair adds or changes are estimated from placement: with the SPEF alone they had no parasitics, and a
-# fanout buffer that repair_design sized as a buf_1 drove 852 fF once routed (-4.917 ns, the first ECO on sign-off's
-# extraction). The SPEF, read after the estimate, stands for every net that repair leaves alone.
+# Nets that repair changes are estimated from placement, since the SPEF alone leaves a new net without parasitics
+# (EST-0027). The SPEF, read after the estimate, stands for every net that repair leaves alone.
 estimate_parasitics -placement
 if {[env_var_exists_and_non_empty ECO_PARASITICS]} {
   foreach {corner file} {slow slow_1p08V_125C.spef fast fast_1p32V_m40C.spef} {
@@ -78,10 +77,10 @@ foreach port $test_ports {
   set_case_analysis 0 $port
 }
 slack_line "routed, scan_en and test_mode at 0"
-# Slew and capacitance first: on the partition's routed wires 45 pins broke the slew limit and 19 the capacitance
-# limit, and the worst setup path ran through two of them (a nand2_1 at 233 fF and 2.15 ns of slew, runs r13).
-repair_design -verbose
-repair_timing -setup -skip_last_gasp -skip_buffer_removal -match_cell_footprint -repair_tns 100 \
+# Setup is repaired by sizing and pin swaps only. New buffers were legalized away from where repair had estimated
+# them: a fanout buffer from repair_design drove 988 fF once routed and left -3.189 ns where repair had estimated
+# -0.819 ns (runs r14), so the slew and capacitance misses go to the miss list in place of a buffering repair.
+repair_timing -setup -skip_last_gasp -skip_buffer_removal -skip_buffering -match_cell_footprint -repair_tns 100 \
   -setup_margin $::env(ECO_SETUP_MARGIN) -max_passes 10000 -verbose
 foreach port $test_ports {
   unset_case_analysis $port
