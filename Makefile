@@ -87,7 +87,7 @@ $$(call stamp,$(1),route,%): $$(call stamp,$(1),cts,$$($(1)_cts_hash))
 # that finishing reads. Its repair reads sign-off's extraction of that database, one SPEF a corner.
 $$(call stamp,$(1),eco,%): $$(call stamp,$(1),route,$$($(1)_route_hash))
 	rm -f $(BUILD)/$(1)/stamps/eco-* $(BUILD)/$(1)/stamps/final-*
-	signoff run signoff/$(1).toml --only parasitics -D layout=5_3_fillcell --out $(BUILD)/$(1)/eco_parasitics
+	signoff run signoff/$(1).toml --only parasitics -D layout=5_3_fillcell $($(1)_eco_signoff_args) --out $(BUILD)/$(1)/eco_parasitics
 	ECO_PARASITICS=$(BUILD)/$(1)/eco_parasitics/parasitics $$(call orfs_script,$(1),flow/eco/eco.tcl,5_4_eco)
 	cp $(BUILD)/$(1)/results/5_4_eco.odb $(BUILD)/$(1)/results/5_route.odb
 	cp $(BUILD)/$(1)/results/5_4_eco.sdc $(BUILD)/$(1)/results/5_route.sdc
@@ -147,6 +147,8 @@ ifeq ($(origin TOP_RTL),command line)
   context_top_orfs_args := VERILOG_FILES="$(abspath $(TOP_RTL))"
 endif
 PARTITION_ABSTRACT := $(BUILD)/context_partition/abstract
+# The top's ECO reads its extraction with the views that its flow reads.
+context_top_eco_signoff_args := -D partition_views=build/context_partition/abstract
 partition_abstract_stamp := $(PARTITION_ABSTRACT)/$(context_partition_cts_hash)
 $(eval $(call level_rules,context_top,top,$(TOP_RTL),$(wildcard $(PARTITION_ABSTRACT)/*.lef $(PARTITION_ABSTRACT)/*.lib),$(partition_abstract_stamp)))
 
