@@ -87,10 +87,10 @@ export FLOW_SDC_FILE = $(SDC_FILE)
 export PRE_GLOBAL_ROUTE_TCL = $(BLOCK_DIR)/route/global_route.tcl
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
-# The last overflow (about 450 cells of 1 to 8 tracks, in the port band under partition 3 and at macro edges) went
-# to the detailed router: after 30 rounds the global router began taking non-default rules off clock nets and
-# started its rounds again (runs r14).
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
+# The last overflow goes to the detailed router. The global router's congestion rounds left 1,318 overflowing
+# cells after 5, 506 after 10 and 447 after 15, most of them in the port band under partition 3 and at macro
+# edges (runs r14), so 15 rounds serve.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 15 -congestion_report_iter_step 5 -verbose -allow_congestion
 # Repair after global routing legalizes its buffers with no hook to keep them in the bank fences.
 export SKIP_INCREMENTAL_REPAIR = 1
 

@@ -50,6 +50,19 @@ proc add_partition_diodes {} {
 }
 
 add_partition_diodes
+
+# CLOCK NET RULES
+# The tree's nets route with the default rule. With the tree's double-spaced rule the global router, short of
+# about 450 cells in the port band, took the rule off one clock net at a time and started its 30 rounds again
+# after each (runs r14).
+set ndr_nets 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+    incr ndr_nets
+  }
+}
+utl::info FLW 961 "Non-default rules taken off $ndr_nets nets."
 global_connect
 adopt_fence_members
 detailed_placement
