@@ -496,6 +496,35 @@ the row of partitions still fits with 20 um channels. The depth stays at 16.
 The top's cell count is that of the flow's synthesis with ABC buffers; the
 sign-off size check counts without buffers and ties, and has not been run.
 
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at 82bbb06. The partition's RTL has been unchanged since
+de92d07 and the top's since 82bbb06, whose change touched only the line
+buffer's assertions. The open timing misses at both levels are closed in
+layout, by the clock tree and the routed ECO, and not in the RTL. The
+frozen outlines follow from the synthesized cell area at each level's
+utilization (the partition at 58%, the top at 53%), on the 3.36 um grid:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - die (um)
+     - core (um)
+     - die area (um2)
+   * - partition
+     - 1253.28 x 1253.28
+     - 1233.12 x 1228.50, from (10.08, 11.34)
+     - 1,570,711
+   * - top
+     - 5124.00 x 3202.08
+     - 5103.84 x 3178.98, from (10.08, 11.34)
+     - 16,407,458
+
+The monitor window stays at (671.04, 839.16) to (831.36, 1005.48) um in
+the partition's coordinates.
+
 Budgets
 -------
 

@@ -219,3 +219,23 @@ Overflow comes from global routing and the DRC count from detailed routing (its 
      - 0
      - 0 (3 antenna nets)
      - 
+   * - :doc:`r14_routed_eco`
+     - partition
+     - 82bbb06 (partition RTL as de92d07), flow b1b5335
+     - GDS after the routed ECO, full sign-off
+     - -0.323 (sign-off)
+     - -60.5 (sign-off)
+     - +0.030 (fast, sign-off)
+     - 0
+     - 0 (5 antenna nets)
+     - 1,097,260 (sign-off)
+   * - :doc:`r14_routed_eco`
+     - top
+     - 82bbb06, flow 385f3f1
+     - clock tree; global routing at the record
+     - -0.622 (flow's figure after the tree)
+     - -30.5 (flow's figure)
+     - -0.263 (flow's figure)
+     - about 450 cells after 15 rounds
+     - not run
+     - 

@@ -13,9 +13,9 @@ round-robin crossbars and read-after-write forwarding), the APB3 registers,
 an IEEE 1149.1 TAP and a March C- memory BIST. Scan shifts with staggered
 group clocks.
 
-![The top after placement (runs r11): partition row on the south edge, SRAM bank columns on the north edge, the keep-out inside partition 1](runs/pictures/context_top_r11_placed.png)
+![The top after its clock tree (runs r14): partition row on the south edge, SRAM bank columns on the north edge, the keep-out inside partition 1](runs/pictures/context_top_r14_cts.png)
 
-The design is **not signed off**. Both levels are placed within 5% of the period at the slow corner (partition -0.050 ns, runs r08; top +0.066 ns, runs r11). The partition is routed to GDS and has had its first full sign-off run, which misses setup by 1.26 ns (runs r13); the top's clock tree does not yet close (runs r12) and the top is not routed.
+The design is **not signed off**. The RTL is frozen at 82bbb06 (outlines in `doc/plan.rst`, RTL freeze). The partition is routed to GDS with its routed ECO and signed off in full in every mode (runs r14): setup misses by 0.323 ns at slow, with slew, capacitance, scan-output buffer and antenna misses listed; hold, LVS, equivalence, gate-level simulation, power and IR drop pass. The top has its clock tree (setup -0.622 ns in the flow's estimate) and was in global routing at this record; it has no GDS and no full sign-off.
 
 ## Documents
 
@@ -33,7 +33,7 @@ The design is **not signed off**. Both levels are placed within 5% of the period
 | read latency without contention | at most 7 cycles | 7 | bench `latency` | 6bffbb9 |
 | bench runs on RTL | all pass | 10 of 10 runs (15 items) | `signoff --only bench` | 6bffbb9 |
 | mutants caught, top | 26 of 30, 14 of 20 | 26 of 30 and 18 of 20 | `signoff --only mutants` | f11eb27 |
-| mutants caught, partition | 26 of 30, 14 of 20 | 27 of 30 and 18 of 20 | `signoff --only mutants` | f11eb27 |
+| mutants caught, partition | 26 of 30, 14 of 20 | 29 of 30 and 20 of 20 (survivor 31 left, see below) | `signoff --only bench,mutants` | f4818f7 |
 | RTL coverage of all bench runs, lines and branches | at least 90% | partition 99.7% and 99.1%, top 99.2% and 98.4% | `signoff --only coverage` (in CI) | 7ae0863 |
 | synthesized cells, top (buffers and ties aside) | at most 45,000 (1.5 times 30,000) | 46,022, open | `signoff --only size` | 5e1318c |
 | synthesized cells, partition (buffers and ties aside) | at most 48,000 (1.5 times 32,000) | 45,120 | `signoff --only size` | 5e1318c |
@@ -41,7 +41,7 @@ The design is **not signed off**. Both levels are placed within 5% of the period
 | partition after clock tree, flow's own figure | | WNS -0.004 ns, no hold violation | runs r06 | f033309 |
 | partition global routing | no overflow | 0 overflow on Metal2 to Metal4 (679 before the pins left the south corners) | runs r08 | de92d07, flow 6d8e43c |
 | top placed func WNS, slow | no worse than -0.36 ns | +0.066 ns (TNS 0) on the r08 partition views | runs r11 | 5e1318c, flow 5c3aa32 |
-| strip clock offset after the tree, slow | at least 1.0 ns | 1.01 to 1.35 ns | runs r05 | 805ab7d |
+| strip clock offset after the tree, slow | at least 1.0 ns | 0.953 to 1.255 ns, open (bank 3's strips 0 and 1 at 0.953 and 0.959 ns) | runs r14 | 82bbb06, flow 172f93e |
 | partition cell area before scan | about 0.60 mm2 fits the row | 0.765 mm2, over plan | runs r06 | de92d07 |
 | partition outline, square at 58% | | 1253.28 um side | runs r02 | 506022e |
 | top outline, 1.6:1 at 53% | | 5124.00 x 3202.08 um | runs r05 | 6bffbb9 |
@@ -49,12 +49,14 @@ The design is **not signed off**. Both levels are placed within 5% of the period
 | early sign-off (sdc, constrained, exceptions) | pass | pass at both levels | `signoff --early` in CI | e83b27f |
 | control outputs known after reset (Icarus, four-state) | none unknown | 36 of 36 known | `scripts/reset_x_sim.sh` | 675238e |
 | Murphi models of the bank messages and pipeline | no error, no deadlock | pass | `make model` | a4874b7 |
-| partition DRC, LVS, power, IR drop (sign-off) | pass, IR at most 5% | DRC pass (density not checked), LVS pass, 55.0 mW, 0.17% on VDD | `signoff run`, runs r13 | de92d07, flow b5eb4c4, no ECO |
-| partition routing | 0 violations, no overflow | 0 detailed-routing violations, 0 global overflow, 3 antenna nets left | runs r13 | de92d07, flow b5eb4c4 |
-| partition routed setup, func slow (sign-off) | at least 0 | -1.262 ns, 2,174 of 16,070 endpoints, open | `signoff run`, runs r13 | de92d07, flow b5eb4c4, no ECO |
-| partition routed hold, fast (sign-off) | at least 0 | -0.006 ns, one endpoint, open | `signoff run`, runs r13 | de92d07, flow b5eb4c4, no ECO |
-| partition scan shift on the routed netlist with extracted delays | every chain shifts | 16 chains of 500 at slow and fast, pass | runs r13 | de92d07, flow b5eb4c4 |
-| top routed timing, DRC, LVS, power and IR drop | see the limits | not run: the top is not routed | | |
+| partition DRC, LVS, power, IR drop (sign-off) | pass, IR at most 0.5% | LVS pass, 55.07 mW in the workload, 0.17% on VDD and 0.10% on VSS; DRC pass before the ECO (runs r13), not yet judged after it | `signoff run`, runs r14 | 82bbb06, flow b1b5335 |
+| partition routing | 0 violations, no overflow | 0 detailed-routing violations after the ECO, 0 global overflow, 5 antenna nets left | runs r14 | 82bbb06, flow b1b5335 |
+| partition routed setup, func slow (sign-off) | at least 0 | -0.323 ns, 769 of 16,070 endpoints, open (-1.262 ns before the ECO) | `signoff run`, runs r14 | 82bbb06, flow b1b5335 |
+| partition routed hold, every mode, fast (sign-off) | at least 0 | +0.030 ns, pass | `signoff run`, runs r14 | 82bbb06, flow b1b5335 |
+| partition scan shift on the routed netlist with extracted delays | every chain shifts | 16 chains of 500 at slow and fast, pass; self-test fails the damaged copy | `make scan-shift-sim-routed`, runs r14 | 82bbb06, flow b1b5335 |
+| partition shift workload power and IR drop (sign-off) | IR at most 0.5% | 10.72 mW at 40 ns, 0.026% on VDD and 0.016% on VSS, pass | `signoff run signoff/context_partition_shift.toml --only power,ir`, runs r14 | 82bbb06, flow b1b5335 |
+| top after clock tree, flow's own figure | | setup -0.622 ns (249 endpoints), hold -0.263 ns before routing; strip offsets 0.95 to 1.26 ns at slow | runs r14 | 82bbb06, flow 172f93e |
+| top routed timing, DRC, LVS, power and IR drop | see the limits | not run: the top was in global routing at this record | runs r14 | |
 | stagger, hold-buffer share, keep-out, flat timing on routed layouts | see the plan | not run; the checks ran only on placed and clock-tree databases | `make layout-checks` | cdae458 |
 
 ## Closed and open
@@ -69,7 +71,10 @@ inserted and stitched; the floorplan, placement and reset checks and the
 scan shift simulation, each with its self-test; CI; the partition routed
 to GDS (runs r13), with the scan shift simulation of its routed netlist
 passing at both corners with extracted delays; gate-level simulation of
-the routed partition, all 20 items (after the assertion change of 82bbb06).
+the routed partition, all 20 items (after the assertion change of 82bbb06);
+the partition's routed ECO as a scripted stage on sign-off's own extraction,
+and its full sign-off run in every mode with the figures recorded (runs r14);
+RTL freeze at 82bbb06, with both outlines in `doc/plan.rst`.
 
 Open, each listed in `signoff/pending` where the command judges it:
 
@@ -78,38 +83,33 @@ Open, each listed in `signoff/pending` where the command judges it:
   CTU's queries and write-backs overlapping its fill.
 - The top's synthesized netlist has 46,022 cells against the size check's
   45,000 (in `signoff/pending`).
-- The top's clock tree (runs r12): the clock stage on the r11 placement sat
-  in its repair at -5.354 ns with 4,866 violating endpoints and was
-  stopped. Probes found the reset ports' 3.0 ns bound filled by the tree's
-  mean arrival (fixed in the constraints, daaf52b) and, at a 250 um buffer
-  distance, -1.44 ns on 3,047 paths from a bank's access index into the
-  response buffers, whose launch and capture branches part right after the
-  group multiplexer (launch 6.60 ns late, capture 4.87 ns early). The
-  top's tree needs a design of its own, or that path a register, before
-  the top is routed. The top has not been routed, so it has no GDS and no
-  full sign-off.
-- The partition's first full sign-off (runs r13), on the route stage's GDS
-  without the ECO: setup -1.262 ns at slow on 2,174 endpoints, hold -0.006
-  ns at one endpoint, 45 slew and 19 capacitance pins over, 3 antenna nets;
-  routing, DRC (density not checked), LVS, power (55.0 mW in the workload),
-  static IR drop (0.17% on VDD, 0.10% on VSS), equivalence, crossings and
-  the constraint checks pass. Each miss is in `signoff/pending`. Its
-  record row (`--record`, runs/signoff.csv) has not been written.
-- The ECO stage has not finished on the partition: its third attempt
-  repaired setup to -0.024 ns in its estimate and routed to 0 violations,
-  then antenna diodes stopped its second detailed route (DRT-0352) and the
-  result was lost. The stage now writes its database right after routing
-  and only reports antennas (01ab771); it has not run since. Finishing ran
-  by hand on the route stage's database, so `make final-partition` still
-  runs the ECO first.
-- The shift configuration's power and IR drop (`signoff/context_partition_shift.toml`)
-  has not passed yet: its first run failed with the shift workload on the
-  routed netlist (the assertion fixed in 82bbb06), its second because the
-  workload ran clk at 7.27 ns where the shift mode signs it off at 40 ns
-  (the workload now passes +period_ns=40, 3b8e4d9); a third run was going
-  at this record. The top's shift configuration has not run.
-- RTL freeze is not declared: the top's clock-tree run may still call for an
-  RTL change on the access-index path.
+- The partition's full sign-off after its routed ECO (runs r14, every mode
+  at slow, typical and fast): setup -0.323 ns at slow on 769 endpoints
+  (-1.262 ns before the ECO), 36 slew and 18 capacitance pins over, 16
+  scan outputs driven straight from their chain's last flop with no port
+  buffer (a check that this sign-off version adds), and 5 antenna nets.
+  Each is in `signoff/pending`. Hold, LVS, routing, equivalence,
+  gate-level simulation (20 of 20), crossings, power (55.07 mW) and IR drop
+  pass. Its DRC after the ECO was still running at this record; the GDS
+  before the ECO passed DRC in r13 (density not checked). The figures are
+  in `runs/signoff.csv`.
+- The ECO repairs setup by sizing and pin swaps only, since buffers that
+  repair added were legalized away from their estimate (runs r14). The
+  slew and capacitance misses therefore stay, and the scan-output buffers
+  need a flow change ahead of stitching.
+- The top (runs r14): the clock stage, with 250 um between root repeaters
+  and bounded repair, ends at -0.622 ns setup on 249 endpoints and -0.263
+  ns hold in the flow's own estimate. Bank 3's strips 0 and 1 take their
+  clock 0.953 and 0.959 ns ahead of the bank registers, under the 1.0 ns
+  offset. The register tree carries delay buffers to meet the partitions'
+  insertion while the clock gates' branches do not, so paths from a bank's
+  access index into the response buffers lose about 1 ns to skew.
+  Global routing leaves about 450 overflowing cells, most in the port band
+  under partition 3, which now go to the detailed router. The top was in
+  global routing at this record: no GDS, no ECO, no full sign-off, no MBIST
+  or TAP run on its final netlist, and none of the own layout checks
+  (stagger, hold share, keep-out, flat timing), which need it.
+- The top's shift configuration has not run.
 - Both levels are over their planned area.
 
 Weaknesses found and not covered by a bench test:
@@ -122,6 +122,18 @@ Weaknesses found and not covered by a bench test:
   does not say whether a reset is needed after test mode.
 - The stagger check judges 3.0 ns on arrivals without the 5% derate; with
   it, the plan's margins are not met by construction.
+- Partition mutant survivor 31 (`lb_rd_column[0]` stuck at 0 in cycles
+  without a read) cannot be caught by the bench: the top reads only bits 9
+  to 2 of the read column, since the bank and index fix the low bits. A
+  bench with the partition as its top would be needed.
+- The bench now treats a write-back taken in the same cycle as its
+  command as belonging to the new CTU, as the write-back port defines; its
+  earlier self-check that rejected such a write-back was removed with the
+  case that catches survivor 26.
+- The interface specification's availability rules answer queries of
+  blocks beyond the picture's edge at once, while the model notes
+  call such queries undefined; the bench's beyond-the-edge case follows the
+  interface specification.
 
 ## Building and testing
 
