@@ -65,8 +65,26 @@ The first global route kept about 450 overflowing cells, most of them in
 the port band under partition 3 (for example ``capacity:22 usage:30`` at
 (4075, 14) um) and at macro edges. After 30 rounds the router began taking
 the non-default rule off clock nets and started its rounds again, so it was
-stopped; the overflow now goes to the detailed router
-(``-allow_congestion``).
+stopped. The second run (flow 385f3f1) took the tree's non-default rules
+off 477 nets first, stopped the congestion rounds at 15 and let the
+overflow pass (``-allow_congestion``). It ended its rounds at::
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   Metal2          808009        263210           32.58%             1 /  3 / 106
+   Metal3         1408309        525287           37.30%             8 /  1 / 444
+   Metal4         1989088        434125           21.83%             1 /  2 / 61
+   Metal5         2408104        685223           28.45%             8 /  0 / 244
+   Total          6613510       1907845           28.85%            18 /  6 / 855
+
+but the flow's incremental route after its power recovery takes no
+``-allow_congestion`` and stopped the stage::
+
+   [ERROR GRT-0116] Global routing finished with congestion.
+
+The top therefore has no routed database. 697 of the 855 sit in the port
+band under partitions 2 and 3 (horizontal, Metal3 and Metal5) and must be
+removed there, by spreading the port buffers or widening the band, before
+the top can route.
 
 .. image:: pictures/context_top_r14_cts.png
 
@@ -138,5 +156,6 @@ Not run or not finished
 -----------------------
 
 - The partition's DRC on the ECO's GDS was still running at this record.
-- The top's detailed routing, ECO, GDS, full sign-off, shift configuration,
-  MBIST and TAP gate-level runs, and the own layout checks.
+- The top's routing (stopped at global routing, above), ECO, GDS, full
+  sign-off, shift configuration, MBIST and TAP gate-level runs, and the own
+  layout checks.

@@ -232,10 +232,10 @@ Overflow comes from global routing and the DRC count from detailed routing (its 
    * - :doc:`r14_routed_eco`
      - top
      - 82bbb06, flow 385f3f1
-     - clock tree; global routing at the record
+     - clock tree; global routing stopped (GRT-0116)
      - -0.622 (flow's figure after the tree)
      - -30.5 (flow's figure)
      - -0.263 (flow's figure)
-     - about 450 cells after 15 rounds
+     - 855 after 15 rounds
      - not run
      - 

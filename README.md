@@ -15,7 +15,7 @@ group clocks.
 
 ![The top after its clock tree (runs r14): partition row on the south edge, SRAM bank columns on the north edge, the keep-out inside partition 1](runs/pictures/context_top_r14_cts.png)
 
-The design is **not signed off**. The RTL is frozen at 82bbb06 (outlines in `doc/plan.rst`, RTL freeze). The partition is routed to GDS with its routed ECO and signed off in full in every mode (runs r14): setup misses by 0.323 ns at slow, with slew, capacitance, scan-output buffer and antenna misses listed; hold, LVS, equivalence, gate-level simulation, power and IR drop pass. The top has its clock tree (setup -0.622 ns in the flow's estimate) and was in global routing at this record; it has no GDS and no full sign-off.
+The design is **not signed off**. The RTL is frozen at 82bbb06 (outlines in `doc/plan.rst`, RTL freeze). The partition is routed to GDS with its routed ECO and signed off in full in every mode (runs r14): setup misses by 0.323 ns at slow, with slew, capacitance, scan-output buffer and antenna misses listed; hold, LVS, equivalence, gate-level simulation, power and IR drop pass. The top has its clock tree (setup -0.622 ns in the flow's estimate), but its global routing ends with 855 overflowing cells and stops (runs r14); it has no GDS and no full sign-off.
 
 ## Documents
 
@@ -56,7 +56,7 @@ The design is **not signed off**. The RTL is frozen at 82bbb06 (outlines in `doc
 | partition scan shift on the routed netlist with extracted delays | every chain shifts | 16 chains of 500 at slow and fast, pass; self-test fails the damaged copy | `make scan-shift-sim-routed`, runs r14 | 82bbb06, flow b1b5335 |
 | partition shift workload power and IR drop (sign-off) | IR at most 0.5% | 10.72 mW at 40 ns, 0.026% on VDD and 0.016% on VSS, pass | `signoff run signoff/context_partition_shift.toml --only power,ir`, runs r14 | 82bbb06, flow b1b5335 |
 | top after clock tree, flow's own figure | | setup -0.622 ns (249 endpoints), hold -0.263 ns before routing; strip offsets 0.95 to 1.26 ns at slow | runs r14 | 82bbb06, flow 172f93e |
-| top routed timing, DRC, LVS, power and IR drop | see the limits | not run: the top was in global routing at this record | runs r14 | |
+| top routed timing, DRC, LVS, power and IR drop | see the limits | not run: global routing stopped with 855 overflowing cells | runs r14 | 82bbb06, flow 385f3f1 |
 | stagger, hold-buffer share, keep-out, flat timing on routed layouts | see the plan | not run; the checks ran only on placed and clock-tree databases | `make layout-checks` | cdae458 |
 
 ## Closed and open
@@ -104,11 +104,12 @@ Open, each listed in `signoff/pending` where the command judges it:
   offset. The register tree carries delay buffers to meet the partitions'
   insertion while the clock gates' branches do not, so paths from a bank's
   access index into the response buffers lose about 1 ns to skew.
-  Global routing leaves about 450 overflowing cells, most in the port band
-  under partition 3, which now go to the detailed router. The top was in
-  global routing at this record: no GDS, no ECO, no full sign-off, no MBIST
-  or TAP run on its final netlist, and none of the own layout checks
-  (stagger, hold share, keep-out, flat timing), which need it.
+  Global routing ends with 855 overflowing cells (444 on Metal3, 244 on
+  Metal5), 697 of them in the port band under partitions 2 and 3, and the
+  flow's incremental route after power recovery stops on them (GRT-0116).
+  The top is not routed: no GDS, no ECO, no full sign-off, no MBIST or TAP
+  run on its final netlist, and none of the own layout checks (stagger,
+  hold share, keep-out, flat timing), which need it.
 - The top's shift configuration has not run.
 - Both levels are over their planned area.
 
