@@ -32,9 +32,9 @@ The design is **not signed off**. The RTL is frozen at 82bbb06 (outlines in `doc
 | sustained line-buffer reads per cycle | at least 3.5 | 3.03, open | bench `workload` | 6bffbb9 |
 | read latency without contention | at most 7 cycles | 7 | bench `latency` | 6bffbb9 |
 | bench runs on RTL | all pass | 10 of 10 runs (15 items) | `signoff --only bench` | 6bffbb9 |
-| mutants caught, top | 26 of 30, 14 of 20 | 26 of 30 and 18 of 20 | `signoff --only mutants` | f11eb27 |
-| mutants caught, partition | 26 of 30, 14 of 20 | 29 of 30 and 20 of 20 (survivor 31 left, see below) | `signoff --only bench,mutants` | f4818f7 |
-| RTL coverage of all bench runs, lines and branches | at least 90% | partition 99.7% and 99.1%, top 99.2% and 98.4% | `signoff --only coverage` (in CI) | 7ae0863 |
+| mutants caught, top | 26 of 30, 14 of 20 | 26 of 30 and 18 of 20 (survivors 3, 14, 16, 20 in the last run) | `signoff --only mutants` | f4818f7 |
+| mutants caught, partition | 26 of 30, 14 of 20 | 29 of 30 and 20 of 20 (survivor 31 left, see below) | `signoff run`, runs r14 | f4818f7 |
+| RTL coverage of all bench runs, lines and branches | at least 90% | partition 99.7% and 99.1%, top 99.2% and 98.2% | `signoff --only coverage` (in CI) | f4818f7 |
 | synthesized cells, top (buffers and ties aside) | at most 45,000 (1.5 times 30,000) | 46,022, open | `signoff --only size` | 5e1318c |
 | synthesized cells, partition (buffers and ties aside) | at most 48,000 (1.5 times 32,000) | 45,120 | `signoff --only size` | 5e1318c |
 | partition placed func WNS, slow | no worse than -0.36 ns | -0.050 ns (TNS -0.740) | runs r08 | de92d07, flow 6d8e43c |
@@ -123,6 +123,10 @@ Weaknesses found and not covered by a bench test:
   does not say whether a reset is needed after test mode.
 - The stagger check judges 3.0 ns on arrivals without the 5% derate; with
   it, the plan's margins are not met by construction.
+- The top's mutant survivors 3, 14, 16 and 20 (a read buffer's gated clock
+  inverted, a response arbiter's last-grant bit stuck, the BIST start
+  event's acknowledge inverted, a status snapshot request stuck) have no
+  better test yet.
 - Partition mutant survivor 31 (`lb_rd_column[0]` stuck at 0 in cycles
   without a read) cannot be caught by the bench: the top reads only bits 9
   to 2 of the read column, since the bank and index fix the low bits. A
