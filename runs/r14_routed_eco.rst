@@ -138,6 +138,11 @@ its own); figures in ``runs/signoff.csv``. The command's lines::
      - 0.17% and 0.10%
      - 0.17% and 0.10%
 
+DRC ran on its own (``--only drc``, 53 min) and passed, density not
+checked::
+
+   PASS  drc          3 of 3 items passed, 3193 s
+
 The port-buffer miss is new with this sign-off version: the flow buffers the
 ports before scan stitching, so each chain's last flop drives its
 ``scan_out`` port and its own logic. The shift configuration
@@ -155,7 +160,6 @@ the damaged copy as required::
 Not run or not finished
 -----------------------
 
-- The partition's DRC on the ECO's GDS was still running at this record.
 - The top's routing (stopped at global routing, above), ECO, GDS, full
   sign-off, shift configuration, MBIST and TAP gate-level runs, and the own
   layout checks.

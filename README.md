@@ -15,7 +15,7 @@ group clocks.
 
 ![The top after its clock tree (runs r14): partition row on the south edge, SRAM bank columns on the north edge, the keep-out inside partition 1](runs/pictures/context_top_r14_cts.png)
 
-The design is **not signed off**. The RTL is frozen at 82bbb06 (outlines in `doc/plan.rst`, RTL freeze). The partition is routed to GDS with its routed ECO and signed off in full in every mode (runs r14): setup misses by 0.323 ns at slow, with slew, capacitance, scan-output buffer and antenna misses listed; hold, LVS, equivalence, gate-level simulation, power and IR drop pass. The top has its clock tree (setup -0.622 ns in the flow's estimate), but its global routing ends with 855 overflowing cells and stops (runs r14); it has no GDS and no full sign-off.
+The design is **not signed off**. The RTL is frozen at 82bbb06 (outlines in `doc/plan.rst`, RTL freeze). The partition is routed to GDS with its routed ECO and signed off in full in every mode (runs r14): setup misses by 0.323 ns at slow, with slew, capacitance, scan-output buffer and antenna misses listed; hold, DRC, LVS, equivalence, gate-level simulation, power and IR drop pass. The top has its clock tree (setup -0.622 ns in the flow's estimate), but its global routing ends with 855 overflowing cells and stops (runs r14); it has no GDS and no full sign-off.
 
 ## Documents
 
@@ -49,7 +49,7 @@ The design is **not signed off**. The RTL is frozen at 82bbb06 (outlines in `doc
 | early sign-off (sdc, constrained, exceptions) | pass | pass at both levels | `signoff --early` in CI | e83b27f |
 | control outputs known after reset (Icarus, four-state) | none unknown | 36 of 36 known | `scripts/reset_x_sim.sh` | 675238e |
 | Murphi models of the bank messages and pipeline | no error, no deadlock | pass | `make model` | a4874b7 |
-| partition DRC, LVS, power, IR drop (sign-off) | pass, IR at most 0.5% | LVS pass, 55.07 mW in the workload, 0.17% on VDD and 0.10% on VSS; DRC pass before the ECO (runs r13), not yet judged after it | `signoff run`, runs r14 | 82bbb06, flow b1b5335 |
+| partition DRC, LVS, power, IR drop (sign-off) | pass, IR at most 0.5% | DRC pass (density not checked), LVS pass, 55.07 mW in the workload, 0.17% on VDD and 0.10% on VSS | `signoff run`, runs r14 | 82bbb06, flow b1b5335 |
 | partition routing | 0 violations, no overflow | 0 detailed-routing violations after the ECO, 0 global overflow, 5 antenna nets left | runs r14 | 82bbb06, flow b1b5335 |
 | partition routed setup, func slow (sign-off) | at least 0 | -0.323 ns, 769 of 16,070 endpoints, open (-1.262 ns before the ECO) | `signoff run`, runs r14 | 82bbb06, flow b1b5335 |
 | partition routed hold, every mode, fast (sign-off) | at least 0 | +0.030 ns, pass | `signoff run`, runs r14 | 82bbb06, flow b1b5335 |
@@ -90,9 +90,8 @@ Open, each listed in `signoff/pending` where the command judges it:
   buffer (a check that this sign-off version adds), and 5 antenna nets.
   Each is in `signoff/pending`. Hold, LVS, routing, equivalence,
   gate-level simulation (20 of 20), crossings, power (55.07 mW) and IR drop
-  pass. Its DRC after the ECO was still running at this record; the GDS
-  before the ECO passed DRC in r13 (density not checked). The figures are
-  in `runs/signoff.csv`.
+  pass, and DRC passes in a run of its own (density not checked). The
+  figures are in `runs/signoff.csv`.
 - The ECO repairs setup by sizing and pin swaps only, since buffers that
   repair added were legalized away from their estimate (runs r14). The
   slew and capacitance misses therefore stay, and the scan-output buffers
