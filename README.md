@@ -148,8 +148,8 @@ checks and their self-tests, `signoff --early` on the placed partition and
 on the top's synthesized netlist, and the four-state reset simulation with
 its self-test. CI also builds the partition's clock tree, since the top's
 synthesis reads the partition's views. On a clean clone with an empty HOME
-it took 30 minutes on this machine at 82bbb06, at four flow threads, beside
-the partition's sign-off run.
+it took 26 minutes on this machine at 4d2135f, at four flow threads, beside
+the top's routing and the partition's DRC run.
 
 Other targets: `make synth-partition floorplan-partition place-partition
 cts-partition route-partition final-partition abstract-partition`, the same
