@@ -36,6 +36,7 @@ stamp = $(BUILD)/$(1)/stamps/$(2)-$(3)
 FLOW_LIB_FILES := $(wildcard flow/lib/*.tcl) flow/context_top/outline.mk
 
 # LEVELS
+# A level with flow/LEVEL/route/step.tcl routes globally with that script in place of the flow's step.
 # $(1) level, $(2) short name, $(3) RTL files, $(4) synthesis inputs beyond the RTL, $(5) the stamp that makes them
 define level_rules
 $(1)_synth_hash := $$(call digest,$(1),SYNTHESIS,,$(3) constraints/$(1)/func.sdc $(4))
@@ -80,7 +81,10 @@ $$(call stamp,$(1),cts,%): $$(call stamp,$(1),place,$$($(1)_place_hash))
 
 $$(call stamp,$(1),route,%): $$(call stamp,$(1),cts,$$($(1)_cts_hash))
 	rm -f $(BUILD)/$(1)/stamps/route-* $(BUILD)/$(1)/stamps/eco-* $(BUILD)/$(1)/stamps/final-*
-	$$(call orfs,$(1)) do-route
+	$$(if $$(wildcard flow/$(1)/route/step.tcl), \
+	  $$(call orfs_script,$(1),flow/$(1)/route/step.tcl,5_1_grt) \
+	    && $$(call orfs,$(1)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc, \
+	  $$(call orfs,$(1)) do-route)
 	touch $$@
 
 # The ECO reads the routed and filled database, so it can run again, and its result becomes the routed database
