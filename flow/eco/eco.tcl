@@ -27,6 +27,15 @@ proc routed_parasitics {odb name} {
   read_spef $spef
 }
 
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
 proc slack_line {when} {
   global report
   set line [format "%s: setup WNS %.3f TNS %.3f, hold WNS %.3f TNS %.3f" $when \
@@ -66,6 +75,143 @@ foreach inst [$block getInsts] {
 # REPAIR
 remove_fillers
 global_route -start_incremental
+
+# PORT BUFFERS, ELECTRICAL LIMITS AND ANTENNAS
+# Sign-off wants a buffer between every output port and logic; scan insertion on the routed partition left each
+# scan_out port on its chain's last flop (runs r14). Each such port gets a buffer of its own beside the pin.
+set port_buffer_master [[ord::get_db] findMaster sg13g2_buf_4]
+set core_box [$block getCoreArea]
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+  set driver [net_driver $net]
+  if {$driver eq "" || [string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} continue
+  set name [$bterm getName]
+  set buffer [odb::dbInst_create $block $port_buffer_master "eco_port_buffer_$port_buffers"]
+  set out [odb::dbNet_create $block "eco_port_net_$port_buffers"]
+  $bterm disconnect
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $out
+  $bterm connect $out
+  set box [$bterm getBBox]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core_box xMin]), [$core_box xMax] - [$port_buffer_master getWidth])}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core_box yMin]), [$core_box yMax] - [$port_buffer_master getHeight])}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  incr port_buffers
+}
+utl::info FLW 956 "$port_buffers output ports got a buffer."
+puts $report "$port_buffers output ports got a buffer"
+
+# Slew and capacitance misses: each driver of a net that breaks a limit at either corner takes the next drive
+# strength of its family; a net still over a limit then gets a buffer midway between its driver and the centre of
+# its loads (runs r14: 36 slew and 18 capacitance pins on the partition, from weak drivers and long port-register
+# nets).
+proc electrical_drivers {} {
+  set text [electrical_report]
+  set drivers [dict create]
+  foreach line [split $text "\n"] {
+    if {![regexp {^\s*(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name]} continue
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] != 1} continue
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+    set driver [net_driver [$iterm getNet]]
+    if {$driver ne "" && ![[[$driver getInst] getMaster] isBlock]} {
+      dict set drivers [[$driver getInst] getName] $driver
+    }
+  }
+  return $drivers
+}
+proc electrical_report {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_capacitance -violators
+  return [sta::redirect_string_end]
+}
+set upsized 0
+dict for {name driver} [electrical_drivers] {
+  set inst [$driver getInst]
+  if {![regexp {^(.*)_(\d+)$} [[$inst getMaster] getName] -> family size]} continue
+  foreach next {2 4 8 16} {
+    if {$next <= $size} continue
+    set master [[ord::get_db] findMaster ${family}_$next]
+    if {$master ne "NULL"} {
+      replace_cell [get_cells $name] ${family}_$next
+      incr upsized
+      break
+    }
+  }
+}
+set split 0
+dict for {name driver} [electrical_drivers] {
+  set net [$driver getNet]
+  lassign [$driver getAvgXY] ok dx dy
+  if {!$ok} continue
+  set sx 0.0
+  set sy 0.0
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {$iterm eq $driver || ![$iterm isInputSignal]} continue
+    lassign [$iterm getAvgXY] ok x y
+    if {!$ok} continue
+    set sx [expr {$sx + $x}]
+    set sy [expr {$sy + $y}]
+    incr loads
+  }
+  if {$loads == 0} continue
+  set x [microns [expr {int(($dx + $sx / $loads) / 2)}]]
+  set y [microns [expr {int(($dy + $sy / $loads) / 2)}]]
+  insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets [$net getName]] -location [list $x $y] \
+    -buffer_name eco_electrical_buffer_$split -net_name eco_electrical_net_$split
+  incr split
+}
+utl::info FLW 957 "Electrical limits: $upsized drivers upsized, $split nets split by a buffer."
+puts $report "electrical limits: $upsized drivers upsized, $split nets split by a buffer"
+
+# Antenna misses of the routed wires: a diode beside each gate pin that check_antennas names (runs r14: 5 nets on
+# the partition, ratios 200.7 to 231 against 200). Its net loses its wires below and is laid again whole.
+set antenna_report $::env(REPORTS_DIR)/5_4_eco_antennas_before.log
+check_antennas -report_file $antenna_report
+set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+set diodes 0
+set text [read [set channel [open $antenna_report]]]
+close $channel
+foreach section [lrange [split [string map {"\nNet: " "\x01"} "\n$text"] "\x01"] 1 end] {
+  set net_name [string trim [lindex [split $section "\n"] 0]]
+  foreach pin_section [lrange [split [string map {"\n  Pin: " "\x01"} $section] "\x01"] 1 end] {
+    if {[string first VIOLATED $pin_section] < 0} continue
+    set pin_name [lindex [string trim [lindex [split $pin_section "\n"] 0]] 0]
+    set net [$block findNet $net_name]
+    set inst_name [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      # The report prints pin names without the database's escapes before brackets.
+      set inst [$block findInst [string map [list "\[" "\\\[" "\]" "\\\]"] $inst_name]]
+    }
+    if {$net eq "NULL" || $inst eq "NULL"} {
+      error "antenna report names $net_name / $pin_name, which the database does not hold"
+    }
+    lassign [$inst getLocation] x y
+    set diode [odb::dbInst_create $block $diode_master "eco_antenna_diode_$diodes"]
+    $diode setLocation $x $y
+    $diode setPlacementStatus PLACED
+    [$diode findITerm A] connect $net
+    incr diodes
+  }
+}
+utl::info FLW 958 "$diodes antenna diodes added beside the gates of the routed wires' misses."
+puts $report "$diodes antenna diodes added at the routed wires' antenna misses"
+
+# The edited nets lose their extracted parasitics: placement estimates stand for them, and the sign-off extraction
+# is read again for every net, which gives a split net its whole former wire, a pessimistic load.
+estimate_parasitics -placement
+if {[env_var_exists_and_non_empty ECO_PARASITICS]} {
+  foreach {corner file} {slow slow_1p08V_125C.spef fast fast_1p32V_m40C.spef} {
+    read_spef -corner $corner $::env(ECO_PARASITICS)/$file
+  }
+}
+slack_line "after port buffers, electrical and antenna edits"
 # Setup is repaired as functional mode times it, with scan_en and test_mode at 0: the flow's constraints leave both
 # free so that repair sees the shift paths and the test-mode clock gating, and their paths into every scan
 # multiplexer and clock gate enable are timed in the test modes only, at the scan clock's 40 ns (the first routed ECO
