@@ -2240,8 +2240,46 @@ module context_top_tb;
     if (worst > 7)
       fail($sformatf("read latency %0d cycles, more than 7", worst));
     $display("FIGURE read_latency_cycles %0d", worst);
+    case_response_round_robin(standard);
     if (cases < 24 || responses_checked < 90)
       fail("latency: too few cases");
+  endtask
+
+  // RESPONSE ROUND ROBIN
+  // Column 52 alone leaves bank 3 as the last response of partition 0 and partition 0 as the last read
+  // granted at bank 3. Partition 1's read of column 112 then wins bank 3, so column 60 waits a cycle and
+  // meets column 61 of bank 0 at the response port. The search takes banks 0, 1 and 2 and comes back to
+  // bank 3 after bank 2, ahead of column 64 at bank 0. In the reference model the responses reach lb_rsp
+  // in cycles 5 to 7 (columns 61 to 63), 8 (column 60) and 9 (column 64), and a query answers two cycles
+  // after the last one it needs, as in the latency table.
+  task automatic case_response_round_robin(int standard);
+    int wanted [STAGES];
+    string what;
+    what = "response round robin";
+    wanted = '{10, 9, 11};
+    set_mode_all(MODE_MANUAL);
+    engine_command(0, 52, 0, standard, 53, 3'b110);
+    drain(what);
+    step(4);
+
+    put_command(0, 60, 0, standard, COLUMNS, 3'b110);
+    put_command(1, 112, 0, standard, 113, 3'b110);
+    put_query(0, 0, 0, 0);     // columns 60 and 61
+    put_query(0, 1, 2, 0);     // columns 62 and 63
+    put_query(0, 2, 3, 0);     // columns 63 and 64
+    put_query(1, 0, 0, 0);     // column 112 alone
+    step();
+    checks++;
+    if (!(fired_command[0] && fired_command[1] && fired_query[0][0] && fired_query[0][1] && fired_query[0][2] &&
+          fired_query[1][0]))
+      fail($sformatf("%s: commands and queries not taken in one cycle", what));
+    settle(what);
+    drain(what, 200);
+    /* verilator unroll_disable */
+    for (int s = 0; s < STAGES; s++)
+      expect_equal($sformatf("%s: engine 0 %s answer cycle", what, stage_names[s]), last_latency[0][s], wanted[s]);
+    expect_equal($sformatf("%s: engine 1 parse answer cycle", what), last_latency[1][0], 6);
+    set_mode_all(MODE_OFF);
   endtask
 
   // ORDERING
@@ -2405,6 +2443,7 @@ module context_top_tb;
       return;
     end
     model_zero_line_buffer();
+    step();    // inputs change only in the drive window, which an APB read does not end in
 
     // four bottom rows, four writes a bank each, so every write reaches its bank at once
     fork
@@ -3415,6 +3454,7 @@ module context_top_tb;
     apb_write(REG_CONTROL, 32'h3);
     reads_before = reads_sent;
     set_mode_all(MODE_MANUAL);
+    step();    // inputs change only in the drive window, which an APB write does not end in
     /* verilator unroll_disable */
     for (int e = 0; e < ENGINES; e++)
       put_command(e, 64 * e, 2, standard, 256, 3'b111);
@@ -3566,6 +3606,40 @@ module context_top_tb;
       fail("tap: too few checks");
   endtask
 
+  // A start is judged once, in the cycle that it reaches clk, and a refusal clears the done bit of the test
+  // before. A nine-read fill commanded in the cycle after Update-DR holds the line buffer from its third
+  // cycle to about its fifteenth, and the start reaches clk one tck edge and two clk edges after Update-DR,
+  // inside that window. The line buffer is idle again well before the request falls on the tck side, so the
+  // start must stay refused and no test may follow.
+  task automatic case_refused_before_idle(int standard);
+    logic [31:0] status;
+    string what;
+    what = "start refused just before the line buffer empties";
+    set_mode_all(MODE_MANUAL);
+    step(WAVEFRONT_MARGIN);
+    fork
+      mbist_start();
+      begin
+        @(update_dr_event);
+        step();
+        put_command(0, 128, 1, standard, COLUMNS, 3'b000);
+        step();
+        checks++;
+        if (!fired_command[0])
+          fail($sformatf("%s: command not taken in the cycle after Update-DR", what));
+      end
+    join
+    settle(what);
+    drain(what);
+    #1500.0;
+    apb_read(REG_MBIST_STATUS, status);
+    expect_equal($sformatf("MBIST_STATUS, %s", what), status & 32'hffff, 32'h8);
+    #3000.0;
+    apb_read(REG_MBIST_STATUS, status);
+    expect_equal($sformatf("MBIST_STATUS later, %s", what), status & 32'hffff, 32'h8);
+    set_mode_all(MODE_OFF);
+  endtask
+
   // MBIST
   task automatic test_mbist();
     logic [31:0] status;
@@ -3622,6 +3696,7 @@ module context_top_tb;
     run_picture("after MBIST", 192, 1, standard, 6);
 
     // refused while the line buffer is busy
+    case_refused_before_idle(standard);
     /* verilator unroll_disable */
     for (int e = 0; e < ENGINES; e++)
       eng_first_command[e] = -1;
@@ -3652,6 +3727,7 @@ module context_top_tb;
       fail("MBIST did not start with the line buffer idle");
     model_zero_line_buffer();
     set_mode_all(MODE_MANUAL);
+    step();    // inputs change only in the drive window, which an APB read does not end in
     put_command(0, 64, 2, standard, 1024, 3'b111);
     put_command(2, 512, 2, standard, 1024, 3'b111);
     settle("requests during MBIST");
@@ -3844,6 +3920,42 @@ module context_top_tb;
     set_mode_all(MODE_OFF);
   endtask
 
+  // The read buffers' entries reload on every edge in capture mode, so a read that waits at its bank keeps
+  // its column only while the partition sends nothing newer. Partition 0 was granted last at every bank,
+  // so partition 1 wins each meeting of the two fills, and each of partition 0's reads waits one cycle and
+  // is granted while the next read is on lb_rd. Four rounds put column 35 into each entry of its buffer
+  // at bank 1.
+  task automatic case_capture_waiting_read(int standard);
+    string what;
+    what = "capture read that waits a cycle";
+    set_mode_all(MODE_MANUAL);
+    @(negedge pclk);
+    pclk_hold = 1;
+    shift_pause(0, 1);
+    model_forget_registers();
+    clk_mode = 2;
+    step();
+    engine_command(0, 32, 0, standard, COLUMNS, 3'b110);
+    drain(what, 200);
+    /* verilator unroll_disable */
+    for (int round = 0; round < 4; round++) begin
+      put_command(0, 32, 0, standard, COLUMNS, 3'b110);
+      put_command(1, 96, 0, standard, COLUMNS, 3'b110);
+      put_query(0, 0, 3, 0);     // columns 35 and 36
+      put_query(1, 0, 3, 0);     // columns 99 and 100
+      step();
+      checks++;
+      if (!(fired_command[0] && fired_command[1] && fired_query[0][0] && fired_query[1][0]))
+        fail($sformatf("%s: round %0d commands and queries not taken in one cycle", what, round));
+      settle(what);
+      drain(what, 200);
+    end
+    shift_pause(0, 0);
+    clk_mode = 0;
+    pclk_hold = 0;
+    set_mode_all(MODE_OFF);
+  endtask
+
   // In capture mode the core reset pin reaches the registers directly. A reset pulse with clk stopped
   // in the middle of a fill leaves a response taken at the last edge, which the partition must drop,
   // so the next fill that does not continue the last one starts at once.
@@ -3952,6 +4064,7 @@ module context_top_tb;
     run_picture("before shift", 96, 1, standard, 4);
     case_capture_write(0, 1, 128, standard);
     case_capture_read(2, 3, standard);
+    case_capture_waiting_read(standard);
     case_capture_reset(standard);
 
     // into shift with every clock low
