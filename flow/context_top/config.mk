@@ -78,7 +78,7 @@ export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 250
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(BLOCK_DIR)/clock/pre_cts.tcl
-export POST_CTS_TCL = $(BLOCK_DIR)/clock.tcl
+export POST_CTS_TCL = $(BLOCK_DIR)/clock/post_cts.tcl
 # 0.5 ns at fast is the bound, and a cell branch scales about 2.3 times from fast to slow.
 export SRAM_CLOCK_OFFSET_NS = 1.15
 export FLOW_SDC_FILE = $(SDC_FILE)

@@ -108,10 +108,13 @@ foreach entry $strip_buffers {
 
 # PARTITION CLOCK BALANCE
 # Each partition clocks its registers through its own tree, whose insertion its view gives as the clock tree path
-# of its clk pin. The top's tree from the group muxes to its registers is deeper, so the partitions' registers
-# would see the edge ahead of the top's. Each partition's clock net gets a chain of delay cells by its clk pin,
-# added one at a time until the pin's arrival plus the view's mean insertion reaches the top registers' mean
-# arrival, at the slow corner. In shift mode the same chains leave the stagger between groups to the delay line.
+# of its clk pin. Each partition's clock net gets a chain of delay cells by its clk pin, added one at a time until
+# the pin's arrival plus the view's mean insertion reaches the top registers' mean arrival less 0.06 ns, at the fast
+# corner. The engine ports' budgets count from that mean with a minimum delay of 0, so hold leaves the partition a
+# window of about 0.1 ns at fast: late, its engine inputs need hold cells, and early, its engine outputs. Balanced at
+# slow, the partitions stood 0.36 ns late (partition 3) or about 0.1 ns early at fast, and hold repair put one or two
+# delay cells on every such port in the band under the row, which overflowed (runs r15). In shift mode the same
+# chains leave the stagger between groups to the delay line.
 proc view_insertion {lib_file} {
   set text [read [set channel [open $lib_file]]]
   close $channel
@@ -128,19 +131,62 @@ proc view_insertion {lib_file} {
   }
   return [expr {([lindex $values 0] + [lindex $values 1]) / 2.0}]
 }
-set insertion [view_insertion $::env(PARTITION_ABSTRACT)/context_partition_slow.lib]
-set top_clocks {}
+
+# The latest rise of clk at a pin in one corner, in ns, or nothing for a register of another clock.
+proc corner_arrival {iterm corner} {
+  sta::worst_slack_cmd max
+  set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  set latest ""
+  foreach vertex [$pin vertices] {
+    set paths [$vertex path_iterator rise max]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      if {![regexp {^\S+ (\S+) \S+ (\S+) } [$path tag] -> path_corner clock] || $path_corner ne $corner ||
+          $clock ne "clk"} {
+        continue
+      }
+      set time [sta::time_sta_ui [$path arrival]]
+      if {$latest eq "" || $time > $latest} {
+        set latest $time
+      }
+    }
+    $paths finish
+  }
+  return $latest
+}
+
+proc partition_arrival {iterm corner} {
+  set time [corner_arrival $iterm $corner]
+  if {$time eq ""} {
+    error "no $corner arrival of clk at [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  return $time
+}
+
+set top_clock_pins {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock] || ![$master isSequential]} continue
   set clock [$inst findITerm CLK]
   if {$clock eq "NULL" || [$clock getNet] eq "NULL" || [[$clock getNet] getSigType] ne "CLOCK"} continue
   if {[string match u_clock_control* [$inst getName]] || [string match *lockup* [$inst getName]]} continue
-  lappend top_clocks [arrival $clock]
+  lappend top_clock_pins $clock
 }
-set top_arrival [expr {([tcl::mathop::+ {*}$top_clocks]) / [llength $top_clocks]}]
-# The cells go from the longest delay to a plain buffer: a cell that would carry the partition more than 0.1 ns past
-# the top's registers is taken out again and the next shorter one tried (one dlygate4sd3 overshot by 0.6 ns, r08).
+foreach corner {slow fast} {
+  set insertion($corner) [view_insertion $::env(PARTITION_ABSTRACT)/context_partition_$corner.lib]
+  set times {}
+  foreach clock $top_clock_pins {
+    set time [corner_arrival $clock $corner]
+    if {$time ne ""} {
+      lappend times $time
+    }
+  }
+  set top_arrival($corner) [expr {([tcl::mathop::+ {*}$times]) / [llength $times]}]
+}
+set partition_target [expr {$top_arrival(fast) - 0.06}]
+
+# The cells go from the longest delay to a plain buffer: a cell that would carry the partition more than 0.05 ns
+# past the target is taken out again and the next shorter one tried.
 proc remove_delay_cell {cell pin} {
   set in_net [[$cell findITerm A] getNet]
   set out_net [[$cell findITerm X] getNet]
@@ -157,7 +203,7 @@ foreach index {0 1 2 3} {
   set pin [$partition findITerm clk]
   set cells 0
   foreach master $delay_masters {
-    while {[arrival $pin] + $insertion < $top_arrival - 0.1 && $cells < 40} {
+    while {[partition_arrival $pin fast] + $insertion(fast) < $partition_target && $cells < 40} {
       set net [$pin getNet]
       set name "u_partition${index}_clock_delay_$cells"
       set cell [odb::dbInst_create $block $master $name]
@@ -172,7 +218,7 @@ foreach index {0 1 2 3} {
         [expr {[$box yMax] + (2 + $cells / 8) * [$master getHeight]}]
       $cell setPlacementStatus PLACED
       estimate_parasitics -placement
-      if {[arrival $pin] + $insertion > $top_arrival + 0.1} {
+      if {[partition_arrival $pin fast] + $insertion(fast) > $partition_target + 0.05} {
         remove_delay_cell $cell $pin
         estimate_parasitics -placement
         break
@@ -180,8 +226,10 @@ foreach index {0 1 2 3} {
       incr cells
     }
   }
-  utl::info FLW 931 [format "u_partition%d: %d delay cells, clk pin %.3f ns plus view insertion %.3f ns against top registers %.3f ns (slow)" \
-    $index $cells [arrival $pin] $insertion $top_arrival]
+  foreach corner {fast slow} {
+    utl::info FLW 931 [format "u_partition%d: %d delay cells, clk pin %.3f ns plus view insertion %.3f ns against top registers %.3f ns (%s)" \
+      $index $cells [partition_arrival $pin $corner] $insertion($corner) $top_arrival($corner) $corner]
+  }
 }
 
 # Tree buffers left without loads by the move are removed.
