@@ -32,7 +32,7 @@ The design is **not signed off**. The RTL is frozen at 82bbb06 (outlines in `doc
 | sustained line-buffer reads per cycle | at least 3.5 | 3.03, open | bench `workload` | 6bffbb9 |
 | read latency without contention | at most 7 cycles | 7 | bench `latency` | 6bffbb9 |
 | bench runs on RTL | all pass | 10 of 10 runs (15 items) | `signoff --only bench` | 6bffbb9 |
-| mutants caught, top | 26 of 30, 14 of 20 | 26 of 30 and 18 of 20 (survivors 3, 14, 16, 20 in the last run) | `signoff --only mutants` | f4818f7 |
+| mutants caught, top | 26 of 30, 14 of 20 | 29 of 30 and 18 of 20 (survivor 20 left, see below) | `signoff --only mutants` | c4740a9 |
 | mutants caught, partition | 26 of 30, 14 of 20 | 29 of 30 and 20 of 20 (survivor 31 left, see below) | `signoff run`, runs r14 | f4818f7 |
 | RTL coverage of all bench runs, lines and branches | at least 90% | partition 99.7% and 99.1%, top 99.2% and 98.2% | `signoff --only coverage` (in CI) | f4818f7 |
 | synthesized cells, top (buffers and ties aside) | at most 45,000 (1.5 times 30,000) | 46,022, open | `signoff --only size` | 5e1318c |
@@ -122,10 +122,23 @@ Weaknesses found and not covered by a bench test:
   does not say whether a reset is needed after test mode.
 - The stagger check judges 3.0 ns on arrivals without the 5% derate; with
   it, the plan's margins are not met by construction.
-- The top's mutant survivors 3, 14, 16 and 20 (a read buffer's gated clock
-  inverted, a response arbiter's last-grant bit stuck, the BIST start
-  event's acknowledge inverted, a status snapshot request stuck) have no
-  better test yet.
+- Top mutant survivor 20 (the APB status copy's request raised again
+  without waiting for the acknowledge to fall) only refreshes the status
+  copy sooner, every 2 to 3 pclk cycles instead of about 8. Each copy is
+  still a whole snapshot, and the interface specification bounds the copy's
+  latency from above only, so no check at the ports can tell it apart. The
+  hazard it brings, a copy taken while the snapshot changes, needs real
+  delays to show.
+- The bench's check that a BIST start is refused while the line buffer is
+  busy assumes that the random traffic leaves no idle gap when the start
+  arrives. With extra APB traffic (seed 4) it failed on the correct design.
+  It passes seeds 1 to 8 as the bench stands.
+- The case that catches survivor 3 passes on the correct design only because
+  each capture-mode read waits exactly one cycle; a longer wait loses the
+  column on the correct design too (the test-mode weakness above).
+- Since the cases for survivors 3, 14 and 16 were added (c4740a9), the
+  ordering run's random picture checks 4,152 responses instead of 10,314,
+  above its floor of 1,500.
 - Partition mutant survivor 31 (`lb_rd_column[0]` stuck at 0 in cycles
   without a read) cannot be caught by the bench: the top reads only bits 9
   to 2 of the read column, since the bank and index fix the low bits. A
