@@ -250,9 +250,11 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-# TOUCHED NETS
-# Every net on a cell that is new, resized or moved loses its wires, so the router lays it again whole.
-set touched [dict create]
+# CHANGED CELLS
+# The touched nets keep their wires, and the router mends them at the moved and new pins. With the wires of every
+# net on a new, resized or moved cell destroyed, the incremental global route laid a 9-pin net of the partition
+# at six times its capacitance (0.123 to 0.739 pF) and the ECO ended at -2.502 ns; with the wires kept it had
+# ended at -0.022 ns (runs r14 and r15, the flow's extraction).
 set changed 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -260,23 +262,9 @@ foreach inst [$block getInsts] {
   if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
   if {[[$inst getMaster] getType] in {CORE_SPACER CORE_WELLTAP CORE_ANTENNACELL}} continue
   incr changed
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
-      dict set touched [$net getName] $net
-    }
-  }
 }
-set destroyed 0
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-    incr destroyed
-  }
-}
-utl::info FLW 955 "$changed cells new, resized or moved; wires of $destroyed of [dict size $touched] touched nets removed."
-puts $report "$changed cells new, resized or moved; wires of $destroyed of [dict size $touched] touched nets removed"
+utl::info FLW 955 "$changed cells new, resized or moved."
+puts $report "$changed cells new, resized or moved"
 
 # ROUTING
 global_route -end_incremental -allow_congestion
