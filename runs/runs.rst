@@ -239,3 +239,23 @@ Overflow comes from global routing and the DRC count from detailed routing (its 
      - 855 after 15 rounds
      - not run
      - 
+   * - :doc:`r15_port_band`
+     - top
+     - 82bbb06, flow 0266263
+     - clock tree; global routing, antenna repair unfinished
+     - -1.141 (flow's figure after the tree, scan_en free)
+     - -67.0 (flow's figure, endpoint TNS)
+     - -0.243 (flow's figure)
+     - 359 after 15 rounds
+     - not run
+     - 
+   * - :doc:`r15_port_band`
+     - partition
+     - 82bbb06, flow 0d0e019
+     - second routed ECO, detailed routing unfinished (43 violations)
+     - -1.262 (sign-off, before the ECO)
+     - 
+     - 
+     - 
+     - 43 (unfinished)
+     - 

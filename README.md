@@ -13,9 +13,9 @@ round-robin crossbars and read-after-write forwarding), the APB3 registers,
 an IEEE 1149.1 TAP and a March C- memory BIST. Scan shifts with staggered
 group clocks.
 
-![The top after its clock tree (runs r14): partition row on the south edge, SRAM bank columns on the north edge, the keep-out inside partition 1](runs/pictures/context_top_r14_cts.png)
+![The top after its clock tree (runs r15): partition row on the south edge, SRAM bank columns on the north edge, the keep-out inside partition 1](runs/pictures/context_top_r15_cts.png)
 
-The design is **not signed off**. The RTL is frozen at 82bbb06 (outlines in `doc/plan.rst`, RTL freeze). The partition is routed to GDS with its routed ECO and signed off in full in every mode (runs r14): setup misses by 0.323 ns at slow, with slew, capacitance, scan-output buffer and antenna misses listed; hold, DRC, LVS, equivalence, gate-level simulation, power and IR drop pass. The top has its clock tree (setup -0.622 ns in the flow's estimate), but its global routing ends with 855 overflowing cells and stops (runs r14); it has no GDS and no full sign-off.
+The design is **not signed off**. The RTL is frozen at 82bbb06 (outlines in `doc/plan.rst`, RTL freeze). The partition is routed to GDS with its routed ECO and signed off in full in every mode (runs r14): setup misses by 0.323 ns at slow, with slew, capacitance, scan-output buffer and antenna misses listed; hold, DRC, LVS, equivalence, gate-level simulation, power and IR drop pass. The top has its clock tree and global routing, with 359 overflowing cells left (855 in r14), and has not reached detailed routing (runs r15); it has no GDS and no full sign-off.
 
 ## Documents
 
@@ -41,7 +41,7 @@ The design is **not signed off**. The RTL is frozen at 82bbb06 (outlines in `doc
 | partition after clock tree, flow's own figure | | WNS -0.004 ns, no hold violation | runs r06 | f033309 |
 | partition global routing | no overflow | 0 overflow on Metal2 to Metal4 (679 before the pins left the south corners) | runs r08 | de92d07, flow 6d8e43c |
 | top placed func WNS, slow | no worse than -0.36 ns | +0.066 ns (TNS 0) on the r08 partition views | runs r11 | 5e1318c, flow 5c3aa32 |
-| strip clock offset after the tree, slow | at least 1.0 ns | 0.953 to 1.255 ns, open (bank 3's strips 0 and 1 at 0.953 and 0.959 ns) | runs r14 | 82bbb06, flow 172f93e |
+| strip clock offset after the tree, slow | at least 1.0 ns | 1.060 to 1.268 ns (flow's figure) | runs r15 | 82bbb06, flow 0266263 |
 | partition cell area before scan | about 0.60 mm2 fits the row | 0.765 mm2, over plan | runs r06 | de92d07 |
 | partition outline, square at 58% | | 1253.28 um side | runs r02 | 506022e |
 | top outline, 1.6:1 at 53% | | 5124.00 x 3202.08 um | runs r05 | 6bffbb9 |
@@ -55,8 +55,9 @@ The design is **not signed off**. The RTL is frozen at 82bbb06 (outlines in `doc
 | partition routed hold, every mode, fast (sign-off) | at least 0 | +0.030 ns, pass | `signoff run`, runs r14 | 82bbb06, flow b1b5335 |
 | partition scan shift on the routed netlist with extracted delays | every chain shifts | 16 chains of 500 at slow and fast, pass; self-test fails the damaged copy | `make scan-shift-sim-routed`, runs r14 | 82bbb06, flow b1b5335 |
 | partition shift workload power and IR drop (sign-off) | IR at most 0.5% | 10.72 mW at 40 ns, 0.026% on VDD and 0.016% on VSS, pass | `signoff run signoff/context_partition_shift.toml --only power,ir`, runs r14 | 82bbb06, flow b1b5335 |
-| top after clock tree, flow's own figure | | setup -0.622 ns (249 endpoints), hold -0.263 ns before routing; strip offsets 0.95 to 1.26 ns at slow | runs r14 | 82bbb06, flow 172f93e |
-| top routed timing, DRC, LVS, power and IR drop | see the limits | not run: global routing stopped with 855 overflowing cells | runs r14 | 82bbb06, flow 385f3f1 |
+| top after clock tree, flow's own figure | | setup -1.141 ns (347 endpoints, worst on a scan input with scan_en free), hold -0.243 ns before routing | runs r15 | 82bbb06, flow 0266263 |
+| top global routing | no overflow | 359 overflowing cells after 15 rounds (855 in r14), 230 of them in the port band's south-west corner | runs r15 | 82bbb06, flow 0266263 |
+| top routed timing, DRC, LVS, power and IR drop | see the limits | not run: antenna repair after global routing had not ended | runs r15 | 82bbb06, flow 0266263 |
 | stagger, hold-buffer share, keep-out, flat timing on routed layouts | see the plan | not run; the checks ran only on placed and clock-tree databases | `make layout-checks` | cdae458 |
 
 ## Closed and open
@@ -92,23 +93,23 @@ Open, each listed in `signoff/pending` where the command judges it:
   gate-level simulation (20 of 20), crossings, power (55.07 mW) and IR drop
   pass, and DRC passes in a run of its own (density not checked). The
   figures are in `runs/signoff.csv`.
-- The ECO repairs setup by sizing and pin swaps only, since buffers that
-  repair added were legalized away from their estimate (runs r14). The
-  slew and capacitance misses therefore stay, and the scan-output buffers
-  need a flow change ahead of stitching.
-- The top (runs r14): the clock stage, with 250 um between root repeaters
-  and bounded repair, ends at -0.622 ns setup on 249 endpoints and -0.263
-  ns hold in the flow's own estimate. Bank 3's strips 0 and 1 take their
-  clock 0.953 and 0.959 ns ahead of the bank registers, under the 1.0 ns
-  offset. The register tree carries delay buffers to meet the partitions'
-  insertion while the clock gates' branches do not, so paths from a bank's
-  access index into the response buffers lose about 1 ns to skew.
-  Global routing ends with 855 overflowing cells (444 on Metal3, 244 on
-  Metal5), 697 of them in the port band under partitions 2 and 3, and the
-  flow's incremental route after power recovery stops on them (GRT-0116).
-  The top is not routed: no GDS, no ECO, no full sign-off, no MBIST or TAP
-  run on its final netlist, and none of the own layout checks (stagger,
-  hold share, keep-out, flat timing), which need it.
+- The ECO stage now also buffers output ports that logic drives, upsizes
+  the drivers of slew and capacitance misses and puts diodes at antenna
+  misses (runs r15). Its second run on the partition had not finished
+  detailed routing at the landing (43 violations left), so the partition's
+  sign-off figures above are still those of r14.
+- The top (runs r15): the port-band overflow of r14 came from hold cells on
+  partition 3's engine inputs, whose clock crossed the die as one wire. The
+  group muxes now stand at the partitions' clk pins, and the partitions are
+  balanced against the top registers at the fast corner, where the engine
+  ports' hold window lies. At slow their registers now come 0.42 to 0.59 ns
+  after the top's, which costs setup on the partitions' outputs into the
+  top. Global routing ends with 359 overflowing cells, 230 of them in the
+  band's south-west corner beside partition 0's input hold cells; antenna
+  repair after it (845 diodes, one thread) had not ended. The top is not
+  routed: no GDS, no ECO, no full sign-off, no MBIST or TAP run on its
+  final netlist, and none of the own layout checks (stagger, hold share,
+  keep-out, flat timing), which need it.
 - The top's shift configuration has not run.
 - Both levels are over their planned area.
 
