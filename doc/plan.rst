@@ -599,6 +599,14 @@ How the flow builds the offset and the balance:
   of the bank registers' mean arrival, and hangs on that net through a
   buffer of its own beside its clock pins. The clock-tree log gives every
   strip's offset at slow.
+- Each partition's group mux is placed at the partition's clk pin before
+  the tree, so the tree's repeaters carry ``clk`` to it. A chain of delay
+  cells by the pin then brings the partition's registers 0.06 ns ahead of
+  the top registers' mean arrival at fast. The engine ports' budgets count
+  from that mean with minimum delays of 0 both ways, so hold leaves the
+  partition a window of about 0.1 ns at fast, and balancing at slow missed
+  it because the top's tree and the partition's scale differently between
+  corners (runs r15).
 - Each bank's logic is fenced under its column. The fence spans the column
   plus 60 um on each side and is sized from the bank's synthesized cell area
   at 45% density, and every cell that the flow adds inside a fence joins
