@@ -135,10 +135,11 @@ found no wires to destroy on those nets. The incremental global route then
 laid a 9-pin net at six times its capacitance (``u_above/net27788``, 0.123 to
 0.739 pF in the flow's extraction) and the ECO ended at -2.502 ns. The stage
 now leaves the wires to the router (flow 0d0e019). The second run's detailed
-routing went from 9,326 violations to 43 in its first iterations and then
-stayed at 43 for iterations of about 12 minutes each; it was still running
-when this record was written. The partition's sign-off figures therefore
-remain those of r14.
+routing went from 9,326 violations at its first iteration to 76 at its
+sixteenth and 43 at its nineteenth, and stayed at 43 for three iterations
+of 12 to 15 minutes each. It was stopped after about two hours of detailed
+routing, with no report of where the 43 lie. The partition's sign-off
+figures therefore remain those of r14, and its stamps stop at routing.
 
 Bench
 -----
@@ -152,7 +153,10 @@ Not run or not finished
 -----------------------
 
 - The top's detailed routing, ECO, GDS and sign-off.
-- The partition's second ECO: its detailed routing, finishing, routed views
-  and sign-off.
+- The partition's second ECO: its detailed routing did not converge (43
+  violations, stopped), so finishing, routed views and sign-off did not run.
+  Its next run needs the router's violation report, for example from a
+  bounded run (``-droute_end_iter``), to find what the new port buffers or
+  diodes block.
 - Where the fast-corner balance leaves the top's routed setup is unknown
   until the top is routed.

@@ -252,10 +252,10 @@ Overflow comes from global routing and the DRC count from detailed routing (its 
    * - :doc:`r15_port_band`
      - partition
      - 82bbb06, flow 0d0e019
-     - second routed ECO, detailed routing unfinished (43 violations)
+     - second routed ECO, detailed routing stopped at 43 violations
      - -1.262 (sign-off, before the ECO)
      - 
      - 
      - 
-     - 43 (unfinished)
+     - 43 (stopped)
      - 

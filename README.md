@@ -95,9 +95,10 @@ Open, each listed in `signoff/pending` where the command judges it:
   figures are in `runs/signoff.csv`.
 - The ECO stage now also buffers output ports that logic drives, upsizes
   the drivers of slew and capacitance misses and puts diodes at antenna
-  misses (runs r15). Its second run on the partition had not finished
-  detailed routing at the landing (43 violations left), so the partition's
-  sign-off figures above are still those of r14.
+  misses (runs r15). Its second run on the partition stopped in detailed
+  routing at 43 violations, which held for three iterations, so the
+  partition's sign-off figures above are still those of r14. Where the 43
+  lie has not been read.
 - The top (runs r15): the port-band overflow of r14 came from hold cells on
   partition 3's engine inputs, whose clock crossed the die as one wire. The
   group muxes now stand at the partitions' clk pins, and the partitions are
