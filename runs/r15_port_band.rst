@@ -138,7 +138,15 @@ now leaves the wires to the router (flow 0d0e019). The second run's detailed
 routing went from 9,326 violations at its first iteration to 76 at its
 sixteenth and 43 at its nineteenth, and stayed at 43 for three iterations
 of 12 to 15 minutes each. It was stopped after about two hours of detailed
-routing, with no report of where the 43 lie. The partition's sign-off
+routing, with no report of where the 43 lie. The log gives their kinds::
+
+   Viol/Layer      Metal2 Metal3 Metal4
+   Metal Spacing        5      3      0
+   Short               12     11     12
+
+Shorts on three layers fit old wires left at the former pins of cells that
+legalization moved (up to 84 um), which the stage now keeps; this is a
+reading of the counts, not a check of the markers. The partition's sign-off
 figures therefore remain those of r14, and its stamps stop at routing.
 
 Bench
