@@ -111,7 +111,7 @@ The global route ended at::
 where the hold cells on partition 0's engine inputs stand closest. The rest
 lie in the crossbar band under the bank fences. Antenna repair then added
 845 diodes and rerouted 2,433 nets. Its incremental rounds run on one
-thread and had not ended after 1 h 40 min, when this record was written, so
+thread and had not ended after 1 h 40 min; the run was stopped there, so
 the top has not reached detailed routing.
 
 .. image:: pictures/context_top_r15_cts.png
