@@ -86,7 +86,12 @@ export FLOW_SDC_FILE = $(SDC_FILE)
 # Antenna diodes at the partitions' pins, whose abstract states no antenna areas (route/global_route.tcl).
 export PRE_GLOBAL_ROUTE_TCL = $(BLOCK_DIR)/route/global_route.tcl
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
-export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+# Antennas are repaired on the routed wires, by the ECO stage's diodes (flow/eco/eco.tcl). Repair after global
+# routing found 1,140 violations, added 578 jumpers and 845 diodes, and its incremental reroute of 2,433 nets around
+# the last overflow ran on one thread for more than 1 h 40 min without ending (runs r15); the flow's repair after
+# detailed routing reroutes the same way.
+export SKIP_ANTENNA_REPAIR = 1
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 # The last overflow goes to the detailed router. The global router's congestion rounds left 1,318 overflowing
 # cells after 5, 506 after 10 and 447 after 15, most of them in the port band under partition 3 and at macro
 # edges (runs r14), so 15 rounds serve.

@@ -88,6 +88,11 @@ foreach bterm [$block getBTerms] {
   set driver [net_driver $net]
   if {$driver eq "" || [string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} continue
   set name [$bterm getName]
+  # The net's wire ends on the port's pin, which now belongs to the buffer's output net: kept, it shorts that net
+  # at the pin (the second ECO of runs r15 stalled at 35 shorts on Metal2 to Metal4), so the net is laid again.
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
   set buffer [odb::dbInst_create $block $port_buffer_master "eco_port_buffer_$port_buffers"]
   set out [odb::dbNet_create $block "eco_port_net_$port_buffers"]
   $bterm disconnect
@@ -251,24 +256,38 @@ foreach inst $locked {
 check_placement -verbose
 
 # CHANGED CELLS
-# The touched nets keep their wires, and the router mends them at the moved and new pins. With the wires of every
-# net on a new, resized or moved cell destroyed, the incremental global route laid a 9-pin net of the partition
-# at six times its capacitance (0.123 to 0.739 pF) and the ECO ended at -2.502 ns; with the wires kept it had
-# ended at -0.022 ns (runs r14 and r15, the flow's extraction).
+# Nets on new and resized cells keep their wires, and the router mends them at the new pins. With the wires of
+# every net on a new, resized or moved cell destroyed, the incremental global route laid a 9-pin net of the
+# partition at six times its capacitance (0.123 to 0.739 pF) and the ECO ended at -2.502 ns; with all wires kept it
+# had ended at -0.022 ns (runs r14 and r15, the flow's extraction), but detailed routing held at 43 violations.
+# A cell that legalization moved leaves its nets' wires at its former pins, so those nets, and only those, are laid
+# again.
 set changed 0
+set moved_nets [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
   set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
   if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
   if {[[$inst getMaster] getType] in {CORE_SPACER CORE_WELLTAP CORE_ANTENNACELL}} continue
   incr changed
+  if {![dict exists $before $name] || [lrange [dict get $before $name] 1 2] eq [lrange $now 1 2]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+      dict set moved_nets [$net getName] $net
+    }
+  }
 }
-utl::info FLW 955 "$changed cells new, resized or moved."
-puts $report "$changed cells new, resized or moved"
+dict for {name net} $moved_nets {
+  odb::dbWire_destroy [$net getWire]
+}
+utl::info FLW 955 "$changed cells new, resized or moved; [dict size $moved_nets] nets of moved cells laid again."
+puts $report "$changed cells new, resized or moved; [dict size $moved_nets] nets of moved cells laid again"
 
 # ROUTING
 global_route -end_incremental -allow_congestion
-detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -droute_end_iter 64 -verbose 1 \
+# Every fifth iteration writes its violations, so that a route that stops converging shows where and on which nets.
+detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -drc_report_iter_step 5 -droute_end_iter 64 -verbose 1 \
   {*}[expr {[env_var_exists_and_non_empty dbProcessNode] ? [list -db_process_node $::env(dbProcessNode)] : {}}]
 if {[env_var_exists_and_non_empty FILL_CELLS]} {
   filler_placement $::env(FILL_CELLS)
