@@ -310,6 +310,25 @@ scan-shift-sim-routed: final-partition
 	scripts/scan_shift_sim.sh --partition $(ROUTED_SCAN_SIM)/context_partition.v \
 	  --partition-sdf $(ROUTED_SCAN_SIM)/context_partition_slow.sdf --out $(ROUTED_SCAN_SIM)/slow --selftest
 
+# The top's routed netlist with its four routed partitions, each level with its own extracted delays at each
+# corner (the top's SDF read with the partition's routed view of that corner).
+.PHONY: scan-shift-sim-top-routed
+scan-shift-sim-top-routed: scan-shift-sim-routed final-top abstract-routed-partition
+	scripts/scan_shift_sim.sh --write-netlist $(BUILD)/context_top/results/6_final.odb $(ROUTED_SCAN_SIM)/context_top.v \
+	  $(PARTITION_ROUTED_VIEWS)/context_partition_slow.lib
+	for corner in slow fast; do \
+	  scan_en_ns=$$([ $$corner = slow ] && echo 56 || echo 35); \
+	  SDF_ODB=$(BUILD)/context_top/results/6_final.odb SDF_SPEF=$(BUILD)/context_top/results/6_final.spef \
+	    SDF_CORNER=$$corner SDF_OUT=$(ROUTED_SCAN_SIM)/context_top_$$corner.sdf \
+	    SDF_LIBS=$(PARTITION_ROUTED_VIEWS)/context_partition_$$corner.lib \
+	    openroad -no_init -exit -threads 4 tests/scan_shift/write_sdf.tcl > $(ROUTED_SCAN_SIM)/write_sdf_top_$$corner.log 2>&1 \
+	    || { tail -5 $(ROUTED_SCAN_SIM)/write_sdf_top_$$corner.log; exit 1; }; \
+	  scripts/scan_shift_sim.sh --top $(ROUTED_SCAN_SIM)/context_top.v --partition $(ROUTED_SCAN_SIM)/context_partition.v \
+	    --top-sdf $(ROUTED_SCAN_SIM)/context_top_$$corner.sdf \
+	    --partition-sdf $(ROUTED_SCAN_SIM)/context_partition_$$corner.sdf --scan-en-ns $$scan_en_ns \
+	    --out $(ROUTED_SCAN_SIM)/top_$$corner || exit 1; \
+	done
+
 # LAYOUT CHECKS
 # Shift stagger, hold-buffer share, keep-out and flat timing of the routed levels, which signoff does not measure.
 LAYOUT_CHECKS := $(BUILD)/layout_checks
@@ -334,7 +353,7 @@ signoff: final-partition final-top abstract-routed-partition
 	signoff run signoff/context_top_shift.toml --only power,ir --out $(BUILD)/signoff/context_top_shift \
 	  || failed="$$failed top_shift"; \
 	scripts/reset_x_sim.sh || failed="$$failed reset_x_sim"; \
-	for check in scan-shift-sim-routed scan-shift-sim-top layout-checks layout-checks-selftest; do \
+	for check in scan-shift-sim-routed scan-shift-sim-top-routed layout-checks layout-checks-selftest; do \
 	  $(MAKE) -j1 $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi

@@ -76,6 +76,44 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 
+# ROUTING VIOLATIONS OF THE ROUTE STAGE
+# The nets that the route stage's detailed routing left in violation lose their wires and are routed again,
+# globally and in detail, with the ECO's nets: the top's routing ended with 12 shorts of two input-buffer nets laid
+# over partition 0 beside the congested south-west corner of the port band (runs r16). A disconnected and
+# reconnected pin marks each net for the incremental global route.
+set route_drc $::env(REPORTS_DIR)/5_route_drc.rpt
+set violating_nets [dict create]
+if {[file exists $route_drc]} {
+  set channel [open $route_drc]
+  foreach line [split [read $channel] "\n"] {
+    foreach {- name} [regexp -all -inline {net:(\S+)} $line] {
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        set net [$block findNet [string map {"\\" ""} $name]]
+      }
+      if {$net eq "NULL"} {
+        error "the route stage's violation report names net $name, which the database does not hold"
+      }
+      if {[$net getSigType] eq "SIGNAL"} {
+        dict set violating_nets [$net getName] $net
+      }
+    }
+  }
+  close $channel
+}
+dict for {name net} $violating_nets {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  set iterm [lindex [$net getITerms] 0]
+  if {$iterm ne ""} {
+    $iterm disconnect
+    $iterm connect $net
+  }
+}
+utl::info FLW 959 "[dict size $violating_nets] nets with routing violations of the route stage laid again."
+puts $report "[dict size $violating_nets] nets with routing violations of the route stage laid again"
+
 # PORT BUFFERS, ELECTRICAL LIMITS AND ANTENNAS
 # Sign-off wants a buffer between every output port and logic; scan insertion on the routed partition left each
 # scan_out port on its chain's last flop (runs r14). Each such port gets a buffer of its own beside the pin.
