@@ -87,11 +87,12 @@ $$(call stamp,$(1),route,%): $$(call stamp,$(1),cts,$$($(1)_cts_hash))
 	  $$(call orfs,$(1)) do-route)
 	touch $$@
 
-# The ECO reads the routed and filled database, so it can run again, and its result becomes the routed database
-# that finishing reads. Its repair reads sign-off's extraction of that database, one SPEF a corner.
+# The ECO reads the routed and filled database with its nets renamed apart from instances (flow/eco/names.tcl), so
+# it can run again, and its result becomes the routed database that finishing reads. Its repair reads sign-off's extraction of that database, one SPEF a corner.
 $$(call stamp,$(1),eco,%): $$(call stamp,$(1),route,$$($(1)_route_hash))
 	rm -f $(BUILD)/$(1)/stamps/eco-* $(BUILD)/$(1)/stamps/final-*
-	signoff run signoff/$(1).toml --only parasitics -D layout=5_3_fillcell $($(1)_eco_signoff_args) --out $(BUILD)/$(1)/eco_parasitics
+	$$(call orfs_script,$(1),flow/eco/names.tcl,5_3_names)
+	signoff run signoff/$(1).toml --only parasitics -D layout=5_3_names $($(1)_eco_signoff_args) --out $(BUILD)/$(1)/eco_parasitics
 	ECO_PARASITICS=$(BUILD)/$(1)/eco_parasitics/parasitics $$(call orfs_script,$(1),flow/eco/eco.tcl,5_4_eco)
 	cp $(BUILD)/$(1)/results/5_4_eco.odb $(BUILD)/$(1)/results/5_route.odb
 	cp $(BUILD)/$(1)/results/5_4_eco.sdc $(BUILD)/$(1)/results/5_route.sdc

@@ -1,7 +1,7 @@
 include = "signoff/context_partition.limits.toml"
 design = "designs/context_partition.json"
 
-# The layout that sign-off reads. The ECO stage passes -D layout=5_3_fillcell to take the routed database's
+# The layout that sign-off reads. The ECO stage passes -D layout=5_3_names to take the routed database's
 # parasitics from sign-off's own extraction (--only parasitics) before it repairs.
 [vars]
 layout = "6_final"

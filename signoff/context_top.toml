@@ -6,7 +6,7 @@ patience = 3
 # routed partition, passes -D partition_views=build/context_partition/abstract (the views the top's flow reads).
 [vars]
 partition_views = "build/context_partition/abstract_routed"
-# The layout that sign-off reads. The ECO stage passes -D layout=5_3_fillcell to take the routed database's
+# The layout that sign-off reads. The ECO stage passes -D layout=5_3_names to take the routed database's
 # parasitics from sign-off's own extraction (--only parasitics) before it repairs.
 layout = "6_final"
 

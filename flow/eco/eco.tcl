@@ -1,10 +1,11 @@
 # ECO ON THE ROUTED DATABASE
 # Repairs the setup and hold misses that the routed wires show, then routes only what changed. Reads the routed and
-# filled RESULTS_DIR/5_3_fillcell.odb with 5_route.sdc, writes RESULTS_DIR/5_4_eco.odb and .sdc, and reports the
+# filled database with its nets renamed apart from instances (RESULTS_DIR/5_3_names.odb, from flow/eco/names.tcl)
+# with 5_route.sdc, writes RESULTS_DIR/5_4_eco.odb and .sdc, and reports the
 # slack before and after from the routed parasitics (OpenRCX, one model for both corners) in REPORTS_DIR/eco.txt.
 # Environment: the flow's, plus ECO_SETUP_MARGIN and ECO_HOLD_MARGIN in ns, and ECO_PARASITICS (optional).
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_3_fillcell.odb 5_route.sdc
+load_design 5_3_names.odb 5_route.sdc
 source $::env(FLOW_LIB)/setup.tcl
 set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
@@ -61,7 +62,7 @@ if {[env_var_exists_and_non_empty ECO_PARASITICS]} {
   }
   puts $report "parasitics: sign-off's extraction, $::env(ECO_PARASITICS)"
 } else {
-  routed_parasitics 5_3_fillcell.odb 5_4_eco_before
+  routed_parasitics 5_3_names.odb 5_4_eco_before
   puts $report "parasitics: the flow's extraction (OpenRCX, one model)"
 }
 slack_line "routed"
