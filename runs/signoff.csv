@@ -1,15 +1,15 @@
 name,figure,value
 context_partition,bench_lb_reads_per_cycle,3.03
 context_partition,bench_read_latency_cycles,7
-context_partition,cell_area_um2,1.09726e+06
+context_partition,cell_area_um2,1.09848e+06
 context_partition,core_area_um2,1.51489e+06
 context_partition,die_area_um2,1.57071e+06
 context_partition,excepted_endpoints,0
 context_partition,exceptions,6
-context_partition,hold_slack_ns,0.030045
+context_partition,hold_slack_ns,0.03006
 context_partition,period_ns,7.27
-context_partition,power_mw,55.0695
-context_partition,setup_slack_ns,-0.322625
+context_partition,power_mw,55.1673
+context_partition,setup_slack_ns,-0.604309
 context_partition,synth_cells,49010
 context_partition,timed_endpoints,52011
-context_partition,wire_length_um,4.09252e+06
+context_partition,wire_length_um,4.10153e+06
