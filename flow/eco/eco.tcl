@@ -187,8 +187,15 @@ dict for {name driver} [electrical_drivers] {
     }
   }
 }
+# The drivers still over a limit are read from the extracted wires; the new buffers then need the placement
+# estimate as the only parasitics source (a buffer inserted over the read SPEF stopped the top's ECO with EST-0104,
+# runs r16), and the SPEF is read again after the edits.
 set split 0
-dict for {name driver} [electrical_drivers] {
+set still_over [electrical_drivers]
+if {[dict size $still_over]} {
+  estimate_parasitics -placement
+}
+dict for {name driver} $still_over {
   set net [$driver getNet]
   lassign [$driver getAvgXY] ok dx dy
   if {!$ok} continue
