@@ -259,3 +259,13 @@ Overflow comes from global routing and the DRC count from detailed routing (its 
      - 
      - 43 (stopped)
      - 
+   * - :doc:`r16_routed_top`
+     - partition
+     - 82bbb06, flow c3f587b (stage edits after it inert on the partition)
+     - GDS after the third routed ECO, sign-off in every mode (DRC apart)
+     - -0.604 (sign-off)
+     - -323 (sign-off)
+     - +0.030 (fast, sign-off)
+     - 0
+     - 0 (8 antenna nets)
+     - 1,098,480 (sign-off)

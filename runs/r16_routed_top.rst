@@ -1,0 +1,116 @@
+r16: the top routed in detail, and the partition's third ECO
+============================================================
+
+The top's route stage ran again from the r15 clock tree with no antenna repair
+(flow c3f587b), then its ECO stage; the partition's ECO stage ran a third
+time from its r14 routed database. RTL 82bbb06, eight threads for the top,
+six for the partition's ECO and four for its finishing.
+
+Top: routing
+------------
+
+Global routing gave the r15 result again, cell for cell (359 overflowing
+cells after 15 rounds, 17 min, plus 6 min of pin access). With antenna repair
+left to the ECO stage, the step wrote its database at once, and detailed
+routing ran its 64 iterations in 59 minutes::
+
+   34,946 violations after the first iteration, 4,918 and 4,167 after the next
+   two, 92 after the fourth, 9 after the sixteenth, then between 6 and 36
+   until the last, 16
+
+All 16 are shorts on Metal4 and Metal5 of seven input-buffer nets
+(``net13651`` to ``net13714``, engine inputs of partition 0) laid over partition
+0's south edge, against its obstruction and its supply straps. They sit at x
+35 to 145 um, y 37.8 to 73 um, beside the band's south-west corner, where 230
+of the 359 overflowing cells lie. The ECO stage now reads the route stage's
+violation report and routes those nets again (flow 8bdd3fa).
+
+.. image:: pictures/context_top_r16_routed.png
+
+The picture's cell count includes the filler cells.
+
+Top: extraction
+---------------
+
+Sign-off's extraction of the routed top (``--only parasitics``, 31 minutes)
+failed on its first run: 25 of 86,665 nets had no or partial parasitics. All
+were nets that the clock stage had named after the buffer driving them (the
+12 SRAM clock buffers' nets, and 13 of the partition clock delay cells'). A
+SPEF names a net's inner nodes ``NET:INDEX``; the reader takes that for pin
+``INDEX`` of the instance of the same name, so only nets with an inner node
+failed. The ECO stage now first renames every net that bears an instance's
+name (flow 3f89e16, 26 nets at the top, 0 on the partition); the second
+extraction passed. The clock stage's scripts still give those names; the
+rename covers them until the clock stage runs again.
+
+Sign-off's timing of the routed top before its ECO, read from that
+extraction's reports (partition views from its clock-tree database)::
+
+   func    slow  setup -0.419  (recovery: core reset through a chain of weak fanout buffers, slews to 1.14 ns)
+   func    fast  hold  +0.566
+   shift   slow  hold  -5.556  (engine inputs of partition 3, 5 endpoints, and TAP registers)
+   shift   fast  hold  -2.510
+   capture slow  hold  -2.045  (presetn into the APB clear synchroniser's first stage)
+   capture fast  hold  -1.094
+
+The shift-mode misses on partition 3's engine inputs come from the port
+budget's reference: in shift mode the registers at those ports are partition
+3's, whose clock comes 40.7 ns (slow) down the stagger line. The input's
+launch follows the reference pin's early clock and the capture the late one,
+and the report shows ``clock reconvergence pessimism 0.0000``: the 5% derates
+on the shared 40 ns line give 4.34 ns of the miss. The rest, 1.22 ns, is the
+partition view's own hold time at its pins (1.2755 ns at slow). The flow's
+repair times ``func`` constraints only and does not see these paths.
+
+Partition: third ECO
+--------------------
+
+The ECO stage (flow c3f587b) now takes the wires away from the nets of
+buffered output ports and of cells that its legalization moved (620 nets),
+and keeps every other wire. It reported::
+
+   routed: setup WNS -1.262 (sign-off's extraction)
+   16 output ports got a buffer
+   electrical limits: 30 drivers upsized, 0 nets split by a buffer
+   17 antenna diodes added at the routed wires' antenna misses
+   repair: 427 cells upsized, 123 pin swaps, setup -0.334 in its estimate; 80 hold buffers
+   537 cells new, resized or moved; 620 nets of moved cells laid again
+   after the ECO: setup WNS -0.470, -0.292 with scan_en and test_mode at 0, hold +0.039 (the flow's extraction)
+
+Detailed routing went from 9,291 violations to 0 in 15 iterations; the whole
+stage took 98 minutes. The violation reports of the fifth and tenth
+iterations (283 and 103) put them between nets of the above register file,
+shorts and spacing on Metal2 to Metal4, at x 650 to 850 um and y 800 to 1,050
+um, by the tenth in two clusters at y 800 to 850 um; none lay at the output
+ports on the north and south edges. The r15 reading,
+that old wires at moved pins held the router at 43, is therefore not
+confirmed by this run.
+
+The stage's script was edited while this run was reading it (the timer's
+``source`` reads a script line by line), and the run stopped on the last line,
+after it had written and extracted ``5_4_eco.odb``. The recipe's remaining
+copies and stamp were done by hand. The later edits of the stage (the route
+stage's violation nets, the renaming, the split buffers' estimate) change
+nothing on the partition: its route stage left no violation, the renaming
+found no net to rename, and no net was split. The stamps were renewed for
+them without a rerun.
+
+Sign-off of the partition after the ECO (``signoff run --record``, every
+check but DRC and parasitics, and the shift configuration's power and IR)::
+
+   setup func slow -0.604 ns, 1,573 of 16,070 endpoints, TNS -323 ns  (r14: -0.323, 769)
+   hold +0.030 ns (fast)
+   slew: 2 pins over (r14: 36); capacitance: 1 pin over at slow (r14: 18, and 7 and 3 at typical and fast)
+   port buffers: pass (r14: 16 scan_out ports)
+   antenna: 8 nets (r14: 5), up to a ratio of 321.34 on Metal3
+   LVS, equivalence, gate-level simulation (20 of 20), crossings, clocks: pass
+   power 55.17 mW, IR drop 0.166% on VDD and 0.096% on VSS
+   shift configuration: 11.25 mW at 40 ns, IR drop 0.026% on VDD and 0.016% on VSS
+
+Setup is 0.28 ns worse than after the r14 ECO: this run's repair reached
+-0.334 ns in its estimate (r14: -0.024 ns), with its worst endpoint at a clock
+gate's GATE pin of the above register file, and the rerouted nets of moved
+cells add to the flow's own figure (-0.470 against -0.022 in r14). The r14
+database is replaced, so the two cannot be compared on one layout.
+
+.. image:: pictures/context_partition_r16_eco.png
