@@ -49,12 +49,12 @@ The design is **not signed off**. The RTL is frozen at 82bbb06 (outlines in `doc
 | early sign-off (sdc, constrained, exceptions) | pass | pass at both levels | `signoff --early` in CI | e83b27f |
 | control outputs known after reset (Icarus, four-state) | none unknown | 36 of 36 known | `scripts/reset_x_sim.sh` | 675238e |
 | Murphi models of the bank messages and pipeline | no error, no deadlock | pass | `make model` | a4874b7 |
-| partition DRC, LVS, power, IR drop (sign-off) | pass, IR at most 0.5% | LVS pass, 55.17 mW in the workload, 0.166% on VDD and 0.096% on VSS (runs r16); DRC: see below | `signoff run`, runs r16 | 82bbb06, flow c3f587b |
+| partition DRC, LVS, power, IR drop (sign-off) | pass, IR at most 0.5% | DRC pass (density not checked; 5,427 s in a run of its own), LVS pass, 55.17 mW in the workload, 0.166% on VDD and 0.096% on VSS | `signoff run`, runs r16 | 82bbb06, flow c3f587b |
 | partition routing | 0 violations, no overflow | 0 detailed-routing violations after the third ECO, 0 global overflow, 8 antenna nets left (sign-off) | runs r16 | 82bbb06, flow c3f587b |
 | partition routed setup, func slow (sign-off) | at least 0 | -0.604 ns, 1,573 of 16,070 endpoints, open (-1.262 ns before the ECO; -0.323 ns after the r14 ECO, whose database is replaced) | `signoff run`, runs r16 | 82bbb06, flow c3f587b |
 | partition routed hold, every mode, fast (sign-off) | at least 0 | +0.030 ns, pass | `signoff run`, runs r16 | 82bbb06, flow c3f587b |
 | partition slew, capacitance, port buffers (sign-off) | none over | 2 slew pins and 1 capacitance pin over at slow, port buffers pass (r14: 36, 18 and 16 ports) | `signoff run`, runs r16 | 82bbb06, flow c3f587b |
-| partition scan shift on the routed netlist with extracted delays | every chain shifts | 16 chains of 500 at slow and fast, pass; self-test fails the damaged copy | `make scan-shift-sim-routed`, runs r14 | 82bbb06, flow b1b5335 |
+| partition scan shift on the routed netlist with extracted delays | every chain shifts | 16 chains of 500 at slow and fast, pass; self-test fails the damaged copies | `make scan-shift-sim-routed`, runs r16 | 82bbb06, flow c3f587b |
 | partition shift workload power and IR drop (sign-off) | IR at most 0.5% | 11.25 mW at 40 ns, 0.026% on VDD and 0.016% on VSS, pass | `signoff run signoff/context_partition_shift.toml --only power,ir`, runs r16 | 82bbb06, flow c3f587b |
 | top after clock tree, flow's own figure | | setup -1.141 ns (347 endpoints, worst on a scan input with scan_en free), hold -0.243 ns before routing | runs r15 | 82bbb06, flow 0266263 |
 | top global routing | no overflow | 359 overflowing cells after 15 rounds (855 in r14), 230 of them in the port band's south-west corner | runs r15 | 82bbb06, flow 0266263 |
