@@ -114,3 +114,52 @@ cells add to the flow's own figure (-0.470 against -0.022 in r14). The r14
 database is replaced, so the two cannot be compared on one layout.
 
 .. image:: pictures/context_partition_r16_eco.png
+
+Top: ECO
+--------
+
+The top's ECO stage ran from the renamed database (flow 3f89e16, with the
+split-buffer fix of e4f2061). Its first run stopped with ``EST-0104``
+(inconsistent parasitics state) at the first buffer that split a net over an
+electrical limit, since the buffer went in over the read SPEF; the stage now
+inserts those buffers on placement estimates and reads the SPEF again after.
+The second run read the extraction of the first, whose input database was
+unchanged, and its copies and stamp were done by hand with the recipe's own
+commands (the extraction takes 31 minutes at the top). It reported::
+
+   routed: setup WNS -3.759, hold WNS -0.332 (flow constraints, scan_en free, sign-off's extraction)
+   7 nets with routing violations of the route stage laid again
+   electrical limits: 911 drivers upsized, 139 nets split by a buffer
+   1855 antenna diodes added at the routed wires' antenna misses
+   repair: 926 cells upsized, 343 pin swaps, setup -1.320 in its estimate (worst at an SRAM's B_MEN); 182 hold buffers
+   2613 cells new, resized or moved; 1918 nets of moved cells laid again
+   after the ECO, scan_en and test_mode at 0: setup WNS -0.555, hold WNS -0.438 (the flow's extraction)
+
+With ``scan_en`` and ``test_mode`` free, the flow's constraints let the
+shift stagger's clocks reach the partitions, and hold repair then chased
+misses of up to -40.8 ns on partition 3's engine inputs; it stopped with
+``RSZ-0064`` after 182 buffers. Those paths are timed by sign-off in shift
+mode only, against the staggered clock, and the flow's hold repair does not
+see that mode's budgets.
+
+Detailed routing after the ECO went from 65,897 violations to 85 in four
+iterations and ended at 5 after 64; all 5 are shorts of ``net13714``, an
+engine input of partition 0 between its input buffer and a hold cell in the
+south channel, laid on Metal5 over partition 0's south edge. The flow's
+antenna check after the ECO names 219 nets. The whole stage took 61 minutes.
+
+Top: finishing
+--------------
+
+The flow's final report stopped with ``PSM-0069`` on VSS: the supply taps at
+the middle of the north and south edges (x 2,564 um) land on TopMetal1
+pieces that reach no strap. The taps script picks the nearest TopMetal1
+strap of the net without asking whether it reaches the edge. At x 2,564 um
+that strap would run in the 20 um channel between partitions 1 and 2 (x
+2,551.68 to 2,571.84 um); why the north tap's strap is missing too was not
+read. That is a floorplan fault, and mending it reruns every stage of the
+top. The top's finishing now
+leaves out the flow's own ground-net analysis (flow daa20c5), so that it
+writes its GDS; sign-off's grid and IR checks judge the supplies.
+
+.. image:: pictures/context_top_r16_final.png
