@@ -118,7 +118,7 @@ prepare() {
   cp "$results/$source.odb" "$dir/design.odb"
   if [ "$stage" = final ]; then
     local missing=0
-    for extension in v spef def gds; do
+    for extension in v spef gds; do
       if [ -f "$results/6_final.$extension" ]; then
         cp "$results/6_final.$extension" "$dir/design.$extension"
       else
@@ -126,6 +126,12 @@ prepare() {
         missing=1
       fi
     done
+    # The flow deletes routing obstructions before it writes 6_final.def, so the DEF comes from the database.
+    STAGE_ODB=$dir/design.odb DEF_OUT=$dir/design.def openroad_run "$ROOT/scripts/layout_checks/write_def.tcl" \
+      > "$dir/write_def.log" 2>&1 || {
+        echo "layout_checks: writing the DEF of $level failed, see $dir/write_def.log"
+        missing=1
+      }
     return $missing
   fi
 
