@@ -42,6 +42,16 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the top's head and tail segments are stitched after global placement between the scan ports and the lockup latches"
 
+[[allow]]
+what = "latch"
+names = ["g_chain*.u_lockup*.u_cell"]
+reason = "the scan lockup latches at every early-to-late crossing of the 16 chains (Implementation plan, Scan chains): from the top head segment into partition 0 and from partition k into k + 1, each transparent while the launching group's clock is low"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]", "apb_pwdata[2]", "apb_pwdata[3]", "apb_pwdata[4]", "apb_pwdata[5]", "apb_pwdata[6]", "apb_pwdata[7]", "apb_pwdata[8]", "apb_pwdata[9]", "apb_pwdata[10]", "apb_pwdata[11]", "apb_pwdata[12]", "apb_pwdata[13]", "apb_pwdata[14]", "apb_pwdata[15]", "apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "the registers are word-aligned, so the address's two low bits are not decoded, and the only writable register, CONTROL, has bits 1:0 (interface specification, register map)"
+
 [[timing.port]]
 name = "*"
 driver = "sg13g2_buf_4"
