@@ -13,9 +13,9 @@ round-robin crossbars and read-after-write forwarding), the APB3 registers,
 an IEEE 1149.1 TAP and a March C- memory BIST. Scan shifts with staggered
 group clocks.
 
-![The top after its clock tree (runs r15): partition row on the south edge, SRAM bank columns on the north edge, the keep-out inside partition 1](runs/pictures/context_top_r15_cts.png)
+![The routed top after its ECO (runs r16): partition row on the south edge, SRAM bank columns on the north edge, the keep-out inside partition 1](runs/pictures/context_top_r16_final.png)
 
-The design is **not signed off**. The RTL is frozen at 82bbb06 (outlines in `doc/plan.rst`, RTL freeze). The partition is routed to GDS with its routed ECO and signed off in full in every mode (runs r14): setup misses by 0.323 ns at slow, with slew, capacitance, scan-output buffer and antenna misses listed; hold, DRC, LVS, equivalence, gate-level simulation, power and IR drop pass. The top has its clock tree and global routing, with 359 overflowing cells left (855 in r14), and has not reached detailed routing (runs r15); it has no GDS and no full sign-off.
+The design is **not signed off**. The RTL is frozen at 82bbb06 (outlines in `doc/plan.rst`, RTL freeze). Both levels are now routed to GDS with their routed ECOs (runs r16). The partition is signed off in every mode with its misses listed: setup -0.604 ns at slow, 2 slew pins, 1 capacitance pin and 8 antenna nets; hold, DRC, LVS, equivalence, gate-level simulation, power and IR drop pass. The top's detailed routing ends with 5 shorts on one net over partition 0, its VSS supply taps at the middle of the north and south edges reach no strap, and its full sign-off run had not finished at the landing (the checks that ended are in the table and in `runs/r16_routed_top.rst`).
 
 ## Documents
 
@@ -58,8 +58,12 @@ The design is **not signed off**. The RTL is frozen at 82bbb06 (outlines in `doc
 | partition shift workload power and IR drop (sign-off) | IR at most 0.5% | 11.25 mW at 40 ns, 0.026% on VDD and 0.016% on VSS, pass | `signoff run signoff/context_partition_shift.toml --only power,ir`, runs r16 | 82bbb06, flow c3f587b |
 | top after clock tree, flow's own figure | | setup -1.141 ns (347 endpoints, worst on a scan input with scan_en free), hold -0.243 ns before routing | runs r15 | 82bbb06, flow 0266263 |
 | top global routing | no overflow | 359 overflowing cells after 15 rounds (855 in r14), 230 of them in the port band's south-west corner | runs r15 | 82bbb06, flow 0266263 |
-| top routed timing, DRC, LVS, power and IR drop | see the limits | not run: antenna repair after global routing had not ended | runs r15 | 82bbb06, flow 0266263 |
-| stagger, hold-buffer share, keep-out, flat timing on routed layouts | see the plan | not run; the checks ran only on placed and clock-tree databases | `make layout-checks` | cdae458 |
+| top detailed routing | 0 violations | 16 shorts after the route stage, 5 after the ECO, all on `net13714` (an engine input of partition 0) on Metal5 over partition 0's south edge; 219 antenna nets in the flow's check after the ECO | runs r16 | 82bbb06, flow e4f2061 |
+| top routed timing before the ECO (sign-off's extraction, partition views from its tree) | at least 0 | setup -0.419 ns (func, slow, a reset recovery path); hold -5.556 ns (shift, slow) and -2.045 ns (capture, slow) at ports whose budget reference gets no reconvergence credit | runs r16 | 82bbb06, flow c3f587b |
+| top after the ECO, flow's own figure (scan_en and test_mode at 0) | | setup -0.555 ns, hold -0.438 ns | runs r16 | 82bbb06, flow e4f2061 |
+| top sign-off after the ECO | see the limits | ended at the landing: design, bench (15 of 15), coverage, gate-level simulation (20 of 20, BIST and TAP runs included), mutants pass; size open (46,022 cells); equivalence and RTL match fail on the 16 head lockup latches that the stitch rewires; structure passes in a run of its own with the lockup latches and undecoded APB bits listed; the rest had not ended | `signoff run`, runs r16 | 82bbb06, flow daa20c5 |
+| top shift workload power and IR drop (sign-off) | IR at most 1.1% | 17.45 mW at 40 ns; VDD 0.267%; VSS not judged, not in one piece | `signoff run signoff/context_top_shift.toml --only power,ir`, runs r16 | 82bbb06, flow daa20c5 |
+| stagger, hold-buffer share, keep-out, flat timing on routed layouts | see the plan | stagger at least 3.556 ns at fast and 8.288 ns at slow, pass; hold-buffer share 0.25% (partition) and 2.59% (top), pass; keep-out: nothing on Metal1 to Metal4 and no cell inside, pass (on the DEF written from the database; the flow's own final DEF lacks the blockages); flat timing: see below | `make layout-checks`, runs r16 | 82bbb06, flow daa20c5, checks 98d65c2 |
 
 ## Closed and open
 
@@ -76,7 +80,12 @@ passing at both corners with extracted delays; gate-level simulation of
 the routed partition, all 20 items (after the assertion change of 82bbb06);
 the partition's routed ECO as a scripted stage on sign-off's own extraction,
 and its full sign-off run in every mode with the figures recorded (runs r14);
-RTL freeze at 82bbb06, with both outlines in `doc/plan.rst`.
+RTL freeze at 82bbb06, with both outlines in `doc/plan.rst`; both levels
+routed to GDS with their ECOs, the partition's routed scan shift at slow and
+fast, the hold-buffer share (partition 0.25%, top 2.59%) and the stagger
+(at least 3.556 ns between groups at fast, 8.288 ns at slow) and the keep-out
+on the routed layouts, and gate-level simulation of the routed top, MBIST and TAP runs
+included (runs r16).
 
 Open, each listed in `signoff/pending` where the command judges it:
 
@@ -85,34 +94,39 @@ Open, each listed in `signoff/pending` where the command judges it:
   CTU's queries and write-backs overlapping its fill.
 - The top's synthesized netlist has 46,022 cells against the size check's
   45,000 (in `signoff/pending`).
-- The partition's full sign-off after its routed ECO (runs r14, every mode
-  at slow, typical and fast): setup -0.323 ns at slow on 769 endpoints
-  (-1.262 ns before the ECO), 36 slew and 18 capacitance pins over, 16
-  scan outputs driven straight from their chain's last flop with no port
-  buffer (a check that this sign-off version adds), and 5 antenna nets.
-  Each is in `signoff/pending`. Hold, LVS, routing, equivalence,
-  gate-level simulation (20 of 20), crossings, power (55.07 mW) and IR drop
-  pass, and DRC passes in a run of its own (density not checked). The
-  figures are in `runs/signoff.csv`.
-- The ECO stage now also buffers output ports that logic drives, upsizes
-  the drivers of slew and capacitance misses and puts diodes at antenna
-  misses (runs r15). Its second run on the partition stopped in detailed
-  routing at 43 violations, which held for three iterations, so the
-  partition's sign-off figures above are still those of r14. Where the 43
-  lie has not been read.
-- The top (runs r15): the port-band overflow of r14 came from hold cells on
-  partition 3's engine inputs, whose clock crossed the die as one wire. The
-  group muxes now stand at the partitions' clk pins, and the partitions are
-  balanced against the top registers at the fast corner, where the engine
-  ports' hold window lies. At slow their registers now come 0.42 to 0.59 ns
-  after the top's, which costs setup on the partitions' outputs into the
-  top. Global routing ends with 359 overflowing cells, 230 of them in the
-  band's south-west corner beside partition 0's input hold cells; antenna
-  repair after it (845 diodes, one thread) had not ended. The top is not
-  routed: no GDS, no ECO, no full sign-off, no MBIST or TAP run on its
-  final netlist, and none of the own layout checks (stagger, hold share,
-  keep-out, flat timing), which need it.
-- The top's shift configuration has not run.
+- The partition's full sign-off after its third routed ECO (runs r16, every
+  mode at slow, typical and fast): setup -0.604 ns at slow on 1,573
+  endpoints (-1.262 ns before the ECO; -0.323 ns after the r14 ECO, whose
+  database this run replaced), 2 slew pins and 1 capacitance pin over, and
+  8 antenna nets. Each is in `signoff/pending`. The scan_out port buffers,
+  hold, LVS, routing, equivalence, gate-level simulation (20 of 20),
+  crossings, power (55.17 mW) and IR drop pass, and DRC passes in a run of
+  its own (density not checked). The figures are in `runs/signoff.csv`.
+  The ECO now routes again the nets of cells that its legalization moves;
+  that cleared detailed routing (0 violations) but lengthened nets in the
+  above register file, and its setup repair reached less than in r14.
+- The top (runs r16) is routed to GDS with its ECO. Detailed routing ends
+  with 5 shorts of one engine-input net of partition 0 laid on Metal5 over
+  the partition, beside the south-west corner where 230 of global routing's
+  359 overflowing cells lie. The flow's antenna check after the ECO names
+  219 nets. The VSS supply taps at the middle of the north and south edges
+  reach no strap (the taps script picks the nearest strap without asking
+  whether it reaches the edge); mending it reruns the top from its
+  floorplan. Sign-off's timing of the routed top before its ECO: setup
+  -0.419 ns (a reset recovery path), hold -5.556 ns in shift and -2.045 ns
+  in capture at slow. The shift misses sit on partition 3's engine inputs,
+  whose budget reference is partition 3's staggered clock: the timer gives
+  no reconvergence credit on the 40 ns stagger line (4.34 ns of the miss),
+  and the partition view's own hold time at its pins is 1.28 ns at slow.
+  The flow's hold repair times functional constraints only and does not see
+  these paths. The top's full sign-off run had not ended at the landing:
+  equivalence and the RTL match fail on the 16 head lockup latches that the
+  stitch rewires (in `signoff/pending`); bench, coverage, mutants and
+  gate-level simulation, MBIST and TAP runs included, pass. Routing,
+  antenna, LVS, crossings, slack, clocks, electrical, power and IR drop of
+  the routed top, and its DRC, have no result yet.
+- The top's shift configuration: 17.45 mW at 40 ns and 0.267% drop on VDD;
+  VSS is not judged, since it is not in one piece.
 - Both levels are over their planned area.
 
 Weaknesses found and not covered by a bench test:
