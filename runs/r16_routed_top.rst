@@ -163,3 +163,79 @@ leaves out the flow's own ground-net analysis (flow daa20c5), so that it
 writes its GDS; sign-off's grid and IR checks judge the supplies.
 
 .. image:: pictures/context_top_r16_final.png
+
+Top: sign-off and own checks
+----------------------------
+
+``signoff run signoff/context_top.toml --record`` ran every check but DRC on
+the final top, with the partition's routed views; it had not ended when the
+run was landed, and the results below are those that it had printed::
+
+   PASS  lock, design
+   OPEN  size        46,022 cells against 45,000 (pending since r05)
+   FAIL  structure   64 latches and 32 unread inputs not under [[allow]]
+   PASS  bench       15 of 15
+   FAIL  equiv       16 of 12,525 registers: the chains' head lockup latches
+   PASS  coverage, gatesim (20 of 20, the MBIST and TAP runs included), mutants
+   FAIL  rtl         the same 16 head lockup latches
+   FAIL  crossings   293 crossings in func and 101 in capture with no [[crossing]] entry
+
+The top's configuration had listed no latch, unread input or crossing,
+since no earlier run reached a final top netlist. The lockup latches and
+the APB bits that the register map leaves undecoded are now under
+``[[allow]]``, and structure passes in a run of its own. The crossings are
+now listed from the run's draft, each with its scheme and reason, and judged
+in a run of their own (below). The head lockup latches differ because the
+stitch moves their D from ``scan_in[i]`` to the head segment's last flop and
+the flow ties their RESET_B high; they are in ``signoff/pending``.
+
+The shift configuration (``--only power,ir``): 17.45 mW at 40 ns, VDD drop
+0.267% (limit 1.1%), VSS an error, not in one piece (the taps above).
+
+DRC of the top ran in a run of its own and was stopped after 35 minutes,
+when its KLayout process held 16 GB and the machine had 2 GB left beside the
+sign-off run; it has no result.
+
+``make layout-checks`` on the final layouts (the keep-out part again after
+98d65c2)::
+
+   PASS: hold share context_partition: 0.25% of the standard-cell area, limit 8.0%
+   PASS: hold share context_top: 2.59% of the standard-cell area, limit 8.0%
+   PASS: stagger slow nominal: group 3 max 36.139 ns, group 4 min 44.428 ns, difference 8.288 ns, limit 3.0 ns
+   PASS: stagger fast nominal: group 3 max 15.820 ns, group 4 min 19.377 ns, difference 3.556 ns, limit 3.0 ns
+   keep-out: Metal1 to Metal4: nothing inside; no cell inside; PASS
+
+The first keep-out run failed on its input: the flow deletes routing
+obstructions before it writes ``6_final.def``, so the check found no
+blockage on the box and stopped before it read the layout. The check now
+reads a DEF written from the final database. The top's hold share counts
+2,575 ``dlygate4sd3_1`` cells (42,049 um2).
+
+Flat timing of the top with its four routed partitions (``make
+layout-checks``, both netlists and SPEFs, each mode at both corners)::
+
+   flat func slow setup WNS -0.703 TNS -253.861  violated   (SRAM B_ADDR pins)
+   flat func slow hold WNS -0.858 TNS -61.066  violated     (partition 1's fill response registers)
+   flat func fast setup WNS 1.904 TNS 0.000
+   flat func fast hold WNS -0.292 TNS -14.721  violated
+   flat shift slow setup WNS -4.644 TNS -113.165  violated
+   flat shift slow hold WNS -18.563 TNS -4977.060  violated (scan_out ports, required 24.03 ns)
+   flat shift fast setup WNS 1.771 TNS 0.000
+   flat shift fast hold WNS -7.985 TNS -2273.242  violated
+   flat capture slow setup WNS 0.723 TNS 0.000
+   flat capture slow hold WNS -3.133 TNS -1079.825  violated
+   flat capture fast setup WNS 1.904 TNS 0.000
+   flat capture fast hold WNS -1.393 TNS -518.707  violated
+
+The functional hold misses at slow sit on the top's responses into the
+partitions' fill registers: the partitions, balanced at fast (r15), take
+their clock 0.42 to 0.59 ns after the top registers at slow, so the top's
+launch is early against them there. That is the cost of the fast-corner
+balance, on hold and not only on setup. The shift-mode misses at the
+scan_out ports (a required time of 24.03 ns) and the other shift and capture
+misses were not traced.
+
+Scan shift of the routed top with its routed partitions (``make
+scan-shift-sim-top-routed``): the partition's own runs passed again at slow
+and fast with their self-test; the top's runs had not ended when the run
+was landed.

@@ -96,3 +96,51 @@ input_ns = [0.0, 10.0]
 name = "presetn"
 modes = ["capture"]
 input_ns = [0.0, 10.0]
+
+# CROSSINGS
+# Read from the routed top's first crossings run (runs r16), which listed every crossing of the top in its draft.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_activity_counters.u_clear.acknowledge", "u_activity_counters.u_snapshot.acknowledge", "u_apb_registers.counter_enable", "u_apb_registers.u_clear.request", "u_apb_registers.u_counter_copy.request", "u_apb_registers.u_status_copy.request", "u_mbist.u_start.acknowledge", "u_status_apb.acknowledge", "u_status_tap.acknowledge", "u_tap.u_start.request", "u_tap.u_status_copy.request"]
+reason = "request and acknowledge levels of the four-phase handshakes between clk, pclk and tck, and the counter enable, a level that the clk side synchronises (interface specification, Registers (APB) and Resets)"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset.u_sync.first_stage"]
+reason = "the core reset passes a two-stage synchronizer on clk (interface specification, Resets)"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+to = ["u_apb_reset.u_sync.first_stage"]
+reason = "the APB reset passes a two-stage synchronizer on pclk (interface specification, Resets)"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_status_tap.snapshot"]
+to = ["u_tap.u_status_copy.copy"]
+reason = "the MBIST status snapshot on clk is held while the handshake's request stands, and the tck copy loads on the synchronised acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_status_apb.snapshot"]
+to = ["u_apb_registers.u_status_copy.copy"]
+reason = "the MBIST status snapshot on clk is held while the handshake's request stands, and the pclk copy loads on the synchronised acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_activity_counters.u_snapshot.snapshot"]
+to = ["u_apb_registers.u_counter_copy.copy"]
+reason = "the five counters are taken at one clk edge into a snapshot that is held while the handshake's request stands, and the pclk copy loads on the synchronised acknowledge (interface specification, Registers (APB))"
+
+[[crossing]]
+scheme = "other"
+from = ["u_apb_registers.apb_prdata", "u_apb_registers.u_counter_copy.copy"]
+to = ["g_chain[*].u_lockup_head.u_cell", "scan_out"]
+reason = "scan chain paths only: the head segments' last pclk flops feed the chains' head lockup latches and the tail segments' last flops the scan_out ports; the latches feed only partition 0's scan inputs, which functional mode does not select (Implementation plan, Scan chains)"
+
+[[crossing]]
+scheme = "other"
+from = ["trst_n"]
+reason = "IEEE 1149.1 asynchronous TAP reset of the TAP controller and its registers and of the tck side of the MBIST handshakes (interface specification, Resets); the handshakes recover by themselves after either side's reset"
