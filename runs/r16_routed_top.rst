@@ -236,6 +236,18 @@ scan_out ports (a required time of 24.03 ns) and the other shift and capture
 misses were not traced.
 
 Scan shift of the routed top with its routed partitions (``make
-scan-shift-sim-top-routed``): the partition's own runs passed again at slow
-and fast with their self-test; the top's runs had not ended when the run
-was landed.
+scan-shift-sim-top-routed``, each level's own SDF): the partition's own runs
+passed again at slow and fast with their self-test. At slow, every one of
+the top's 16 chains shifted (lengths 2,714 to 2,775, scan_en changed 56 ns
+after the last edge), but the check failed: the chains hold 44,265 flops and
+the netlist has 44,380 scan flops, so 115 are on no chain. Which 115 was not
+read; the plan leaves the TAP unscanned, which may account for them. The
+fast run did not start, since the target stops at the first failure::
+
+   scan_shift: chain 15  length 2714  pass, 349 bits checked
+   scan_shift: FAIL, the chains hold 44265 flops but the netlist has 44380 scan flops
+   scan_shift: 3062 shifts in 122.5 us of simulated time, scan_en at 56.0 ns after the last edge
+
+The sign-off run's antenna check then failed on 219 nets, up to a ratio of
+644.58 on Metal2 (``_0004_`` at ``u_mbist.phase[5]``); the partition's
+inputs were not checked, for want of antenna areas in its abstract.

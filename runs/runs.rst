@@ -269,3 +269,13 @@ Overflow comes from global routing and the DRC count from detailed routing (its 
      - 0
      - 0 (8 antenna nets)
      - 1,098,480 (sign-off)
+   * - :doc:`r16_routed_top`
+     - top
+     - 82bbb06, flow e4f2061 (finishing daa20c5)
+     - GDS after the routed ECO; sign-off run unfinished
+     - -0.419 (sign-off, before the ECO); -0.555 (flow's figure after it)
+     - 
+     - -5.556 (shift, slow, sign-off, before the ECO); -0.438 (flow's figure after it)
+     - 359 after 15 rounds
+     - 16 after routing, 5 after the ECO (219 antenna nets)
+     - 

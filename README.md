@@ -63,7 +63,8 @@ The design is **not signed off**. The RTL is frozen at 82bbb06 (outlines in `doc
 | top after the ECO, flow's own figure (scan_en and test_mode at 0) | | setup -0.555 ns, hold -0.438 ns | runs r16 | 82bbb06, flow e4f2061 |
 | top sign-off after the ECO | see the limits | ended at the landing: design, bench (15 of 15), coverage, gate-level simulation (20 of 20, BIST and TAP runs included), mutants pass; size open (46,022 cells); equivalence and RTL match fail on the 16 head lockup latches that the stitch rewires; structure passes in a run of its own with the lockup latches and undecoded APB bits listed; the rest had not ended | `signoff run`, runs r16 | 82bbb06, flow daa20c5 |
 | top shift workload power and IR drop (sign-off) | IR at most 1.1% | 17.45 mW at 40 ns; VDD 0.267%; VSS not judged, not in one piece | `signoff run signoff/context_top_shift.toml --only power,ir`, runs r16 | 82bbb06, flow daa20c5 |
-| stagger, hold-buffer share, keep-out, flat timing on routed layouts | see the plan | stagger at least 3.556 ns at fast and 8.288 ns at slow, pass; hold-buffer share 0.25% (partition) and 2.59% (top), pass; keep-out: nothing on Metal1 to Metal4 and no cell inside, pass (on the DEF written from the database; the flow's own final DEF lacks the blockages); flat timing: see below | `make layout-checks`, runs r16 | 82bbb06, flow daa20c5, checks 98d65c2 |
+| top scan shift on the routed netlist with extracted delays | every chain shifts | 16 chains shift at slow, but 115 of 44,380 scan flops are on no chain: fail; fast not run | `make scan-shift-sim-top-routed`, runs r16 | 82bbb06, flow daa20c5 |
+| stagger, hold-buffer share, keep-out, flat timing on routed layouts | see the plan | stagger at least 3.556 ns at fast and 8.288 ns at slow, pass; hold-buffer share 0.25% (partition) and 2.59% (top), pass; keep-out: nothing on Metal1 to Metal4 and no cell inside, pass (on the DEF written from the database; the flow's own final DEF lacks the blockages); flat timing misses in every mode (func slow setup -0.703 ns and hold -0.858 ns, shift slow hold -18.563 ns, capture slow hold -3.133 ns) | `make layout-checks`, runs r16 | 82bbb06, flow daa20c5, checks 98d65c2 |
 
 ## Closed and open
 
@@ -121,10 +122,19 @@ Open, each listed in `signoff/pending` where the command judges it:
   The flow's hold repair times functional constraints only and does not see
   these paths. The top's full sign-off run had not ended at the landing:
   equivalence and the RTL match fail on the 16 head lockup latches that the
-  stitch rewires (in `signoff/pending`); bench, coverage, mutants and
-  gate-level simulation, MBIST and TAP runs included, pass. Routing,
-  antenna, LVS, crossings, slack, clocks, electrical, power and IR drop of
-  the routed top, and its DRC, have no result yet.
+  stitch rewires (in `signoff/pending`); antenna fails on 219 nets (up to
+  a ratio of 644.58); bench, coverage, mutants and gate-level simulation,
+  MBIST and TAP runs included, pass. Routing, LVS, slack, clocks,
+  electrical, power and IR drop of the routed top have no result yet, and
+  its DRC run was stopped for memory.
+- Flat timing of the top with its routed partitions misses in every mode:
+  func hold -0.858 ns at slow on the top's responses into the partitions'
+  fill registers, the cost of balancing the partitions at fast; func setup
+  -0.703 ns at slow at SRAM address pins; shift hold -18.563 ns at slow at
+  the scan_out ports and capture hold -3.133 ns, not traced (runs r16).
+- The routed top's scan shift at slow shifts all 16 chains, but 115 of the
+  netlist's 44,380 scan flops are on no chain, so the check fails; the fast
+  run did not start.
 - The top's shift configuration: 17.45 mW at 40 ns and 0.267% drop on VDD;
   VSS is not judged, since it is not in one piece.
 - Both levels are over their planned area.
