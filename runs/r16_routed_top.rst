@@ -184,8 +184,10 @@ The top's configuration had listed no latch, unread input or crossing,
 since no earlier run reached a final top netlist. The lockup latches and
 the APB bits that the register map leaves undecoded are now under
 ``[[allow]]``, and structure passes in a run of its own. The crossings are
-now listed from the run's draft, each with its scheme and reason, and judged
-in a run of their own (below). The head lockup latches differ because the
+now listed from the run's draft, each with its scheme and reason. In a run
+of its own the crossings check then named the capture mode's reset bypass
+(``rst_n`` and ``presetn`` from the pins); with an entry for that mode it
+passed, 13 of 13 items. The head lockup latches differ because the
 stitch moves their D from ``scan_in[i]`` to the head segment's last flop and
 the flow ties their RESET_B high; they are in ``signoff/pending``.
 

@@ -144,3 +144,9 @@ reason = "scan chain paths only: the head segments' last pclk flops feed the cha
 scheme = "other"
 from = ["trst_n"]
 reason = "IEEE 1149.1 asynchronous TAP reset of the TAP controller and its registers and of the tck side of the MBIST handshakes (interface specification, Resets); the handshakes recover by themselves after either side's reset"
+
+[[crossing]]
+scheme = "other"
+modes = ["capture"]
+from = ["rst_n", "presetn"]
+reason = "in test mode the core and APB resets come from the pins and bypass their synchronizers (interface specification, Resets), so a tester holds them static through capture; functional mode keeps the synchronizers listed above"
