@@ -179,6 +179,8 @@ run was landed, and the results below are those that it had printed::
    PASS  coverage, gatesim (20 of 20, the MBIST and TAP runs included), mutants
    FAIL  rtl         the same 16 head lockup latches
    FAIL  crossings   293 crossings in func and 101 in capture with no [[crossing]] entry
+   FAIL  antenna     219 nets
+   PASS  power (5 of 5), placement
 
 The top's configuration had listed no latch, unread input or crossing,
 since no earlier run reached a final top netlist. The lockup latches and

@@ -61,7 +61,7 @@ The design is **not signed off**. The RTL is frozen at 82bbb06 (outlines in `doc
 | top detailed routing | 0 violations | 16 shorts after the route stage, 5 after the ECO, all on `net13714` (an engine input of partition 0) on Metal5 over partition 0's south edge; 219 antenna nets in the flow's check after the ECO | runs r16 | 82bbb06, flow e4f2061 |
 | top routed timing before the ECO (sign-off's extraction, partition views from its tree) | at least 0 | setup -0.419 ns (func, slow, a reset recovery path); hold -5.556 ns (shift, slow) and -2.045 ns (capture, slow) at ports whose budget reference gets no reconvergence credit | runs r16 | 82bbb06, flow c3f587b |
 | top after the ECO, flow's own figure (scan_en and test_mode at 0) | | setup -0.555 ns, hold -0.438 ns | runs r16 | 82bbb06, flow e4f2061 |
-| top sign-off after the ECO | see the limits | ended at the landing: design, bench (15 of 15), coverage, gate-level simulation (20 of 20, BIST and TAP runs included), mutants pass; size open (46,022 cells); equivalence and RTL match fail on the 16 head lockup latches that the stitch rewires; structure (lockup latches and undecoded APB bits listed) and crossings (every scheme listed, 13 of 13) pass in runs of their own; antenna fails on 219 nets; the rest had not ended | `signoff run`, runs r16 | 82bbb06, flow daa20c5 |
+| top sign-off after the ECO | see the limits | ended at the landing: design, bench (15 of 15), coverage, gate-level simulation (20 of 20, BIST and TAP runs included), mutants pass; size open (46,022 cells); equivalence and RTL match fail on the 16 head lockup latches that the stitch rewires; structure (lockup latches and undecoded APB bits listed) and crossings (every scheme listed, 13 of 13) pass in runs of their own; antenna fails on 219 nets; placement and power (5 of 5) pass; the rest had not ended | `signoff run`, runs r16 | 82bbb06, flow daa20c5 |
 | top shift workload power and IR drop (sign-off) | IR at most 1.1% | 17.45 mW at 40 ns; VDD 0.267%; VSS not judged, not in one piece | `signoff run signoff/context_top_shift.toml --only power,ir`, runs r16 | 82bbb06, flow daa20c5 |
 | top scan shift on the routed netlist with extracted delays | every chain shifts | 16 chains shift at slow, but 115 of 44,380 scan flops are on no chain: fail; fast not run | `make scan-shift-sim-top-routed`, runs r16 | 82bbb06, flow daa20c5 |
 | stagger, hold-buffer share, keep-out, flat timing on routed layouts | see the plan | stagger at least 3.556 ns at fast and 8.288 ns at slow, pass; hold-buffer share 0.25% (partition) and 2.59% (top), pass; keep-out: nothing on Metal1 to Metal4 and no cell inside, pass (on the DEF written from the database; the flow's own final DEF lacks the blockages); flat timing misses in every mode (func slow setup -0.703 ns and hold -0.858 ns, shift slow hold -18.563 ns, capture slow hold -3.133 ns) | `make layout-checks`, runs r16 | 82bbb06, flow daa20c5, checks 98d65c2 |
@@ -125,9 +125,9 @@ Open, each listed in `signoff/pending` where the command judges it:
   stitch rewires (in `signoff/pending`); structure and crossings pass in
   runs of their own once the lockup latches, the undecoded APB bits and
   every crossing scheme are listed; antenna fails on 219 nets (up to
-  a ratio of 644.58); bench, coverage, mutants and gate-level simulation,
-  MBIST and TAP runs included, pass. Routing, LVS, slack, clocks,
-  electrical, power and IR drop of the routed top have no result yet, and
+  a ratio of 644.58); bench, coverage, mutants, placement, power and
+  gate-level simulation, MBIST and TAP runs included, pass. Routing, LVS,
+  slack, clocks, electrical and IR drop of the routed top have no result yet, and
   its DRC run was stopped for memory.
 - Flat timing of the top with its routed partitions misses in every mode:
   func hold -0.858 ns at slow on the top's responses into the partitions'
@@ -190,8 +190,8 @@ checks and their self-tests, `signoff --early` on the placed partition and
 on the top's synthesized netlist, and the four-state reset simulation with
 its self-test. CI also builds the partition's clock tree, since the top's
 synthesis reads the partition's views. On a clean clone with an empty HOME
-it took 26 minutes on this machine at 4d2135f, at four flow threads, beside
-the top's routing and the partition's DRC run.
+it took 25 minutes on this machine at 9880207, at four flow threads, beside
+the top's sign-off run.
 
 Other targets: `make synth-partition floorplan-partition place-partition
 cts-partition route-partition final-partition abstract-partition`, the same
