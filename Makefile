@@ -45,7 +45,7 @@ $(1)_place_hash := $$(call digest,$(1),PLACEMENT,$$($(1)_floorplan_hash),$$(FLOW
 $(1)_cts_hash := $$(call digest,$(1),CLOCK TREE,$$($(1)_place_hash),$$(FLOW_LIB_FILES) $$(wildcard flow/$(1)/*.tcl flow/$(1)/clock/*.tcl constraints/$(1)/*.sdc))
 $(1)_route_hash := $$(call digest,$(1),ROUTING,$$($(1)_cts_hash),$$(FLOW_LIB_FILES) $$(wildcard flow/$(1)/*.tcl flow/$(1)/route/*.tcl constraints/$(1)/*.sdc))
 $(1)_eco_hash := $$(call digest,$(1),ECO,$$($(1)_route_hash),$$(FLOW_LIB_FILES) $$(wildcard flow/eco/*.tcl flow/$(1)/*.tcl constraints/$(1)/*.sdc))
-$(1)_final_hash := $$(call digest,$(1),FINISHING,$$($(1)_eco_hash),$$(FLOW_LIB_FILES) $$(wildcard flow/$(1)/*.tcl constraints/$(1)/*.sdc))
+$(1)_final_hash := $$(call digest,$(1),FINISHING,$$($(1)_eco_hash),$$(FLOW_LIB_FILES) $$(wildcard flow/$(1)/*.tcl flow/$(1)/final/*.tcl constraints/$(1)/*.sdc))
 
 .PHONY: synth-$(2) floorplan-$(2) place-$(2) cts-$(2) route-$(2) eco-$(2) final-$(2)
 synth-$(2): $$(call stamp,$(1),synth,$$($(1)_synth_hash))
@@ -98,8 +98,15 @@ $$(call stamp,$(1),eco,%): $$(call stamp,$(1),route,$$($(1)_route_hash))
 	cp $(BUILD)/$(1)/results/5_4_eco.sdc $(BUILD)/$(1)/results/5_route.sdc
 	touch $$@
 
+# A level with flow/LEVEL/final/taps.tcl and mend.tcl runs them on the ECO's database ahead of finishing: the first
+# lays the supply taps again (5_5_taps.odb), the second routes again what the ECO left in violation (5_6_mend.odb),
+# which becomes the routed database that finishing reads.
 $$(call stamp,$(1),final,%): $$(call stamp,$(1),eco,$$($(1)_eco_hash))
 	rm -f $(BUILD)/$(1)/stamps/final-*
+	$$(if $$(wildcard flow/$(1)/final/taps.tcl), \
+	  $$(call orfs_script,$(1),flow/$(1)/final/taps.tcl,5_5_taps) \
+	    && $$(call orfs_script,$(1),flow/$(1)/final/mend.tcl,5_6_mend) \
+	    && cp $(BUILD)/$(1)/results/5_6_mend.odb $(BUILD)/$(1)/results/5_route.odb,)
 	$$(call orfs,$(1)) do-finish
 	$$(call orfs,$(1)) do-gds
 	touch $$@

@@ -100,10 +100,9 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 15 -congestion_report_iter_ste
 export SKIP_INCREMENTAL_REPAIR = 1
 
 # FINISHING
-# The flow's own drop analysis stops the final report on VSS: the pin's via stacks at the middle of the north and
-# south edges (x 2,564 um) reach no strap (PSM-0069, runs r16). Sign-off's grid and IR checks judge the supplies, and
-# that miss is listed there; the flow's analysis of the ground net is left out so that the stage writes its GDS.
-export GND_NETS_VOLTAGES =
+# Ahead of finishing, flow/context_top/final/taps.tcl lays the supply taps again over straps that reach the edge, and
+# flow/context_top/final/mend.tcl routes again what the ECO left in violation. With the taps of runs r16, the flow's
+# drop analysis of VSS had stopped the final report (PSM-0069), and it was left out; it runs again on both nets.
 
 # ECO
 # Margins of the repair on the routed database (flow/eco/eco.tcl).
