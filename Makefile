@@ -98,14 +98,20 @@ $$(call stamp,$(1),eco,%): $$(call stamp,$(1),route,$$($(1)_route_hash))
 	cp $(BUILD)/$(1)/results/5_4_eco.sdc $(BUILD)/$(1)/results/5_route.sdc
 	touch $$@
 
-# A level with flow/LEVEL/final/taps.tcl and mend.tcl runs them on the ECO's database ahead of finishing: the first
-# lays the supply taps again (5_5_taps.odb), the second routes again what the ECO left in violation (5_6_mend.odb),
-# which becomes the routed database that finishing reads.
-$$(call stamp,$(1),final,%): $$(call stamp,$(1),eco,$$($(1)_eco_hash))
+# A level with flow/LEVEL/final runs a second ECO round on the ECO's database ahead of finishing, with the views
+# that its sign-off reads ($(1)_final_views): taps.tcl lays the supply taps again (5_5_taps.odb), sign-off extracts
+# the ECO's database, shift_holds.tcl lists the scan data pins that miss hold in shift mode, and mend.tcl repairs
+# them and the functional misses and routes what changed (5_6_mend.odb), which becomes the routed database that
+# finishing reads.
+$$(call stamp,$(1),final,%): $$(call stamp,$(1),eco,$$($(1)_eco_hash)) $($(1)_final_prereqs)
 	rm -f $(BUILD)/$(1)/stamps/final-*
 	$$(if $$(wildcard flow/$(1)/final/taps.tcl), \
 	  $$(call orfs_script,$(1),flow/$(1)/final/taps.tcl,5_5_taps) \
-	    && $$(call orfs_script,$(1),flow/$(1)/final/mend.tcl,5_6_mend) \
+	    && signoff run signoff/$(1).toml --only parasitics -D layout=5_4_eco --out $(BUILD)/$(1)/final_parasitics \
+	    && FINAL_PARASITICS=$(BUILD)/$(1)/final_parasitics/parasitics \
+	      $$(call orfs_script,$(1),flow/$(1)/final/shift_holds.tcl,5_5_shift_holds) $($(1)_final_views) \
+	    && FINAL_PARASITICS=$(BUILD)/$(1)/final_parasitics/parasitics \
+	      $$(call orfs_script,$(1),flow/$(1)/final/mend.tcl,5_6_mend) $($(1)_final_views) \
 	    && cp $(BUILD)/$(1)/results/5_6_mend.odb $(BUILD)/$(1)/results/5_route.odb,)
 	$$(call orfs,$(1)) do-finish
 	$$(call orfs,$(1)) do-gds
@@ -162,6 +168,10 @@ PARTITION_ABSTRACT := $(BUILD)/context_partition/abstract
 # The top's ECO reads its extraction with the views that its flow reads.
 context_top_eco_signoff_args := -D partition_views=build/context_partition/abstract
 partition_abstract_stamp := $(PARTITION_ABSTRACT)/$(context_partition_cts_hash)
+# The top's second ECO round, ahead of finishing, reads the partition's routed views, as sign-off does.
+PARTITION_ROUTED_VIEWS := $(BUILD)/context_partition/abstract_routed
+context_top_final_prereqs := $(PARTITION_ROUTED_VIEWS)/$(context_partition_final_hash)
+context_top_final_views := PARTITION_ABSTRACT=$(PARTITION_ROUTED_VIEWS)
 $(eval $(call level_rules,context_top,top,$(TOP_RTL),$(wildcard $(PARTITION_ABSTRACT)/*.lef $(PARTITION_ABSTRACT)/*.lib),$(partition_abstract_stamp)))
 
 .PHONY: abstract-partition
@@ -178,7 +188,6 @@ $(partition_abstract_stamp): $(call stamp,context_partition,cts,$(context_partit
 # ROUTED VIEWS
 # Sign-off of the top reads the partition's timing views written from its routed database and extracted wires,
 # one corner a session, into a folder of their own: the top's flow keeps the views that its synthesis read.
-PARTITION_ROUTED_VIEWS := $(BUILD)/context_partition/abstract_routed
 .PHONY: abstract-routed-partition
 abstract-routed-partition: $(PARTITION_ROUTED_VIEWS)/$(context_partition_final_hash)
 $(PARTITION_ROUTED_VIEWS)/$(context_partition_final_hash): $(call stamp,context_partition,final,$(context_partition_final_hash))

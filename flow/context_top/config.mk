@@ -100,9 +100,11 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 15 -congestion_report_iter_ste
 export SKIP_INCREMENTAL_REPAIR = 1
 
 # FINISHING
-# Ahead of finishing, flow/context_top/final/taps.tcl lays the supply taps again over straps that reach the edge, and
-# flow/context_top/final/mend.tcl routes again what the ECO left in violation. With the taps of runs r16, the flow's
-# drop analysis of VSS had stopped the final report (PSM-0069), and it was left out; it runs again on both nets.
+# Ahead of finishing, a second ECO round (flow/context_top/final) lays the supply taps again over straps that reach the
+# edge, lists the scan data pins below SHIFT_HOLD_MARGIN ns of hold in shift mode, delays them, repairs the functional
+# misses that sign-off's views show with the ECO's margins, and routes what changed. With the taps of runs r16, the
+# flow's drop analysis of VSS had stopped the final report (PSM-0069), and it was left out; it runs again on both nets.
+export SHIFT_HOLD_MARGIN = 0.05
 
 # ECO
 # Margins of the repair on the routed database (flow/eco/eco.tcl).

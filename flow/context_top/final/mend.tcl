@@ -1,22 +1,65 @@
-# ROUTING MEND AHEAD OF FINISHING
-# Reads RESULTS_DIR/5_5_taps.odb (flow/context_top/final/taps.tcl) and writes RESULTS_DIR/5_6_mend.odb, which
-# finishing reads as its routed database. A second routed ECO round for what the ECO stage left, and no timing repair:
+# SECOND ROUTED ECO ROUND, AHEAD OF FINISHING
+# Reads RESULTS_DIR/5_5_taps.odb (flow/context_top/final/taps.tcl) with the functional constraints
+# (constraints/context_top/func.sdc), the partition's timing views written from its routed database (the stage sets
+# PARTITION_ABSTRACT to them) and sign-off's extraction of the ECO's database (FINAL_PARASITICS, one SPEF a corner),
+# and writes RESULTS_DIR/5_6_mend.odb, which finishing reads as its routed database. Its report is
+# REPORTS_DIR/mend.txt.
 #
-# - Nets that the ECO's detailed routing left in violation (REPORTS_DIR/5_4_eco_drc.rpt). In runs r16 that was one
-#   net, from a south-edge input buffer to a hold buffer 64 um east of it in the port band under partition 0, which
-#   the router could not lay in the band and took over the partition on Metal5 (5 shorts). Each hold or delay buffer
-#   that such a net drives moves to the legal site nearest its driver, so that the net becomes short; the net and the
-#   nets of each moved cell are routed again.
-# - Antenna misses of the routed wires (219 nets in runs r16, from the ECO's rerouted nets): repair_antennas and
-#   detailed routing, again while check_antennas names nets, at most ANTENNA_ROUNDS rounds.
+# Why a second round: the ECO stage repairs with the views that the top's flow reads, written after the partition's
+# clock tree. Sign-off reads the routed partition's views, whose input hold times are larger (1.393 ns at slow on
+# eng_ctu_size[1]) and whose outputs are slower, and read the ECO's result of runs r16 at -1.136 ns of setup (an SRAM
+# address fed from a partition output) and -1.033 ns of hold (engine inputs into the partitions) in functional mode.
+# In shift mode, 131 scan data pins missed hold (flow/context_top/final/shift_holds.tcl lists them).
 #
-# Every round's violation report is written (REPORTS_DIR/5_6_mend_drc*.rpt), and the script reports the nets that it
-# leaves in violation; it does not fail on them, since sign-off judges the routing and the antennas.
+# The round:
+# - each scan data pin in REPORTS_DIR/5_5_shift_holds.txt gets a chain of delay cells of its own, long enough for the
+#   worse of its two corners, and no longer than its shift setup slack allows;
+# - functional setup is repaired by sizing and pin swaps, and functional hold by repair's hold buffers, both as
+#   sign-off times them;
+# - a net that the ECO's detailed routing left in violation (REPORTS_DIR/5_4_eco_drc.rpt) is laid again, after each
+#   hold or delay buffer that it drives moves to the legal site nearest its driver: in runs r16 one net ran from a
+#   south-edge input buffer to a hold buffer 64 um east of it in the port band under partition 0, which the router
+#   could not lay in the band and took over the partition on Metal5 (5 shorts);
+# - new and resized cells are legalized with every other cell locked, the nets of moved cells lose their wires, and
+#   the changed nets are routed globally and in detail;
+# - antenna misses are repaired by repair_antennas and detailed routing, again while check_antennas names nets, at most
+#   three rounds.
+# Every detailed route writes its violations (REPORTS_DIR/5_6_mend_drc*.rpt). The script does not fail on what it
+# leaves: sign-off judges timing, routing and antennas.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_5_taps.odb 5_4_eco.sdc
+source_env_var_if_exists PLATFORM_TCL
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/5_5_taps.odb
+source $::env(PLATFORM_DIR)/setRC.tcl
 source $::env(FLOW_LIB)/setup.tcl
 set block [ord::get_db_block]
+set report [open $::env(REPORTS_DIR)/mend.txt w]
 set antenna_rounds 3
+set project [file normalize $::env(FLOW_LIB)/../..]
+
+proc read_extraction {} {
+  foreach {corner file} {slow slow_1p08V_125C.spef fast fast_1p32V_m40C.spef} {
+    set spef $::env(FINAL_PARASITICS)/$file
+    if {![file exists $spef]} {
+      error "no extraction $spef"
+    }
+    read_spef -corner $corner $spef
+  }
+}
+read_extraction
+set ::clock_tree_built 1
+set ::env(SIGNOFF_MODE) func
+read_sdc $project/constraints/context_top/func.sdc
+set_propagated_clock [all_clocks]
+
+proc slack_line {when} {
+  global report
+  set line [format "%s: setup WNS %.3f TNS %.3f, hold WNS %.3f TNS %.3f" $when \
+    [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]] \
+    [sta::time_sta_ui [sta::worst_slack_cmd min]] [sta::time_sta_ui [sta::total_negative_slack_cmd min]]]
+  puts $report $line
+  utl::info FLW 954 $line
+}
 
 proc net_driver {net} {
   foreach iterm [$net getITerms] {
@@ -27,13 +70,13 @@ proc net_driver {net} {
   return ""
 }
 
-proc drc_nets {report} {
+proc drc_nets {file} {
   global block
   set nets [dict create]
-  if {![file exists $report]} {
-    error "no violation report $report"
+  if {![file exists $file]} {
+    error "no violation report $file"
   }
-  set channel [open $report]
+  set channel [open $file]
   foreach line [split [read $channel] "\n"] {
     foreach {- name} [regexp -all -inline {net:(\S+)} $line] {
       set net [$block findNet $name]
@@ -41,7 +84,7 @@ proc drc_nets {report} {
         set net [$block findNet [string map {"\\" ""} $name]]
       }
       if {$net eq "NULL"} {
-        error "$report names net $name, which the database does not hold"
+        error "$file names net $name, which the database does not hold"
       }
       if {[$net getSigType] eq "SIGNAL"} {
         dict set nets [$net getName] $net
@@ -52,17 +95,109 @@ proc drc_nets {report} {
   return $nets
 }
 
-proc route_args {report} {
-  return [list -output_drc $report -drc_report_iter_step 5 -droute_end_iter 64 -verbose 1 \
+proc route_args {file} {
+  return [list -output_drc $file -drc_report_iter_step 5 -droute_end_iter 64 -verbose 1 \
     {*}[expr {[env_var_exists_and_non_empty dbProcessNode] ? [list -db_process_node $::env(dbProcessNode)] : {}}]]
 }
 
+# New nets get the placement estimate; the extraction, read again, stands for every other net.
+estimate_parasitics -placement
+read_extraction
+slack_line "before the round (functional mode)"
+
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
 remove_fillers
 global_route -start_incremental
 
+# SCAN DATA PINS: DELAY CHAINS
+# One sg13g2_dlygate4sd3_1 gives about 0.53 ns at slow and 0.24 ns at fast into a small load (the kit's Liberty);
+# 0.50 and 0.22 are counted, so that a chain errs long. Its length is capped where the pin's shift setup slack at
+# slow, less 1 ns, would be used up.
+set delay_master sg13g2_dlygate4sd3_1
+set per_cell {slow 0.50 fast 0.22}
+set hold_list $::env(REPORTS_DIR)/5_5_shift_holds.txt
+if {![file exists $hold_list]} {
+  error "no list of shift-mode holds $hold_list"
+}
+# The scan data pins by name, found as flow/context_top/final/shift_holds.tcl finds them: names with brackets and
+# slashes don't serve as get_pins patterns.
+set scan_pins [dict create]
+foreach inst [get_cells *] {
+  set master [get_property $inst ref_name]
+  if {[string match sg13g2_sdf* $master]} {
+    set found [get_pins -of_objects $inst -filter "lib_pin_name == SCD"]
+  } elseif {[string match sg13g2_dll* $master] && [string match *u_lockup* [get_full_name $inst]]} {
+    set found [get_pins -of_objects $inst -filter "lib_pin_name == D"]
+  } elseif {$master eq "context_partition"} {
+    set found [get_pins -of_objects $inst -filter "lib_pin_name =~ scan_in*"]
+  } else {
+    continue
+  }
+  foreach pin $found {
+    dict set scan_pins [get_full_name $pin] $pin
+  }
+}
+set chains 0
+set delay_cells 0
+set capped 0
+set channel [open $hold_list]
+foreach line [split [read $channel] "\n"] {
+  if {$line eq "" || [string index $line 0] eq "#"} continue
+  lassign $line pin_name slow fast setup
+  if {![dict exists $scan_pins $pin_name]} {
+    error "$hold_list names pin $pin_name, which is no scan data pin of the design"
+  }
+  set pin [dict get $scan_pins $pin_name]
+  set cells 0
+  foreach corner {slow fast} slack [list $slow $fast] {
+    if {$slack eq "-"} continue
+    set need [expr {int(ceil(($::env(SHIFT_HOLD_MARGIN) - $slack) / [dict get $per_cell $corner]))}]
+    set cells [expr {max($cells, $need)}]
+  }
+  if {$setup ne "-"} {
+    set room [expr {int(floor(($setup - 1.0) / 0.6))}]
+    if {$cells > $room} {
+      puts $report "capped: $pin_name needs $cells delay cells, its shift setup slack of $setup ns allows $room"
+      set cells [expr {max($room, 0)}]
+      incr capped
+    }
+  }
+  if {$cells == 0} continue
+  lassign [[sta::sta_to_db_pin $pin] getAvgXY] ok x y
+  if {!$ok} {
+    error "pin $pin_name has no place"
+  }
+  set location [list [microns $x] [microns $y]]
+  set load $pin
+  for {set k 0} {$k < $cells} {incr k} {
+    set name mend_scan_delay_${chains}_$k
+    insert_buffer -buffer_cell $delay_master -load_pins $load -location $location \
+      -buffer_name $name -net_name mend_scan_net_${chains}_$k
+    set load [get_pins $name/A]
+    incr delay_cells
+  }
+  incr chains
+}
+close $channel
+utl::info FLW 982 "Shift-mode holds: $chains scan data pins got $delay_cells delay cells; $capped chains capped by shift setup."
+puts $report "shift-mode holds: $chains scan data pins got $delay_cells delay cells; $capped chains capped by shift setup"
+
+# FUNCTIONAL SETUP AND HOLD
+# As in the ECO stage: setup by sizing and pin swaps only, since new buffers were legalized away from where repair had
+# placed them (runs r14), then hold by repair's hold buffers, which keep the setup slack that they find.
+estimate_parasitics -placement
+read_extraction
+repair_timing -setup -skip_last_gasp -skip_buffer_removal -skip_buffering -match_cell_footprint -repair_tns 100 \
+  -setup_margin $::env(ECO_SETUP_MARGIN) -max_passes 10000 -verbose
+repair_timing -hold -match_cell_footprint -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+slack_line "after repair, placement estimates for new nets"
+
 # NETS LEFT IN VIOLATION BY THE ECO
 set violating [drc_nets $::env(REPORTS_DIR)/5_4_eco_drc.rpt]
-set moved {}
+set moved_by_hand {}
 set relay [dict create]
 dict for {name net} $violating {
   dict set relay $name $net
@@ -78,31 +213,33 @@ dict for {name net} $violating {
       its driver [[$driver getInst] getName] at [microns $dx] [microns $dy] um."
     $inst setLocation $dx $dy
     $inst setPlacementStatus PLACED
-    lappend moved $inst
+    lappend moved_by_hand [$inst getName]
   }
 }
-# Only the moved cells are legalized; every other cell is locked meanwhile.
-set unlocked {}
+
+# LEGALIZATION
+# Only new, resized and hand-moved cells move: every other cell is locked around it.
+if {[llength [$block getGroups]]} {
+  adopt_fence_members
+}
+set locked {}
 foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $moved $inst] < 0} {
-    $inst setPlacementStatus LOCKED
-    lappend unlocked $inst
-  }
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $before $name]} continue
+  if {[lsearch -exact $moved_by_hand $name] >= 0} continue
+  if {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} continue
+  $inst setPlacementStatus LOCKED
+  lappend locked $inst
 }
 detailed_placement
-foreach inst $unlocked {
+foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 check_placement -verbose
-foreach inst $moved {
-  utl::info FLW 974 "[$inst getName] now at [lmap v [$inst getLocation] {microns $v}] um."
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
-      dict set relay [$net getName] $net
-    }
-  }
-}
+
+# Nets of cells whose place changed lose their wires; nets on new and resized cells keep theirs, and the router
+# mends them at the new pins (as in the ECO stage).
+set changed 0
 dict for {name net} $relay {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
@@ -113,27 +250,52 @@ dict for {name net} $relay {
     $iterm connect $net
   }
 }
-utl::info FLW 975 "[dict size $violating] nets left in violation by the ECO, [llength $moved] cells moved,\
-  [dict size $relay] nets laid again."
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[[$inst getMaster] getType] in {CORE_SPACER CORE_WELLTAP CORE_ANTENNACELL}} continue
+  set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
+  incr changed
+  if {![dict exists $before $name] || [lrange [dict get $before $name] 1 2] eq [lrange $now 1 2]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      dict set relay [$net getName] $net
+    }
+  }
+}
+utl::info FLW 975 "[dict size $violating] nets left in violation by the ECO, [llength $moved_by_hand] cells moved\
+  beside their drivers, $changed cells new, resized or moved, [dict size $relay] nets laid again."
+puts $report "[dict size $violating] nets left in violation by the ECO, [llength $moved_by_hand] cells moved beside\
+  their drivers, $changed cells new, resized or moved, [dict size $relay] nets laid again"
+
+# ROUTING
 global_route -end_incremental -allow_congestion
 detailed_route {*}[route_args $::env(REPORTS_DIR)/5_6_mend_drc.rpt]
+set last_drc $::env(REPORTS_DIR)/5_6_mend_drc.rpt
 
 # ANTENNAS
 set round 0
 set antenna_nets [check_antennas -report_file $::env(REPORTS_DIR)/5_6_mend_antennas_0.log]
-utl::info FLW 976 "antenna check before repair: $antenna_nets nets."
+utl::info FLW 976 "antenna check after routing: $antenna_nets nets."
+puts $report "antenna check after routing: $antenna_nets nets"
 while {$antenna_nets > 0 && $round < $antenna_rounds} {
   incr round
   repair_antennas
-  detailed_route {*}[route_args $::env(REPORTS_DIR)/5_6_mend_drc_antenna_$round.rpt]
+  set last_drc $::env(REPORTS_DIR)/5_6_mend_drc_antenna_$round.rpt
+  detailed_route {*}[route_args $last_drc]
   set antenna_nets [check_antennas -report_file $::env(REPORTS_DIR)/5_6_mend_antennas_$round.log]
   utl::info FLW 976 "antenna check after repair round $round: $antenna_nets nets."
+  puts $report "antenna check after repair round $round: $antenna_nets nets"
 }
 
 if {[env_var_exists_and_non_empty FILL_CELLS]} {
   filler_placement $::env(FILL_CELLS)
 }
 global_connect
-set left [expr {$round > 0 ? "$::env(REPORTS_DIR)/5_6_mend_drc_antenna_$round.rpt" : "$::env(REPORTS_DIR)/5_6_mend_drc.rpt"}]
-utl::info FLW 977 "nets left in violation: [dict size [drc_nets $left]] ([file tail $left]); antenna nets: $antenna_nets."
+set left [dict size [drc_nets $last_drc]]
+utl::info FLW 977 "nets left in routing violation: $left ([file tail $last_drc]); antenna nets: $antenna_nets."
+puts $report "nets left in routing violation: $left ([file tail $last_drc]); antenna nets: $antenna_nets"
 orfs_write_db $::env(RESULTS_DIR)/5_6_mend.odb
+close $report
