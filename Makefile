@@ -100,14 +100,17 @@ $$(call stamp,$(1),eco,%): $$(call stamp,$(1),route,$$($(1)_route_hash))
 
 # A level with flow/LEVEL/final runs a second ECO round on the ECO's database ahead of finishing, with the views
 # that its sign-off reads ($(1)_final_views): taps.tcl lays the supply taps again (5_5_taps.odb), sign-off extracts
-# the ECO's database, shift_holds.tcl lists the scan data pins that miss hold in shift mode, and mend.tcl repairs
-# them and the functional misses and routes what changed (5_6_mend.odb), which becomes the routed database that
+# the ECO's database, apb_clock.tcl brings the APB registers' test-mode clock level with the core's (5_5_clock.odb),
+# shift_holds.tcl lists the scan data pins that miss hold in shift mode, and mend.tcl repairs them, the electrical
+# limits and the functional misses and routes what changed (5_6_mend.odb), which becomes the routed database that
 # finishing reads.
 $$(call stamp,$(1),final,%): $$(call stamp,$(1),eco,$$($(1)_eco_hash)) $($(1)_final_prereqs)
 	rm -f $(BUILD)/$(1)/stamps/final-*
 	$$(if $$(wildcard flow/$(1)/final/taps.tcl), \
 	  $$(call orfs_script,$(1),flow/$(1)/final/taps.tcl,5_5_taps) \
 	    && signoff run signoff/$(1).toml --only parasitics -D layout=5_4_eco --out $(BUILD)/$(1)/final_parasitics \
+	    && FINAL_PARASITICS=$(BUILD)/$(1)/final_parasitics/parasitics \
+	      $$(call orfs_script,$(1),flow/$(1)/final/apb_clock.tcl,5_5_clock) $($(1)_final_views) \
 	    && FINAL_PARASITICS=$(BUILD)/$(1)/final_parasitics/parasitics \
 	      $$(call orfs_script,$(1),flow/$(1)/final/shift_holds.tcl,5_5_shift_holds) $($(1)_final_views) \
 	    && FINAL_PARASITICS=$(BUILD)/$(1)/final_parasitics/parasitics \

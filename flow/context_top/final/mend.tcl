@@ -1,5 +1,5 @@
 # SECOND ROUTED ECO ROUND, AHEAD OF FINISHING
-# Reads RESULTS_DIR/5_5_taps.odb (flow/context_top/final/taps.tcl) with the functional constraints
+# Reads RESULTS_DIR/5_5_clock.odb (flow/context_top/final/apb_clock.tcl) with the functional constraints
 # (constraints/context_top/func.sdc), the partition's timing views written from its routed database (the stage sets
 # PARTITION_ABSTRACT to them) and sign-off's extraction of the ECO's database (FINAL_PARASITICS, one SPEF a corner),
 # and writes RESULTS_DIR/5_6_mend.odb, which finishing reads as its routed database. Its report is
@@ -29,7 +29,7 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(RESULTS_DIR)/5_5_taps.odb
+read_db $::env(RESULTS_DIR)/5_5_clock.odb
 source $::env(PLATFORM_DIR)/setRC.tcl
 source $::env(FLOW_LIB)/setup.tcl
 set block [ord::get_db_block]
@@ -112,6 +112,23 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 
+# Nets that the APB clock step changed (REPORTS_DIR/5_5_clock.txt) are laid again.
+set relay [dict create]
+set clock_report $::env(REPORTS_DIR)/5_5_clock.txt
+if {![file exists $clock_report]} {
+  error "no report of the APB clock step $clock_report"
+}
+set channel [open $clock_report]
+foreach line [split [read $channel] "\n"] {
+  if {[lindex $line 0] ne "net"} continue
+  set net [$block findNet [lindex $line 1]]
+  if {$net eq "NULL"} {
+    error "$clock_report names net [lindex $line 1], which the database does not hold"
+  }
+  dict set relay [$net getName] $net
+}
+close $channel
+
 # SCAN DATA PINS: DELAY CHAINS
 # One sg13g2_dlygate4sd3_1 gives about 0.53 ns at slow and 0.24 ns at fast into a small load (the kit's Liberty);
 # 0.50 and 0.22 are counted, so that a chain errs long. Its length is capped where the pin's shift setup slack at
@@ -185,6 +202,131 @@ close $channel
 utl::info FLW 982 "Shift-mode holds: $chains scan data pins got $delay_cells delay cells; $capped chains capped by shift setup."
 puts $report "shift-mode holds: $chains scan data pins got $delay_cells delay cells; $capped chains capped by shift setup"
 
+# ELECTRICAL LIMITS AT MACRO PINS, AND FANOUT
+# Sign-off of runs r16 read SRAM outputs over their 64 fF limit (B_DOUT driving up to 334 fF), SRAM inputs over their
+# 0.595 ns slew limit (A_DIN up to 0.898 ns at slow) and three clock buffers driving 16 pins against a fanout limit of 8.
+# The ECO stage upsizes drivers and splits nets midway, which serves neither an SRAM's own output nor an input at the
+# end of a long net. Here:
+# - a macro output over a limit gets a buffer beside the pin that drives all its loads;
+# - a macro input over a limit gets a buffer of its own beside the pin;
+# - any other pin over a limit has its driver take the next drive strength of its family;
+# - a driver over the fanout limit has its loads split by location into groups of at most 8, each behind a buffer of
+#   the driver's own cell at the group's centre, so that every load gains the same stage.
+proc violators {args} {
+  sta::redirect_string_begin
+  report_check_types {*}$args -violators
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^\s*(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name]} {
+      lappend pins $name
+    }
+  }
+  return $pins
+}
+# The timer's pin of a full name as it prints it, and of a database pin.
+proc sta_pin {name} {
+  set pin [sta::find_pin $name]
+  if {$pin eq "" || $pin eq "NULL"} {
+    error "the timer has no pin $name"
+  }
+  return $pin
+}
+proc sta_pin_of {iterm} {
+  return [sta_pin "[string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]"]
+}
+set macro_buffers 0
+set upsized 0
+set electrical_pins [lsort -unique [concat [violators -max_capacitance] [violators -max_slew]]]
+set done [dict create]
+foreach name $electrical_pins {
+  set iterm [sta::sta_to_db_pin [sta_pin $name]]
+  if {$iterm eq "NULL"} continue
+  set inst [$iterm getInst]
+  set net [$iterm getNet]
+  if {$net eq "NULL" || [dict exists $done [$net getName]]} continue
+  lassign [$iterm getAvgXY] ok x y
+  set location [list [microns $x] [microns $y]]
+  if {[[$inst getMaster] isBlock]} {
+    if {[$iterm isOutputSignal]} {
+      insert_buffer -buffer_cell sg13g2_buf_8 -net [sta::find_net [string map {\\ {}} [$net getName]]] \
+        -location $location -buffer_name mend_macro_buffer_$macro_buffers -net_name mend_macro_net_$macro_buffers
+    } else {
+      insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [list [sta_pin $name]] -location $location \
+        -buffer_name mend_macro_buffer_$macro_buffers -net_name mend_macro_net_$macro_buffers
+    }
+    incr macro_buffers
+    dict set done [$net getName] 1
+    continue
+  }
+  foreach candidate [$net getITerms] {
+    if {![$candidate isOutputSignal]} continue
+    set driver [$candidate getInst]
+    if {[[$driver getMaster] isBlock]} break
+    if {![regexp {^(.*)_(\d+)$} [[$driver getMaster] getName] -> family size]} break
+    foreach next {2 4 8 16} {
+      if {$next > $size && [[ord::get_db] findMaster ${family}_$next] ne "NULL"} {
+        $driver swapMaster [[ord::get_db] findMaster ${family}_$next]
+        incr upsized
+        break
+      }
+    }
+  }
+  dict set done [$net getName] 1
+}
+# Fanout as sign-off counts it: antenna diodes are no load.
+set fanout_buffers 0
+set over {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  set driver ""
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } elseif {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] ne "sg13g2_antennanp"} {
+      lappend loads $iterm
+    }
+  }
+  if {$driver ne "" && [llength $loads] > 8} {
+    lappend over [list $driver $loads]
+  }
+}
+foreach entry $over {
+  lassign $entry driver loads
+  set master [[$driver getInst] getMaster]
+  set cell [expr {[string match sg13g2_buf_* [$master getName]] ? [$master getName] : "sg13g2_buf_4"}]
+  set placed {}
+  foreach load $loads {
+    lassign [$load getAvgXY] ok x y
+    lappend placed [list $load $x $y]
+  }
+  set placed [lsort -real -index 1 $placed]
+  set groups [expr {int(ceil([llength $placed] / 8.0))}]
+  set size [expr {int(ceil([llength $placed] / double($groups)))}]
+  for {set start 0} {$start < [llength $placed]} {incr start $size} {
+    set group [lrange $placed $start [expr {$start + $size - 1}]]
+    set sx 0.0
+    set sy 0.0
+    set pins {}
+    foreach item $group {
+      lassign $item load x y
+      set sx [expr {$sx + $x}]
+      set sy [expr {$sy + $y}]
+      lappend pins [sta_pin_of $load]
+    }
+    set location [list [microns [expr {int($sx / [llength $group])}]] [microns [expr {int($sy / [llength $group])}]]]
+    insert_buffer -buffer_cell $cell -load_pins $pins -location $location \
+      -buffer_name mend_fanout_buffer_$fanout_buffers -net_name mend_fanout_net_$fanout_buffers
+    incr fanout_buffers
+  }
+  puts $report "fanout: [get_full_name [sta_pin_of $driver]] drove [llength $loads] pins; $groups buffers of $cell now drive them"
+}
+utl::info FLW 984 "Electrical limits: $macro_buffers buffers at macro pins, $upsized drivers upsized,\
+  $fanout_buffers buffers splitting fanout."
+puts $report "electrical limits: $macro_buffers buffers at macro pins, $upsized drivers upsized, $fanout_buffers buffers\
+  splitting fanout"
+
 # FUNCTIONAL SETUP AND HOLD
 # As in the ECO stage: setup by sizing and pin swaps only, since new buffers were legalized away from where repair had
 # placed them (runs r14), then hold by repair's hold buffers, which keep the setup slack that they find.
@@ -198,7 +340,6 @@ slack_line "after repair, placement estimates for new nets"
 # NETS LEFT IN VIOLATION BY THE ECO
 set violating [drc_nets $::env(REPORTS_DIR)/5_4_eco_drc.rpt]
 set moved_by_hand {}
-set relay [dict create]
 dict for {name net} $violating {
   dict set relay $name $net
   set driver [net_driver $net]

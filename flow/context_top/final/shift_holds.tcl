@@ -1,6 +1,6 @@
 # SCAN-PATH HOLD IN SHIFT MODE, LISTED
-# Reads RESULTS_DIR/5_5_taps.odb with the shift mode's constraints (constraints/context_top/shift.sdc) and sign-off's
-# extraction of the ECO's database (FINAL_PARASITICS, the parasitics folder of 'signoff run --only parasitics', one
+# Reads RESULTS_DIR/5_5_clock.odb (flow/context_top/final/apb_clock.tcl) with the shift mode's constraints
+# (constraints/context_top/shift.sdc) and sign-off's extraction of the ECO's database (FINAL_PARASITICS, the parasitics folder of 'signoff run --only parasitics', one
 # SPEF a corner), and writes REPORTS_DIR/5_5_shift_holds.txt: each scan data pin whose hold slack in shift mode is
 # below SHIFT_HOLD_MARGIN ns at either corner, with its slack at both. flow/context_top/final/mend.tcl delays them.
 #
@@ -9,15 +9,18 @@
 #
 # Why: the flow's hold repair times the flow's constraints, in which scan_en is free, so the stagger's clock taps
 # are a mix; sign-off of runs r16 read 131 scan data pins below zero in shift at slow, down to -3.226 ns, most of them
-# APB registers, whose clock comes through the APB clock multiplexer about 3.5 ns after the core's registers', fed from
-# core registers by the stitch. The routed top's scan shift lost 115 flops to these races.
+# APB registers, whose clock came through the APB clock multiplexer about 3.5 ns after the core's registers', fed from
+# core registers by the stitch (flow/context_top/final/apb_clock.tcl now brings that clock forward). The routed top's
+# scan shift lost 115 flops to these races.
 #
 # The script stops with an error if the constraints or a SPEF can't be read, or if it finds no scan data pin.
 source $::env(SCRIPTS_DIR)/load.tcl
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(RESULTS_DIR)/5_5_taps.odb
+read_db $::env(RESULTS_DIR)/5_5_clock.odb
 source $::env(PLATFORM_DIR)/setRC.tcl
+# Nets that the clock edit changed get the placement estimate; the extraction stands for every other net.
+estimate_parasitics -placement
 foreach {corner file} {slow slow_1p08V_125C.spef fast fast_1p32V_m40C.spef} {
   set spef $::env(FINAL_PARASITICS)/$file
   if {![file exists $spef]} {

@@ -1,5 +1,5 @@
 # SUPPLY TAPS, LAID AGAIN AHEAD OF FINISHING
-# Reads RESULTS_DIR/5_4_eco.odb and writes RESULTS_DIR/5_5_taps.odb, which finishing reads as its routed database.
+# Reads RESULTS_DIR/5_4_eco.odb and writes RESULTS_DIR/5_5_taps.odb, which flow/context_top/final/apb_clock.tcl reads.
 #
 # The floorplan's taps script (flow/context_top/taps.tcl) puts each tap over the TopMetal1 strap of its net that lies
 # nearest to a sixth, a half and five sixths of the width, without asking whether that strap reaches the edge. In runs
