@@ -84,7 +84,11 @@ dict for {pin by_corner} $slacks {
       append line " -"
     }
   }
-  append line [expr {[dict exists $setup $pin] ? [format " %.3f" [dict get $setup $pin]] : " -"}]
+  if {[dict exists $setup $pin]} {
+    append line [format " %.3f" [dict get $setup $pin]]
+  } else {
+    append line " -"
+  }
   puts $out $line
 }
 close $out
