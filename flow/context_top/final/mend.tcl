@@ -105,6 +105,36 @@ estimate_parasitics -placement
 read_extraction
 slack_line "before the round (functional mode)"
 
+proc violators {args} {
+  sta::redirect_string_begin
+  report_check_types {*}$args -violators
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^\s*(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name]} {
+      lappend pins $name
+    }
+  }
+  return $pins
+}
+# The timer's pin of a full name as it prints it, and of a database pin.
+proc sta_pin {name} {
+  set pin [sta::find_pin $name]
+  if {$pin eq "" || $pin eq "NULL"} {
+    error "the timer has no pin $name"
+  }
+  return $pin
+}
+proc sta_pin_of {iterm} {
+  return [sta_pin "[string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]"]
+}
+# Pins over the capacitance and slew limits, read from the extraction before any edit.
+set electrical_pins [lsort -unique [concat [violators -max_capacitance] [violators -max_slew]]]
+
+# Edits need the placement estimate as the only parasitics source: a buffer inserted over the read SPEF stops with
+# EST-0104 (the ECO stage of runs r16, and this round's first probe). The extraction is read again before repair.
+estimate_parasitics -placement
+
 set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
@@ -212,32 +242,8 @@ puts $report "shift-mode holds: $chains scan data pins got $delay_cells delay ce
 # - any other pin over a limit has its driver take the next drive strength of its family;
 # - a driver over the fanout limit has its loads split by location into groups of at most 8, each behind a buffer of
 #   the driver's own cell at the group's centre, so that every load gains the same stage.
-proc violators {args} {
-  sta::redirect_string_begin
-  report_check_types {*}$args -violators
-  set text [sta::redirect_string_end]
-  set pins {}
-  foreach line [split $text "\n"] {
-    if {[regexp {^\s*(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name]} {
-      lappend pins $name
-    }
-  }
-  return $pins
-}
-# The timer's pin of a full name as it prints it, and of a database pin.
-proc sta_pin {name} {
-  set pin [sta::find_pin $name]
-  if {$pin eq "" || $pin eq "NULL"} {
-    error "the timer has no pin $name"
-  }
-  return $pin
-}
-proc sta_pin_of {iterm} {
-  return [sta_pin "[string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]"]
-}
 set macro_buffers 0
 set upsized 0
-set electrical_pins [lsort -unique [concat [violators -max_capacitance] [violators -max_slew]]]
 set done [dict create]
 foreach name $electrical_pins {
   set iterm [sta::sta_to_db_pin [sta_pin $name]]
