@@ -108,7 +108,7 @@ $$(call stamp,$(1),final,%): $$(call stamp,$(1),eco,$$($(1)_eco_hash)) $($(1)_fi
 	rm -f $(BUILD)/$(1)/stamps/final-*
 	$$(if $$(wildcard flow/$(1)/final/taps.tcl), \
 	  $$(call orfs_script,$(1),flow/$(1)/final/taps.tcl,5_5_taps) \
-	    && signoff run signoff/$(1).toml --only parasitics -D layout=5_4_eco --out $(BUILD)/$(1)/final_parasitics \
+	    && signoff run signoff/$(1).toml --only parasitics -j 8 -D layout=5_4_eco --out $(BUILD)/$(1)/final_parasitics \
 	    && FINAL_PARASITICS=$(BUILD)/$(1)/final_parasitics/parasitics \
 	      $$(call orfs_script,$(1),flow/$(1)/final/apb_clock.tcl,5_5_clock) $($(1)_final_views) \
 	    && FINAL_PARASITICS=$(BUILD)/$(1)/final_parasitics/parasitics \
