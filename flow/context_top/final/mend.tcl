@@ -131,16 +131,17 @@ proc sta_pin_of {iterm} {
 # Pins over the capacitance and slew limits, read from the extraction before any edit.
 set electrical_pins [lsort -unique [concat [violators -max_capacitance] [violators -max_slew]]]
 
-# Edits need the placement estimate as the only parasitics source: a buffer inserted over the read SPEF stops with
-# EST-0104 (the ECO stage of runs r16, and this round's first probe). The extraction is read again before repair.
-estimate_parasitics -placement
-
 set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
 }
 remove_fillers
 global_route -start_incremental
+# Edits need the placement estimate as the only parasitics source, made after the incremental global route starts:
+# a buffer inserted over the read SPEF stops with EST-0104 (the ECO stage of runs r16), as did one inserted after an
+# estimate made before the global route started (this round's second probe). The extraction is read again before
+# repair.
+estimate_parasitics -placement
 
 # Nets that the APB clock step changed (REPORTS_DIR/5_5_clock.txt) are laid again.
 set relay [dict create]
