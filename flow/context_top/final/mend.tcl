@@ -125,9 +125,6 @@ proc sta_pin {name} {
   }
   return $pin
 }
-proc sta_pin_of {iterm} {
-  return [sta_pin "[string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]"]
-}
 # Pins over the capacitance and slew limits, read from the extraction before any edit.
 set electrical_pins [lsort -unique [concat [violators -max_capacitance] [violators -max_slew]]]
 
@@ -219,6 +216,9 @@ foreach line [split [read $channel] "\n"] {
     error "pin $pin_name has no place"
   }
   set location [list [microns $x] [microns $y]]
+  # The pin's net keeps wires to the pin that leaves it: it is laid again whole.
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  dict set relay [$net getName] $net
   set load $pin
   for {set k 0} {$k < $cells} {incr k} {
     set name mend_scan_delay_${chains}_$k
@@ -264,6 +264,7 @@ foreach name $electrical_pins {
     }
     incr macro_buffers
     dict set done [$net getName] 1
+    dict set relay [$net getName] $net
     continue
   }
   foreach candidate [$net getITerms] {
@@ -299,8 +300,12 @@ foreach net [$block getNets] {
     lappend over [list $driver $loads]
   }
 }
+# The split is made in the database: the timer's names for clock buffers named after nets with slashes are not the
+# database's (a probe of this round stopped on one).
+set buffer_index 0
 foreach entry $over {
   lassign $entry driver loads
+  set net [$driver getNet]
   set master [[$driver getInst] getMaster]
   set cell [expr {[string match sg13g2_buf_* [$master getName]] ? [$master getName] : "sg13g2_buf_4"}]
   set placed {}
@@ -315,19 +320,27 @@ foreach entry $over {
     set group [lrange $placed $start [expr {$start + $size - 1}]]
     set sx 0.0
     set sy 0.0
-    set pins {}
     foreach item $group {
       lassign $item load x y
       set sx [expr {$sx + $x}]
       set sy [expr {$sy + $y}]
-      lappend pins [sta_pin_of $load]
     }
-    set location [list [microns [expr {int($sx / [llength $group])}]] [microns [expr {int($sy / [llength $group])}]]]
-    insert_buffer -buffer_cell $cell -load_pins $pins -location $location \
-      -buffer_name mend_fanout_buffer_$fanout_buffers -net_name mend_fanout_net_$fanout_buffers
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cell] mend_fanout_buffer_$fanout_buffers]
+    set out [odb::dbNet_create $block mend_fanout_net_$fanout_buffers]
+    $out setSigType [$net getSigType]
+    foreach item $group {
+      set load [lindex $item 0]
+      $load disconnect
+      $load connect $out
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $out
+    $buffer setLocation [expr {int($sx / [llength $group])}] [expr {int($sy / [llength $group])}]
+    $buffer setPlacementStatus PLACED
     incr fanout_buffers
   }
-  puts $report "fanout: [get_full_name [sta_pin_of $driver]] drove [llength $loads] pins; $groups buffers of $cell now drive them"
+  dict set relay [$net getName] $net
+  puts $report "fanout: [[$driver getInst] getName] drove [llength $loads] pins; $groups buffers of $cell now drive them"
 }
 utl::info FLW 984 "Electrical limits: $macro_buffers buffers at macro pins, $upsized drivers upsized,\
   $fanout_buffers buffers splitting fanout."
