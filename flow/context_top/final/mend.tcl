@@ -22,8 +22,8 @@
 #   could not lay in the band and took over the partition on Metal5 (5 shorts);
 # - new and resized cells are legalized with every other cell locked, the nets of moved cells lose their wires, and
 #   the changed nets are routed globally and in detail;
-# - antenna misses are repaired by repair_antennas and detailed routing, again while check_antennas names nets, at most
-#   three rounds.
+# - antenna misses are repaired by repair_antennas and one more detailed routing (each is a detailed route of the
+#   whole top, 10 to 40 minutes).
 # Every detailed route writes its violations (REPORTS_DIR/5_6_mend_drc*.rpt). The script does not fail on what it
 # leaves: sign-off judges timing, routing and antennas.
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -34,7 +34,7 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 source $::env(FLOW_LIB)/setup.tcl
 set block [ord::get_db_block]
 set report [open $::env(REPORTS_DIR)/mend.txt w]
-set antenna_rounds 3
+set antenna_rounds 1
 set project [file normalize $::env(FLOW_LIB)/../..]
 
 proc read_extraction {} {
