@@ -349,6 +349,24 @@ scan-shift-sim-top-routed: scan-shift-sim-routed final-top abstract-routed-parti
 	    --out $(ROUTED_SCAN_SIM)/top_$$corner || exit 1; \
 	done
 
+# SHIFT-MODE EXCEPTIONS
+# Structural proof of shift mode's multicycle and false paths inside clk (constraints/context_top/shift.sdc, SHIFT
+# GROUPS) on the routed netlists: with test_mode and scan_en at 1, every endpoint of those paths is a scan flop's D
+# whose SCE is 1, a clock gate held open or an SRAM port held off. Its self-test frees one flop's SCE.
+PDK_ROOT ?= /opt/pdk
+SHIFT_PROOF := $(BUILD)/shift_exceptions
+SHIFT_PROOF_ARGS = --top $(SHIFT_PROOF)/context_top.v --partition $(SHIFT_PROOF)/context_partition.v \
+  --liberty $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  --liberty $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib
+.PHONY: shift-exceptions-proof
+shift-exceptions-proof: final-partition final-top abstract-routed-partition
+	mkdir -p $(SHIFT_PROOF)
+	scripts/scan_shift_sim.sh --write-netlist $(BUILD)/context_partition/results/6_final.odb $(SHIFT_PROOF)/context_partition.v
+	scripts/scan_shift_sim.sh --write-netlist $(BUILD)/context_top/results/6_final.odb $(SHIFT_PROOF)/context_top.v \
+	  $(PARTITION_ROUTED_VIEWS)/context_partition_slow.lib
+	scripts/shift_exceptions_proof.py $(SHIFT_PROOF_ARGS)
+	scripts/shift_exceptions_proof.py --selftest $(SHIFT_PROOF_ARGS)
+
 # LAYOUT CHECKS
 # Shift stagger, hold-buffer share, keep-out and flat timing of the routed levels, which signoff does not measure.
 LAYOUT_CHECKS := $(BUILD)/layout_checks
@@ -373,7 +391,7 @@ signoff: final-partition final-top abstract-routed-partition
 	signoff run signoff/context_top_shift.toml --only power,ir --out $(BUILD)/signoff/context_top_shift \
 	  || failed="$$failed top_shift"; \
 	scripts/reset_x_sim.sh || failed="$$failed reset_x_sim"; \
-	for check in scan-shift-sim-routed scan-shift-sim-top-routed layout-checks layout-checks-selftest; do \
+	for check in scan-shift-sim-routed scan-shift-sim-top-routed shift-exceptions-proof layout-checks layout-checks-selftest; do \
 	  $(MAKE) -j1 $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi
