@@ -15,7 +15,7 @@ group clocks.
 
 ![The routed top after its ECO (runs r16): partition row on the south edge, SRAM bank columns on the north edge, the keep-out inside partition 1](runs/pictures/context_top_r16_final.png)
 
-The design is **not signed off**. The RTL is frozen at 82bbb06 (outlines in `doc/plan.rst`, RTL freeze). Both levels are now routed to GDS with their routed ECOs (runs r16). The partition is signed off in every mode with its misses listed: setup -0.604 ns at slow, 2 slew pins, 1 capacitance pin and 8 antenna nets; hold, DRC, LVS, equivalence, gate-level simulation, power and IR drop pass. The top's detailed routing ends with 5 shorts on one net over partition 0, its VSS supply taps at the middle of the north and south edges reach no strap, and its full sign-off run had not finished at the landing (the checks that ended are in the table and in `runs/r16_routed_top.rst`).
+The design is **not signed off**. The RTL is frozen at 82bbb06 (outlines in `doc/plan.rst`, RTL freeze). Both levels are routed to GDS with their routed ECOs (runs r16). The partition is signed off in every mode with its misses listed: setup -0.604 ns at slow, 2 slew pins, 1 capacitance pin and 8 antenna nets; hold, DRC, LVS, equivalence, gate-level simulation, power and IR drop pass. Sign-off's timing of the r16 top with the partition's routed views (runs r17) fails setup, hold, recovery and removal in every mode, 200 electrical pins at SRAM pins, the test modes' port skew and the shift-mode port budgets; the r16 supply taps short VDD to VSS on TopMetal2. The top's finishing stage now runs a second ECO round (supply taps, the APB clock's test-mode input, scan-path hold, SRAM pins, fanout, functional hold and setup, antennas); its first run is recorded in `runs/r17_final_round.rst`.
 
 ## Documents
 
