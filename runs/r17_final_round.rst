@@ -127,3 +127,60 @@ Three probes stopped first, each on a fault now mended: ``EST-0104`` at the
 first inserted cell, twice (the estimate has to follow the incremental
 global route's start), and a clock buffer whose timer name differs from its
 database name (the fanout split now edits the database).
+
+The final stage's run
+---------------------
+
+``make final-top NUM_CORES=8`` at flow 56763a5. Sign-off's extraction of the
+ECO's database (``--only parasitics``) took 47 minutes: its check times every
+mode and corner, one session after another, at eight cores as at one. The
+APB clock step and the list of shift-mode holds gave the probe's results
+again (excess 3.149 ns, 31 buffers removed; 251 scan data pins below 0.05
+ns). ``mend.tcl`` then reported::
+
+   before the round (functional mode): setup WNS -1.136 TNS -254.700, hold WNS -1.033 TNS -260.646
+   Shift-mode holds: 249 scan data pins got 259 delay cells; 0 chains capped by shift setup.
+   Electrical limits: 131 buffers at macro pins, 40 drivers upsized, 6 buffers splitting fanout.
+   setup repair: 418 cells upsized, 198 pin swaps, 1 clone (RSZ-0062: not all repaired)
+   hold repair: 878 endpoints, RSZ-0064 (not all within margin); worst at u_partition1/lb_rsp_data[79]
+   after repair, placement estimates for new nets: setup WNS -1.488 TNS -168.176, hold WNS -0.300 TNS -7.925
+   hold30556 moves beside its driver input13715 (legalized at x 59.04 um)
+   2298 cells new, resized or moved; 890 nets laid again
+   legalization: largest move 271.2 um, HPWL +2%
+
+The incremental global route took about 35 minutes with the router's pin
+access, on one thread (maze routing under congestion, read from a stack sample), and ended with congestion
+(GRT-0115). Detailed routing then started from far more violations than the
+ECO stage's (65,897 in r16)::
+
+   343,011 violations after the first iteration, 104,007 after the second
+
+Other checks
+------------
+
+*Shift-mode exceptions.* ``scripts/shift_exceptions_proof.py`` (new, in
+``make signoff`` as ``make shift-exceptions-proof``) on the r16 routed
+netlists of the top and the partition, with shift mode's constants
+propagated through the cells' Liberty functions::
+
+   requests (shift.sdc multicycle paths): 504 start pins
+     96 endpoints: SRAM port B input, MEN and BIST_MEN at 0
+     128 endpoints: clock gate GATE, SCE at 1
+     7513 endpoints: scan flop D, SCE at 1
+   responses (shift.sdc false hold path): 460 start pins
+     460 endpoints: scan flop D, SCE at 1
+   shift exceptions: PASS
+
+Its self-test frees the SCE net of the first endpoint flop that it meets
+(``u_partition0``'s ``u_fill.returned_valid``) and the proof then fails on
+that flop. The proof has not run on a netlist of the second ECO round.
+
+*The partition's timing views.* The views that sign-off reads are written
+one corner a session (``make abstract-routed-partition``): the fast view's
+clock-to-output at ``eng_ctu_ready`` is 1.118 to 1.652 ns, the slow view's
+2.566 to 3.873 ns, so the fast view does not carry the slow delays.
+
+*Not run in this record:* a full sign-off of a top with the second round,
+its DRC, LVS, routing, grid and IR drop; the routed scan shift of the top at
+either corner; flat timing; the layout checks. The r16 top's database stays
+in ``6_final.odb`` until the final stage ends.

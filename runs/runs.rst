@@ -279,3 +279,23 @@ Overflow comes from global routing and the DRC count from detailed routing (its 
      - 359 after 15 rounds
      - 16 after routing, 5 after the ECO (219 antenna nets)
      - 
+   * - :doc:`r17_final_round`
+     - top
+     - 82bbb06, flow daa20c5 (the r16 database)
+     - sign-off timing with the partition's routed views
+     - -1.136 (sign-off)
+     - -248.5 (sign-off)
+     - -1.033 (func, slow), -5.651 (shift, slow), -3.306 (capture, slow), sign-off
+     - 
+     - 5 (r16)
+     - 
+   * - :doc:`r17_final_round`
+     - top
+     - 82bbb06, flow 56763a5
+     - second ECO round of the final stage; detailed routing stopped at the landing
+     - -1.488 (flow's estimate before routing)
+     - -168.2 (flow's estimate)
+     - -0.300 (flow's estimate)
+     - 
+     - see the record
+     - 
