@@ -65,6 +65,9 @@ The design is **not signed off**. The RTL is frozen at 82bbb06 (outlines in `doc
 | top shift workload power and IR drop (sign-off) | IR at most 1.1% | 17.45 mW at 40 ns; VDD 0.267%; VSS not judged, not in one piece | `signoff run signoff/context_top_shift.toml --only power,ir`, runs r16 | 82bbb06, flow daa20c5 |
 | top scan shift on the routed netlist with extracted delays | every chain shifts | 16 chains shift at slow, but 115 of 44,380 scan flops are on no chain: fail; fast not run | `make scan-shift-sim-top-routed`, runs r16 | 82bbb06, flow daa20c5 |
 | stagger, hold-buffer share, keep-out, flat timing on routed layouts | see the plan | stagger at least 3.556 ns at fast and 8.288 ns at slow, pass; hold-buffer share 0.25% (partition) and 2.59% (top), pass; keep-out: nothing on Metal1 to Metal4 and no cell inside, pass (on the DEF written from the database; the flow's own final DEF lacks the blockages); flat timing misses in every mode (func slow setup -0.703 ns and hold -0.858 ns, shift slow hold -18.563 ns, capture slow hold -3.133 ns) | `make layout-checks`, runs r16 | 82bbb06, flow daa20c5, checks 98d65c2 |
+| top routed sign-off timing after the ECO, with the partition's routed views | at least 0; the limits' electrical and clock bars | func setup -1.136 ns and hold -1.033 ns at slow; shift setup -5.011 ns and hold -5.651 ns; capture hold -3.306 ns and removal -2.087 ns; 63 slew, 137 capacitance and 3 fanout pins; port skew 2.878 ns in shift; the shift-mode engine port budgets fail (`sdc`); parasitics, corners, constrained and exceptions pass; every failing item in `signoff/pending` | `signoff run --only parasitics,slack,clocks,electrical,corners,sdc,constrained,exceptions`, runs r17 | 82bbb06, flow daa20c5 |
+| shift-mode exceptions inside clk (multicycle and false paths) | proof | every endpoint a scan flop's D with SCE at 1 (7,973), a clock gate held open (128) or an SRAM port held off (96): pass; self-test fails the damaged netlist | `make shift-exceptions-proof` on the r16 netlists, runs r17 | 82bbb06, checks 01ca61a |
+| top final stage, second ECO round (taps, APB test-mode clock, scan-data holds, SRAM pins, fanout, functional repair, antennas) | routed clean | detailed routing at 104,007 violations after its second iteration when the run was stopped at the landing | `make final-top`, runs r17 | 82bbb06, flow 56763a5 |
 
 ## Closed and open
 
@@ -134,9 +137,34 @@ Open, each listed in `signoff/pending` where the command judges it:
   fill registers, the cost of balancing the partitions at fast; func setup
   -0.703 ns at slow at SRAM address pins; shift hold -18.563 ns at slow at
   the scan_out ports and capture hold -3.133 ns, not traced (runs r16).
-- The routed top's scan shift at slow shifts all 16 chains, but 115 of the
-  netlist's 44,380 scan flops are on no chain, so the check fails; the fast
-  run did not start.
+- The routed top's scan shift at slow shifts all 16 chains, but the measured
+  lengths hold 115 fewer flops than the netlist's 44,380, so the check fails;
+  the fast run did not start. Every scan flop of the top has a scan-data
+  source; the shortfall matches the shift-mode hold misses at scan data pins
+  (149 at sign-off, most of them APB registers behind the late test-mode APB
+  clock), where a shift races through a flop (runs r17).
+- Sign-off's timing of the routed top after its ECO, with the partition's
+  routed views (runs r17), fails in every mode: func setup -1.136 ns (partition
+  outputs into SRAM addresses) and hold -1.033 ns (engine inputs into the
+  partitions, whose routed views ask 1.393 ns of hold at their pins), shift
+  setup -5.011 ns (partition 3's scan_out into the top's chain tails, at the
+  end of the stagger line), shift hold -5.651 ns, capture hold -3.306 ns and
+  removal -2.087 ns (the APB registers' test-mode clock 3.15 ns late); 63
+  slew and 137 capacitance pins at SRAM pins and 3 clock roots with a fanout
+  of 16; the test modes' port skew (2.878 ns); and the shift-mode port
+  budgets of the engine ports, which the shift constraints time to each
+  partition's group clock. Each failing item is in `signoff/pending`.
+- The r16 supply taps short VDD to VSS on TopMetal2 (runs r17). The top's
+  final stage now runs a second ECO round on the ECO's database: it lays the
+  taps again, brings the APB clock's test-mode input 3.137 ns forward,
+  delays the scan data pins that miss hold in shift mode, buffers SRAM pins
+  over their limits, splits the fanout, repairs functional setup and hold
+  with the routed views, and routes what changed. Its first run reached
+  detailed routing with 343,011 violations after the first iteration and
+  104,007 after the second, and was stopped at the landing; no sign-off has
+  read a top from it. The second round's routing load (2,298 cells new,
+  resized or moved; 890 nets laid again, in a top whose global routing
+  overflows) is the next thing to cut down.
 - The top's shift configuration: 17.45 mW at 40 ns and 0.267% drop on VDD;
   VSS is not judged, since it is not in one piece.
 - Both levels are over their planned area.
@@ -199,6 +227,8 @@ with `-top`, `make report-partition`, `make check-floorplan-selftest`, `make
 scan-shift-sim` and `make scan-shift-sim-top` (scan shift simulation of every
 chain), `make layout-checks` and `make layout-checks-selftest` (stagger,
 hold-buffer share, keep-out and flat timing on the routed levels), `make
+shift-exceptions-proof` (the structural proof of shift mode's exceptions
+inside clk on the routed netlists, with its self-test), `make
 signoff` (both levels to GDS, the sign-off command on each and the team's own
 checks; it fails if any of them fails), and `make model` for the Murphi
 models and the model's unit tests (outside CI).
