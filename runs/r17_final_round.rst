@@ -153,7 +153,20 @@ access, on one thread (maze routing under congestion, read from a stack sample),
 (GRT-0115). Detailed routing then started from far more violations than the
 ECO stage's (65,897 in r16)::
 
-   343,011 violations after the first iteration, 104,007 after the second
+   343,011 violations after the first iteration, then 104,007, 98,536 and 90,185
+
+Each iteration took 15 to 20 minutes on eight threads. The run was stopped
+after the fourth (the make and its processes ended by their group id): at
+that pace detailed routing would not have ended before the landing, nor
+likely converged. The stage writes its stamp only at its end, so none was
+written, ``5_route.odb`` is still the ECO's database, and ``make final-top``
+runs the whole stage again. The round changes too much at once for this
+top's routing: delay chains and hold buffers land in the port band under the
+partitions (the engine inputs' hold fix), buffers land at the SRAM pins, and
+each net that lost loads to a new cell was stripped whole (890 nets, among
+them the scan flops' Q nets). Next, the engine-input hold belongs inside the
+partition, where the 1.393 ns comes from, and moved loads should keep their
+nets' other wires.
 
 Other checks
 ------------
@@ -183,4 +196,7 @@ clock-to-output at ``eng_ctu_ready`` is 1.118 to 1.652 ns, the slow view's
 *Not run in this record:* a full sign-off of a top with the second round,
 its DRC, LVS, routing, grid and IR drop; the routed scan shift of the top at
 either corner; flat timing; the layout checks. The r16 top's database stays
-in ``6_final.odb`` until the final stage ends.
+in ``6_final.odb``.
+
+CI on a clean clone with an empty HOME passed at e3e8ca8 in 27 minutes,
+beside this run's detailed routing.

@@ -292,10 +292,10 @@ Overflow comes from global routing and the DRC count from detailed routing (its 
    * - :doc:`r17_final_round`
      - top
      - 82bbb06, flow 56763a5
-     - second ECO round of the final stage; detailed routing stopped at the landing
+     - second ECO round of the final stage; detailed routing stopped after four iterations
      - -1.488 (flow's estimate before routing)
      - -168.2 (flow's estimate)
      - -0.300 (flow's estimate)
-     - 
-     - see the record
+     - congested (GRT-0115)
+     - 90,185 (stopped)
      - 

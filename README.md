@@ -67,7 +67,7 @@ The design is **not signed off**. The RTL is frozen at 82bbb06 (outlines in `doc
 | stagger, hold-buffer share, keep-out, flat timing on routed layouts | see the plan | stagger at least 3.556 ns at fast and 8.288 ns at slow, pass; hold-buffer share 0.25% (partition) and 2.59% (top), pass; keep-out: nothing on Metal1 to Metal4 and no cell inside, pass (on the DEF written from the database; the flow's own final DEF lacks the blockages); flat timing misses in every mode (func slow setup -0.703 ns and hold -0.858 ns, shift slow hold -18.563 ns, capture slow hold -3.133 ns) | `make layout-checks`, runs r16 | 82bbb06, flow daa20c5, checks 98d65c2 |
 | top routed sign-off timing after the ECO, with the partition's routed views | at least 0; the limits' electrical and clock bars | func setup -1.136 ns and hold -1.033 ns at slow; shift setup -5.011 ns and hold -5.651 ns; capture hold -3.306 ns and removal -2.087 ns; 63 slew, 137 capacitance and 3 fanout pins; port skew 2.878 ns in shift; the shift-mode engine port budgets fail (`sdc`); parasitics, corners, constrained and exceptions pass; every failing item in `signoff/pending` | `signoff run --only parasitics,slack,clocks,electrical,corners,sdc,constrained,exceptions`, runs r17 | 82bbb06, flow daa20c5 |
 | shift-mode exceptions inside clk (multicycle and false paths) | proof | every endpoint a scan flop's D with SCE at 1 (7,973), a clock gate held open (128) or an SRAM port held off (96): pass; self-test fails the damaged netlist | `make shift-exceptions-proof` on the r16 netlists, runs r17 | 82bbb06, checks 01ca61a |
-| top final stage, second ECO round (taps, APB test-mode clock, scan-data holds, SRAM pins, fanout, functional repair, antennas) | routed clean | detailed routing at 104,007 violations after its second iteration when the run was stopped at the landing | `make final-top`, runs r17 | 82bbb06, flow 56763a5 |
+| top final stage, second ECO round (taps, APB test-mode clock, scan-data holds, SRAM pins, fanout, functional repair, antennas) | routed clean | detailed routing at 343,011, 104,007, 98,536 and 90,185 violations after its first four iterations; stopped there, not converging | `make final-top`, runs r17 | 82bbb06, flow 56763a5 |
 
 ## Closed and open
 
@@ -160,9 +160,9 @@ Open, each listed in `signoff/pending` where the command judges it:
   delays the scan data pins that miss hold in shift mode, buffers SRAM pins
   over their limits, splits the fanout, repairs functional setup and hold
   with the routed views, and routes what changed. Its first run reached
-  detailed routing with 343,011 violations after the first iteration and
-  104,007 after the second, and was stopped at the landing; no sign-off has
-  read a top from it. The second round's routing load (2,298 cells new,
+  detailed routing with 343,011 violations after the first iteration, then
+  104,007, 98,536 and 90,185, and was stopped there as not converging; no
+  sign-off has read a top from it. The second round's routing load (2,298 cells new,
   resized or moved; 890 nets laid again, in a top whose global routing
   overflows) is the next thing to cut down.
 - The top's shift configuration: 17.45 mW at 40 ns and 0.267% drop on VDD;
