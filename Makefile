@@ -104,11 +104,17 @@ $$(call stamp,$(1),eco,%): $$(call stamp,$(1),route,$$($(1)_route_hash))
 # shift_holds.tcl lists the scan data pins that miss hold in shift mode, and mend.tcl repairs them, the electrical
 # limits and the functional misses and routes what changed (5_6_mend.odb), which becomes the routed database that
 # finishing reads.
+# Sign-off's extraction of the ECO's database takes about 47 minutes at the top. It is kept under its own stamp, the
+# ECO's hash with the sign-off configuration's, so that a change of the round's scripts alone does not repeat it.
+$(1)_final_parasitics_key := $$(shell { echo $$($(1)_eco_hash); sha1sum signoff/$(1).toml signoff/$(1).limits.toml; } | sha1sum | cut -c1-16)
 $$(call stamp,$(1),final,%): $$(call stamp,$(1),eco,$$($(1)_eco_hash)) $($(1)_final_prereqs)
 	rm -f $(BUILD)/$(1)/stamps/final-*
 	$$(if $$(wildcard flow/$(1)/final/taps.tcl), \
 	  $$(call orfs_script,$(1),flow/$(1)/final/taps.tcl,5_5_taps) \
-	    && signoff run signoff/$(1).toml --only parasitics -j 8 -D layout=5_4_eco --out $(BUILD)/$(1)/final_parasitics \
+	    && { test -f $(BUILD)/$(1)/stamps/final_parasitics-$$($(1)_final_parasitics_key) \
+	      || { rm -f $(BUILD)/$(1)/stamps/final_parasitics-* \
+	        && signoff run signoff/$(1).toml --only parasitics -j 8 -D layout=5_4_eco --out $(BUILD)/$(1)/final_parasitics \
+	        && touch $(BUILD)/$(1)/stamps/final_parasitics-$$($(1)_final_parasitics_key); }; } \
 	    && FINAL_PARASITICS=$(BUILD)/$(1)/final_parasitics/parasitics \
 	      $$(call orfs_script,$(1),flow/$(1)/final/apb_clock.tcl,5_5_clock) $($(1)_final_views) \
 	    && FINAL_PARASITICS=$(BUILD)/$(1)/final_parasitics/parasitics \

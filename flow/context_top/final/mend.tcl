@@ -14,8 +14,8 @@
 # The round:
 # - each scan data pin in REPORTS_DIR/5_5_shift_holds.txt gets a chain of delay cells of its own, long enough for the
 #   worse of its two corners, and no longer than its shift setup slack allows;
-# - functional setup is repaired by sizing and pin swaps, and functional hold by repair's hold buffers, both as
-#   sign-off times them;
+# - functional setup is repaired by sizing and pin swaps, as sign-off times it; functional hold is not repaired here
+#   (see FUNCTIONAL SETUP below);
 # - a net that the ECO's detailed routing left in violation (REPORTS_DIR/5_4_eco_drc.rpt) is laid again, after each
 #   hold or delay buffer that it drives moves to the legal site nearest its driver: in runs r16 one net ran from a
 #   south-edge input buffer to a hold buffer 64 um east of it in the port band under partition 0, which the router
@@ -133,6 +133,9 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
 }
 remove_fillers
+# The route stage's layer adjustments and routing layers (FASTROUTE_TCL), which the incremental global route would
+# otherwise lack: without them it counts every track as free.
+source $::env(FASTROUTE_TCL)
 global_route -start_incremental
 # Edits need the placement estimate as the only parasitics source, made after the incremental global route starts:
 # a buffer inserted over the read SPEF stops with EST-0104 (the ECO stage of runs r16), as did one inserted after an
@@ -347,15 +350,21 @@ utl::info FLW 984 "Electrical limits: $macro_buffers buffers at macro pins, $ups
 puts $report "electrical limits: $macro_buffers buffers at macro pins, $upsized drivers upsized, $fanout_buffers buffers\
   splitting fanout"
 
-# FUNCTIONAL SETUP AND HOLD
+# FUNCTIONAL SETUP
 # As in the ECO stage: setup by sizing and pin swaps only, since new buffers were legalized away from where repair had
-# placed them (runs r14), then hold by repair's hold buffers, which keep the setup slack that they find.
+# placed them (runs r14). Sizes keep their footprint, so no resized cell moves.
+# Functional hold is not repaired. Its misses are the partitions' inputs (engine inputs and line-buffer responses):
+# each partition's clock, balanced at fast by the clock stage, reaches its registers about 1 ns after the top's
+# registers at slow, and hold repair answers with delay cells on such inputs, next to the partitions' pins in the
+# port band (as in runs r15). In the first run of this round (runs r17) hold repair added 0.3% of cell area; the
+# round changed 2,298 cells, about 1,400 more than its other edits account for, and legalization moved them 58 um on
+# average (134,476 um in all). The detailed route that followed stopped converging at 90,185 violations, 71,888 of
+# them Metal5 shorts. The misses stay for sign-off to read.
 estimate_parasitics -placement
 read_extraction
 repair_timing -setup -skip_last_gasp -skip_buffer_removal -skip_buffering -match_cell_footprint -repair_tns 100 \
   -setup_margin $::env(ECO_SETUP_MARGIN) -max_passes 10000 -verbose
-repair_timing -hold -match_cell_footprint -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
-slack_line "after repair, placement estimates for new nets"
+slack_line "after setup repair, placement estimates for new nets"
 
 # NETS LEFT IN VIOLATION BY THE ECO
 set violating [drc_nets $::env(REPORTS_DIR)/5_4_eco_drc.rpt]
