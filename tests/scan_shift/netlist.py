@@ -8,6 +8,7 @@ SCAN_FLOP = re.compile(r"^sg13g2_sdf[a-z]+_[0-9]+$")
 FLOP = re.compile(r"^sg13g2_s?df[a-z]+_[0-9]+$")
 LATCH = re.compile(r"^sg13g2_dl[lh][a-z]*_[0-9]+$")
 DELAY_CELL = re.compile(r"^sg13g2_dlygate4sd[0-9]_[0-9]+$")
+STAGGER_INSTANCE = re.compile(r"^\\?u_clock_control\.g_delay\[[0-9]+\]\.u_delay\.u_cell$")
 TOKEN = re.compile(r"\\\S+|//[^\n]*|/\*.*?\*/|;|[^\\;/]+|/", re.S)
 PIN = re.compile(r"\.(\w+)\s*\(")
 
@@ -240,7 +241,10 @@ def command_info(arguments):
         raise NetlistError(f"the netlists' top module is {top}, not {arguments.level}")
     with open(arguments.instance, "w") as handle:
         handle.write(bench_instance(modules[top]))
-    delay_cells = sum(1 for cell, _, _ in modules[top].instances if DELAY_CELL.match(cell))
+    # Only the stagger line's cells count: after the ECOs a routed top also holds hold and delay cells of its own
+    # (2,832 in runs r18), which the count of every delay cell took for stagger cells.
+    delay_cells = sum(1 for cell, name, _ in modules[top].instances
+                      if DELAY_CELL.match(cell) and STAGGER_INSTANCE.match(name))
     print(json.dumps({"top": top, "scan_cells": scan_cells(modules, top), "delay_cells": delay_cells,
                       "modules": {name: len(module.instances) for name, module in modules.items()}}))
 
