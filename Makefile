@@ -337,12 +337,13 @@ scan-shift-sim-routed: final-partition
 	  --partition-sdf $(ROUTED_SCAN_SIM)/context_partition_slow.sdf --out $(ROUTED_SCAN_SIM)/slow --selftest
 
 # The top's routed netlist with its four routed partitions, each level with its own extracted delays at each
-# corner (the top's SDF read with the partition's routed view of that corner).
+# corner (the top's SDF read with the partition's routed view of that corner). Both corners run, and the target
+# fails after them if either failed.
 .PHONY: scan-shift-sim-top-routed
 scan-shift-sim-top-routed: scan-shift-sim-routed final-top abstract-routed-partition
 	scripts/scan_shift_sim.sh --write-netlist $(BUILD)/context_top/results/6_final.odb $(ROUTED_SCAN_SIM)/context_top.v \
 	  $(PARTITION_ROUTED_VIEWS)/context_partition_slow.lib
-	for corner in slow fast; do \
+	failed=""; for corner in slow fast; do \
 	  scan_en_ns=$$([ $$corner = slow ] && echo 56 || echo 35); \
 	  SDF_ODB=$(BUILD)/context_top/results/6_final.odb SDF_SPEF=$(BUILD)/context_top/results/6_final.spef \
 	    SDF_CORNER=$$corner SDF_OUT=$(ROUTED_SCAN_SIM)/context_top_$$corner.sdf \
@@ -352,8 +353,9 @@ scan-shift-sim-top-routed: scan-shift-sim-routed final-top abstract-routed-parti
 	  scripts/scan_shift_sim.sh --top $(ROUTED_SCAN_SIM)/context_top.v --partition $(ROUTED_SCAN_SIM)/context_partition.v \
 	    --top-sdf $(ROUTED_SCAN_SIM)/context_top_$$corner.sdf \
 	    --partition-sdf $(ROUTED_SCAN_SIM)/context_partition_$$corner.sdf --scan-en-ns $$scan_en_ns \
-	    --out $(ROUTED_SCAN_SIM)/top_$$corner || exit 1; \
-	done
+	    --out $(ROUTED_SCAN_SIM)/top_$$corner || failed="$$failed $$corner"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "scan-shift-sim-top-routed: failed at:$$failed"; exit 1; fi
 
 # SHIFT-MODE EXCEPTIONS
 # Structural proof of shift mode's multicycle and false paths inside clk (constraints/context_top/shift.sdc, SHIFT
