@@ -299,3 +299,13 @@ Overflow comes from global routing and the DRC count from detailed routing (its 
      - congested (GRT-0115)
      - 90,185 (stopped)
      - 
+   * - :doc:`r18_final_round_routed`
+     - top
+     - 82bbb06, flow d5f8781
+     - second ECO round without functional hold repair, routed to GDS; sign-off but DRC
+     - -1.303 (sign-off)
+     - -187.6 (sign-off)
+     - -5.653 (sign-off, shift); -1.049 in func
+     - no congestion warning (incremental)
+     - 0; 6 antenna nets (sign-off)
+     - 1.64 mm2 (sign-off's cell area)

@@ -13,9 +13,9 @@ round-robin crossbars and read-after-write forwarding), the APB3 registers,
 an IEEE 1149.1 TAP and a March C- memory BIST. Scan shifts with staggered
 group clocks.
 
-![The routed top after its ECO (runs r16): partition row on the south edge, SRAM bank columns on the north edge, the keep-out inside partition 1](runs/pictures/context_top_r16_final.png)
+![The routed top after its final stage's second ECO round (runs r18): partition row on the south edge, SRAM bank columns on the north edge, the keep-out inside partition 1](runs/pictures/context_top_r18_final.png)
 
-The design is **not signed off**. The RTL is frozen at 82bbb06 (outlines in `doc/plan.rst`, RTL freeze). Both levels are routed to GDS with their routed ECOs (runs r16). The partition is signed off in every mode with its misses listed: setup -0.604 ns at slow, 2 slew pins, 1 capacitance pin and 8 antenna nets; hold, DRC, LVS, equivalence, gate-level simulation, power and IR drop pass. Sign-off's timing of the r16 top with the partition's routed views (runs r17) fails setup, hold, recovery and removal in every mode, 200 electrical pins at SRAM pins, the test modes' port skew and the shift-mode port budgets; the r16 supply taps short VDD to VSS on TopMetal2. The top's finishing stage now runs a second ECO round (supply taps, the APB clock's test-mode input, scan-path hold, SRAM pins, fanout, functional hold and setup, antennas); its first run is recorded in `runs/r17_final_round.rst`.
+The design is **not signed off**. The RTL is frozen at 82bbb06 (outlines in `doc/plan.rst`, RTL freeze). Both levels are routed to GDS (runs r16); the top's final stage now adds a second ECO round, which routed clean (runs r18). The partition is signed off in every mode with its misses listed: setup -0.604 ns at slow, 2 slew pins, 1 capacitance pin and 8 antenna nets; hold, DRC, LVS, equivalence, gate-level simulation, power and IR drop pass. The r18 top's sign-off (every check but DRC, which had not ended) fails: functional setup -1.303 ns and hold -1.049 ns at slow, shift setup and hold, capture hold, 34 slew and 14 capacitance pins, clock slew at 3 pins, IR drop (2.16% VDD, 2.73% VSS against 1.1%), LVS at two partition edges and the levels check; grid, routing, power, placement, gate-level simulation, crossings and the rest pass. Every miss is in `signoff/pending`; the record is `runs/r18_final_round_routed.rst`.
 
 ## Documents
 
@@ -68,6 +68,11 @@ The design is **not signed off**. The RTL is frozen at 82bbb06 (outlines in `doc
 | top routed sign-off timing after the ECO, with the partition's routed views | at least 0; the limits' electrical and clock bars | func setup -1.136 ns and hold -1.033 ns at slow; shift setup -5.011 ns and hold -5.651 ns; capture hold -3.306 ns and removal -2.087 ns; 63 slew, 137 capacitance and 3 fanout pins; port skew 2.878 ns in shift; the shift-mode engine port budgets fail (`sdc`); parasitics, corners, constrained and exceptions pass; every failing item in `signoff/pending` | `signoff run --only parasitics,slack,clocks,electrical,corners,sdc,constrained,exceptions`, runs r17 | 82bbb06, flow daa20c5 |
 | shift-mode exceptions inside clk (multicycle and false paths) | proof | every endpoint a scan flop's D with SCE at 1 (7,973), a clock gate held open (128) or an SRAM port held off (96): pass; self-test fails the damaged netlist | `make shift-exceptions-proof` on the r16 netlists, runs r17 | 82bbb06, checks 01ca61a |
 | top final stage, second ECO round (taps, APB test-mode clock, scan-data holds, SRAM pins, fanout, functional repair, antennas) | routed clean | detailed routing at 343,011, 104,007, 98,536 and 90,185 violations after its first four iterations; stopped there, not converging | `make final-top`, runs r17 | 82bbb06, flow 56763a5 |
+| top final stage, second ECO round (taps, APB test-mode clock, scan-data holds, SRAM pins, fanout, setup sizing, antennas) | routed clean | 0 detailed-routing violations after 4 iterations and after the antenna round; 794 cells new, resized or moved; 6 antenna nets left (sign-off); r17's run with functional hold repair stopped at 90,185 | `make final-top`, runs r18 | 82bbb06, flow d5f8781 |
+| top sign-off of the r18 top, every check but DRC | see the limits | FAIL: func setup -1.303 ns and hold -1.049 ns (slow), capture hold -1.047 ns, shift setup -5.054 ns and hold -5.653 ns; 34 slew and 14 capacitance pins; clock slew 186 ps on 3 pins; IR 2.160% VDD and 2.734% VSS at 155.18 mW; LVS: 2 faults at partition edges; levels; open: size, equiv, rtl, antenna (6 nets), sdc, goals; pass: lock, design, structure, bench, coverage, grid, gatesim, crossings, mutants, placement, parasitics, corners, routing, macros, power, exceptions, constrained | `signoff run --only` all but drc, runs r18 | 82bbb06, flow d5f8781 |
+| top scan shift, routed r18 netlist with extracted delays | every chain shifts | fast: 16 chains of 2,773 to 2,774 hold all 44,380 flops, pass; slow: 44,395 measured, one more on 15 chains (shift setup at partition 3's tails), fail | `make scan-shift-sim-top-routed`, runs r18 | 82bbb06, flow d5f8781, checks 1525515 |
+| stagger, hold-buffer share, keep-out, flat timing on the r18 layouts | see the plan | stagger at least 3.557 ns at fast and 8.310 ns at slow; hold-buffer share 0.25% and 2.82%; keep-out clean: pass; flat timing misses (func slow setup -1.157 ns, hold -0.873 ns; shift slow hold -18.580 ns) | `make layout-checks`, runs r18 | 82bbb06, flow d5f8781 |
+| shift-mode exceptions on the r18 netlists | proof | pass; self-test fails the damaged netlist | `make shift-exceptions-proof`, runs r18 | 82bbb06, flow d5f8781 |
 
 ## Closed and open
 
@@ -89,7 +94,7 @@ routed to GDS with their ECOs, the partition's routed scan shift at slow and
 fast, the hold-buffer share (partition 0.25%, top 2.59%) and the stagger
 (at least 3.556 ns between groups at fast, 8.288 ns at slow) and the keep-out
 on the routed layouts, and gate-level simulation of the routed top, MBIST and TAP runs
-included (runs r16).
+included (runs r16); the top's final stage's second ECO round routed clean, and with it recovery, removal, port skew, fanout, the supply grid (VSS in one piece), routing and the routed top's scan shift at fast pass, with the stagger, hold share and keep-out checks on the new layout (runs r18).
 
 Open, each listed in `signoff/pending` where the command judges it:
 
@@ -109,64 +114,41 @@ Open, each listed in `signoff/pending` where the command judges it:
   The ECO now routes again the nets of cells that its legalization moves;
   that cleared detailed routing (0 violations) but lengthened nets in the
   above register file, and its setup repair reached less than in r14.
-- The top (runs r16) is routed to GDS with its ECO. Detailed routing ends
-  with 5 shorts of one engine-input net of partition 0 laid on Metal5 over
-  the partition, beside the south-west corner where 230 of global routing's
-  359 overflowing cells lie. The flow's antenna check after the ECO names
-  219 nets. The VSS supply taps at the middle of the north and south edges
-  reach no strap (the taps script picks the nearest strap without asking
-  whether it reaches the edge); mending it reruns the top from its
-  floorplan. Sign-off's timing of the routed top before its ECO: setup
-  -0.419 ns (a reset recovery path), hold -5.556 ns in shift and -2.045 ns
-  in capture at slow. The shift misses sit on partition 3's engine inputs,
-  whose budget reference is partition 3's staggered clock: the timer gives
-  no reconvergence credit on the 40 ns stagger line (4.34 ns of the miss),
-  and the partition view's own hold time at its pins is 1.28 ns at slow.
-  The flow's hold repair times functional constraints only and does not see
-  these paths. The top's full sign-off run had not ended at the landing:
-  equivalence and the RTL match fail on the 16 head lockup latches that the
-  stitch rewires (in `signoff/pending`); structure and crossings pass in
-  runs of their own once the lockup latches, the undecoded APB bits and
-  every crossing scheme are listed; antenna fails on 219 nets (up to
-  a ratio of 644.58); bench, coverage, mutants, placement, power and
-  gate-level simulation, MBIST and TAP runs included, pass. Routing, LVS,
-  slack, clocks, electrical and IR drop of the routed top have no result yet, and
-  its DRC run was stopped for memory.
-- Flat timing of the top with its routed partitions misses in every mode:
-  func hold -0.858 ns at slow on the top's responses into the partitions'
-  fill registers, the cost of balancing the partitions at fast; func setup
-  -0.703 ns at slow at SRAM address pins; shift hold -18.563 ns at slow at
-  the scan_out ports and capture hold -3.133 ns, not traced (runs r16).
-- The routed top's scan shift at slow shifts all 16 chains, but the measured
-  lengths hold 115 fewer flops than the netlist's 44,380, so the check fails;
-  the fast run did not start. Every scan flop of the top has a scan-data
-  source; the shortfall matches the shift-mode hold misses at scan data pins
-  (149 at sign-off, most of them APB registers behind the late test-mode APB
-  clock), where a shift races through a flop (runs r17).
-- Sign-off's timing of the routed top after its ECO, with the partition's
-  routed views (runs r17), fails in every mode: func setup -1.136 ns (partition
-  outputs into SRAM addresses) and hold -1.033 ns (engine inputs into the
-  partitions, whose routed views ask 1.393 ns of hold at their pins), shift
-  setup -5.011 ns (partition 3's scan_out into the top's chain tails, at the
-  end of the stagger line), shift hold -5.651 ns, capture hold -3.306 ns and
-  removal -2.087 ns (the APB registers' test-mode clock 3.15 ns late); 63
-  slew and 137 capacitance pins at SRAM pins and 3 clock roots with a fanout
-  of 16; the test modes' port skew (2.878 ns); and the shift-mode port
-  budgets of the engine ports, which the shift constraints time to each
-  partition's group clock. Each failing item is in `signoff/pending`.
-- The r16 supply taps short VDD to VSS on TopMetal2 (runs r17). The top's
-  final stage now runs a second ECO round on the ECO's database: it lays the
-  taps again, brings the APB clock's test-mode input 3.137 ns forward,
-  delays the scan data pins that miss hold in shift mode, buffers SRAM pins
-  over their limits, splits the fanout, repairs functional setup and hold
-  with the routed views, and routes what changed. Its first run reached
-  detailed routing with 343,011 violations after the first iteration, then
-  104,007, 98,536 and 90,185, and was stopped there as not converging; no
-  sign-off has read a top from it. The second round's routing load (2,298 cells new,
-  resized or moved; 890 nets laid again, in a top whose global routing
-  overflows) is the next thing to cut down.
-- The top's shift configuration: 17.45 mW at 40 ns and 0.267% drop on VDD;
-  VSS is not judged, since it is not in one piece.
+- The top's final stage (runs r18) runs a second ECO round on the ECO's
+  database: it lays the supply taps again, brings the APB clock's test-mode
+  input 3.137 ns forward, delays the 249 scan data pins that missed hold in
+  shift mode, buffers SRAM pins, splits the fanout, sizes for setup, and
+  repairs antennas. It routed clean. Functional hold is no longer repaired
+  there: in r17 its delay cells at the partitions' inputs stopped detailed
+  routing at 90,185 violations.
+- Sign-off of the r18 top (runs r18), every check but DRC:
+  - Functional hold misses at the partitions' engine inputs (-1.049 ns
+    slow, -0.458 ns fast), and capture hold on the same paths. Each
+    partition's registers take the clock late against the top's, at every
+    corner. The engine inputs need about 1 ns of delay at slow; it belongs
+    inside the partition, whose constraints would have to give the top's
+    real minimum arrival. That reruns the top from synthesis.
+  - Functional setup -1.303 ns at slow, partition outputs into SRAM
+    addresses.
+  - Shift setup -5.054 ns at partition 3's chain tails, at the end of the
+    stagger line. This is also why the routed scan shift at slow measures one
+    flop more on 15 chains; at fast it passes.
+  - Shift hold on engine inputs that no scan flop captures.
+  - 34 slew and 14 capacitance pins at slow, and clock slew at 3 pins.
+  - IR drop of 2.16% (VDD) and 2.73% (VSS) against 1.1%: each supply enters
+    at only six edge taps.
+  - LVS: two top wires touch partition wires within the 10 um edge strips,
+    which the clock-tree abstract leaves unobstructed and the routed abstract
+    covers.
+  - The levels check: the partition has no whole run that passes.
+  - The shift-mode engine port budgets (`sdc`).
+  - Each of these is in `signoff/pending`.
+- The top's DRC run of r18 had not ended at the landing.
+- Flat timing of the r18 top with its routed partitions misses in every mode
+  at slow (func setup -1.157 ns and hold -0.873 ns, shift hold -18.580 ns)
+  and on hold at fast.
+- The top's shift configuration (power and IR drop) is in runs r18 where it
+  ended; the r16 figures were 17.45 mW and 0.267% on VDD.
 - Both levels are over their planned area.
 
 Weaknesses found and not covered by a bench test:
