@@ -164,6 +164,11 @@ worst drop lies between them, 500 um below the north edge. The flow's own
 analysis in the final report read 11.42% on VDD, at 0.408 W, without the
 workload.
 
+The shift configuration (``signoff run signoff/context_top_shift.toml
+--only power,ir``): 17.34 mW on the shift workload at 40 ns; IR drop 0.267%
+on VDD and 0.327% on VSS, pass. The VSS row of the shift configuration left
+``signoff/pending``, since nothing fails under it.
+
 DRC (``--only drc -j 1``, from 19:46) had not ended at the landing.
 
 Own checks on the r18 top

@@ -73,6 +73,7 @@ The design is **not signed off**. The RTL is frozen at 82bbb06 (outlines in `doc
 | top scan shift, routed r18 netlist with extracted delays | every chain shifts | fast: 16 chains of 2,773 to 2,774 hold all 44,380 flops, pass; slow: 44,395 measured, one more on 15 chains (shift setup at partition 3's tails), fail | `make scan-shift-sim-top-routed`, runs r18 | 82bbb06, flow d5f8781, checks 1525515 |
 | stagger, hold-buffer share, keep-out, flat timing on the r18 layouts | see the plan | stagger at least 3.557 ns at fast and 8.310 ns at slow; hold-buffer share 0.25% and 2.82%; keep-out clean: pass; flat timing misses (func slow setup -1.157 ns, hold -0.873 ns; shift slow hold -18.580 ns) | `make layout-checks`, runs r18 | 82bbb06, flow d5f8781 |
 | shift-mode exceptions on the r18 netlists | proof | pass; self-test fails the damaged netlist | `make shift-exceptions-proof`, runs r18 | 82bbb06, flow d5f8781 |
+| top shift workload power and IR drop, r18 (sign-off) | IR at most 1.1% | 17.34 mW at 40 ns; 0.267% on VDD and 0.327% on VSS, pass | `signoff run signoff/context_top_shift.toml --only power,ir`, runs r18 | 82bbb06, flow d5f8781 |
 
 ## Closed and open
 
@@ -94,7 +95,7 @@ routed to GDS with their ECOs, the partition's routed scan shift at slow and
 fast, the hold-buffer share (partition 0.25%, top 2.59%) and the stagger
 (at least 3.556 ns between groups at fast, 8.288 ns at slow) and the keep-out
 on the routed layouts, and gate-level simulation of the routed top, MBIST and TAP runs
-included (runs r16); the top's final stage's second ECO round routed clean, and with it recovery, removal, port skew, fanout, the supply grid (VSS in one piece), routing and the routed top's scan shift at fast pass, with the stagger, hold share and keep-out checks on the new layout (runs r18).
+included (runs r16); the top's final stage's second ECO round routed clean, and with it recovery, removal, port skew, fanout, the supply grid (VSS in one piece), routing and the routed top's scan shift at fast pass, with the stagger, hold share and keep-out checks on the new layout, and the top's shift-workload power and IR drop (17.34 mW, 0.267% on VDD and 0.327% on VSS) (runs r18).
 
 Open, each listed in `signoff/pending` where the command judges it:
 
@@ -147,8 +148,6 @@ Open, each listed in `signoff/pending` where the command judges it:
 - Flat timing of the r18 top with its routed partitions misses in every mode
   at slow (func setup -1.157 ns and hold -0.873 ns, shift hold -18.580 ns)
   and on hold at fast.
-- The top's shift configuration (power and IR drop) is in runs r18 where it
-  ended; the r16 figures were 17.45 mW and 0.267% on VDD.
 - Both levels are over their planned area.
 
 Weaknesses found and not covered by a bench test:
