@@ -211,5 +211,7 @@ Flat timing (reported, not judged by the script):
 - capture slow: setup +0.722 ns, hold -0.873 ns;
 - capture fast: setup +1.921 ns, hold -0.299 ns.
 
-CI on a clean clone with an empty HOME passed at 9925e25 in 19 minutes,
-beside these runs.
+CI on a clean clone with an empty HOME passed at 9925e25 in 19 minutes and
+at f0a62fa in 17 minutes, beside these runs. A run in between failed with
+a compiler bus error: two runs had been started into one clone folder,
+which was deleted under the first. It was repeated alone.

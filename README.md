@@ -199,8 +199,8 @@ checks and their self-tests, `signoff --early` on the placed partition and
 on the top's synthesized netlist, and the four-state reset simulation with
 its self-test. CI also builds the partition's clock tree, since the top's
 synthesis reads the partition's views. On a clean clone with an empty HOME
-it passed in 27 minutes on this machine at e3e8ca8, at four flow threads,
-beside the top's detailed routing at eight.
+it passed in 17 minutes on this machine at f0a62fa, beside the top's DRC
+run.
 
 Other targets: `make synth-partition floorplan-partition place-partition
 cts-partition route-partition final-partition abstract-partition`, the same
