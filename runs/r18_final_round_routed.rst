@@ -169,7 +169,9 @@ The shift configuration (``signoff run signoff/context_top_shift.toml
 on VDD and 0.327% on VSS, pass. The VSS row of the shift configuration left
 ``signoff/pending``, since nothing fails under it.
 
-DRC (``--only drc -j 1``, from 19:46) had not ended at the landing.
+DRC (``--only drc -j 1``, from 19:46) was stopped at the landing, after
+2 hours 30 minutes, in the kit's maximal deck. It gave no verdict, and none
+of its partial output was read as a result.
 
 Own checks on the r18 top
 -------------------------

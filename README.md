@@ -15,7 +15,7 @@ group clocks.
 
 ![The routed top after its final stage's second ECO round (runs r18): partition row on the south edge, SRAM bank columns on the north edge, the keep-out inside partition 1](runs/pictures/context_top_r18_final.png)
 
-The design is **not signed off**. The RTL is frozen at 82bbb06 (outlines in `doc/plan.rst`, RTL freeze). Both levels are routed to GDS (runs r16); the top's final stage now adds a second ECO round, which routed clean (runs r18). The partition is signed off in every mode with its misses listed: setup -0.604 ns at slow, 2 slew pins, 1 capacitance pin and 8 antenna nets; hold, DRC, LVS, equivalence, gate-level simulation, power and IR drop pass. The r18 top's sign-off (every check but DRC, which had not ended) fails: functional setup -1.303 ns and hold -1.049 ns at slow, shift setup and hold, capture hold, 34 slew and 14 capacitance pins, clock slew at 3 pins, IR drop (2.16% VDD, 2.73% VSS against 1.1%), LVS at two partition edges and the levels check; grid, routing, power, placement, gate-level simulation, crossings and the rest pass. Every miss is in `signoff/pending`; the record is `runs/r18_final_round_routed.rst`.
+The design is **not signed off**. The RTL is frozen at 82bbb06 (outlines in `doc/plan.rst`, RTL freeze). Both levels are routed to GDS (runs r16); the top's final stage now adds a second ECO round, which routed clean (runs r18). The partition is signed off in every mode with its misses listed: setup -0.604 ns at slow, 2 slew pins, 1 capacitance pin and 8 antenna nets; hold, DRC, LVS, equivalence, gate-level simulation, power and IR drop pass. The r18 top's sign-off (every check but DRC, whose run was stopped at the landing) fails: functional setup -1.303 ns and hold -1.049 ns at slow, shift setup and hold, capture hold, 34 slew and 14 capacitance pins, clock slew at 3 pins, IR drop (2.16% VDD, 2.73% VSS against 1.1%), LVS at two partition edges and the levels check; grid, routing, power, placement, gate-level simulation, crossings and the rest pass. Every miss is in `signoff/pending`; the record is `runs/r18_final_round_routed.rst`.
 
 ## Documents
 
@@ -144,7 +144,7 @@ Open, each listed in `signoff/pending` where the command judges it:
   - The levels check: the partition has no whole run that passes.
   - The shift-mode engine port budgets (`sdc`).
   - Each of these is in `signoff/pending`.
-- The top's DRC run of r18 had not ended at the landing.
+- The top's DRC run of r18 was stopped at the landing after 2 hours 30 minutes, with no verdict (single-threaded; with more threads its sessions took over 13 GB each).
 - Flat timing of the r18 top with its routed partitions misses in every mode
   at slow (func setup -1.157 ns and hold -0.873 ns, shift hold -18.580 ns)
   and on hold at fast.
