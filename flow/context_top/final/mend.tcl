@@ -22,6 +22,8 @@
 #   could not lay in the band and took over the partition on Metal5 (5 shorts);
 # - new and resized cells are legalized with every other cell locked, the nets of moved cells lose their wires, and
 #   the changed nets are routed globally and in detail;
+# - nets with wires inside the partitions' edge strips, or where the taps step added via stacks, are laid again, with
+#   routing obstructions over the strips while this round routes (see PARTITION EDGES AND NEW VIA STACKS);
 # - antenna misses are repaired by repair_antennas and one more detailed routing (each is a detailed route of the
 #   whole top, 10 to 40 minutes).
 # Every detailed route writes its violations (REPORTS_DIR/5_6_mend_drc*.rpt). The script does not fail on what it
@@ -407,6 +409,92 @@ foreach inst $locked {
 }
 check_placement -verbose
 
+# PARTITION EDGES AND NEW VIA STACKS
+# Sign-off of the r18 top read two LVS faults where top wires touched a partition's own Metal2 inside its edge. The
+# top routes with the partition's abstract written after its clock tree, whose obstruction begins 10.08 um inside
+# the west and east sides; the routed partition has Metal1 to Metal5 wires from 1.295 um inside its west side and up
+# to 2.735 um inside its east side, as its routed abstract's obstruction states. The top's router had used those
+# strips as channels for 32 nets (the lockup latches' scan nets between partitions, and two clock nets). Here each
+# partition gets routing obstructions over both strips on Metal1 to Metal5 for this round's routing, the nets with
+# wires in them lose their wires, and the obstructions are removed before the database is written (they only steer
+# the router; the partition's own layout is what LVS reads there).
+# The via stacks that flow/context_top/final/taps.tcl added (REPORTS_DIR/5_5_taps_stacks.txt) take Metal2 to Metal5
+# where signal wires may run: nets with wires within 0.3 um of a stack's box lose their wires too.
+set strip_west [dbu 1.295]
+set strip_east [dbu 2.735]
+set strip_depth [dbu 10.08]
+set avoid {}
+set obstructions {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "context_partition"} continue
+  set box [$inst getBBox]
+  foreach strip [list [list [expr {[$box xMin] + $strip_west}] [$box yMin] [expr {[$box xMin] + $strip_depth}] [$box yMax]] \
+                   [list [expr {[$box xMax] - $strip_depth}] [$box yMin] [expr {[$box xMax] - $strip_east}] [$box yMax]]] {
+    lappend avoid $strip
+    foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+      set obstruction [odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] {*}$strip]
+      $obstruction setExceptPGNetsObstruction
+      lappend obstructions $obstruction
+    }
+  }
+}
+if {[llength $avoid] != 8} {
+  error "found [expr {[llength $avoid] / 2}] partitions, not 4"
+}
+set stack_list $::env(REPORTS_DIR)/5_5_taps_stacks.txt
+if {![file exists $stack_list]} {
+  error "no list of the taps step's via stacks $stack_list"
+}
+set channel [open $stack_list]
+set stacks 0
+foreach line [split [read $channel] "\n"] {
+  if {$line eq "" || [string index $line 0] eq "#"} continue
+  if {[llength $line] != 5 || ![string is integer -strict [lindex $line 1]]} {
+    error "$stack_list: can't read the line '$line'"
+  }
+  lassign [lrange $line 1 4] x1 y1 x2 y2
+  set margin [dbu 0.3]
+  lappend avoid [list [expr {$x1 - $margin}] [expr {$y1 - $margin}] [expr {$x2 + $margin}] [expr {$y2 + $margin}]]
+  incr stacks
+}
+close $channel
+set path_iterator [odb::dbWirePathItr]
+set path [odb::dbWirePath]
+set path_shape [odb::new_dbWirePathShape]
+set cleared 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
+  set wire [$net getWire]
+  if {$wire eq "NULL"} continue
+  $path_iterator begin $wire
+  set hit 0
+  while {!$hit && [$path_iterator getNextPath $path]} {
+    while {[$path_iterator getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      set sx1 [$shape xMin]
+      set sy1 [$shape yMin]
+      set sx2 [$shape xMax]
+      set sy2 [$shape yMax]
+      foreach box $avoid {
+        lassign $box x1 y1 x2 y2
+        if {$sx2 > $x1 && $sx1 < $x2 && $sy2 > $y1 && $sy1 < $y2} {
+          set hit 1
+          break
+        }
+      }
+      if {$hit} break
+    }
+  }
+  if {$hit} {
+    dict set relay [$net getName] $net
+    incr cleared
+  }
+}
+utl::info FLW 989 "[llength $obstructions] routing obstructions over the partitions' edge strips, $stacks new via stacks;\
+  $cleared nets with wires in them are laid again."
+puts $report "partition edges and via stacks: [llength $obstructions] routing obstructions, $stacks via stacks, $cleared nets\
+  laid again"
+
 # Nets of cells whose place changed lose their wires; nets on new and resized cells keep theirs, and the router
 # mends them at the new pins (as in the ECO stage).
 set changed 0
@@ -458,6 +546,10 @@ while {$antenna_nets > 0 && $round < $antenna_rounds} {
   set antenna_nets [check_antennas -report_file $::env(REPORTS_DIR)/5_6_mend_antennas_$round.log]
   utl::info FLW 976 "antenna check after repair round $round: $antenna_nets nets."
   puts $report "antenna check after repair round $round: $antenna_nets nets"
+}
+
+foreach obstruction $obstructions {
+  odb::dbObstruction_destroy $obstruction
 }
 
 if {[env_var_exists_and_non_empty FILL_CELLS]} {
