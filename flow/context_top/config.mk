@@ -104,7 +104,9 @@ export SKIP_INCREMENTAL_REPAIR = 1
 # edge, lists the scan data pins below SHIFT_HOLD_MARGIN ns of hold in shift mode, delays them, repairs the functional
 # misses that sign-off's views show with the ECO's margins, and routes what changed. With the taps of runs r16, the
 # flow's drop analysis of VSS had stopped the final report (PSM-0069), and it was left out; it runs again on both nets.
-export SHIFT_HOLD_MARGIN = 0.05
+# The margin is read on the ECO's extraction, before the round's own routing: with 0.05 ns, timing of the r18 top
+# in shift mode at fast left about 120 scan data pins 0.001 to 0.034 ns short of hold after that routing, so 0.10.
+export SHIFT_HOLD_MARGIN = 0.10
 
 # ECO
 # Margins of the repair on the routed database (flow/eco/eco.tcl).
