@@ -224,12 +224,19 @@ foreach line [split [read $channel] "\n"] {
   # The pin's net keeps wires to the pin that leaves it: it is laid again whole.
   set net [[sta::sta_to_db_pin $pin] getNet]
   dict set relay [$net getName] $net
+  # insert_buffer makes the name it is given unique by appending a number, so the new cell is found as the driver
+  # of the load's net: in runs r18 the next cell's load was looked up by the given name, was not found, and every
+  # chain stopped after its first cell (249 cells for 249 pins, where 259 were counted).
   set load $pin
   for {set k 0} {$k < $cells} {incr k} {
     set name mend_scan_delay_${chains}_$k
     insert_buffer -buffer_cell $delay_master -load_pins $load -location $location \
       -buffer_name $name -net_name mend_scan_net_${chains}_$k
-    set load [get_pins $name/A]
+    set driver [net_driver [[sta::sta_to_db_pin $load] getNet]]
+    if {$driver eq "" || [[[$driver getInst] getMaster] getName] ne $delay_master} {
+      error "no $delay_master drives $pin_name's chain after its cell $k"
+    }
+    set load [sta_pin "[[$driver getInst] getName]/A"]
     incr delay_cells
   }
   incr chains
