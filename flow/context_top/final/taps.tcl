@@ -365,7 +365,8 @@ foreach name {VDD VSS} {
   }
   set added 0
   set kept 0
-  set swire [odb::dbSWire_create $net ROUTED]
+  # The special wire is made with the net's first stack: an empty one stops the GDS step's DEF reader (runs r19).
+  set swire ""
   foreach rail $rails {
     lassign $rail rx1 ry1 rx2 ry2
     set y [expr {($ry1 + $ry2) / 2}]
@@ -394,6 +395,9 @@ foreach name {VDD VSS} {
       if {!$clear} {
         incr kept
         continue
+      }
+      if {$swire eq ""} {
+        set swire [odb::dbSWire_create $net ROUTED]
       }
       foreach stack_via $stack_vias {
         odb::dbSBox_create $swire $stack_via $x $y STRIPE
