@@ -150,3 +150,8 @@ scheme = "other"
 modes = ["capture"]
 from = ["rst_n", "presetn"]
 reason = "in test mode the core and APB resets come from the pins and bypass their synchronizers (interface specification, Resets), so a tester holds them static through capture; functional mode keeps the synchronizers listed above"
+
+# The kit's main DRC rules run, and its extra rules do not, as a release run leaves them out for a design of over
+# 10,000 cells ('signoff help decks'). With them, the r18 top's DRC had not ended after 2 hours 30 minutes.
+[decks]
+extra_rules = false
