@@ -62,6 +62,11 @@ r17's results again. ``mend.tcl`` (``reports/mend.txt``)::
    antenna check after repair round 1: 6 nets
    nets left in routing violation: 0 (5_6_mend_drc_antenna_1.rpt); antenna nets: 6
 
+Correction (runs r19): the database holds 249 of the 259 delay cells that
+the second line counts. Each chain stopped after its first cell, since the
+next cell's load was looked up by a name that ``insert_buffer`` had
+changed.
+
 Legalization moved the round's 794 cells 6,374 um in all (60.5 um at most),
 with the placement's wire length unchanged to 0.04%. The incremental global
 route gave no congestion warning. Detailed routing, violations after each

@@ -309,3 +309,13 @@ Overflow comes from global routing and the DRC count from detailed routing (its 
      - no congestion warning (incremental)
      - 0; 6 antenna nets (sign-off)
      - 1.64 mm2 (sign-off's cell area)
+   * - :doc:`r19_grid_and_edges`
+     - top
+     - 82bbb06, flow 78bc52e (GDS after the patch of 4c8a109)
+     - second ECO round with a stronger supply grid, clear partition edge strips and full scan-pin delay chains, routed to GDS; sign-off but DRC
+     - -1.265 (sign-off)
+     - -200.6 (sign-off)
+     - -5.660 (sign-off, shift); -1.037 in func
+     - no congestion warning (incremental)
+     - 0; 11 antenna nets (sign-off)
+     - 1.65 mm2 (sign-off's cell area)

@@ -13,9 +13,9 @@ round-robin crossbars and read-after-write forwarding), the APB3 registers,
 an IEEE 1149.1 TAP and a March C- memory BIST. Scan shifts with staggered
 group clocks.
 
-![The routed top after its final stage's second ECO round (runs r18): partition row on the south edge, SRAM bank columns on the north edge, the keep-out inside partition 1](runs/pictures/context_top_r18_final.png)
+![The routed top after its final stage's second ECO round (runs r19): partition row on the south edge, SRAM bank columns on the north edge, the keep-out inside partition 1](runs/pictures/context_top_r19_final.png)
 
-The design is **not signed off**. The RTL is frozen at 82bbb06 (outlines in `doc/plan.rst`, RTL freeze). Both levels are routed to GDS (runs r16); the top's final stage now adds a second ECO round, which routed clean (runs r18). The partition is signed off in every mode with its misses listed: setup -0.604 ns at slow, 2 slew pins, 1 capacitance pin and 8 antenna nets; hold, DRC, LVS, equivalence, gate-level simulation, power and IR drop pass. The r18 top's sign-off (every check but DRC, whose run was stopped at the landing) fails: functional setup -1.303 ns and hold -1.049 ns at slow, shift setup and hold, capture hold, 34 slew and 14 capacitance pins, clock slew at 3 pins, IR drop (2.16% VDD, 2.73% VSS against 1.1%), LVS at two partition edges and the levels check; grid, routing, power, placement, gate-level simulation, crossings and the rest pass. Every miss is in `signoff/pending`; the record is `runs/r18_final_round_routed.rst`.
+The design is **not signed off**. The RTL is frozen at 82bbb06 (outlines in `doc/plan.rst`, RTL freeze). Both levels are routed to GDS (runs r16); the top's final stage adds a second ECO round, which routed clean (runs r18, r19). The partition is signed off in every mode with its misses listed: setup -0.604 ns at slow, 2 slew pins, 1 capacitance pin and 8 antenna nets; hold, DRC, LVS, equivalence, gate-level simulation, power and IR drop pass. The r19 top's sign-off (every check but DRC, which ran in a run of its own) passes IR drop (0.670% VDD, 0.65% VSS against 1.1%, from 2.16% and 2.73% in r18) and LVS, with grid, routing, power, placement, gate-level simulation, crossings and the rest; it stays open on functional setup -1.265 ns and hold -1.037 ns at slow, shift setup and hold, capture hold, 31 slew and 23 capacitance pins, clock slew at 3 pins, 11 antenna nets, the shift port budgets, the levels check, size and the read rate. Its verdict read FAIL only on the IR and LVS pending rows, under which nothing fails any more; they are removed. Every miss is in `signoff/pending`; the record is `runs/r19_grid_and_edges.rst`.
 
 ## Documents
 
@@ -74,6 +74,11 @@ The design is **not signed off**. The RTL is frozen at 82bbb06 (outlines in `doc
 | stagger, hold-buffer share, keep-out, flat timing on the r18 layouts | see the plan | stagger at least 3.557 ns at fast and 8.310 ns at slow; hold-buffer share 0.25% and 2.82%; keep-out clean: pass; flat timing misses (func slow setup -1.157 ns, hold -0.873 ns; shift slow hold -18.580 ns) | `make layout-checks`, runs r18 | 82bbb06, flow d5f8781 |
 | shift-mode exceptions on the r18 netlists | proof | pass; self-test fails the damaged netlist | `make shift-exceptions-proof`, runs r18 | 82bbb06, flow d5f8781 |
 | top shift workload power and IR drop, r18 (sign-off) | IR at most 1.1% | 17.34 mW at 40 ns; 0.267% on VDD and 0.327% on VSS, pass | `signoff run signoff/context_top_shift.toml --only power,ir`, runs r18 | 82bbb06, flow d5f8781 |
+| top final stage with a stronger supply grid, clear partition edge strips and full scan-pin delay chains | routed clean | 0 detailed-routing violations after 4 iterations and after the antenna round; 767 scan data pins got 872 delay cells; 1,417 cells new, resized or moved; 11 antenna nets left (sign-off) | `make final-top`, runs r19 | 82bbb06, flow 78bc52e |
+| top sign-off of the r19 top, every check but DRC | see the limits | IR 0.670% VDD and 0.65% VSS at 155.55 mW, pass; LVS pass; open: func setup -1.265 ns and hold -1.037 ns (slow), capture hold -1.033 ns, shift setup -5.119 ns and hold -5.660 ns; 31 slew and 23 capacitance pins; clock slew 187.72 ps on 3 pins; antenna 11 nets; sdc; levels; size; equiv; rtl; goals; pass: lock, design, structure, bench, coverage, placement, gatesim, crossings, power, mutants, grid, parasitics, corners, routing, exceptions, constrained, macros | `signoff run --only` all but drc, runs r19 | 82bbb06, flow 78bc52e |
+| top scan shift, routed r19 netlist with extracted delays | every chain shifts | fast: pass, all 44,380 flops; slow: 44,395 measured, one more on 15 chains (shift setup at partition 3's tails), fail | `make scan-shift-sim-top-routed`, runs r19 | 82bbb06, flow 78bc52e |
+| stagger, hold-buffer share, keep-out, flat timing on the r19 layouts | see the plan | stagger at least 3.557 ns at fast and 8.313 ns at slow; hold-buffer share 0.25% and 3.42%; keep-out clean: pass; flat timing misses (func slow setup -1.171 ns, hold -0.862 ns; shift slow hold -18.574 ns) | `make layout-checks`, runs r19 | 82bbb06, flow 78bc52e |
+| shift-mode exceptions on the r19 netlists | proof | pass; self-test fails the damaged netlist | `make shift-exceptions-proof`, runs r19 | 82bbb06, flow 78bc52e |
 
 ## Closed and open
 
@@ -95,7 +100,7 @@ routed to GDS with their ECOs, the partition's routed scan shift at slow and
 fast, the hold-buffer share (partition 0.25%, top 2.59%) and the stagger
 (at least 3.556 ns between groups at fast, 8.288 ns at slow) and the keep-out
 on the routed layouts, and gate-level simulation of the routed top, MBIST and TAP runs
-included (runs r16); the top's final stage's second ECO round routed clean, and with it recovery, removal, port skew, fanout, the supply grid (VSS in one piece), routing and the routed top's scan shift at fast pass, with the stagger, hold share and keep-out checks on the new layout, and the top's shift-workload power and IR drop (17.34 mW, 0.267% on VDD and 0.327% on VSS) (runs r18).
+included (runs r16); the top's final stage's second ECO round routed clean, and with it recovery, removal, port skew, fanout, the supply grid (VSS in one piece), routing and the routed top's scan shift at fast pass, with the stagger, hold share and keep-out checks on the new layout, and the top's shift-workload power and IR drop (17.34 mW, 0.267% on VDD and 0.327% on VSS) (runs r18); the top's IR drop in the sustained workload (0.670% on VDD, 0.65% on VSS) and its LVS, with the grid widened and the partitions' edge strips kept free of top wires in the final stage, and the routed top's scan shift at fast again (runs r19).
 
 Open, each listed in `signoff/pending` where the command judges it:
 
@@ -115,38 +120,50 @@ Open, each listed in `signoff/pending` where the command judges it:
   The ECO now routes again the nets of cells that its legalization moves;
   that cleared detailed routing (0 violations) but lengthened nets in the
   above register file, and its setup repair reached less than in r14.
-- The top's final stage (runs r18) runs a second ECO round on the ECO's
-  database: it lays the supply taps again, brings the APB clock's test-mode
-  input 3.137 ns forward, delays the 249 scan data pins that missed hold in
-  shift mode, buffers SRAM pins, splits the fanout, sizes for setup, and
-  repairs antennas. It routed clean. Functional hold is no longer repaired
-  there: in r17 its delay cells at the partitions' inputs stopped detailed
-  routing at 90,185 violations.
-- Sign-off of the r18 top (runs r18), every check but DRC:
-  - Functional hold misses at the partitions' engine inputs (-1.049 ns
-    slow, -0.458 ns fast), and capture hold on the same paths. Each
-    partition's registers take the clock late against the top's, at every
-    corner. The engine inputs need about 1 ns of delay at slow; it belongs
-    inside the partition, whose constraints would have to give the top's
-    real minimum arrival. That reruns the top from synthesis.
-  - Functional setup -1.303 ns at slow, partition outputs into SRAM
+- The top's final stage (runs r18, r19) runs a second ECO round on the
+  ECO's database: it widens the top supply straps, fills their crossings
+  and the tap pads with cuts and adds via stacks on bare rails, lays the
+  supply taps again, brings the APB clock's test-mode input forward, delays
+  the scan data pins that miss hold in shift mode (767 pins, 872 cells in
+  r19), buffers SRAM pins, splits the fanout, sizes for setup, keeps top
+  wires out of the partitions' edge strips, and repairs antennas. It routed
+  clean. Functional hold is not repaired there: in r17 its delay cells at
+  the partitions' inputs stopped detailed routing at 90,185 violations.
+- Sign-off of the r19 top (runs r19), every check but DRC:
+  - Functional hold misses at the partitions' engine inputs (-1.037 ns
+    slow, -0.452 ns fast), and capture hold on the same paths. At slow the
+    partitions' registers take the clock about 2 ns after the top's: the
+    clock stage balances them at fast with the clock-tree view, whose clk
+    pin load (126 fF) is well under the routed view's (210 fF), so the last
+    delay cell before each pin drives it with a 1.33 ns slew. The line
+    buffer's responses into the same partitions have only 0.33 to 0.41 ns of
+    setup at slow, so the engine inputs need delay of their own (about 1 ns
+    at slow). That is work for the partition's constraints or the top's
+    clock stage, and reruns the top from synthesis or from its clock tree.
+  - Functional setup -1.265 ns at slow, partition outputs into SRAM
     addresses.
-  - Shift setup -5.054 ns at partition 3's chain tails, at the end of the
-    stagger line. This is also why the routed scan shift at slow measures one
-    flop more on 15 chains; at fast it passes.
-  - Shift hold on engine inputs that no scan flop captures.
-  - 34 slew and 14 capacitance pins at slow, and clock slew at 3 pins.
-  - IR drop of 2.16% (VDD) and 2.73% (VSS) against 1.1%: each supply enters
-    at only six edge taps.
-  - LVS: two top wires touch partition wires within the 10 um edge strips,
-    which the clock-tree abstract leaves unobstructed and the routed abstract
-    covers.
+  - Shift setup -5.119 ns at partition 3's chain tails: partition 3's
+    registers shift at 44.5 to 45.1 ns at slow (the stagger line, the
+    partition's balance cells after its group multiplexer and its own
+    tree), after the top's next edge. This is also why the routed scan shift
+    at slow measures one flop more on 15 chains; at fast it passes.
+  - Shift hold: the engine inputs into the partitions (timed to their own
+    group clock, which no scan flop captures while scan_en is high), APB
+    inputs into APB registers' D pins (-0.167 ns), and at fast 107 scan data
+    pins of the APB registers, 0.0004 to 0.045 ns short.
+  - 31 slew and 23 capacitance pins at slow, clock slew at 3 pins, and 11
+    antenna nets.
   - The levels check: the partition has no whole run that passes.
   - The shift-mode engine port budgets (`sdc`).
   - Each of these is in `signoff/pending`.
-- The top's DRC run of r18 was stopped at the landing after 2 hours 30 minutes, with no verdict (single-threaded; with more threads its sessions took over 13 GB each).
-- Flat timing of the r18 top with its routed partitions misses in every mode
-  at slow (func setup -1.157 ns and hold -0.873 ns, shift hold -18.580 ns)
+- DRC of the top: the r19 run (`--only drc -j 1`, the kit's main rules
+  without its extra ones) had not ended at the landing; its first deck
+  (wells) found 20 NW.b1 markers, as on the r18 GDS: where the abutted
+  SRAM strips 0 and 1 meet (y 2,838.06 um), and between the SRAM columns'
+  lower edges and the cell row under them (1.555 um against 1.8 um). Both
+  need a floorplan change.
+- Flat timing of the r19 top with its routed partitions misses in every mode
+  at slow (func setup -1.171 ns and hold -0.862 ns, shift hold -18.574 ns)
   and on hold at fast.
 - Both levels are over their planned area.
 
@@ -199,8 +216,8 @@ checks and their self-tests, `signoff --early` on the placed partition and
 on the top's synthesized netlist, and the four-state reset simulation with
 its self-test. CI also builds the partition's clock tree, since the top's
 synthesis reads the partition's views. On a clean clone with an empty HOME
-it passed in 17 minutes on this machine at f0a62fa, beside the top's DRC
-run.
+it passed in 20 minutes on this machine at 3e6b07c, beside the top's
+sign-off and DRC runs.
 
 Other targets: `make synth-partition floorplan-partition place-partition
 cts-partition route-partition final-partition abstract-partition`, the same
