@@ -452,6 +452,15 @@ straps, and Metal5 straps cross the SRAMs' Metal4 supply pins. The
 partition's own IR analysis feeds its Metal5 straps only where TopMetal1
 crosses them.
 
+The top's floorplan lays TopMetal1 straps of 2.2 um and TopMetal2 straps of
+5 um, each net at a pitch of 75.6 um. With them, six taps and one column of
+cuts a tap, the r18 top dropped 2.16% on VDD and 2.73% on VSS. The final
+stage (``flow/context_top/final/taps.tcl``) widens both to 16 um where the
+other net allows, fills their crossings and the tap pads with TopVia2 cuts,
+and adds the floorplan's via stacks on rails that have none under a strap.
+The r19 top then dropped 0.670% on VDD and 0.65% on VSS in sign-off (runs
+r19).
+
 Planned against counted
 ~~~~~~~~~~~~~~~~~~~~~~~
 
