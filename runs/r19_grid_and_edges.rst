@@ -180,6 +180,26 @@ the clock about 2 ns after the top's. Moving the partition clocks earlier
 would not close hold alone: the line buffer's responses into the same
 partitions have only 0.33 to 0.41 ns of setup at slow (r18's probe).
 
+*A probe for the next round* (a scratch script, not a flow change):
+the r19 top timed in OpenROAD with sign-off's extraction and the routed
+views, one corner a session, before and after the cell that drives each
+partition's clk pin (a ``dlygate4sd2_1``, a ``dlygate4sd1_1`` or a
+``buf_2``) was replaced by a ``sg13g2_buf_16`` in the timer alone (same
+wires). Worst slack into and out of each partition::
+
+   slow            hold into     setup into (lb_rsp_data)   setup out
+   as routed       -1.037..-0.548   +0.164..+0.439          -1.265..-0.160
+   pin driver x16  -0.380..-0.081   -0.426..-0.068          -0.390..+0.212
+   fast            hold into     hold out
+   as routed       -0.452..-0.273   +0.325..+0.680
+   pin driver x16  -0.192..-0.055   +0.186..+0.364
+
+The partitions' clock moves 0.37 to 0.96 ns earlier at slow and 0.07 to
+0.40 ns at fast. The worst of the three slow figures goes from -1.265 to
+-0.426 ns, and fast hold out stays positive. It does not close the window:
+the responses then miss setup by up to 0.43 ns, and the engine inputs still
+need about 0.1 to 0.4 ns of delay.
+
 *Tried and dropped.* A sign-off-only SDC for shift mode that gave the
 engine inputs the mean-arrival budget, and cut hold into the partitions'
 engine inputs and from the APB inputs, was probed: the structural proof
