@@ -212,7 +212,10 @@ cut. The probe was removed, and nothing of it is committed.
 DRC (``--only drc -j 1``, from 00:46) ran beside it; see the DRC section
 below.
 
-The shift configuration's power and IR were not run again for r19.
+The shift configuration (``signoff run signoff/context_top_shift.toml
+--only power,ir -j 2``, 03:10 to 03:44): 17.37 mW on the shift workload at
+40 ns; IR drop 0.081% on VDD and 0.083% on VSS, pass (r18: 0.267% and
+0.327%).
 
 Own checks on the r19 top
 -------------------------
@@ -273,4 +276,5 @@ CI
 --
 
 CI on a clean clone with an empty HOME passed at 3e6b07c, 00:51 to 01:11
-(20 minutes), beside sign-off and DRC.
+(20 minutes), beside sign-off and DRC, and again at de90de2, 03:11 to 03:32
+(21 minutes), beside DRC and the shift workload's power run.

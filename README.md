@@ -79,6 +79,7 @@ The design is **not signed off**. The RTL is frozen at 82bbb06 (outlines in `doc
 | top scan shift, routed r19 netlist with extracted delays | every chain shifts | fast: pass, all 44,380 flops; slow: 44,395 measured, one more on 15 chains (shift setup at partition 3's tails), fail | `make scan-shift-sim-top-routed`, runs r19 | 82bbb06, flow 78bc52e |
 | stagger, hold-buffer share, keep-out, flat timing on the r19 layouts | see the plan | stagger at least 3.557 ns at fast and 8.313 ns at slow; hold-buffer share 0.25% and 3.42%; keep-out clean: pass; flat timing misses (func slow setup -1.171 ns, hold -0.862 ns; shift slow hold -18.574 ns) | `make layout-checks`, runs r19 | 82bbb06, flow 78bc52e |
 | shift-mode exceptions on the r19 netlists | proof | pass; self-test fails the damaged netlist | `make shift-exceptions-proof`, runs r19 | 82bbb06, flow 78bc52e |
+| top shift workload power and IR drop, r19 (sign-off) | IR at most 1.1% | 17.37 mW at 40 ns; 0.081% on VDD and 0.083% on VSS, pass | `signoff run signoff/context_top_shift.toml --only power,ir`, runs r19 | 82bbb06, flow 78bc52e |
 
 ## Closed and open
 
@@ -100,7 +101,7 @@ routed to GDS with their ECOs, the partition's routed scan shift at slow and
 fast, the hold-buffer share (partition 0.25%, top 2.59%) and the stagger
 (at least 3.556 ns between groups at fast, 8.288 ns at slow) and the keep-out
 on the routed layouts, and gate-level simulation of the routed top, MBIST and TAP runs
-included (runs r16); the top's final stage's second ECO round routed clean, and with it recovery, removal, port skew, fanout, the supply grid (VSS in one piece), routing and the routed top's scan shift at fast pass, with the stagger, hold share and keep-out checks on the new layout, and the top's shift-workload power and IR drop (17.34 mW, 0.267% on VDD and 0.327% on VSS) (runs r18); the top's IR drop in the sustained workload (0.670% on VDD, 0.65% on VSS) and its LVS, with the grid widened and the partitions' edge strips kept free of top wires in the final stage, and the routed top's scan shift at fast again (runs r19).
+included (runs r16); the top's final stage's second ECO round routed clean, and with it recovery, removal, port skew, fanout, the supply grid (VSS in one piece), routing and the routed top's scan shift at fast pass, with the stagger, hold share and keep-out checks on the new layout, and the top's shift-workload power and IR drop (17.34 mW, 0.267% on VDD and 0.327% on VSS) (runs r18); the top's IR drop in the sustained workload (0.670% on VDD, 0.65% on VSS) and in the shift workload (0.081% and 0.083%) and its LVS, with the grid widened and the partitions' edge strips kept free of top wires in the final stage, and the routed top's scan shift at fast again (runs r19).
 
 Open, each listed in `signoff/pending` where the command judges it:
 
@@ -216,8 +217,8 @@ checks and their self-tests, `signoff --early` on the placed partition and
 on the top's synthesized netlist, and the four-state reset simulation with
 its self-test. CI also builds the partition's clock tree, since the top's
 synthesis reads the partition's views. On a clean clone with an empty HOME
-it passed in 20 minutes on this machine at 3e6b07c, beside the top's
-sign-off and DRC runs.
+it passed in 21 minutes on this machine at de90de2, beside the top's
+DRC run and shift-workload power run.
 
 Other targets: `make synth-partition floorplan-partition place-partition
 cts-partition route-partition final-partition abstract-partition`, the same
