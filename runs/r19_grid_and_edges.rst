@@ -248,21 +248,38 @@ DRC of the r19 top
 ------------------
 
 ``signoff run signoff/context_top.toml --only drc -j 1 --out
-build/signoff/context_top_drc``, from 00:46, with the kit's main rules and
-without its extra ones (``[decks] extra_rules = false``, as a release run
-of over 10,000 cells does). Its first deck (wells, 01:07 to 02:23) wrote 20
-NW.b1 markers (PWell width between NWells of different nets under 1.8 um),
-the same 20 as on the r18 GDS in a run that was stopped after that deck:
+build/signoff/context_top_drc``, 00:46 to 03:35, with the kit's main rules
+and without its extra ones (``[decks] extra_rules = false``, as a release
+run of over 10,000 cells does). It is the top's first DRC verdict: FAIL, 3
+of 7 items passed (density not checked)::
 
-- 16 where the abutted SRAM strips 0 and 1 of each bank column meet
-  (y 2,838.06 um), 0.01 um apart;
-- 4 along the lower edge of each bank's strip 0: the cell row under the
-  SRAM column ends its NWell at y 2,699.31 um, and the SRAM's begins at
-  2,700.865 um, 1.555 um apart.
+   FAIL  rule/NW.b1  4   at (651.41, 2,700.09), (3,198.30, 2,700.09), (4,471.73, 2,700.09) and 1 more
+   FAIL  rule/TM1.a  1   at (10.88, 665.28)
+   FAIL  rule/TV2.a  20  at (4,291.16, 3,185.30) and 19 more
+   FAIL  rule/TV2.b  56  at (813.56, 3,186.28) and 55 more
 
-Both need a floorplan change (a gap between strips 0 and 1, and the row
-under each SRAM column kept free of cells, or a wider halo). The run's next
-deck had not ended at the landing, and no verdict of this run is recorded.
+- NW.b1 (PWell between NWells of different nets under 1.8 um): along the
+  lower edge of each bank's SRAM strip 0, the cell row under the column
+  ends its NWell at y 2,699.31 um and the SRAM's begins at 2,700.865 um,
+  1.555 um apart. The same markers stand on the r18 GDS (its wells deck,
+  in a run stopped after that deck). It needs a floorplan change: the row
+  under each SRAM column kept free of cells, or a wider halo. The wells
+  deck also marked the abutment of strips 0 and 1 (16 markers, 0.01 um
+  apart); the verdict does not count them.
+- TM1.a: the floorplan's VSS TopMetal1 piece at x 10.08 um is 1.6 um wide
+  against 1.64 um. It was there before this round.
+- TV2.a and TV2.b: at the three north VDD taps, where VDD's last TopMetal2
+  strap (y 3,184.04 to 3,189.04 um) runs under the pad, the pad's new cuts
+  and the crossing's cuts lie on two grids and overlap. This round made
+  them.
+
+After the run, ``taps.tcl`` was changed to leave out a pad cut
+within a cut pitch of a crossing's cut, and to widen a TopMetal1 or TopMetal2
+piece under the layer's minimum width to that width where the other net
+allows. Run on the ECO's database, it put 35, 28 and 35 cuts in the north
+VDD pads (50, 40 and 50 before), no two TopVia2 cuts near the edges within
+a cut pitch of each other, and the VSS piece at 1.64 um. The r19 database
+and GDS predate this change, and it has not been through DRC.
 
 The partition's layout, for the top's LVS
 -----------------------------------------

@@ -217,6 +217,24 @@ proc widen_straps {layer upright plain} {
     lassign $box x1 y1 x2 y2
     set width [expr {$upright ? $x2 - $x1 : $y2 - $y1}]
     set chosen $box
+    # A piece under the layer's minimum width (the floorplan's VSS TopMetal1 piece of 1.6 um at x 10.08 um, which
+    # the r19 top's DRC read as TM1.a) is widened to that width about its centre, where the other net allows.
+    if {$width < [$layer getWidth]} {
+      set centre [expr {$upright ? ($x1 + $x2) / 2 : ($y1 + $y2) / 2}]
+      set low [expr {$centre - [$layer getWidth] / 2}]
+      set high [expr {$low + [$layer getWidth]}]
+      set candidate [expr {$upright ? [list $low $y1 $high $y2] : [list $x1 $low $x2 $high]}]
+      set clear 1
+      foreach other [concat $straps $result] {
+        if {[lindex $other 0] ne $name && [overlaps $candidate [lindex $other 1] $spacing]} {
+          set clear 0
+          break
+        }
+      }
+      if {$clear} {
+        set chosen $candidate
+      }
+    }
     if {$width == $plain} {
       set centre [expr {$upright ? ($x1 + $x2) / 2 : ($y1 + $y2) / 2}]
       foreach wanted [list $strap_width [dbu 12.0] [dbu 8.0] [dbu 4.0]] {
@@ -470,9 +488,20 @@ foreach name {VDD VSS} type {POWER GROUND} {
       set columns [expr {max(1, int(floor(double($high - $low) / $cut_pitch)) + 1)}]
       set first [expr {$x - ($columns - 1) * $cut_pitch / 2}]
       set cut_count 0
+      # A cut that would come within a cut pitch of a crossing's cut (where the net's last TopMetal2 strap runs
+      # under a north pad) is left out: the r19 top's DRC read TV2.a and TV2.b where the two grids overlapped.
       for {set column 0} {$column < $columns} {incr column} {
         set cx [expr {$first + $column * $cut_pitch}]
         for {set y [expr {$y1 + $cut_margin}]} {$y <= $y2 - $cut_margin} {incr y $cut_pitch} {
+          set near 0
+          dict for {cut -} $cuts($name) {
+            lassign $cut ox oy
+            if {abs($ox - $cx) < $cut_pitch && abs($oy - $y) < $cut_pitch} {
+              set near 1
+              break
+            }
+          }
+          if {$near} continue
           odb::dbSBox_create $swire $via $cx $y STRIPE
           incr cut_count
         }

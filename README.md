@@ -15,7 +15,7 @@ group clocks.
 
 ![The routed top after its final stage's second ECO round (runs r19): partition row on the south edge, SRAM bank columns on the north edge, the keep-out inside partition 1](runs/pictures/context_top_r19_final.png)
 
-The design is **not signed off**. The RTL is frozen at 82bbb06 (outlines in `doc/plan.rst`, RTL freeze). Both levels are routed to GDS (runs r16); the top's final stage adds a second ECO round, which routed clean (runs r18, r19). The partition is signed off in every mode with its misses listed: setup -0.604 ns at slow, 2 slew pins, 1 capacitance pin and 8 antenna nets; hold, DRC, LVS, equivalence, gate-level simulation, power and IR drop pass. The r19 top's sign-off (every check but DRC, which ran in a run of its own) passes IR drop (0.670% VDD, 0.65% VSS against 1.1%, from 2.16% and 2.73% in r18) and LVS, with grid, routing, power, placement, gate-level simulation, crossings and the rest; it stays open on functional setup -1.265 ns and hold -1.037 ns at slow, shift setup and hold, capture hold, 31 slew and 23 capacitance pins, clock slew at 3 pins, 11 antenna nets, the shift port budgets, the levels check, size and the read rate. Its verdict read FAIL only on the IR and LVS pending rows, under which nothing fails any more; they are removed. Every miss is in `signoff/pending`; the record is `runs/r19_grid_and_edges.rst`.
+The design is **not signed off**. The RTL is frozen at 82bbb06 (outlines in `doc/plan.rst`, RTL freeze). Both levels are routed to GDS (runs r16); the top's final stage adds a second ECO round, which routed clean (runs r18, r19). The partition is signed off in every mode with its misses listed: setup -0.604 ns at slow, 2 slew pins, 1 capacitance pin and 8 antenna nets; hold, DRC, LVS, equivalence, gate-level simulation, power and IR drop pass. The r19 top's sign-off (every check but DRC, which ran in a run of its own) passes IR drop (0.670% VDD, 0.65% VSS against 1.1%, from 2.16% and 2.73% in r18) and LVS, with grid, routing, power, placement, gate-level simulation, crossings and the rest; it stays open on functional setup -1.265 ns and hold -1.037 ns at slow, shift setup and hold, capture hold, 31 slew and 23 capacitance pins, clock slew at 3 pins, 11 antenna nets, the shift port budgets, the levels check, size and the read rate. Its verdict read FAIL only on the IR and LVS pending rows, under which nothing fails any more; they are removed. Its DRC, in a run of its own, fails on 4 rules (runs r19). Every miss is in `signoff/pending`; the record is `runs/r19_grid_and_edges.rst`.
 
 ## Documents
 
@@ -157,12 +157,14 @@ Open, each listed in `signoff/pending` where the command judges it:
   - The levels check: the partition has no whole run that passes.
   - The shift-mode engine port budgets (`sdc`).
   - Each of these is in `signoff/pending`.
-- DRC of the top: the r19 run (`--only drc -j 1`, the kit's main rules
-  without its extra ones) had not ended at the landing; its first deck
-  (wells) found 20 NW.b1 markers, as on the r18 GDS: where the abutted
-  SRAM strips 0 and 1 meet (y 2,838.06 um), and between the SRAM columns'
-  lower edges and the cell row under them (1.555 um against 1.8 um). Both
-  need a floorplan change.
+- DRC of the top (runs r19, the kit's main rules without its extra ones,
+  as a release run of over 10,000 cells does): FAIL on NW.b1 (4, the cell
+  row under each SRAM column's lower edge, 1.555 um from the SRAM's NWell
+  against 1.8 um; a floorplan change), TM1.a (1, a floorplan VSS piece of
+  1.6 um), TV2.a (20) and TV2.b (56), the last two at the north VDD taps,
+  where the round's pad cuts overlap the crossing cuts under them. The taps
+  script was corrected after the run for TM1.a, TV2.a and TV2.b; that
+  correction has not been through a run.
 - Flat timing of the r19 top with its routed partitions misses in every mode
   at slow (func setup -1.171 ns and hold -0.862 ns, shift hold -18.574 ns)
   and on hold at fast.
