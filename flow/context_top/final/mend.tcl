@@ -359,6 +359,46 @@ utl::info FLW 984 "Electrical limits: $macro_buffers buffers at macro pins, $ups
 puts $report "electrical limits: $macro_buffers buffers at macro pins, $upsized drivers upsized, $fanout_buffers buffers\
   splitting fanout"
 
+# PARTITION CLOCK PIN DRIVERS
+# The clock stage balances the partitions at fast with the views written after the partition's clock tree, whose clk
+# pin load is 126 fF; the routed partition's views give 210 fF. In runs r19 the last cell before each partition's clk
+# pin (sg13g2_dlygate4sd2_1, sg13g2_dlygate4sd1_1 or sg13g2_buf_2) drove 213 fF with a slew of 1.33 ns at slow, and
+# each partition's registers took the clock about 2 ns after the top's: functional hold into the partitions read
+# -1.037 ns at slow and -0.452 ns at fast, and setup out of them -1.265 ns. A timer probe on the r19 database with an
+# sg13g2_buf_16 in place of each of those four cells read, at slow, hold into the partitions -0.380 to -0.081 ns,
+# setup into them -0.426 to -0.068 ns and setup out of them -0.390 ns at worst; at fast, hold into them -0.192 to
+# -0.055 ns, with hold out of them still 0.186 ns or more (runs r19). Here that cell becomes an sg13g2_buf_16; its
+# neighbours in the chain stay.
+set pin_drivers 0
+set partitions 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "context_partition"} continue
+  incr partitions
+  set clk [$inst findITerm clk]
+  if {$clk eq "NULL" || [$clk getNet] eq "NULL"} {
+    error "partition [$inst getName] has no clock net"
+  }
+  set net [$clk getNet]
+  set driver [net_driver $net]
+  if {$driver eq ""} {
+    error "nothing drives [$inst getName]/clk"
+  }
+  set cell [$driver getInst]
+  set old [[$cell getMaster] getName]
+  if {$old eq "sg13g2_buf_16"} continue
+  if {![string match sg13g2_dlygate* $old] && ![string match sg13g2_buf_* $old]} {
+    error "[$inst getName]/clk is driven by [$cell getName] ($old), which is no delay cell or buffer"
+  }
+  $cell swapMaster [[ord::get_db] findMaster sg13g2_buf_16]
+  dict set relay [$net getName] $net
+  incr pin_drivers
+  puts $report "partition clock pin: [$cell getName] drives [$inst getName]/clk; $old becomes sg13g2_buf_16"
+}
+if {$partitions != 4} {
+  error "found $partitions partitions, not 4"
+}
+utl::info FLW 990 "Partition clock pins: $pin_drivers drivers became sg13g2_buf_16."
+
 # FUNCTIONAL SETUP
 # As in the ECO stage: setup by sizing and pin swaps only, since new buffers were legalized away from where repair had
 # placed them (runs r14). Sizes keep their footprint, so no resized cell moves.
@@ -396,6 +436,101 @@ dict for {name net} $violating {
   }
 }
 
+# WELL SPACING UNDER THE SRAMS
+# DRC of the r19 top (main rules) marked NW.b1 along the lower edge of each bank's SRAM strip 0: the row under it
+# (orientation R0, NWell in its upper half) ends its NWell at y 2,699.31 um, 0.39 um above the row's top edge, and
+# the SRAM's NWell begins at 2,700.865 um, 0.225 um below the SRAM's edge: 1.555 um apart, where 1.8 um is needed.
+# The floorplan cuts rows only where they overlap an SRAM. Here an R0 row whose top edge lies less than
+# 0.39 + 1.8 + 0.225 = 2.415 um below an SRAM loses its sites from 2.4 um left of the SRAM to 2.4 um right of it (the
+# gap that the floorplan leaves beside each SRAM), and the cells on those sites move to the nearest legal rows in the
+# legalization below; their nets are laid again. Filler is placed only on rows, so none comes back there.
+set well_space [dbu [expr {0.39 + 1.8 + 0.225}]]
+set well_side [dbu 2.4]
+set spans [dict create]
+foreach sram [$block getInsts] {
+  if {![string match RM_IHPSG13_* [[$sram getMaster] getName]]} continue
+  set sb [$sram getBBox]
+  foreach row [$block getRows] {
+    set rb [$row getBBox]
+    if {[$row getOrient] ne "R0" || [$rb yMax] > [$sb yMin] || [$sb yMin] - [$rb yMax] >= $well_space} continue
+    if {[$rb xMax] <= [$sb xMin] - $well_side || [$rb xMin] >= [$sb xMax] + $well_side} continue
+    dict lappend spans [$row getName] [list [expr {[$sb xMin] - $well_side}] [expr {[$sb xMax] + $well_side}] [$sram getName]]
+  }
+}
+set cut_boxes {}
+set cut_rows 0
+dict for {row_name cuts} $spans {
+  set row ""
+  foreach candidate [$block getRows] {
+    if {[$candidate getName] eq $row_name} {
+      set row $candidate
+      break
+    }
+  }
+  set site [$row getSite]
+  lassign [$row getOrigin] x0 y0
+  set pitch [$row getSpacing]
+  set count [$row getSiteCount]
+  set orient [$row getOrient]
+  set rb [$row getBBox]
+  set y1 [$rb yMin]
+  set y2 [$rb yMax]
+  # Sites kept, as ranges of site indices between the cuts.
+  set keep {}
+  set next 0
+  foreach cut [lsort -integer -index 0 $cuts] {
+    lassign $cut cx1 cx2 sram_name
+    set first [expr {max(0, int(floor(double($cx1 - $x0) / $pitch)))}]
+    set last [expr {min($count, int(ceil(double($cx2 - $x0) / $pitch)))}]
+    if {$first > $next} {
+      lappend keep [list $next $first]
+    }
+    set next [expr {max($next, $last)}]
+    lappend cut_boxes [list [expr {$x0 + $first * $pitch}] $y1 [expr {$x0 + $last * $pitch}] $y2]
+    puts $report "well spacing: row $row_name loses sites [microns [expr {$x0 + $first * $pitch}]] to\
+      [microns [expr {$x0 + $last * $pitch}]] um under $sram_name"
+  }
+  if {$next < $count} {
+    lappend keep [list $next $count]
+  }
+  odb::dbRow_destroy $row
+  set piece 0
+  foreach range $keep {
+    lassign $range first last
+    odb::dbRow_create $block ${row_name}_w$piece $site [expr {$x0 + $first * $pitch}] $y0 $orient HORIZONTAL \
+      [expr {$last - $first}] $pitch
+    incr piece
+  }
+  incr cut_rows
+}
+set well_moved 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} continue
+  set b [$inst getBBox]
+  foreach box $cut_boxes {
+    lassign $box x1 y1 x2 y2
+    if {[$b xMax] > $x1 && [$b xMin] < $x2 && [$b yMax] > $y1 && [$b yMin] < $y2} {
+      if {[$inst getPlacementStatus] ni {PLACED LOCKED}} {
+        error "[$inst getName] lies where the well spacing cuts a row, with placement status [$inst getPlacementStatus]"
+      }
+      $inst setPlacementStatus PLACED
+      lappend moved_by_hand [$inst getName]
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+          dict set relay [$net getName] $net
+        }
+      }
+      incr well_moved
+      break
+    }
+  }
+}
+utl::info FLW 991 "Well spacing under the SRAMs: [llength $cut_boxes] row spans cut from $cut_rows rows; $well_moved cells\
+  move off them."
+puts $report "well spacing under the SRAMs: [llength $cut_boxes] row spans cut from $cut_rows rows, $well_moved cells move\
+  off them"
+
 # LEGALIZATION
 # Only new, resized and hand-moved cells move: every other cell is locked around it.
 if {[llength [$block getGroups]]} {
@@ -415,6 +550,16 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 check_placement -verbose
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} continue
+  set b [$inst getBBox]
+  foreach box $cut_boxes {
+    lassign $box x1 y1 x2 y2
+    if {[$b xMax] > $x1 && [$b xMin] < $x2 && [$b yMax] > $y1 && [$b yMin] < $y2} {
+      error "[$inst getName] still lies where the well spacing cut a row"
+    }
+  }
+}
 
 # PARTITION EDGES AND NEW VIA STACKS
 # Sign-off of the r18 top read two LVS faults where top wires touched a partition's own Metal2 inside its edge. The
