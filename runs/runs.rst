@@ -319,3 +319,13 @@ Overflow comes from global routing and the DRC count from detailed routing (its 
      - no congestion warning (incremental)
      - 0; 11 antenna nets (sign-off)
      - 1.65 mm2 (sign-off's cell area)
+   * - :doc:`r20_clock_pins_and_wells`
+     - top
+     - 82bbb06, flow fcec669
+     - second ECO round with an sg13g2_buf_16 at each partition clk pin, the rows under the SRAMs cut for well spacing and the corrected taps, routed to GDS; sign-off but DRC, and DRC in a run of its own
+     - -0.641 (sign-off)
+     - -169.3 (sign-off)
+     - -5.626 (sign-off, shift); -0.374 in func
+     - no congestion warning (incremental)
+     - 0; 16 antenna nets (sign-off); DRC (main rules) clean
+     - 1.65 mm2 (sign-off's cell area)

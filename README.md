@@ -13,9 +13,9 @@ round-robin crossbars and read-after-write forwarding), the APB3 registers,
 an IEEE 1149.1 TAP and a March C- memory BIST. Scan shifts with staggered
 group clocks.
 
-![The routed top after its final stage's second ECO round (runs r19): partition row on the south edge, SRAM bank columns on the north edge, the keep-out inside partition 1](runs/pictures/context_top_r19_final.png)
+![The routed top after its final stage's second ECO round (runs r20): partition row on the south edge, SRAM bank columns on the north edge, the keep-out inside partition 1](runs/pictures/context_top_r20_final.png)
 
-The design is **not signed off**. The RTL is frozen at 82bbb06 (outlines in `doc/plan.rst`, RTL freeze). Both levels are routed to GDS (runs r16); the top's final stage adds a second ECO round, which routed clean (runs r18, r19). The partition is signed off in every mode with its misses listed: setup -0.604 ns at slow, 2 slew pins, 1 capacitance pin and 8 antenna nets; hold, DRC, LVS, equivalence, gate-level simulation, power and IR drop pass. The r19 top's sign-off (every check but DRC, which ran in a run of its own) passes IR drop (0.670% VDD, 0.65% VSS against 1.1%, from 2.16% and 2.73% in r18) and LVS, with grid, routing, power, placement, gate-level simulation, crossings and the rest; it stays open on functional setup -1.265 ns and hold -1.037 ns at slow, shift setup and hold, capture hold, 31 slew and 23 capacitance pins, clock slew at 3 pins, 11 antenna nets, the shift port budgets, the levels check, size and the read rate. Its verdict read FAIL only on the IR and LVS pending rows, under which nothing fails any more; they are removed. Its DRC, in a run of its own, fails on 4 rules (runs r19). Every miss is in `signoff/pending`; the record is `runs/r19_grid_and_edges.rst`.
+The design is **not signed off**. The RTL is frozen at 82bbb06 (outlines in `doc/plan.rst`, RTL freeze). Both levels are routed to GDS (runs r16); the top's final stage adds a second ECO round, which routed clean (runs r18 to r20). The partition is signed off in every mode with its misses listed: setup -0.604 ns at slow, 2 slew pins, 1 capacitance pin and 8 antenna nets; hold, DRC, LVS, equivalence, gate-level simulation, power and IR drop pass. The r20 top's sign-off (every check but DRC, which ran in a run of its own) reads PARTIAL with no failing check: IR drop (0.479% VDD, 0.566% VSS against 1.1%), LVS, grid, routing, power, placement, gate-level simulation, crossings and the rest pass; it stays open on functional setup -0.641 ns and hold -0.374 ns at slow (-1.265 and -1.037 ns in r19, before each partition's clk pin got a strong driver), shift setup and hold, capture hold, 51 slew and 23 capacitance pins, clock slew at 3 pins, 16 antenna nets, the shift port budgets, the levels check, size and the read rate. Its DRC (the kit's main rules, density not checked), in a run of its own, fails only on its four pending rows, under which nothing fails any more; they are removed (runs r20). Every miss is in `signoff/pending`; the record is `runs/r20_clock_pins_and_wells.rst`.
 
 ## Documents
 
@@ -80,6 +80,13 @@ The design is **not signed off**. The RTL is frozen at 82bbb06 (outlines in `doc
 | stagger, hold-buffer share, keep-out, flat timing on the r19 layouts | see the plan | stagger at least 3.557 ns at fast and 8.313 ns at slow; hold-buffer share 0.25% and 3.42%; keep-out clean: pass; flat timing misses (func slow setup -1.171 ns, hold -0.862 ns; shift slow hold -18.574 ns) | `make layout-checks`, runs r19 | 82bbb06, flow 78bc52e |
 | shift-mode exceptions on the r19 netlists | proof | pass; self-test fails the damaged netlist | `make shift-exceptions-proof`, runs r19 | 82bbb06, flow 78bc52e |
 | top shift workload power and IR drop, r19 (sign-off) | IR at most 1.1% | 17.37 mW at 40 ns; 0.081% on VDD and 0.083% on VSS, pass | `signoff run signoff/context_top_shift.toml --only power,ir`, runs r19 | 82bbb06, flow 78bc52e |
+| top final stage with a strong driver at each partition clk pin, the rows under the SRAMs cut for well spacing and the corrected taps | routed clean | 0 detailed-routing violations after 4 iterations and after the antenna round; 716 cells moved off the cut rows; 2,053 cells new, resized or moved; 16 antenna nets left (sign-off) | `make final-top`, runs r20 | 82bbb06, flow fcec669 |
+| top sign-off of the r20 top, every check but DRC | see the limits | PARTIAL, no failing check; IR 0.479% VDD and 0.566% VSS at 155.53 mW, LVS and 17 more pass; open: func setup -0.641 ns and hold -0.374 ns (slow), -0.192 ns (fast); capture hold -0.374 ns (slow), -0.206 ns (fast); shift setup -4.752 ns and hold -5.626 ns; 51 slew and 23 capacitance pins; clock slew 187.33 ps on 3 pins; antenna 16 nets; sdc; levels; size; equiv; rtl; goals | `signoff run --only` all but drc, runs r20 | 82bbb06, flow fcec669 |
+| top DRC, r20 (sign-off, the kit's main rules) | pass | FAIL only on its four pending rows (NW.b1, TM1.a, TV2.a, TV2.b), under which nothing fails any more; rows removed; density not checked; not run again since | `signoff run --only drc`, runs r20 | 82bbb06, flow fcec669 |
+| top scan shift, routed r20 netlist with extracted delays | every chain shifts | fast: pass, all 44,380 flops; slow: 44,395 measured, one more on 15 chains (shift setup at partition 3's tails), fail | `make scan-shift-sim-top-routed`, runs r20 | 82bbb06, flow fcec669 |
+| stagger, hold-buffer share, keep-out, flat timing on the r20 layouts | see the plan | stagger at least 3.557 ns at fast and 8.301 ns at slow; hold-buffer share 0.25% and 3.42%; keep-out clean: pass; flat timing (func slow setup -0.554 ns, hold +0.037 ns; func fast hold -0.012 ns; capture fast hold -0.092 ns; shift slow hold -18.575 ns) | `make layout-checks`, runs r20 | 82bbb06, flow fcec669 |
+| shift-mode exceptions on the r20 netlists | proof | pass; self-test fails the damaged netlist | `make shift-exceptions-proof`, runs r20 | 82bbb06, flow fcec669 |
+| top shift workload power and IR drop, r20 (sign-off) | IR at most 1.1% | SHIFT_IR | `signoff run signoff/context_top_shift.toml --only power,ir`, runs r20 | 82bbb06, flow fcec669 |
 
 ## Closed and open
 
@@ -101,7 +108,7 @@ routed to GDS with their ECOs, the partition's routed scan shift at slow and
 fast, the hold-buffer share (partition 0.25%, top 2.59%) and the stagger
 (at least 3.556 ns between groups at fast, 8.288 ns at slow) and the keep-out
 on the routed layouts, and gate-level simulation of the routed top, MBIST and TAP runs
-included (runs r16); the top's final stage's second ECO round routed clean, and with it recovery, removal, port skew, fanout, the supply grid (VSS in one piece), routing and the routed top's scan shift at fast pass, with the stagger, hold share and keep-out checks on the new layout, and the top's shift-workload power and IR drop (17.34 mW, 0.267% on VDD and 0.327% on VSS) (runs r18); the top's IR drop in the sustained workload (0.670% on VDD, 0.65% on VSS) and in the shift workload (0.081% and 0.083%) and its LVS, with the grid widened and the partitions' edge strips kept free of top wires in the final stage, and the routed top's scan shift at fast again (runs r19).
+included (runs r16); the top's final stage's second ECO round routed clean, and with it recovery, removal, port skew, fanout, the supply grid (VSS in one piece), routing and the routed top's scan shift at fast pass, with the stagger, hold share and keep-out checks on the new layout, and the top's shift-workload power and IR drop (17.34 mW, 0.267% on VDD and 0.327% on VSS) (runs r18); the top's IR drop in the sustained workload (0.670% on VDD, 0.65% on VSS) and in the shift workload (0.081% and 0.083%) and its LVS, with the grid widened and the partitions' edge strips kept free of top wires in the final stage, and the routed top's scan shift at fast again (runs r19); functional hold into the partitions from -1.037 to -0.374 ns at slow and setup from -1.265 to -0.641 ns, with a strong driver at each partition clk pin, and the top's DRC findings of r19 (NW.b1, TM1.a, TV2.a, TV2.b) gone, by cutting the rows under the SRAMs and correcting the taps (runs r20).
 
 Open, each listed in `signoff/pending` where the command judges it:
 
@@ -121,53 +128,55 @@ Open, each listed in `signoff/pending` where the command judges it:
   The ECO now routes again the nets of cells that its legalization moves;
   that cleared detailed routing (0 violations) but lengthened nets in the
   above register file, and its setup repair reached less than in r14.
-- The top's final stage (runs r18, r19) runs a second ECO round on the
+- The top's final stage (runs r18 to r20) runs a second ECO round on the
   ECO's database: it widens the top supply straps, fills their crossings
   and the tap pads with cuts and adds via stacks on bare rails, lays the
   supply taps again, brings the APB clock's test-mode input forward, delays
-  the scan data pins that miss hold in shift mode (767 pins, 872 cells in
-  r19), buffers SRAM pins, splits the fanout, sizes for setup, keeps top
-  wires out of the partitions' edge strips, and repairs antennas. It routed
-  clean. Functional hold is not repaired there: in r17 its delay cells at
-  the partitions' inputs stopped detailed routing at 90,185 violations.
-- Sign-off of the r19 top (runs r19), every check but DRC:
-  - Functional hold misses at the partitions' engine inputs (-1.037 ns
-    slow, -0.452 ns fast), and capture hold on the same paths. At slow the
-    partitions' registers take the clock about 2 ns after the top's: the
-    clock stage balances them at fast with the clock-tree view, whose clk
-    pin load (126 fF) is well under the routed view's (210 fF), so the last
-    delay cell before each pin drives it with a 1.33 ns slew. The line
-    buffer's responses into the same partitions have only 0.33 to 0.41 ns of
-    setup at slow, so the engine inputs need delay of their own (about 1 ns
-    at slow). That is work for the partition's constraints or the top's
-    clock stage, and reruns the top from synthesis or from its clock tree.
-  - Functional setup -1.265 ns at slow, partition outputs into SRAM
-    addresses.
-  - Shift setup -5.119 ns at partition 3's chain tails: partition 3's
-    registers shift at 44.5 to 45.1 ns at slow (the stagger line, the
+  the scan data pins that miss hold in shift mode (767 pins, 872 cells),
+  buffers SRAM pins, splits the fanout, drives each partition's clk pin
+  with an sg13g2_buf_16, cuts the rows under the SRAMs where their NWell
+  would come too near the SRAM's, sizes for setup, keeps top wires out of
+  the partitions' edge strips, and repairs antennas. It routed clean.
+  Functional hold is not repaired there: in r17 its delay cells at the
+  partitions' inputs stopped detailed routing at 90,185 violations.
+- Sign-off of the r20 top (runs r20), every check but DRC:
+  - Functional hold misses at the partitions' engine inputs (-0.374 ns
+    slow, -0.192 ns fast; 78 and 145 endpoints, 60 and 97 of them into
+    partition 2, whose clk pin is reached 0.2 ns after partition 3's), and
+    capture hold on the same paths. The strong pin drivers took these from
+    -1.037 and -0.452 ns (r19). The line buffer's responses into the
+    partitions now miss setup by up to 0.314 ns at slow, so moving the
+    partitions' clock does not close both: the engine inputs need delay of
+    their own, which belongs in the partition's constraints (the top's real
+    minimum arrival) and reruns the partition and the top after it.
+  - Functional setup -0.641 ns at slow: 560 of 616 endpoints inside the top
+    (bank 1's access index into its response queue registers); partition
+    outputs into SRAM addresses now -0.463 ns (-1.265 ns in r19).
+  - Capture hold also at APB inputs into APB registers under their
+    test-mode clock (presetn, a removal check, -0.206 ns at fast) and 107
+    scan data pins of the APB registers at fast (-0.043 ns).
+  - Shift setup -4.752 ns at partition 3's chain tails: partition 3's
+    registers shift at 44.0 to 44.6 ns at slow (the stagger line, the
     partition's balance cells after its group multiplexer and its own
     tree), after the top's next edge. This is also why the routed scan shift
     at slow measures one flop more on 15 chains; at fast it passes.
   - Shift hold: the engine inputs into the partitions (timed to their own
     group clock, which no scan flop captures while scan_en is high), APB
-    inputs into APB registers' D pins (-0.167 ns), and at fast 107 scan data
-    pins of the APB registers, 0.0004 to 0.045 ns short.
-  - 31 slew and 23 capacitance pins at slow, clock slew at 3 pins, and 11
-    antenna nets.
+    inputs into APB registers' D pins (-0.158 ns), and at fast 102 scan data
+    pins of the APB registers, up to 0.042 ns short.
+  - 51 slew pins at slow (31 in r19; 41 SRAM inputs, after 716 cells moved
+    off the rows under the SRAMs) and 23 capacitance pins, clock slew at 3
+    pins, and 16 antenna nets (11 in r19).
   - The levels check: the partition has no whole run that passes.
   - The shift-mode engine port budgets (`sdc`).
   - Each of these is in `signoff/pending`.
-- DRC of the top (runs r19, the kit's main rules without its extra ones,
-  as a release run of over 10,000 cells does): FAIL on NW.b1 (4, the cell
-  row under each SRAM column's lower edge, 1.555 um from the SRAM's NWell
-  against 1.8 um; a floorplan change), TM1.a (1, a floorplan VSS piece of
-  1.6 um), TV2.a (20) and TV2.b (56), the last two at the north VDD taps,
-  where the round's pad cuts overlap the crossing cuts under them. The taps
-  script was corrected after the run for TM1.a, TV2.a and TV2.b; that
-  correction has not been through a run.
-- Flat timing of the r19 top with its routed partitions misses in every mode
-  at slow (func setup -1.171 ns and hold -0.862 ns, shift hold -18.574 ns)
-  and on hold at fast.
+- DRC of the top (runs r20, the kit's main rules without its extra ones,
+  as a release run of over 10,000 cells does; density not checked): the
+  four rules of r19 no longer fail, and the verdict read FAIL only on their
+  pending rows, now removed. No DRC run of the top has yet said PASS.
+- Flat timing of the r20 top with its routed partitions (reported, not
+  judged): func setup -0.554 ns at slow, hold +0.037 ns at slow and -0.012
+  ns at fast, capture hold -0.092 ns at fast, shift hold -18.575 ns at slow.
 - Both levels are over their planned area.
 
 Weaknesses found and not covered by a bench test:
