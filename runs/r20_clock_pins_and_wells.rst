@@ -46,7 +46,7 @@ Changes
 The stage's run
 ---------------
 
-``make final-top NUM_CORES=8``, 05:05 to 06:07 (62 minutes). Sign-off's
+``make final-top NUM_CORES=8``, 04:56 to 06:07 (72 minutes). Sign-off's
 extraction of the ECO's database was reused: its stamp key takes in the
 sign-off configuration, which changed since (3e6b07c, ``[decks]
 extra_rules = false``, a DRC setting) in no way that touches extraction;
@@ -124,12 +124,36 @@ check fails outside its pending rows::
   to their own group clock; 4 APB-input D pins; at fast 102 scan data pins
   of the APB registers (up to 0.042 ns short) and 7 APB-side D pins.
 
+*Read by partition* (functional mode, worst slack of the paths into and out
+of each partition, from ``timing/func/CORNER/sta.tsv``)::
+
+   slow         setup into (responses)   hold into (engine inputs)   setup out (SRAM B_ADDR)
+   partition 0  -0.314                   -0.088                      +0.148
+   partition 1  -0.043                   -0.129                      -0.463
+   partition 2  -0.034                   -0.374                      -0.078
+   partition 3  -0.035                   -0.170                      +0.204
+   fast                                  hold into                   hold out
+   partition 0                           -0.058                      +0.361
+   partition 1                           -0.085                      +0.363
+   partition 2                           -0.192                      +0.440
+   partition 3                           -0.119                      +0.190
+
+In each partition the sum of setup into it and hold into it at slow is
+negative (-0.40, -0.17, -0.41 and -0.21 ns): no placement of a partition's
+clock closes both. The engine inputs need delay of their own, and the
+responses more setup room, as r19's probe read.
+
 Against r19: functional setup from -1.265 to -0.641 ns, functional hold
 at slow from -1.037 to -0.374 ns (733 to 78 endpoints), at fast from
 -0.452 to -0.192 ns; the partitions' clock now comes earlier, as the r19
 probe gave. IR drop fell further (0.479% and 0.566%). Slew pins at slow
 rose from 31 to 51, after 716 cells moved off the rows under the SRAMs
 and their nets were laid again; antenna nets rose from 11 to 16.
+
+The shift configuration (``signoff run signoff/context_top_shift.toml
+--only power,ir -j 2``, 08:28 to 09:04): 17.39 mW on the shift workload at
+40 ns; IR drop 0.071% on VDD and 0.078% on VSS, pass (r19: 0.081% and
+0.083%).
 
 DRC of the r20 top
 ------------------
@@ -157,7 +181,7 @@ PASS.
 Own checks on the r20 top
 -------------------------
 
-``make layout-checks NUM_CORES=4`` (06:12 to 06:58): 11 passed, 0 failed:
+``make layout-checks NUM_CORES=4`` (06:12 to 06:41): 11 passed, 0 failed:
 
 - hold-buffer share: partition 0.25%, top 3.42% (limit 8%);
 - stagger at least 3.557 ns at fast (partition 2 to 3; r19 3.557 ns,
@@ -176,7 +200,7 @@ Flat timing (reported, not judged by the script), against r19::
    capture slow hold -0.075     -0.862
    capture fast hold -0.092     -0.296
 
-``make scan-shift-sim-top-routed`` (07:00 to 07:57; partition first: 16
+``make scan-shift-sim-top-routed`` (06:59 to 07:57; partition first: 16
 chains of 500 at slow and fast, pass; self-test pass):
 
 - slow: fail, as in r19: all 16 chains shift and compare, but they add up to
@@ -187,3 +211,9 @@ chains of 500 at slow and fast, pass; self-test pass):
 ``make shift-exceptions-proof`` (07:59 to 08:01): pass (504 request start
 pins: 96 SRAM port B, 128 clock gate and 7,513 scan flop D endpoints; 460
 response endpoints), and its self-test fails the damaged netlist.
+
+CI
+--
+
+CI on a clean clone with an empty HOME passed at fcec669, 08:28 to 08:49
+(21 minutes), beside DRC and the shift workload's power run.

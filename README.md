@@ -86,7 +86,7 @@ The design is **not signed off**. The RTL is frozen at 82bbb06 (outlines in `doc
 | top scan shift, routed r20 netlist with extracted delays | every chain shifts | fast: pass, all 44,380 flops; slow: 44,395 measured, one more on 15 chains (shift setup at partition 3's tails), fail | `make scan-shift-sim-top-routed`, runs r20 | 82bbb06, flow fcec669 |
 | stagger, hold-buffer share, keep-out, flat timing on the r20 layouts | see the plan | stagger at least 3.557 ns at fast and 8.301 ns at slow; hold-buffer share 0.25% and 3.42%; keep-out clean: pass; flat timing (func slow setup -0.554 ns, hold +0.037 ns; func fast hold -0.012 ns; capture fast hold -0.092 ns; shift slow hold -18.575 ns) | `make layout-checks`, runs r20 | 82bbb06, flow fcec669 |
 | shift-mode exceptions on the r20 netlists | proof | pass; self-test fails the damaged netlist | `make shift-exceptions-proof`, runs r20 | 82bbb06, flow fcec669 |
-| top shift workload power and IR drop, r20 (sign-off) | IR at most 1.1% | SHIFT_IR | `signoff run signoff/context_top_shift.toml --only power,ir`, runs r20 | 82bbb06, flow fcec669 |
+| top shift workload power and IR drop, r20 (sign-off) | IR at most 1.1% | 17.39 mW at 40 ns; 0.071% on VDD and 0.078% on VSS, pass | `signoff run signoff/context_top_shift.toml --only power,ir`, runs r20 | 82bbb06, flow fcec669 |
 
 ## Closed and open
 
