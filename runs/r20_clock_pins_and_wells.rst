@@ -65,7 +65,10 @@ a clean checkout extracts again. ``mend.tcl`` (``reports/mend.txt``)::
    nets left in routing violation: 0 (5_6_mend_drc_antenna_1.rpt); antenna nets: 16
 
 (In r19 the same estimate after setup repair read setup -1.488 ns and hold
--1.033 ns.) Legalization moved cells 22,281 um in all, 57 um at most.
+-1.033 ns.) The line's count of cells "moved beside their drivers" takes in
+the 716 cells moved off the cut rows, which the script keeps in the same
+list; one cell was moved beside its driver, as in r19. The wording is left
+for the next change of ``mend.tcl``. Legalization moved cells 22,281 um in all, 57 um at most.
 Detailed routing, violations after each iteration::
 
    after the round:         16,207   2,059   1,781   10   0
@@ -115,8 +118,8 @@ check fails outside its pending rows::
   cells (partition 3's at 3.833 ns), and the routed view's hold time there
   is 1.394 ns.
 - Capture hold: the same engine inputs, and, under the APB registers'
-  test-mode clock, 5 APB inputs (presetn into the APB reset synchronizer,
-  a removal check, -0.206 ns at fast; -0.280 ns at slow), 107 scan data
+  test-mode clock, 5 APB inputs (presetn into the D pin of the APB reset
+  synchronizer's first stage, -0.206 ns at fast; -0.280 ns at slow), 107 scan data
   pins of the APB registers at fast (-0.043 ns) and a few APB-side
   register and synchronizer D pins (-0.040 ns). In r19 these lay behind the
   engine inputs' -0.45 ns.

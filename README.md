@@ -153,7 +153,8 @@ Open, each listed in `signoff/pending` where the command judges it:
     (bank 1's access index into its response queue registers); partition
     outputs into SRAM addresses now -0.463 ns (-1.265 ns in r19).
   - Capture hold also at APB inputs into APB registers under their
-    test-mode clock (presetn, a removal check, -0.206 ns at fast) and 107
+    test-mode clock (presetn into the APB reset synchronizer's first
+    stage, -0.206 ns at fast) and 107
     scan data pins of the APB registers at fast (-0.043 ns).
   - Shift setup -4.752 ns at partition 3's chain tails: partition 3's
     registers shift at 44.0 to 44.6 ns at slow (the stagger line, the
