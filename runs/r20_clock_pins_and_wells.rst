@@ -111,7 +111,11 @@ check fails outside its pending rows::
   registers), 37 top registers into SRAM A pins (-0.271 ns), 11 partition
   outputs into SRAM ``B_ADDR`` (-0.463 ns; -1.265 ns in r19) and 8
   responses into the partitions (-0.314 ns). The round repairs setup by
-  sizing and pin swaps only.
+  sizing and pin swaps only. The worst path (``setup.rpt``) runs 5.9 ns
+  of logic and fanout buffers from the register's clock pin and ends
+  through a hold cell of an earlier hold repair (``hold32597``, a
+  ``dlygate4sd3_1``, 0.72 ns at slow) ahead of the entry register. Whether
+  that register's hold allows a smaller delay there was not read.
 - Functional hold: only engine inputs into the partitions at slow and
   typical; at fast also 2 responses into partition 1 (-0.020 ns). The worst
   is partition 2's: its clk pin is reached at 4.039 ns at slow through five
