@@ -131,6 +131,20 @@ check fails outside its pending rows::
   to their own group clock; 4 APB-input D pins; at fast 102 scan data pins
   of the APB registers (up to 0.042 ns short) and 7 APB-side D pins.
 
+*A probe after sign-off* (a scratch OpenROAD session on sign-off's layout
+and slow extraction with the routed views and the functional constraints,
+not a flow change) listed the worst path of each of the 616 setup-failing
+endpoints at slow: 558 end at register D pins, 42 at SRAM pins, 2 at
+scan data pins and the rest at partition pins; 606 lie in the line
+buffer. Only 43 of those paths carry a delay cell (26 distinct cells), so
+hold cells are not the main cause of the setup misses. The 2 scan data
+pins (``u_apb_registers.apb_prdata[14]`` and ``[23]``, -0.43 and -0.41
+ns) are timed in functional mode through this round's scan delay chains,
+whose length is capped by shift setup only. The companion session at fast,
+which was to read the hold slack through those 26 cells, printed nothing
+after its start for 35 minutes and was ended by its id; the cause was not
+read.
+
 *Read by partition* (functional mode, worst slack of the paths into and out
 of each partition, from ``timing/func/CORNER/sta.tsv``)::
 
