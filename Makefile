@@ -101,9 +101,10 @@ $$(call stamp,$(1),eco,%): $$(call stamp,$(1),route,$$($(1)_route_hash))
 # A level with flow/LEVEL/final runs a second ECO round on the ECO's database ahead of finishing, with the views
 # that its sign-off reads ($(1)_final_views): taps.tcl lays the supply taps again (5_5_taps.odb), sign-off extracts
 # the ECO's database, apb_clock.tcl brings the APB registers' test-mode clock level with the core's (5_5_clock.odb),
-# shift_holds.tcl lists the scan data pins that miss hold in shift mode, and mend.tcl repairs them, the electrical
-# limits and the functional misses and routes what changed (5_6_mend.odb), which becomes the routed database that
-# finishing reads.
+# shift_holds.tcl lists the scan data pins and D pins that miss hold in shift mode and, in a second session, in
+# capture mode, and mend.tcl repairs them, the engine inputs' functional hold, the electrical limits and the
+# functional setup misses and routes what changed (5_6_mend.odb), which becomes the routed database that finishing
+# reads.
 # Sign-off's extraction of the ECO's database takes about 47 minutes at the top. It is kept under its own stamp, the
 # ECO's hash with the sign-off configuration's, so that a change of the round's scripts alone does not repeat it.
 $(1)_final_parasitics_key := $$(shell { echo $$($(1)_eco_hash); sha1sum signoff/$(1).toml signoff/$(1).limits.toml; } | sha1sum | cut -c1-16)
@@ -117,8 +118,10 @@ $$(call stamp,$(1),final,%): $$(call stamp,$(1),eco,$$($(1)_eco_hash)) $($(1)_fi
 	        && touch $(BUILD)/$(1)/stamps/final_parasitics-$$($(1)_final_parasitics_key); }; } \
 	    && FINAL_PARASITICS=$(BUILD)/$(1)/final_parasitics/parasitics \
 	      $$(call orfs_script,$(1),flow/$(1)/final/apb_clock.tcl,5_5_clock) $($(1)_final_views) \
-	    && FINAL_PARASITICS=$(BUILD)/$(1)/final_parasitics/parasitics \
+	    && HOLD_MODE=shift FINAL_PARASITICS=$(BUILD)/$(1)/final_parasitics/parasitics \
 	      $$(call orfs_script,$(1),flow/$(1)/final/shift_holds.tcl,5_5_shift_holds) $($(1)_final_views) \
+	    && HOLD_MODE=capture FINAL_PARASITICS=$(BUILD)/$(1)/final_parasitics/parasitics \
+	      $$(call orfs_script,$(1),flow/$(1)/final/shift_holds.tcl,5_5_capture_holds) $($(1)_final_views) \
 	    && FINAL_PARASITICS=$(BUILD)/$(1)/final_parasitics/parasitics \
 	      $$(call orfs_script,$(1),flow/$(1)/final/mend.tcl,5_6_mend) $($(1)_final_views) \
 	    && cp $(BUILD)/$(1)/results/5_6_mend.odb $(BUILD)/$(1)/results/5_route.odb,)

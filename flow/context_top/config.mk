@@ -101,12 +101,18 @@ export SKIP_INCREMENTAL_REPAIR = 1
 
 # FINISHING
 # Ahead of finishing, a second ECO round (flow/context_top/final) lays the supply taps again over straps that reach the
-# edge, lists the scan data pins below SHIFT_HOLD_MARGIN ns of hold in shift mode, delays them, repairs the functional
+# edge, lists the scan data pins and D pins below SHIFT_HOLD_MARGIN ns of hold in shift and capture modes, delays them,
+# delays the engine inputs short of functional hold, repairs the functional
 # misses that sign-off's views show with the ECO's margins, and routes what changed. With the taps of runs r16, the
 # flow's drop analysis of VSS had stopped the final report (PSM-0069), and it was left out; it runs again on both nets.
 # The margin is read on the ECO's extraction, before the round's own routing: with 0.05 ns, timing of the r18 top
 # in shift mode at fast left about 120 scan data pins 0.001 to 0.034 ns short of hold after that routing, so 0.10.
 export SHIFT_HOLD_MARGIN = 0.10
+# The round also gives each engine input into a partition below ENGINE_HOLD_MARGIN ns of functional hold at slow or
+# fast one delay cell. A probe of runs r21 read, with the cell that 0.08 asks for on each of the 246 engine inputs
+# then below 0.05 ns, hold of 0.185 ns or more at slow and 0.048 ns or more at fast, and setup of 0.069 ns or more at
+# slow (placement estimates for the new nets).
+export ENGINE_HOLD_MARGIN = 0.08
 
 # ECO
 # Margins of the repair on the routed database (flow/eco/eco.tcl).

@@ -12,10 +12,13 @@
 # In shift mode, 131 scan data pins missed hold (flow/context_top/final/shift_holds.tcl lists them).
 #
 # The round:
-# - each scan data pin in REPORTS_DIR/5_5_shift_holds.txt gets a chain of delay cells of its own, long enough for the
-#   worse of its two corners, and no longer than its shift setup slack allows;
-# - functional setup is repaired by sizing and pin swaps, as sign-off times it; functional hold is not repaired here
-#   (see FUNCTIONAL SETUP below);
+# - each pin in REPORTS_DIR/5_5_shift_holds.txt and REPORTS_DIR/5_5_capture_holds.txt (scan data pins, and D pins
+#   that miss hold in those modes) gets a chain of delay cells of its own, long enough for the worse of its two
+#   corners, and no longer than its setup slack in those modes and in functional mode allows;
+# - each engine input into a partition that is short of functional hold gets one delay cell beside its port buffer
+#   (see PLANS: ENGINE INPUTS INTO THE PARTITIONS below);
+# - functional setup is repaired by sizing and pin swaps, as sign-off times it; functional hold is not repaired
+#   elsewhere (see FUNCTIONAL SETUP below);
 # - a net that the ECO's detailed routing left in violation (REPORTS_DIR/5_4_eco_drc.rpt) is laid again, after each
 #   hold or delay buffer that it drives moves to the legal site nearest its driver: in runs r16 one net ran from a
 #   south-edge input buffer to a hold buffer 64 um east of it in the port band under partition 0, which the router
@@ -130,6 +133,171 @@ proc sta_pin {name} {
 # Pins over the capacitance and slew limits, read from the extraction before any edit.
 set electrical_pins [lsort -unique [concat [violators -max_capacitance] [violators -max_slew]]]
 
+# PLANS: SCAN DATA PINS AND OTHER D PINS
+# One sg13g2_dlygate4sd3_1 gives about 0.53 ns at slow and 0.24 ns at fast into a small load (the kit's Liberty);
+# 0.50 and 0.22 are counted, so that a chain errs long. The pins are those of REPORTS_DIR/5_5_shift_holds.txt and
+# REPORTS_DIR/5_5_capture_holds.txt (flow/context_top/final/shift_holds.tcl); a pin in both takes its worse slack at
+# each corner. A chain's length is capped where the pin's setup slack at slow in shift or capture mode, less 1 ns,
+# would be used up, and where its setup slack at slow in functional mode, less ECO_SETUP_MARGIN, would be: in sign-off
+# of runs r20 two APB scan data pins (apb_prdata[14] and [23]) missed functional setup by 0.43 ns through chains that
+# only the shift-mode cap had bounded.
+set delay_master sg13g2_dlygate4sd3_1
+set per_cell {slow 0.50 fast 0.22}
+# The scan data pins by name, found as flow/context_top/final/shift_holds.tcl finds them: names with brackets and
+# slashes don't serve as get_pins patterns.
+set scan_pins [dict create]
+foreach inst [get_cells *] {
+  set master [get_property $inst ref_name]
+  if {[string match sg13g2_sdf* $master]} {
+    set found [get_pins -of_objects $inst -filter "lib_pin_name == SCD"]
+  } elseif {[string match sg13g2_dll* $master] && [string match *u_lockup* [get_full_name $inst]]} {
+    set found [get_pins -of_objects $inst -filter "lib_pin_name == D"]
+  } elseif {$master eq "context_partition"} {
+    set found [get_pins -of_objects $inst -filter "lib_pin_name =~ scan_in*"]
+  } else {
+    continue
+  }
+  foreach pin $found {
+    dict set scan_pins [get_full_name $pin] $pin
+  }
+}
+# Each listed pin: its worst hold slack at each corner, its least setup slack at slow in the listing modes, its kind.
+set listed [dict create]
+foreach mode {shift capture} {
+  set hold_list $::env(REPORTS_DIR)/5_5_${mode}_holds.txt
+  if {![file exists $hold_list]} {
+    error "no list of $mode-mode holds $hold_list"
+  }
+  set channel [open $hold_list]
+  foreach line [split [read $channel] "\n"] {
+    if {$line eq "" || [string index $line 0] eq "#"} continue
+    if {[llength $line] != 5} {
+      error "$hold_list: unparsed line '$line'"
+    }
+    lassign $line pin_name slow fast setup kind
+    if {$kind eq "scan"} {
+      if {![dict exists $scan_pins $pin_name]} {
+        error "$hold_list names pin $pin_name, which is no scan data pin of the design"
+      }
+      set pin [dict get $scan_pins $pin_name]
+    } elseif {$kind eq "data"} {
+      set pin [sta_pin $pin_name]
+      set iterm [sta::sta_to_db_pin $pin]
+      if {$iterm eq "NULL" || [[$iterm getMTerm] getName] ne "D" || [[[$iterm getInst] getMaster] isBlock]} {
+        error "$hold_list names pin $pin_name, which is no D pin of a top cell"
+      }
+    } else {
+      error "$hold_list: kind '$kind' of $pin_name is neither scan nor data"
+    }
+    if {![dict exists $listed $pin_name]} {
+      dict set listed $pin_name [dict create pin $pin slow - fast - setup - kind $kind modes {}]
+    }
+    set entry [dict get $listed $pin_name]
+    foreach key {slow fast setup} value [list $slow $fast $setup] {
+      if {$value eq "-"} continue
+      set old [dict get $entry $key]
+      dict set entry $key [expr {$old eq "-" ? $value : min($old, $value)}]
+    }
+    dict lappend entry modes $mode
+    dict set listed $pin_name $entry
+  }
+  close $channel
+}
+# Functional setup slack at slow of the listed pins, on the extraction.
+set func_setup [dict create]
+set listed_pins [lmap {name entry} $listed {dict get $entry pin}]
+if {[llength $listed_pins] > 0} {
+  foreach end [sta::find_timing_paths -path_delay max -to $listed_pins -group_path_count 10000000 \
+                 -endpoint_path_count 1 -corner slow] {
+    dict set func_setup [get_full_name [$end pin]] [expr {[$end slack] * 1e9}]
+  }
+}
+# PLANS: ENGINE INPUTS INTO THE PARTITIONS
+# Sign-off of runs r20 read functional hold into the partitions at -0.374 ns at slow and -0.192 ns at fast, all of it
+# engine inputs (eng_*), with those pins' setup slack at slow 0.25 ns or more. The top's port buffer (an
+# sg13g2_buf_1 in the port band, 8 to 27 um from the partition's pin) drives each of them. The fix that the plan's
+# budgets ask for lies inside the partition (its constraints would give the top's real minimum arrival); until the
+# partition is built again, each engine input below ENGINE_HOLD_MARGIN ns of hold at slow or fast takes one delay cell
+# at the top, beside its port buffer, from the setup room that the routed partition leaves on its pins.
+# The cell is the smallest of sg13g2_dlygate4sd1_1, sd2_1 and sd3_1 whose hold gain covers the need at both corners,
+# and sd3_1 where none does. The gains counted are the least that a probe read on each kind of cell (runs r21): a timer
+# session on the r20 clock-step database, with the partition clock pin drivers as below and one cell of a kind at
+# each of the 246 engine inputs then below 0.05 ns, placement estimates for the new nets and the extraction for the
+# rest; sd3_1 took u_partition2/eng_wb_by[2] from 0.961 to 0.004 ns of setup, so the smallest cell that serves is
+# taken, and FUNCTIONAL SETUP below steps a cell down where setup falls under ECO_SETUP_MARGIN.
+# The slack is read on the extraction, with each partition's clock pin driver made an sg13g2_buf_16 for the reading,
+# as PARTITION CLOCK PIN DRIVERS below makes it, and set back, so that the database is unchanged here.
+set engine_cells {
+  sg13g2_dlygate4sd1_1 0.197 0.082
+  sg13g2_dlygate4sd2_1 0.271 0.118
+  sg13g2_dlygate4sd3_1 0.541 0.236
+}
+set swapped {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "context_partition"} continue
+  set net [[$inst findITerm clk] getNet]
+  if {$net eq "NULL" || [net_driver $net] eq ""} {
+    error "nothing drives [$inst getName]/clk"
+  }
+  set cell [[net_driver $net] getInst]
+  lappend swapped $cell [[$cell getMaster] getName]
+  $cell swapMaster [[ord::get_db] findMaster sg13g2_buf_16]
+}
+set engine_pins {}
+foreach inst [get_cells *] {
+  if {[get_property $inst ref_name] ne "context_partition"} continue
+  foreach pin [get_pins -of_objects $inst -filter "direction == input"] {
+    if {[string match eng_* [get_property $pin lib_pin_name]]} {
+      lappend engine_pins $pin
+    }
+  }
+}
+if {[llength $engine_pins] != 660} {
+  error "found [llength $engine_pins] engine inputs on the partitions, not 660"
+}
+set engine_slack [dict create]
+foreach corner {slow fast} {
+  foreach end [sta::find_timing_paths -path_delay min -to $engine_pins -group_path_count 10000000 \
+                 -endpoint_path_count 1 -slack_max 1e30 -corner $corner] {
+    dict set engine_slack [get_full_name [$end pin]] $corner [expr {[$end slack] * 1e9}]
+  }
+}
+foreach end [sta::find_timing_paths -path_delay max -to $engine_pins -group_path_count 10000000 \
+               -endpoint_path_count 1 -slack_max 1e30 -corner slow] {
+  dict set engine_slack [get_full_name [$end pin]] setup [expr {[$end slack] * 1e9}]
+}
+foreach {cell master} $swapped {
+  $cell swapMaster [[ord::get_db] findMaster $master]
+}
+set engine_plan {}
+set engine_worst {slow 1e30 fast 1e30}
+foreach pin $engine_pins {
+  set name [get_full_name $pin]
+  if {![dict exists $engine_slack $name slow] || ![dict exists $engine_slack $name fast]} {
+    error "no hold path ends at $name"
+  }
+  set slow [dict get $engine_slack $name slow]
+  set fast [dict get $engine_slack $name fast]
+  dict set engine_worst slow [expr {min([dict get $engine_worst slow], $slow)}]
+  dict set engine_worst fast [expr {min([dict get $engine_worst fast], $fast)}]
+  if {$slow >= $::env(ENGINE_HOLD_MARGIN) && $fast >= $::env(ENGINE_HOLD_MARGIN)} continue
+  set choice ""
+  foreach {master gain_slow gain_fast} $engine_cells {
+    if {$gain_slow >= $::env(ENGINE_HOLD_MARGIN) - $slow && $gain_fast >= $::env(ENGINE_HOLD_MARGIN) - $fast} {
+      set choice $master
+      break
+    }
+  }
+  if {$choice eq ""} {
+    set choice sg13g2_dlygate4sd3_1
+  }
+  lappend engine_plan [list $pin $choice $slow $fast [expr {[dict exists $engine_slack $name setup] ? \
+    [dict get $engine_slack $name setup] : "-"}]]
+}
+puts $report [format "engine inputs before the round: hold %.3f ns at slow, %.3f ns at fast; %d of %d below %.2f ns" \
+  [dict get $engine_worst slow] [dict get $engine_worst fast] [llength $engine_plan] [llength $engine_pins] \
+  $::env(ENGINE_HOLD_MARGIN)]
+
 set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
@@ -162,55 +330,37 @@ foreach line [split [read $channel] "\n"] {
 }
 close $channel
 
-# SCAN DATA PINS: DELAY CHAINS
-# One sg13g2_dlygate4sd3_1 gives about 0.53 ns at slow and 0.24 ns at fast into a small load (the kit's Liberty);
-# 0.50 and 0.22 are counted, so that a chain errs long. Its length is capped where the pin's shift setup slack at
-# slow, less 1 ns, would be used up.
-set delay_master sg13g2_dlygate4sd3_1
-set per_cell {slow 0.50 fast 0.22}
-set hold_list $::env(REPORTS_DIR)/5_5_shift_holds.txt
-if {![file exists $hold_list]} {
-  error "no list of shift-mode holds $hold_list"
-}
-# The scan data pins by name, found as flow/context_top/final/shift_holds.tcl finds them: names with brackets and
-# slashes don't serve as get_pins patterns.
-set scan_pins [dict create]
-foreach inst [get_cells *] {
-  set master [get_property $inst ref_name]
-  if {[string match sg13g2_sdf* $master]} {
-    set found [get_pins -of_objects $inst -filter "lib_pin_name == SCD"]
-  } elseif {[string match sg13g2_dll* $master] && [string match *u_lockup* [get_full_name $inst]]} {
-    set found [get_pins -of_objects $inst -filter "lib_pin_name == D"]
-  } elseif {$master eq "context_partition"} {
-    set found [get_pins -of_objects $inst -filter "lib_pin_name =~ scan_in*"]
-  } else {
-    continue
-  }
-  foreach pin $found {
-    dict set scan_pins [get_full_name $pin] $pin
-  }
-}
+# SCAN DATA PINS AND OTHER D PINS: DELAY CHAINS
+# The pins listed under PLANS above, each with a chain of sg13g2_dlygate4sd3_1 cells of its own beside the pin.
 set chains 0
 set delay_cells 0
 set capped 0
-set channel [open $hold_list]
-foreach line [split [read $channel] "\n"] {
-  if {$line eq "" || [string index $line 0] eq "#"} continue
-  lassign $line pin_name slow fast setup
-  if {![dict exists $scan_pins $pin_name]} {
-    error "$hold_list names pin $pin_name, which is no scan data pin of the design"
-  }
-  set pin [dict get $scan_pins $pin_name]
+set kind_chains {scan 0 data 0}
+dict for {pin_name entry} $listed {
+  set pin [dict get $entry pin]
   set cells 0
-  foreach corner {slow fast} slack [list $slow $fast] {
+  foreach corner {slow fast} {
+    set slack [dict get $entry $corner]
     if {$slack eq "-"} continue
     set need [expr {int(ceil(($::env(SHIFT_HOLD_MARGIN) - $slack) / [dict get $per_cell $corner]))}]
     set cells [expr {max($cells, $need)}]
   }
+  set setup [dict get $entry setup]
   if {$setup ne "-"} {
     set room [expr {int(floor(($setup - 1.0) / 0.6))}]
     if {$cells > $room} {
-      puts $report "capped: $pin_name needs $cells delay cells, its shift setup slack of $setup ns allows $room"
+      puts $report "capped: $pin_name needs $cells delay cells, its setup slack of $setup ns in\
+        [join [dict get $entry modes] { and }] mode allows $room"
+      set cells [expr {max($room, 0)}]
+      incr capped
+    }
+  }
+  if {[dict exists $func_setup $pin_name]} {
+    set slack [dict get $func_setup $pin_name]
+    set room [expr {int(floor(($slack - $::env(ECO_SETUP_MARGIN)) / 0.6))}]
+    if {$cells > $room} {
+      puts $report [format "capped: %s needs %d delay cells, its functional setup slack of %.3f ns allows %d" \
+        $pin_name $cells $slack $room]
       set cells [expr {max($room, 0)}]
       incr capped
     }
@@ -240,10 +390,12 @@ foreach line [split [read $channel] "\n"] {
     incr delay_cells
   }
   incr chains
+  dict incr kind_chains [dict get $entry kind]
 }
-close $channel
-utl::info FLW 982 "Shift-mode holds: $chains scan data pins got $delay_cells delay cells; $capped chains capped by shift setup."
-puts $report "shift-mode holds: $chains scan data pins got $delay_cells delay cells; $capped chains capped by shift setup"
+utl::info FLW 982 "Shift and capture-mode holds: $chains pins ([dict get $kind_chains scan] scan data pins,\
+  [dict get $kind_chains data] other D pins) got $delay_cells delay cells; $capped caps by setup."
+puts $report "shift and capture-mode holds: $chains pins ([dict get $kind_chains scan] scan data pins,\
+  [dict get $kind_chains data] other D pins) got $delay_cells delay cells; $capped caps by setup"
 
 # ELECTRICAL LIMITS AT MACRO PINS, AND FANOUT
 # Sign-off of runs r16 read SRAM outputs over their 64 fF limit (B_DOUT driving up to 334 fF), SRAM inputs over their
@@ -399,18 +551,95 @@ if {$partitions != 4} {
 }
 utl::info FLW 990 "Partition clock pins: $pin_drivers drivers became sg13g2_buf_16."
 
+# ENGINE INPUTS INTO THE PARTITIONS: DELAY CELLS
+# Each engine input planned above (PLANS: ENGINE INPUTS INTO THE PARTITIONS) takes its cell beside its port buffer.
+set engine_inserted {}
+set engine_index 0
+foreach item $engine_plan {
+  lassign $item pin master slow fast setup
+  set iterm [sta::sta_to_db_pin $pin]
+  set net [$iterm getNet]
+  set driver [net_driver $net]
+  if {$driver eq "" || [[[$driver getInst] getMaster] isBlock]} {
+    error "[get_full_name $pin] has no driving top cell"
+  }
+  lassign [[$driver getInst] getLocation] dx dy
+  dict set relay [$net getName] $net
+  insert_buffer -buffer_cell $master -load_pins [list $pin] -location [list [microns $dx] [microns $dy]] \
+    -buffer_name mend_engine_delay_$engine_index -net_name mend_engine_net_$engine_index
+  set cell [net_driver [$iterm getNet]]
+  if {$cell eq "" || [[[$cell getInst] getMaster] getName] ne $master} {
+    error "no $master drives [get_full_name $pin] after its insertion"
+  }
+  lappend engine_inserted [list $pin [$cell getInst]]
+  incr engine_index
+}
+set engine_by_cell [dict create]
+foreach item $engine_plan {
+  dict incr engine_by_cell [lindex $item 1]
+}
+utl::info FLW 992 "Engine inputs: $engine_index delay cells ([join [lmap {k v} $engine_by_cell {list $v $k}] {, }])."
+puts $report "engine inputs: $engine_index delay cells ([join [lmap {k v} $engine_by_cell {list $v $k}] {, }])"
+
 # FUNCTIONAL SETUP
 # As in the ECO stage: setup by sizing and pin swaps only, since new buffers were legalized away from where repair had
 # placed them (runs r14). Sizes keep their footprint, so no resized cell moves.
-# Functional hold is not repaired. Its misses are the partitions' inputs (engine inputs and line-buffer responses):
-# each partition's clock, balanced at fast by the clock stage, reaches its registers about 1 ns after the top's
-# registers at slow, and hold repair answers with delay cells on such inputs, next to the partitions' pins in the
-# port band (as in runs r15). In the first run of this round (runs r17) hold repair added 0.3% of cell area; the
-# round changed 2,298 cells, about 1,400 more than its other edits account for, and legalization moved them 58 um on
-# average (134,476 um in all). The detailed route that followed stopped converging at 90,185 violations, 71,888 of
-# them Metal5 shorts. The misses stay for sign-off to read.
+# Functional hold is repaired only at the engine inputs (above), the scan data pins and the listed D pins. General
+# hold repair answers with delay cells wherever it finds a miss: in the first run of this round (runs r17) it added
+# 0.3% of cell area; the round changed 2,298 cells, about 1,400 more than its other edits account for, and
+# legalization moved them 58 um on average (134,476 um in all). The detailed route that followed stopped converging
+# at 90,185 violations, 71,888 of them Metal5 shorts.
+# Before the repair, each engine input's delay cell is read again with the new nets estimated: a pin under
+# ECO_SETUP_MARGIN ns of setup at slow has its cell stepped down one kind, and a pin still short of hold at either
+# corner with 0.3 ns of setup or more has it stepped up one kind.
 estimate_parasitics -placement
 read_extraction
+set kinds [lmap {master gain_slow gain_fast} $engine_cells {set master}]
+set engine_pins_inserted [lmap item $engine_inserted {lindex $item 0}]
+set after [dict create]
+if {[llength $engine_pins_inserted] > 0} {
+  foreach corner {slow fast} {
+    foreach end [sta::find_timing_paths -path_delay min -to $engine_pins_inserted -group_path_count 10000000 \
+                   -endpoint_path_count 1 -slack_max 1e30 -corner $corner] {
+      dict set after [get_full_name [$end pin]] $corner [expr {[$end slack] * 1e9}]
+    }
+  }
+  foreach end [sta::find_timing_paths -path_delay max -to $engine_pins_inserted -group_path_count 10000000 \
+                 -endpoint_path_count 1 -slack_max 1e30 -corner slow] {
+    dict set after [get_full_name [$end pin]] setup [expr {[$end slack] * 1e9}]
+  }
+}
+set stepped_down 0
+set stepped_up 0
+set worst {slow 1e30 fast 1e30 setup 1e30}
+foreach item $engine_inserted {
+  lassign $item pin cell
+  set name [get_full_name $pin]
+  foreach key {slow fast setup} {
+    if {![dict exists $after $name $key]} {
+      error "no [expr {$key eq "setup" ? "setup" : "hold at $key"}] path ends at $name after its delay cell"
+    }
+    dict set worst $key [expr {min([dict get $worst $key], [dict get $after $name $key])}]
+  }
+  set index [lsearch -exact $kinds [[$cell getMaster] getName]]
+  if {[dict get $after $name setup] < $::env(ECO_SETUP_MARGIN) && $index > 0} {
+    $cell swapMaster [[ord::get_db] findMaster [lindex $kinds [expr {$index - 1}]]]
+    puts $report [format "engine input %s: setup %.3f ns, %s steps down" $name [dict get $after $name setup] \
+      [[$cell getMaster] getName]]
+    incr stepped_down
+  } elseif {min([dict get $after $name slow], [dict get $after $name fast]) < 0 && [dict get $after $name setup] >= 0.3
+            && $index < [llength $kinds] - 1} {
+    $cell swapMaster [[ord::get_db] findMaster [lindex $kinds [expr {$index + 1}]]]
+    puts $report [format "engine input %s: hold %.3f ns at slow, %.3f ns at fast, %s steps up" $name \
+      [dict get $after $name slow] [dict get $after $name fast] [[$cell getMaster] getName]]
+    incr stepped_up
+  }
+}
+if {[llength $engine_inserted] > 0} {
+  puts $report [format "engine inputs with their delay cells, estimated: hold %.3f ns at slow, %.3f ns at fast, setup\
+    %.3f ns at slow; %d cells stepped down, %d up" [dict get $worst slow] [dict get $worst fast] [dict get $worst setup] \
+    $stepped_down $stepped_up]
+}
 repair_timing -setup -skip_last_gasp -skip_buffer_removal -skip_buffering -match_cell_footprint -repair_tns 100 \
   -setup_margin $::env(ECO_SETUP_MARGIN) -max_passes 10000 -verbose
 slack_line "after setup repair, placement estimates for new nets"
@@ -675,10 +904,13 @@ foreach inst [$block getInsts] {
     }
   }
 }
-utl::info FLW 975 "[dict size $violating] nets left in violation by the ECO, [llength $moved_by_hand] cells moved\
-  beside their drivers, $changed cells new, resized or moved, [dict size $relay] nets laid again."
-puts $report "[dict size $violating] nets left in violation by the ECO, [llength $moved_by_hand] cells moved beside\
-  their drivers, $changed cells new, resized or moved, [dict size $relay] nets laid again"
+# moved_by_hand holds the cells moved beside their drivers and, after them, the cells moved off the cut rows.
+utl::info FLW 975 "[dict size $violating] nets left in violation by the ECO, [expr {[llength $moved_by_hand] - $well_moved}]\
+  cells moved beside their drivers, $well_moved off the cut rows, $changed cells new, resized or moved,\
+  [dict size $relay] nets laid again."
+puts $report "[dict size $violating] nets left in violation by the ECO, [expr {[llength $moved_by_hand] - $well_moved}]\
+  cells moved beside their drivers, $well_moved off the cut rows, $changed cells new, resized or moved,\
+  [dict size $relay] nets laid again"
 
 # ROUTING
 global_route -end_incremental -allow_congestion
