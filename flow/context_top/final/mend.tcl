@@ -132,6 +132,31 @@ proc sta_pin {name} {
 }
 # Pins over the capacitance and slew limits, read from the extraction before any edit.
 set electrical_pins [lsort -unique [concat [violators -max_capacitance] [violators -max_slew]]]
+# SRAM inputs near their slew limit at the end of a long net are added: in sign-off of runs r20, 26 of the 41 SRAM
+# inputs over the limit at slow had been under it on the ECO's extraction (0.45 to 0.59 ns), each at the end of a net
+# whose driver lay 150 to 435 um away, after the round had moved cells off the cut rows and laid their nets again.
+# Such an input over MACRO_SLEW_SHARE of the SRAM's limit at slow (0.5952 ns in the kit's Liberty at slow), with its
+# driver more than 150 um away, gets a buffer of its own too.
+set near_limit 0
+foreach inst [$block getInsts] {
+  if {![string match RM_IHPSG13_* [[$inst getMaster] getName]]} continue
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+    set name "[$inst getName]/[[$iterm getMTerm] getName]"
+    set pin [sta_pin $name]
+    set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    if {$slew <= $::env(MACRO_SLEW_SHARE) * 0.5952 || $slew > 0.5952} continue
+    set driver [net_driver [$iterm getNet]]
+    if {$driver eq ""} continue
+    lassign [$iterm getAvgXY] ok x y
+    lassign [[$driver getInst] getLocation] dx dy
+    if {abs($dx - $x) + abs($dy - $y) <= [dbu 150]} continue
+    lappend electrical_pins [get_full_name $pin]
+    incr near_limit
+  }
+}
+set electrical_pins [lsort -unique $electrical_pins]
+puts $report "SRAM inputs near their slew limit at the end of a long net: $near_limit"
 
 # PLANS: SCAN DATA PINS AND OTHER D PINS
 # One sg13g2_dlygate4sd3_1 gives about 0.53 ns at slow and 0.24 ns at fast into a small load (the kit's Liberty);
@@ -403,7 +428,8 @@ puts $report "shift and capture-mode holds: $chains pins ([dict get $kind_chains
 # The ECO stage upsizes drivers and splits nets midway, which serves neither an SRAM's own output nor an input at the
 # end of a long net. Here:
 # - a macro output over a limit gets a buffer beside the pin that drives all its loads;
-# - a macro input over a limit gets a buffer of its own beside the pin;
+# - a macro input over a limit, or near its slew limit at the end of a long net (see above), gets a buffer of its own
+#   beside the pin;
 # - any other pin over a limit has its driver take the next drive strength of its family;
 # - a driver over the fanout limit has its loads split by location into groups of at most 8, each behind a buffer of
 #   the driver's own cell at the group's centre, so that every load gains the same stage.
@@ -415,7 +441,10 @@ foreach name $electrical_pins {
   if {$iterm eq "NULL"} continue
   set inst [$iterm getInst]
   set net [$iterm getNet]
-  if {$net eq "NULL" || [dict exists $done [$net getName]]} continue
+  # Each macro input takes its own buffer, whatever else its net drives: in runs r20 only the first SRAM input over
+  # the limit on each net got one, and the others on the net (up to 7) stayed over it.
+  set macro_input [expr {[[$inst getMaster] isBlock] && ![$iterm isOutputSignal]}]
+  if {$net eq "NULL" || (!$macro_input && [dict exists $done [$net getName]])} continue
   lassign [$iterm getAvgXY] ok x y
   set location [list [microns $x] [microns $y]]
   if {[[$inst getMaster] isBlock]} {
