@@ -113,6 +113,9 @@ export SHIFT_HOLD_MARGIN = 0.10
 # then below 0.05 ns, hold of 0.185 ns or more at slow and 0.048 ns or more at fast, and setup of 0.069 ns or more at
 # slow (placement estimates for the new nets).
 export ENGINE_HOLD_MARGIN = 0.08
+# Only these partitions' engine inputs take the cells: with cells under all four, the port band under partitions 2 and
+# 3 did not route (runs r21).
+export ENGINE_HOLD_PARTITIONS = u_partition0 u_partition1
 # An SRAM input over this share of its slew limit at slow, with its driver more than 150 um away, gets a buffer of its
 # own (flow/context_top/final/mend.tcl, ELECTRICAL LIMITS AT MACRO PINS). On the ECO's extraction of runs r16, 0.9
 # takes in 149 SRAM inputs between 0.536 and 0.595 ns (56 more are over the limit), before the distance is counted.

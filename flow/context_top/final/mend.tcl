@@ -15,8 +15,8 @@
 # - each pin in REPORTS_DIR/5_5_shift_holds.txt and REPORTS_DIR/5_5_capture_holds.txt (scan data pins, and D pins
 #   that miss hold in those modes) gets a chain of delay cells of its own, long enough for the worse of its two
 #   corners, and no longer than its setup slack in those modes and in functional mode allows;
-# - each engine input into a partition that is short of functional hold gets one delay cell beside its port buffer
-#   (see PLANS: ENGINE INPUTS INTO THE PARTITIONS below);
+# - each engine input into a partition of ENGINE_HOLD_PARTITIONS that is short of functional hold gets one delay
+#   cell beside its port buffer (see PLANS: ENGINE INPUTS INTO THE PARTITIONS below);
 # - functional setup is repaired by sizing and pin swaps, as sign-off times it; functional hold is not repaired
 #   elsewhere (see FUNCTIONAL SETUP below);
 # - a net that the ECO's detailed routing left in violation (REPORTS_DIR/5_4_eco_drc.rpt) is laid again, after each
@@ -250,6 +250,11 @@ if {[llength $listed_pins] > 0} {
 # each of the 246 engine inputs then below 0.05 ns, placement estimates for the new nets and the extraction for the
 # rest; sd3_1 took u_partition2/eng_wb_by[2] from 0.961 to 0.004 ns of setup, so the smallest cell that serves is
 # taken, and FUNCTIONAL SETUP below steps a cell down where setup falls under ECO_SETUP_MARGIN.
+# Only the partitions named in ENGINE_HOLD_PARTITIONS take cells. In the first run of this round with cells at all
+# four (runs r21), 326 cells (15, 67, 128 and 116 under partitions 0 to 3), the detailed route went from 29,586
+# violations to 990 after eight iterations, losing about 7% an iteration, nearly all of them Metal5 shorts of engine
+# input nets with partitions 2 and 3 over the port band under their engine pins, and none under partitions 0 and 1;
+# the run was stopped there.
 # The slack is read on the extraction, with each partition's clock pin driver made an sg13g2_buf_16 for the reading,
 # as PARTITION CLOCK PIN DRIVERS below makes it, and set back, so that the database is unchanged here.
 set engine_cells {
@@ -295,7 +300,13 @@ foreach {cell master} $swapped {
   $cell swapMaster [[ord::get_db] findMaster $master]
 }
 set engine_plan {}
+set engine_left 0
 set engine_worst {slow 1e30 fast 1e30}
+foreach name $::env(ENGINE_HOLD_PARTITIONS) {
+  if {[$block findInst $name] eq "NULL"} {
+    error "ENGINE_HOLD_PARTITIONS names $name, which is no instance of the top"
+  }
+}
 foreach pin $engine_pins {
   set name [get_full_name $pin]
   if {![dict exists $engine_slack $name slow] || ![dict exists $engine_slack $name fast]} {
@@ -306,6 +317,10 @@ foreach pin $engine_pins {
   dict set engine_worst slow [expr {min([dict get $engine_worst slow], $slow)}]
   dict set engine_worst fast [expr {min([dict get $engine_worst fast], $fast)}]
   if {$slow >= $::env(ENGINE_HOLD_MARGIN) && $fast >= $::env(ENGINE_HOLD_MARGIN)} continue
+  if {[lindex [split $name /] 0] ni $::env(ENGINE_HOLD_PARTITIONS)} {
+    incr engine_left
+    continue
+  }
   set choice ""
   foreach {master gain_slow gain_fast} $engine_cells {
     if {$gain_slow >= $::env(ENGINE_HOLD_MARGIN) - $slow && $gain_fast >= $::env(ENGINE_HOLD_MARGIN) - $fast} {
@@ -319,9 +334,10 @@ foreach pin $engine_pins {
   lappend engine_plan [list $pin $choice $slow $fast [expr {[dict exists $engine_slack $name setup] ? \
     [dict get $engine_slack $name setup] : "-"}]]
 }
-puts $report [format "engine inputs before the round: hold %.3f ns at slow, %.3f ns at fast; %d of %d below %.2f ns" \
-  [dict get $engine_worst slow] [dict get $engine_worst fast] [llength $engine_plan] [llength $engine_pins] \
-  $::env(ENGINE_HOLD_MARGIN)]
+puts $report [format "engine inputs before the round: hold %.3f ns at slow, %.3f ns at fast; %d of %d below %.2f ns,\
+  %d of them left without a cell (partitions outside ENGINE_HOLD_PARTITIONS)" [dict get $engine_worst slow] \
+  [dict get $engine_worst fast] [expr {[llength $engine_plan] + $engine_left}] [llength $engine_pins] \
+  $::env(ENGINE_HOLD_MARGIN) $engine_left]
 
 set before [dict create]
 foreach inst [$block getInsts] {
