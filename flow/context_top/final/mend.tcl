@@ -969,7 +969,10 @@ utl::info FLW 976 "antenna check after routing: $antenna_nets nets."
 puts $report "antenna check after routing: $antenna_nets nets"
 while {$antenna_nets > 0 && $round < $antenna_rounds} {
   incr round
-  repair_antennas
+  # The repair routes its diodes' nets globally again; without -allow_congestion, guides left congested there stop the
+  # detailed route that follows (DRT-0352, the second r21 run, after 631 diodes on 264 nets), as the first global
+  # route of this round allows it too.
+  repair_antennas -allow_congestion
   set last_drc $::env(REPORTS_DIR)/5_6_mend_drc_antenna_$round.rpt
   detailed_route {*}[route_args $last_drc]
   set antenna_nets [check_antennas -report_file $::env(REPORTS_DIR)/5_6_mend_antennas_$round.log]
