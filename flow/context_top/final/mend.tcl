@@ -133,8 +133,8 @@ proc sta_pin {name} {
 # Pins over the capacitance and slew limits, read from the extraction before any edit.
 set electrical_pins [lsort -unique [concat [violators -max_capacitance] [violators -max_slew]]]
 # SRAM inputs near their slew limit at the end of a long net are added: in sign-off of runs r20, 26 of the 41 SRAM
-# inputs over the limit at slow had been under it on the ECO's extraction (0.45 to 0.59 ns), each at the end of a net
-# whose driver lay 150 to 435 um away, after the round had moved cells off the cut rows and laid their nets again.
+# inputs over the limit at slow had been under it on the ECO's extraction (0.45 to 0.59 ns), 22 of them at the end of
+# a net whose driver lay 77 to 435 um away, after the round had moved cells off the cut rows and laid their nets again.
 # Such an input over MACRO_SLEW_SHARE of the SRAM's limit at slow (0.5952 ns in the kit's Liberty at slow), with its
 # driver more than 150 um away, gets a buffer of its own too.
 set near_limit 0
