@@ -113,9 +113,13 @@ export SHIFT_HOLD_MARGIN = 0.10
 # then below 0.05 ns, hold of 0.185 ns or more at slow and 0.048 ns or more at fast, and setup of 0.069 ns or more at
 # slow (placement estimates for the new nets).
 export ENGINE_HOLD_MARGIN = 0.08
-# Only these partitions' engine inputs take the cells: with cells under all four, the port band under partitions 2 and
-# 3 did not route (runs r21).
-export ENGINE_HOLD_PARTITIONS = u_partition0 u_partition1
+# Only these partitions' engine inputs take the cells. With cells under all four, the port band under partitions 2 and
+# 3 did not route (runs r21, first run). With cells under partitions 0 and 1 (runs r21, third run), legalization put
+# the 82 cells 41 to 126 um from their port buffers, beside a full band, and sign-off read 26 engine inputs of
+# partition 1 at -10.58 ns of functional setup at slow, with slews of 7 to 8.6 ns at the cells' pins. So none takes
+# them now, until the cells get room beside their pins or the partition delays its own inputs; this setting has not
+# been through a run.
+export ENGINE_HOLD_PARTITIONS =
 # An SRAM input over this share of its slew limit at slow, with its driver more than 150 um away, gets a buffer of its
 # own (flow/context_top/final/mend.tcl, ELECTRICAL LIMITS AT MACRO PINS). On the ECO's extraction of runs r16, 0.9
 # takes in 149 SRAM inputs between 0.536 and 0.595 ns (56 more are over the limit), before the distance is counted.
