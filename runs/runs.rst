@@ -329,3 +329,23 @@ Overflow comes from global routing and the DRC count from detailed routing (its 
      - no congestion warning (incremental)
      - 0; 16 antenna nets (sign-off); DRC (main rules) clean
      - 1.65 mm2 (sign-off's cell area)
+   * - :doc:`r21_engine_and_capture_holds`
+     - top
+     - 82bbb06, flow 49cb479 (first run)
+     - second ECO round with engine-input delay cells under all four partitions; stopped in detailed routing
+     - 
+     - 
+     - -0.016 in func (the round's estimate)
+     - the incremental route ended with congestion (GRT-0115)
+     - 990 after eight iterations, Metal5 shorts over partitions 2 and 3; stopped
+     - 
+   * - :doc:`r21_engine_and_capture_holds`
+     - top
+     - 82bbb06, flow 1e64bf7 (third run)
+     - second ECO round with engine-input delay cells under partitions 0 and 1, shift and capture hold lists and a buffer at every SRAM input over its slew limit, routed to GDS; sign-off of timing, electrical, clocks, antenna, routing, LVS, power and IR
+     - -10.579 (sign-off; -0.630 away from partition 1's engine inputs)
+     - -303.8 (sign-off)
+     - -5.695 (sign-off, shift); -0.374 in func
+     - the incremental route ended with congestion (GRT-0115)
+     - 0; 17 antenna nets (sign-off); DRC not run
+     - 1.65 mm2 (1,652,093 um2 of standard cells, read by the hold-share check)

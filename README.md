@@ -13,9 +13,9 @@ round-robin crossbars and read-after-write forwarding), the APB3 registers,
 an IEEE 1149.1 TAP and a March C- memory BIST. Scan shifts with staggered
 group clocks.
 
-![The routed top after its final stage's second ECO round (runs r20): partition row on the south edge, SRAM bank columns on the north edge, the keep-out inside partition 1](runs/pictures/context_top_r20_final.png)
+![The routed top after its final stage's second ECO round (runs r21): partition row on the south edge, SRAM bank columns on the north edge, the keep-out inside partition 1](runs/pictures/context_top_r21_final.png)
 
-The design is **not signed off**. The RTL is frozen at 82bbb06 (outlines in `doc/plan.rst`, RTL freeze). Both levels are routed to GDS (runs r16); the top's final stage adds a second ECO round, which routed clean (runs r18 to r20). The partition is signed off in every mode with its misses listed: setup -0.604 ns at slow, 2 slew pins, 1 capacitance pin and 8 antenna nets; hold, DRC, LVS, equivalence, gate-level simulation, power and IR drop pass. The r20 top's sign-off (every check but DRC, which ran in a run of its own) reads PARTIAL with no failing check: IR drop (0.479% VDD, 0.566% VSS against 1.1%), LVS, grid, routing, power, placement, gate-level simulation, crossings and the rest pass; it stays open on functional setup -0.641 ns and hold -0.374 ns at slow (-1.265 and -1.037 ns in r19, before each partition's clk pin got a strong driver), shift setup and hold, capture hold, 51 slew and 23 capacitance pins, clock slew at 3 pins, 16 antenna nets, the shift port budgets, the levels check, size and the read rate. Its DRC (the kit's main rules, density not checked), in a run of its own, fails only on its four pending rows, under which nothing fails any more; they are removed (runs r20). Every miss is in `signoff/pending`; the record is `runs/r20_clock_pins_and_wells.rst`.
+The design is **not signed off**. The RTL is frozen at 82bbb06 (outlines in `doc/plan.rst`, RTL freeze). Both levels are routed to GDS (runs r16); the top's final stage adds a second ECO round, which routed clean (runs r18 to r21). The partition is signed off in every mode with its misses listed: setup -0.604 ns at slow, 2 slew pins, 1 capacitance pin and 8 antenna nets; hold, DRC, LVS, equivalence, gate-level simulation, power and IR drop pass. The last full sign-off of the top is r20's (every check but DRC): PARTIAL with no failing check, open on functional setup -0.641 ns and hold -0.374 ns at slow, shift setup and hold, capture hold, 51 slew and 23 capacitance pins, clock slew at 3 pins, 16 antenna nets, the shift port budgets, the levels check, size and the read rate; its DRC (the kit's main rules) failed only on four pending rows, which are removed (runs r20). The r21 round (runs r21) delayed the engine inputs of partitions 0 and 1 at the top, listed hold misses in capture mode too and buffered every SRAM input over its slew limit. Part of its sign-off ran (timing, electrical, antenna, routing, LVS, power, IR): the APB-input capture holds and partitions 0 and 1's engine-input holds closed and SRAM inputs over the slew limit fell from 41 to 19, but 26 engine inputs of partition 1 read -10.58 ns of functional setup, since legalization put their delay cells 41 to 126 um away beside a full port band. The flow on main no longer gives any partition those cells; that setting has not been through a run, and `build/` holds the r21 database. Every miss is in `signoff/pending`; the record is `runs/r21_engine_and_capture_holds.rst`.
 
 ## Documents
 
@@ -87,6 +87,11 @@ The design is **not signed off**. The RTL is frozen at 82bbb06 (outlines in `doc
 | stagger, hold-buffer share, keep-out, flat timing on the r20 layouts | see the plan | stagger at least 3.557 ns at fast and 8.301 ns at slow; hold-buffer share 0.25% and 3.42%; keep-out clean: pass; flat timing (func slow setup -0.554 ns, hold +0.037 ns; func fast hold -0.012 ns; capture fast hold -0.092 ns; shift slow hold -18.575 ns) | `make layout-checks`, runs r20 | 82bbb06, flow fcec669 |
 | shift-mode exceptions on the r20 netlists | proof | pass; self-test fails the damaged netlist | `make shift-exceptions-proof`, runs r20 | 82bbb06, flow fcec669 |
 | top shift workload power and IR drop, r20 (sign-off) | IR at most 1.1% | 17.39 mW at 40 ns; 0.071% on VDD and 0.078% on VSS, pass | `signoff run signoff/context_top_shift.toml --only power,ir`, runs r20 | 82bbb06, flow fcec669 |
+| top final stage with engine-input delay cells under all four partitions | routed clean | stopped: detailed routing at 29,586 to 990 violations in eight iterations, Metal5 shorts of engine input nets with partitions 2 and 3 over the port band | `make final-top`, runs r21 (first run) | 82bbb06, flow 49cb479 |
+| top final stage with engine-input delay cells under partitions 0 and 1, shift and capture hold lists, a buffer at every SRAM input over its slew limit | routed clean | 0 detailed-routing violations after 4 iterations and after the antenna round (the second run stopped at DRT-0352 after the antenna repair; the third allows congestion there); 960 delay cells on 851 scan data and D pins, 82 engine-input cells, 195 macro-pin buffers; 2,277 cells new, resized or moved; 17 antenna nets left (sign-off) | `make final-top`, runs r21 (third run) | 82bbb06, flow 1e64bf7 |
+| top sign-off of the r21 top: timing, electrical, clocks, antenna, routing, LVS, power, IR | see the limits | func setup -10.579 ns at slow (26 engine inputs of partition 1 behind the new cells; -0.630 ns elsewhere); func hold -0.374 ns at slow and -0.192 ns at fast (partitions 2 and 3 only); capture hold -0.410 ns at slow (2 APB scan data pins whose chains the functional setup cap left out); shift setup -5.470 ns; IR 0.73% on VDD and 0.62% on VSS, pass; antenna 17 nets; see runs r21 for the rest | `signoff run --only` parts, runs r21 | 82bbb06, flow 1e64bf7 |
+| stagger, hold-buffer share, keep-out, flat timing on the r21 layouts | see the plan | stagger at least 3.605 ns at fast and 8.423 ns at slow; hold-buffer share 0.25% and 3.57%; keep-out clean: pass; flat timing (func slow setup -10.739 ns, hold +0.043 ns; func fast hold -0.010 ns; capture slow hold -0.186 ns, fast -0.141 ns; shift slow hold -18.755 ns) | `make layout-checks`, runs r21 | 82bbb06, flow 1e64bf7 |
+| shift-mode exceptions on the r21 netlists | proof | pass; self-test fails the damaged netlist | `make shift-exceptions-proof`, runs r21 | 82bbb06, flow 1e64bf7 |
 
 ## Closed and open
 
@@ -108,7 +113,7 @@ routed to GDS with their ECOs, the partition's routed scan shift at slow and
 fast, the hold-buffer share (partition 0.25%, top 2.59%) and the stagger
 (at least 3.556 ns between groups at fast, 8.288 ns at slow) and the keep-out
 on the routed layouts, and gate-level simulation of the routed top, MBIST and TAP runs
-included (runs r16); the top's final stage's second ECO round routed clean, and with it recovery, removal, port skew, fanout, the supply grid (VSS in one piece), routing and the routed top's scan shift at fast pass, with the stagger, hold share and keep-out checks on the new layout, and the top's shift-workload power and IR drop (17.34 mW, 0.267% on VDD and 0.327% on VSS) (runs r18); the top's IR drop in the sustained workload (0.670% on VDD, 0.65% on VSS) and in the shift workload (0.081% and 0.083%) and its LVS, with the grid widened and the partitions' edge strips kept free of top wires in the final stage, and the routed top's scan shift at fast again (runs r19); functional hold into the partitions from -1.037 to -0.374 ns at slow and setup from -1.265 to -0.641 ns, with a strong driver at each partition clk pin, and the top's DRC findings of r19 (NW.b1, TM1.a, TV2.a, TV2.b) gone, by cutting the rows under the SRAMs and correcting the taps (runs r20).
+included (runs r16); the top's final stage's second ECO round routed clean, and with it recovery, removal, port skew, fanout, the supply grid (VSS in one piece), routing and the routed top's scan shift at fast pass, with the stagger, hold share and keep-out checks on the new layout, and the top's shift-workload power and IR drop (17.34 mW, 0.267% on VDD and 0.327% on VSS) (runs r18); the top's IR drop in the sustained workload (0.670% on VDD, 0.65% on VSS) and in the shift workload (0.081% and 0.083%) and its LVS, with the grid widened and the partitions' edge strips kept free of top wires in the final stage, and the routed top's scan shift at fast again (runs r19); functional hold into the partitions from -1.037 to -0.374 ns at slow and setup from -1.265 to -0.641 ns, with a strong driver at each partition clk pin, and the top's DRC findings of r19 (NW.b1, TM1.a, TV2.a, TV2.b) gone, by cutting the rows under the SRAMs and correcting the taps (runs r20); capture hold at the APB inputs (presetn into the APB reset synchronizer, apb_pwdata and apb_paddr into APB registers) and the engine-input holds of partitions 0 and 1, from lists of hold misses in capture and shift mode and delay cells at the top (runs r21; the engine cells under partition 1 brought the setup miss below).
 
 Open, each listed in `signoff/pending` where the command judges it:
 
@@ -139,7 +144,40 @@ Open, each listed in `signoff/pending` where the command judges it:
   the partitions' edge strips, and repairs antennas. It routed clean.
   Functional hold is not repaired there: in r17 its delay cells at the
   partitions' inputs stopped detailed routing at 90,185 violations.
-- Sign-off of the r20 top (runs r20), every check but DRC:
+- The r21 round (runs r21) gave the engine inputs of partitions 0 and 1
+  short of functional hold one delay cell each beside their port buffers
+  (82 cells). Legalization put them 41 to 126 um away, beside a full port
+  band; sign-off read 26 engine inputs of partition 1 at -10.58 ns of
+  functional setup at slow (-1.85 ns at fast), with slews of 7 to 8.6 ns
+  and loads up to 1.25 pF at the cells, and 63 slew and 35 capacitance pins
+  of those nets and their port buffers. Under all four partitions (326
+  cells) the port band under partitions 2 and 3 did not route. The flow on
+  main now gives no partition those cells (`ENGINE_HOLD_PARTITIONS` empty);
+  that has not been through a run, and `build/` holds the r21 database.
+  The engine inputs' hold belongs in the partition: its constraints would
+  give the top's real minimum arrival, and the partition and the top would
+  be built again.
+- Sign-off of the r21 top (runs r21), timing, electrical, clocks, antenna,
+  routing, LVS, power and IR only; no DRC; the checks of the RTL and
+  netlist were not run again:
+  - Functional hold -0.374 ns at slow and -0.192 ns at fast, engine inputs
+    of partitions 2 and 3 only.
+  - Functional setup -10.579 ns at slow (above); elsewhere -0.630 ns, 572
+    endpoints inside the top.
+  - Capture hold -0.410 ns at slow and -0.254 ns at fast at two APB scan
+    data pins (`apb_prdata[14]` and `[23]`, the heads of chains 10 and 11)
+    whose delay chains the new functional setup cap left out (their
+    functional setup, from the scan_in ports, was 0.22 to 0.24 ns); the
+    same two pins miss shift hold by 0.339 ns at slow. The APB inputs no
+    longer miss capture hold. At fast 109 more scan data pins of the APB
+    registers miss by up to 0.04 ns, as in r20.
+  - Shift setup -5.470 ns at slow at partition 3's chain tails (-4.752 ns
+    in r20; the cause of the change was not read).
+  - SRAM inputs over the slew limit at slow: 19 (41 in r20).
+  - IR drop 0.73% on VDD and 0.62% on VSS (pass; 0.479% and 0.566% in
+    r20); antenna 17 nets.
+- Sign-off of the r20 top (runs r20), every check but DRC; its figures
+  stand for the checks that r21 did not run again:
   - Functional hold misses at the partitions' engine inputs (-0.374 ns
     slow, -0.192 ns fast; 78 and 145 endpoints, 60 and 97 of them into
     partition 2, whose clk pin is reached 0.2 ns after partition 3's), and
