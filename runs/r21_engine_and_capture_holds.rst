@@ -189,6 +189,18 @@ coverage, equivalence, gate-level simulation and the rest) were not run
 again: the round changes no function, but their r20 verdicts belong to the
 r20 layout. Their r20 rows in ``signoff/pending`` stand.
 
+Verdicts of the first run, against the r20 rows of ``signoff/pending``
+that stood when it started (the rows now hold the r21 figures; no run has
+read them)::
+
+   OPEN  antenna      17 nets, up to 2327.07 on Metal4 (net13889, an engine input of partition 1 at its new
+                      delay cell), then 631.22 (u_mbist.phase[1], as in r20)
+   PASS  parasitics   3 of 3
+   FAIL  electrical   10 of 28 items passed: slew and capacitance in every mode and corner over their rows
+   FAIL  slack        47 of 60 items passed: functional setup at every corner, functional hold, shift setup
+                      and hold, capture hold, each away from its r20 row
+   PASS  corners      15 of 15
+
 *Read by endpoint* (``timing/MODE/CORNER/sta.tsv`` of the first run, as
 each was written)::
 
@@ -277,3 +289,16 @@ Flat timing (reported, not judged by the script), against r20::
 ``make shift-exceptions-proof`` (14:43 to 14:44): pass (504 request start
 pins: 96 SRAM port B, 128 clock gate and 7,513 scan flop D endpoints; 460
 response endpoints), and its self-test fails the damaged netlist.
+
+``make scan-shift-sim-top-routed`` (from 14:44; the partition's routed
+chains first): the top's simulation at slow timed out after 1800 s, which
+the script counts as a fail (in r20 both corners took 58 minutes in all,
+beside sign-off and DRC). This run shared the machine with sign-off's two
+runs and CI. It was not run again; the fast corner's result is below if it
+ended before the landing.
+
+CI
+--
+
+CI on a clean clone with an empty HOME passed at 1e64bf7 (12:58 to 13:19)
+and at c67cf82 (14:56 to 15:21).

@@ -92,6 +92,7 @@ The design is **not signed off**. The RTL is frozen at 82bbb06 (outlines in `doc
 | top sign-off of the r21 top: timing, electrical, clocks, antenna, routing, LVS, power, IR | see the limits | func setup -10.579 ns at slow (26 engine inputs of partition 1 behind the new cells; -0.630 ns elsewhere); func hold -0.374 ns at slow and -0.192 ns at fast (partitions 2 and 3 only); capture hold -0.410 ns at slow (2 APB scan data pins whose chains the functional setup cap left out); shift setup -5.470 ns; IR 0.73% on VDD and 0.62% on VSS, pass; antenna 17 nets; see runs r21 for the rest | `signoff run --only` parts, runs r21 | 82bbb06, flow 1e64bf7 |
 | stagger, hold-buffer share, keep-out, flat timing on the r21 layouts | see the plan | stagger at least 3.605 ns at fast and 8.423 ns at slow; hold-buffer share 0.25% and 3.57%; keep-out clean: pass; flat timing (func slow setup -10.739 ns, hold +0.043 ns; func fast hold -0.010 ns; capture slow hold -0.186 ns, fast -0.141 ns; shift slow hold -18.755 ns) | `make layout-checks`, runs r21 | 82bbb06, flow 1e64bf7 |
 | shift-mode exceptions on the r21 netlists | proof | pass; self-test fails the damaged netlist | `make shift-exceptions-proof`, runs r21 | 82bbb06, flow 1e64bf7 |
+| top scan shift, routed r21 netlist with extracted delays | every chain shifts | slow: the simulation timed out after 1800 s, a fail (it shared the machine with sign-off and CI); fast: see runs r21 | `make scan-shift-sim-top-routed`, runs r21 | 82bbb06, flow 1e64bf7 |
 
 ## Closed and open
 
