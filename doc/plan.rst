@@ -459,7 +459,8 @@ stage (``flow/context_top/final/taps.tcl``) widens both to 16 um where the
 other net allows, fills their crossings and the tap pads with TopVia2 cuts,
 and adds the floorplan's via stacks on rails that have none under a strap.
 The r19 top then dropped 0.670% on VDD and 0.65% on VSS in sign-off (runs
-r19), and the r20 top 0.479% and 0.566% (runs r20).
+r19), the r20 top 0.479% and 0.566% (runs r20), and the r21 top, with its
+added cells, 0.73% and 0.62% (runs r21).
 
 Planned against counted
 ~~~~~~~~~~~~~~~~~~~~~~~
