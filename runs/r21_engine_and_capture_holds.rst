@@ -259,9 +259,12 @@ The incremental global route of the first and third runs ended with
 did not print; the congestion map was not read. Legalization moved cells
 30,810 um in all, 126.2 um at most (r20: 22,281 um, 57 um).
 
-IR drop and power (``--only lvs,power,ir``, its power and IR parts): power
-passes (5 of 5); IR drop 0.73% on VDD (8.75 mV) and 0.62% on VSS (7.41 mV)
-against 1.1%, pass (r20: 0.479% and 0.566%).
+The second run (``--only lvs,power,ir -j 2``, 14:24 to 15:35): ``SIGNOFF
+PARTIAL context_top (not signed off): 3 passed``, the rest not run::
+
+   PASS  power   5 of 5; 157.44 mW in the sustained workload (r20: 155.53 mW)
+   PASS  ir      2 of 2; 0.73% on VDD (8.75 mV) and 0.62% on VSS (7.41 mV) against 1.1% (r20: 0.479% and 0.566%)
+   PASS  lvs     11 of 11 (the partition and the SRAMs as black boxes, as in r20)
 
 Own checks on the r21 top
 -------------------------
