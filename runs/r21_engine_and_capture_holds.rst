@@ -200,6 +200,7 @@ read them)::
    FAIL  slack        47 of 60 items passed: functional setup at every corner, functional hold, shift setup
                       and hold, capture hold, each away from its r20 row
    PASS  corners      15 of 15
+   ...   routing and clocks had not ended at 16:07, when this record was closed for the landing
 
 *Read by endpoint* (``timing/MODE/CORNER/sta.tsv`` of the first run, as
 each was written)::
@@ -297,8 +298,9 @@ response endpoints), and its self-test fails the damaged netlist.
 chains first): the top's simulation at slow timed out after 1800 s, which
 the script counts as a fail (in r20 both corners took 58 minutes in all,
 beside sign-off and DRC). This run shared the machine with sign-off's two
-runs and CI. It was not run again; the fast corner's result is below if it
-ended before the landing.
+runs and CI. It was not run again. At fast it passed (15:36 to 15:58): 16 chains of
+2,773 to 2,774 flops hold all 44,380 scan flops, with scan_en changed 35.0
+ns after the last edge.
 
 CI
 --

@@ -15,7 +15,7 @@ group clocks.
 
 ![The routed top after its final stage's second ECO round (runs r21): partition row on the south edge, SRAM bank columns on the north edge, the keep-out inside partition 1](runs/pictures/context_top_r21_final.png)
 
-The design is **not signed off**. The RTL is frozen at 82bbb06 (outlines in `doc/plan.rst`, RTL freeze). Both levels are routed to GDS (runs r16); the top's final stage adds a second ECO round, which routed clean (runs r18 to r21). The partition is signed off in every mode with its misses listed: setup -0.604 ns at slow, 2 slew pins, 1 capacitance pin and 8 antenna nets; hold, DRC, LVS, equivalence, gate-level simulation, power and IR drop pass. The last full sign-off of the top is r20's (every check but DRC): PARTIAL with no failing check, open on functional setup -0.641 ns and hold -0.374 ns at slow, shift setup and hold, capture hold, 51 slew and 23 capacitance pins, clock slew at 3 pins, 16 antenna nets, the shift port budgets, the levels check, size and the read rate; its DRC (the kit's main rules) failed only on four pending rows, which are removed (runs r20). The r21 round (runs r21) delayed the engine inputs of partitions 0 and 1 at the top, listed hold misses in capture mode too and buffered every SRAM input over its slew limit. Part of its sign-off ran (timing, electrical, antenna, routing, LVS, power, IR): the APB-input capture holds and partitions 0 and 1's engine-input holds closed and SRAM inputs over the slew limit fell from 41 to 19, but 26 engine inputs of partition 1 read -10.58 ns of functional setup, since legalization put their delay cells 41 to 126 um away beside a full port band. The flow on main no longer gives any partition those cells; that setting has not been through a run, and `build/` holds the r21 database. Every miss is in `signoff/pending`; the record is `runs/r21_engine_and_capture_holds.rst`.
+The design is **not signed off**. The RTL is frozen at 82bbb06 (outlines in `doc/plan.rst`, RTL freeze). Both levels are routed to GDS (runs r16); the top's final stage adds a second ECO round, which routed clean (runs r18 to r21). The partition is signed off in every mode with its misses listed: setup -0.604 ns at slow, 2 slew pins, 1 capacitance pin and 8 antenna nets; hold, DRC, LVS, equivalence, gate-level simulation, power and IR drop pass. The last full sign-off of the top is r20's (every check but DRC): PARTIAL with no failing check, open on functional setup -0.641 ns and hold -0.374 ns at slow, shift setup and hold, capture hold, 51 slew and 23 capacitance pins, clock slew at 3 pins, 16 antenna nets, the shift port budgets, the levels check, size and the read rate; its DRC (the kit's main rules) failed only on four pending rows, which are removed (runs r20). The r21 round (runs r21) delayed the engine inputs of partitions 0 and 1 at the top, listed hold misses in capture mode too and buffered every SRAM input over its slew limit. Part of its sign-off ran (timing, electrical, antenna, LVS, power, IR; its routing and clocks checks had not ended at the landing): the APB-input capture holds and partitions 0 and 1's engine-input holds closed and SRAM inputs over the slew limit fell from 41 to 19, but 26 engine inputs of partition 1 read -10.58 ns of functional setup, since legalization put their delay cells 41 to 126 um away beside a full port band. The flow on main no longer gives any partition those cells; that setting has not been through a run, and `build/` holds the r21 database. Every miss is in `signoff/pending`; the record is `runs/r21_engine_and_capture_holds.rst`.
 
 ## Documents
 
@@ -92,7 +92,7 @@ The design is **not signed off**. The RTL is frozen at 82bbb06 (outlines in `doc
 | top sign-off of the r21 top: timing, electrical, clocks, antenna, routing, LVS, power, IR | see the limits | func setup -10.579 ns at slow (26 engine inputs of partition 1 behind the new cells; -0.630 ns elsewhere); func hold -0.374 ns at slow and -0.192 ns at fast (partitions 2 and 3 only); capture hold -0.410 ns at slow (2 APB scan data pins whose chains the functional setup cap left out); shift setup -5.470 ns; LVS pass; power 157.44 mW; IR 0.73% on VDD and 0.62% on VSS, pass; antenna 17 nets; see runs r21 for the rest | `signoff run --only` parts, runs r21 | 82bbb06, flow 1e64bf7 |
 | stagger, hold-buffer share, keep-out, flat timing on the r21 layouts | see the plan | stagger at least 3.605 ns at fast and 8.423 ns at slow; hold-buffer share 0.25% and 3.57%; keep-out clean: pass; flat timing (func slow setup -10.739 ns, hold +0.043 ns; func fast hold -0.010 ns; capture slow hold -0.186 ns, fast -0.141 ns; shift slow hold -18.755 ns) | `make layout-checks`, runs r21 | 82bbb06, flow 1e64bf7 |
 | shift-mode exceptions on the r21 netlists | proof | pass; self-test fails the damaged netlist | `make shift-exceptions-proof`, runs r21 | 82bbb06, flow 1e64bf7 |
-| top scan shift, routed r21 netlist with extracted delays | every chain shifts | slow: the simulation timed out after 1800 s, a fail (it shared the machine with sign-off and CI); fast: see runs r21 | `make scan-shift-sim-top-routed`, runs r21 | 82bbb06, flow 1e64bf7 |
+| top scan shift, routed r21 netlist with extracted delays | every chain shifts | slow: the simulation timed out after 1800 s, a fail (it shared the machine with sign-off and CI); fast: pass, 16 chains of 2,773 to 2,774 hold all 44,380 scan flops | `make scan-shift-sim-top-routed`, runs r21 | 82bbb06, flow 1e64bf7 |
 
 ## Closed and open
 
