@@ -89,7 +89,7 @@ The design is **not signed off**. The RTL is frozen at 82bbb06 (outlines in `doc
 | top shift workload power and IR drop, r20 (sign-off) | IR at most 1.1% | 17.39 mW at 40 ns; 0.071% on VDD and 0.078% on VSS, pass | `signoff run signoff/context_top_shift.toml --only power,ir`, runs r20 | 82bbb06, flow fcec669 |
 | top final stage with engine-input delay cells under all four partitions | routed clean | stopped: detailed routing at 29,586 to 990 violations in eight iterations, Metal5 shorts of engine input nets with partitions 2 and 3 over the port band | `make final-top`, runs r21 (first run) | 82bbb06, flow 49cb479 |
 | top final stage with engine-input delay cells under partitions 0 and 1, shift and capture hold lists, a buffer at every SRAM input over its slew limit | routed clean | 0 detailed-routing violations after 4 iterations and after the antenna round (the second run stopped at DRT-0352 after the antenna repair; the third allows congestion there); 960 delay cells on 851 scan data and D pins, 82 engine-input cells, 195 macro-pin buffers; 2,277 cells new, resized or moved; 17 antenna nets left (sign-off) | `make final-top`, runs r21 (third run) | 82bbb06, flow 1e64bf7 |
-| top sign-off of the r21 top: timing, electrical, clocks, antenna, routing, LVS, power, IR | see the limits | func setup -10.579 ns at slow (26 engine inputs of partition 1 behind the new cells; -0.630 ns elsewhere); func hold -0.374 ns at slow and -0.192 ns at fast (partitions 2 and 3 only); capture hold -0.410 ns at slow (2 APB scan data pins whose chains the functional setup cap left out); shift setup -5.470 ns; LVS pass; power 157.44 mW; IR 0.73% on VDD and 0.62% on VSS, pass; antenna 17 nets; see runs r21 for the rest | `signoff run --only` parts, runs r21 | 82bbb06, flow 1e64bf7 |
+| top sign-off of the r21 top: timing, electrical, antenna, LVS, power, IR (routing and clocks had not ended) | see the limits | func setup -10.579 ns at slow (26 engine inputs of partition 1 behind the new cells; -0.630 ns elsewhere); func hold -0.374 ns at slow and -0.192 ns at fast (partitions 2 and 3 only); capture hold -0.410 ns at slow (2 APB scan data pins whose chains the functional setup cap left out); shift setup -5.470 ns; LVS pass; power 157.44 mW; IR 0.73% on VDD and 0.62% on VSS, pass; antenna 17 nets; see runs r21 for the rest | `signoff run --only` parts, runs r21 | 82bbb06, flow 1e64bf7 |
 | stagger, hold-buffer share, keep-out, flat timing on the r21 layouts | see the plan | stagger at least 3.605 ns at fast and 8.423 ns at slow; hold-buffer share 0.25% and 3.57%; keep-out clean: pass; flat timing (func slow setup -10.739 ns, hold +0.043 ns; func fast hold -0.010 ns; capture slow hold -0.186 ns, fast -0.141 ns; shift slow hold -18.755 ns) | `make layout-checks`, runs r21 | 82bbb06, flow 1e64bf7 |
 | shift-mode exceptions on the r21 netlists | proof | pass; self-test fails the damaged netlist | `make shift-exceptions-proof`, runs r21 | 82bbb06, flow 1e64bf7 |
 | top scan shift, routed r21 netlist with extracted delays | every chain shifts | slow: the simulation timed out after 1800 s, a fail (it shared the machine with sign-off and CI); fast: pass, 16 chains of 2,773 to 2,774 hold all 44,380 scan flops | `make scan-shift-sim-top-routed`, runs r21 | 82bbb06, flow 1e64bf7 |
@@ -158,9 +158,9 @@ Open, each listed in `signoff/pending` where the command judges it:
   The engine inputs' hold belongs in the partition: its constraints would
   give the top's real minimum arrival, and the partition and the top would
   be built again.
-- Sign-off of the r21 top (runs r21), timing, electrical, clocks, antenna,
-  routing, LVS, power and IR only; no DRC; the checks of the RTL and
-  netlist were not run again:
+- Sign-off of the r21 top (runs r21), timing, electrical, antenna, LVS,
+  power and IR only (its routing and clocks checks had not ended at the
+  landing); no DRC; the checks of the RTL and netlist were not run again:
   - Functional hold -0.374 ns at slow and -0.192 ns at fast, engine inputs
     of partitions 2 and 3 only.
   - Functional setup -10.579 ns at slow (above); elsewhere -0.630 ns, 572
