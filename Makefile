@@ -45,7 +45,7 @@ $(1)_place_hash := $$(call digest,$(1),PLACEMENT,$$($(1)_floorplan_hash),$$(FLOW
 $(1)_cts_hash := $$(call digest,$(1),CLOCK TREE,$$($(1)_place_hash),$$(FLOW_LIB_FILES) $$(wildcard flow/$(1)/*.tcl flow/$(1)/clock/*.tcl constraints/$(1)/*.sdc))
 $(1)_route_hash := $$(call digest,$(1),ROUTING,$$($(1)_cts_hash),$$(FLOW_LIB_FILES) $$(wildcard flow/$(1)/*.tcl flow/$(1)/route/*.tcl constraints/$(1)/*.sdc))
 $(1)_eco_hash := $$(call digest,$(1),ECO,$$($(1)_route_hash),$$(FLOW_LIB_FILES) $$(wildcard flow/eco/*.tcl flow/$(1)/*.tcl constraints/$(1)/*.sdc))
-$(1)_final_hash := $$(call digest,$(1),FINISHING,$$($(1)_eco_hash),$$(FLOW_LIB_FILES) $$(wildcard flow/$(1)/*.tcl flow/$(1)/final/*.tcl constraints/$(1)/*.sdc))
+$(1)_final_hash := $$(call digest,$(1),FINISHING,$$($(1)_eco_hash),$$(FLOW_LIB_FILES) $$(wildcard flow/$(1)/*.tcl flow/$(1)/final/* constraints/$(1)/*.sdc))
 
 .PHONY: synth-$(2) floorplan-$(2) place-$(2) cts-$(2) route-$(2) eco-$(2) final-$(2)
 synth-$(2): $$(call stamp,$(1),synth,$$($(1)_synth_hash))
@@ -104,7 +104,9 @@ $$(call stamp,$(1),eco,%): $$(call stamp,$(1),route,$$($(1)_route_hash))
 # shift_holds.tcl lists the scan data pins and D pins that miss hold in shift mode and, in a second session, in
 # capture mode, and mend.tcl repairs them, the engine inputs' functional hold, the electrical limits and the
 # functional setup misses and routes what changed (5_6_mend.odb), which becomes the routed database that finishing
-# reads.
+# reads. A level with flow/LEVEL/final/engine_holds.tcl (the partition) runs that round instead: sign-off extracts the
+# ECO's database, and engine_holds.tcl delays the engine inputs that the top's table (top_engine_inputs.txt beside it)
+# shows short of hold, repairs antennas and routes what changed (5_5_engine_holds.odb).
 # Sign-off's extraction of the ECO's database takes about 47 minutes at the top. It is kept under its own stamp, the
 # ECO's hash with the sign-off configuration's, so that a change of the round's scripts alone does not repeat it.
 $(1)_final_parasitics_key := $$(shell { echo $$($(1)_eco_hash); sha1sum signoff/$(1).toml signoff/$(1).limits.toml; } | sha1sum | cut -c1-16)
@@ -125,6 +127,14 @@ $$(call stamp,$(1),final,%): $$(call stamp,$(1),eco,$$($(1)_eco_hash)) $($(1)_fi
 	    && FINAL_PARASITICS=$(BUILD)/$(1)/final_parasitics/parasitics \
 	      $$(call orfs_script,$(1),flow/$(1)/final/mend.tcl,5_6_mend) $($(1)_final_views) \
 	    && cp $(BUILD)/$(1)/results/5_6_mend.odb $(BUILD)/$(1)/results/5_route.odb,)
+	$$(if $$(wildcard flow/$(1)/final/engine_holds.tcl), \
+	  { test -f $(BUILD)/$(1)/stamps/final_parasitics-$$($(1)_final_parasitics_key) \
+	    || { rm -f $(BUILD)/$(1)/stamps/final_parasitics-* \
+	      && signoff run signoff/$(1).toml --only parasitics -D layout=5_4_eco --out $(BUILD)/$(1)/final_parasitics \
+	      && touch $(BUILD)/$(1)/stamps/final_parasitics-$$($(1)_final_parasitics_key); }; } \
+	    && FINAL_PARASITICS=$(BUILD)/$(1)/final_parasitics/parasitics \
+	      $$(call orfs_script,$(1),flow/$(1)/final/engine_holds.tcl,5_5_engine_holds) \
+	    && cp $(BUILD)/$(1)/results/5_5_engine_holds.odb $(BUILD)/$(1)/results/5_route.odb,)
 	$$(call orfs,$(1)) do-finish
 	$$(call orfs,$(1)) do-gds
 	touch $$@
@@ -210,6 +220,18 @@ $(PARTITION_ROUTED_VIEWS)/$(context_partition_final_hash): $(call stamp,context_
 	done
 	mv $(BUILD)/context_partition/results/context_partition.lef $(PARTITION_ROUTED_VIEWS)/
 	touch $@
+
+# ENGINE-INPUT TABLE
+# The partition's final round reads the top's slack at its engine inputs from flow/context_partition/final/
+# top_engine_inputs.txt. This target writes that table afresh from the top's clock-step database of its final round
+# (build/context_top/reports/engine_input_slack.txt); it is copied in by hand. Its figures hold only while the
+# partition views that the top read were written from the partition before that round, since the round adds its
+# delay to what the table shows.
+.PHONY: engine-input-slack
+engine-input-slack: final-top
+	ENGINE_SLACK_OUT=$(BUILD)/context_top/reports/engine_input_slack.txt \
+	  FINAL_PARASITICS=$(BUILD)/context_top/final_parasitics/parasitics \
+	  $(call orfs_script,context_top,scripts/engine_input_slack.tcl,engine_input_slack) $(context_top_final_views)
 
 # CI
 # The partition through placement, then the checks that must stop a landing. The sign-off runs of the RTL go

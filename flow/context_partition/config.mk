@@ -72,6 +72,13 @@ export MAX_REPAIR_ANTENNAS_ITER_GRT = 3
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 1
 
 # FINISHING
+# Ahead of finishing, a routed round (flow/context_partition/final/engine_holds.tcl) delays inside the partition each
+# engine input that the top's table (top_engine_inputs.txt beside it) shows below ENGINE_HOLD_MARGIN ns of hold at
+# slow or fast, as the top's own round counted it (runs r21). A delay cell's hold gain at slow is about twice its gain
+# at fast here (the r21 probe: 0.197/0.082, 0.271/0.118 and 0.541/0.236 ns for the three delay gates), so the round
+# asks the fast corner for the slow shortfall divided by ENGINE_HOLD_SLOW_RATIO, which is below those ratios.
+export ENGINE_HOLD_MARGIN = 0.08
+export ENGINE_HOLD_SLOW_RATIO = 2.0
 
 # ECO
 # Margins of the repair on the routed database (flow/eco/eco.tcl).
