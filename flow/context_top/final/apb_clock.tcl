@@ -145,6 +145,12 @@ if {$excess < 0.1 || $best == 0} {
     incr removed
   }
   $input connect $keep
+  # The joined net keeps the extraction's name, and with it the extraction's old, short shape from the buffer to its
+  # next buffer, while it now runs to the multiplexer: in runs r21 that was 1,580 um (0.209 pF routed), and the APB
+  # registers' clock came 0.147 ns later at fast than the round's lists had read, so 87 scan data pins read 0.10 ns
+  # or more of hold there missed by up to 0.040 ns at sign-off. Under a new name the extraction no longer finds it,
+  # and the placement estimate stands for it in the readings that follow.
+  $keep rename apb_test_clock_join
   puts $report [format "multiplexer input joined to %s, %.3f ns earlier; %d buffers removed" [$keep getName] \
     [expr {$at_input - [lindex $chain $best 1]}] $removed]
   puts $report "net [$keep getName]"

@@ -30,8 +30,73 @@ source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/5_5_clock.odb
 source $::env(PLATFORM_DIR)/setRC.tcl
-# Nets that the clock edit changed get the placement estimate; the extraction stands for every other net.
+# The extraction stands for every net that it holds. Reading it drops the placement estimate of every other net, which
+# is then left with its pins' capacitance alone: in runs r21 the APB multiplexer's clock input, which the clock step
+# (flow/context_top/final/apb_clock.tcl) had joined to a buffer 1,580 um away, read 3 fF and a sharp edge here and
+# 0.209 pF once routed, and the APB registers' clock came 0.147 ns later at fast in sign-off than in these lists (87
+# scan data pins listed at 0.10 ns or more missed by up to 0.040 ns). So each net that the clock step names
+# (REPORTS_DIR/5_5_clock.txt, 'net NAME' lines) keeps what the placement estimate gives it: its wire capacitance, set
+# as a load, and the transition at each load pin of a cell, assigned at each corner; the wire's own delay is not
+# counted.
 estimate_parasitics -placement
+set clock_report $::env(REPORTS_DIR)/5_5_clock.txt
+if {![file exists $clock_report]} {
+  error "no $clock_report from the clock step"
+}
+set channel [open $clock_report]
+set clock_nets [dict create]
+foreach line [split [read $channel] "\n"] {
+  if {[lindex $line 0] ne "net"} continue
+  set name [lindex $line 1]
+  if {[llength [get_nets -quiet $name]] != 1} {
+    error "$clock_report names net $name, which the design does not hold"
+  }
+  dict set clock_nets $name {}
+}
+close $channel
+
+# On the estimate, before any constraints are read: each named net's wire capacitance, and the input transition of
+# each load cell's arcs at each corner, as report_dcalc gives them (rise first, then fall).
+set transitions {}
+dict for {name -} $clock_nets {
+  sta::redirect_string_begin
+  report_net -digits 6 $name
+  set text [sta::redirect_string_end]
+  if {![regexp {Wire capacitance: ([-0-9.eE+]+)} $text -> cap]} {
+    error "can't read the estimated wire capacitance of net $name"
+  }
+  dict set clock_nets $name $cap
+  foreach load [get_pins -of_objects [get_nets $name] -filter "direction == input"] {
+    set cell [get_cells -of_objects $load]
+    set outputs [get_pins -of_objects $cell -filter "direction == output"]
+    if {[llength $outputs] != 1} continue
+    foreach corner {slow fast} {
+      sta::redirect_string_begin
+      report_dcalc -from $load -to $outputs -corner $corner -max -digits 6
+      set text [sta::redirect_string_end]
+      # Each arc's report starts with a line such as 'A1 ^ -> X ^', and its first input_net_transition is the one that
+      # its delay reads.
+      set rise ""
+      set fall ""
+      set edge ""
+      foreach line [split $text "\n"] {
+        if {[regexp {^\S+ ([\^v]) -> \S+ [\^v]\s*$} $line -> sense]} {
+          set edge [expr {$sense eq "^" ? "rise" : "fall"}]
+        } elseif {$edge ne "" && [regexp {input_net_transition = ([-0-9.eE+]+)} $line -> value]} {
+          if {[set $edge] eq ""} {
+            set $edge $value
+          }
+          set edge ""
+        }
+      }
+      if {$rise eq "" || $fall eq ""} {
+        error "can't read the estimated transition at [get_full_name $load] at $corner"
+      }
+      lappend transitions [list $load $corner $rise $fall]
+    }
+  }
+}
+
 foreach {corner file} {slow slow_1p08V_125C.spef fast fast_1p32V_m40C.spef} {
   set spef $::env(FINAL_PARASITICS)/$file
   if {![file exists $spef]} {
@@ -47,6 +112,18 @@ if {$mode ni {shift capture}} {
 set ::env(SIGNOFF_MODE) $mode
 read_sdc [file normalize $::env(FLOW_LIB)/../../constraints/context_top/$mode.sdc]
 set_propagated_clock [all_clocks]
+
+dict for {name cap} $clock_nets {
+  set_load $cap [get_nets $name]
+  utl::info FLW 985 "net $name, changed by the clock step: estimated wire capacitance [format %.4f $cap] pF set as its\
+    load."
+}
+foreach entry $transitions {
+  lassign $entry load corner rise fall
+  set_assigned_transition -rise -scene $corner $rise $load
+  set_assigned_transition -fall -scene $corner $fall $load
+  utl::info FLW 985 "[get_full_name $load] at $corner: estimated transition $rise ns rising, $fall ns falling, assigned."
+}
 set margin $::env(SHIFT_HOLD_MARGIN)
 
 set pins {}
