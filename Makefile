@@ -106,7 +106,7 @@ $$(call stamp,$(1),eco,%): $$(call stamp,$(1),route,$$($(1)_route_hash))
 # functional setup misses and routes what changed (5_6_mend.odb), which becomes the routed database that finishing
 # reads. A level with flow/LEVEL/final/engine_holds.tcl (the partition) runs that round instead: sign-off extracts the
 # ECO's database, and engine_holds.tcl delays the engine inputs that the top's table (top_engine_inputs.txt beside it)
-# shows short of hold, repairs antennas and routes what changed (5_5_engine_holds.odb).
+# shows short of hold and routes what changed (5_5_engine_holds.odb).
 # Sign-off's extraction of the ECO's database takes about 47 minutes at the top. It is kept under its own stamp, the
 # ECO's hash with the sign-off configuration's, so that a change of the round's scripts alone does not repeat it.
 $(1)_final_parasitics_key := $$(shell { echo $$($(1)_eco_hash); sha1sum signoff/$(1).toml signoff/$(1).limits.toml; } | sha1sum | cut -c1-16)

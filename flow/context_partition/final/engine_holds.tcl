@@ -2,7 +2,7 @@
 # Reads RESULTS_DIR/5_4_eco.odb and 5_4_eco.sdc (the ECO stage's result) with sign-off's extraction of that database
 # (FINAL_PARASITICS, one SPEF a corner) and the top's table of its engine inputs
 # (flow/context_partition/final/top_engine_inputs.txt, from scripts/engine_input_slack.tcl), delays inside the
-# partition each engine input that the top leaves short of hold, repairs antennas, routes what changed and writes
+# partition each engine input that the top leaves short of hold, routes what changed and writes
 # RESULTS_DIR/5_5_engine_holds.odb, which finishing reads as its routed database. Its report is
 # REPORTS_DIR/engine_holds.txt.
 #
@@ -25,7 +25,7 @@
 # - repair_timing -hold with no hold margin (so no other path is touched) and the ECO's setup margin, then
 #   legalization with every other cell locked;
 # - reads the gains with the constraints restored, and gives the pins still short a second pass;
-# - routes the changed nets, repairs antennas once, and fills.
+# - routes the changed nets and fills; antenna misses are reported (REPORTS_DIR/5_5_engine_holds_antennas.log).
 # The report lists the top's predicted hold and setup at each repaired pin (T plus the gain, U less the loss; placement
 # estimates for the new nets). The script stops with an error if the table or a SPEF can't be read, if the table
 # does not hold each of the 165 engine inputs at each of the four instances, or if a pin has no path.
@@ -290,21 +290,15 @@ dict for {name net} $moved_nets {
 }
 say "$changed cells new, resized or moved; [dict size $moved_nets] nets of moved cells laid again"
 
-# ROUTING AND ANTENNAS
-# The ECO stage left its antenna misses to the miss list (8 nets in sign-off of runs r16): its repair had stopped the
-# next detailed route on congested guides (DRT-0352). With -allow_congestion, one round of repair follows here.
+# ROUTING
+# Antenna misses are reported, not repaired, as in the ECO stage. A repair round here (repair_antennas
+# -allow_congestion on the 46 nets that the check named after this round's routing) put diodes in the corner of the
+# port edge beside the new delay cells, and the detailed route after it held at 91 to 112 violations, nearly all
+# shorts at x 75 to 125 um, y 0 to 25 um, from its fifth iteration to its tenth (runs r22, first run).
 global_route -end_incremental -allow_congestion
 detailed_route {*}[route_args $::env(REPORTS_DIR)/5_5_engine_holds_drc.rpt]
-set last_drc $::env(REPORTS_DIR)/5_5_engine_holds_drc.rpt
-set antenna_nets [check_antennas -report_file $::env(REPORTS_DIR)/5_5_engine_holds_antennas_0.log]
+set antenna_nets [check_antennas -report_file $::env(REPORTS_DIR)/5_5_engine_holds_antennas.log]
 say "antenna check after routing: $antenna_nets nets"
-if {$antenna_nets > 0} {
-  repair_antennas -allow_congestion
-  set last_drc $::env(REPORTS_DIR)/5_5_engine_holds_drc_antenna.rpt
-  detailed_route {*}[route_args $last_drc]
-  set antenna_nets [check_antennas -report_file $::env(REPORTS_DIR)/5_5_engine_holds_antennas_1.log]
-  say "antenna check after one repair round: $antenna_nets nets"
-}
 if {[env_var_exists_and_non_empty FILL_CELLS]} {
   filler_placement $::env(FILL_CELLS)
 }
