@@ -105,7 +105,10 @@ proc route_args {file} {
     {*}[expr {[env_var_exists_and_non_empty dbProcessNode] ? [list -db_process_node $::env(dbProcessNode)] : {}}]]
 }
 
-# New nets get the placement estimate; the extraction, read again, stands for every other net.
+# The extraction stands for every net that it holds. Reading it drops the placement estimate of every other net: a net
+# that the round makes is then timed with its pins' capacitance alone, without its wire (seen in runs r22 on the APB
+# clock step's joined net, see flow/context_top/final/shift_holds.tcl). Each later reading below has that weakness for
+# the round's new nets.
 estimate_parasitics -placement
 read_extraction
 slack_line "before the round (functional mode)"
@@ -634,7 +637,7 @@ puts $report "engine inputs: $engine_index delay cells ([join [lmap {k v} $engin
 # 0.3% of cell area; the round changed 2,298 cells, about 1,400 more than its other edits account for, and
 # legalization moved them 58 um on average (134,476 um in all). The detailed route that followed stopped converging
 # at 90,185 violations, 71,888 of them Metal5 shorts.
-# Before the repair, each engine input's delay cell is read again with the new nets estimated: a pin under
+# Before the repair, each engine input's delay cell is read again (its new nets without their wires): a pin under
 # ECO_SETUP_MARGIN ns of setup at slow has its cell stepped down one kind, and a pin still short of hold at either
 # corner with 0.3 ns of setup or more has it stepped up one kind.
 estimate_parasitics -placement
@@ -687,7 +690,7 @@ if {[llength $engine_inserted] > 0} {
 }
 repair_timing -setup -skip_last_gasp -skip_buffer_removal -skip_buffering -match_cell_footprint -repair_tns 100 \
   -setup_margin $::env(ECO_SETUP_MARGIN) -max_passes 10000 -verbose
-slack_line "after setup repair, placement estimates for new nets"
+slack_line "after setup repair, new nets without their wires"
 
 # NETS LEFT IN VIOLATION BY THE ECO
 set violating [drc_nets $::env(REPORTS_DIR)/5_4_eco_drc.rpt]
