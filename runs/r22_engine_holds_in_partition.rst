@@ -1,0 +1,156 @@
+r22: engine-input hold inside the partition, the APB test clock read with its wire
+=================================================================================
+
+The partition gained a routed round ahead of finishing that delays its
+engine inputs by what the top leaves short of hold, and the top's final
+round was run again on the partition's new views, with its lists reading the
+APB test clock's new net with its estimated wire. RTL 82bbb06 throughout.
+
+What r21 left, and what this run answers
+----------------------------------------
+
+- Engine-input hold at the top: -0.374 ns at slow and -0.192 ns at fast at
+  partitions 2 and 3 (r21 sign-off), and again at partitions 0 and 1 with
+  the flow on main, which gives no partition delay cells at the top. The
+  port band has no room for them (runs r21).
+- 87 scan data pins of the APB counter copy missed shift and capture hold
+  at fast by up to 0.040 ns, while the round's lists had read them at 0.10
+  ns or more.
+
+Reading before any change
+-------------------------
+
+*The partition's own view of its engine inputs.* A scratch timer session on
+the partition's final database (``6_final.odb`` with the flow's
+``6_final.spef``, functional constraints) read each engine input's worst
+hold and setup slack to registers. Against the top's reading of the same
+pins (the r21 probe's table, written again this session by
+``scripts/engine_input_slack.tcl``), the difference (partition minus top)
+runs from -0.96 to +0.65 ns at slow across the pins of partition 0 and from
++0.13 to +0.90 ns at partition 2: the top's arrival differs pin by pin, so
+no single input budget in the partition's constraints stands for it. The
+round therefore reads the top's figures pin by pin from a table.
+
+*The APB counter copy.* Two scratch sessions read the shift-mode hold path
+into ``u_apb_registers.u_counter_copy.copy[122]``'s scan data pin at fast:
+on the clock step's database with the ECO's extraction (as the lists read
+it) +0.1064 ns, and on the r21 final database with sign-off's extraction
+-0.0384 ns. The launch side is the same within 3 ps; the capture clock
+reaches the APB registers 0.148 ns later once routed. The APB clock step
+(``apb_clock.tcl``) joins the multiplexer's test input to the buffer
+``delaybuf_303_clk``, 1,580 um away, but the net keeps its name, so the
+ECO's extraction still describes it as its old short wire: the lists read
+3 fF on it, sign-off 0.209 pF. A third session showed that ``read_spef``
+drops the placement estimate of every net that the SPEF does not hold, so
+a renamed net alone is read with its pins' capacitance: the estimate gives
+0.2296 pF and a transition of 0.66 ns at the multiplexer's input, the
+SPEF-only reading a sharp edge.
+
+Changes
+-------
+
+- ``flow/context_partition/final/engine_holds.tcl`` (4851610, b83ec29), a
+  routed round of the partition's final stage on its ECO database:
+
+  - reads the top's slack at each engine input of each partition instance
+    from ``flow/context_partition/final/top_engine_inputs.txt`` (written by
+    ``scripts/engine_input_slack.tcl``, ``make engine-input-slack``, from the
+    top's clock-step database with the partition views of runs r16) and
+    takes the worst of the four instances for each pin;
+  - reads the partition's own hold slack at slow and fast and setup slack at
+    slow from each engine input to registers, on sign-off's extraction of
+    the ECO's database;
+  - for each pin below ``ENGINE_HOLD_MARGIN`` (0.08 ns) at the top, sets a
+    minimum input delay that makes the partition's fast-corner hold read the
+    top's need (the slow shortfall counts at half, ``ENGINE_HOLD_SLOW_RATIO``
+    2.0), and a maximum input delay that shows it the top's setup slack
+    where that is the smaller; checks on one pin that a budget edit moves
+    its slack by the change and back;
+  - runs ``repair_timing -hold`` with no hold margin and the ECO's setup
+    margin, legalizes with every other cell locked, reads the gains with the
+    constraints restored and gives pins still short a second pass;
+  - routes what changed, reports antennas and fills; finishing reads its
+    ``5_5_engine_holds.odb``.
+
+- ``flow/context_top/final/apb_clock.tcl`` and ``shift_holds.tcl``
+  (f587743): the joined net is renamed (``apb_test_clock_join``), and the
+  lists set the estimate's wire capacitance on it as a load and the
+  estimate's transition at the multiplexer's input at each corner, after
+  the extraction is read. On this run's clock step the shift-mode list grew
+  from 872 to 1,164 pins, and ``copy[122]``'s scan data pin reads -0.064 ns
+  at fast (sign-off of r21: -0.038 ns; the wire's own delay is not counted).
+- ``mend.tcl`` (3aeb314): comments only, which had said that new nets keep
+  the placement estimate when the extraction is read.
+
+The partition's round
+---------------------
+
+First run (``make final-partition abstract-routed-partition
+NUM_CORES=14`` at 4851610, from 17:00): the round ended as planned, then
+one round of ``repair_antennas -allow_congestion`` on the 46 nets that the
+flow's check named placed diodes, and the detailed route after it went
+1,520, 471, 388, 239, 144, 137, 133, 129, 112, 112, 112, 112, 91, nearly all
+shorts at x 75 to 125 um and y 0 to 25 um, the corner of the port edge
+beside the new delay cells (``5_5_engine_holds_drc_antenna.rpt-5.rpt``: 127
+shorts, 6 spacing). It was stopped by its id at 18:07, perhaps early: the
+count was still falling. The round now reports antennas only (b83ec29).
+
+Second run (at b83ec29, 18:08 to 18:47, 39 minutes with finishing and the
+three timing views). ``reports/engine_holds.txt``::
+
+   before the round (functional mode): setup WNS -0.604 TNS -323.409, hold WNS 0.041 TNS 0.000
+   the top's engine inputs: hold -0.373 ns at slow, -0.191 ns at fast; 146 of 165 below 0.08 ns at either
+   pass 1: the top's predicted worst at the 146 pins: hold 0.313 ns at slow, 0.102 ns at fast, setup 0.247 ns
+     at slow; 0 pins still short
+   after the passes (functional mode): setup WNS -0.604 TNS -323.409, hold WNS 0.041 TNS 0.000
+   148 cells new, resized or moved; 0 nets of moved cells laid again
+   antenna check after routing: 46 nets
+
+Hold repair added 148 ``sg13g2_dlygate4sd3_1`` cells (170 in the
+partition before, 318 after), most between an engine input port and its
+input buffer. Across the 146 pins the predicted gain at the top is 0.528 to
+1.170 ns at slow (median 0.563) and 0.230 to 0.488 ns at fast (median
+0.235); the top's setup at those pins falls by up to 1.234 ns (median
+0.618), to 0.247 ns or more. These figures are placement estimates for the
+new nets, which, as the APB reading above showed, are timed without their
+wires once the extraction is read. Detailed routing went 839, 412, 370, 55,
+17, 0.
+
+.. image:: pictures/context_partition_r22_final.png
+
+The top's final stage
+---------------------
+
+``make final-top NUM_CORES=12`` at 3aeb314 (flow f587743 for the round's
+scripts; the partition views of the second run above), 18:47 to 20:03 (76
+minutes). ``mend.tcl`` (``reports/mend.txt``)::
+
+   before the round (functional mode): setup WNS -1.136 TNS -254.700, hold WNS -0.790 TNS -53.939
+   SRAM inputs near their slew limit at the end of a long net: 41
+   engine inputs before the round: hold 0.261 ns at slow, 0.081 ns at fast; 0 of 660 below 0.08 ns
+   shift and capture-mode holds: 1144 pins (887 scan data pins, 257 other D pins) got 1151 delay cells; 27 caps by setup
+   electrical limits: 195 buffers at macro pins, 40 drivers upsized, 6 buffers splitting fanout
+   engine inputs: 0 delay cells ()
+   after setup repair, new nets without their wires: setup WNS -0.613 TNS -128.005, hold WNS -0.016 TNS -0.016
+   well spacing under the SRAMs: 8 row spans cut from 5 rows, 716 cells move off them
+   partition edges and via stacks: 40 routing obstructions, 9 via stacks, 86 nets laid again
+   1 nets left in violation by the ECO, 1 cells moved beside their drivers, 716 off the cut rows,
+     2386 cells new, resized or moved, 2583 nets laid again
+   antenna check after routing: 261 nets
+   antenna check after repair round 1: 13 nets
+   nets left in routing violation: 0 (5_6_mend_drc_antenna_1.rpt); antenna nets: 13
+
+The engine inputs, read by the round with the partition's new views and
+the partition clock pins' strong drivers, are at 0.261 ns of hold or more
+at slow and 0.081 ns or more at fast, where the r21 round read -0.373 and
+-0.191 ns; the partition's round had predicted 0.313 and 0.102 ns. The
+shift and capture lists named 1,144 pins (851 in r21) once the APB test
+clock was read with its wire. The same 27 pins were capped by functional
+setup as in r21 (``apb_prdata[14]`` and ``[23]`` and 25 line-buffer
+registers). Detailed routing, violations after each iteration::
+
+   after the round:         17,395   2,282   2,033   14   0
+   after antenna repair:    14,370     695     437    1   0
+
+Legalization moved cells 26,441 um in all, 57.0 um at most (r21: 30,810 um
+and 126.2 um).
