@@ -154,3 +154,70 @@ registers). Detailed routing, violations after each iteration::
 
 Legalization moved cells 26,441 um in all, 57.0 um at most (r21: 30,810 um
 and 126.2 um).
+
+Sign-off of the r22 partition
+-----------------------------
+
+``signoff run signoff/context_partition.toml -j 3`` (every check, 18:47 to
+20:07): ``SIGNOFF FAIL context_partition (not signed off): 25 passed;
+failed: electrical; open: antenna, slack``. The failure was the three slew
+rows of runs r16 (a register file clock gate's GATE pin), under which
+nothing fails any more; they are removed. A second run of the judged groups
+with the rows as they now stand (``--only
+parasitics,electrical,slack,antenna -j 2``, 20:09 to 20:16) read ``SIGNOFF
+PARTIAL``, with electrical, slack and antenna open on their rows::
+
+   setup func slow      -0.604 ns, 1,584 of 16,070 endpoints, TNS -326 ns (r16: -0.604, 1,573, -323)
+   hold                 +0.030 ns (fast; every mode), +0.158 ns (slow)
+   capacitance          1 pin over at slow (301.1 fF against 300, as in r16); slew: none over (2 in r16)
+   antenna              46 nets (8 in r16), up to 321.34 on Metal3 (u_write_back.arrival_info[52])
+   DRC                  pass, 0 violations (density not checked)
+   LVS, equivalence, gate-level simulation (20 of 20), mutants, bench, coverage, crossings, clocks: pass
+   power                55.51 mW in the workload (r16: 55.17)
+   IR drop              0.179% (2.15 mV)
+
+The antenna nets are the cost of this round's routing: it laid again the
+nets around its 148 cells with no repair after it. A scratch trial outside
+the flow (``repair_antennas -allow_congestion`` and a detailed route of the
+whole database, in a session of its own on ``5_5_engine_holds.odb``, four
+threads) placed 51 diodes on the 46 nets; its detailed route went 515, 73, 54,
+2, 2 and 0 violations and left 1 net in the flow's
+check (``eng_wb_info[13]`` at a delay cell's input), in 27 minutes. It was
+not run through the flow and its database is not the one signed off.
+
+Own checks on the r22 layouts
+-----------------------------
+
+``make shift-exceptions-proof`` (20:08 to 20:10): pass (504 request start
+pins: 96 SRAM port B, 128 clock gate and 7,513 scan flop D endpoints; 460
+response endpoints), and its self-test fails the damaged netlist.
+
+``make layout-checks NUM_CORES=4`` (20:10 to 20:43, beside sign-off): 11
+passed, 0 failed:
+
+- hold-buffer share: partition 0.47% (318 delay cells; 0.25% in r21), top
+  3.68% (r21 3.57%), limit 8%;
+- stagger at least 3.557 ns at fast (groups 3 to 4) and 8.301 ns at slow;
+- keep-out: nothing inside, no cell inside.
+
+Flat timing (reported, not judged by the script), against r21 and r20::
+
+                     r22        r21        r20
+   func slow setup   -0.505     -10.739    -0.554
+   func slow hold    +0.138     +0.043     +0.037
+   func fast setup   +1.920     -3.141     (not listed)
+   func fast hold    +0.033     -0.010     -0.012
+   shift slow setup  -4.322     -4.872     -4.223
+   shift slow hold   -18.574    -18.755    -18.575
+   shift fast hold   -8.008     -8.063     -7.991
+   capture slow hold -0.113     -0.186     -0.075
+   capture fast hold -0.087     -0.141     -0.092
+
+Functional hold now holds in flat timing at both corners, with the
+partitions' own netlists and extractions in place of their views. The shift
+hold figures are the engine inputs timed in shift mode to their own group's
+clock, as before.
+
+``make scan-shift-sim-routed`` (18:51 to 19:00, the partition's routed
+netlist with its extraction): 16 chains of 500 shift at slow and fast;
+the self-test fails every damaged copy.

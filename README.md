@@ -93,6 +93,11 @@ The design is **not signed off**. The RTL is frozen at 82bbb06 (outlines in `doc
 | stagger, hold-buffer share, keep-out, flat timing on the r21 layouts | see the plan | stagger at least 3.605 ns at fast and 8.423 ns at slow; hold-buffer share 0.25% and 3.57%; keep-out clean: pass; flat timing (func slow setup -10.739 ns, hold +0.043 ns; func fast hold -0.010 ns; capture slow hold -0.186 ns, fast -0.141 ns; shift slow hold -18.755 ns) | `make layout-checks`, runs r21 | 82bbb06, flow 1e64bf7 |
 | shift-mode exceptions on the r21 netlists | proof | pass; self-test fails the damaged netlist | `make shift-exceptions-proof`, runs r21 | 82bbb06, flow 1e64bf7 |
 | top scan shift, routed r21 netlist with extracted delays | every chain shifts | slow: the simulation timed out after 1800 s, a fail (it shared the machine with sign-off and CI); fast: pass, 16 chains of 2,773 to 2,774 hold all 44,380 scan flops | `make scan-shift-sim-top-routed`, runs r21 | 82bbb06, flow 1e64bf7 |
+| partition final round: engine inputs delayed inside the partition by the top's table | the top's engine-input hold at least 0.08 ns | 148 delay cells on 146 engine inputs; predicted at the top 0.313 ns (slow) and 0.102 ns (fast) of hold, setup 0.247 ns or more; 0 detailed-routing violations; 46 antenna nets (8 before) | `make final-partition`, runs r22 | 82bbb06, flow b83ec29 |
+| partition sign-off after the round, every check | see the limits | FAIL only on three stale pending rows (slew, nothing fails under them; removed); open: setup -0.604 ns at slow (1,584 endpoints), 1 capacitance pin, 46 antenna nets; DRC, LVS, hold, equivalence, gate-level simulation (20 of 20), mutants, power and IR pass | `signoff run`, runs r22 | 82bbb06, flow b83ec29 |
+| partition scan shift, routed r22 netlist with extracted delays | every chain shifts | 16 chains of 500 at slow and fast, pass; self-test fails the damaged copies | `make scan-shift-sim-routed`, runs r22 | 82bbb06, flow b83ec29 |
+| top final stage on the r22 partition views, APB test clock read with its wire | routed clean | engine inputs read at 0.261 ns (slow) and 0.081 ns (fast) of hold before the round, none below 0.08 ns; 1,144 pins got 1,151 delay cells; 0 detailed-routing violations after 5 iterations and after the antenna round; 13 antenna nets in the flow's check | `make final-top`, runs r22 | 82bbb06, flow 3aeb314 |
+| shift-mode exceptions on the r22 netlists | proof | pass; self-test fails the damaged netlist | `make shift-exceptions-proof`, runs r22 | 82bbb06, flow 3aeb314 |
 
 ## Closed and open
 
