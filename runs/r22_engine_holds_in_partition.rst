@@ -221,3 +221,68 @@ clock, as before.
 ``make scan-shift-sim-routed`` (18:51 to 19:00, the partition's routed
 netlist with its extraction): 16 chains of 500 shift at slow and fast;
 the self-test fails every damaged copy.
+
+Sign-off of the r22 top
+-----------------------
+
+Two runs from 20:04, beside each other: every check but DRC (``--only``
+with the other 32 groups, ``-j 3``, ``build/signoff/context_top``), and DRC
+alone (``-j 1``, ``build/signoff/context_top_drc``, the kit's main rules).
+Verdicts of the first, against the r21 rows of ``signoff/pending`` that
+stood when it started (the rows now hold these figures)::
+
+   PASS  bench 15 of 15, coverage, mutants, gatesim 20 of 20, structure, placement, crossings 13 of 13, grid,
+         macros 11 of 11, lvs 11 of 11, power 5 of 5, ir 2 of 2, parasitics, corners 15 of 15
+   OPEN  size, equiv, rtl (their rows as before), antenna (13 nets)
+   FAIL  electrical  13 of 31: three capacitance rows at fast under which nothing fails any more (removed),
+                     and slew and capacitance at slow and typical away from their r21 rows
+   FAIL  slack       50 of 64: four rows under which nothing fails any more (functional hold at slow and
+                     typical, functional setup at typical and fast; removed), a new recovery miss, and the
+                     rest away from their r21 rows
+
+*Read by endpoint* (``timing/MODE/CORNER/sta.tsv``)::
+
+                       r22                                          r21
+   func setup slow     -0.637 ns, 607 endpoints, TNS 169.3          -10.579 ns, 665, 303.8
+     of which          550 inside the top, -0.637                   572, -0.630
+                       40 top registers into SRAM pins, -0.321      43, -0.391
+                       10 partition outputs into SRAM pins, -0.444  14, -0.444
+                       7 responses into the partitions, -0.296      10, -0.295
+                       no engine input                              26, -10.58
+   func setup typ/fast pass                                         -4.988 / -1.852 ns
+   func hold slow      +0.067 ns, pass                              -0.374 ns, 74
+   func hold typ       +0.030 ns, pass                              -0.243 ns, 85
+   func hold fast      -0.021 ns, 5 (bank 2's responses into        -0.192 ns, 137
+                       partition 1)
+   capture hold slow   -0.323 ns, 2 (apb_prdata[23] and [14] SCD)   -0.410 ns, 76
+   capture hold fast   -0.203 ns, 7 (the two, and the 5 responses)  -0.254 ns, 251
+   shift setup slow    -4.751 ns, 16 (partition 3's chain tails)    -5.470 ns, 16
+   shift hold slow     -4.983 ns, 662 (660 engine inputs, 2 APB)    -5.695 ns, 636
+   shift hold fast     -2.229 ns, 662 (the same)                    -2.522 ns, 747
+   recovery shift slow -0.005 ns, 8 (trst_n into TAP registers)     pass
+
+- The engine inputs no longer miss functional or capture hold at any
+  partition, and none misses setup.
+- No scan data pin of the APB registers misses at fast except the two chain
+  heads: the 106 counter-copy and other APB pins of r21 are closed.
+- The functional setup misses are those of r20 and r21 inside the top.
+- Power is 378 mW in the sustained workload, with each partition counted
+  at the 55.51 mW of its own r22 run (sign-off's note), and IR drop 1.04%
+  on VDD and 1.07% on VSS against 1.1%. The r20 and r21 top runs found no
+  partition run beside them and counted the partitions at nothing (their
+  note: only what Liberty states); their 155.53 and 157.44 mW, and drops
+  of 0.48 to 0.73%, left the partitions out.
+- Slew at slow: 25 pins over (90 in r21), the worst an SRAM BIST input
+  (``A_BIST_MEN`` of bank 2, strip 1, 0.968 ns against 0.5952); capacitance
+  27 pins (61), the worst ``u_mbist.bist_read_addr[6]``'s Q (653.8 fF
+  against 600).
+- Antenna: 13 nets (17 in r21), the worst ``u_mbist.phase[1]`` on Metal2
+  (631.22) as before.
+
+Not used
+--------
+
+A run of the top's final stage at c67cf82 (no engine-input cells at the
+top) started at 16:30 and was stopped by its id at 16:59, once the
+partition's round was chosen; its clock step's database served the
+probes above and the table's first writing.

@@ -349,3 +349,23 @@ Overflow comes from global routing and the DRC count from detailed routing (its 
      - the incremental route ended with congestion (GRT-0115)
      - 0; 17 antenna nets (sign-off); DRC not run
      - 1.65 mm2 (1,652,093 um2 of standard cells, read by the hold-share check)
+   * - :doc:`r22_engine_holds_in_partition`
+     - partition
+     - 82bbb06, flow b83ec29
+     - final round: 148 delay cells at the engine inputs from the top's table, routed to GDS; full sign-off
+     - -0.604 (sign-off)
+     - -326 (sign-off)
+     - +0.030 (sign-off, fast)
+     - no congestion warning (incremental)
+     - 0; 46 antenna nets (sign-off, 8 before); DRC clean
+     - 1.10 mm2 (sign-off's cell area)
+   * - :doc:`r22_engine_holds_in_partition`
+     - top
+     - 82bbb06, flow 3aeb314
+     - second ECO round on the r22 partition views, the APB test clock read with its wire, routed to GDS; sign-off of every check but DRC
+     - -0.637 (sign-off)
+     - -169.3 (sign-off)
+     - -4.983 (sign-off, shift); +0.067 at slow and -0.021 at fast in func
+     - no congestion warning (incremental)
+     - 0; 13 antenna nets (sign-off)
+     - 1.65 mm2 (1,653,985 um2 of standard cells, read by the hold-share check)

@@ -13,9 +13,9 @@ round-robin crossbars and read-after-write forwarding), the APB3 registers,
 an IEEE 1149.1 TAP and a March C- memory BIST. Scan shifts with staggered
 group clocks.
 
-![The routed top after its final stage's second ECO round (runs r21): partition row on the south edge, SRAM bank columns on the north edge, the keep-out inside partition 1](runs/pictures/context_top_r21_final.png)
+![The routed top after its final stage's second ECO round (runs r22): partition row on the south edge, SRAM bank columns on the north edge, the keep-out inside partition 1](runs/pictures/context_top_r22_final.png)
 
-The design is **not signed off**. The RTL is frozen at 82bbb06 (outlines in `doc/plan.rst`, RTL freeze). Both levels are routed to GDS (runs r16); the top's final stage adds a second ECO round, which routed clean (runs r18 to r21). The partition is signed off in every mode with its misses listed: setup -0.604 ns at slow, 2 slew pins, 1 capacitance pin and 8 antenna nets; hold, DRC, LVS, equivalence, gate-level simulation, power and IR drop pass. The last full sign-off of the top is r20's (every check but DRC): PARTIAL with no failing check, open on functional setup -0.641 ns and hold -0.374 ns at slow, shift setup and hold, capture hold, 51 slew and 23 capacitance pins, clock slew at 3 pins, 16 antenna nets, the shift port budgets, the levels check, size and the read rate; its DRC (the kit's main rules) failed only on four pending rows, which are removed (runs r20). The r21 round (runs r21) delayed the engine inputs of partitions 0 and 1 at the top, listed hold misses in capture mode too and buffered every SRAM input over its slew limit. Part of its sign-off ran (timing, electrical, antenna, LVS, power, IR; its routing and clocks checks had not ended at the landing): the APB-input capture holds and partitions 0 and 1's engine-input holds closed and SRAM inputs over the slew limit fell from 41 to 19, but 26 engine inputs of partition 1 read -10.58 ns of functional setup, since legalization put their delay cells 41 to 126 um away beside a full port band. The flow on main no longer gives any partition those cells; that setting has not been through a run, and `build/` holds the r21 database. Every miss is in `signoff/pending`; the record is `runs/r21_engine_and_capture_holds.rst`.
+The design is **not signed off**. The RTL is frozen at 82bbb06 (outlines in `doc/plan.rst`, RTL freeze). Both levels are routed to GDS (runs r16); the partition's final stage now delays its own engine inputs by what the top leaves short of hold (runs r22), and the top's final stage adds a second ECO round, which routed clean (runs r18 to r22). The partition's full sign-off of runs r22 passes DRC, LVS, hold, equivalence, gate-level simulation, mutants, power and IR drop, and is open on setup -0.604 ns at slow, 1 capacitance pin and 46 antenna nets (8 before the round). The top's sign-off of runs r22 (every check but DRC, whose run had not ended at the landing, see below) reads functional hold +0.067 ns at slow and -0.021 ns at fast (5 line-buffer responses into partition 1; the engine inputs no longer miss), functional setup -0.637 ns at slow (550 of its 607 endpoints inside the top), capture hold -0.323 ns at two APB scan data pins fed from the scan_in ports, shift setup -4.751 ns and shift hold -4.983 ns (the engine inputs timed in shift mode to their group clock, and the same two pins), a recovery miss of 0.005 ns on trst_n, 25 slew and 27 capacitance pins at slow, and 13 antenna nets; LVS, power, IR drop, gate-level simulation and the checks of the RTL pass or stand on their rows. Every miss is in `signoff/pending`; the record is `runs/r22_engine_holds_in_partition.rst`.
 
 ## Documents
 
@@ -150,70 +150,50 @@ Open, each listed in `signoff/pending` where the command judges it:
   the partitions' edge strips, and repairs antennas. It routed clean.
   Functional hold is not repaired there: in r17 its delay cells at the
   partitions' inputs stopped detailed routing at 90,185 violations.
-- The r21 round (runs r21) gave the engine inputs of partitions 0 and 1
-  short of functional hold one delay cell each beside their port buffers
-  (82 cells). Legalization put them 41 to 126 um away, beside a full port
-  band; sign-off read 26 engine inputs of partition 1 at -10.58 ns of
-  functional setup at slow (-1.85 ns at fast), with slews of 7 to 8.6 ns
-  and loads up to 1.25 pF at the cells, and 63 slew and 35 capacitance pins
-  of those nets and their port buffers. Under all four partitions (326
-  cells) the port band under partitions 2 and 3 did not route. The flow on
-  main now gives no partition those cells (`ENGINE_HOLD_PARTITIONS` empty);
-  that has not been through a run, and `build/` holds the r21 database.
-  The engine inputs' hold belongs in the partition: its constraints would
-  give the top's real minimum arrival, and the partition and the top would
-  be built again.
-- Sign-off of the r21 top (runs r21), timing, electrical, antenna, LVS,
-  power and IR only (its routing and clocks checks had not ended at the
-  landing); no DRC; the checks of the RTL and netlist were not run again:
-  - Functional hold -0.374 ns at slow and -0.192 ns at fast, engine inputs
-    of partitions 2 and 3 only.
-  - Functional setup -10.579 ns at slow (above); elsewhere -0.630 ns, 572
-    endpoints inside the top.
-  - Capture hold -0.410 ns at slow and -0.254 ns at fast at two APB scan
-    data pins (`apb_prdata[14]` and `[23]`, the heads of chains 10 and 11)
-    whose delay chains the new functional setup cap left out (their
-    functional setup, from the scan_in ports, was 0.22 to 0.24 ns); the
-    same two pins miss shift hold by 0.339 ns at slow. The APB inputs no
-    longer miss capture hold. At fast 109 more scan data pins of the APB
-    registers miss by up to 0.04 ns, as in r20.
-  - Shift setup -5.470 ns at slow at partition 3's chain tails (-4.752 ns
-    in r20; the cause of the change was not read).
-  - SRAM inputs over the slew limit at slow: 19 (41 in r20).
-  - LVS passes. IR drop 0.73% on VDD and 0.62% on VSS at 157.44 mW (pass;
-    0.479% and 0.566% in r20); antenna 17 nets.
-- Sign-off of the r20 top (runs r20), every check but DRC; its figures
-  stand for the checks that r21 did not run again:
-  - Functional hold misses at the partitions' engine inputs (-0.374 ns
-    slow, -0.192 ns fast; 78 and 145 endpoints, 60 and 97 of them into
-    partition 2, whose clk pin is reached 0.2 ns after partition 3's), and
-    capture hold on the same paths. The strong pin drivers took these from
-    -1.037 and -0.452 ns (r19). The line buffer's responses into the
-    partitions now miss setup by up to 0.314 ns at slow, so moving the
-    partitions' clock does not close both: the engine inputs need delay of
-    their own, which belongs in the partition's constraints (the top's real
-    minimum arrival) and reruns the partition and the top after it.
-  - Functional setup -0.641 ns at slow: 560 of 616 endpoints inside the top
-    (bank 1's access index into its response queue registers); partition
-    outputs into SRAM addresses now -0.463 ns (-1.265 ns in r19).
-  - Capture hold also at APB inputs into APB registers under their
-    test-mode clock (presetn into the APB reset synchronizer's first
-    stage, -0.206 ns at fast) and 107
-    scan data pins of the APB registers at fast (-0.043 ns).
-  - Shift setup -4.752 ns at partition 3's chain tails: partition 3's
-    registers shift at 44.0 to 44.6 ns at slow (the stagger line, the
-    partition's balance cells after its group multiplexer and its own
-    tree), after the top's next edge. This is also why the routed scan shift
-    at slow measures one flop more on 15 chains; at fast it passes.
-  - Shift hold: the engine inputs into the partitions (timed to their own
-    group clock, which no scan flop captures while scan_en is high), APB
-    inputs into APB registers' D pins (-0.158 ns), and at fast 102 scan data
-    pins of the APB registers, up to 0.042 ns short.
-  - 51 slew pins at slow (31 in r19; 41 SRAM inputs, after 716 cells moved
-    off the rows under the SRAMs) and 23 capacitance pins, clock slew at 3
-    pins, and 16 antenna nets (11 in r19).
-  - The levels check: the partition has no whole run that passes.
-  - The shift-mode engine port budgets (`sdc`).
+- The engine inputs' functional hold is closed inside the partition (runs
+  r22): its final stage reads the top's slack at each engine input from a
+  table written from the top (`top_engine_inputs.txt`, by
+  `make engine-input-slack`), and repairs hold at the pins that the top
+  leaves short with input budgets that show the partition the top's
+  arrival (148 delay cells). The top's port band had no room for that delay
+  (runs r21). The table holds only while it is read from a top built on the
+  partition's views from before that round; a change of the top's clock
+  tree or port band needs it written again.
+- The partition's round left 46 antenna nets (8 before), since its routing
+  laid again the nets around its new cells without a repair. A repair in
+  the round's own session stalled detailed routing at about 100 shorts in
+  the port corner; the same repair in a session of its own, tried outside
+  the flow, left 1 net after a clean detailed route (runs r22). The flow
+  does not hold that step yet.
+- Sign-off of the r22 top (runs r22), every check but DRC:
+  - Functional hold passes at slow (+0.067 ns) and typical (+0.030 ns); at
+    fast 5 line-buffer responses into partition 1 miss by up to 0.021 ns.
+  - Functional setup -0.637 ns at slow, 607 endpoints: 550 inside the top
+    (the banks' access index into their response queue registers), 40 top
+    registers into SRAM pins, 10 partition outputs into SRAM pins and 7
+    responses into the partitions.
+  - Capture and shift hold at two APB scan data pins (`apb_prdata[14]` and
+    `[23]`, the heads of chains 10 and 11), -0.323 ns at slow in capture
+    mode: functional mode times their paths from the scan_in ports, whose
+    setup there (0.22 to 0.24 ns) caps their delay chains. Whether those
+    paths should be timed in functional mode is a question for the
+    constraints; no exception was written. The APB counter copy's scan data
+    pins no longer miss: the round now reads the APB test clock's new net
+    with its estimated wire.
+  - Shift setup -4.751 ns at partition 3's chain tails (as in r20), and
+    shift hold at the 660 engine inputs, timed to their own group clock.
+  - Recovery in shift mode at slow: trst_n into 8 TAP registers, -0.005 ns
+    (new; its cause was not read).
+  - 25 slew pins (SRAM BIST inputs among them) and 27 capacitance pins at
+    slow; 13 antenna nets (17 in r21).
+  - Power and IR drop pass: 378 mW in the sustained workload, with each
+    partition counted at the 55.51 mW of its own r22 run, and 1.04% of drop
+    on VDD and 1.07% on VSS against 1.1%. The earlier top runs counted the
+    partitions at nothing (sign-off's note: only what Liberty states), since
+    no partition run lay beside them; their 155 to 157 mW and 0.48 to 0.73%
+    left the partitions out.
+  - LVS, the grid, gate-level simulation, crossings, mutants and the bench
+    pass; the size, equivalence and RTL rows stand as before.
   - Each of these is in `signoff/pending`.
 - DRC of the top (runs r20, the kit's main rules without its extra ones,
   as a release run of over 10,000 cells does; density not checked): the
