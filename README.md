@@ -119,7 +119,7 @@ routed to GDS with their ECOs, the partition's routed scan shift at slow and
 fast, the hold-buffer share (partition 0.25%, top 2.59%) and the stagger
 (at least 3.556 ns between groups at fast, 8.288 ns at slow) and the keep-out
 on the routed layouts, and gate-level simulation of the routed top, MBIST and TAP runs
-included (runs r16); the top's final stage's second ECO round routed clean, and with it recovery, removal, port skew, fanout, the supply grid (VSS in one piece), routing and the routed top's scan shift at fast pass, with the stagger, hold share and keep-out checks on the new layout, and the top's shift-workload power and IR drop (17.34 mW, 0.267% on VDD and 0.327% on VSS) (runs r18); the top's IR drop in the sustained workload (0.670% on VDD, 0.65% on VSS) and in the shift workload (0.081% and 0.083%) and its LVS, with the grid widened and the partitions' edge strips kept free of top wires in the final stage, and the routed top's scan shift at fast again (runs r19); functional hold into the partitions from -1.037 to -0.374 ns at slow and setup from -1.265 to -0.641 ns, with a strong driver at each partition clk pin, and the top's DRC findings of r19 (NW.b1, TM1.a, TV2.a, TV2.b) gone, by cutting the rows under the SRAMs and correcting the taps (runs r20); capture hold at the APB inputs (presetn into the APB reset synchronizer, apb_pwdata and apb_paddr into APB registers) and the engine-input holds of partitions 0 and 1, from lists of hold misses in capture and shift mode and delay cells at the top (runs r21; the engine cells under partition 1 brought the setup miss below).
+included (runs r16); the top's final stage's second ECO round routed clean, and with it recovery, removal, port skew, fanout, the supply grid (VSS in one piece), routing and the routed top's scan shift at fast pass, with the stagger, hold share and keep-out checks on the new layout, and the top's shift-workload power and IR drop (17.34 mW, 0.267% on VDD and 0.327% on VSS) (runs r18); the top's IR drop in the sustained workload (0.670% on VDD, 0.65% on VSS) and in the shift workload (0.081% and 0.083%) and its LVS, with the grid widened and the partitions' edge strips kept free of top wires in the final stage, and the routed top's scan shift at fast again (runs r19); functional hold into the partitions from -1.037 to -0.374 ns at slow and setup from -1.265 to -0.641 ns, with a strong driver at each partition clk pin, and the top's DRC findings of r19 (NW.b1, TM1.a, TV2.a, TV2.b) gone, by cutting the rows under the SRAMs and correcting the taps (runs r20); capture hold at the APB inputs (presetn into the APB reset synchronizer, apb_pwdata and apb_paddr into APB registers) and the engine-input holds of partitions 0 and 1, from lists of hold misses in capture and shift mode and delay cells at the top (runs r21; the engine cells under partition 1 brought the setup miss below). Functional hold of the top at slow and typical, with the engine inputs delayed inside the partition, and the APB registers' scan data pins in shift and capture mode but for the two chain heads, close in runs r22; the partition's shift workload draws 11.30 mW with 0.027% of IR drop, and the top's shift workload power passes. The IR drops of the top quoted above for r18 to r21 left the partitions' power out (see Open), and recovery in shift mode misses again in r22, by 0.005 ns.
 
 Open, each listed in `signoff/pending` where the command judges it:
 
