@@ -286,3 +286,15 @@ A run of the top's final stage at c67cf82 (no engine-input cells at the
 top) started at 16:30 and was stopped by its id at 16:59, once the
 partition's round was chosen; its clock step's database served the
 probes above and the table's first writing.
+
+Shift workload power and IR drop
+--------------------------------
+
+``signoff run signoff/context_partition_shift.toml --only power,ir``
+(20:16 to 20:29): 11.30 mW, 0.027% of IR drop, pass.
+``signoff run signoff/context_top_shift.toml --only power,ir -j 2`` (21:33
+to 22:07): 239.49 mW, 0.752% of IR drop, pass. Its note says that each
+partition counts with the 55.51 mW of its own run, which is the partition's
+sustained-workload run, not its 11.30 mW in shift, so this figure is high by
+about 177 mW; the r20 figure (17.39 mW, 0.071%) counted the partitions at
+nothing.
