@@ -240,6 +240,14 @@ stood when it started (the rows now hold these figures)::
                      typical, functional setup at typical and fast; removed), a new recovery miss, and the
                      rest away from their r21 rows
 
+The run ended at 22:13: ``SIGNOFF FAIL context_top (not signed off): 19
+passed; failed: slack, electrical; open: size, equiv, rtl, antenna, clocks,
+sdc, levels, goals``. Routing passed (6 of 6), and clock slew stands at 3
+pins (187.48 ps against 150) as in r19 to r21. Apart from the stale rows, the
+only failing item without a row was the new recovery miss; each item now has
+a row with this run's figure. The DRC run had not ended at the landing
+(22:25), and no DRC verdict of the r22 top is recorded.
+
 *Read by endpoint* (``timing/MODE/CORNER/sta.tsv``)::
 
                        r22                                          r21

@@ -15,7 +15,7 @@ group clocks.
 
 ![The routed top after its final stage's second ECO round (runs r22): partition row on the south edge, SRAM bank columns on the north edge, the keep-out inside partition 1](runs/pictures/context_top_r22_final.png)
 
-The design is **not signed off**. The RTL is frozen at 82bbb06 (outlines in `doc/plan.rst`, RTL freeze). Both levels are routed to GDS (runs r16); the partition's final stage now delays its own engine inputs by what the top leaves short of hold (runs r22), and the top's final stage adds a second ECO round, which routed clean (runs r18 to r22). The partition's full sign-off of runs r22 passes DRC, LVS, hold, equivalence, gate-level simulation, mutants, power and IR drop, and is open on setup -0.604 ns at slow, 1 capacitance pin and 46 antenna nets (8 before the round). The top's sign-off of runs r22 (every check but DRC, whose run had not ended at the landing, see below) reads functional hold +0.067 ns at slow and -0.021 ns at fast (5 line-buffer responses into partition 1; the engine inputs no longer miss), functional setup -0.637 ns at slow (550 of its 607 endpoints inside the top), capture hold -0.323 ns at two APB scan data pins fed from the scan_in ports, shift setup -4.751 ns and shift hold -4.983 ns (the engine inputs timed in shift mode to their group clock, and the same two pins), a recovery miss of 0.005 ns on trst_n, 25 slew and 27 capacitance pins at slow, and 13 antenna nets; LVS, power, IR drop, gate-level simulation and the checks of the RTL pass or stand on their rows. Every miss is in `signoff/pending`; the record is `runs/r22_engine_holds_in_partition.rst`.
+The design is **not signed off**. The RTL is frozen at 82bbb06 (outlines in `doc/plan.rst`, RTL freeze). Both levels are routed to GDS (runs r16); the partition's final stage now delays its own engine inputs by what the top leaves short of hold (runs r22), and the top's final stage adds a second ECO round, which routed clean (runs r18 to r22). The partition's full sign-off of runs r22 passes DRC, LVS, hold, equivalence, gate-level simulation, mutants, power and IR drop, and is open on setup -0.604 ns at slow, 1 capacitance pin and 46 antenna nets (8 before the round). The top's sign-off of runs r22 (every check but DRC, whose run had not ended at the landing) said FAIL on rows under which nothing failed any more, since removed, and on a new recovery miss, now listed; it reads functional hold +0.067 ns at slow and -0.021 ns at fast (5 line-buffer responses into partition 1; the engine inputs no longer miss), functional setup -0.637 ns at slow (550 of its 607 endpoints inside the top), capture hold -0.323 ns at two APB scan data pins fed from the scan_in ports, shift setup -4.751 ns and shift hold -4.983 ns (the engine inputs timed in shift mode to their group clock, and the same two pins), a recovery miss of 0.005 ns on trst_n, 25 slew and 27 capacitance pins at slow, and 13 antenna nets; LVS, power, IR drop, gate-level simulation and the checks of the RTL pass or stand on their rows. Every miss is in `signoff/pending`; the record is `runs/r22_engine_holds_in_partition.rst`.
 
 ## Documents
 
