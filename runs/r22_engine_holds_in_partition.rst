@@ -287,6 +287,15 @@ a row with this run's figure. The DRC run had not ended at the landing
 - Antenna: 13 nets (17 in r21), the worst ``u_mbist.phase[1]`` on Metal2
   (631.22) as before.
 
+Routed scan shift of the top
+----------------------------
+
+``make scan-shift-sim-top-routed`` (20:38 to 21:32, the partition's routed
+chains first, beside sign-off and DRC): at slow 16 chains measure 44,395
+flops where the netlist has 44,380, one more on 15 chains, from the shift
+setup miss at partition 3's chain tails, a fail as in r20; at fast 16 chains
+of 2,773 to 2,774 hold all 44,380 scan flops, a pass.
+
 Not used
 --------
 

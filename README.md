@@ -98,6 +98,11 @@ The design is **not signed off**. The RTL is frozen at 82bbb06 (outlines in `doc
 | partition scan shift, routed r22 netlist with extracted delays | every chain shifts | 16 chains of 500 at slow and fast, pass; self-test fails the damaged copies | `make scan-shift-sim-routed`, runs r22 | 82bbb06, flow b83ec29 |
 | top final stage on the r22 partition views, APB test clock read with its wire | routed clean | engine inputs read at 0.261 ns (slow) and 0.081 ns (fast) of hold before the round, none below 0.08 ns; 1,144 pins got 1,151 delay cells; 0 detailed-routing violations after 5 iterations and after the antenna round; 13 antenna nets in the flow's check | `make final-top`, runs r22 | 82bbb06, flow 3aeb314 |
 | shift-mode exceptions on the r22 netlists | proof | pass; self-test fails the damaged netlist | `make shift-exceptions-proof`, runs r22 | 82bbb06, flow 3aeb314 |
+| top sign-off of the r22 top, every check but DRC | see the limits | func hold +0.067 ns (slow), +0.030 ns (typical), -0.021 ns (fast, 5 responses into partition 1); func setup -0.637 ns (slow, 607 endpoints); capture hold -0.323 ns and shift hold -4.983 ns (two APB chain heads; engine inputs in shift mode); shift setup -4.751 ns; recovery -0.005 ns (trst_n); 25 slew and 27 capacitance pins; clock slew 187.48 ps on 3 pins; 13 antenna nets; power 378 mW and IR 1.04% VDD, 1.07% VSS, LVS, routing pass | `signoff run --only` (all but drc), runs r22 | 82bbb06, flow 3aeb314 |
+| top DRC, r22 | pass | not ended at the landing | `signoff run --only drc`, runs r22 | 82bbb06, flow 3aeb314 |
+| stagger, hold-buffer share, keep-out, flat timing on the r22 layouts | see the plan | stagger at least 3.557 ns at fast and 8.301 ns at slow; hold-buffer share 0.47% and 3.68%; keep-out clean: pass; flat timing (func slow setup -0.505 ns, hold +0.138 ns; func fast hold +0.033 ns; capture fast hold -0.087 ns; shift slow hold -18.574 ns) | `make layout-checks`, runs r22 | 82bbb06, flow 3aeb314 |
+| top scan shift, routed r22 netlist with extracted delays | every chain shifts | fast: pass, all 44,380 flops; slow: 44,395 measured, one more on 15 chains (shift setup at partition 3's tails), fail | `make scan-shift-sim-top-routed`, runs r22 | 82bbb06, flow 3aeb314 |
+| shift workload power and IR drop, r22 (sign-off) | IR at most 0.5% (partition), 1.1% (top) | partition 11.30 mW, 0.027%; top 239.49 mW with each partition counted at its sustained 55.51 mW, 0.752%; pass | `signoff run signoff/*_shift.toml --only power,ir`, runs r22 | 82bbb06, flow 3aeb314 |
 
 ## Closed and open
 
@@ -198,7 +203,7 @@ Open, each listed in `signoff/pending` where the command judges it:
 - DRC of the top (runs r20, the kit's main rules without its extra ones,
   as a release run of over 10,000 cells does; density not checked): the
   four rules of r19 no longer fail, and the verdict read FAIL only on their
-  pending rows, now removed. No DRC run of the top has yet said PASS.
+  pending rows, now removed. No DRC run of the top has yet said PASS; the r22 run had not ended at the landing.
 - Flat timing of the r20 top with its routed partitions (reported, not
   judged): func setup -0.554 ns at slow, hold +0.037 ns at slow and -0.012
   ns at fast, capture hold -0.092 ns at fast, shift hold -18.575 ns at slow.
