@@ -246,7 +246,7 @@ sdc, levels, goals``. Routing passed (6 of 6), and clock slew stands at 3
 pins (187.48 ps against 150) as in r19 to r21. Apart from the stale rows, the
 only failing item without a row was the new recovery miss; each item now has
 a row with this run's figure. The DRC run had not ended at the landing
-(22:25), and no DRC verdict of the r22 top is recorded.
+(22:17), and no DRC verdict of the r22 top is recorded.
 
 *Read by endpoint* (``timing/MODE/CORNER/sta.tsv``)::
 
