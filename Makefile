@@ -1,4 +1,5 @@
 NUM_CORES ?= 4
+ANTENNA_CORES ?= 4
 FLOW_HOME ?= /opt/orfs/flow
 PYTHON_EXE ?= /opt/eda/bin/python
 export FLOW_HOME PYTHON_EXE
@@ -106,7 +107,9 @@ $$(call stamp,$(1),eco,%): $$(call stamp,$(1),route,$$($(1)_route_hash))
 # functional setup misses and routes what changed (5_6_mend.odb), which becomes the routed database that finishing
 # reads. A level with flow/LEVEL/final/engine_holds.tcl (the partition) runs that round instead: sign-off extracts the
 # ECO's database, and engine_holds.tcl delays the engine inputs that the top's table (top_engine_inputs.txt beside it)
-# shows short of hold and routes what changed (5_5_engine_holds.odb).
+# shows short of hold and routes what changed (5_5_engine_holds.odb); antennas.tcl then repairs the antenna misses in
+# a session of its own and routes the whole level again in detail (5_5_antennas.odb), at ANTENNA_CORES threads, the
+# count at which its trial routed clean (runs r22).
 # Sign-off's extraction of the ECO's database takes about 47 minutes at the top. It is kept under its own stamp, the
 # ECO's hash with the sign-off configuration's, so that a change of the round's scripts alone does not repeat it.
 $(1)_final_parasitics_key := $$(shell { echo $$($(1)_eco_hash); sha1sum signoff/$(1).toml signoff/$(1).limits.toml; } | sha1sum | cut -c1-16)
@@ -134,7 +137,8 @@ $$(call stamp,$(1),final,%): $$(call stamp,$(1),eco,$$($(1)_eco_hash)) $($(1)_fi
 	      && touch $(BUILD)/$(1)/stamps/final_parasitics-$$($(1)_final_parasitics_key); }; } \
 	    && FINAL_PARASITICS=$(BUILD)/$(1)/final_parasitics/parasitics \
 	      $$(call orfs_script,$(1),flow/$(1)/final/engine_holds.tcl,5_5_engine_holds) \
-	    && cp $(BUILD)/$(1)/results/5_5_engine_holds.odb $(BUILD)/$(1)/results/5_route.odb,)
+	    && $$(call orfs_script,$(1),flow/$(1)/final/antennas.tcl,5_5_antennas) NUM_CORES=$(ANTENNA_CORES) \
+	    && cp $(BUILD)/$(1)/results/5_5_antennas.odb $(BUILD)/$(1)/results/5_route.odb,)
 	$$(call orfs,$(1)) do-finish
 	$$(call orfs,$(1)) do-gds
 	touch $$@

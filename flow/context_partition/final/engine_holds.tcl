@@ -25,9 +25,12 @@
 # - repair_timing -hold with no hold margin (so no other path is touched) and the ECO's setup margin, then
 #   legalization with every other cell locked;
 # - reads the gains with the constraints restored, and gives the pins still short a second pass;
-# - routes the changed nets and fills; antenna misses are reported (REPORTS_DIR/5_5_engine_holds_antennas.log).
-# The report lists the top's predicted hold and setup at each repaired pin (T plus the gain, U less the loss; placement
-# estimates for the new nets). The script stops with an error if the table or a SPEF can't be read, if the table
+# - routes the changed nets and fills; antenna misses are reported (REPORTS_DIR/5_5_engine_holds_antennas.log) and
+#   repaired in a session of their own (flow/context_partition/final/antennas.tcl).
+# The report lists the top's predicted hold and setup at each repaired pin (T plus the gain, U less the loss). The
+# gains are read with the extraction read again after the edits, and reading it drops the placement estimate of every
+# net that it lacks (a timer probe of runs r22): the new nets are timed with their pins' capacitance alone, without
+# their wires. The script stops with an error if the table or a SPEF can't be read, if the table
 # does not hold each of the 165 engine inputs at each of the four instances, or if a pin has no path.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_4_eco.odb 5_4_eco.sdc
@@ -235,7 +238,8 @@ while {[llength $todo] && $pass < 2} {
     $inst setPlacementStatus PLACED
   }
   check_placement -verbose
-  # New nets get the placement estimate; the extraction, read again, stands for every other net.
+  # The extraction, read again, stands for every net that it holds; the new nets lose the estimate made here and are
+  # timed without their wires (see the head of this script).
   estimate_parasitics -placement
   read_extraction
 
@@ -291,10 +295,11 @@ dict for {name net} $moved_nets {
 say "$changed cells new, resized or moved; [dict size $moved_nets] nets of moved cells laid again"
 
 # ROUTING
-# Antenna misses are reported, not repaired, as in the ECO stage. A repair round here (repair_antennas
-# -allow_congestion on the 46 nets that the check named after this round's routing) put diodes in the corner of the
-# port edge beside the new delay cells, and the detailed route after it held at 91 to 112 violations, nearly all
-# shorts at x 75 to 125 um, y 0 to 25 um, from its fifth iteration to its tenth (runs r22, first run).
+# Antenna misses are reported here and repaired in the next session (flow/context_partition/final/antennas.tcl). A
+# repair round in this session (repair_antennas -allow_congestion on the 46 nets that the check named after this
+# round's routing) put diodes in the corner of the port edge beside the new delay cells, and the detailed route after
+# it held at 91 to 112 violations, nearly all shorts at x 75 to 125 um, y 0 to 25 um, from its fifth iteration to its
+# tenth (runs r22, first run).
 global_route -end_incremental -allow_congestion
 detailed_route {*}[route_args $::env(REPORTS_DIR)/5_5_engine_holds_drc.rpt]
 set antenna_nets [check_antennas -report_file $::env(REPORTS_DIR)/5_5_engine_holds_antennas.log]
