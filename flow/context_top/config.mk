@@ -120,6 +120,13 @@ export ENGINE_HOLD_MARGIN = 0.08
 # them now, until the cells get room beside their pins or the partition delays its own inputs; this setting has not
 # been through a run.
 export ENGINE_HOLD_PARTITIONS =
+# Each line-buffer input into a partition below RESPONSE_HOLD_MARGIN ns of functional hold at slow or fast gets a delay
+# cell on its crossbar gate's input (flow/context_top/final/mend.tcl). Sign-off of runs r22 read 5 such pins of
+# partition 1 at -0.021 to -0.001 ns at fast. The round's own reading of the r22 clock-step database (the ECO's
+# extraction, before the round's routing; a probe of runs r23 that stopped before the setup repair) put the worst at
+# -0.016 ns and only 3 pins below 0.03 ns, so the margin is that of the engine inputs. This setting has not been
+# through a run.
+export RESPONSE_HOLD_MARGIN = 0.08
 # An SRAM input over this share of its slew limit at slow, with its driver more than 150 um away, gets a buffer of its
 # own (flow/context_top/final/mend.tcl, ELECTRICAL LIMITS AT MACRO PINS). On the ECO's extraction of runs r16, 0.9
 # takes in 149 SRAM inputs between 0.536 and 0.595 ns (56 more are over the limit), before the distance is counted.

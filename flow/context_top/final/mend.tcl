@@ -17,6 +17,9 @@
 #   corners, and no longer than its setup slack in those modes and in functional mode allows;
 # - each engine input into a partition of ENGINE_HOLD_PARTITIONS that is short of functional hold gets one delay
 #   cell beside its port buffer (see PLANS: ENGINE INPUTS INTO THE PARTITIONS below);
+# - each line-buffer input into a partition short of functional hold gets one delay cell on the short path's input
+#   of its driving crossbar gate (see PLANS: LINE-BUFFER INPUTS INTO THE PARTITIONS below);
+# - the buffers of trst_n's tree take sg13g2_buf_4, for its recovery in shift mode (see TAP RESET TREE below);
 # - functional setup is repaired by sizing and pin swaps, as sign-off times it; functional hold is not repaired
 #   elsewhere (see FUNCTIONAL SETUP below);
 # - a net that the ECO's detailed routing left in violation (REPORTS_DIR/5_4_eco_drc.rpt) is laid again, after each
@@ -27,8 +30,8 @@
 #   the changed nets are routed globally and in detail;
 # - nets with wires inside the partitions' edge strips, or where the taps step added via stacks, are laid again, with
 #   routing obstructions over the strips while this round routes (see PARTITION EDGES AND NEW VIA STACKS);
-# - antenna misses are repaired by repair_antennas and one more detailed routing (each is a detailed route of the
-#   whole top, 10 to 40 minutes).
+# - antenna misses are repaired by repair_antennas and one more detailed routing, in up to two rounds (each is a
+#   detailed route of the whole top, 10 to 40 minutes).
 # Every detailed route writes its violations (REPORTS_DIR/5_6_mend_drc*.rpt). The script does not fail on what it
 # leaves: sign-off judges timing, routing and antennas.
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -39,7 +42,9 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 source $::env(FLOW_LIB)/setup.tcl
 set block [ord::get_db_block]
 set report [open $::env(REPORTS_DIR)/mend.txt w]
-set antenna_rounds 1
+# Antenna repair rounds after the round's detailed route. In runs r22 one round took 261 nets to 13 (626 diodes), and
+# the detailed route after it reached 0 violations in five iterations; a second round takes what the first left.
+set antenna_rounds 2
 set project [file normalize $::env(FLOW_LIB)/../..]
 
 proc read_extraction {} {
@@ -299,6 +304,96 @@ foreach end [sta::find_timing_paths -path_delay max -to $engine_pins -group_path
                -endpoint_path_count 1 -slack_max 1e30 -corner slow] {
   dict set engine_slack [get_full_name [$end pin]] setup [expr {[$end slack] * 1e9}]
 }
+# PLANS: LINE-BUFFER INPUTS INTO THE PARTITIONS
+# Sign-off of runs r22 read functional hold at fast down to -0.021 ns on 5 line-buffer responses of bank 2 into
+# partition 1 (lb_rsp_data[2], [79], [36], [78], [11]), with setup at slow of 0.69 ns or more on those pins, and every
+# other functional hold met. The last top cell before each of those pins is a crossbar gate (sg13g2_or4) 650 to
+# 1,200 um from the pin, which drives the long net; a delay cell on that net would drive it, while one on the gate's
+# input on the short path drives only that input. So each line-buffer input (lb_*) of a partition below
+# RESPONSE_HOLD_MARGIN ns of hold at slow or fast is traced back to its driving top cell, and each input of that cell
+# whose own hold paths to the pin are below the margin gets one delay cell beside the cell, on that input alone. The
+# cell is the smallest of the kinds above (ENGINE INPUTS) whose gain covers the need at both corners, or the largest
+# that the path's setup slack at slow, less ECO_SETUP_MARGIN, allows; a path with no room takes none and is counted.
+# The slack is read as for the engine inputs, with the partition clock pin drivers made sg13g2_buf_16.
+set response_pins {}
+foreach inst [get_cells *] {
+  if {[get_property $inst ref_name] ne "context_partition"} continue
+  foreach pin [get_pins -of_objects $inst -filter "direction == input"] {
+    if {[string match lb_* [get_property $pin lib_pin_name]]} {
+      lappend response_pins $pin
+    }
+  }
+}
+if {[llength $response_pins] != 460} {
+  error "found [llength $response_pins] line-buffer inputs on the partitions, not 460"
+}
+# The least slack at one corner of the paths through one pin to another (1e30 where there is none).
+proc least_slack {kind corner through to} {
+  set worst 1e30
+  foreach end [sta::find_timing_paths -path_delay $kind -through $through -to $to -group_path_count 1 \
+                 -endpoint_path_count 1 -slack_max 1e30 -corner $corner] {
+    set worst [expr {min($worst, [$end slack] * 1e9)}]
+  }
+  return $worst
+}
+set response_slack [dict create]
+foreach corner {slow fast} {
+  foreach end [sta::find_timing_paths -path_delay min -to $response_pins -group_path_count 10000000 \
+                 -endpoint_path_count 1 -slack_max 1e30 -corner $corner] {
+    dict set response_slack [get_full_name [$end pin]] $corner [expr {[$end slack] * 1e9}]
+  }
+}
+set response_plan {}
+set response_short 0
+set response_left 0
+set response_worst {slow 1e30 fast 1e30}
+set margin $::env(RESPONSE_HOLD_MARGIN)
+foreach pin $response_pins {
+  set name [get_full_name $pin]
+  if {![dict exists $response_slack $name slow] || ![dict exists $response_slack $name fast]} {
+    error "no hold path ends at $name"
+  }
+  set slow [dict get $response_slack $name slow]
+  set fast [dict get $response_slack $name fast]
+  dict set response_worst slow [expr {min([dict get $response_worst slow], $slow)}]
+  dict set response_worst fast [expr {min([dict get $response_worst fast], $fast)}]
+  if {$slow >= $margin && $fast >= $margin} continue
+  incr response_short
+  set driver [net_driver [[sta::sta_to_db_pin $pin] getNet]]
+  if {$driver eq "" || [[[$driver getInst] getMaster] isBlock]} {
+    error "$name has no driving top cell"
+  }
+  set found 0
+  foreach iterm [[$driver getInst] getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+    set input [sta_pin "[[$driver getInst] getName]/[[$iterm getMTerm] getName]"]
+    set hold_slow [least_slack min slow $input $pin]
+    set hold_fast [least_slack min fast $input $pin]
+    if {$hold_slow >= $margin && $hold_fast >= $margin} continue
+    incr found
+    set setup [least_slack max slow $input $pin]
+    set choice ""
+    foreach {master gain_slow gain_fast} $engine_cells {
+      if {$setup - $gain_slow < $::env(ECO_SETUP_MARGIN)} break
+      set choice $master
+      if {$gain_slow >= $margin - $hold_slow && $gain_fast >= $margin - $hold_fast} break
+    }
+    if {$choice eq ""} {
+      incr response_left
+      puts $report [format "line-buffer input %s through %s: hold %.3f ns at slow, %.3f ns at fast; setup %.3f ns at\
+        slow leaves no room for a cell" $name [get_full_name $input] $hold_slow $hold_fast $setup]
+      continue
+    }
+    lappend response_plan [list $input $choice $hold_slow $hold_fast $setup $name]
+  }
+  if {!$found} {
+    error "$name is short of hold, but no input of its driver [[$driver getInst] getName] is"
+  }
+}
+puts $report [format "line-buffer inputs before the round: hold %.3f ns at slow, %.3f ns at fast; %d of %d below %.2f\
+  ns; %d gate inputs planned, %d left without a cell (no setup room)" [dict get $response_worst slow] \
+  [dict get $response_worst fast] $response_short [llength $response_pins] $margin [llength $response_plan] \
+  $response_left]
 foreach {cell master} $swapped {
   $cell swapMaster [[ord::get_db] findMaster $master]
 }
@@ -629,6 +724,67 @@ foreach item $engine_plan {
 utl::info FLW 992 "Engine inputs: $engine_index delay cells ([join [lmap {k v} $engine_by_cell {list $v $k}] {, }])."
 puts $report "engine inputs: $engine_index delay cells ([join [lmap {k v} $engine_by_cell {list $v $k}] {, }])"
 
+# LINE-BUFFER INPUTS INTO THE PARTITIONS: DELAY CELLS
+# Each gate input planned above (PLANS: LINE-BUFFER INPUTS INTO THE PARTITIONS) takes its cell beside its gate.
+set response_inserted {}
+set response_index 0
+foreach item $response_plan {
+  lassign $item input master hold_slow hold_fast setup name
+  set iterm [sta::sta_to_db_pin $input]
+  set net [$iterm getNet]
+  lassign [[$iterm getInst] getLocation] gx gy
+  dict set relay [$net getName] $net
+  insert_buffer -buffer_cell $master -load_pins [list $input] -location [list [microns $gx] [microns $gy]] \
+    -buffer_name mend_response_delay_$response_index -net_name mend_response_net_$response_index
+  set cell [net_driver [$iterm getNet]]
+  if {$cell eq "" || [[[$cell getInst] getMaster] getName] ne $master} {
+    error "no $master drives [get_full_name $input] after its insertion"
+  }
+  lappend response_inserted [list $input $name [$cell getInst]]
+  puts $report [format "line-buffer input %s through %s: hold %.3f ns at slow, %.3f ns at fast, setup %.3f ns at slow;\
+    %s" $name [get_full_name $input] $hold_slow $hold_fast $setup $master]
+  incr response_index
+}
+utl::info FLW 994 "Line-buffer inputs: $response_index delay cells."
+puts $report "line-buffer inputs: $response_index delay cells"
+
+# TAP RESET TREE
+# Sign-off of runs r22 read recovery in shift mode at slow 0.005 ns short on trst_n into 8 TAP registers (u_tap): the
+# shift constraints count trst_n's 3.0 ns budget from the TAP clock's arrival at its reference register, which the
+# round's fanout split of clkbuf_0_tck (FANOUT above) made 0.15 ns later, and the reset runs through an input buffer
+# (sg13g2_buf_2) and four sg13g2_buf_1 fanout buffers of 0.37 to 0.47 ns each at slow. Each buffer of the tree that
+# trst_n drives, down to its registers, takes sg13g2_buf_4, and its nets are laid again.
+set reset_port [$block findBTerm trst_n]
+if {$reset_port eq "NULL" || [$reset_port getNet] eq "NULL"} {
+  error "the top has no trst_n port with a net"
+}
+set reset_nets [list [$reset_port getNet]]
+set reset_upsized 0
+set reset_seen [dict create]
+while {[llength $reset_nets]} {
+  set net [lindex $reset_nets 0]
+  set reset_nets [lrange $reset_nets 1 end]
+  if {[dict exists $reset_seen [$net getName]]} continue
+  dict set reset_seen [$net getName] 1
+  dict set relay [$net getName] $net
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+    if {[[$inst getMaster] getName] in {sg13g2_buf_1 sg13g2_buf_2}} {
+      $inst swapMaster [[ord::get_db] findMaster sg13g2_buf_4]
+      incr reset_upsized
+    }
+    foreach out [$inst getITerms] {
+      if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+        lappend reset_nets [$out getNet]
+      }
+    }
+  }
+}
+utl::info FLW 995 "TAP reset tree: $reset_upsized buffers became sg13g2_buf_4, [dict size $reset_seen] nets."
+puts $report "TAP reset tree: $reset_upsized buffers became sg13g2_buf_4, [dict size $reset_seen] nets laid again"
+
 # FUNCTIONAL SETUP
 # As in the ECO stage: setup by sizing and pin swaps only, since new buffers were legalized away from where repair had
 # placed them (runs r14). Sizes keep their footprint, so no resized cell moves.
@@ -687,6 +843,13 @@ if {[llength $engine_inserted] > 0} {
   puts $report [format "engine inputs with their delay cells, estimated: hold %.3f ns at slow, %.3f ns at fast, setup\
     %.3f ns at slow; %d cells stepped down, %d up" [dict get $worst slow] [dict get $worst fast] [dict get $worst setup] \
     $stepped_down $stepped_up]
+}
+foreach item $response_inserted {
+  lassign $item input name cell
+  puts $report [format "line-buffer input %s through %s with %s, estimated: hold %.3f ns at slow, %.3f ns at fast,\
+    setup %.3f ns at slow" $name [get_full_name $input] [[$cell getMaster] getName] \
+    [least_slack min slow $input [sta_pin $name]] [least_slack min fast $input [sta_pin $name]] \
+    [least_slack max slow $input [sta_pin $name]]]
 }
 repair_timing -setup -skip_last_gasp -skip_buffer_removal -skip_buffering -match_cell_footprint -repair_tns 100 \
   -setup_margin $::env(ECO_SETUP_MARGIN) -max_passes 10000 -verbose
