@@ -387,11 +387,15 @@ foreach pin $response_pins {
     lappend response_plan [list $input $choice $hold_slow $hold_fast $setup $name]
   }
   if {!$found} {
-    error "$name is short of hold, but no input of its driver [[$driver getInst] getName] is"
+    # A register that drives the pin itself has no data input on the path; it takes no cell and is counted.
+    incr response_left
+    puts $report [format "line-buffer input %s: hold %.3f ns at slow, %.3f ns at fast; no signal input of its driver\
+      %s lies on the short path, so it takes no cell" $name $slow $fast [[$driver getInst] getName]]
   }
 }
 puts $report [format "line-buffer inputs before the round: hold %.3f ns at slow, %.3f ns at fast; %d of %d below %.2f\
-  ns; %d gate inputs planned, %d left without a cell (no setup room)" [dict get $response_worst slow] \
+  ns; %d gate inputs planned, %d left without a cell (no setup room, or no gate input on the path)" \
+  [dict get $response_worst slow] \
   [dict get $response_worst fast] $response_short [llength $response_pins] $margin [llength $response_plan] \
   $response_left]
 foreach {cell master} $swapped {
