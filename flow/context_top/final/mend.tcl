@@ -327,14 +327,42 @@ foreach inst [get_cells *] {
 if {[llength $response_pins] != 460} {
   error "found [llength $response_pins] line-buffer inputs on the partitions, not 460"
 }
-# The least slack at one corner of the paths through one pin to another (1e30 where there is none).
-proc least_slack {kind corner through to} {
-  set worst 1e30
-  foreach end [sta::find_timing_paths -path_delay $kind -through $through -to $to -group_path_count 1 \
-                 -endpoint_path_count 1 -slack_max 1e30 -corner $corner] {
-    set worst [expr {min($worst, [$end slack] * 1e9)}]
+# The least slack at one corner of the paths into one pin, by the input of its driving top cell that each passes
+# (dict: input pin name to slack), read from up to 32 of its worst paths with distinct pins. A filtered search
+# (find_timing_paths -through) propagates arrivals over the whole top at each call, and a probe of this round with it
+# (runs r23) had not read the 3 planned pins again after 50 minutes; these reads use the arrivals that the timer keeps.
+# An input that none of those paths passes gets the last path's slack, which bounds it from below, or none (1e30)
+# where fewer than 32 paths were found.
+proc input_slacks {kind corner pin} {
+  set slacks [dict create]
+  set last 1e30
+  set ends [sta::find_timing_paths -path_delay $kind -to [list $pin] -group_path_count 32 -endpoint_path_count 32 \
+              -unique_paths_to_endpoint -slack_max 1e30 -corner $corner]
+  foreach end $ends {
+    set pins [[$end path] pins]
+    set last [expr {[$end slack] * 1e9}]
+    if {[llength $pins] < 3} continue
+    set input [get_full_name [lindex $pins 2]]
+    if {![dict exists $slacks $input] || [dict get $slacks $input] > $last} {
+      dict set slacks $input $last
+    }
   }
-  return $worst
+  if {[llength $ends] < 32} {
+    set last 1e30
+  }
+  return [list $slacks $last]
+}
+# The worst slack at one corner of the paths into one pin (1e30 where there is none).
+proc pin_slack {kind corner pin} {
+  foreach end [sta::find_timing_paths -path_delay $kind -to [list $pin] -group_path_count 1 -endpoint_path_count 1 \
+                 -slack_max 1e30 -corner $corner] {
+    return [expr {[$end slack] * 1e9}]
+  }
+  return 1e30
+}
+proc input_slack {reading input} {
+  lassign $reading slacks last
+  return [expr {[dict exists $slacks $input] ? [dict get $slacks $input] : $last}]
 }
 set response_slack [dict create]
 foreach corner {slow fast} {
@@ -364,14 +392,17 @@ foreach pin $response_pins {
     error "$name has no driving top cell"
   }
   set found 0
+  set read_slow [input_slacks min slow $pin]
+  set read_fast [input_slacks min fast $pin]
+  set read_setup [input_slacks max slow $pin]
   foreach iterm [[$driver getInst] getITerms] {
     if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
     set input [sta_pin "[[$driver getInst] getName]/[[$iterm getMTerm] getName]"]
-    set hold_slow [least_slack min slow $input $pin]
-    set hold_fast [least_slack min fast $input $pin]
+    set hold_slow [input_slack $read_slow [get_full_name $input]]
+    set hold_fast [input_slack $read_fast [get_full_name $input]]
     if {$hold_slow >= $margin && $hold_fast >= $margin} continue
     incr found
-    set setup [least_slack max slow $input $pin]
+    set setup [input_slack $read_setup [get_full_name $input]]
     set choice ""
     foreach {master gain_slow gain_fast} $engine_cells {
       if {$setup - $gain_slow < $::env(ECO_SETUP_MARGIN)} break
@@ -848,12 +879,14 @@ if {[llength $engine_inserted] > 0} {
     %.3f ns at slow; %d cells stepped down, %d up" [dict get $worst slow] [dict get $worst fast] [dict get $worst setup] \
     $stepped_down $stepped_up]
 }
+# The line-buffer inputs with their cells, read again as planned (the worst path into each pin, whatever input it
+# passes).
 foreach item $response_inserted {
   lassign $item input name cell
+  set pin [sta_pin $name]
   puts $report [format "line-buffer input %s through %s with %s, estimated: hold %.3f ns at slow, %.3f ns at fast,\
     setup %.3f ns at slow" $name [get_full_name $input] [[$cell getMaster] getName] \
-    [least_slack min slow $input [sta_pin $name]] [least_slack min fast $input [sta_pin $name]] \
-    [least_slack max slow $input [sta_pin $name]]]
+    [pin_slack min slow $pin] [pin_slack min fast $pin] [pin_slack max slow $pin]]
 }
 repair_timing -setup -skip_last_gasp -skip_buffer_removal -skip_buffering -match_cell_footprint -repair_tns 100 \
   -setup_margin $::env(ECO_SETUP_MARGIN) -max_passes 10000 -verbose
