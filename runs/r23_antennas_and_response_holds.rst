@@ -1,0 +1,138 @@
+r23: the partition's antenna session, line-buffer input hold and the TAP reset at the top
+==========================================================================================
+
+The partition's final stage gained an antenna repair in a session of its
+own after the engine-input round, and the top's final round gained delay
+cells for line-buffer inputs short of hold, a stronger trst_n tree and a
+second antenna round. Both levels were run again from their ECO databases
+(the same as in r22). RTL 82bbb06 throughout. The DRC run of the r22 top,
+cut by the end of the last session, was run again first.
+
+What r22 left, and what this run answers
+----------------------------------------
+
+- Partition: 46 antenna nets after the engine-input round (8 before it); a
+  trial outside the flow had reached 1 net with a clean route.
+- Top: functional hold at fast -0.021 ns on 5 line-buffer responses of
+  bank 2 into partition 1; recovery in shift mode -0.005 ns on trst_n into
+  8 TAP registers; 13 antenna nets after one repair round.
+- No DRC verdict of the r22 top.
+
+DRC of the r22 top
+------------------
+
+``signoff run signoff/context_top.toml --only drc -j 2 --out
+build/signoff/context_top_drc`` at c4f125f (the landed r22 layout), 22:35
+to 00:27 (6,669 s), with the kit's main rules: ``PASS drc 3 of 3 items
+passed``, the first DRC pass of the top. Its notes::
+
+   note: black boxes, not checked inside: context_partition (passed in .../context_partition/report.json)
+   note: black boxes, not checked inside: RM_IHPSG13_2P_256x32_c2_bm_bist (the kit's)
+   note: the kit's extra rules were not run: decks.extra_rules is false in a design of over 10,000 cells
+   note: density was not checked
+
+The partition's own DRC had passed in the partition's r22 run beside it.
+
+*What the back-end deck's database holds.* ``drc/back.lyrdb`` holds 4,142
+M2.b markers (Metal2 space), every one at y 2,838.03 to 2,838.09 um, along
+the abutment of SRAM strips 0 and 1 of all four banks: strip 1 is mirrored
+back to back onto strip 0 (the floorplan), and each SRAM's own Metal2
+shapes end 0.03 um inside its outline, so the two macros' shapes stand
+0.06 um apart against 0.21. A query of the flattened layout
+(``checked.gds``, layer 10/0 around x 4,257 um) found the shapes to be the
+SRAMs' own polygons, and the kit's deck (``ihp-sg13g2.drc``, flat, back-end
+rules), run on a 60 x 60 um clip of that layout around the abutment of
+bank 3, marked 109 M2.b pairs there, all at the same two edges. Sign-off
+does not count them, since it checks the SRAMs as black boxes; the verdict
+above stands as the command gives it. The spacing is a property of the
+floorplan, not of the routing: a gap between strips 0 and 1 (at least
+0.15 um for M2.b) would remove it, which moves strips 1 and 2 and reruns
+the top from its floorplan. It is listed as an open item and was not
+changed here. The r19 and r20 DRC runs did not name these markers in their
+records.
+
+Changes
+-------
+
+- ``flow/context_partition/final/antennas.tcl`` (fc25e62), a session of
+  its own after the engine-input round: ``repair_antennas
+  -allow_congestion``, a detailed route of the whole partition, fill;
+  finishing reads its ``5_5_antennas.odb``. It runs at ``ANTENNA_CORES``
+  (4) threads, the count of the r22 trial, and stops if the route leaves a
+  violation (its count of ``violation type:`` lines, checked with
+  ``tclsh`` on the r22 first run's stalled report, 133, and on the
+  trial's empty report, 0; a missing report stops it, a branch not
+  tried). The engine-input
+  round's comments now say that its gains leave out the new nets' wires.
+- ``flow/context_top/final/mend.tcl`` (15606e3, 0f9e6bd, 3a42a98):
+
+  - PLANS / DELAY CELLS for line-buffer inputs: each partition input
+    ``lb_*`` (460) below ``RESPONSE_HOLD_MARGIN`` (0.08 ns) of functional
+    hold at slow or fast is traced to its driving top cell, and each input
+    of that cell on a short path gets one delay cell beside the cell, on
+    that input alone (the crossbar gates, ``sg13g2_or4``, stand 650 to
+    1,200 um from the partition pins and drive the long nets). The cell is
+    the smallest of ``sg13g2_dlygate4sd1_1``, ``sd2_1``, ``sd3_1`` whose
+    gain covers the need, within the path's setup slack less
+    ``ECO_SETUP_MARGIN``.
+  - The slack by gate input is read from up to 32 distinct worst paths
+    into each pin. A first version read it with ``find_timing_paths
+    -through``; a probe of the round on the r22 clock-step database with it
+    (two threads, stopped before the setup repair) planned 3 cells and
+    then spent over 50 minutes in the read-back after the edits, in
+    ``Search::findFilteredArrivals`` (a stack read by ``gdb``), and was
+    stopped by its id. A second probe of the planning alone, with the path
+    reads, took minutes and planned 9 cells at 0.08 ns.
+  - TAP RESET TREE: every ``sg13g2_buf_1`` and ``sg13g2_buf_2`` in the tree
+    that ``trst_n`` drives becomes ``sg13g2_buf_4``. The r22 miss: in shift
+    mode the 3.0 ns budget counts from the TAP clock's arrival at its
+    reference register (0.625 ns), which the round's fanout split of
+    ``clkbuf_0_tck`` made 0.15 ns later, and the reset passed an input
+    buffer and four ``sg13g2_buf_1`` of 0.37 to 0.47 ns each at slow
+    (sign-off's path report).
+  - A second antenna round (``antenna_rounds`` 2).
+
+The partition's final stage
+---------------------------
+
+``make final-partition NUM_CORES=14`` at fc25e62, 22:39 to 23:46 (67
+minutes, with finishing and the three timing views). The engine-input
+round repeated r22 exactly (``reports/engine_holds.txt``: 146 of 165 pins
+below 0.08 ns, 148 delay cells, the top's predicted worst 0.313 ns at slow
+and 0.102 ns at fast; detailed routing 0 violations; 46 antenna nets).
+The antenna session (``reports/5_5_antennas.txt``)::
+
+   antenna nets before the repair: 46
+   antenna nets after the repair: 1
+   detailed route violations after the repair: 0
+
+It placed 51 diodes; its detailed route went 515, 73, 54, 2, 2 and 0
+violations, as in the r22 trial, and left ``eng_wb_info[13]`` at the input
+of a delay cell of the round (``hold34871``) in the flow's check.
+
+.. image:: pictures/context_partition_r23_final.png
+
+Sign-off of the r23 partition
+-----------------------------
+
+``signoff run signoff/context_partition.toml -j 3`` (every check, 23:46 to
+01:31): ``SIGNOFF OPEN context_partition (not signed off): 25 passed;
+open: antenna, slack, electrical``. No check failed::
+
+   setup func slow      -0.603 ns, 1,586 of 16,070 endpoints, TNS -323.3 ns (r22: -0.604, 1,584)
+   hold                 +0.029 ns
+   capacitance          1 pin over at slow (301.2 fF against 300, u_fill.response_data[88]'s Q)
+   antenna              1 net (46 in r22): eng_wb_info[13] on Metal3 at hold34871/A, ratio 232.02 against 200
+   DRC                  pass, 0 violations (density not checked)
+   LVS, equivalence, gate-level simulation (20 of 20), mutants (29 of 30 caught, 96.7%), bench, coverage,
+   crossings, clocks, routing, sdc, exceptions: pass
+   power                55.52 mW in the workload (r22: 55.51)
+   IR drop              0.179% on VDD (2.15 mV), 0.105% on VSS
+
+The rows of ``signoff/pending`` for the partition carry these figures.
+This is the partition's first full run without a failing check; it is not
+a PASS, so the levels item of the top stays open.
+
+``make scan-shift-sim-routed`` (01:18 to 01:34, the partition's routed
+netlist with its extraction): pass at slow and fast, and its self-test
+fails every damaged copy.
