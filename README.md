@@ -103,6 +103,10 @@ The design is **not signed off**. The RTL is frozen at 82bbb06 (outlines in `doc
 | stagger, hold-buffer share, keep-out, flat timing on the r22 layouts | see the plan | stagger at least 3.557 ns at fast and 8.301 ns at slow; hold-buffer share 0.47% and 3.68%; keep-out clean: pass; flat timing (func slow setup -0.505 ns, hold +0.138 ns; func fast hold +0.033 ns; capture fast hold -0.087 ns; shift slow hold -18.574 ns) | `make layout-checks`, runs r22 | 82bbb06, flow 3aeb314 |
 | top scan shift, routed r22 netlist with extracted delays | every chain shifts | fast: pass, all 44,380 flops; slow: 44,395 measured, one more on 15 chains (shift setup at partition 3's tails), fail | `make scan-shift-sim-top-routed`, runs r22 | 82bbb06, flow 3aeb314 |
 | shift workload power and IR drop, r22 (sign-off) | IR at most 0.5% (partition), 1.1% (top) | partition 11.30 mW, 0.027%; top 239.49 mW with each partition counted at its sustained 55.51 mW, 0.752%; pass | `signoff run signoff/*_shift.toml --only power,ir`, runs r22 | 82bbb06, flow 3aeb314 |
+| top DRC of the r22 top, repeated (sign-off, the kit's main rules) | pass | PASS, 3 of 3 items, the top's first DRC pass; SRAMs and partitions checked as black boxes; density not checked; the back-end database holds 4,142 M2.b markers between abutting SRAM strips 0 and 1, which the verdict does not count (see Open) | `signoff run --only drc -j 2`, runs r23 | 82bbb06, layout of flow 3aeb314 |
+| partition final stage with its antenna session | routed clean | engine-input round as in r22 (148 delay cells); antenna session: 46 nets to 1, 51 diodes, 0 detailed-routing violations | `make final-partition`, runs r23 | 82bbb06, flow fc25e62 |
+| partition sign-off, every check, r23 | see the limits | OPEN, no failing check: setup -0.603 ns at slow (1,586 endpoints), 1 capacitance pin (301.2 fF), 1 antenna net; DRC, LVS, hold (+0.029 ns), equivalence, gate-level simulation (20 of 20), mutants, power (55.52 mW) and IR (0.179%) pass | `signoff run`, runs r23 | 82bbb06, flow fc25e62 |
+| partition scan shift, routed r23 netlist with extracted delays | every chain shifts | pass at slow and fast; self-test fails the damaged copies | `make scan-shift-sim-routed`, runs r23 | 82bbb06, flow fc25e62 |
 
 ## Closed and open
 
@@ -164,12 +168,13 @@ Open, each listed in `signoff/pending` where the command judges it:
   (runs r21). The table holds only while it is read from a top built on the
   partition's views from before that round; a change of the top's clock
   tree or port band needs it written again.
-- The partition's round left 46 antenna nets (8 before), since its routing
-  laid again the nets around its new cells without a repair. A repair in
-  the round's own session stalled detailed routing at about 100 shorts in
-  the port corner; the same repair in a session of its own, tried outside
-  the flow, left 1 net after a clean detailed route (runs r22). The flow
-  does not hold that step yet.
+- The partition's full sign-off of runs r23 says OPEN with no failing
+  check: setup -0.603 ns at slow on 1,586 endpoints, 1 capacitance pin
+  (301.2 fF against 300) and 1 antenna net (`eng_wb_info[13]` at a delay
+  cell of the engine-input round, ratio 232 against 200). Its final stage
+  now repairs the round's antennas in a session of its own (46 nets to 1,
+  with a clean detailed route); the same repair in the round's own session
+  had stalled detailed routing (runs r22).
 - Sign-off of the r22 top (runs r22), every check but DRC:
   - Functional hold passes at slow (+0.067 ns) and typical (+0.030 ns); at
     fast 5 line-buffer responses into partition 1 miss by up to 0.021 ns.
@@ -200,10 +205,18 @@ Open, each listed in `signoff/pending` where the command judges it:
   - LVS, the grid, gate-level simulation, crossings, mutants and the bench
     pass; the size, equivalence and RTL rows stand as before.
   - Each of these is in `signoff/pending`.
-- DRC of the top (runs r20, the kit's main rules without its extra ones,
-  as a release run of over 10,000 cells does; density not checked): the
-  four rules of r19 no longer fail, and the verdict read FAIL only on their
-  pending rows, now removed. No DRC run of the top has yet said PASS; the r22 run had not ended at the landing.
+- DRC of the top (the kit's main rules without its extra ones, as a
+  release run of over 10,000 cells does; density not checked): the r22 top
+  passes (runs r23, its first DRC pass). Sign-off checks the SRAMs and the
+  partitions as black boxes. Its back-end database still holds 4,142 M2.b
+  markers (Metal2 0.06 um apart against 0.21) where SRAM strip 1 is
+  mirrored back to back onto strip 0 in each bank: the two macros' own
+  shapes end 0.03 um inside their outlines. The kit's deck, run on a clip
+  of the flattened layout there, marks the same pairs. The verdict does not
+  count them; a gap of at least 0.15 um between strips 0 and 1 in the
+  floorplan would remove them, which reruns the top from its floorplan.
+  The wells deck marks the same abutment (16 NW.b1 markers), as since
+  r19.
 - Flat timing of the r20 top with its routed partitions (reported, not
   judged): func setup -0.554 ns at slow, hold +0.037 ns at slow and -0.012
   ns at fast, capture hold -0.092 ns at fast, shift hold -18.575 ns at slow.
