@@ -136,3 +136,48 @@ a PASS, so the levels item of the top stays open.
 ``make scan-shift-sim-routed`` (01:18 to 01:34, the partition's routed
 netlist with its extraction): pass at slow and fast, and its self-test
 fails every damaged copy.
+
+``signoff run signoff/context_partition_shift.toml --only power,ir``
+(01:35 to 01:58): 11.3 mW, IR drop 0.027% on VDD and 0.017% on VSS, pass.
+
+The top's final stage
+---------------------
+
+``make final-top NUM_CORES=12`` at 3a42a98 (the r23 partition views,
+written one corner a session), 23:48 to 01:58 (130 minutes, beside the
+partition's sign-off and CI; r22: 76 minutes with one antenna round).
+``mend.tcl`` (``reports/mend.txt``, shortened)::
+
+   before the round (functional mode): setup WNS -1.137 TNS -254.749, hold WNS -0.791 TNS -54.238
+   line-buffer inputs before the round: hold 0.084 ns at slow, -0.016 ns at fast; 9 of 460 below 0.08 ns;
+     9 gate inputs planned, 0 left without a cell
+   engine inputs before the round: hold 0.260 ns at slow, 0.080 ns at fast; 1 of 660 below 0.08 ns
+   shift and capture-mode holds: 1144 pins (887 scan data pins, 257 other D pins) got 1151 delay cells; 27 caps by setup
+   electrical limits: 195 buffers at macro pins, 40 drivers upsized, 6 buffers splitting fanout
+   line-buffer inputs: 9 delay cells
+   TAP reset tree: 14 buffers became sg13g2_buf_4, 15 nets laid again
+   after setup repair, new nets without their wires: setup WNS -0.613 TNS -128.007, hold WNS -0.051 TNS -0.066
+   2409 cells new, resized or moved, 2607 nets laid again
+   antenna check after routing: 256 nets
+   antenna check after repair round 1: 14 nets
+   antenna check after repair round 2: 3 nets
+   nets left in routing violation: 0 (5_6_mend_drc_antenna_2.rpt); antenna nets: 3
+
+All nine line-buffer inputs planned are of partition 1 (``lb_rsp_data``
+[2], [11], [33], [68], [75], [78], [79], [84], [89]), each through one
+input of its crossbar gate: one ``sg13g2_dlygate4sd2_1`` ([2]) and eight
+``sd1_1``. The round's own reading of the r22 sign-off's five misses
+differs from sign-off's: [2] -0.016 ns (sign-off -0.021), [78] 0.004
+(-0.003), [11] 0.040 (-0.001), [79] 0.037 (-0.009), and [36] above
+0.08 ns (-0.004), so [36] took no cell. Read again with the cells in place
+(the new nets without their wires, and the nets whose pins the insertion
+moved read from an extraction that no longer matches them), [2], [75],
+[78], [79] and four others rose, while [11] read -0.051 ns and [33]
+-0.015 ns at fast, and [33] -0.296 ns of setup at slow; sign-off below
+decides. Detailed routing, violations after each iteration::
+
+   after the round:             17,457   2,310   1,957   26   0
+   after antenna repair 1:      13,186     729     411    2   0
+   after antenna repair 2:       1,018      49      27    5   5   0
+
+.. image:: pictures/context_top_r23_final.png
