@@ -181,3 +181,64 @@ decides. Detailed routing, violations after each iteration::
    after antenna repair 2:       1,018      49      27    5   5   0
 
 .. image:: pictures/context_top_r23_final.png
+
+Sign-off of the r23 top: killed for memory
+------------------------------------------
+
+Three runs from 01:58, side by side: every check but DRC (``--only`` with
+the other 32 groups, ``-j 3``, ``build/signoff/context_top``), DRC alone
+(``-j 2``, ``build/signoff/context_top_drc``), and, from 02:03, the
+shift-exceptions proof and the top's routed scan simulation. At 02:55 the
+kernel ended the first run's process for memory (``Out of memory: Killed
+process ... (python3)``, 16 GB resident; the run's log ends in ``Killed``,
+exit 137). The three together asked more than the machine's 47 GB; in r22
+the DRC run beside sign-off had one thread and no simulation ran beside
+them until later. No verdict of the r23 top exists. What the run had
+judged before it was killed::
+
+   PASS  lock, design, structure, coverage, bench 15 of 15, grid, placement, gatesim 20 of 20,
+         crossings 13 of 13, macros 11 of 11, mutants
+   OPEN  size, equiv, rtl (their rows as before)
+   OPEN  antenna      3 nets (13 in r22): u_mbist.phase[1] on Metal2 (ratio 631.59, as in every run since r19),
+                      net18565 on Metal4 (365.39), bank 3's net22483 on Metal3 (339.11)
+
+Not reached: parasitics, corners, slack, clocks, electrical, sdc,
+constrained, exceptions, routing, power, IR drop, LVS, levels, goals.
+
+One timing file was complete when the run was killed:
+``timing/func/fast_1p32V_m40C/sta.tsv`` (its ``end`` line present,
+``sta.log`` ending ``SCRIPT FINISHED``). Read by endpoint, functional
+mode at fast::
+
+   hold    -0.0054 ns, 1 endpoint: u_partition1/lb_rsp_data[36] (r22: -0.021 ns, 5 endpoints)
+   setup   +1.938 ns
+   the 9 line-buffer inputs with delay cells, hold at fast:
+     [79] 0.047   [78] 0.070   [11] 0.088   [2] 0.095   [33] 0.102   [75] 0.107   [89] 0.125   [68] 0.132   [84] 0.178
+   slew    2 pins over (the SRAM BIST inputs A_BIST_MEN and A_BIST_ADDR[1] of bank 2, as in r22); capacitance none
+
+So the round's cells took the five r22 misses but [36] above 0.07 ns, and
+the only miss left is [36], which the round's own reading had put above
+its 0.08 ns margin. The round's read-back of [11] (-0.051 ns) and [33]
+(-0.015 ns, and -0.296 ns of setup) after the edits was wrong in the
+direction of a miss: sign-off's timing reads 0.088 and 0.102 ns there.
+These figures come from sign-off's own timing of that corner and mode, but
+no verdict judged them. The rows of ``signoff/pending`` for antenna and
+functional hold at fast carry them, with that said; every other top row
+keeps its r22 figure, since nothing measured it again.
+
+Own checks on the r23 layouts
+-----------------------------
+
+``make shift-exceptions-proof`` (02:03 to 02:06): pass, and its self-test
+fails the damaged netlist.
+
+``make scan-shift-sim-top-routed`` (02:06 to 03:26, beside sign-off and
+DRC): at slow the chains measure 44,395 flops where the netlist has 44,380
+(16 chains of 2,774 to 2,775), a fail from the shift setup miss at
+partition 3's chain tails, as in r20 and r22; at fast the simulation timed
+out after 1800 s, a fail (r22 passed at fast in its own time; r21 timed out
+the same way beside sign-off and CI).
+
+Not run on the r23 layouts: ``make layout-checks`` (stagger, hold-buffer
+share, keep-out, flat timing), and the top's shift-workload power and IR
+drop; the chain had queued them after the DRC run.
