@@ -15,7 +15,7 @@ group clocks.
 
 ![The routed top after its final stage's second ECO round (runs r22): partition row on the south edge, SRAM bank columns on the north edge, the keep-out inside partition 1](runs/pictures/context_top_r22_final.png)
 
-The design is **not signed off**. The RTL is frozen at 82bbb06 (outlines in `doc/plan.rst`, RTL freeze). Both levels are routed to GDS (runs r16); the partition's final stage now delays its own engine inputs by what the top leaves short of hold (runs r22), and the top's final stage adds a second ECO round, which routed clean (runs r18 to r22). The partition's full sign-off of runs r22 passes DRC, LVS, hold, equivalence, gate-level simulation, mutants, power and IR drop, and is open on setup -0.604 ns at slow, 1 capacitance pin and 46 antenna nets (8 before the round). The top's sign-off of runs r22 (every check but DRC, whose run had not ended at the landing) said FAIL on rows under which nothing failed any more, since removed, and on a new recovery miss, now listed; it reads functional hold +0.067 ns at slow and -0.021 ns at fast (5 line-buffer responses into partition 1; the engine inputs no longer miss), functional setup -0.637 ns at slow (550 of its 607 endpoints inside the top), capture hold -0.323 ns at two APB scan data pins fed from the scan_in ports, shift setup -4.751 ns and shift hold -4.983 ns (the engine inputs timed in shift mode to their group clock, and the same two pins), a recovery miss of 0.005 ns on trst_n, 25 slew and 27 capacitance pins at slow, and 13 antenna nets; LVS, power, IR drop, gate-level simulation and the checks of the RTL pass or stand on their rows. Every miss is in `signoff/pending`; the record is `runs/r22_engine_holds_in_partition.rst`.
+The design is **not signed off**. The RTL is frozen at 82bbb06 (outlines in `doc/plan.rst`, RTL freeze). Both levels are routed to GDS (runs r16); the partition's final stage delays its own engine inputs by what the top leaves short of hold (runs r22) and then repairs antennas in a session of its own (runs r23), and the top's final stage adds a second ECO round, which routed clean (runs r18 to r23). The partition's full sign-off of runs r23 says OPEN with no failing check: setup -0.603 ns at slow, 1 capacitance pin and 1 antenna net are open, and DRC, LVS, hold, equivalence, gate-level simulation, mutants, power and IR drop pass. The r22 top passes DRC (runs r23, its first DRC pass; SRAMs checked as black boxes, see Open). Its sign-off of runs r22 (every check but DRC) reads functional setup -0.637 ns at slow, functional hold -0.021 ns at fast (5 line-buffer responses into partition 1), capture and shift hold at two APB scan data pins fed from the scan_in ports, shift setup -4.751 ns, shift hold at the engine inputs timed to their group clock, recovery -0.005 ns on trst_n, 25 slew and 27 capacitance pins and 13 antenna nets; LVS, power and IR drop pass. The r23 top (delay cells on 9 line-buffer inputs, a stronger trst_n tree, 3 antenna nets) has no verdict: its sign-off run was killed for memory after its antenna check; its complete fast functional timing reads hold -0.005 ns at one pin. Every miss is in `signoff/pending`; the records are `runs/r22_engine_holds_in_partition.rst` and `runs/r23_antennas_and_response_holds.rst`.
 
 ## Documents
 
@@ -99,7 +99,7 @@ The design is **not signed off**. The RTL is frozen at 82bbb06 (outlines in `doc
 | top final stage on the r22 partition views, APB test clock read with its wire | routed clean | engine inputs read at 0.261 ns (slow) and 0.081 ns (fast) of hold before the round, none below 0.08 ns; 1,144 pins got 1,151 delay cells; 0 detailed-routing violations after 5 iterations and after the antenna round; 13 antenna nets in the flow's check | `make final-top`, runs r22 | 82bbb06, flow 3aeb314 |
 | shift-mode exceptions on the r22 netlists | proof | pass; self-test fails the damaged netlist | `make shift-exceptions-proof`, runs r22 | 82bbb06, flow 3aeb314 |
 | top sign-off of the r22 top, every check but DRC | see the limits | func hold +0.067 ns (slow), +0.030 ns (typical), -0.021 ns (fast, 5 responses into partition 1); func setup -0.637 ns (slow, 607 endpoints); capture hold -0.323 ns and shift hold -4.983 ns (two APB chain heads; engine inputs in shift mode); shift setup -4.751 ns; recovery -0.005 ns (trst_n); 25 slew and 27 capacitance pins; clock slew 187.48 ps on 3 pins; 13 antenna nets; power 378 mW and IR 1.04% VDD, 1.07% VSS, LVS, routing pass | `signoff run --only` (all but drc), runs r22 | 82bbb06, flow 3aeb314 |
-| top DRC, r22 | pass | not ended at the landing | `signoff run --only drc`, runs r22 | 82bbb06, flow 3aeb314 |
+| top DRC, r22 | pass | not ended at the landing of r22; run again in r23 (row below) | `signoff run --only drc`, runs r22 | 82bbb06, flow 3aeb314 |
 | stagger, hold-buffer share, keep-out, flat timing on the r22 layouts | see the plan | stagger at least 3.557 ns at fast and 8.301 ns at slow; hold-buffer share 0.47% and 3.68%; keep-out clean: pass; flat timing (func slow setup -0.505 ns, hold +0.138 ns; func fast hold +0.033 ns; capture fast hold -0.087 ns; shift slow hold -18.574 ns) | `make layout-checks`, runs r22 | 82bbb06, flow 3aeb314 |
 | top scan shift, routed r22 netlist with extracted delays | every chain shifts | fast: pass, all 44,380 flops; slow: 44,395 measured, one more on 15 chains (shift setup at partition 3's tails), fail | `make scan-shift-sim-top-routed`, runs r22 | 82bbb06, flow 3aeb314 |
 | shift workload power and IR drop, r22 (sign-off) | IR at most 0.5% (partition), 1.1% (top) | partition 11.30 mW, 0.027%; top 239.49 mW with each partition counted at its sustained 55.51 mW, 0.752%; pass | `signoff run signoff/*_shift.toml --only power,ir`, runs r22 | 82bbb06, flow 3aeb314 |
@@ -107,6 +107,11 @@ The design is **not signed off**. The RTL is frozen at 82bbb06 (outlines in `doc
 | partition final stage with its antenna session | routed clean | engine-input round as in r22 (148 delay cells); antenna session: 46 nets to 1, 51 diodes, 0 detailed-routing violations | `make final-partition`, runs r23 | 82bbb06, flow fc25e62 |
 | partition sign-off, every check, r23 | see the limits | OPEN, no failing check: setup -0.603 ns at slow (1,586 endpoints), 1 capacitance pin (301.2 fF), 1 antenna net; DRC, LVS, hold (+0.029 ns), equivalence, gate-level simulation (20 of 20), mutants, power (55.52 mW) and IR (0.179%) pass | `signoff run`, runs r23 | 82bbb06, flow fc25e62 |
 | partition scan shift, routed r23 netlist with extracted delays | every chain shifts | pass at slow and fast; self-test fails the damaged copies | `make scan-shift-sim-routed`, runs r23 | 82bbb06, flow fc25e62 |
+| top final stage, r23: line-buffer input delay cells, trst_n tree, two antenna rounds | routed clean | 9 delay cells on partition 1's line-buffer inputs; 14 trst_n buffers to sg13g2_buf_4; antennas 256, 14, 3 nets; 0 detailed-routing violations | `make final-top`, runs r23 | 82bbb06, flow 3a42a98 |
+| top sign-off of the r23 top, every check but DRC | see the limits | killed for memory at 02:55, no verdict; judged before: antenna 3 nets (open), size, equiv, rtl open as before, 11 groups pass; its complete fast functional timing reads hold -0.0054 ns at lb_rsp_data[36] of partition 1 alone, setup +1.938 ns | `signoff run --only` (all but drc), runs r23 | 82bbb06, flow 3a42a98 |
+| shift-mode exceptions on the r23 netlists | proof | pass; self-test fails the damaged netlist | `make shift-exceptions-proof`, runs r23 | 82bbb06, flow 3a42a98 |
+| top scan shift, routed r23 netlist with extracted delays | every chain shifts | slow: 44,395 measured against 44,380 (shift setup at partition 3's tails), fail; fast: timed out after 1800 s beside sign-off and DRC, fail | `make scan-shift-sim-top-routed`, runs r23 | 82bbb06, flow 3a42a98 |
+| partition shift workload power and IR drop, r23 (sign-off) | IR at most 0.5% | 11.3 mW, 0.027% on VDD, 0.017% on VSS, pass | `signoff run signoff/context_partition_shift.toml --only power,ir`, runs r23 | 82bbb06, flow fc25e62 |
 
 ## Closed and open
 
@@ -178,6 +183,10 @@ Open, each listed in `signoff/pending` where the command judges it:
 - Sign-off of the r22 top (runs r22), every check but DRC:
   - Functional hold passes at slow (+0.067 ns) and typical (+0.030 ns); at
     fast 5 line-buffer responses into partition 1 miss by up to 0.021 ns.
+    The r23 top's final round delays 9 line-buffer inputs of partition 1 at
+    their crossbar gates; its fast functional timing (a complete file of a
+    sign-off run killed before its verdict) leaves one pin, `lb_rsp_data[36]`,
+    at -0.005 ns, which the round had read above its margin (runs r23).
   - Functional setup -0.637 ns at slow, 607 endpoints: 550 inside the top
     (the banks' access index into their response queue registers), 40 top
     registers into SRAM pins, 10 partition outputs into SRAM pins and 7
@@ -192,10 +201,14 @@ Open, each listed in `signoff/pending` where the command judges it:
     with its estimated wire.
   - Shift setup -4.751 ns at partition 3's chain tails (as in r20), and
     shift hold at the 660 engine inputs, timed to their own group clock.
-  - Recovery in shift mode at slow: trst_n into 8 TAP registers, -0.005 ns
-    (new; its cause was not read).
+  - Recovery in shift mode at slow: trst_n into 8 TAP registers, -0.005 ns.
+    The shift constraints count trst_n's 3.0 ns budget from the TAP clock's
+    arrival at its reference register, which the round's fanout split of
+    `clkbuf_0_tck` made 0.15 ns later. The r23 round gives trst_n's tree
+    sg13g2_buf_4 buffers; no sign-off timing of shift mode has read it yet.
   - 25 slew pins (SRAM BIST inputs among them) and 27 capacitance pins at
-    slow; 13 antenna nets (17 in r21).
+    slow; 13 antenna nets (17 in r21), 3 on the r23 top after two repair
+    rounds (`u_mbist.phase[1]` keeps a ratio of about 631 on Metal2).
   - Power and IR drop pass: 378 mW in the sustained workload, with each
     partition counted at the 55.51 mW of its own r22 run, and 1.04% of drop
     on VDD and 1.07% on VSS against 1.1%. The earlier top runs counted the
