@@ -369,3 +369,23 @@ Overflow comes from global routing and the DRC count from detailed routing (its 
      - no congestion warning (incremental)
      - 0; 13 antenna nets (sign-off)
      - 1.65 mm2 (1,653,985 um2 of standard cells, read by the hold-share check)
+   * - :doc:`r23_antennas_and_response_holds`
+     - partition
+     - 82bbb06, flow fc25e62
+     - final stage with the antenna session after the engine-input round, routed to GDS; full sign-off OPEN, no failing check
+     - -0.603 (sign-off)
+     - -323.3 (sign-off)
+     - +0.029 (sign-off)
+     - no congestion warning (incremental)
+     - 0; 1 antenna net (sign-off, 46 before the session); DRC clean
+     - 1.10 mm2 (sign-off's cell area)
+   * - :doc:`r23_antennas_and_response_holds`
+     - top
+     - 82bbb06, flow 3a42a98
+     - second ECO round with line-buffer input delay cells, trst_n tree and two antenna rounds, routed to GDS; sign-off killed for memory before its timing verdicts
+     - not judged (+1.938 at fast in func, sign-off's timing file)
+     - not judged
+     - not judged (-0.005 at fast in func, sign-off's timing file)
+     - no congestion warning (incremental)
+     - 0; 3 antenna nets (sign-off's antenna check)
+     - not read
