@@ -226,6 +226,16 @@ no verdict judged them. The rows of ``signoff/pending`` for antenna and
 functional hold at fast carry them, with that said; every other top row
 keeps its r22 figure, since nothing measured it again.
 
+DRC of the r23 top
+------------------
+
+The DRC run beside it (``-j 2``, 01:58 to 04:04, 7,561 s) was not killed:
+``PASS drc 3 of 3 items passed``, with the same notes as the r22 run
+(partitions and SRAMs checked as black boxes, the kit's main rules, density
+not checked). Its front-end database is empty, its back-end database holds
+the same 4,142 M2.b markers at the SRAM strips' abutment, and its wells
+database the 16 NW.b1 markers there, as in r22.
+
 Own checks on the r23 layouts
 -----------------------------
 

@@ -15,7 +15,7 @@ group clocks.
 
 ![The routed top after its final stage's second ECO round (runs r22): partition row on the south edge, SRAM bank columns on the north edge, the keep-out inside partition 1](runs/pictures/context_top_r22_final.png)
 
-The design is **not signed off**. The RTL is frozen at 82bbb06 (outlines in `doc/plan.rst`, RTL freeze). Both levels are routed to GDS (runs r16); the partition's final stage delays its own engine inputs by what the top leaves short of hold (runs r22) and then repairs antennas in a session of its own (runs r23), and the top's final stage adds a second ECO round, which routed clean (runs r18 to r23). The partition's full sign-off of runs r23 says OPEN with no failing check: setup -0.603 ns at slow, 1 capacitance pin and 1 antenna net are open, and DRC, LVS, hold, equivalence, gate-level simulation, mutants, power and IR drop pass. The r22 top passes DRC (runs r23, its first DRC pass; SRAMs checked as black boxes, see Open). Its sign-off of runs r22 (every check but DRC) reads functional setup -0.637 ns at slow, functional hold -0.021 ns at fast (5 line-buffer responses into partition 1), capture and shift hold at two APB scan data pins fed from the scan_in ports, shift setup -4.751 ns, shift hold at the engine inputs timed to their group clock, recovery -0.005 ns on trst_n, 25 slew and 27 capacitance pins and 13 antenna nets; LVS, power and IR drop pass. The r23 top (delay cells on 9 line-buffer inputs, a stronger trst_n tree, 3 antenna nets) has no verdict: its sign-off run was killed for memory after its antenna check; its complete fast functional timing reads hold -0.005 ns at one pin. Every miss is in `signoff/pending`; the records are `runs/r22_engine_holds_in_partition.rst` and `runs/r23_antennas_and_response_holds.rst`.
+The design is **not signed off**. The RTL is frozen at 82bbb06 (outlines in `doc/plan.rst`, RTL freeze). Both levels are routed to GDS (runs r16); the partition's final stage delays its own engine inputs by what the top leaves short of hold (runs r22) and then repairs antennas in a session of its own (runs r23), and the top's final stage adds a second ECO round, which routed clean (runs r18 to r23). The partition's full sign-off of runs r23 says OPEN with no failing check: setup -0.603 ns at slow, 1 capacitance pin and 1 antenna net are open, and DRC, LVS, hold, equivalence, gate-level simulation, mutants, power and IR drop pass. The r22 and r23 tops pass DRC (runs r23, the top's first DRC passes; SRAMs checked as black boxes, see Open). Its sign-off of runs r22 (every check but DRC) reads functional setup -0.637 ns at slow, functional hold -0.021 ns at fast (5 line-buffer responses into partition 1), capture and shift hold at two APB scan data pins fed from the scan_in ports, shift setup -4.751 ns, shift hold at the engine inputs timed to their group clock, recovery -0.005 ns on trst_n, 25 slew and 27 capacitance pins and 13 antenna nets; LVS, power and IR drop pass. The r23 top (delay cells on 9 line-buffer inputs, a stronger trst_n tree, 3 antenna nets) has no verdict: its sign-off run was killed for memory after its antenna check; its complete fast functional timing reads hold -0.005 ns at one pin. Every miss is in `signoff/pending`; the records are `runs/r22_engine_holds_in_partition.rst` and `runs/r23_antennas_and_response_holds.rst`.
 
 ## Documents
 
@@ -109,6 +109,7 @@ The design is **not signed off**. The RTL is frozen at 82bbb06 (outlines in `doc
 | partition scan shift, routed r23 netlist with extracted delays | every chain shifts | pass at slow and fast; self-test fails the damaged copies | `make scan-shift-sim-routed`, runs r23 | 82bbb06, flow fc25e62 |
 | top final stage, r23: line-buffer input delay cells, trst_n tree, two antenna rounds | routed clean | 9 delay cells on partition 1's line-buffer inputs; 14 trst_n buffers to sg13g2_buf_4; antennas 256, 14, 3 nets; 0 detailed-routing violations | `make final-top`, runs r23 | 82bbb06, flow 3a42a98 |
 | top sign-off of the r23 top, every check but DRC | see the limits | killed for memory at 02:55, no verdict; judged before: antenna 3 nets (open), size, equiv, rtl open as before, 11 groups pass; its complete fast functional timing reads hold -0.0054 ns at lb_rsp_data[36] of partition 1 alone, setup +1.938 ns | `signoff run --only` (all but drc), runs r23 | 82bbb06, flow 3a42a98 |
+| top DRC of the r23 top (sign-off, the kit's main rules) | pass | PASS, 3 of 3 items; SRAMs and partitions checked as black boxes; density not checked; the same 4,142 M2.b markers at the SRAM abutment in its database, not counted | `signoff run --only drc -j 2`, runs r23 | 82bbb06, flow 3a42a98 |
 | shift-mode exceptions on the r23 netlists | proof | pass; self-test fails the damaged netlist | `make shift-exceptions-proof`, runs r23 | 82bbb06, flow 3a42a98 |
 | top scan shift, routed r23 netlist with extracted delays | every chain shifts | slow: 44,395 measured against 44,380 (shift setup at partition 3's tails), fail; fast: timed out after 1800 s beside sign-off and DRC, fail | `make scan-shift-sim-top-routed`, runs r23 | 82bbb06, flow 3a42a98 |
 | partition shift workload power and IR drop, r23 (sign-off) | IR at most 0.5% | 11.3 mW, 0.027% on VDD, 0.017% on VSS, pass | `signoff run signoff/context_partition_shift.toml --only power,ir`, runs r23 | 82bbb06, flow fc25e62 |
@@ -229,7 +230,7 @@ Open, each listed in `signoff/pending` where the command judges it:
   count them; a gap of at least 0.15 um between strips 0 and 1 in the
   floorplan would remove them, which reruns the top from its floorplan.
   The wells deck marks the same abutment (16 NW.b1 markers), as since
-  r19.
+  r19. The r23 top's DRC passes too, with the same markers.
 - Flat timing of the r20 top with its routed partitions (reported, not
   judged): func setup -0.554 ns at slow, hold +0.037 ns at slow and -0.012
   ns at fast, capture hold -0.092 ns at fast, shift hold -18.575 ns at slow.
