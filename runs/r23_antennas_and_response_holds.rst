@@ -249,6 +249,36 @@ partition 3's chain tails, as in r20 and r22; at fast the simulation timed
 out after 1800 s, a fail (r22 passed at fast in its own time; r21 timed out
 the same way beside sign-off and CI).
 
-Not run on the r23 layouts: ``make layout-checks`` (stagger, hold-buffer
-share, keep-out, flat timing), and the top's shift-workload power and IR
-drop; the chain had queued them after the DRC run.
+``make layout-checks NUM_CORES=4`` (from 03:36, after the sign-off run had
+been killed, beside DRC): at the landing (04:15) it had not ended; its log
+read so far::
+
+   hold share    partition 0.47%, top 3.69% (2,575 delay cells, 42,048.7 um2), limit 8%: pass
+   stagger       at least 3.556 ns at fast (groups 3 to 4), 8.296 ns at slow: pass
+   keep-out      pass
+   flat timing   func slow setup -0.511, hold +0.135; func fast setup +1.919, hold +0.035;
+                 shift slow setup -4.324, hold -18.578; shift fast hold -8.008 (reported, not judged)
+
+Flat timing, with the partitions' own netlists and extractions in place of
+their views, reads functional hold at fast +0.035 ns, where sign-off's
+timing with the views reads -0.005 ns at ``lb_rsp_data[36]``.
+
+``signoff run signoff/context_top_shift.toml --only power,ir -j 1`` (from
+03:36): power PASS, 5 of 5 items, each partition counted at the 55.52 mW
+of its own run (sign-off's note); its IR drop had not ended at the landing,
+and no figure of it is recorded.
+
+What this run leaves
+--------------------
+
+- The r23 top has no sign-off verdict. Its sign-off wants a run of its own
+  (``-j 3``), with DRC at one thread or after it, and nothing else beside
+  them: the three runs of 01:58 with the routed scan simulation exceeded
+  the machine's memory.
+- Functional hold at fast: ``lb_rsp_data[36]`` of partition 1 at -0.005 ns
+  (sign-off's timing file; flat timing +0.035 ns).
+- The round's read-back after its edits reads nets whose pins the edits
+  moved from an extraction that no longer matches them; its figures for
+  [11] and [33] were 0.14 and 0.12 ns below sign-off's.
+- The SRAM strips' abutment (M2.b between the two macros' own shapes) is a
+  floorplan question; sign-off's DRC passes with the SRAMs as black boxes.

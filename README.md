@@ -111,6 +111,8 @@ The design is **not signed off**. The RTL is frozen at 82bbb06 (outlines in `doc
 | top sign-off of the r23 top, every check but DRC | see the limits | killed for memory at 02:55, no verdict; judged before: antenna 3 nets (open), size, equiv, rtl open as before, 11 groups pass; its complete fast functional timing reads hold -0.0054 ns at lb_rsp_data[36] of partition 1 alone, setup +1.938 ns | `signoff run --only` (all but drc), runs r23 | 82bbb06, flow 3a42a98 |
 | top DRC of the r23 top (sign-off, the kit's main rules) | pass | PASS, 3 of 3 items; SRAMs and partitions checked as black boxes; density not checked; the same 4,142 M2.b markers at the SRAM abutment in its database, not counted | `signoff run --only drc -j 2`, runs r23 | 82bbb06, flow 3a42a98 |
 | shift-mode exceptions on the r23 netlists | proof | pass; self-test fails the damaged netlist | `make shift-exceptions-proof`, runs r23 | 82bbb06, flow 3a42a98 |
+| stagger, hold-buffer share, keep-out, flat timing on the r23 layouts | see the plan | not ended at the landing; read so far: hold-buffer share 0.47% and 3.69%, stagger at least 3.556 ns at fast and 8.296 ns at slow, keep-out clean, all pass; flat timing func slow setup -0.511 ns, hold +0.135 ns, func fast hold +0.035 ns, shift slow hold -18.578 ns | `make layout-checks`, runs r23 | 82bbb06, flow 3a42a98 |
+| top shift workload power, r23 (sign-off) | IR at most 1.1% | power pass (each partition counted at its sustained 55.52 mW); IR not ended at the landing | `signoff run signoff/context_top_shift.toml --only power,ir`, runs r23 | 82bbb06, flow 3a42a98 |
 | top scan shift, routed r23 netlist with extracted delays | every chain shifts | slow: 44,395 measured against 44,380 (shift setup at partition 3's tails), fail; fast: timed out after 1800 s beside sign-off and DRC, fail | `make scan-shift-sim-top-routed`, runs r23 | 82bbb06, flow 3a42a98 |
 | partition shift workload power and IR drop, r23 (sign-off) | IR at most 0.5% | 11.3 mW, 0.027% on VDD, 0.017% on VSS, pass | `signoff run signoff/context_partition_shift.toml --only power,ir`, runs r23 | 82bbb06, flow fc25e62 |
 
