@@ -194,9 +194,11 @@ PARTITION_ABSTRACT := $(BUILD)/context_partition/abstract
 # The top's ECO reads its extraction with the views that its flow reads.
 context_top_eco_signoff_args := -D partition_views=build/context_partition/abstract
 partition_abstract_stamp := $(PARTITION_ABSTRACT)/$(context_partition_cts_hash)
-# The top's second ECO round, ahead of finishing, reads the partition's routed views, as sign-off does.
+# The top's second ECO round, ahead of finishing, reads the partition's routed views, as sign-off does. Their stamp
+# takes in the partition's final stage and the script that writes them.
 PARTITION_ROUTED_VIEWS := $(BUILD)/context_partition/abstract_routed
-context_top_final_prereqs := $(PARTITION_ROUTED_VIEWS)/$(context_partition_final_hash)
+partition_views_key := $(shell { echo $(context_partition_final_hash); sha1sum scripts/write_views.tcl; } | sha1sum | cut -c1-16)
+context_top_final_prereqs := $(PARTITION_ROUTED_VIEWS)/$(partition_views_key)
 context_top_final_views := PARTITION_ABSTRACT=$(PARTITION_ROUTED_VIEWS)
 $(eval $(call level_rules,context_top,top,$(TOP_RTL),$(wildcard $(PARTITION_ABSTRACT)/*.lef $(PARTITION_ABSTRACT)/*.lib),$(partition_abstract_stamp)))
 
@@ -214,12 +216,16 @@ $(partition_abstract_stamp): $(call stamp,context_partition,cts,$(context_partit
 # ROUTED VIEWS
 # Sign-off of the top reads the partition's timing views written from its routed database and extracted wires,
 # one corner a session, into a folder of their own: the top's flow keeps the views that its synthesis read.
+# scripts/write_views.tcl writes them from the final constraints without their set_driving_cell commands, which
+# write_timing_model would count into every arc (see that script). The views that the top's flow reads (ABSTRACT
+# above) still come from the flow's own step, with the driving cells.
 .PHONY: abstract-routed-partition
-abstract-routed-partition: $(PARTITION_ROUTED_VIEWS)/$(context_partition_final_hash)
-$(PARTITION_ROUTED_VIEWS)/$(context_partition_final_hash): $(call stamp,context_partition,final,$(context_partition_final_hash))
+abstract-routed-partition: $(PARTITION_ROUTED_VIEWS)/$(partition_views_key)
+$(PARTITION_ROUTED_VIEWS)/$(partition_views_key): $(call stamp,context_partition,final,$(context_partition_final_hash))
 	rm -rf $(PARTITION_ROUTED_VIEWS) && mkdir -p $(PARTITION_ROUTED_VIEWS)
 	for corner in slow fast typ; do \
-	  $(call orfs,context_partition) do-generate_abstract ABSTRACT_SOURCE=6_final CORNERS=$$corner; \
+	  $(call orfs_script,context_partition,scripts/write_views.tcl,write_views_$$corner) ABSTRACT_SOURCE=6_final \
+	    CORNERS=$$corner; \
 	  mv $(BUILD)/context_partition/results/context_partition_$$corner.lib $(PARTITION_ROUTED_VIEWS)/; \
 	done
 	mv $(BUILD)/context_partition/results/context_partition.lef $(PARTITION_ROUTED_VIEWS)/
