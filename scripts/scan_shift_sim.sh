@@ -10,7 +10,9 @@ HELPER=tests/scan_shift/netlist.py
 OUT=build/scan_shift
 SEED=1
 RANDOM_BITS=256
-SIM_TIMEOUT=1800
+# The top with its partitions and extracted delays took 1,773 s at slow beside other runs (runs r23) and timed out
+# at 1,800 s at both corners beside sign-off and a final stage (runs r24), so the limit is an hour.
+SIM_TIMEOUT=3600
 STAGGER_CELLS=15
 
 usage() {
