@@ -43,8 +43,9 @@ source $::env(FLOW_LIB)/setup.tcl
 set block [ord::get_db_block]
 set report [open $::env(REPORTS_DIR)/mend.txt w]
 # Antenna repair rounds after the round's detailed route. In runs r22 one round took 261 nets to 13 (626 diodes), and
-# the detailed route after it reached 0 violations in five iterations; a second round takes what the first left.
-set antenna_rounds 2
+# the detailed route after it reached 0 violations in five iterations; a second round takes what the first left. In
+# runs r23 the two rounds took 256 nets to 14 and 3, so a third round takes those.
+set antenna_rounds 3
 set project [file normalize $::env(FLOW_LIB)/../..]
 
 proc read_extraction {} {
