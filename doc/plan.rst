@@ -603,7 +603,13 @@ How the flow builds the offset and the balance:
   ideal latency, so placement and repair see the paths that the finished
   tree will give. The partitions need no such latency, because the timer
   already takes the clock tree path of the partition's views (1.88 to
-  2.25 ns at slow) off an ideal clock at the partition's pin.
+  2.25 ns at slow) off an ideal clock at the partition's pin. Those views,
+  written by the flow's abstract step, count the partition's own driving
+  cell on clk (an sg13g2_buf_4 in its constraints) into that path and
+  into every arc; the routed views that sign-off and the top's final round
+  read are written without it (``scripts/write_views.tcl``), and their
+  clock tree paths are 0.28 to 0.36 ns shorter at slow and 0.09 to 0.12 ns
+  at fast (runs r24). The top's tree was balanced on the first kind.
 - After the stock tree, each strip is moved up its bank's tree to the first
   net that arrives at least the offset plus 0.35 ns for its own buffer ahead
   of the bank registers' mean arrival, and hangs on that net through a

@@ -389,3 +389,23 @@ Overflow comes from global routing and the DRC count from detailed routing (its 
      - no congestion warning (incremental)
      - 0; 3 antenna nets (sign-off's antenna check)
      - not read
+   * - :doc:`r24_views_without_driving_cells`
+     - top
+     - 82bbb06, layout of flow 3a42a98, partition views of ad5968a
+     - the r23 top signed off with the partition's routed views written without driving cells, every check but DRC (DRC: r23); FAIL only on two stale pending rows, removed
+     - -0.649 (sign-off)
+     - -182.3 (sign-off)
+     - +0.024 (fast, func; shift and capture miss, see the record)
+     - no congestion warning (incremental)
+     - 0; 3 antenna nets (sign-off)
+     - 1.65 mm2 (sign-off's cell area)
+   * - :doc:`r24_views_without_driving_cells`
+     - top
+     - 82bbb06, flow f7653c3
+     - final stage on the new views with a third antenna round, routed to GDS; sign-off's antenna, parasitics, timing, electrical and corners checks only; new recovery miss -0.016
+     - -0.659 (sign-off)
+     - -169.3 (sign-off)
+     - +0.030 (fast, func; shift and capture miss as in r23)
+     - no congestion warning (incremental)
+     - 0; 0 antenna nets (sign-off)
+     - not read

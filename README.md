@@ -13,9 +13,9 @@ round-robin crossbars and read-after-write forwarding), the APB3 registers,
 an IEEE 1149.1 TAP and a March C- memory BIST. Scan shifts with staggered
 group clocks.
 
-![The routed top after its final stage's second ECO round (runs r22): partition row on the south edge, SRAM bank columns on the north edge, the keep-out inside partition 1](runs/pictures/context_top_r22_final.png)
+![The routed top after its final stage (runs r24): partition row on the south edge, SRAM bank columns on the north edge, the keep-out inside partition 1](runs/pictures/context_top_r24_final.png)
 
-The design is **not signed off**. The RTL is frozen at 82bbb06 (outlines in `doc/plan.rst`, RTL freeze). Both levels are routed to GDS (runs r16); the partition's final stage delays its own engine inputs by what the top leaves short of hold (runs r22) and then repairs antennas in a session of its own (runs r23), and the top's final stage adds a second ECO round, which routed clean (runs r18 to r23). The partition's full sign-off of runs r23 says OPEN with no failing check: setup -0.603 ns at slow, 1 capacitance pin and 1 antenna net are open, and DRC, LVS, hold, equivalence, gate-level simulation, mutants, power and IR drop pass. The r22 and r23 tops pass DRC (runs r23, the top's first DRC passes; SRAMs checked as black boxes, see Open). Its sign-off of runs r22 (every check but DRC) reads functional setup -0.637 ns at slow, functional hold -0.021 ns at fast (5 line-buffer responses into partition 1), capture and shift hold at two APB scan data pins fed from the scan_in ports, shift setup -4.751 ns, shift hold at the engine inputs timed to their group clock, recovery -0.005 ns on trst_n, 25 slew and 27 capacitance pins and 13 antenna nets; LVS, power and IR drop pass. The r23 top (delay cells on 9 line-buffer inputs, a stronger trst_n tree, 3 antenna nets) has no verdict: its sign-off run was killed for memory after its antenna check; its complete fast functional timing reads hold -0.005 ns at one pin. Every miss is in `signoff/pending`; the records are `runs/r22_engine_holds_in_partition.rst` and `runs/r23_antennas_and_response_holds.rst`.
+The design is **not signed off**. The RTL is frozen at 82bbb06 (outlines in `doc/plan.rst`, RTL freeze). Both levels are routed to GDS, and each has been through every check of the sign-off command: the partition in runs r23 (OPEN with no failing check: setup -0.603 ns at slow, 1 capacitance pin and 1 antenna net open; DRC, LVS, hold, equivalence, gate-level simulation, mutants, power and IR drop pass), the r23 top in runs r24 (every check but DRC, with the partition's routed views now written without driving cells) and runs r23 (DRC, PASS with the SRAMs and partitions as black boxes). The r23 top's verdict fails only on two pending rows under which nothing fails any more (functional hold at fast, recovery on trst_n; both rows removed), and is open on functional setup -0.649 ns at slow, shift setup -4.399 ns at partition 3's chain tails, shift hold at the 660 engine inputs timed to their group clocks, capture and shift hold at two APB scan data pins, 20 slew and 29 capacitance pins, clock slew on 3 pins, 3 antenna nets, the shift-mode port budgets, size, equivalence and RTL match (the 16 head lockup latches), levels and the read rate; LVS, power, IR drop, gate-level simulation (MBIST and TAP runs included), crossings and 14 more pass. The top's final stage now reads those views and has a third antenna round: its r24 layout, which the committed flow builds, reads no antenna net in sign-off's check and functional setup -0.659 ns, but a new recovery miss of -0.016 ns on the core reset into bank 2 (sign-off's antenna, parasitics, timing, electrical and corners checks only; its DRC, LVS and the rest were not run). Every miss is in `signoff/pending`; the records are `runs/r23_antennas_and_response_holds.rst` and `runs/r24_views_without_driving_cells.rst`.
 
 ## Documents
 
@@ -115,6 +115,13 @@ The design is **not signed off**. The RTL is frozen at 82bbb06 (outlines in `doc
 | top shift workload power, r23 (sign-off) | IR at most 1.1% | power pass (each partition counted at its sustained 55.52 mW); IR not ended at the landing | `signoff run signoff/context_top_shift.toml --only power,ir`, runs r23 | 82bbb06, flow 3a42a98 |
 | top scan shift, routed r23 netlist with extracted delays | every chain shifts | slow: 44,395 measured against 44,380 (shift setup at partition 3's tails), fail; fast: timed out after 1800 s beside sign-off and DRC, fail | `make scan-shift-sim-top-routed`, runs r23 | 82bbb06, flow 3a42a98 |
 | partition shift workload power and IR drop, r23 (sign-off) | IR at most 0.5% | 11.3 mW, 0.027% on VDD, 0.017% on VSS, pass | `signoff run signoff/context_partition_shift.toml --only power,ir`, runs r23 | 82bbb06, flow fc25e62 |
+| partition routed views without driving cells | the top's own driver counted once | clock-to-output 0.111 to 0.119 ns earlier at fast and 0.337 to 0.361 ns at slow than the flow's step; setup and hold checks moved by 0.073 to 0.114 and 0.231 to 0.343 ns; LEF unchanged | `make abstract-routed-partition` (`scripts/write_views.tcl`), runs r24 | 82bbb06, flow ad5968a |
+| top sign-off of the r23 top with those views, every check but DRC (DRC: r23) | see the limits | FAIL only on two pending rows under which nothing fails any more (functional hold at fast, recovery on trst_n; removed); open: func setup -0.649 ns (slow, 715 endpoints), shift setup -4.399 ns, shift hold -4.729 ns (660 engine inputs, 2 APB scan data pins), capture hold -0.326 ns (2 APB scan data pins), 20 slew and 29 capacitance pins, clock slew 187 ps on 3 pins, antenna 3 nets, sdc, size, equiv, rtl, levels, goals; pass: func hold (+0.024 ns at fast), LVS, power (378.2 mW), IR (1.044% and 1.066%), routing, gatesim 20/20 with MBIST and TAP, crossings and 13 more | `signoff run --only` (all but drc), runs r24 | 82bbb06, layout of flow 3a42a98, views ad5968a |
+| stagger, hold-buffer share, keep-out, flat timing on the r23 layouts | see the plan | 11 passed, 0 failed: hold share 0.47% and 3.69%; stagger at least 3.556 ns at fast and 8.296 ns at slow; keep-out clean; flat timing (reported): func slow setup -0.511 ns, hold +0.135 ns; func fast hold +0.035 ns; capture hold -0.113 ns (slow) and -0.087 ns (fast); shift slow setup -4.324 ns, hold -18.578 ns | `make layout-checks`, runs r24 | 82bbb06, flow 3a42a98 |
+| top shift workload power and IR drop, r23 (sign-off) | IR at most 1.1% | 239.5 mW at 40 ns (each partition counted at its sustained 55.52 mW); 0.752% on VDD and 0.691% on VSS, pass | `signoff run signoff/context_top_shift.toml --only power,ir`, runs r24 | 82bbb06, flow 3a42a98 |
+| top scan shift, routed r23 netlist with extracted delays | every chain shifts | fast: pass, 16 chains of 2,773 to 2,774 hold all 44,380 flops (1,916 s); slow: 44,395 measured, one more on 15 chains (shift setup at partition 3's tails), fail; the first try timed out at 1,800 s at both corners, and the limit is now an hour | `make scan-shift-sim-top-routed`, runs r24 | 82bbb06, flow 3a42a98, checks 7758e99 |
+| top final stage, r24: the new views and a third antenna round | routed clean | no line-buffer delay cell needed (hold 0.094 ns at fast before the round); antennas 256, 12, 2, 0 nets; 0 detailed-routing violations | `make final-top`, runs r24 | 82bbb06, flow f7653c3 |
+| top sign-off checks of the r24 top: antenna, parasitics, slack, electrical, corners | see the limits | antenna pass (0 nets); func setup -0.659 ns (slow, 551 endpoints), hold +0.030 ns at fast; new: recovery -0.016 ns (core reset into 6 bank 2 registers); shift and capture as in r23; 22 slew and 27 capacitance pins; DRC, LVS, clocks, power, IR and the rest not run | `signoff run --only antenna,parasitics,slack,electrical,corners`, runs r24 | 82bbb06, flow f7653c3 |
 
 ## Closed and open
 
@@ -136,7 +143,7 @@ routed to GDS with their ECOs, the partition's routed scan shift at slow and
 fast, the hold-buffer share (partition 0.25%, top 2.59%) and the stagger
 (at least 3.556 ns between groups at fast, 8.288 ns at slow) and the keep-out
 on the routed layouts, and gate-level simulation of the routed top, MBIST and TAP runs
-included (runs r16); the top's final stage's second ECO round routed clean, and with it recovery, removal, port skew, fanout, the supply grid (VSS in one piece), routing and the routed top's scan shift at fast pass, with the stagger, hold share and keep-out checks on the new layout, and the top's shift-workload power and IR drop (17.34 mW, 0.267% on VDD and 0.327% on VSS) (runs r18); the top's IR drop in the sustained workload (0.670% on VDD, 0.65% on VSS) and in the shift workload (0.081% and 0.083%) and its LVS, with the grid widened and the partitions' edge strips kept free of top wires in the final stage, and the routed top's scan shift at fast again (runs r19); functional hold into the partitions from -1.037 to -0.374 ns at slow and setup from -1.265 to -0.641 ns, with a strong driver at each partition clk pin, and the top's DRC findings of r19 (NW.b1, TM1.a, TV2.a, TV2.b) gone, by cutting the rows under the SRAMs and correcting the taps (runs r20); capture hold at the APB inputs (presetn into the APB reset synchronizer, apb_pwdata and apb_paddr into APB registers) and the engine-input holds of partitions 0 and 1, from lists of hold misses in capture and shift mode and delay cells at the top (runs r21; the engine cells under partition 1 brought the setup miss below). Functional hold of the top at slow and typical, with the engine inputs delayed inside the partition, and the APB registers' scan data pins in shift and capture mode but for the two chain heads, close in runs r22; the partition's shift workload draws 11.30 mW with 0.027% of IR drop, and the top's shift workload power passes. The IR drops of the top quoted above for r18 to r21 left the partitions' power out (see Open), and recovery in shift mode misses again in r22, by 0.005 ns.
+included (runs r16); the top's final stage's second ECO round routed clean, and with it recovery, removal, port skew, fanout, the supply grid (VSS in one piece), routing and the routed top's scan shift at fast pass, with the stagger, hold share and keep-out checks on the new layout, and the top's shift-workload power and IR drop (17.34 mW, 0.267% on VDD and 0.327% on VSS) (runs r18); the top's IR drop in the sustained workload (0.670% on VDD, 0.65% on VSS) and in the shift workload (0.081% and 0.083%) and its LVS, with the grid widened and the partitions' edge strips kept free of top wires in the final stage, and the routed top's scan shift at fast again (runs r19); functional hold into the partitions from -1.037 to -0.374 ns at slow and setup from -1.265 to -0.641 ns, with a strong driver at each partition clk pin, and the top's DRC findings of r19 (NW.b1, TM1.a, TV2.a, TV2.b) gone, by cutting the rows under the SRAMs and correcting the taps (runs r20); capture hold at the APB inputs (presetn into the APB reset synchronizer, apb_pwdata and apb_paddr into APB registers) and the engine-input holds of partitions 0 and 1, from lists of hold misses in capture and shift mode and delay cells at the top (runs r21; the engine cells under partition 1 brought the setup miss below). Functional hold of the top at slow and typical, with the engine inputs delayed inside the partition, and the APB registers' scan data pins in shift and capture mode but for the two chain heads, close in runs r22; the partition's shift workload draws 11.30 mW with 0.027% of IR drop, and the top's shift workload power passes. The IR drops of the top quoted above for r18 to r21 left the partitions' power out (see Open), and recovery in shift mode misses again in r22, by 0.005 ns. Both levels have been through every check of the sign-off command in every mode at the slow, typical and fast corners, with the shift workload's power and IR drop: the partition in runs r23, the r23 top in runs r24 (every check but DRC, on the partition views written without driving cells) and r23 (DRC); the team's own checks ran on those layouts (layout checks 11 of 11, the routed scan shift of both levels at both corners, the shift-exceptions proof), with every miss listed (runs r24).
 
 Open, each listed in `signoff/pending` where the command judges it:
 
@@ -183,43 +190,48 @@ Open, each listed in `signoff/pending` where the command judges it:
   now repairs the round's antennas in a session of its own (46 nets to 1,
   with a clean detailed route); the same repair in the round's own session
   had stalled detailed routing (runs r22).
-- Sign-off of the r22 top (runs r22), every check but DRC:
-  - Functional hold passes at slow (+0.067 ns) and typical (+0.030 ns); at
-    fast 5 line-buffer responses into partition 1 miss by up to 0.021 ns.
-    The r23 top's final round delays 9 line-buffer inputs of partition 1 at
-    their crossbar gates; its fast functional timing (a complete file of a
-    sign-off run killed before its verdict) leaves one pin, `lb_rsp_data[36]`,
-    at -0.005 ns, which the round had read above its margin (runs r23).
-  - Functional setup -0.637 ns at slow, 607 endpoints: 550 inside the top
-    (the banks' access index into their response queue registers), 40 top
-    registers into SRAM pins, 10 partition outputs into SRAM pins and 7
-    responses into the partitions.
+- Sign-off of the r23 top with the partition views written without
+  driving cells (runs r24), every check but DRC:
+  - The partition's routed views had counted the partition's own
+    sg13g2_buf_4 on clk into every arc (`write_timing_model`); at the top
+    that pin is driven by a top cell that the top's timing counts itself.
+    `scripts/write_views.tcl` now writes them without the constraints'
+    driving cells: clock-to-output 0.11 to 0.12 ns earlier at fast and
+    0.34 to 0.36 ns at slow. The views that the top's own flow reads from
+    synthesis on still carry the driving cells; changing them reruns the
+    top from synthesis.
+  - Functional hold passes at every corner (+0.024 ns at fast; the r23
+    reading of -0.005 ns at `lb_rsp_data[36]` came from the old views, and
+    flat timing read +0.035 ns there). Recovery on trst_n passes (the r23
+    tree of sg13g2_buf_4).
+  - Functional setup -0.649 ns at slow, 715 endpoints: 571 inside the top
+    (the banks' access index into their response queue registers), 100
+    line-buffer responses into the partitions (-0.644 ns), 41 top registers
+    into SRAM pins and 3 partition outputs into SRAM pins. The new views
+    moved setup into the partitions worse and out of them better.
   - Capture and shift hold at two APB scan data pins (`apb_prdata[14]` and
-    `[23]`, the heads of chains 10 and 11), -0.323 ns at slow in capture
+    `[23]`, the heads of chains 10 and 11), -0.326 ns at slow in capture
     mode: functional mode times their paths from the scan_in ports, whose
     setup there (0.22 to 0.24 ns) caps their delay chains. Whether those
     paths should be timed in functional mode is a question for the
-    constraints; no exception was written. The APB counter copy's scan data
-    pins no longer miss: the round now reads the APB test clock's new net
-    with its estimated wire.
-  - Shift setup -4.751 ns at partition 3's chain tails (as in r20), and
-    shift hold at the 660 engine inputs, timed to their own group clock.
-  - Recovery in shift mode at slow: trst_n into 8 TAP registers, -0.005 ns.
-    The shift constraints count trst_n's 3.0 ns budget from the TAP clock's
-    arrival at its reference register, which the round's fanout split of
-    `clkbuf_0_tck` made 0.15 ns later. The r23 round gives trst_n's tree
-    sg13g2_buf_4 buffers; no sign-off timing of shift mode has read it yet.
-  - 25 slew pins (SRAM BIST inputs among them) and 27 capacitance pins at
-    slow; 13 antenna nets (17 in r21), 3 on the r23 top after two repair
-    rounds (`u_mbist.phase[1]` keeps a ratio of about 631 on Metal2).
-  - Power and IR drop pass: 378 mW in the sustained workload, with each
-    partition counted at the 55.51 mW of its own r22 run, and 1.04% of drop
-    on VDD and 1.07% on VSS against 1.1%. The earlier top runs counted the
-    partitions at nothing (sign-off's note: only what Liberty states), since
-    no partition run lay beside them; their 155 to 157 mW and 0.48 to 0.73%
-    left the partitions out.
-  - LVS, the grid, gate-level simulation, crossings, mutants and the bench
-    pass; the size, equivalence and RTL rows stand as before.
+    constraints; no exception was written.
+  - Shift setup -4.399 ns at partition 3's chain tails: at slow the five
+    groups' clocks span more than the 40 ns shift period (top registers at
+    3.6 to 5.7 ns, partition 3's at 44.0 to 44.6 ns, layout checks of runs
+    r24), so partition 3 launches after the top's next edge. The routed scan
+    simulation at slow measures one flop more on 15 chains from it.
+    Shift hold at the 660 engine inputs, timed to their own group clock.
+  - 20 slew pins (SRAM BIST inputs among them) and 29 capacitance pins at
+    slow; clock slew 187 ps at typical on 3 registers; 3 antenna nets on
+    the r23 top (`u_mbist.phase[1]` keeps a ratio of about 631 on a 709 um
+    Metal2 wire), none on the r24 top after a third repair round.
+  - Power and IR drop pass: 378.2 mW in the sustained workload, with each
+    partition counted at the 55.52 mW of its own run, and 1.044% of drop on
+    VDD and 1.066% on VSS against 1.1%. The shift workload: 239.5 mW, 0.752%
+    and 0.691%.
+  - LVS, routing, the grid, gate-level simulation (20 of 20, MBIST and TAP
+    runs included), crossings, mutants and the bench pass; the size,
+    equivalence and RTL rows stand as before.
   - Each of these is in `signoff/pending`.
 - DRC of the top (the kit's main rules without its extra ones, as a
   release run of over 10,000 cells does; density not checked): the r22 top
@@ -233,9 +245,10 @@ Open, each listed in `signoff/pending` where the command judges it:
   floorplan would remove them, which reruns the top from its floorplan.
   The wells deck marks the same abutment (16 NW.b1 markers), as since
   r19. The r23 top's DRC passes too, with the same markers.
-- Flat timing of the r20 top with its routed partitions (reported, not
-  judged): func setup -0.554 ns at slow, hold +0.037 ns at slow and -0.012
-  ns at fast, capture hold -0.092 ns at fast, shift hold -18.575 ns at slow.
+- Flat timing of the r23 top with its routed partitions (reported, not
+  judged; runs r24): func setup -0.511 ns at slow, hold +0.135 ns at slow
+  and +0.035 ns at fast, capture hold -0.113 ns at slow and -0.087 ns at
+  fast, shift setup -4.324 ns and hold -18.578 ns at slow.
 - Both levels are over their planned area.
 
 Weaknesses found and not covered by a bench test:
