@@ -300,8 +300,8 @@ checks and their self-tests, `signoff --early` on the placed partition and
 on the top's synthesized netlist, and the four-state reset simulation with
 its self-test. CI also builds the partition's clock tree, since the top's
 synthesis reads the partition's views. On a clean clone with an empty HOME
-it passed in 21 minutes on this machine at de90de2, beside the top's
-DRC run and shift-workload power run.
+it passed in 26 minutes on this machine at 8bb4e88, beside the r24 top's
+sign-off checks and the routed scan simulation.
 
 Other targets: `make synth-partition floorplan-partition place-partition
 cts-partition route-partition final-partition abstract-partition`, the same
@@ -309,6 +309,8 @@ with `-top`, `make report-partition`, `make check-floorplan-selftest`, `make
 scan-shift-sim` and `make scan-shift-sim-top` (scan shift simulation of every
 chain), `make layout-checks` and `make layout-checks-selftest` (stagger,
 hold-buffer share, keep-out and flat timing on the routed levels), `make
+abstract-routed-partition` (the partition's routed timing views, one corner
+a session, without the constraints' driving cells), `make
 shift-exceptions-proof` (the structural proof of shift mode's exceptions
 inside clk on the routed netlists, with its self-test), `make
 signoff` (both levels to GDS, the sign-off command on each and the team's own
