@@ -35,8 +35,9 @@ Probe (``/var/cache`` scratch, not committed; the partition's r23
 database and extraction): the flow's fast view written again by hand was
 byte for byte the committed one; written again with the clock port's
 ``set_driving_cell`` left out of ``6_final.sdc``, its clock-to-output
-arcs (2,064 tables) and its setup and hold checks (597 each) read 0.111 to
-0.119 ns earlier and its clock tree paths 0.090 to 0.119 ns earlier.
+arcs (2,064 tables) read 0.111 to 0.119 ns earlier, its setup and hold
+checks (597 each) moved by as much, and its clock tree paths read 0.090 to
+0.119 ns earlier.
 ``set_drive 0`` on the clock port changed nothing, so the constraints are
 filtered instead.
 
@@ -68,7 +69,7 @@ Sign-off of the r23 top with the new views
 05:10 to 08:43 (12,824 s), on the r23 layout and the views of ad5968a,
 beside the layout checks, the shift workload's power and IR run, the
 routed scan simulation and the r24 final stage (the first start, at 04:49
-with the old views, was stopped by its id after 20 minutes). Result::
+with the old views, was stopped by its id after 13 minutes). Result::
 
    SIGNOFF FAIL context_top (not signed off): 19 passed; failed: slack; open: size, equiv, rtl, antenna,
    clocks, electrical, sdc, levels, goals; not applicable: frozen, rebuilt, faults; not run: drc, record
@@ -117,8 +118,9 @@ The other checks::
    OPEN  size, equiv, rtl, levels, goals   as before (their rows)
 
 The gate-level simulation (20 of 20) includes the MBIST and TAP runs on
-the final netlist. Every open item stands in ``signoff/pending`` with its
-figure from this run.
+the final netlist. Every open item stood in ``signoff/pending`` with its
+figure from this run; the rows of the checks that ran on the r24 layout
+(below) now carry that layout's figures.
 
 ``u_mbist.phase[1]``: a read of the r23 database (odb, scratch) shows a
 709 um Metal2 wire from the scan data pin of bank 0's strip 2 BIST register
@@ -131,10 +133,11 @@ over the ratio after every round.
 Own checks on the r23 layouts
 -----------------------------
 
-The views' change makes ``final-top`` out of date in make's eyes (its
-final round reads the views), so the checks below ran on the r23
-databases with ``make -o`` naming the top's final stamp, which keeps make
-from building the top again.
+The layout checks ran before the views' change. That change makes
+``final-top`` out of date in make's eyes (its final round reads the
+views), so the routed scan simulation ran on the r23 databases with
+``make -o`` naming the top's final stamp, which keeps make from building
+the top again.
 
 ``make layout-checks NUM_CORES=4`` (04:53 to 05:43): 11 passed, 0
 failed::
@@ -151,7 +154,7 @@ failed::
 The stagger's nominal arrivals at slow put the top's registers at 3.625
 to 5.678 ns and partition 3's at 44.006 to 44.570 ns: the five groups span
 more than the 40 ns shift period, so partition 3's chain tails launch after
-the top's next edge (the shift setup miss below).
+the top's next edge (the shift setup miss above).
 
 ``signoff run signoff/context_top_shift.toml --only power,ir -j 2``
 (05:11 to 05:58): PASS, 2 of 2 checks. 239.5 mW in the shift workload (40
