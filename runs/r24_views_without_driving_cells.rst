@@ -268,11 +268,21 @@ the r24 figures, since the committed flow builds this layout; the rows of
 the checks that did not run on it (clocks, sdc, size, equiv, rtl, levels,
 goals) keep the figures of the r23 top's run above.
 
+Further checks of the r24 top
+-----------------------------
+
+``signoff run signoff/context_top.toml --only lvs,clocks,power,ir,routing
+-j 4`` on the r24 layout (moved into the main checkout's build folder),
+from 09:20 beside CI; stopped by its id at 10:29 for the landing. Before
+that it had judged power only: ``PASS power 5 of 5 items`` (each partition
+counted at the 55.52 mW of its own run). LVS (its extraction had run 40
+minutes), clocks, IR drop and routing gave no verdict.
+
 What this run leaves
 --------------------
 
 - The r24 layout, which the committed flow builds, has not been through
-  DRC, LVS, clocks, power, IR drop and the rest of the command; the r23
+  DRC, LVS, clocks, IR drop and the rest of the command (power passes); the r23
   layout has been through all of them (runs r23 and above).
 - Recovery -0.016 ns on the core reset into bank 2 (r24 only). A round
   that sizes the core reset tree, as it does trst_n's, would answer it.

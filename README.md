@@ -15,7 +15,7 @@ group clocks.
 
 ![The routed top after its final stage (runs r24): partition row on the south edge, SRAM bank columns on the north edge, the keep-out inside partition 1](runs/pictures/context_top_r24_final.png)
 
-The design is **not signed off**. The RTL is frozen at 82bbb06 (outlines in `doc/plan.rst`, RTL freeze). Both levels are routed to GDS, and each has been through every check of the sign-off command: the partition in runs r23 (OPEN with no failing check: setup -0.603 ns at slow, 1 capacitance pin and 1 antenna net open; DRC, LVS, hold, equivalence, gate-level simulation, mutants, power and IR drop pass), the r23 top in runs r24 (every check but DRC, with the partition's routed views now written without driving cells) and runs r23 (DRC, PASS with the SRAMs and partitions as black boxes). The r23 top's verdict fails only on two pending rows under which nothing fails any more (functional hold at fast, recovery on trst_n; both rows removed), and is open on functional setup -0.649 ns at slow, shift setup -4.399 ns at partition 3's chain tails, shift hold at the 660 engine inputs timed to their group clocks, capture and shift hold at two APB scan data pins, 20 slew and 29 capacitance pins, clock slew on 3 pins, 3 antenna nets, the shift-mode port budgets, size, equivalence and RTL match (the 16 head lockup latches), levels and the read rate; LVS, power, IR drop, gate-level simulation (MBIST and TAP runs included), crossings and 14 more pass. The top's final stage now reads those views and has a third antenna round: its r24 layout, which the committed flow builds, reads no antenna net in sign-off's check and functional setup -0.659 ns, but a new recovery miss of -0.016 ns on the core reset into bank 2 (sign-off's antenna, parasitics, timing, electrical and corners checks only; its DRC, LVS and the rest were not run). Every miss is in `signoff/pending`; the records are `runs/r23_antennas_and_response_holds.rst` and `runs/r24_views_without_driving_cells.rst`.
+The design is **not signed off**. The RTL is frozen at 82bbb06 (outlines in `doc/plan.rst`, RTL freeze). Both levels are routed to GDS, and each has been through every check of the sign-off command: the partition in runs r23 (OPEN with no failing check: setup -0.603 ns at slow, 1 capacitance pin and 1 antenna net open; DRC, LVS, hold, equivalence, gate-level simulation, mutants, power and IR drop pass), the r23 top in runs r24 (every check but DRC, with the partition's routed views now written without driving cells) and runs r23 (DRC, PASS with the SRAMs and partitions as black boxes). The r23 top's verdict fails only on two pending rows under which nothing fails any more (functional hold at fast, recovery on trst_n; both rows removed), and is open on functional setup -0.649 ns at slow, shift setup -4.399 ns at partition 3's chain tails, shift hold at the 660 engine inputs timed to their group clocks, capture and shift hold at two APB scan data pins, 20 slew and 29 capacitance pins, clock slew on 3 pins, 3 antenna nets, the shift-mode port budgets, size, equivalence and RTL match (the 16 head lockup latches), levels and the read rate; LVS, power, IR drop, gate-level simulation (MBIST and TAP runs included), crossings and 14 more pass. The top's final stage now reads those views and has a third antenna round: its r24 layout, which the committed flow builds, reads no antenna net in sign-off's check and functional setup -0.659 ns, but a new recovery miss of -0.016 ns on the core reset into bank 2 (sign-off's antenna, parasitics, timing, electrical, corners and power checks only; its DRC, LVS and the rest have no verdict). Every miss is in `signoff/pending`; the records are `runs/r23_antennas_and_response_holds.rst` and `runs/r24_views_without_driving_cells.rst`.
 
 ## Documents
 
@@ -121,7 +121,7 @@ The design is **not signed off**. The RTL is frozen at 82bbb06 (outlines in `doc
 | top shift workload power and IR drop, r23 (sign-off) | IR at most 1.1% | 239.5 mW at 40 ns (each partition counted at its sustained 55.52 mW); 0.752% on VDD and 0.691% on VSS, pass | `signoff run signoff/context_top_shift.toml --only power,ir`, runs r24 | 82bbb06, flow 3a42a98 |
 | top scan shift, routed r23 netlist with extracted delays | every chain shifts | fast: pass, 16 chains of 2,773 to 2,774 hold all 44,380 flops (1,916 s); slow: 44,395 measured, one more on 15 chains (shift setup at partition 3's tails), fail; the first try timed out at 1,800 s at both corners, and the limit is now an hour | `make scan-shift-sim-top-routed`, runs r24 | 82bbb06, flow 3a42a98, checks 7758e99 |
 | top final stage, r24: the new views and a third antenna round | routed clean | no line-buffer delay cell needed (hold 0.094 ns at fast before the round); antennas 256, 12, 2, 0 nets; 0 detailed-routing violations | `make final-top`, runs r24 | 82bbb06, flow f7653c3 |
-| top sign-off checks of the r24 top: antenna, parasitics, slack, electrical, corners | see the limits | antenna pass (0 nets); func setup -0.659 ns (slow, 551 endpoints), hold +0.030 ns at fast; new: recovery -0.016 ns (core reset into 6 bank 2 registers); shift and capture as in r23; 22 slew and 27 capacitance pins; DRC, LVS, clocks, power, IR and the rest not run | `signoff run --only antenna,parasitics,slack,electrical,corners`, runs r24 | 82bbb06, flow f7653c3 |
+| top sign-off checks of the r24 top: antenna, parasitics, slack, electrical, corners, power | see the limits | antenna pass (0 nets); func setup -0.659 ns (slow, 551 endpoints), hold +0.030 ns at fast; new: recovery -0.016 ns (core reset into 6 bank 2 registers); shift and capture as in r23; 22 slew and 27 capacitance pins; power pass; a run of LVS, clocks, IR and routing was stopped at the landing without their verdicts; DRC and the rest not run | `signoff run --only antenna,parasitics,slack,electrical,corners`, runs r24 | 82bbb06, flow f7653c3 |
 
 ## Closed and open
 
@@ -301,7 +301,8 @@ on the top's synthesized netlist, and the four-state reset simulation with
 its self-test. CI also builds the partition's clock tree, since the top's
 synthesis reads the partition's views. On a clean clone with an empty HOME
 it passed in 26 minutes on this machine at 8bb4e88, beside the r24 top's
-sign-off checks and the routed scan simulation.
+sign-off checks and the routed scan simulation, and in 28 minutes at
+85559d8.
 
 Other targets: `make synth-partition floorplan-partition place-partition
 cts-partition route-partition final-partition abstract-partition`, the same
