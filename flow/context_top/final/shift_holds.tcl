@@ -62,8 +62,13 @@ dict for {name -} $clock_nets {
   sta::redirect_string_begin
   report_net -digits 6 $name
   set text [sta::redirect_string_end]
-  if {![regexp {Wire capacitance: ([-0-9.eE+]+)} $text -> cap]} {
+  # report_net gives the wire capacitance as one value or as a range over the corners ('0.238466-0.238466').
+  set number {[0-9]+(?:\.[0-9]*)?(?:[eE][-+]?[0-9]+)?}
+  if {![regexp "Wire capacitance: ($number)(?:-($number))?\\s" $text -> cap high]} {
     error "can't read the estimated wire capacitance of net $name"
+  }
+  if {$high ne "" && $high != $cap} {
+    error "net $name: the estimated wire capacitance differs between corners ($cap and $high pF)"
   }
   dict set clock_nets $name $cap
   foreach load [get_pins -of_objects [get_nets $name] -filter "direction == input"] {
