@@ -449,3 +449,23 @@ Overflow comes from global routing and the DRC count from detailed routing (its 
      - 139
      - 0 after 5 iterations (37,005, 4,895, 3,622, 43, 0), 22 min
      - 
+   * - :doc:`r26_both_levels_on_the_committed_flow`
+     - partition
+     - be9757e, flow c3a5542 (40 um port band)
+     - GDS through the ECO and the final stage; sign-off of every check (DRC in a run of its own): setup, one output budget, electrical, clock slew and antennas open
+     - -1.021 (sign-off)
+     - -424.9 (sign-off)
+     - +0.012 (fast, sign-off)
+     - 0
+     - 0 after routing, the ECO and the final stage; 2 antenna nets (sign-off)
+     - 1.11 mm2 (sign-off's cell area)
+   * - :doc:`r26_both_levels_on_the_committed_flow`
+     - partition
+     - be9757e, r25 partition's ECO input, trial ECO of ``runs/r26_trial_eco_resize_in_place.diff``, scratch build
+     - ECO, a trial: resized cells without room in place take their former master again
+     - -1.208 (the ECO's own extraction; -1.788 with the committed ECO in r25)
+     - -362.8 (the ECO's own extraction; -511.3 in r25)
+     - -0.012
+     - 
+     - 0 after 23 iterations
+     - 

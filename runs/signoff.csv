@@ -8,10 +8,10 @@ context_partition,core_area_um2,1.51489e+06
 context_partition,die_area_um2,1.57071e+06
 context_partition,excepted_endpoints,0
 context_partition,exceptions,6
-context_partition,hold_slack_ns,0.007593
+context_partition,hold_slack_ns,0.012155
 context_partition,period_ns,7.27
-context_partition,power_mw,82.8361
-context_partition,setup_slack_ns,-2.27202
+context_partition,power_mw,82.5526
+context_partition,setup_slack_ns,-1.02126
 context_partition,synth_cells,49010
 context_partition,timed_endpoints,52011
 context_partition,wire_length_um,4.10153e+06

@@ -23,22 +23,16 @@ The RTL is frozen at be9757e (outlines in `doc/plan.rst`, RTL freeze). It
 carries H.264 reference indices to 31 in a 99-bit `info`, decides an MBIST
 start only once the bank hold has reached the banks, and keeps the
 acknowledges of the MBIST start and the counter clear through a core reset.
-Both levels were laid out again from synthesis on this RTL (runs r25,
-record `runs/r25_new_rtl_and_saturated_workload.rst`). The r25 partition is
+Both levels of this RTL are laid out by the committed flow (40 um port
+band, c3a5542; the top's final round as mended in 86665c4), runs r26,
+record `runs/r26_both_levels_on_the_committed_flow.rst`. The partition is
 routed to GDS and has been through every check of the sign-off command
-(DRC in a run of its own). It misses setup, electrical, clock-slew and
-antenna limits (rows of `signoff/pending`), and its gate-level simulation
-failed one run from one random start, a fault of the bench's stimulus
-timing that 0e5765d mends (gate-level simulation then passed 20 of 20). The top reached global
-routing and was stopped there: its port band overflowed at each
-partition's west end. A 40 um band (c3a5542) removes that in a trial,
-whose detailed routing then ended clean. The band moves the partition's
-monitor window, so the committed flow rebuilds both levels from their
-floorplans; the r25 partition was built before that change.
-
-The top's rows in `signoff/pending` keep the figures of the previous RTL's
-layout (82bbb06, runs r24) until the top of this RTL is signed off, and
-each row says which run gave it.
+(DRC in a run of its own): it misses setup by 1.021 ns at slow and one
+output budget by 0.023 ns, with 2 slew, 1 capacitance and 3 clock-slew
+pins and 2 antenna nets over (rows of `signoff/pending`); everything else
+passes. The top (runs r26) is routed and through its ECO; its final stage
+and sign-off had not ended at this commit, and the top's rows in
+`signoff/pending` keep the figures of the previous RTL's layout (runs r24).
 
 ## Documents
 
@@ -64,17 +58,18 @@ their figures are in `runs/runs.rst` and the run records.
 | synthesized cells, buffers and ties aside | top at most 45,000, partition at most 48,000 | top 45,981, open; partition 45,142 | `signoff --only size` | be9757e |
 | control outputs known after reset (Icarus, four-state) | none unknown | 36 of 36 known; the self-test fails both damaged copies | `scripts/reset_x_sim.sh` | 0b5f098 |
 | early sign-off (sdc, constrained, exceptions) | pass | pass on the placed partition and on the top's synthesized netlist | CI, `signoff --early` | 9675107 |
-| partition placed func WNS, slow | no worse than -0.36 ns | -0.059 ns (TNS -0.95) | runs r25 | be9757e, flow 0b5f098 |
-| partition global and detailed routing | no overflow, 0 violations | 0 overflow (54% of resources), 0 violations, 0 antenna nets in the flow's check | runs r25 | be9757e, flow 0b5f098 |
-| partition routed setup, func slow (sign-off) | at least 0 | -2.272 ns, 1,757 of 16,110 endpoints, open; typical and fast pass | `signoff run`, runs r25 | be9757e, flow 9675107 |
-| partition hold, recovery and removal, every mode (sign-off) | at least 0 | hold +0.008 ns at fast, pass | `signoff run`, runs r25 | be9757e, flow 9675107 |
-| partition power and IR drop, saturated workload (sign-off) | IR at most 0.5% | 82.84 mW in the workload's window; 0.301% on VDD, 0.186% on VSS, pass | `signoff run`, runs r25 | be9757e, flow 9675107 |
-| partition power and IR drop, shift workload (sign-off) | IR at most 0.5% | 26.26 mW at 40 ns over the three scan loads; 0.041% on VDD, 0.035% on VSS, pass | `signoff run signoff/context_partition_shift.toml --only power,ir`, runs r25 | be9757e, flow 9675107 |
-| partition LVS, equivalence, RTL match, crossings, routing, grid, structure (sign-off) | pass | pass | `signoff run`, runs r25 | be9757e, flow 9675107 |
-| partition DRC (sign-off, the kit's main rules) | pass | PASS, 3 of 3 items (57 min at `-j 2`); density not checked | `signoff run --only drc`, runs r25 | be9757e, flow 9675107 |
-| partition gate-level simulation, synthesized and final netlists | 20 of 20 | 20 of 20 at 0e5765d; 18 of 20 at 9675107, where the `mbist` run failed from one random start through a bench fault (see the record) | `signoff run --only gatesim`, runs r25 | be9757e, flow 9675107 |
-| partition slew, capacitance, clock slew, antennas (sign-off) | none over | 3 slew and 6 capacitance pins at slow, 5 clock pins at 162.86 ps (typical), 2 antenna nets, open | `signoff run`, runs r25 | be9757e, flow 9675107 |
-| top global routing | no overflow | 6,611 with the 25 um band, stopped; 139 with a 40 um band in a trial, whose detailed routing then reached 0 violations in 5 iterations; 170 in a build of the committed flow, not ended at the landing | runs r25 | be9757e, flow 9675107 (trial: the band of c3a5542), flow c3a5542 |
+| partition placed func WNS, slow | no worse than -0.36 ns | -0.004 ns (TNS -0.005) | CI's `make report-partition` (four threads) | 86665c4 |
+| partition global and detailed routing | no overflow, 0 violations | 0 overflow (54% of resources), 0 violations after routing, the ECO and the final stage; 2 antenna nets in the flow's check after the antenna session | runs r26 | be9757e, flow c3a5542 |
+| partition routed setup, func slow (sign-off) | at least 0 | -1.021 ns, 1,687 of 16,110 endpoints, open; one output, `lb_wr_bank[0]`, at -0.023 ns, open; typical and fast pass | `signoff run`, runs r26 | be9757e, flow c3a5542 |
+| partition hold, recovery and removal, every mode (sign-off) | at least 0 | hold +0.012 ns at fast, pass | `signoff run`, runs r26 | be9757e, flow c3a5542 |
+| partition power and IR drop, saturated workload (sign-off) | IR at most 0.5% | 82.55 mW in the workload's window; 0.270% on VDD, 0.179% on VSS, pass | `signoff run`, runs r26 | be9757e, flow c3a5542 |
+| partition power and IR drop, shift workload (sign-off) | IR at most 0.5% | 26.7 mW at 40 ns over the three scan loads; 0.036% on VDD, 0.035% on VSS, pass | `signoff run signoff/context_partition_shift.toml --only power,ir`, runs r26 | be9757e, flow c3a5542 |
+| partition LVS, equivalence, RTL match, crossings, routing, grid, structure (sign-off) | pass | pass | `signoff run`, runs r26 | be9757e, flow c3a5542 |
+| partition DRC (sign-off, the kit's main rules) | pass | PASS, 3 of 3 items (69 min at `-j 2`); density not checked | `signoff run --only drc`, runs r26 | be9757e, flow c3a5542 |
+| partition scan shift on the routed netlist with extracted delays, slow and fast (own check) | every chain shifts | 16 chains of 501 to 502 flops hold all 8,020 scan flops at both corners; the self-test fails both damaged copies | `make scan-shift-sim-routed`, runs r26 | be9757e, flow c3a5542 |
+| partition gate-level simulation, synthesized and final netlists | 20 of 20 | 20 of 20 | `signoff run`, runs r26 | be9757e, flow c3a5542 |
+| partition slew, capacitance, clock slew, antennas (sign-off) | none over | 2 slew and 1 capacitance pins at slow, 3 clock pins at 184.32 ps (typical), 2 antenna nets, open | `signoff run`, runs r26 | be9757e, flow c3a5542 |
+| top global and detailed routing | no overflow, 0 violations | 170 overflow (Metal5 137, Metal3 32, Metal2 1); detailed routing 0 violations after 7 iterations, the ECO's route 0 after 5 | runs r26 | be9757e, flow c3a5542 |
 
 ## Hand-off views
 
@@ -99,14 +94,17 @@ driving cells, one corner a session (`scripts/write_views.tcl`).
 
 Each miss that the sign-off command judges is a row of `signoff/pending`.
 
-- The top of the RTL at be9757e has no layout past global routing and no
-  sign-off, so the top's power and IR drop on the saturated workload have
-  not run. The committed flow (c3a5542) rebuilds both levels with the 40 um
-  band, and the r25 partition's figures describe a layout whose monitor
-  window sits 15.12 um higher than the committed flow puts it.
-- The r25 partition misses setup by 2.272 ns at slow (1,757 endpoints, the
-  fill's returned column into the query slots), with 3 slew, 6 capacitance
-  and 5 clock-slew pins and 2 antenna nets over.
+- The top of the RTL at be9757e has no sign-off yet, so its power and IR
+  drop on the saturated workload have not been read.
+- The partition misses setup by 1.021 ns at slow (1,687 endpoints, the
+  fill's returned column through the above row's read multiplexer into the
+  query slots) and the output budget of `lb_wr_bank[0]` by 0.023 ns, with 2
+  slew, 1 capacitance and 3 clock-slew pins and 2 antenna nets over. The
+  routed ECO lengthens the nets of the cells that it resizes and
+  legalization moves (on the r25 partition, 1,635 nets by 29.8 mm, one net
+  of the worst path fourfold); a trial that keeps resizes in place
+  (`runs/r26_trial_eco_resize_in_place.diff`, not in the flow) took that
+  ECO from -1.788 to -1.208 ns.
 - The sustained run saturates the engine ports and reads 0.262 line-buffer
   reads per cycle against the 3.5 that the specification asks. With one
   query a stage and one write-back a cycle, a 64-pixel CTU takes about 260
