@@ -2,6 +2,7 @@ NUM_CORES ?= 4
 ANTENNA_CORES ?= 4
 FLOW_HOME ?= /opt/orfs/flow
 PYTHON_EXE ?= /opt/eda/bin/python
+PDK_ROOT ?= /opt/pdk
 export FLOW_HOME PYTHON_EXE
 export TMPDIR = /tmp
 
@@ -240,15 +241,21 @@ $(PARTITION_ROUTED_VIEWS)/$(partition_views_key): $(call stamp,context_partition
 # The top's LEF and timing views for chip integration, written like the partition's routed views above: from its
 # final database and extracted wires, with the partitions' routed views, one corner a session, without the
 # constraints' driving cells (the chip's own cells drive the top's pins).
+# The typical view reads the SRAM's and the partition's typical views beside the standard cells: the platform's list
+# for that corner holds the standard cells alone, and the first top views written without them (runs r26) kept 128
+# of the 5,096 timing arcs of the slow and fast views.
 TOP_VIEWS := $(BUILD)/context_top/abstract_routed
-top_views_key := $(shell { echo $(context_top_final_hash) $(partition_views_key); sha1sum scripts/write_views.tcl; } | sha1sum | cut -c1-16)
+TOP_TYP_LIB_FILES = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_typ_1p20V_25C.lib \
+  $(PARTITION_ROUTED_VIEWS)/context_partition_typ.lib
+top_views_key := $(shell { echo $(context_top_final_hash) $(partition_views_key) $(TOP_TYP_LIB_FILES); sha1sum scripts/write_views.tcl; } | sha1sum | cut -c1-16)
 .PHONY: abstract-routed-top
 abstract-routed-top: $(TOP_VIEWS)/$(top_views_key)
 $(TOP_VIEWS)/$(top_views_key): $(call stamp,context_top,final,$(context_top_final_hash)) $(PARTITION_ROUTED_VIEWS)/$(partition_views_key)
 	rm -rf $(TOP_VIEWS) && mkdir -p $(TOP_VIEWS)
 	for corner in slow fast typ; do \
 	  $(call orfs_script,context_top,scripts/write_views.tcl,write_views_$$corner) ABSTRACT_SOURCE=6_final \
-	    CORNERS=$$corner $(context_top_final_views); \
+	    CORNERS=$$corner $(context_top_final_views) TYP_LIB_FILES="$(TOP_TYP_LIB_FILES)"; \
 	  mv $(BUILD)/context_top/results/context_top_$$corner.lib $(TOP_VIEWS)/; \
 	done
 	mv $(BUILD)/context_top/results/context_top.lef $(TOP_VIEWS)/
@@ -419,7 +426,6 @@ scan-shift-sim-top-routed: scan-shift-sim-routed final-top abstract-routed-parti
 # Structural proof of shift mode's multicycle and false paths inside clk (constraints/context_top/shift.sdc, SHIFT
 # GROUPS) on the routed netlists: with test_mode and scan_en at 1, every endpoint of those paths is a scan flop's D
 # whose SCE is 1, a clock gate held open or an SRAM port held off. Its self-test frees one flop's SCE.
-PDK_ROOT ?= /opt/pdk
 SHIFT_PROOF := $(BUILD)/shift_exceptions
 SHIFT_PROOF_ARGS = --top $(SHIFT_PROOF)/context_top.v --partition $(SHIFT_PROOF)/context_partition.v \
   --liberty $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
