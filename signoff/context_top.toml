@@ -136,7 +136,7 @@ reason = "the five counters are taken at one clk edge into a snapshot that is he
 
 [[crossing]]
 scheme = "other"
-from = ["u_apb_registers.apb_prdata", "u_apb_registers.u_counter_copy.copy"]
+from = ["u_apb_registers.apb_prdata", "u_apb_registers.u_counter_copy.copy", "u_apb_registers.apb_pready"]
 to = ["g_chain[*].u_lockup_head.u_cell", "scan_out"]
 reason = "scan chain paths only: the head segments' last pclk flops feed the chains' head lockup latches and the tail segments' last flops the scan_out ports; the latches feed only partition 0's scan inputs, which functional mode does not select (Implementation plan, Scan chains)"
 
