@@ -209,16 +209,96 @@ The first attempt (01:41) stopped at 01:50 in ``shift_holds.tcl`` with
 STA-0572: report_net now gives a net's estimated wire capacitance as a
 range over the corners ("0.238466-0.238466"), and the script's pattern
 took the whole range as the load. 86665c4 reads one value or a range and
-stops if the range's ends differ. The stage ran again from 02:15.
+stops if the range's ends differ. The stage ran again from 02:15 and
+ended at 03:19. Its round (``reports/mend.txt``, shortened)::
 
-XX
+   before the round (functional mode): setup WNS -1.448 TNS -124.072, hold WNS -0.578 TNS -22.431
+   line-buffer inputs before the round: hold -0.296 ns at slow, -0.237 ns at fast; 94 of 460 below 0.08 ns;
+     94 gate inputs planned, 0 left without a cell
+   engine inputs before the round: hold 0.225 ns at slow, 0.009 ns at fast; 3 of 668 below 0.08 ns,
+     3 of them left without a cell (partitions outside ENGINE_HOLD_PARTITIONS)
+   shift and capture-mode holds: 1077 pins (992 scan data pins, 85 other D pins) got 1093 delay cells; 600 caps by setup
+   electrical limits: 183 buffers at macro pins, 45 drivers upsized, 6 buffers splitting fanout
+   TAP reset tree: 16 buffers became sg13g2_buf_4, 17 nets laid again
+   after setup repair, new nets without their wires: setup WNS -1.254 TNS -10.618, hold WNS -0.050 TNS -0.337
+   2036 cells new, resized or moved, 2222 nets laid again
+   antenna check after routing: 266 nets; after repair rounds 1, 2 and 3: 11, 1 and 1
+   nets left in routing violation: 0; antenna nets: 1
+
+Detailed routing after the round: 18,410 violations after the first
+iteration, then 2,360, 2,030, 21 and 0; the antenna rounds' routes ended
+at 0 each. 600 shift and capture-mode hold pins were capped by their
+functional setup slack (each line of ``mend.txt`` names the pin and the
+slack). 94 line-buffer inputs (89 of partition 2, 5 of partition 3) took a
+delay cell at a gate input of the response crossbar; by the round's own
+estimate, 29 of them then miss setup at slow, down to -0.579 ns.
+
+``make abstract-routed-top NUM_CORES=12`` wrote the top's LEF and Liberty
+views (03:19 to 03:22). The typical view held 128 timing arcs against
+5,096 in the slow and fast views: the session of the typ corner reads the
+platform's list for that corner, which holds the standard cells alone, so
+the SRAMs and partitions had no model in it. 40de684 passes the SRAM's and
+the partition's typical views to that session and puts the list into the
+views' stamp; ``make abstract-routed-top NUM_CORES=4`` wrote them again
+(03:23 to 03:28): each of the three views now holds 5,096 timing arcs.
+
+.. image:: pictures/context_top_r26_routing.png
+
+The flow's routing picture of the r26 top: the four partitions on the
+south edge, the SRAM banks along the north edge, and the crossbars' wires
+between them (Metal5 in red). ``pictures/context_top_r26_final.png`` shows
+the outline, macros and pins.
 
 Top sign-off
 ------------
 
-XX
+Two runs side by side from 03:19, in the second checkout at 86665c4 (the
+views of the partition's routed database; DRC and LVS left out for time):
+``--only lock,design,size,antenna,corners,parasitics,slack,clocks,electrical,sdc,constrained,exceptions,levels,goals,record -j 4``
+and ``--only power,ir,grid,routing,placement,macros,structure,crossings,frozen,rebuilt,faults -j 2``.
+Judged by the landing::
+
+   PASS  lock, design, parasitics, corners, structure, placement, grid, power, ir, macros
+   OPEN  size         45,981 cells against 45,000 (as before)
+   FAIL  antenna      1 net: net27596 on Metal3 at u_line_buffer.g_bank[3].u_bank/fanout27593/A (ratio 207.74, at most 200)
+   FAIL  crossings    12 of 13: apb_pready (pclk) into scan_out[15] (clk), unlisted
+   OPEN  electrical   13 of 28: at slow 11 slew pins (the SRAMs' BIST inputs, worst A_BIST_ADDR[4] of bank 2 at
+                      0.699 ns against 0.595) and 11 capacitance pins (fanout buffers, worst 331.6 fF against 300)
+   FAIL  slack        51 of 61:
+         setup func slow      -0.861 ns, 411 endpoints, u_partition2/lb_rd_bank[1] into an SRAM's B_MEN (r24: -0.659)
+         hold func fast       -0.094 ns, 9 endpoints, bank 2's responses into u_partition2/lb_rsp_data (r24: pass)
+         recovery func slow   passes (r24: -0.016 ns; its pending row is stale)
+         setup shift slow     -5.092 ns at partition 3's chain tails (r24: -4.399)
+         hold shift           -4.904 ns at slow, -3.164 at typical, -2.228 at fast: the engine inputs (671 endpoints)
+         hold capture         -0.259 ns at slow, -0.185 at typical, -0.188 at fast, at APB scan data pins
+                              (4 to 13 endpoints)
+
+The crossings miss is a new tail of the location-based stitch: one tail
+segment now ends on ``u_apb_registers.apb_pready``. a5fe902 lists it in the
+top's configuration beside the ``apb_prdata`` and counter-copy tails, with
+their reason; ``signoff run --only crossings`` on the same layout then
+passed 13 of 13 (03:38 to 03:41).
+
+Power and IR drop pass, but their figures leave the partitions out:
+sign-off notes that "the power of context_partition is only what Liberty
+and power.macro_mw state, if anything", and the partition's views carry no
+power. The drop reads 0.28% on VDD and 0.32% on VSS (64.3 mW in the IR
+analysis) against 1.044% and 1.066% in r24, where sign-off's note counted
+each partition at its own run's power. With the partitions at 82.55 mW each
+(their r26 figure), the top's drop on the saturated workload is not shown
+by this run; ``power.macro_mw`` in the top's configuration would give it.
+
+Not judged by the landing: clocks, sdc, constrained, exceptions, levels,
+goals and record (the first run had not ended), routing (the second), the
+shift configuration's power and IR drop, DRC, LVS, equivalence, RTL match,
+gate-level simulation, bench, coverage and mutants of the top (the last
+three run on this RTL in CI), the shift-exceptions proof, the layout checks
+and the top's routed scan simulation.
 
 CI
 --
 
-CI on a clean clone with an empty HOME at 86665c4: XX
+CI on a clean clone with an empty HOME passed at 86665c4 (13.5 minutes,
+beside the top's final stage and the partition's DRC). Later commits change
+the Makefile's top-views target, the top's sign-off configuration, the
+pending rows, the run records and the README.

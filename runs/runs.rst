@@ -469,3 +469,13 @@ Overflow comes from global routing and the DRC count from detailed routing (its 
      - 
      - 0 after 23 iterations
      - 
+   * - :doc:`r26_both_levels_on_the_committed_flow`
+     - top
+     - be9757e, flow c3a5542 with the final round of 86665c4, on the r26 partition
+     - GDS with LEF and Liberty views (typical view again at 40de684); sign-off of timing, electrical, antenna, power, IR drop and the layout checks beside them (no DRC, LVS, equivalence or gate-level simulation)
+     - -0.861 (sign-off)
+     - -46.7 (sign-off)
+     - -0.094 (fast, func, 9 endpoints; shift and capture miss, see the record)
+     - 170
+     - 0 after routing, the ECO and the final round; 1 antenna net (sign-off)
+     - not read

@@ -13,7 +13,7 @@ buffers, round-robin crossbars and read-after-write forwarding), the APB3
 registers, an IEEE 1149.1 TAP and a March C- memory BIST. Scan shifts with
 staggered group clocks.
 
-![The r25 top after global routing, with the 25 um port band: partition row on the south edge, SRAM bank columns on the north edge, the keep-out inside partition 1](runs/pictures/context_top_r25_global_route.png)
+![The r26 top, routed: the four partitions on the south edge, the SRAM banks along the north edge, the crossbars' wires between them (Metal5 in red)](runs/pictures/context_top_r26_routing.png)
 
 ## Status
 
@@ -30,9 +30,13 @@ routed to GDS and has been through every check of the sign-off command
 (DRC in a run of its own): it misses setup by 1.021 ns at slow and one
 output budget by 0.023 ns, with 2 slew, 1 capacitance and 3 clock-slew
 pins and 2 antenna nets over (rows of `signoff/pending`); everything else
-passes. The top (runs r26) is routed and through its ECO; its final stage
-and sign-off had not ended at this commit, and the top's rows in
-`signoff/pending` keep the figures of the previous RTL's layout (runs r24).
+passes. The top is routed to GDS with its LEF and Liberty views, and has
+been through sign-off's timing, electrical, antenna, power, IR drop,
+crossings, grid, placement, macros and structure checks (runs r26; DRC,
+LVS, equivalence, RTL match and gate-level simulation of this top have not
+run). It misses functional setup (-0.861 ns) and hold (-0.094 ns), shift
+and capture timing, 11 slew and 11 capacitance pins and one antenna net;
+power and IR drop pass, but without the partitions' power (Open items).
 
 ## Documents
 
@@ -70,12 +74,20 @@ their figures are in `runs/runs.rst` and the run records.
 | partition gate-level simulation, synthesized and final netlists | 20 of 20 | 20 of 20 | `signoff run`, runs r26 | be9757e, flow c3a5542 |
 | partition slew, capacitance, clock slew, antennas (sign-off) | none over | 2 slew and 1 capacitance pins at slow, 3 clock pins at 184.32 ps (typical), 2 antenna nets, open | `signoff run`, runs r26 | be9757e, flow c3a5542 |
 | top global and detailed routing | no overflow, 0 violations | 170 overflow (Metal5 137, Metal3 32, Metal2 1); detailed routing 0 violations after 7 iterations, the ECO's route 0 after 5 | runs r26 | be9757e, flow c3a5542 |
+| top routed setup, func slow (sign-off) | at least 0 | -0.861 ns, 411 of 27,467 endpoints (partition 2's read request into an SRAM's B_MEN), open | `signoff run`, runs r26 | be9757e, flow a5fe902 |
+| top hold, func fast (sign-off) | at least 0 | -0.094 ns, 9 endpoints (bank responses into partition 2), open; recovery now passes | `signoff run`, runs r26 | be9757e, flow a5fe902 |
+| top shift and capture timing (sign-off) | at least 0 | shift setup -5.092 ns at partition 3's chain tails; shift hold at the engine inputs (-4.904 ns at slow, 671 endpoints); capture hold -0.259 ns at APB scan data pins; open | `signoff run`, runs r26 | be9757e, flow a5fe902 |
+| top slew, capacitance and antennas (sign-off) | none over | 11 slew and 11 capacitance pins at slow (SRAM BIST inputs, fanout buffers), 1 antenna net (ratio 207.74), open | `signoff run`, runs r26 | be9757e, flow a5fe902 |
+| top power and IR drop, saturated workload (sign-off) | IR at most 1.1% | power pass; IR 0.28% on VDD and 0.32% on VSS, pass, but the partitions count only what their Liberty views state (no power), so the drop leaves out their 4 x 82.55 mW (see Open items) | `signoff run`, runs r26 | be9757e, flow a5fe902 |
+| top crossings, grid, placement, macros, structure, corners, parasitics (sign-off) | pass | pass (crossings after a5fe902 listed apb_pready with the other APB scan tails) | `signoff run`, runs r26 | be9757e, flow a5fe902 |
+| top DRC, LVS, equivalence, RTL match, gate-level simulation | pass | not run on the r26 top (time) | | |
 
 ## Hand-off views
 
 `make signoff` builds them all from a clean checkout. Each level's views
-come from its final stage. The top of the RTL at be9757e has not reached
-its final stage (runs r25), so none of its views exists yet.
+come from its final stage; those of the RTL at be9757e were written in
+runs r26 (the top's typical Liberty view again after 40de684, which gave
+its session the SRAM's and the partition's typical views).
 
 | view | file | target |
 |---|---|---|
@@ -94,8 +106,15 @@ driving cells, one corner a session (`scripts/write_views.tcl`).
 
 Each miss that the sign-off command judges is a row of `signoff/pending`.
 
-- The top of the RTL at be9757e has no sign-off yet, so its power and IR
-  drop on the saturated workload have not been read.
+- The top's power and IR drop on the saturated workload count the
+  partitions at what their Liberty views state, which is no power: the
+  r26 drop of 0.28% (VDD) and 0.32% (VSS) leaves out their 4 x 82.55 mW,
+  where r24's run counted each partition at its own run's power and read
+  1.044% and 1.066%. The top's configuration needs `power.macro_mw`; until
+  then the top's drop on this workload is not shown.
+- DRC, LVS, equivalence, RTL match and gate-level simulation of the r26 top,
+  the shift configuration's power and IR drop, the shift-exceptions proof,
+  the layout checks and the top's routed scan simulation have not run.
 - The partition misses setup by 1.021 ns at slow (1,687 endpoints, the
   fill's returned column through the above row's read multiplexer into the
   query slots) and the output budget of `lb_wr_bank[0]` by 0.023 ns, with 2
@@ -116,17 +135,18 @@ Each miss that the sign-off command judges is a row of `signoff/pending`.
   against 45,000.
 - Equivalence and RTL match of the top fail on the 16 head lockup latches
   that the layout's scan stitch rewires (runs r16 onwards).
-- The pending timing, electrical, clock and antenna rows of the top are
-  those of the previous RTL's layout (runs r24): functional setup -0.659 ns
-  at slow, recovery -0.016 ns on the core reset, shift setup -4.399 ns at
-  partition 3's chain tails, shift hold at the engine inputs and shift
-  budgets of the engine ports, capture and shift hold at two APB scan data
-  pins, 22 slew and 27 capacitance pins, clock slew on 3 pins.
+- The top's pending rows for antenna, slack and electrical are the r26
+  sign-off's: functional setup -0.861 ns and hold -0.094 ns (bank 2's
+  responses into partition 2), shift setup -5.092 ns at partition 3's chain
+  tails, shift hold at the engine inputs, capture hold at APB scan data
+  pins, 11 slew and 11 capacitance pins, one antenna net. Its clock, sdc and
+  equivalence rows keep the figures of the runs that last judged them.
 - The partition's engine-input round reads a table of the top's slack that
   was written from the r22 top and carried over to the new bit numbers
   (`scripts/rename_engine_inputs.py`). It holds only approximately for the
-  r25 top; `make engine-input-slack` writes it again from a top built on
-  the partition's views from before that round.
+  r26 top (3 of 668 engine inputs below 0.08 ns of hold at fast in the
+  top's round); `make engine-input-slack` writes it again from a top built
+  on the partition's views from before that round.
 - Both levels are over their planned area.
 
 Weaknesses found and not covered by a bench test:
@@ -181,8 +201,8 @@ floorplan checks and their self-tests, `signoff --early` on the placed
 partition and on the top's synthesized netlist, the four-state reset
 simulation with its self-test and the assertion check. CI also builds the
 partition's clock tree, since the top's synthesis reads the partition's
-views. On a clean clone with an empty HOME it passed in 16 minutes on this
-machine at 35da3f1, beside the layout runs of r25.
+views. On a clean clone with an empty HOME it passed in 13.5 minutes on
+this machine at 86665c4, beside the layout runs of r26.
 
 Other targets: `make synth-partition floorplan-partition place-partition
 cts-partition route-partition eco-partition final-partition
