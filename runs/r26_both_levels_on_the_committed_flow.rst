@@ -17,8 +17,8 @@ Commands, threads and times::
    signoff run signoff/context_top.toml --only parasitics -j 8 -D layout=5_4_eco \
      -D partition_views=build/context_partition/abstract --out build/context_top/final_parasitics
                                                      00:00 to 00:23
-   make final-top NUM_CORES=12                       01:41 to 01:50 (stopped, below), 02:15 to XX
-   make abstract-routed-top NUM_CORES=12             XX
+   make final-top NUM_CORES=12                       01:41 to 01:50 (stopped, below), 02:15 to 03:19
+   make abstract-routed-top NUM_CORES=12             03:19 to 03:22, again at 40de684 (NUM_CORES=4) 03:23 to 03:28
 
 The top's final stage first extracts the ECO's database with sign-off's
 command and keeps that extraction under a stamp of its own (the ECO's hash
