@@ -258,7 +258,7 @@ views of the partition's routed database; DRC and LVS left out for time):
 and ``--only power,ir,grid,routing,placement,macros,structure,crossings,frozen,rebuilt,faults -j 2``.
 Judged by the landing::
 
-   PASS  lock, design, parasitics, corners, structure, placement, grid, power, ir, macros
+   PASS  lock, design, parasitics, corners, structure, placement, grid, power, ir, macros, routing
    OPEN  size         45,981 cells against 45,000 (as before)
    FAIL  antenna      1 net: net27596 on Metal3 at u_line_buffer.g_bank[3].u_bank/fanout27593/A (ratio 207.74, at most 200)
    FAIL  crossings    12 of 13: apb_pready (pclk) into scan_out[15] (clk), unlisted
@@ -289,8 +289,8 @@ each partition at its own run's power. With the partitions at 82.55 mW each
 by this run; ``power.macro_mw`` in the top's configuration would give it.
 
 Not judged by the landing: clocks, sdc, constrained, exceptions, levels,
-goals and record (the first run had not ended), routing (the second), the
-shift configuration's power and IR drop, DRC, LVS, equivalence, RTL match,
+goals and record (the first run had not ended), the shift configuration's
+power and IR drop (running at the landing), DRC, LVS, equivalence, RTL match,
 gate-level simulation, bench, coverage and mutants of the top (the last
 three run on this RTL in CI), the shift-exceptions proof, the layout checks
 and the top's routed scan simulation.

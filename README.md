@@ -79,7 +79,7 @@ their figures are in `runs/runs.rst` and the run records.
 | top shift and capture timing (sign-off) | at least 0 | shift setup -5.092 ns at partition 3's chain tails; shift hold at the engine inputs (-4.904 ns at slow, 671 endpoints); capture hold -0.259 ns at APB scan data pins; open | `signoff run`, runs r26 | be9757e, flow a5fe902 |
 | top slew, capacitance and antennas (sign-off) | none over | 11 slew and 11 capacitance pins at slow (SRAM BIST inputs, fanout buffers), 1 antenna net (ratio 207.74), open | `signoff run`, runs r26 | be9757e, flow a5fe902 |
 | top power and IR drop, saturated workload (sign-off) | IR at most 1.1% | power pass; IR 0.28% on VDD and 0.32% on VSS, pass, but the partitions count only what their Liberty views state (no power), so the drop leaves out their 4 x 82.55 mW (see Open items) | `signoff run`, runs r26 | be9757e, flow a5fe902 |
-| top crossings, grid, placement, macros, structure, corners, parasitics (sign-off) | pass | pass (crossings after a5fe902 listed apb_pready with the other APB scan tails) | `signoff run`, runs r26 | be9757e, flow a5fe902 |
+| top crossings, routing, grid, placement, macros, structure, corners, parasitics (sign-off) | pass | pass (crossings after a5fe902 listed apb_pready with the other APB scan tails) | `signoff run`, runs r26 | be9757e, flow a5fe902 |
 | top DRC, LVS, equivalence, RTL match, gate-level simulation | pass | not run on the r26 top (time) | | |
 
 ## Hand-off views
