@@ -299,6 +299,7 @@ CI
 --
 
 CI on a clean clone with an empty HOME passed at 86665c4 (13.5 minutes,
-beside the top's final stage and the partition's DRC). Later commits change
-the Makefile's top-views target, the top's sign-off configuration, the
-pending rows, the run records and the README.
+beside the top's final stage and the partition's DRC), and at 2f85e7c
+(15.5 minutes, with the Makefile's top-views target, the top's sign-off
+configuration and the pending rows of this run). Later commits change this
+record and the README only.

@@ -201,8 +201,9 @@ floorplan checks and their self-tests, `signoff --early` on the placed
 partition and on the top's synthesized netlist, the four-state reset
 simulation with its self-test and the assertion check. CI also builds the
 partition's clock tree, since the top's synthesis reads the partition's
-views. On a clean clone with an empty HOME it passed in 13.5 minutes on
-this machine at 86665c4, beside the layout runs of r26.
+views. On a clean clone with an empty HOME it passed on this machine at
+86665c4 (13.5 minutes) and at 2f85e7c (15.5 minutes), beside the sign-off
+runs of r26.
 
 Other targets: `make synth-partition floorplan-partition place-partition
 cts-partition route-partition eco-partition final-partition
