@@ -115,7 +115,7 @@ $$(call stamp,$(1),eco,%): $$(call stamp,$(1),route,$$($(1)_route_hash))
 # ECO's hash with the sign-off configuration's, so that a change of the round's scripts alone does not repeat it.
 $(1)_final_parasitics_key := $$(shell { echo $$($(1)_eco_hash); sha1sum signoff/$(1).toml signoff/$(1).limits.toml; } | sha1sum | cut -c1-16)
 $$(call stamp,$(1),final,%): $$(call stamp,$(1),eco,$$($(1)_eco_hash)) $($(1)_final_prereqs)
-	rm -f $(BUILD)/$(1)/stamps/final-*
+	rm -f $(BUILD)/$(1)/stamps/final-* $(BUILD)/$(1)/results/5_7_final_round.odb
 	$$(if $$(wildcard flow/$(1)/final/taps.tcl), \
 	  $$(call orfs_script,$(1),flow/$(1)/final/taps.tcl,5_5_taps) \
 	    && { test -f $(BUILD)/$(1)/stamps/final_parasitics-$$($(1)_final_parasitics_key) \
@@ -207,6 +207,33 @@ context_top_final_prereqs := $(PARTITION_ROUTED_VIEWS)/$(partition_views_key)
 context_top_final_views := PARTITION_ABSTRACT=$(PARTITION_ROUTED_VIEWS)
 $(eval $(call level_rules,context_top,top,$(TOP_RTL),$(wildcard $(PARTITION_ABSTRACT)/*.lef $(PARTITION_ABSTRACT)/*.lib),$(partition_abstract_stamp)))
 
+# HOLD ECO
+# The top's functional hold is read again on its finished layout, from sign-off's extraction of it, and the last
+# misses are delayed there (flow/context_top/hold/hold.tcl): the final round sets the line-buffer inputs' hold before
+# its own edits and routing. The final round's database is kept as 5_7_final_round.odb, so that this stage can run
+# again on it, and the stage's result is finished again into 6_final.
+TOP_RESULTS := $(BUILD)/context_top/results
+context_top_hold_hash := $(call digest,context_top,HOLD ECO,$(context_top_final_hash),$(wildcard flow/context_top/hold/*.tcl) constraints/context_top/func.sdc)
+context_top_hold_parasitics_key := $(shell { echo $(context_top_final_hash); sha1sum signoff/context_top.toml signoff/context_top.limits.toml; } | sha1sum | cut -c1-16)
+$(if $(wildcard $(TOP_RESULTS)/6_2_hold.odb),,$(shell rm -f $(BUILD)/context_top/stamps/hold-*))
+
+.PHONY: hold-top
+hold-top: $(call stamp,context_top,hold,$(context_top_hold_hash))
+$(call stamp,context_top,hold,%): $(call stamp,context_top,final,$(context_top_final_hash)) $(PARTITION_ROUTED_VIEWS)/$(partition_views_key)
+	rm -f $(BUILD)/context_top/stamps/hold-*
+	test -f $(TOP_RESULTS)/5_7_final_round.odb || cp $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/5_7_final_round.odb
+	test -f $(BUILD)/context_top/stamps/hold_parasitics-$(context_top_hold_parasitics_key) \
+	  || { rm -f $(BUILD)/context_top/stamps/hold_parasitics-* \
+	    && signoff run signoff/context_top.toml --only parasitics -j 8 -D layout=5_7_final_round \
+	      --out $(BUILD)/context_top/hold_parasitics \
+	    && touch $(BUILD)/context_top/stamps/hold_parasitics-$(context_top_hold_parasitics_key); }
+	HOLD_PARASITICS=$(BUILD)/context_top/hold_parasitics/parasitics \
+	  $(call orfs_script,context_top,flow/context_top/hold/hold.tcl,6_2_hold) $(context_top_final_views)
+	cp $(TOP_RESULTS)/6_2_hold.odb $(TOP_RESULTS)/5_route.odb
+	$(call orfs,context_top) do-finish
+	$(call orfs,context_top) do-gds
+	touch $@
+
 .PHONY: abstract-partition
 abstract-partition: $(partition_abstract_stamp)
 $(partition_abstract_stamp): $(call stamp,context_partition,cts,$(context_partition_cts_hash))
@@ -248,10 +275,10 @@ TOP_VIEWS := $(BUILD)/context_top/abstract_routed
 TOP_TYP_LIB_FILES = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_typ_1p20V_25C.lib \
   $(PARTITION_ROUTED_VIEWS)/context_partition_typ.lib
-top_views_key := $(shell { echo $(context_top_final_hash) $(partition_views_key) $(TOP_TYP_LIB_FILES); sha1sum scripts/write_views.tcl; } | sha1sum | cut -c1-16)
+top_views_key := $(shell { echo $(context_top_hold_hash) $(partition_views_key) $(TOP_TYP_LIB_FILES); sha1sum scripts/write_views.tcl; } | sha1sum | cut -c1-16)
 .PHONY: abstract-routed-top
 abstract-routed-top: $(TOP_VIEWS)/$(top_views_key)
-$(TOP_VIEWS)/$(top_views_key): $(call stamp,context_top,final,$(context_top_final_hash)) $(PARTITION_ROUTED_VIEWS)/$(partition_views_key)
+$(TOP_VIEWS)/$(top_views_key): $(call stamp,context_top,hold,$(context_top_hold_hash)) $(PARTITION_ROUTED_VIEWS)/$(partition_views_key)
 	rm -rf $(TOP_VIEWS) && mkdir -p $(TOP_VIEWS)
 	for corner in slow fast typ; do \
 	  $(call orfs_script,context_top,scripts/write_views.tcl,write_views_$$corner) ABSTRACT_SOURCE=6_final \
@@ -405,7 +432,7 @@ scan-shift-sim-routed: final-partition
 # corner (the top's SDF read with the partition's routed view of that corner). Both corners run, and the target
 # fails after them if either failed.
 .PHONY: scan-shift-sim-top-routed
-scan-shift-sim-top-routed: scan-shift-sim-routed final-top abstract-routed-partition
+scan-shift-sim-top-routed: scan-shift-sim-routed hold-top abstract-routed-partition
 	scripts/scan_shift_sim.sh --write-netlist $(BUILD)/context_top/results/6_final.odb $(ROUTED_SCAN_SIM)/context_top.v \
 	  $(PARTITION_ROUTED_VIEWS)/context_partition_slow.lib
 	failed=""; for corner in slow fast; do \
@@ -431,7 +458,7 @@ SHIFT_PROOF_ARGS = --top $(SHIFT_PROOF)/context_top.v --partition $(SHIFT_PROOF)
   --liberty $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   --liberty $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib
 .PHONY: shift-exceptions-proof
-shift-exceptions-proof: final-partition final-top abstract-routed-partition
+shift-exceptions-proof: final-partition hold-top abstract-routed-partition
 	mkdir -p $(SHIFT_PROOF)
 	scripts/scan_shift_sim.sh --write-netlist $(BUILD)/context_partition/results/6_final.odb $(SHIFT_PROOF)/context_partition.v
 	scripts/scan_shift_sim.sh --write-netlist $(BUILD)/context_top/results/6_final.odb $(SHIFT_PROOF)/context_top.v \
@@ -443,10 +470,10 @@ shift-exceptions-proof: final-partition final-top abstract-routed-partition
 # Shift stagger, hold-buffer share, keep-out and flat timing of the routed levels, which signoff does not measure.
 LAYOUT_CHECKS := $(BUILD)/layout_checks
 .PHONY: layout-checks layout-checks-selftest
-layout-checks: final-partition final-top
+layout-checks: final-partition hold-top
 	NUM_CORES=$(NUM_CORES) scripts/layout_checks.sh --out $(LAYOUT_CHECKS) --stage final
 
-layout-checks-selftest: final-partition final-top
+layout-checks-selftest: final-partition hold-top
 	NUM_CORES=$(NUM_CORES) scripts/layout_checks.sh --out $(LAYOUT_CHECKS) --stage final --selftest
 
 # SIGN-OFF
@@ -454,7 +481,7 @@ layout-checks-selftest: final-partition final-top
 # drop), and the team's own checks.
 .PHONY: signoff
 # Each step runs even when one before it failed, and the target fails if any did.
-signoff: final-partition final-top abstract-routed-partition abstract-routed-top
+signoff: final-partition hold-top abstract-routed-partition abstract-routed-top
 	failed=""; \
 	signoff run signoff/context_partition.toml --out $(BUILD)/signoff/context_partition || failed="$$failed partition"; \
 	signoff run signoff/context_top.toml --out $(BUILD)/signoff/context_top || failed="$$failed top"; \

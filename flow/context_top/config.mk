@@ -136,3 +136,8 @@ export MACRO_SLEW_SHARE = 0.9
 # Margins of the repair on the routed database (flow/eco/eco.tcl).
 export ECO_SETUP_MARGIN = 0.05
 export ECO_HOLD_MARGIN = 0.05
+# HOLD ECO
+# Functional endpoints below this hold slack at slow or fast on the finished layout take a delay cell or a larger one
+# (flow/context_top/hold/hold.tcl). The plan reads sign-off's extraction, but new cells' nets have no wires until the
+# stage routes them, so the margin covers that difference.
+export HOLD_ECO_MARGIN = 0.04
