@@ -88,6 +88,7 @@ proc through_setup {name} {
 set antenna_before [check_antennas -report_file $::env(REPORTS_DIR)/6_2_hold_antennas_before.log]
 puts $report "antenna nets on the finished layout: $antenna_before"
 
+estimate_parasitics -placement
 read_extraction
 set ::clock_tree_built 1
 set ::env(SIGNOFF_MODE) func
@@ -139,7 +140,13 @@ dict for {endpoint entry} $misses {
   set need_slow [expr {$margin - [dict get $entry slow]}]
   set need_fast [expr {$margin - [dict get $entry fast]}]
   set pins [dict get $entry pins]
-  set line [format "%s: hold %.3f ns at slow, %.3f ns at fast" $endpoint [dict get $entry slow] [dict get $entry fast]]
+  set line $endpoint:
+  foreach corner {slow fast} {
+    if {[dict get $entry $corner] < 1e29} {
+      append line [format " hold %.3f ns at %s;" [dict get $entry $corner] $corner]
+    }
+  }
+  set short [expr {min([dict get $entry slow], [dict get $entry fast]) < 0}]
 
   set cell ""
   foreach name [lrange $pins 1 end] {
@@ -164,26 +171,21 @@ dict for {endpoint entry} $misses {
       set chosen $name
       if {$more_slow >= $need_slow && $more_fast >= $need_fast} break
     }
-    if {$chosen eq ""} {
-      incr capped
-      puts $report "$line; $cell ($master) has no larger kind within its setup room of [format %.3f $room] ns"
-      continue
-    }
-    if {[dict exists $resizes $cell]} {
-      set known [dict get $resizes $cell]
-      if {[gain $known fast] >= [gain $chosen fast]} {
-        puts $report "$line; $cell already takes $known"
+    if {$chosen ne ""} {
+      if {[dict exists $resizes $cell] && [gain [dict get $resizes $cell] fast] >= [gain $chosen fast]} {
+        puts $report "$line $cell already takes [dict get $resizes $cell]"
         continue
       }
+      dict set resizes $cell $chosen
+      puts $report "$line resize $cell from $master to $chosen"
+      continue
     }
-    dict set resizes $cell $chosen
-    puts $report "$line; resize $cell from $master to $chosen"
-    continue
+    append line " $cell ($master) has no larger kind within its setup room of [format %.3f $room] ns;"
   }
 
   if {[llength $pins] < 3} {
-    incr capped
-    puts $report "$line; no gate on the path"
+    incr capped $short
+    puts $report "$line no gate on the path"
     continue
   }
   set input [lindex $pins 2]
@@ -195,20 +197,20 @@ dict for {endpoint entry} $misses {
     if {$slow >= $need_slow && $fast >= $need_fast} break
   }
   if {$chosen eq ""} {
-    incr capped
-    puts $report "$line; no delay cell fits the setup room of $input ([format %.3f $room] ns)"
+    incr capped $short
+    puts $report "$line no delay cell fits the setup room of $input ([format %.3f $room] ns)"
     continue
   }
   if {[dict exists $inserts $input] && [gain [dict get $inserts $input] fast] >= [gain $chosen fast]} {
-    puts $report "$line; $input already takes [dict get $inserts $input]"
+    puts $report "$line $input already takes [dict get $inserts $input]"
     continue
   }
   dict set inserts $input $chosen
-  puts $report "$line; $chosen on $input"
+  puts $report "$line $chosen on $input"
 }
-puts $report "plans: [dict size $resizes] resizes, [dict size $inserts] new cells, $capped endpoints without one"
+puts $report "plans: [dict size $resizes] resizes, [dict size $inserts] new cells; $capped endpoints below zero without one"
 utl::info FLW 961 "Hold ECO: [dict size $misses] endpoints below $margin ns; [dict size $resizes] resizes,\
-  [dict size $inserts] new cells, $capped left."
+  [dict size $inserts] new cells; $capped below zero left."
 
 # EDITS
 set before [dict create]
@@ -220,6 +222,16 @@ source $::env(FASTROUTE_TCL)
 global_route -start_incremental
 estimate_parasitics -placement
 
+# New cells go in ahead of the resizes: an insert_buffer after a swapMaster stopped with EST-0104.
+set index 0
+dict for {input master} $inserts {
+  set pin [sta_pin $input]
+  lassign [[sta::sta_to_db_inst [$pin instance]] getLocation] x y
+  insert_buffer -buffer_cell $master -load_pins [list $pin] -location [list [microns $x] [microns $y]] \
+    -buffer_name hold_eco_delay_$index -net_name hold_eco_net_$index
+  incr index
+}
+
 dict for {cell master} $resizes {
   set inst [$block findInst $cell]
   if {$inst eq "NULL"} {
@@ -228,15 +240,6 @@ dict for {cell master} $resizes {
   if {![$inst swapMaster [[ord::get_db] findMaster $master]]} {
     error "can't make $cell an $master"
   }
-}
-
-set index 0
-dict for {input master} $inserts {
-  set pin [sta_pin $input]
-  lassign [[sta::sta_to_db_inst [$pin instance]] getLocation] x y
-  insert_buffer -buffer_cell $master -load_pins [list $pin] -location [list [microns $x] [microns $y]] \
-    -buffer_name hold_eco_delay_$index -net_name hold_eco_net_$index
-  incr index
 }
 
 # LEGALIZATION
