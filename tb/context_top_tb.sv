@@ -792,6 +792,7 @@ module context_top_tb;
   bit query_held [ENGINES][STAGES];
   bit wb_held [ENGINES];
   bit stage_follow [ENGINES][STAGES];
+  int written_columns [ENGINES];   // bottom-row write-backs of the current CTU taken in earlier cycles
 
   // picture of the random engines
   int pic_width = 256;
@@ -818,6 +819,7 @@ module context_top_tb;
   int knob_usable_flip = 0;    // percent of commands with random usable bits
   int knob_outside = 0;        // percent of top-row blocks beyond the picture that are queried
   bit knob_wb_with_command = 0;  // first write-back offered with the CTU command
+  bit knob_written_queries = 0;  // each stage queries random blocks whose above entries are written back
   int manual_rsp_ready = 100;
 
   longint wf_written [ROW_SLOTS][COLUMNS];
@@ -1000,6 +1002,35 @@ module context_top_tb;
     query_held[e][s] = 1;
   endfunction
 
+  // Query only blocks above the bottom row whose above and above-right entries hold this CTU's
+  // write-backs: such a query never waits for the fill, and no bottom-row write-back replaces an entry
+  // that it needs. The bottom row goes back in z-scan order, which is column order, so those are
+  // entries 0 to written_columns - 1.
+  function automatic bit written_query_open(int e, int s, bit command_now);
+    if (written_columns[e] < 2 || command_now || eng_state[e] == ES_DONE)
+      return 0;
+
+    // a query left waiting would go with the command and belong to the new CTU
+    if (eng_state[e] == ES_COMMAND && !req_ready[e][s])
+      return 0;
+    return 1;
+  endfunction
+
+  function automatic void present_written_query(int e, int s);
+    int last;
+    last = written_columns[e] - 2;
+    if (last > pic_size - 2)
+      last = pic_size - 2;
+    req_valid[e][s] = 1;
+    req_bx[e][s] = 4'($urandom_range(last));
+    req_by[e][s] = 4'($urandom_range(pic_size - 2));
+    query_held[e][s] = 1;
+  endfunction
+
+  function automatic bit query_waiting(int e);
+    return query_held[e][0] || query_held[e][1] || query_held[e][2];
+  endfunction
+
   function automatic void engine_drive(int e);
     bit command_now;
     bit active_now;
@@ -1010,7 +1041,7 @@ module context_top_tb;
       rsp_ready[e][s] = $urandom_range(99) < knob_rsp_ready;
 
     // command
-    if (eng_state[e] == ES_WAIT && cycle >= eng_earliest[e] && wavefront_ok(e)) begin
+    if (eng_state[e] == ES_WAIT && cycle >= eng_earliest[e] && !query_waiting(e) && wavefront_ok(e)) begin
       if (eng_x0[e] == 0)
         clear_row_slot(eng_row[e]);
       plan_ctu(e);
@@ -1034,9 +1065,13 @@ module context_top_tb;
       j = query_next[e][s];
       if (!query_held[e][s]) begin
         req_valid[e][s] = 0;
-        if (active_now && j < block_count[e] && $urandom_range(99) < knob_query_go &&
-            (!stage_follow[e][s] || wb_next[e] >= j))
+        if (knob_written_queries) begin
+          if (written_query_open(e, s, command_now))
+            present_written_query(e, s);
+        end else if (active_now && j < block_count[e] && $urandom_range(99) < knob_query_go &&
+                     (!stage_follow[e][s] || wb_next[e] >= j)) begin
           present_query(e, s, j);
+        end
       end
       after[s] = req_valid[e][s] && req_ready[e][s] ? next_query(e, s, j + 1) : j;
     end
@@ -1073,6 +1108,7 @@ module context_top_tb;
     if (command_fire) begin
       eng_state[e] = ES_ACTIVE;
       eng_command_row[e] = eng_row[e];
+      written_columns[e] = 0;
       if (eng_first_command[e] < 0)
         eng_first_command[e] = cycle;
     end
@@ -1083,8 +1119,10 @@ module context_top_tb;
         query_held[e][s] = 0;
       end
     if (wb_fire) begin
-      if (block_by[e][wb_next[e]] == pic_size - 1)
+      if (block_by[e][wb_next[e]] == pic_size - 1) begin
         wf_written[eng_row[e] % ROW_SLOTS][eng_x0[e] + block_bx[e][wb_next[e]]] = cycle;
+        written_columns[e]++;
+      end
       wb_next[e] = next_wb(e, wb_next[e] + 1);
       wb_held[e] = 0;
     end
@@ -1551,6 +1589,7 @@ module context_top_tb;
       eng_earliest[e] = cycle + 1 + e;
       eng_first_command[e] = -1;
       eng_mode[e] = MODE_RANDOM;
+      written_columns[e] = 0;
       query_held[e][0] = 0;
       query_held[e][1] = 0;
       query_held[e][2] = 0;
@@ -2137,6 +2176,10 @@ module context_top_tb;
   endtask
 
   // WORKLOAD
+  // Each CTU writes back only its bottom row, so every command comes as soon as the fill and the
+  // ordering rule let it, and the line buffer's reads set the pace rather than the engine ports.
+  localparam int WORKLOAD_ROWS = 20;   // five CTU rows an engine
+
   task automatic test_workload();
     longint on_cycle;
     longint off_cycle;
@@ -2148,40 +2191,63 @@ module context_top_tb;
     longint query_taken [ENGINES][STAGES];
     longint wb_offered [ENGINES];
     longint wb_taken [ENGINES];
+    longint wb_missed [ENGINES];
+    longint commands;
     longint ready_cycles;
     real stage_rate [STAGES];
     real wb_rate;
+    int standard;
     power_up();
+    standard = $urandom_range(2);
 
-    // saturated engine ports
-    knob_query_block = 100;
+    // The picture's CTUs write back only their bottom rows, so each engine writes its left entries
+    // once beforehand, and the left neighbor of every response can be checked.
+    set_mode_all(MODE_MANUAL);
+    /* verilator unroll_disable */
+    for (int e = 0; e < ENGINES; e++)
+      put_command(e, 256 * e, 2, standard, COLUMNS, 3'b000);
+    settle("workload left entries");
+    /* verilator unroll_disable */
+    for (int by = 0; by < 15; by++) begin
+      /* verilator unroll_disable */
+      for (int e = 0; e < ENGINES; e++)
+        put_writeback(e, 0, by, random_info());
+      settle("workload left entries");
+    end
+    drain("workload left entries");
+    set_mode_all(MODE_OFF);
+
+    // bottom-row write-backs and queries of written entries, offered in every cycle
+    knob_query_block = 0;
     knob_top_row = -1;
     knob_bottom_row = -1;
-    knob_wb_block = 100;
-    knob_query_go = 100;
+    knob_wb_block = 0;
+    knob_bottom_writes = 1;
+    knob_written_queries = 1;
     knob_wb_go = 100;
     knob_wb_with_command = 1;
     knob_rsp_ready = 100;
-    knob_follow = 20;
     knob_command_gap = 0;
-    set_exact_latency(0);
+    set_exact_latency(1);
     /* verilator unroll_disable */
     for (int e = 0; e < ENGINES; e++) begin
       eng_first_command[e] = -1;
       wb_offered[e] = 0;
       wb_taken[e] = 0;
+      wb_missed[e] = 0;
       /* verilator unroll_disable */
       for (int s = 0; s < STAGES; s++) begin
         query_offered[e][s] = 0;
         query_taken[e][s] = 0;
       end
     end
+    commands = 0;
     ready_cycles = 0;
     counted = 0;
     on_cycle = -1;
     off_cycle = -1;
     fork
-      run_picture("workload", 512, 2, $urandom_range(2), 8);
+      run_picture("workload", COLUMNS, 2, standard, WORKLOAD_ROWS);
       begin
         // count only while all four engines are in their stride
         waited = 0;
@@ -2192,6 +2258,7 @@ module context_top_tb;
         apb_write(REG_CONTROL, 32'h3);
         on_cycle = cycle;
         $display("FIGURE window_start_ns %0.1f", $realtime);
+        step();
         while (eng_state[0] != ES_DONE && eng_state[1] != ES_DONE && eng_state[2] != ES_DONE &&
                eng_state[3] != ES_DONE && waited < 100000) begin
           waited++;
@@ -2200,7 +2267,11 @@ module context_top_tb;
           // offers of this cycle
           /* verilator unroll_disable */
           for (int e = 0; e < ENGINES; e++) begin
+            bit owed;
+            owed = (eng_state[e] == ES_ACTIVE && wb_next[e] < block_count[e]) ||
+                   (eng_state[e] == ES_COMMAND && ctu_ready[e]);
             wb_offered[e] += wb_valid[e];
+            wb_missed[e] += owed && !wb_valid[e];
             /* verilator unroll_disable */
             for (int s = 0; s < STAGES; s++) begin
               query_offered[e][s] += req_valid[e][s];
@@ -2212,6 +2283,7 @@ module context_top_tb;
           // transfers taken at its edge
           /* verilator unroll_disable */
           for (int e = 0; e < ENGINES; e++) begin
+            commands += fired_command[e];
             wb_taken[e] += fired_wb[e];
             /* verilator unroll_disable */
             for (int s = 0; s < STAGES; s++)
@@ -2252,12 +2324,29 @@ module context_top_tb;
     $display("workload: %0d cycles counted; queries taken per stage per cycle %0.3f (parse), %0.3f (pred), %0.3f (filt); write-backs taken per engine per cycle %0.3f; response ready share %0.3f",
              counted, stage_rate[0], stage_rate[1], stage_rate[2], wb_rate,
              real'(ready_cycles) / (ENGINES * STAGES * counted));
+    $display("workload: %0d commands taken, %0.2f cycles per CTU and engine",
+             commands, real'(ENGINES * counted) / (commands == 0 ? 1 : commands));
 
-    // A CTU's first query waits for its fill, and its stage refuses queries once it holds three.
-    // A CTU below the first row therefore takes about 260 cycles for its 256 blocks.
+    // A stage has no query in a CTU's command cycle and the one after it, before two bottom-row blocks
+    // are written back, and a write-back waits while the write queue is full. The bars on the rates
+    // taken stay well under those of a good run.
+    /* verilator unroll_disable */
+    for (int e = 0; e < ENGINES; e++) begin
+      checks++;
+      if (wb_missed[e] > 0)
+        fail($sformatf("workload: engine %0d offered no write-back in %0d cycles while its CTU had bottom-row blocks left",
+                       e, wb_missed[e]));
+      /* verilator unroll_disable */
+      for (int s = 0; s < STAGES; s++) begin
+        checks++;
+        if (query_offered[e][s] < 0.85 * counted)
+          fail($sformatf("workload: engine %0d %s offered queries in only %0d of %0d cycles",
+                         e, stage_names[s], query_offered[e][s], counted));
+      end
+    end
     checks++;
-    if (stage_rate[0] < 0.95 || stage_rate[1] < 0.95 || stage_rate[2] < 0.95 || wb_rate < 0.95)
-      fail("workload: the engine ports are not saturated");
+    if (stage_rate[0] < 0.65 || stage_rate[1] < 0.65 || stage_rate[2] < 0.65 || wb_rate < 0.65)
+      fail("workload: the engine ports take under 0.65 queries a stage or write-backs an engine per cycle");
     checks++;
     if (longint'(counters[4]) < off_cycle - on_cycle - 12 || longint'(counters[4]) > off_cycle - on_cycle + 12)
       fail($sformatf("CYCLES %0d does not match the %0d cycles between enable and disable", counters[4], off_cycle - on_cycle));
