@@ -503,7 +503,7 @@ model:
 .PHONY: help
 help:
 	@echo "make synth-partition floorplan-partition place-partition"
-	@echo "make synth-top floorplan-top place-top"
+	@echo "make synth-top floorplan-top place-top hold-top"
 	@echo "make abstract-routed-partition abstract-routed-top"
 	@echo "make check-placed-partition check-floorplan-partition report-partition early-partition"
 	@echo "make ci ci-function ci-layout ci-flow ci-early check-floorplan-selftest model"

@@ -156,9 +156,15 @@ bank (j + 1) mod 4, so it moves from bank to bank along the row. Over four
 CTUs every bank takes 17 of the 68 reads, and the bank bound rises to 4
 reads per cycle. What remains is short-term contention between engines,
 which the four-entry read buffers and the two-entry response buffers absorb.
-The ``workload`` run measures the rate with every engine port saturated.
-There a 64-pixel CTU takes 256 cycles of write-backs for its 17 fill reads,
-so the engines, not the banks, hold the rate near 0.27 reads per cycle.
+The ``workload`` run measures the rate and gives the activity for power.
+Four engines in wavefront order run 64-pixel CTUs across a 4,096-pixel-wide
+picture with random records. Each CTU writes back its bottom row in z-scan
+order, with a write-back offered in every cycle, and each stage is offered
+a query in every cycle. A query names a random block above the bottom row
+whose above and above-right entries the CTU has already written back, so
+it never waits for the fill and never holds back the next command. Each
+command then comes as soon as ``eng_ctu_ready`` and the ordering rule
+allow, and the fill reads, not the engine ports, set the pace.
 
 Clocks and modes
 ----------------
@@ -713,7 +719,7 @@ the specification and tests each partition where it stands.
    * - run
      - checks
    * - ``workload``
-     - four engines in wavefront order with random records, a query offered on every stage and a write-back in every cycle; prints the ports' rates, ``FIGURE lb_reads_per_cycle`` and the window that gives the activity for power
+     - the sustained run (Throughput above): bottom-row write-backs and queries of written entries offered in every cycle; prints the ports' rates, ``FIGURE lb_reads_per_cycle`` and the window that gives the activity for power
    * - ``latency``
      - CTU command with its (0, 0) query, no contention; prints ``FIGURE read_latency_cycles``
    * - ``ordering``
