@@ -7,3 +7,6 @@ name = "context_top-shift"
 # The shift mode signs clk off at the scan clock's 40 ns, so the workload runs the bench at that period.
 mode = "shift"
 workload = "+test=shift +period_ns=40"
+# Each partition counts at the power of its own shift run (signoff/context_partition_shift.toml). Left to the
+# default, sign-off takes the partition's functional run, 90.13 mW against 26.70 on the shift workload (runs r27).
+macro_mw.context_partition = 26.70
