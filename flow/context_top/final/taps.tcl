@@ -304,9 +304,38 @@ foreach name {VDD VSS} {
     }
   }
 }
+# A new cut keeps a cut pitch from every cut already there. The floorplan's via stack at the foot of a strap lies off
+# the crossing's grid, and a new cut 0.79 um from its cut merged with it into one that broke TV2.a (runs r27).
+proc near_cut {cells x y pitch} {
+  set column [expr {int(floor(double($x) / $pitch))}]
+  set row [expr {int(floor(double($y) / $pitch))}]
+  foreach i {-1 0 1} {
+    foreach j {-1 0 1} {
+      set key [list [expr {$column + $i}] [expr {$row + $j}]]
+      if {![dict exists $cells $key]} continue
+      foreach point [dict get $cells $key] {
+        lassign $point px py
+        if {abs($px - $x) < $pitch && abs($py - $y) < $pitch} {
+          return 1
+        }
+      }
+    }
+  }
+  return 0
+}
+proc add_cut {cells_name x y pitch} {
+  upvar $cells_name cells
+  dict lappend cells [list [expr {int(floor(double($x) / $pitch))}] [expr {int(floor(double($y) / $pitch))}]] [list $x $y]
+}
+
 foreach name {VDD VSS} {
   set swire [odb::dbSWire_create [$block findNet $name] ROUTED]
   set added 0
+  set near 0
+  set cells [dict create]
+  foreach point [dict keys $cuts($name)] {
+    add_cut cells {*}$point $cut_pitch_crossing
+  }
   foreach upright_strap $tm1_straps {
     lassign $upright_strap upright_net a
     if {$upright_net ne $name} continue
@@ -331,14 +360,20 @@ foreach name {VDD VSS} {
           set x [expr {$rx + $i * $cut_pitch_crossing}]
           set y [expr {$ry + $j * $cut_pitch_crossing}]
           if {[dict exists $cuts($name) [list $x $y]]} continue
+          if {[near_cut $cells $x $y $cut_pitch_crossing]} {
+            incr near
+            continue
+          }
           dict set cuts($name) [list $x $y] 1
+          add_cut cells $x $y $cut_pitch_crossing
           odb::dbSBox_create $swire $via $x $y STRIPE
           incr added
         }
       }
     }
   }
-  utl::info FLW 987 "$name: $added TopVia2 cuts added in the crossings of its straps."
+  utl::info FLW 987 "$name: $added TopVia2 cuts added in the crossings of its straps, $near left out within a cut pitch\
+    of a cut already there."
 }
 
 # Via stacks on rails that have none under a strap of their net.
