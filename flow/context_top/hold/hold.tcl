@@ -1,7 +1,7 @@
 # HOLD ECO ON THE FINISHED TOP
-# Reads RESULTS_DIR/6_final.odb with the functional constraints, the partition's routed timing views and sign-off's
-# extraction of that database (HOLD_PARASITICS, one SPEF a corner), and writes RESULTS_DIR/6_2_hold.odb. Its report
-# is REPORTS_DIR/hold_eco.txt.
+# Reads RESULTS_DIR/5_7_final_round.odb (the final stage's database, which the stage keeps) with the functional
+# constraints, the partition's routed timing views and sign-off's extraction of that database (HOLD_PARASITICS, one
+# SPEF a corner), and writes RESULTS_DIR/6_2_hold.odb. Its report is REPORTS_DIR/hold_eco.txt.
 #
 # The final round sets the functional hold of the line-buffer inputs from the ECO's extraction, before its own edits
 # and routing. Sign-off of runs r26 then read 9 of those pins of partition 2 below zero at fast (down to -0.094 ns),
@@ -14,7 +14,7 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(RESULTS_DIR)/6_final.odb
+read_db $::env(RESULTS_DIR)/5_7_final_round.odb
 source $::env(PLATFORM_DIR)/setRC.tcl
 source $::env(FLOW_LIB)/setup.tcl
 set block [ord::get_db_block]
