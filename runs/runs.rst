@@ -479,3 +479,23 @@ Overflow comes from global routing and the DRC count from detailed routing (its 
      - 170
      - 0 after routing, the ECO and the final round; 1 antenna net (sign-off)
      - not read
+   * - :doc:`r27_hold_eco_and_sustained_run`
+     - partition
+     - be9757e, flow c3a5542 (the r26 layout), bench b1262bf
+     - whole sign-off run on the sustained run, DRC included: setup, one output budget, electrical, clock slew and antennas open
+     - -1.021 (sign-off)
+     - -424.9 (sign-off)
+     - +0.012 (fast, sign-off)
+     - 0
+     - 0; 2 antenna nets (sign-off)
+     - 1.11 mm2 (sign-off's cell area)
+   * - :doc:`r27_hold_eco_and_sustained_run`
+     - top
+     - be9757e, the r26 top after the hold ECO of 7c92e94, bench b1262bf
+     - hold ECO on the finished layout (5 resizes, 20 delay cells), finished again; sign-off of every check in four runs: setup, shift and capture timing, electrical, clock slew, IR drop, size, equivalence and RTL match open
+     - -0.861 (sign-off)
+     - -46.7 (sign-off)
+     - +0.002 (fast, func); shift and capture miss, see the record
+     - 170
+     - 0 after the hold ECO and its antenna round; no antenna net (sign-off)
+     - 1.67 mm2 (sign-off's cell area)

@@ -24,19 +24,27 @@ carries H.264 reference indices to 31 in a 99-bit `info`, decides an MBIST
 start only once the bank hold has reached the banks, and keeps the
 acknowledges of the MBIST start and the counter clear through a core reset.
 Both levels of this RTL are laid out by the committed flow (40 um port
-band, c3a5542; the top's final round as mended in 86665c4), runs r26,
-record `runs/r26_both_levels_on_the_committed_flow.rst`. The partition is
-routed to GDS and has been through every check of the sign-off command
-(DRC in a run of its own): it misses setup by 1.021 ns at slow and one
-output budget by 0.023 ns, with 2 slew, 1 capacitance and 3 clock-slew
-pins and 2 antenna nets over (rows of `signoff/pending`); everything else
-passes. The top is routed to GDS with its LEF and Liberty views, and has
-been through sign-off's timing, electrical, antenna, power, IR drop,
-crossings, grid, placement, macros and structure checks (runs r26; DRC,
-LVS, equivalence, RTL match and gate-level simulation of this top have not
-run). It misses functional setup (-0.861 ns) and hold (-0.094 ns), shift
-and capture timing, 11 slew and 11 capacitance pins and one antenna net;
-power and IR drop pass, but without the partitions' power (Open items).
+band, c3a5542; the top's final round as mended in 86665c4) and the top's
+hold ECO on its finished layout (7c92e94), runs r26 and r27, record
+`runs/r27_hold_eco_and_sustained_run.rst`. The bench's `workload` run is
+the sustained run of bottom-row write-backs and written-entry queries
+(b1262bf), which gives the read rate and the activity for power.
+
+The partition has been through a whole sign-off run on this bench: it
+misses setup by 1.021 ns at slow and one output budget by 0.023 ns, with 2
+slew, 1 capacitance and 3 clock-slew pins and 2 antenna nets over (rows of
+`signoff/pending`); everything else passes, DRC and LVS included. The top
+meets functional hold at every corner and has no antenna net. It misses
+functional setup (-0.861 ns) and shift and capture timing, and its IR drop
+on the sustained run (1.59% on VDD, 1.50% on VSS, against 1.1%) with the
+partitions counted at their own 90.13 mW. Its LVS, gate-level simulation,
+crossings, routing and grid pass. DRC finds one TopVia2 cut of VSS at the
+south edge that overlaps another, left by the final round's tap step,
+which d9c5fef mends; the top built with that mend has not been signed off
+(Open items). On
+the shift workload its drop passes (0.430% on VDD, 0.388% on VSS). The
+top's checks ran in four runs of the sign-off command with `--only`, so no
+whole run of the top exists on this layout.
 
 ## Documents
 
@@ -53,49 +61,53 @@ their figures are in `runs/runs.rst` and the run records.
 
 | target | limit | measured | run | commit |
 |---|---|---|---|---|
-| line-buffer reads per cycle in the sustained run | at least 3.5 | 0.262, open (see Open items) | bench `workload` | cb2109a |
-| engine ports in the sustained run, per cycle | one query a stage, one write-back an engine | 0.986 queries a stage, 0.986 write-backs an engine, every response taken | bench `workload` | cb2109a |
+| line-buffer reads per cycle in the sustained run | at least 3.5 | 3.491, open (see Open items) | bench `workload` | b1262bf |
+| engine ports in the sustained run, per cycle | a query offered on every stage and a write-back on every engine | 0.897 queries taken a stage, 0.822 write-backs taken an engine (0.989 offered), every response taken at its exact latency | bench `workload` | b1262bf |
 | read latency without contention | at most 7 cycles | 7 | bench `latency` | cb2109a |
-| bench runs on RTL | all pass | 10 of 10 runs at both levels (15 items at the top, 13 at the partition) | CI, `signoff --only bench` | 35da3f1 |
-| RTL coverage of all bench runs, lines and branches | at least 90% | partition 99.7% and 99.1%, top 99.2% and 98.2% | CI, `signoff --only coverage` | 9675107, 35da3f1 |
-| mutants caught | 26 of 30, 14 of 20 | partition 30 of 30 and 20 of 20; top 29 of 30 and 18 of 20 (survivors 20, 101, 102, see below) | CI, `signoff --only mutants` | 9675107, 35da3f1 |
+| bench runs on RTL | all pass | 10 of 10 runs at both levels (15 items at the top, 13 at the partition) | CI, `signoff --only bench` | b1262bf |
+| RTL coverage of all bench runs, lines and branches | at least 90% | partition 99.7% and 99.1%, top 99.2% and 98.2% | CI, `signoff --only coverage` | b1262bf |
+| mutants caught | 26 of 30, 14 of 20 | partition 30 of 30 and 20 of 20; top 29 of 30 and 18 of 20 (survivors 20, 101, 102, see below) | CI, `signoff --only mutants` | b1262bf |
 | synthesized cells, buffers and ties aside | top at most 45,000, partition at most 48,000 | top 45,981, open; partition 45,142 | `signoff --only size` | be9757e |
 | control outputs known after reset (Icarus, four-state) | none unknown | 36 of 36 known; the self-test fails both damaged copies | `scripts/reset_x_sim.sh` | 0b5f098 |
 | early sign-off (sdc, constrained, exceptions) | pass | pass on the placed partition and on the top's synthesized netlist | CI, `signoff --early` | 9675107 |
 | partition placed func WNS, slow | no worse than -0.36 ns | -0.004 ns (TNS -0.005) | CI's `make report-partition` (four threads) | 86665c4 |
 | partition global and detailed routing | no overflow, 0 violations | 0 overflow (54% of resources), 0 violations after routing, the ECO and the final stage; 2 antenna nets in the flow's check after the antenna session | runs r26 | be9757e, flow c3a5542 |
-| partition routed setup, func slow (sign-off) | at least 0 | -1.021 ns, 1,687 of 16,110 endpoints, open; one output, `lb_wr_bank[0]`, at -0.023 ns, open; typical and fast pass | `signoff run`, runs r26 | be9757e, flow c3a5542 |
-| partition hold, recovery and removal, every mode (sign-off) | at least 0 | hold +0.012 ns at fast, pass | `signoff run`, runs r26 | be9757e, flow c3a5542 |
-| partition power and IR drop, saturated workload (sign-off) | IR at most 0.5% | 82.55 mW in the workload's window; 0.270% on VDD, 0.179% on VSS, pass | `signoff run`, runs r26 | be9757e, flow c3a5542 |
-| partition power and IR drop, shift workload (sign-off) | IR at most 0.5% | 26.7 mW at 40 ns over the three scan loads; 0.036% on VDD, 0.035% on VSS, pass | `signoff run signoff/context_partition_shift.toml --only power,ir`, runs r26 | be9757e, flow c3a5542 |
-| partition LVS, equivalence, RTL match, crossings, routing, grid, structure (sign-off) | pass | pass | `signoff run`, runs r26 | be9757e, flow c3a5542 |
-| partition DRC (sign-off, the kit's main rules) | pass | PASS, 3 of 3 items (69 min at `-j 2`); density not checked | `signoff run --only drc`, runs r26 | be9757e, flow c3a5542 |
+| partition routed setup, func slow (sign-off) | at least 0 | -1.021 ns, 1,687 of 16,110 endpoints, open (worse than the -0.603 ns of r23, see Open items); one output, `lb_wr_bank[0]`, at -0.023 ns, open; typical and fast pass | `signoff run`, runs r27 | be9757e, flow c3a5542 |
+| partition hold, recovery and removal, every mode (sign-off) | at least 0 | hold +0.012 ns at fast, pass | `signoff run`, runs r27 | be9757e, flow c3a5542 |
+| partition power and IR drop, sustained run (sign-off) | IR at most 0.5% | 90.13 mW in the run's window; 0.235% on VDD, 0.157% on VSS, pass | `signoff run`, runs r27 | be9757e, flow c3a5542, bench b1262bf |
+| partition power and IR drop, shift workload (sign-off) | IR at most 0.5% | 26.70 mW at 40 ns over the three scan loads; 0.036% on VDD, 0.035% on VSS, pass | `signoff run signoff/context_partition_shift.toml --only power,ir`, runs r27 | be9757e, flow c3a5542, bench b1262bf |
+| partition LVS, equivalence, RTL match, crossings, routing, grid, structure (sign-off) | pass | pass | `signoff run`, runs r27 | be9757e, flow c3a5542 |
+| partition DRC (sign-off, the kit's main rules) | pass | PASS, 3 of 3 items; density not checked | `signoff run`, runs r27 | be9757e, flow c3a5542 |
 | partition scan shift on the routed netlist with extracted delays, slow and fast (own check) | every chain shifts | 16 chains of 501 to 502 flops hold all 8,020 scan flops at both corners; the self-test fails both damaged copies | `make scan-shift-sim-routed`, runs r26 | be9757e, flow c3a5542 |
-| partition gate-level simulation, synthesized and final netlists | 20 of 20 | 20 of 20 | `signoff run`, runs r26 | be9757e, flow c3a5542 |
-| partition slew, capacitance, clock slew, antennas (sign-off) | none over | 2 slew and 1 capacitance pins at slow, 3 clock pins at 184.32 ps (typical), 2 antenna nets, open | `signoff run`, runs r26 | be9757e, flow c3a5542 |
-| top global and detailed routing | no overflow, 0 violations | 170 overflow (Metal5 137, Metal3 32, Metal2 1); detailed routing 0 violations after 7 iterations, the ECO's route 0 after 5 | runs r26 | be9757e, flow c3a5542 |
-| top routed setup, func slow (sign-off) | at least 0 | -0.861 ns, 411 of 27,467 endpoints (partition 2's read request into an SRAM's B_MEN), open | `signoff run`, runs r26 | be9757e, flow a5fe902 |
-| top hold, func fast (sign-off) | at least 0 | -0.094 ns, 9 endpoints (bank responses into partition 2), open; recovery now passes | `signoff run`, runs r26 | be9757e, flow a5fe902 |
-| top shift and capture timing (sign-off) | at least 0 | shift setup -5.092 ns at partition 3's chain tails; shift hold at the engine inputs (-4.904 ns at slow, 671 endpoints); capture hold -0.259 ns at APB scan data pins; open | `signoff run`, runs r26 | be9757e, flow a5fe902 |
-| top slew, capacitance and antennas (sign-off) | none over | 11 slew and 11 capacitance pins at slow (SRAM BIST inputs, fanout buffers), 1 antenna net (ratio 207.74), open | `signoff run`, runs r26 | be9757e, flow a5fe902 |
-| top power and IR drop, saturated workload (sign-off) | IR at most 1.1% | power pass; IR 0.28% on VDD and 0.32% on VSS, pass, but the partitions count only what their Liberty views state (no power), so the drop leaves out their 4 x 82.55 mW (see Open items) | `signoff run`, runs r26 | be9757e, flow a5fe902 |
-| top crossings, routing, grid, placement, macros, structure, corners, parasitics (sign-off) | pass | pass (crossings after a5fe902 listed apb_pready with the other APB scan tails) | `signoff run`, runs r26 | be9757e, flow a5fe902 |
-| top DRC, LVS, equivalence, RTL match, gate-level simulation | pass | not run on the r26 top (time) | | |
+| partition gate-level simulation, synthesized and final netlists | 20 of 20 | 20 of 20 | `signoff run`, runs r27 | be9757e, flow c3a5542, bench b1262bf |
+| partition slew, capacitance, clock slew, antennas (sign-off) | none over | 2 slew and 1 capacitance pins at slow, 3 clock pins at 184.32 ps (typical), 2 antenna nets, open | `signoff run`, runs r27 | be9757e, flow c3a5542 |
+| top global and detailed routing | no overflow, 0 violations | 170 overflow (Metal5 137, Metal3 32, Metal2 1); detailed routing 0 violations after 7 iterations, the ECO's route 0 after 5, the hold ECO's 0 after 4 and its antenna round's 0 after 4 | runs r26, r27 | be9757e, flow c3a5542, hold ECO 7c92e94 |
+| top routed setup, func slow (sign-off) | at least 0 | -0.861 ns, 411 of 27,467 endpoints (partition 2's read request into an SRAM's B_MEN), open (worse than the -0.659 ns of r24, see Open items) | `signoff run`, runs r27 | be9757e, flow 7c92e94 |
+| top hold, func, every corner (sign-off) | at least 0 | +0.002 ns at fast, +0.058 at typical, +0.125 at slow, pass; recovery and removal pass | `signoff run`, runs r27 | be9757e, flow 7c92e94 |
+| top shift and capture timing (sign-off) | at least 0 | shift setup -5.092 ns at partition 3's chain tails (worse than the -4.399 ns of r24); shift hold at the engine inputs (-4.904 ns at slow, 671 endpoints); capture hold -0.259 ns at APB scan data pins; open | `signoff run`, runs r27 | be9757e, flow 7c92e94 |
+| top slew, capacitance, clock slew and antennas (sign-off) | none over | 11 slew and 11 capacitance pins at slow (SRAM BIST inputs, fanout buffers), one clock pin at 186.09 ps (typical), open; no antenna net, pass | `signoff run`, runs r27 | be9757e, flow 7c92e94 |
+| top power and IR drop, sustained run (sign-off) | IR at most 1.1% | 589.4 mW with each partition at its own 90.13 mW; IR 1.592% on VDD and 1.504% on VSS, open | `signoff run`, runs r27 | be9757e, flow 7c92e94, bench b1262bf |
+| top power and IR drop, shift workload (sign-off) | IR at most 1.1% | 148.8 mW at 40 ns over the three scan loads, each partition at its own shift run's 26.70 mW; 0.430% on VDD, 0.388% on VSS, pass | `signoff run signoff/context_top_shift.toml --only power,ir`, runs r27 | be9757e, flow 7c92e94 |
+| top crossings, routing, grid, placement, macros, structure, corners, parasitics, constrained, exceptions (sign-off) | pass | pass | `signoff run`, runs r27 | be9757e, flow 7c92e94 |
+| top DRC, LVS, equivalence, RTL match, gate-level simulation | pass | DRC 3 of 4 items, one TV2.a marker (two overlapping TopVia2 cuts of VSS, see Open items); LVS PASS, 11 of 11 items; gate-level simulation 20 of 20; equivalence and RTL match open on the 16 head lockup latches (see Open items) | `signoff run`, runs r27 | be9757e, flow 7c92e94 |
+| stagger, hold-buffer share and keep-out on the routed levels (own check) | stagger at least 3.0 ns, hold buffers under 8% of cell area, keep-out empty | 11 of 11 pass: stagger at least 3.612 ns (fast), hold share 0.69% (partition) and 4.13% (top), keep-out clean | `make layout-checks`, runs r27 | be9757e, flow 7c92e94 |
+| flat timing of both levels together (own check, reported, not judged) | | func slow setup -0.863 ns; func fast hold -0.060 ns at bank 1 strip 0's SRAM BIST address inputs (8 pins), which sign-off's view-based timing reads at +0.002 ns or more | `make layout-checks`, runs r27 | be9757e, flow 7c92e94 |
+| shift-mode exceptions inside clk, structural proof on the routed netlists (own check) | holds | PASS; the self-test fails the damaged netlist | `make shift-exceptions-proof`, runs r27 | be9757e, flow 7c92e94 |
+| top scan shift on the routed netlists with extracted delays, slow and fast (own check) | every chain shifts | fast: 16 chains of 2,777 to 2,782 flops hold all 44,462 scan flops; slow: every chain's bits check, but the chains count 44,477 flops (15 too many, from the shift setup miss at partition 3's chain tails), fail | `make scan-shift-sim-top-routed`, runs r27 | be9757e, flow 7c92e94 |
 
 ## Hand-off views
 
-`make signoff` builds them all from a clean checkout. Each level's views
-come from its final stage; those of the RTL at be9757e were written in
-runs r26 (the top's typical Liberty view again after 40de684, which gave
-its session the SRAM's and the partition's typical views).
+`make signoff` builds them all from a clean checkout. The partition's views
+come from its final stage and the top's from its hold ECO; those of the RTL
+at be9757e were written in runs r26 (partition) and r27 (top).
 
 | view | file | target |
 |---|---|---|
-| GDS (partitions and SRAMs merged) | `build/context_top/results/6_final.gds` | `make final-top` |
+| GDS (partitions and SRAMs merged) | `build/context_top/results/6_final.gds` | `make hold-top` |
 | LEF | `build/context_top/abstract_routed/context_top.lef` | `make abstract-routed-top` |
 | Liberty, slow, typical and fast | `build/context_top/abstract_routed/context_top_{slow,typ,fast}.lib` | `make abstract-routed-top` |
-| netlist | `build/context_top/results/6_final.v` | `make final-top` |
-| SPEF (the flow's extraction) | `build/context_top/results/6_final.spef` | `make final-top` |
+| netlist | `build/context_top/results/6_final.v` | `make hold-top` |
+| SPEF (the flow's extraction) | `build/context_top/results/6_final.spef` | `make hold-top` |
 | SDC | `constraints/context_top/{func,shift,capture}.sdc` and the flow's `build/context_top/results/6_final.sdc` | |
 | partition GDS, LEF and Liberty | `build/context_partition/results/6_final.gds`, `build/context_partition/abstract_routed/` | `make final-partition abstract-routed-partition` |
 
@@ -106,41 +118,69 @@ driving cells, one corner a session (`scripts/write_views.tcl`).
 
 Each miss that the sign-off command judges is a row of `signoff/pending`.
 
-- The top's power and IR drop on the saturated workload count the
-  partitions at what their Liberty views state, which is no power: the
-  r26 drop of 0.28% (VDD) and 0.32% (VSS) leaves out their 4 x 82.55 mW,
-  where r24's run counted each partition at its own run's power and read
-  1.044% and 1.066%. The top's configuration needs `power.macro_mw`; until
-  then the top's drop on this workload is not shown.
-- DRC, LVS, equivalence, RTL match and gate-level simulation of the r26 top,
-  the shift configuration's power and IR drop, the shift-exceptions proof,
-  the layout checks and the top's routed scan simulation have not run.
-- The partition misses setup by 1.021 ns at slow (1,687 endpoints, the
-  fill's returned column through the above row's read multiplexer into the
-  query slots) and the output budget of `lb_wr_bank[0]` by 0.023 ns, with 2
-  slew, 1 capacitance and 3 clock-slew pins and 2 antenna nets over. The
-  routed ECO lengthens the nets of the cells that it resizes and
-  legalization moves (on the r25 partition, 1,635 nets by 29.8 mm, one net
-  of the worst path fourfold); a trial that keeps resizes in place
-  (`runs/r26_trial_eco_resize_in_place.diff`, not in the flow) took that
-  ECO from -1.788 to -1.208 ns.
-- The sustained run saturates the engine ports and reads 0.262 line-buffer
-  reads per cycle against the 3.5 that the specification asks. With one
-  query a stage and one write-back a cycle, a 64-pixel CTU takes about 260
-  cycles for its 17 fill reads, so the engines and not the line buffer set
-  the rate, near 0.27 at most. The figure is a rate of the line buffer that
-  no run with saturated engine ports can show; the earlier run, which
-  queried only bottom-row blocks, read 3.03.
+- The top's static IR drop on the sustained run is 1.592% on VDD and
+  1.504% on VSS against 1.1%. The top draws 589.4 mW there, of which the
+  four partitions take 360.5 mW (90.13 mW each, their own run) and the
+  twelve SRAMs about 87 mW, and each rail is fed over 6 pin shapes on
+  TopMetal2. The grid was sized for the earlier run, whose drop was 1.044%
+  with partitions at 55.52 mW (r24). A denser or wider TopMetal grid, or
+  more feed points, would mean a new top layout.
+- The top misses functional setup by 0.861 ns at slow (411 endpoints),
+  worse than the -0.659 ns listed in r24. On the worst path, partition 2's
+  `lb_rd_bank[1]` leaves the partition 3.33 ns after its clock pin, since
+  its output drives 241 fF at 1.52 ns of slew, and the strip's enable gate
+  (sg13g2_nor2_2) drives 270 fF towards the SRAM in 1.30 ns plus 0.65 ns
+  in a repeater. Neither the final round's setup sizing nor the hold ECO
+  changed it.
+- The partition misses setup by 1.021 ns at slow (1,687 endpoints),
+  worse than the -0.603 ns listed in r23, and the output budget of
+  `lb_wr_bank[0]` by 0.023 ns, with 2 slew, 1 capacitance and 3
+  clock-slew pins and 2 antenna nets over. The worst path runs from the
+  fill's returned column through the above row's read multiplexer into
+  the query slots. Its launch register takes the clock 2.26 ns after the
+  edge, behind six delay buffers of the register tree, while the slot's
+  gated clock arrives at 2.00 ns, and the path carries 220 to 230 fF nets
+  in `u_above`. The routed ECO lengthens the nets of the cells that it
+  resizes and legalization moves (on the r25 partition, 1,635 nets by
+  29.8 mm, one net of the worst path fourfold). A trial that keeps resizes
+  in place (`runs/r26_trial_eco_resize_in_place.diff`, not in the flow)
+  took that ECO from -1.788 to -1.208 ns; it has not run on the r26
+  layout.
+- The top misses shift setup by 5.092 ns at slow (16 endpoints), worse
+  than the -4.399 ns of r24. Partition 3's group clock reaches it 45.20 ns
+  after the edge and its `scan_out[12]` follows 3.93 ns later, while the
+  top's tail register takes the next edge at 44.65 ns: the groups' clocks
+  span more than the 40 ns shift period. Shift hold misses at the engine
+  inputs (timed to their own partition's group clock) and capture hold at
+  APB scan data pins stand as before.
+- The sustained run reads 3.491 line-buffer reads per cycle against 3.5.
+  A CTU needs 16 bottom-row write-backs, and the partitions' write queues
+  take 0.822 a cycle while bank conflicts hold their writes (4,611 of the
+  window's 5,891 cycles), so a CTU takes 19.47 cycles an engine for its 17
+  fill reads (4 x 17 / 19.47 = 3.49).
 - The top's synthesized netlist has 45,981 cells (buffers and ties aside)
   against 45,000.
 - Equivalence and RTL match of the top fail on the 16 head lockup latches
   that the layout's scan stitch rewires (runs r16 onwards).
-- The top's pending rows for antenna, slack and electrical are the r26
-  sign-off's: functional setup -0.861 ns and hold -0.094 ns (bank 2's
-  responses into partition 2), shift setup -5.092 ns at partition 3's chain
-  tails, shift hold at the engine inputs, capture hold at APB scan data
-  pins, 11 slew and 11 capacitance pins, one antenna net. Its clock, sdc and
-  equivalence rows keep the figures of the runs that last judged them.
+- The top's functional hold passes with 0.002 ns at fast. The hold ECO
+  aims at 0.04 ns, but it leaves endpoints between 0 and 0.04 ns as they
+  are where no delay cell fits their setup room, and its own reading after
+  the edits (the new cells' nets not yet laid) was +0.002 ns.
+- DRC of the top fails rule TV2.a once, at (3847.82, 50.47) um: two VSS
+  TopVia2 cuts overlap by 0.11 um at the foot of a TopMetal1 strap, one
+  from the floorplan's via stack and one that the final round's tap step
+  (`flow/context_top/final/taps.tcl`) added in the strap's crossing with
+  the south TopMetal2 strap. The step skipped a new cut only at exactly
+  the place of an old one. From d9c5fef it also leaves out a new cut
+  within a cut pitch of an old one (1 cut of VSS on this layout, by the
+  step's own count), so the committed flow builds a top that differs from
+  the signed-off one in its final stage and hold ECO. That build was
+  started and had not ended at this landing; its sign-off is still to run.
+- The project's flat timing of both levels reads functional hold at fast
+  at -0.060 ns on 8 BIST address inputs of bank 1's strip 0 SRAM, paths of
+  the top alone that sign-off reads at +0.002 ns or more. The flat check
+  reads the flow's extraction (`6_final.spef`) and sign-off its own; only
+  sign-off's reading is judged, and the difference has not been traced.
 - The partition's engine-input round reads a table of the top's slack that
   was written from the r22 top and carried over to the new bit numbers
   (`scripts/rename_engine_inputs.py`). It holds only approximately for the
@@ -202,12 +242,13 @@ partition and on the top's synthesized netlist, the four-state reset
 simulation with its self-test and the assertion check. CI also builds the
 partition's clock tree, since the top's synthesis reads the partition's
 views. On a clean clone with an empty HOME it passed on this machine at
-86665c4 (13.5 minutes) and at 2f85e7c (15.5 minutes), beside the sign-off
-runs of r26.
+c24ffb4 (19 minutes, beside the top's DRC and other sign-off runs of r27).
 
 Other targets: `make synth-partition floorplan-partition place-partition
 cts-partition route-partition eco-partition final-partition
-abstract-partition`, the same with `-top`, `make report-partition`, `make
+abstract-partition`, the same with `-top`, `make hold-top` (the top's hold
+ECO on its finished layout, which then finishes again), `make
+report-partition`, `make
 check-floorplan-selftest`, `make scan-shift-sim` and `make
 scan-shift-sim-top` (scan shift simulation of every chain), `make
 scan-shift-sim-routed` and `make scan-shift-sim-top-routed` (the same on the
