@@ -23,10 +23,11 @@ The RTL is frozen at be9757e (outlines in `doc/plan.rst`, RTL freeze). It
 carries H.264 reference indices to 31 in a 99-bit `info`, decides an MBIST
 start only once the bank hold has reached the banks, and keeps the
 acknowledges of the MBIST start and the counter clear through a core reset.
-Both levels of this RTL are laid out by the committed flow (40 um port
-band, c3a5542; the top's final round as mended in 86665c4) and the top's
-hold ECO on its finished layout (7c92e94), runs r26 and r27, record
-`runs/r27_hold_eco_and_sustained_run.rst`. The bench's `workload` run is
+Both levels of this RTL were laid out by the flow of c3a5542 (40 um port
+band; the top's final round as mended in 86665c4) and the top's hold ECO
+on its finished layout (7c92e94), runs r26 and r27, record
+`runs/r27_hold_eco_and_sustained_run.rst`. The committed flow has since
+mended the top's tap step (d9c5fef, below). The bench's `workload` run is
 the sustained run of bottom-row write-backs and written-entry queries
 (b1262bf), which gives the read rate and the activity for power.
 
