@@ -269,7 +269,8 @@ Own checks on the routed levels:
 
 CI on a clean clone with an empty HOME passed at c24ffb4 (07:24 to 07:43,
 19 minutes, beside the top's DRC, the shift workload and the layout
-checks).
+checks), and at 289ee12 (09:07 to 09:26, beside the top's final stage with
+the tap step's mend). Later commits change the README only.
 
 What this run leaves
 --------------------

@@ -243,7 +243,8 @@ partition and on the top's synthesized netlist, the four-state reset
 simulation with its self-test and the assertion check. CI also builds the
 partition's clock tree, since the top's synthesis reads the partition's
 views. On a clean clone with an empty HOME it passed on this machine at
-c24ffb4 (19 minutes, beside the top's DRC and other sign-off runs of r27).
+c24ffb4 and at 289ee12 (19 minutes each, beside the sign-off runs and the
+top's rebuild of r27).
 
 Other targets: `make synth-partition floorplan-partition place-partition
 cts-partition route-partition eco-partition final-partition
