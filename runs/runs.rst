@@ -499,3 +499,23 @@ Overflow comes from global routing and the DRC count from detailed routing (its 
      - 170
      - 0 after the hold ECO and its antenna round; no antenna net (sign-off)
      - 1.67 mm2 (sign-off's cell area)
+   * - :doc:`r28_rebuild_with_the_tap_mend`
+     - partition
+     - be9757e, flow c3a5542, built again at ad9a698 on a new machine, bench b1262bf
+     - GDS with views; whole sign-off run (OPEN: setup, one output budget, electrical, clock slew, antennas), the same figures as r27
+     - -1.021 (sign-off)
+     - -424.9 (sign-off)
+     - +0.012 (fast, sign-off)
+     - 0
+     - 0 after routing, the ECO and the final stage; 2 antenna nets (sign-off)
+     - 1.11 mm2 (sign-off's cell area)
+   * - :doc:`r28_rebuild_with_the_tap_mend`
+     - top
+     - be9757e, flow ad9a698 (the tap step's mend of d9c5fef), on the r28 partition
+     - GDS after the hold ECO; not signed off
+     - -0.861 (the hold ECO's reading of sign-off's extraction)
+     - -46.8 (the same)
+     - +0.002 (the hold ECO's own reading after its edits, before routing)
+     - 170
+     - 0 after routing, the ECO, the final round and the hold ECO
+     - not read

@@ -25,27 +25,32 @@ start only once the bank hold has reached the banks, and keeps the
 acknowledges of the MBIST start and the counter clear through a core reset.
 Both levels of this RTL were laid out by the flow of c3a5542 (40 um port
 band; the top's final round as mended in 86665c4) and the top's hold ECO
-on its finished layout (7c92e94), runs r26 and r27, record
-`runs/r27_hold_eco_and_sustained_run.rst`. The committed flow has since
-mended the top's tap step (d9c5fef, below). The bench's `workload` run is
-the sustained run of bottom-row write-backs and written-entry queries
-(b1262bf), which gives the read rate and the activity for power.
+on its finished layout (7c92e94), runs r26 and r27. Runs r28 built both
+levels again from the committed flow (ad9a698, which adds the tap step's
+mend of d9c5fef), record `runs/r28_rebuild_with_the_tap_mend.rst`: the
+partition and the top up to its final round repeat r26 figure for figure,
+and the top's final round now leaves out the one VSS cut behind r27's DRC
+marker. The bench's `workload` run is the sustained run of bottom-row
+write-backs and written-entry queries (b1262bf), which gives the read rate
+and the activity for power.
 
-The partition has been through a whole sign-off run on this bench: it
-misses setup by 1.021 ns at slow and one output budget by 0.023 ns, with 2
-slew, 1 capacitance and 3 clock-slew pins and 2 antenna nets over (rows of
-`signoff/pending`); everything else passes, DRC and LVS included. The top
-meets functional hold at every corner and has no antenna net. It misses
-functional setup (-0.861 ns) and shift and capture timing, and its IR drop
-on the sustained run (1.59% on VDD, 1.50% on VSS, against 1.1%) with the
-partitions counted at their own 90.13 mW. Its LVS, gate-level simulation,
-crossings, routing and grid pass. DRC finds one TopVia2 cut of VSS at the
-south edge that overlaps another, left by the final round's tap step,
-which d9c5fef mends; the top built with that mend has not been signed off
-(Open items). On
-the shift workload its drop passes (0.430% on VDD, 0.388% on VSS). The
-top's checks ran in four runs of the sign-off command with `--only`, so no
-whole run of the top exists on this layout.
+The partition has been through a whole sign-off run on this bench, in r27
+and again in r28 with the same figures: it misses setup by 1.021 ns at slow
+and one output budget by 0.023 ns, with 2 slew, 1 capacitance and 3
+clock-slew pins and 2 antenna nets over (rows of `signoff/pending`);
+everything else passes, DRC and LVS included.
+
+The top's figures below are those of r27 (the r26 layout after the hold
+ECO), read in four runs of the sign-off command with `--only`; no whole run
+of the top exists. It meets functional hold at every corner and has no
+antenna net. It misses functional setup (-0.861 ns) and shift and capture
+timing, and its IR drop on the sustained run (1.59% on VDD, 1.50% on VSS,
+against 1.1%) with the partitions counted at their own 90.13 mW. Its LVS,
+gate-level simulation, crossings, routing and grid pass. Its DRC found one
+TopVia2 cut of VSS at the south edge that overlaps another, which the
+committed flow leaves out. The r28 top, built with that mend, has not been
+signed off yet (Open items). On the shift workload its drop passes (0.430%
+on VDD, 0.388% on VSS).
 
 ## Documents
 
@@ -73,15 +78,15 @@ their figures are in `runs/runs.rst` and the run records.
 | early sign-off (sdc, constrained, exceptions) | pass | pass on the placed partition and on the top's synthesized netlist | CI, `signoff --early` | 9675107 |
 | partition placed func WNS, slow | no worse than -0.36 ns | -0.004 ns (TNS -0.005) | CI's `make report-partition` (four threads) | 86665c4 |
 | partition global and detailed routing | no overflow, 0 violations | 0 overflow (54% of resources), 0 violations after routing, the ECO and the final stage; 2 antenna nets in the flow's check after the antenna session | runs r26 | be9757e, flow c3a5542 |
-| partition routed setup, func slow (sign-off) | at least 0 | -1.021 ns, 1,687 of 16,110 endpoints, open (worse than the -0.603 ns of r23, see Open items); one output, `lb_wr_bank[0]`, at -0.023 ns, open; typical and fast pass | `signoff run`, runs r27 | be9757e, flow c3a5542 |
-| partition hold, recovery and removal, every mode (sign-off) | at least 0 | hold +0.012 ns at fast, pass | `signoff run`, runs r27 | be9757e, flow c3a5542 |
-| partition power and IR drop, sustained run (sign-off) | IR at most 0.5% | 90.13 mW in the run's window; 0.235% on VDD, 0.157% on VSS, pass | `signoff run`, runs r27 | be9757e, flow c3a5542, bench b1262bf |
-| partition power and IR drop, shift workload (sign-off) | IR at most 0.5% | 26.70 mW at 40 ns over the three scan loads; 0.036% on VDD, 0.035% on VSS, pass | `signoff run signoff/context_partition_shift.toml --only power,ir`, runs r27 | be9757e, flow c3a5542, bench b1262bf |
-| partition LVS, equivalence, RTL match, crossings, routing, grid, structure (sign-off) | pass | pass | `signoff run`, runs r27 | be9757e, flow c3a5542 |
-| partition DRC (sign-off, the kit's main rules) | pass | PASS, 3 of 3 items; density not checked | `signoff run`, runs r27 | be9757e, flow c3a5542 |
+| partition routed setup, func slow (sign-off) | at least 0 | -1.021 ns, 1,687 of 16,110 endpoints, open (worse than the -0.603 ns of r23, see Open items); one output, `lb_wr_bank[0]`, at -0.023 ns, open; typical and fast pass | `signoff run`, runs r27 and r28 | be9757e, flow c3a5542 |
+| partition hold, recovery and removal, every mode (sign-off) | at least 0 | hold +0.012 ns at fast, pass | `signoff run`, runs r27 and r28 | be9757e, flow c3a5542 |
+| partition power and IR drop, sustained run (sign-off) | IR at most 0.5% | 90.13 mW in the run's window; 0.235% on VDD, 0.157% on VSS, pass | `signoff run`, runs r27 and r28 | be9757e, flow c3a5542, bench b1262bf |
+| partition power and IR drop, shift workload (sign-off) | IR at most 0.5% | 26.70 mW at 40 ns over the three scan loads; 0.036% on VDD, 0.035% on VSS, pass | `signoff run signoff/context_partition_shift.toml --only power,ir`, runs r27 and r28 | be9757e, flow c3a5542, bench b1262bf |
+| partition LVS, equivalence, RTL match, crossings, routing, grid, structure (sign-off) | pass | pass | `signoff run`, runs r27 and r28 | be9757e, flow c3a5542 |
+| partition DRC (sign-off, the kit's main rules) | pass | PASS, 3 of 3 items; density not checked | `signoff run`, runs r27 and r28 | be9757e, flow c3a5542 |
 | partition scan shift on the routed netlist with extracted delays, slow and fast (own check) | every chain shifts | 16 chains of 501 to 502 flops hold all 8,020 scan flops at both corners; the self-test fails both damaged copies | `make scan-shift-sim-routed`, runs r26 | be9757e, flow c3a5542 |
-| partition gate-level simulation, synthesized and final netlists | 20 of 20 | 20 of 20 | `signoff run`, runs r27 | be9757e, flow c3a5542, bench b1262bf |
-| partition slew, capacitance, clock slew, antennas (sign-off) | none over | 2 slew and 1 capacitance pins at slow, 3 clock pins at 184.32 ps (typical), 2 antenna nets, open | `signoff run`, runs r27 | be9757e, flow c3a5542 |
+| partition gate-level simulation, synthesized and final netlists | 20 of 20 | 20 of 20 | `signoff run`, runs r27 and r28 | be9757e, flow c3a5542, bench b1262bf |
+| partition slew, capacitance, clock slew, antennas (sign-off) | none over | 2 slew and 1 capacitance pins at slow, 3 clock pins at 184.32 ps (typical), 2 antenna nets, open | `signoff run`, runs r27 and r28 | be9757e, flow c3a5542 |
 | top global and detailed routing | no overflow, 0 violations | 170 overflow (Metal5 137, Metal3 32, Metal2 1); detailed routing 0 violations after 7 iterations, the ECO's route 0 after 5, the hold ECO's 0 after 4 and its antenna round's 0 after 4 | runs r26, r27 | be9757e, flow c3a5542, hold ECO 7c92e94 |
 | top routed setup, func slow (sign-off) | at least 0 | -0.861 ns, 411 of 27,467 endpoints (partition 2's read request into an SRAM's B_MEN), open (worse than the -0.659 ns of r24, see Open items) | `signoff run`, runs r27 | be9757e, flow 7c92e94 |
 | top hold, func, every corner (sign-off) | at least 0 | +0.002 ns at fast, +0.058 at typical, +0.125 at slow, pass; recovery and removal pass | `signoff run`, runs r27 | be9757e, flow 7c92e94 |
@@ -100,7 +105,7 @@ their figures are in `runs/runs.rst` and the run records.
 
 `make signoff` builds them all from a clean checkout. The partition's views
 come from its final stage and the top's from its hold ECO; those of the RTL
-at be9757e were written in runs r26 (partition) and r27 (top).
+at be9757e were written again in runs r28 (both levels); the top's of r28 have not been signed off.
 
 | view | file | target |
 |---|---|---|
@@ -167,16 +172,14 @@ Each miss that the sign-off command judges is a row of `signoff/pending`.
   aims at 0.04 ns, but it leaves endpoints between 0 and 0.04 ns as they
   are where no delay cell fits their setup room, and its own reading after
   the edits (the new cells' nets not yet laid) was +0.002 ns.
-- DRC of the top fails rule TV2.a once, at (3847.82, 50.47) um: two VSS
-  TopVia2 cuts overlap by 0.11 um at the foot of a TopMetal1 strap, one
-  from the floorplan's via stack and one that the final round's tap step
-  (`flow/context_top/final/taps.tcl`) added in the strap's crossing with
-  the south TopMetal2 strap. The step skipped a new cut only at exactly
-  the place of an old one. From d9c5fef it also leaves out a new cut
-  within a cut pitch of an old one (1 cut of VSS on this layout, by the
-  step's own count), so the committed flow builds a top that differs from
-  the signed-off one in its final stage and hold ECO. That build was
-  started and had not ended at this landing; its sign-off is still to run.
+- DRC of the r27 top failed rule TV2.a once, at (3847.82, 50.47) um: two
+  VSS TopVia2 cuts overlapped by 0.11 um at the foot of a TopMetal1 strap,
+  one from the floorplan's via stack and one that the final round's tap
+  step (`flow/context_top/final/taps.tcl`) added in the strap's crossing
+  with the south TopMetal2 strap. From d9c5fef the step also leaves out a
+  new cut within a cut pitch of an old one; on the r28 top it left out
+  exactly 1 cut of VSS. The r28 top (final round, hold ECO and views) is
+  built, and its sign-off, DRC included, has not run.
 - The project's flat timing of both levels reads functional hold at fast
   at -0.060 ns on 8 BIST address inputs of bank 1's strip 0 SRAM, paths of
   the top alone that sign-off reads at +0.002 ns or more. The flat check
@@ -242,9 +245,9 @@ floorplan checks and their self-tests, `signoff --early` on the placed
 partition and on the top's synthesized netlist, the four-state reset
 simulation with its self-test and the assertion check. CI also builds the
 partition's clock tree, since the top's synthesis reads the partition's
-views. On a clean clone with an empty HOME it passed on this machine at
-c24ffb4 and at 289ee12 (19 minutes each, beside the sign-off runs and the
-top's rebuild of r27).
+views. On a clean clone with an empty HOME it passed at c24ffb4 and at 289ee12
+(19 minutes each), and at ad9a698 on the machine of runs r28 (12 minutes,
+beside the rebuild).
 
 Other targets: `make synth-partition floorplan-partition place-partition
 cts-partition route-partition eco-partition final-partition
